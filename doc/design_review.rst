@@ -1,0 +1,132 @@
+Tombolo-FTE design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who were given
+only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
+and reported only faults that they could show with a failing case. Each fault was checked against
+the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
+review. Rows P1 to P3 are faults in the port rules found later, settled and covered in the same way.
+
+Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
+``FIFO_DEPTH`` 3, 4 and 6, and ``make model`` runs the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Boundary registers inside the transmit FIFO's pointer loop delay slot reuse to about 11
+       cycles. At 0.394 entries per cycle depth 4 then carries 727 cells per 1000 cycles, below the
+       760 goal, and depth 3 less.
+     - Serious
+     - The loop holds only the write, two synchronizers each way and the pointer registers. The
+       spray register writes the FIFO storage, and ``tx_spray`` takes the free count from the
+       synchronizer side and counts its writes in flight.
+     - ``scripts/depth_sweep.sh``, and the loop derived from the RTL in the specification
+   * - R2
+     - A receive FIFO that publishes a cell only after its CRC check holds each cell for about
+       3.35 entries. At depth 3 the second of two back-to-back cells finds no slot and, with no
+       ready on PIPE receive, is dropped and replayed.
+     - Serious
+     - Each entry is published as it is written, and the verdict goes in the second entry's tag.
+       ``rx_merge`` drops a failed cell and never stalls a port.
+     - Overflow assertion in every bench run, ``workload`` at depth 3 with no NAK in
+       ``scripts/depth_sweep.sh``
+   * - R3
+     - Publishing a whole cell moves a pointer two places at once, and a Gray count modulo twice
+       the depth changes three bits at the wrap for depths 3, 5 and 6. The far side can read a stale
+       entry or a wrong level.
+     - Serious
+     - A 3-bit Gray pointer over eight positions for every depth, at most one step per cycle, full
+       at ``FIFO_DEPTH``, with a slot index modulo ``FIFO_DEPTH`` on each side.
+     - One-bit-change assertion on every pointer, run at each depth by
+       ``scripts/depth_sweep.sh``
+   * - R4
+     - A 9-cell TLP of one pair waits a whole credit loop for its ninth cell with ``tlp_in_ready``
+       low, so no other pair enters (about 72 cells per 1000 cycles).
+     - Serious
+     - ``tlp_in_credit`` gives the core each pair's credit, and the core presents only pairs that
+       have credit. P3 gives the signal its final form.
+     - ``workload`` with TLPs of 1 to 16 cells
+   * - R5
+     - One pair sends 8 cells one way. The far end acknowledges them in header-only beats, but its
+       advanced head reaches its transmitter after nothing is left to send, and the sender waits
+       for credit forever.
+     - Serious
+     - A pending ACK or head update goes out in an HDR beat when the transmitter has no cell,
+       within the acknowledgement bound.
+     - ``single_pair``
+   * - R6
+     - A pair waits at 8 outstanding cells for one head update, which a CRC-16 error or a port
+       reset loses. Only changed heads are offered again, so the pair deadlocks.
+     - Serious
+     - ``credit_return`` refreshes all 16 heads in turn when no change is pending.
+     - ``errors``, which corrupts piggyback fields on a single pair
+   * - R7
+     - Head 24 arrives over port 0 before head 20 over port 1, and applying 20 takes back 4
+       credits.
+     - Moderate
+     - A head is applied only when it lies after the stored head and no later than the sender's
+       next sequence.
+     - ``late_heads``, with an assertion that credit never decreases, and ``murphi/reorder.m``
+   * - R8
+     - Eight cells of an idle pair are lost in a port reset. The receiver holds no later cell, so
+       the reorder timeout has no gap to skip, and the sender has no credit.
+     - Serious
+     - After a link-down event the sender sends tail beats with every pair's next sequence, and
+       the timeout skips to the oldest cell present or to the tail.
+     - ``reset_pclk``, ``murphi/link.m``
+   * - R9
+     - After a core reset an old cell still in flight on another link arrives after the peer has
+       discarded its state and is taken as a new cell with the same sequence.
+     - Serious
+     - A 2-bit tunnel epoch in INIT and in every header, and cells and head updates of another
+       epoch are dropped.
+     - ``reset_core``, ``murphi/link.m``
+   * - R10
+     - With a scan clock multiplexer inside each partition, the two sides of the level boundary
+       are on different trees in shift mode. About 1,140 boundary hops per partition then need
+       about 45 ps of hold delay at FF, about 6% of the top's cell area.
+     - Serious
+     - Clock multiplexers only at the top's clock roots, so the partitions' trees are the same in
+       both modes.
+     - Flat timing in shift mode at FF, and hold-buffer area recorded for the boundary and scan
+       shift classes
+   * - R11
+     - Both replay macros have all pins on the left edge on M4 and the partition routes to M5, so
+       with both in R0 the second macro's 139 pins detour round a 42 um block.
+     - Moderate
+     - One macro is mirrored, and both pin edges face a shared channel of about 8 um that holds
+       their input registers.
+     - Placement and global route of the partition with the congestion map, and the floorplan
+       check of macro orientation
+   * - P1
+     - A core reset reaches the peer as a tunnel reset request on each of the four links, and the
+       peer advances its epoch once per link, discarding state each time, while the resetting end
+       adopts the first epoch offered.
+     - Serious
+     - A request counts as a new reset only on a link that has echoed the current epoch, and the
+       resetting end stops sending the flag once it has adopted an epoch.
+     - ``reset_core``, ``reset_min``, ``murphi/link.m``
+   * - P2
+     - ``pipe_tx_ready`` is registered before the transmit pipeline. With a same-cycle ready, the
+       beat presented in the PHY's idle cycle is not taken and is lost.
+     - Serious
+     - ``pipe_tx_ready`` is two cycles of advance notice. Low in cycle t means the PHY takes no beat
+       in t + 2, and the port holds ``pipe_tx_valid`` low in t + 2. The PHY's behaviour must be
+       confirmed at integration.
+     - ``phy_idle``, whose PHY model fails on a beat two cycles after ready low
+   * - P3
+     - The credit bit of a pair falls a cycle after its eighth cell. A core that registers its
+       choice of pair offers a ninth cell, and ``tlp_in_ready`` stays low for a whole credit loop
+       with all 16 pairs blocked behind it.
+     - Serious
+     - ``tlp_in_credit[p]`` pulses once per returned credit, each pair starts at 8 after a core
+       reset, and the core counts.
+     - ``workload``, ``single_pair``, with a core model that registers its choice and counts
+       pulses

@@ -1,0 +1,825 @@
+Tombolo-FTE specification
+=========================
+
+Tombolo-FTE is the fabric TLP tunneling engine of a multi-host PCIe fabric switch. It carries host
+TLPs between the switch core and four x4 fabric links at 32 GT/s. On transmit it cuts each TLP into
+64-byte cells, numbers the cells of each of 16 source-destination pairs, checks the pair's end-to-end
+credit and spreads the cells over the four links by occupancy. Each port adds a 16-byte header beat,
+holds every cell in a replay buffer until the far end acknowledges it, and sends it on its PIPE
+interface. On receive each port checks the cell's CRC and link sequence and crosses it into the core
+clock, and the top puts the cells of each pair back in order in a reorder buffer, releases them to
+the core and returns their credits. The far end of the four links is a second Tombolo-FTE, so the
+engine is symmetric.
+
+The design is written in SystemVerilog for ASAP7 at 1.0 GHz. It is built as two levels. The
+partition ``fte_port`` is hardened once and placed four times (``u_port0`` to ``u_port3``), and the
+top ``fte_top`` holds the top logic, the reorder SRAMs and the four partition instances. Ports and
+registers are specified in the interface specification.
+
+Units
+-----
+
+.. list-table:: Units of the partition ``fte_port``
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``port_tx_fifo``
+     - core_clk to pclk
+     - CDC FIFO of transmit cells, two 256-bit entries per cell, Gray-coded pointers
+   * - ``port_tx``
+     - pclk
+     - Cell staging in two 512-bit buffers, CRC-32, header assembly, header-only beats, PHY idle
+       handling
+   * - ``port_replay``
+     - pclk
+     - Replay ring of 256 beats over the two SRAM wrappers, purge on ACK, replay on NAK or timeout
+   * - ``port_rx``
+     - pclk
+     - Beat parsing, CRC and link sequence check, ACK and NAK generation, piggyback extraction
+   * - ``port_link``
+     - pclk
+     - Link states DOWN, INIT and UP, INIT beats, tunnel reset flag, replay timer
+   * - ``port_rx_fifo``
+     - pclk to core_clk
+     - CDC FIFO of received cells, each entry published as it is written, check verdict in the tag
+       of the second entry
+   * - ``port_credit_fifo``
+     - both directions
+     - Small Gray-pointer FIFOs for pair heads (``u_head_fifo``), received events
+       (``u_event_fifo``) and the engine's epoch (``u_epoch_fifo``)
+   * - ``port_csr``
+     - reg_clk
+     - Port registers, request and acknowledge handshakes into pclk, counters read from pclk
+
+.. list-table:: Units of the top ``fte_top``
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``tx_ingress``
+     - core_clk
+     - Accepts ``tlp_in``, one 512-bit beat per cell
+   * - ``tx_sequencer``
+     - core_clk
+     - 16 pair sequence counters, credit check against the peer's advertised heads, credit pulses
+       to the core
+   * - ``tx_spray``
+     - core_clk
+     - Chooses the up port with the lowest transmit FIFO level and writes the cell as two entries
+   * - ``rx_merge``
+     - core_clk
+     - Joins each port's two entries into a cell, drops failed cells, writes the reorder buffer in
+       round-robin order, never stalls a port
+   * - ``reorder_buffer``
+     - core_clk
+     - Eight SRAM wrappers addressed by {pair, sequence[2:0]}, valid bits, 16 pair heads and tails
+   * - ``reorder_release``
+     - core_clk
+     - Chooses the next releasable pair and issues its slot read in one cycle, reorder timeout
+   * - ``rx_egress``
+     - core_clk
+     - ``tlp_out`` stream with a skid buffer sized to the SRAM read latency
+   * - ``credit_return``
+     - core_clk
+     - Offers changed pair heads to the ports and refreshes all heads in turn, applies heads and
+       tails received from the peer, holds the tunnel epoch
+   * - ``top_csr``
+     - reg_clk
+     - Register port, decode to the four ``port_csr`` blocks, handshakes into core_clk
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - PIPE beat
+     - 128 bits per pclk cycle
+     - Four lanes of 32 bits at 1.0 GHz, which is 32 GT/s per lane
+   * - PHY idle
+     - 1 cycle in 65
+     - 128b/130b adds 2 bits to every 128 on a lane, which is one 32-bit cycle in 65, signalled
+       by ``pipe_tx_ready`` low
+   * - Cell on the link
+     - 5 beats
+     - One header beat and four data beats of 16 bytes
+   * - Port rate
+     - 0.197 cells/ns
+     - One cell per 5 cycles on 64 of every 65 cycles
+   * - Engine rate, each direction
+     - 0.788 cells per core cycle
+     - Four ports at 0.197 cells/ns with core_clk at 1.0 GHz
+   * - Throughput goal
+     - 760 cells per 1000 core cycles
+     - 3.6% below the engine rate, measured on the slower direction
+   * - Replay buffer
+     - 256 beats, 51 cells
+     - Two 256x64 SRAMs side by side give 256 entries of 128 bits, of which 255 hold 51 cells
+   * - Reorder buffer
+     - 128 slots of 512 bits
+     - Eight 128x64 two-port SRAMs side by side, 8 slots for each of 16 pairs
+   * - CDC FIFO
+     - ``FIFO_DEPTH`` entries of 256 bits and a 27-bit tag
+     - Default 4, accepted range 3 to 6
+
+Replay buffer
+~~~~~~~~~~~~~
+
+A cell occupies the replay ring from the cycle its header beat is written until the acknowledgement
+that covers it has been received. This round trip is about 2L + 30 pclk cycles, where L is the
+one-way latency of PHY and channel in cycles. The 30 cycles are made up of the cell's five beats,
+the far end's acknowledgement turnaround of at most 9 cycles, up to 6 cycles in which a busy far
+transmitter finishes its current cell and passes a PHY idle cycle, and about 10 cycles of the
+sending port's own transmit and receive pipelines.
+
+At the port rate, 51 cells take 51 x 5 x 65/64 = 259 cycles to send. The ring therefore keeps the
+link full while 2L + 30 is at most 259 cycles, which holds for L up to 114 ns. The testbench's link
+model uses L = 32 ns, where the round trip is 94 cycles and about 19 cells are held. The transmitter
+stops sending new cells while 51 cells are unacknowledged. The default replay timeout of 256 cycles
+exceeds the round trip for every L up to 113 ns, so no replay starts while acknowledgements are on
+their way.
+
+Pair credits
+~~~~~~~~~~~~
+
+A credit returns to the sending core after the pair credit loop. The cell crosses a transmit FIFO,
+is sent, received, crossed into the far core clock, written to the reorder buffer and released. The
+far end's advanced head is then offered to a port, crossed into pclk, sent in a header beat,
+received, crossed into core_clk and applied, and a credit pulse is given. The loop is about
+2L + 60 cycles.
+
+The 128 reorder slots carry the engine rate only while 0.788 x (2L + 60) is at most 128, that is
+while 2L + 60 is at most 162 cycles and L is at most 51 ns, and only when the traffic is shared
+evenly by all 16 pairs. At L = 32 ns the loop is 124 cycles and holds about 98 cells. A pair alone
+is limited to 8 cells per loop, which at L = 32 ns is 65 cells per 1000 cycles.
+
+CDC FIFO depth
+~~~~~~~~~~~~~~
+
+Each port moves 2 x 0.197 = 0.394 FIFO entries per cycle in each direction. A slot written in one
+cycle can be written again only after the write pointer has crossed to the read side, the entry has
+been read and the read pointer has crossed back. Let phi1 be the time from the writer's edge to the
+first reader edge that captures the write pointer, and phi2 the time from the reader's edge to the
+first writer edge that captures the read pointer. With equal periods phi1 + phi2 is 1 cycle, or 2
+when the edges nearly coincide or a first synchronizer stage resolves late. No register at the
+partition boundary is inside either loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - FIFO
+     - Slot loop
+     - Cycles
+   * - Receive
+     - Write pointer and row at one edge, two synchronizer flops in core_clk, the core side's output
+       register and read pointer at one edge, two synchronizer flops in pclk
+     - 4 + phi1 + phi2, 5 to 6
+   * - Transmit
+     - Write pointer and row at one edge, two synchronizer flops in pclk, read pointer, two
+       synchronizer flops in core_clk, the ``txc_level`` register, the spray register
+     - 6 + phi1 + phi2, 7 to 8
+
+The top's spray register drives the transmit FIFO's storage directly. A write with ``txc_valid``
+high in core cycle c is included in ``txc_level`` from cycle c + 1, so ``tx_spray`` adds exactly one
+write in flight, the one it is driving, to the level. It admits a cell's entries one by one, each
+while the level and the write in flight are below ``FIFO_DEPTH``, because waiting for room for both
+entries would cut depth 3 to 2/7 entries per cycle. A FIFO of depth D sustains D divided by its loop
+in entries per cycle.
+
+.. list-table:: Sustained rate in entries per cycle, against 0.394 needed
+   :header-rows: 1
+
+   * - FIFO_DEPTH
+     - Transmit, typical
+     - Transmit, worst
+     - Receive, typical
+     - Receive, worst
+   * - 3
+     - 0.429
+     - 0.375
+     - 0.600
+     - 0.500
+   * - 4
+     - 0.571
+     - 0.500
+     - 0.800
+     - 0.667
+   * - 6
+     - 0.857
+     - 0.750
+     - 1.000
+     - 1.000
+
+Depths 4 and 6 meet the rate in every case. At depth 3 the transmit FIFO meets it only while phi1 +
+phi2 stays below 1.6 cycles. With equal periods that fails only in a narrow band of phases, and a
+small frequency offset moves the phase through that band, so the average stays near 0.42 entries per
+cycle, and depth 3 has no margin on transmit. The receive FIFO overflows only when FIFO_DEPTH + 1
+consecutive writes fall within one loop. The port writes a cell's entries after data beats 1 and 3,
+2 and 3 cycles apart, so at depth 3 entry k + 3 follows entry k by 7 or 8 cycles, which exceeds the
+loop even when a synchronizer resolves late. Depth 6 is the largest that the size estimate accepts.
+For every depth the pointer is a 3-bit Gray counter over eight positions that advances by at most
+one position per cycle, the FIFO is full at ``FIFO_DEPTH`` entries, and each side keeps its own slot
+index modulo ``FIFO_DEPTH``. The testbench measures the cell rate at depths 3, 4 and 6.
+
+Acknowledgement turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When its transmitter is idle, a port sends the acknowledgement of a received cell within 9 pclk
+cycles of the cell's last beat at the receive pins. The path runs from the receive pin register
+through the CRC-32 verdict and the sequence check to the ACK request, and from there through header
+assembly and CRC-16 to the transmit pin register. Its registers may take at most 8 cycles, because
+the ninth cycle is kept for a PHY idle cycle. The RTL holds four registers on the path (receive pin
+register, CRC-32 state, ACK request and transmit pin register), so the acknowledgement leaves 4
+cycles after the last beat, or 5 when the PHY takes an idle cycle. When the transmitter is busy, the
+acknowledgement leaves in the next header beat. The replay buffer is sized on the bound of 9.
+
+Link format
+-----------
+
+A unit on the link begins with a beat that has ``pipe_tx_start`` high. A cell is five beats, the
+header beat followed by data beats 0 to 3, where data beat i carries cell bits [128i+127:128i].
+INIT, HDR (header only) and TAIL units are a single header beat. Fields that a unit type does not
+use are sent as 0 and ignored on receipt.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - Bits
+     - Field
+     - Covered by
+   * - [127:124]
+     - Type (0 CELL, 1 HDR, 2 INIT, 3 TAIL)
+     - CRC-32 (CELL), CRC-16
+   * - [123:122]
+     - Tunnel epoch
+     - CRC-32 (CELL), CRC-16
+   * - [121:110]
+     - Link sequence (CELL). INIT flags in [121] tr, [120] ack and [119] epoch_valid
+     - CRC-32 (CELL), CRC-16
+   * - [109:106]
+     - Pair (CELL, TAIL)
+     - CRC-32 (CELL), CRC-16
+   * - [105:94]
+     - Pair sequence (CELL), next pair sequence (TAIL)
+     - CRC-32 (CELL), CRC-16
+   * - [93]
+     - First cell of a TLP (CELL)
+     - CRC-32 (CELL), CRC-16
+   * - [92]
+     - Last cell of a TLP (CELL)
+     - CRC-32 (CELL), CRC-16
+   * - [91:86]
+     - Valid bytes minus one (CELL)
+     - CRC-32 (CELL), CRC-16
+   * - [85:54]
+     - CRC-32 (CELL, otherwise 0)
+     -
+   * - [53]
+     - ACK valid
+     - CRC-16
+   * - [52]
+     - NAK (0 ACK, 1 NAK, with ACK valid)
+     - CRC-16
+   * - [51:40]
+     - ACK sequence, the last link sequence received in order
+     - CRC-16
+   * - [39]
+     - Head valid
+     - CRC-16
+   * - [38:35]
+     - Head pair
+     - CRC-16
+   * - [34:23]
+     - Head value
+     - CRC-16
+   * - [22:7]
+     - CRC-16
+     -
+   * - [6:0]
+     - 0
+     -
+
+Both CRCs are computed most significant bit first with no reflection and no final inversion, and
+the remainder is sent as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CRC
+     - Polynomial
+     - Preset
+     - Message
+     - Bits
+   * - CRC-32
+     - 0x04C11DB7
+     - 0xFFFFFFFF
+     - Header [127:86], then data beats 0, 1, 2 and 3, each [127:0]
+     - 554
+   * - CRC-16
+     - 0x1021
+     - 0xFFFF
+     - Header [127:86], then header [53:23]
+     - 73
+
+Every header beat carries the CRC-16. The replay copy of a header beat has bits [53:7] zeroed, and
+the piggyback fields and the CRC-16 are filled in each time the beat leaves. A replayed cell keeps
+its CRC-32, because the CRC-32 does not cover bits [53:7].
+
+Link protocol
+-------------
+
+Link states
+~~~~~~~~~~~
+
+Each port runs its link through three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - State
+     - Entered
+     - Port sends
+   * - DOWN
+     - While ``pipe_link_up`` is low, the pclk reset is active, CTRL.enable is 0, or the core side
+       is in reset or has not yet passed the engine's epoch to the port
+     - No beat
+   * - INIT
+     - From DOWN when none of these holds, and from UP on a valid INIT from the peer
+     - An INIT beat at least every 16 cycles
+   * - UP
+     - From INIT after a valid INIT with ack = 1 has been received, the port has sent an INIT with
+       ack = 1, and the engine's epoch is valid
+     - Cells, HDR and TAIL beats
+
+An INIT beat carries ack = 1 once a valid INIT from the peer has been received in the current INIT
+phase, and tr, epoch_valid and epoch as given under the tunnel epoch. A port whose engine has no
+valid epoch stays in INIT, so no CELL, HDR or TAIL beat carries an epoch that was never adopted. A
+beat is valid when its CRC-16 passes. On entry to UP the transmit link sequence and the expected
+receive sequence are 0 and the replay ring is empty. Every change from UP to DOWN or INIT is a
+link-down event. It empties the replay ring, and the cells held there are lost. Cells in the
+transmit FIFO stay queued across a link-down event, but not across a reset of either of the FIFO's
+domains.
+
+Cells, ACK and NAK
+~~~~~~~~~~~~~~~~~~
+
+Each new cell takes the next 12-bit link sequence. Every cell sent is written to the replay ring,
+header beat included, at slot (link sequence mod 51) and address slot x 5 + beat. At most 51 cells
+can be unacknowledged.
+
+The receiver accepts a CELL whose link sequence equals the expected sequence and whose CRC-32
+passes. It then advances the expected sequence and schedules an ACK whose ACK sequence is the last
+accepted cell. The link accepts a cell whatever its tunnel epoch, which the top checks. A CELL with
+a CRC-32 error, or with a link sequence after the expected one, schedules a NAK with the same ACK
+sequence, once until the next cell is accepted. A CELL with a link sequence before the expected one
+is a replayed duplicate. It is dropped without a NAK and schedules an ACK. A beat whose CRC-16 fails
+has its piggyback fields ignored, and a single-beat unit whose CRC-16 fails is dropped. A unit cut
+short by the next start beat is dropped as a failed cell. Each unit received with a CRC error counts
+once in CRC_ERRORS.
+
+ACK and NAK are cumulative. The transmitter frees every cell up to the ACK sequence, and ignores an
+ACK sequence outside its unacknowledged window (mod 4096). A port sets ACK valid in every header
+beat that it sends in UP, and a repeated ACK of the same sequence frees nothing.
+
+Replay
+~~~~~~
+
+On a NAK the transmitter frees the acknowledged cells and then replays every unacknowledged cell
+from the oldest. When REPLAY_TIMEOUT pclk cycles pass with cells unacknowledged and no ACK
+progress, it replays from the oldest as well. A replay completes before new cells resume, and a NAK
+received during a replay restarts it from the new oldest cell.
+
+Header-only beats
+~~~~~~~~~~~~~~~~~
+
+A scheduled ACK or NAK and a pending head update leave in the next header beat. When the
+transmitter has no cell to start, it sends them in an HDR beat within the acknowledgement
+turnaround of 9 cycles. A head that is never carried would leave a pair without credit, and
+``credit_return`` keeps offering heads, so an idle UP link carries HDR beats.
+
+Tail beats
+~~~~~~~~~~
+
+After every link-down event on any of its ports, the engine sends one TAIL beat for each of the 16
+pairs on an up port as soon as one is up. A TAIL carries the pair's next sequence, so the far end
+learns how far the pair had gone even when no later cell arrives.
+
+Pair credits and heads
+----------------------
+
+The receiving engine holds head[p], the next pair sequence that it will release for pair p.
+``credit_return`` offers changed heads first and otherwise refreshes all 16 heads in turn, so a lost
+head update is repaired. It hands one head at a time to each up port, and the port sends the newest
+head it holds in the head field of its next header beat. A held head that has not been sent may be
+replaced by a newer offer.
+
+The sending engine holds next_seq[p] and peer_head[p]. Pair p has credit while
+next_seq[p] - peer_head[p] (mod 4096) is below 8. A received head h is applied when its epoch is
+the current epoch and 0 < h - peer_head[p] <= next_seq[p] - peer_head[p] (mod 4096). An older head
+that arrives late over another port is therefore ignored. Each increase of peer_head[p] by k gives k
+pulses on ``tlp_in_credit[p]``, one per cycle. After a core reset every pair holds 8 credits, and the
+core counts its credits from the pulses.
+
+Tunnel epoch and core reset
+---------------------------
+
+Each engine holds a 2-bit tunnel epoch and an epoch_valid flag in core_clk. After a core reset the
+epoch is 0, epoch_valid is 0, every link re-initializes, and every INIT beat carries tr = 1 while
+epoch_valid is 0. Otherwise an INIT beat carries tr = 0 and offers the epoch with epoch_valid = 1.
+A port that has received an INIT with tr = 1 makes no offer (tr = 0, epoch_valid = 0) until its
+engine has answered that request. The engine answers every tunnel reset request by sending its
+epoch to the port again, whether it advanced the epoch or took the request as a reset already
+counted, and the port can tell an answer from an unchanged copy. Only then does the port offer the
+epoch, so it never offers the epoch that the request is about to replace. The engine changes its
+epoch on INIT beats as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Engine state
+     - INIT received on link k
+     - Result
+   * - epoch_valid = 0
+     - tr = 0, epoch_valid = 1
+     - Adopts the offered epoch and sets epoch_valid. Its INIT beats then carry tr = 0 on every link.
+   * - epoch_valid = 1
+     - tr = 0, epoch_valid = 1
+     - No change.
+   * - epoch_valid = 0
+     - tr = 1
+     - Both ends are fresh. The epoch is incremented, epoch_valid is set and TUNNEL_RESETS counts
+       it. Both ends meet at the same epoch.
+   * - epoch_valid = 1
+     - tr = 1, link k has echoed the current epoch
+     - A new reset of the peer. The epoch is incremented, all pair state is discarded, and
+       TUNNEL_RESETS counts it.
+   * - epoch_valid = 1
+     - tr = 1, link k has not echoed the current epoch
+     - The reset already counted on another link. Only the current epoch is offered back.
+   * - Either
+     - tr = 0, epoch_valid = 0
+     - No change. The beat serves the INIT handshake only.
+
+A link has echoed the current epoch when, since the epoch last changed, it has received an INIT
+with epoch_valid = 1 and the current epoch, or any other beat with the current epoch. The resetting
+engine stops sending tr = 1 as soon as it has adopted an epoch, so a single core reset is counted
+once even though it reaches the peer on four links.
+
+When a new reset of the peer is counted, the engine sets its pair sequence counters and peer heads
+to 0, restores full credit to every pair with a credit pulse for each outstanding cell, clears the
+reorder buffer's valid bits, heads and tails, and discards its queued cells. Transmit FIFO entries
+of the old epoch are dropped by ``port_tx``, which compares the entry's epoch with the engine's.
+Every received CELL and every head update whose epoch differs from the current epoch is dropped, and
+dropped cells are counted in DROPPED. No cell is stamped while epoch_valid is 0, and a port sends a
+cell, a head update or a tail only when its epoch is the engine's current epoch.
+
+Reorder buffer
+--------------
+
+Writes
+~~~~~~
+
+``rx_merge`` joins the two entries of each port into a cell and writes at most one cell per cycle to
+the reorder buffer, serving the ports in round-robin order. A cell whose second entry never arrives
+is discarded. A cell of pair p with pair sequence s is written to slot {p, s[2:0]} when all of these
+hold:
+
+* (s - head[p]) mod 4096 is below 8,
+* the slot is free,
+* the cell's epoch is the current epoch,
+* its CRC-32 passed.
+
+Every other cell is dropped and counted in DROPPED. The window and slot checks use the heads and
+valid bits as they stand at the start of the cycle.
+
+Release
+~~~~~~~
+
+In each cycle ``reorder_release`` chooses, in round-robin order, one pair whose slot at head[p] is
+valid. In the same cycle it issues the SRAM read, clears the valid bit and advances head[p], and a
+bypass lets the same pair be chosen again in the next cycle. ``rx_egress`` holds the cells in a skid
+buffer sized to the SRAM read latency, and release stalls when the skid buffer cannot take another
+read. Cells of one pair never pass each other, and TLPs of different pairs can interleave at cell
+boundaries.
+
+Reorder timeout
+~~~~~~~~~~~~~~~
+
+The receiving engine keeps tail[p]. A received tail is applied when its epoch is the current epoch
+and it lies after head[p] and after the stored tail, where after means ahead by 1 to 2047 (mod
+4096). A tail is spent when head[p] reaches or passes it. Pair p waits at a gap when its slot at
+head[p] is empty and either a later slot of the pair is valid or tail[p] lies after head[p]. When a
+pair has waited for REORDER_TIMEOUT core cycles, head[p] skips to the oldest cell present, or to
+tail[p] when no cell is present. The skipped count is added to LOST, the next cell released for p
+has ``tlp_out_lost`` set, and the advanced head is offered to the peer, which returns the skipped
+credits.
+
+REORDER_TIMEOUT must exceed the time that a replay can delay a cell behind a later cell of its pair,
+which is REPLAY_TIMEOUT plus the link round trip. The defaults (512 and 256 cycles) meet this while
+256 + 2L + 30 is below 512, for L up to 113 ns, which is the range that the replay buffer covers.
+
+Transmit path
+-------------
+
+``tx_ingress`` takes cells from ``tlp_in`` into a small input buffer while some port is up.
+``tx_sequencer`` passes the oldest cell on when its pair has credit, ``tx_spray`` has room and the
+epoch is valid, and stamps it with next_seq[p] and the current epoch.
+``tx_spray`` sends each cell to the up port with the lowest level, where a port is up when its
+``link_up_core`` and ``txc_ready`` are high and its spray enable bit in CTRL is set. The level is the
+port's ``txc_level`` plus the write in flight, and ties go to the lowest port index. Each entry is
+written while this count is below ``FIFO_DEPTH``, entry 0 before entry 1, and no entry of another
+cell is written to the port between them. With no port up, ``tlp_in_ready`` stays low. A cell written to a port that enters
+reset is lost, like a cell in its replay ring.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 40
+
+   * - Clock
+     - Ports (top, partition)
+     - Period
+     - Drives
+   * - ``pclk0`` to ``pclk3``
+     - ``pclkN``, ``pclk``
+     - 1.0 ns
+     - One port's PIPE side, link layer and replay buffer
+   * - ``core_clk``
+     - ``core_clk``, ``core_clk``
+     - 1.0 ns
+     - Top datapath, reorder SRAMs, the core side of each partition's FIFOs
+   * - ``reg_clk``
+     - ``reg_clk``, ``reg_clk``
+     - 4.0 ns
+     - Register port and register banks
+   * - ``scan_clk``
+     - ``scan_clk``, none
+     - 10 ns
+     - Every register, in shift mode only
+
+All clocks are mutually asynchronous. Every crossing is a two-flop synchronizer (``sync_2ff``) or a
+3-bit Gray-coded pointer captured by three of them, and FIFO storage and handshake data are read
+only after their pointer or request has been synchronized.
+
+The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` selects ``scan_clk`` at
+a clock multiplexer at the top's root of each functional clock (``pclk0`` to ``pclk3``, ``core_clk``
+and ``reg_clk``), and ``scan_en`` holds every scan flop in shift. The partitions have no scan clock
+pin and no clock multiplexer, so every tree and the balance across the level boundary are the same
+in both modes. The partition's shift-mode constraints create ``scan_clk`` on its clock pins. In
+``shift`` every reset synchronizer output is forced deasserted. A capture mode is not part of this
+block's test plan.
+
+Resets
+~~~~~~
+
+Each clock domain has its own active-low reset pin, which can change at any time. A two-flop reset
+synchronizer (``sync_reset``) takes it into its domain, and registers use the synchronized reset
+synchronously, because ASAP7 scan flops have no asynchronous reset. Every control register has a
+reset, so one edge of the synchronized reset clears the domain's pipelines. Each CDC FIFO is held
+empty while either of its domains is in reset, and its ports refuse transfers until both sides are
+out of reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Result
+   * - ``rst_pclkN_n``
+     - Port N's link goes DOWN, which is a link-down event. The port's replay ring, its transmit,
+       receive and credit FIFOs and its counters are cleared, and the cells held there are lost.
+       ``txc_ready`` and ``link_up_core`` fall, so the top sprays no cell to port N, and the engine
+       sends tail beats on another up port. The peer's reorder timeout recovers the lost sequence
+       numbers. Port N's register values are kept in reg_clk and are sent to the pclk side again
+       after the reset, and the link stays in DOWN until they have arrived.
+   * - ``rst_core_n``
+     - The top and the core side of every partition return to their initial state, and every CDC
+       FIFO is emptied. The epoch becomes invalid, and every link goes DOWN and then re-initializes
+       with tr = 1. The
+       peer engine advances its epoch and discards its pair state, queued cells and reorder
+       contents, so both ends restart at pair sequence 0 with 8 credits per pair. The top's
+       counters are cleared. ``tlp_in_ready`` and ``tlp_out_valid`` stay low until the reset ends.
+   * - ``rst_reg_n``
+     - The registers return to their defaults, and the defaults are sent to the datapath. The
+       defaults are operational, so traffic continues. Counters are held in the domain that counts
+       them and are not cleared. A register access in progress is not acknowledged.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must clear its own domain and every handshake that it shares with another domain. The own
+synchronizer can lose one cycle at either end, so the synchronized reset may be one own cycle
+shorter than the pin. A two-flop synchronizer on the far side captures the reset for certain only
+when it is stable across two far edges, which takes up to three far periods with the phase. The far
+side clears its half of the handshake at its next edge, one far period later. Its cleared state
+must then pass back through a two-flop synchronizer in the own domain, up to three own periods,
+before the own side leaves reset. The minimum is therefore 4 own periods plus 4 periods of the
+slowest far clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Far clocks
+     - Derivation
+     - Minimum length
+   * - ``rst_pclkN_n``
+     - core_clk, reg_clk
+     - 4 x 1 ns + 4 x 4 ns
+     - 20 ns, 20 pclk cycles
+   * - ``rst_core_n``
+     - pclk0 to pclk3, reg_clk
+     - 4 x 1 ns + 4 x 4 ns
+     - 20 ns, 20 core_clk cycles
+   * - ``rst_reg_n``
+     - pclk0 to pclk3, core_clk
+     - 4 x 4 ns + 4 x 1 ns
+     - 20 ns, 5 reg_clk cycles
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - About 120 x 80 um (1.5:1), confirmed by the first placement
+   * - Utilization
+     - 56%, standard cells, taps and macros over the core area
+   * - Contents
+     - 25,000 cells (about 4,000 um\ :sup:`2`) and two ``fakeram_256x64`` of 16.72 x 42.0 um
+       (1,404 um\ :sup:`2`)
+   * - Pins
+     - PIPE on the upper long edge facing the PHYs, ``txc``, ``rxc``, ``crd`` and ``csr`` on the
+       lower long edge
+   * - Routing
+     - M1 to M5, supply pins on M5
+
+The two replay SRAMs stand side by side in the left half, one mirrored, so that both pin edges face
+a shared channel of about 8 um. The channel holds the SRAM input registers and is fed by the
+transmit logic above and below the pair. The macro pins are on M4 and the partition routes no
+higher than M5, so no wire can cross a macro sideways, and the outline includes the channel. The
+receive path takes the right half. The CRC trees sit near the PIPE edge, with cell padding that
+keeps their local density below the partition average.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - About 515 x 130 um
+   * - Partitions
+     - Four, all R0, in a row along the upper (PHY) edge, plain channels of at most 8 um between
+       them
+   * - PIPE buffers
+     - A strip of rows above the partitions
+   * - Top logic
+     - A strip about 45 um high below the partitions
+   * - Reorder SRAMs
+     - Eight ``fakeregfile_128x64`` of 8.36 x 33.6 um in the middle of the strip under
+       ``u_port1`` and ``u_port2``, mirrored in pairs that share a pin channel
+   * - Core stream pins
+     - Lower edge
+   * - Routing
+     - M1 to M7, supply straps above M7
+
+The die width is four partitions of 120 um, three channels of 8 um and the margins. The height is
+the PIPE buffer strip, a partition height and the top logic strip. In the top logic strip,
+``rx_merge`` and the reorder write registers sit above the SRAMs, ``reorder_release`` and
+``rx_egress`` below them, and ``tx_ingress``, ``tx_sequencer`` and ``tx_spray`` are spread under all
+four partitions.
+
+Power grid
+----------
+
+Static IR drop is limited to 3% per rail over both levels. Because the drops of the two levels add,
+the limit is shared as 1% inside the partition and 2% at the top. The analysis takes 4 mW for each
+256x64 macro and 5 mW for each 128x64 macro. The partition grid has M1 rails, M2 followpins and
+straps on M3 and M5. The top adds straps on M6 and M7 and straps above M7, which are the block's
+supply pins.
+
+Clock trees
+-----------
+
+``pclk`` and ``core_clk`` insertion delay is at most 600 ps from the top pin, with 100 ps of skew,
+measured flat across both levels. The top's ``core_clk`` tree is balanced to the partitions'
+internal ``core_clk`` latency from their timing views, so the boundary registers on both sides see
+the same arrival. Both macros need 50 ps of hold on every input at every corner. To keep hold buffers
+within budget, each macro's clock pin is taken from a point of the tree that arrives about 50 ps
+ahead of its input registers, and those registers sit beside the macro's pin edge. Clock wires use a
+non-default rule at the roots, on M4 and M5 in the partition and on M5 to M7 at the top.
+
+Scan
+----
+
+Flip-flops are replaced by SDFH scan flops after floorplanning and stitched by location after
+global placement. Each chain holds the registers of one clock tree at one level and starts and ends
+at that level's scan ports, so no chain crosses a level boundary or a tree. No chain ends on the
+first stage of a synchronizer. Clock gates use ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top scan port index
+   * - ``fte_top``
+     - core_clk tree, reg_clk tree
+     - 0 and 1
+   * - ``fte_port`` (port N)
+     - pclk tree, core_clk tree, reg_clk tree
+     - 2 + 3N, 3 + 3N and 4 + 3N
+
+Functional paths across the level boundary are timed for hold in shift mode, because the SDFH hold
+arc on D does not depend on the scan enable. Their hold buffers are recorded as their own class.
+
+Timing constraints
+------------------
+
+Each level has one SDC for each mode, arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Constraint
+     - Value
+   * - Setup and hold uncertainty
+     - 30 ps and 8 ps, every clock in every mode
+   * - Corners
+     - Setup and hold at SS, 0.63 V, 100 C, hold also at FF
+   * - OCV
+     - 5%
+   * - PIPE ports
+     - 400 ps input and output delay on ``pclkN``
+   * - Core streams (``tlp_``)
+     - 450 ps input delay and 500 ps output delay on ``core_clk``
+   * - Register port (``csr_``)
+     - 2.0 ns input and output delay on ``reg_clk``
+   * - Crossings
+     - ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``
+   * - Hold buffers
+     - Under 8% of standard-cell area at each level
+   * - SLVT cells
+     - At most 35% of cells
+
+Port budgets count from the mean clock arrival at the registers. Every Gray pointer bit, every
+two-flop synchronizer input, and the FIFO storage and handshake data read across a clock boundary
+are bounded at 1.0 ns, the shortest period of the clocks. The bits of a Gray pointer then change in
+the order they were written, and the data settle before their pointer or request passes the first
+synchronizer flop. Each such constraint carries its reason as a comment. No clock group or blanket
+false path is used. Every partition boundary path has a register on at least one side and little
+logic on the other, and flat timing checks the paths across the boundary in both modes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - Replay buffer
+     - ``fakeram_256x64`` (1RW)
+     - 2 per partition
+     - 16.72 x 42.0
+     - ``sram_1rw_256x64``
+   * - Reorder buffer
+     - ``fakeregfile_128x64`` (1R1W, both ports on core_clk)
+     - 8 at the top
+     - 8.36 x 33.6
+     - ``sram_2p_128x64``
+
+The kit's Liberty for both macros has only a typical view. A 10% derate is applied, and every SRAM
+timing and power figure that rests on these models is an estimate. The behavioural models are
+written for the project with the LEF's pins, because the kit's models have other ports or merge
+writes. The reorder macros' write mask is tied high.

@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(abspath build/flow)
+FLOW_THREADS ?= 4
+
+# The platform sets DONT_USE_CELLS, so the list goes on make's command line.
+# DFFHQx4 has no scan twin, and the scan swap maps only DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(FLOW_DIR)/$(1) \
+	RESULTS_DIR=$(FLOW_DIR)/$(1) \
+	LOG_DIR=$(FLOW_DIR)/$(1)/logs \
+	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports \
+	OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_ARGS)
+
+# a stage of the own flow: level, script, log name, extra settings
+stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(4) \
+	&& scripts/flow_log_check.sh $(FLOW_DIR)/$(1)/logs/$(3).log
+
+FLOW_SCRIPTS := flow/scripts/load.tcl
+
+# synthesis
+$(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk flow/%/flow.sdc flow/%/func.sdc $(wildcard rtl/*.sv rtl/lib/*.sv)
+	$(call orfs,$*) $@
+
+# partition
+$(FLOW_DIR)/fte_port/2_1_floorplan.odb: $(FLOW_DIR)/fte_port/1_2_yosys.v flow/scripts/floorplan_port.tcl flow/fte_port/pins.tcl $(FLOW_SCRIPTS)
+	$(call stage,fte_port,flow/scripts/floorplan_port.tcl,floorplan_port)
+
+$(FLOW_DIR)/fte_port/2_3_pdn.odb: $(FLOW_DIR)/fte_port/2_2_scan_swap.odb flow/scripts/pdn_port.tcl
+	$(call stage,fte_port,flow/scripts/pdn_port.tcl,pdn_port)
+
+# top
+$(FLOW_DIR)/fte_top/2_1_floorplan.odb: $(FLOW_DIR)/fte_top/1_2_yosys.v flow/scripts/floorplan_top.tcl flow/fte_top/pins.tcl $(FLOW_SCRIPTS) \
+		$(FLOW_DIR)/fte_port/fte_port.lef $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
+	$(call stage,fte_top,flow/scripts/floorplan_top.tcl,floorplan_top)
+
+$(FLOW_DIR)/fte_top/2_3_pdn.odb: $(FLOW_DIR)/fte_top/2_2_scan_swap.odb flow/scripts/pdn_top.tcl
+	$(call stage,fte_top,flow/scripts/pdn_top.tcl,pdn_top)
+
+# stages shared by both levels
+$(FLOW_DIR)/%/2_2_scan_swap.odb: $(FLOW_DIR)/%/2_1_floorplan.odb flow/scripts/scan_swap.tcl
+	$(call stage,$*,flow/scripts/scan_swap.tcl,scan_swap)
+
+$(FLOW_DIR)/%/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/%/2_3_pdn.odb flow/scripts/place_skip_io.tcl
+	$(call stage,$*,flow/scripts/place_skip_io.tcl,place_skip_io)
+
+$(FLOW_DIR)/%/3_2_scan_stitch.odb: $(FLOW_DIR)/%/3_1_place_gp_skip_io.odb flow/scripts/scan_stitch.tcl
+	$(call stage,$*,flow/scripts/scan_stitch.tcl,scan_stitch)
+
+$(FLOW_DIR)/%/3_3_place_gp.odb: $(FLOW_DIR)/%/3_2_scan_stitch.odb flow/scripts/place_global.tcl
+	$(call stage,$*,flow/scripts/place_global.tcl,place_global)
+
+$(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl
+	$(call stage,$*,flow/scripts/place.tcl,place)
+
+# partition views for the top, one corner in each session
+$(FLOW_DIR)/fte_port/fte_port_%.lib: $(FLOW_DIR)/fte_port/3_place.odb flow/scripts/write_views.tcl
+	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_$*,VIEW_CORNER=$*)
+
+$(FLOW_DIR)/fte_port/fte_port.lef: $(FLOW_DIR)/fte_port/fte_port_slow.lib
+
+.PHONY: flow-synth-port flow-floorplan-port flow-place-port flow-views-port flow-check-port
+flow-synth-port: $(FLOW_DIR)/fte_port/1_2_yosys.v
+flow-floorplan-port: $(FLOW_DIR)/fte_port/2_3_pdn.odb
+flow-place-port: $(FLOW_DIR)/fte_port/3_place.odb
+flow-views-port: $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
+flow-check-port: $(FLOW_DIR)/fte_port/3_place.odb
+	$(call stage,fte_port,flow/scripts/check_constraints.tcl,check_constraints_3_place,CHECK_DB=3_place.odb)
+	$(call stage,fte_port,scripts/check_floorplan.tcl,check_floorplan_3_place,CHECK_DB=3_place.odb)
+
+.PHONY: flow-synth-top flow-floorplan-top flow-place-top flow-check-top
+flow-synth-top: $(FLOW_DIR)/fte_top/1_2_yosys.v
+flow-floorplan-top: $(FLOW_DIR)/fte_top/2_3_pdn.odb
+flow-place-top: $(FLOW_DIR)/fte_top/3_place.odb
+flow-check-top: $(FLOW_DIR)/fte_top/3_place.odb
+	$(call stage,fte_top,flow/scripts/check_constraints.tcl,check_constraints_3_place,CHECK_DB=3_place.odb)
+	$(call stage,fte_top,scripts/check_floorplan.tcl,check_floorplan_3_place,CHECK_DB=3_place.odb)
+
+# continuous integration: the partition through global placement
+.PHONY: flow-ci
+flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
+	$(call stage,fte_port,flow/scripts/check_constraints.tcl,check_constraints_3_3_place_gp,CHECK_DB=3_3_place_gp.odb)
+	$(call stage,fte_port,scripts/check_floorplan.tcl,check_floorplan_3_3_place_gp,CHECK_DB=3_3_place_gp.odb)

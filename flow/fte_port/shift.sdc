@@ -1,0 +1,61 @@
+source /opt/signoff/sdc.tcl
+
+# scan clock
+# The top switches every functional clock root to scan_clk, so in shift mode the
+# partition's three clock pins carry that one clock.
+create_clock -name scan_clk -period 10000 [get_ports {pclk core_clk reg_clk}]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the replay macros have only a typical view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# shift
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+if {![info exists timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# scan ports
+# the top's 2 ns budget plus its wiring to the partition edge
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 2500 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 2500 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# functional ports
+# They still toggle while the chains shift, so they keep their functional
+# budgets against scan_clk and their hold checks.
+set functional_inputs [get_ports -filter "direction == input" {pipe_* txc_* crd_* csr_*}]
+set functional_outputs [get_ports -filter "direction == output" {pipe_* txc_* rxc_* crd_* csr_* link_up_core}]
+set_input_delay {*}$scan_outside -max 450 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set_output_delay {*}$scan_outside -max 600 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# gray pointers and single-bit synchronizers
+# The bounds of the functional mode stay, since the wires are the same, and a
+# first stage still samples a signal that shift mode does not hold stable.
+set gray_first_stages [get_pins *_gray_sync*.stage1*/D]
+set_max_delay 800 -ignore_clock_latency -to $gray_first_stages
+set_false_path -hold -to $gray_first_stages
+
+set bit_first_stages [get_pins -filter "full_name !~ *_gray_sync*" *_sync*.stage1*/D]
+set_max_delay 1000 -ignore_clock_latency -to $bit_first_stages
+set_false_path -hold -to $bit_first_stages
+
+# reset inputs
+set_input_delay 0 -clock scan_clk [get_ports rst_*_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*_n]
+set_false_path -hold -from [get_ports rst_*_n]

@@ -1,0 +1,47 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR ?= $(PROJECT_DIR)/build/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = fte_top
+export DESIGN_NICKNAME = fte_top
+
+# sources, with the partition as a hard macro
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/fte_pkg.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
+                        $(filter-out $(PROJECT_DIR)/rtl/fte_pkg.sv, $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/flow/fte_top/flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = fte_port
+
+# reorder buffer macros and the partition's views
+export PORT_VIEWS = $(FLOW_DIR)/fte_port
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS)/fte_port.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# corners of the own stages
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/fte_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/fte_port_fast.lib
+
+# floorplan
+export TOP_CHANNEL = 8.0
+export TOP_PIPE_STRIP = 4.32
+export TOP_LOGIC_STRIP = 45.36
+export REORDER_CHANNEL = 8.0
+export MACRO_HALO = 1.08
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan, the top's own chains; the others pass straight to the partitions
+export SCAN_CHAINS = core_clk reg_clk
+
+# placement
+export PLACE_DENSITY = 0.55
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*

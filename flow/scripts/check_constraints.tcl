@@ -1,0 +1,41 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+read_libraries
+read_db $::env(RESULTS_DIR)/$::env(CHECK_DB)
+set failures 0
+
+# the sign-off modes hold scan_en and test_mode, so no endpoint may be left open
+set mode $::env(CHECK_MODE)
+read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/$mode.sdc
+if {$mode ne "flow" && ![check_setup -verbose]} {
+  puts "FAIL: $mode mode has unconstrained endpoints or unclocked registers"
+  incr failures
+}
+
+# supplies: every instance on VDD and VSS, and each net joined to the grid
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "FAIL: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr failures
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "FAIL: $net: $message"
+    incr failures
+  }
+}
+
+# legal placement of cells and macros
+if {[catch {check_placement -verbose} message]} {
+  puts "FAIL: $message"
+  incr failures
+}
+
+if {$failures} {
+  exit 1
+}
+puts "check_constraints $mode: pass"

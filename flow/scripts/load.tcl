@@ -1,0 +1,78 @@
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+proc read_libraries {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/flow.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # the platform's clock wire estimate is M2-like; the trees are routed on M5
+  set_wire_rc -clock -layer M5
+}
+
+proc open_netlist {} {
+  read_libraries
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach file $::env(ADDITIONAL_LEFS) {
+    read_lef $file
+  }
+  read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+  link_design $::env(DESIGN_NAME)
+  read_constraints
+}
+
+proc open_database {name} {
+  read_libraries
+  read_db $::env(RESULTS_DIR)/$name
+  read_constraints
+}
+
+proc save_database {name} {
+  write_db $::env(RESULTS_DIR)/$name
+  puts "saved $::env(RESULTS_DIR)/$name"
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# rounds down to a multiple of step, both in microns
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc masters_of_class {class} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq $class && [$master getName] ni $names} {
+      lappend names [$master getName]
+    }
+  }
+  return $names
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}

@@ -1,0 +1,758 @@
+-- link protocol between two engines: engine 0 sends cells of one pair,
+-- engine 1 reorders and returns acks and heads; pair sequences do not
+-- wrap within one session, link sequences do
+
+const
+  LINKS: 2;
+  LSEQ_M: 4;
+  RWIN: 2;
+  PSEQ_M: 8;
+  PWIN: 2;
+  CELLS: 3;
+  CHAN: 2;
+  CHAN_BACK: 1;
+  EPOCHS: 4;
+  INCS: 4;
+  CORE_RESETS: 1;
+  LINK_DOWNS: 1;
+  FAULTS: 2;
+  TX: 0;
+  RX: 1;
+
+type
+  engine_t: 0..1;
+  link_t: scalarset(LINKS);
+  lseq_t: 0..LSEQ_M-1;
+  pseq_t: 0..PSEQ_M-1;
+  count_t: 0..RWIN;
+  epoch_t: 0..EPOCHS-1;
+  inc_t: 0..INCS-1;
+  slot_t: 0..PWIN-1;
+  ring_t: 0..RWIN-1;
+  fill_t: 0..CHAN;
+  index_t: 0..CHAN-1;
+
+  cell_t: record
+    pseq: pseq_t;
+    epoch: epoch_t;
+    inc: inc_t;
+  end;
+
+  kind_t: enum { CELL, HDR, INIT, TAIL };
+
+  beat_t: record
+    kind: kind_t;
+    bad: boolean;
+    epoch: epoch_t;
+    lseq: lseq_t;
+    cell: cell_t;
+    value: pseq_t;
+    tr: boolean;
+    ack: boolean;
+    ev: boolean;
+    id: boolean;
+    echo: boolean;
+    up: boolean;
+    ackv: boolean;
+    nak: boolean;
+    ackseq: lseq_t;
+    headv: boolean;
+    head: pseq_t;
+  end;
+
+  chan_t: record
+    fill: fill_t;
+    beat: array[index_t] of beat_t;
+  end;
+
+  state_t: enum { LINK_DOWN, LINK_INIT, LINK_UP };
+
+  port_t: record
+    state: state_t;
+    my_id: boolean;
+    peer_id: boolean;
+    init_rx: boolean;
+    init_ack_rx: boolean;
+    init_ack_sent: boolean;
+    reply: boolean;
+    fifo_valid: boolean;
+    fifo: cell_t;
+    tx_seq: lseq_t;
+    una: lseq_t;
+    unacked: count_t;
+    ring: array[ring_t] of cell_t;
+    replay: boolean;
+    replay_off: count_t;
+    expect: lseq_t;
+    nak_sent: boolean;
+    ack_pend: boolean;
+    nak_pend: boolean;
+  end;
+
+  engine_rec: record
+    epoch: epoch_t;
+    ev: boolean;
+    echo: array[link_t] of boolean;
+    next_seq: pseq_t;
+    peer_head: pseq_t;
+    inc: inc_t;
+    tail_pend: boolean;
+    head: pseq_t;
+    tail: pseq_t;
+    slot_valid: array[slot_t] of boolean;
+    slot: array[slot_t] of cell_t;
+    bound_valid: boolean;
+    bound: inc_t;
+  end;
+
+var
+  eng: array[engine_t] of engine_rec;
+  port: array[engine_t] of array[link_t] of port_t;
+  chan: array[engine_t] of array[link_t] of chan_t;
+  core_resets: 0..CORE_RESETS;
+  link_downs: 0..LINK_DOWNS;
+  faults: 0..FAULTS;
+
+-- modular helpers
+
+function pdiff(a: pseq_t; b: pseq_t): pseq_t;
+begin
+  return (a + PSEQ_M - b) % PSEQ_M;
+end;
+
+function ldiff(a: lseq_t; b: lseq_t): lseq_t;
+begin
+  return (a + LSEQ_M - b) % LSEQ_M;
+end;
+
+function after(a: pseq_t; b: pseq_t): boolean;
+begin
+  return pdiff(a, b) > 0 & pdiff(a, b) < PSEQ_M / 2;
+end;
+
+-- channels
+
+function room(e: engine_t; k: link_t): boolean;
+begin
+  return chan[e][k].fill < (e = TX ? CHAN : CHAN_BACK);
+end;
+
+procedure push(e: engine_t; k: link_t; b: beat_t);
+begin
+  assert room(e, k) "push to a full channel";
+  chan[e][k].beat[chan[e][k].fill] := b;
+  chan[e][k].fill := chan[e][k].fill + 1;
+end;
+
+procedure remove(e: engine_t; k: link_t; i: index_t);
+begin
+  for j: index_t do
+    if j >= i & j + 1 < chan[e][k].fill then
+      chan[e][k].beat[j] := chan[e][k].beat[j + 1];
+    endif;
+  endfor;
+  chan[e][k].fill := chan[e][k].fill - 1;
+  undefine chan[e][k].beat[chan[e][k].fill];
+end;
+
+procedure flush(e: engine_t; k: link_t);
+begin
+  chan[e][k].fill := 0;
+  undefine chan[e][k].beat;
+end;
+
+function blank(kind: kind_t; epoch: epoch_t): beat_t;
+var b: beat_t;
+begin
+  undefine b;
+  b.kind := kind;
+  b.bad := false;
+  b.epoch := epoch;
+  b.ackv := false;
+  b.headv := false;
+  return b;
+end;
+
+-- port state
+
+procedure empty_ring(e: engine_t; k: link_t);
+begin
+  port[e][k].unacked := 0;
+  port[e][k].replay := false;
+  undefine port[e][k].replay_off;
+  undefine port[e][k].ring;
+  if e = TX & eng[e].next_seq != eng[e].peer_head then
+    eng[e].tail_pend := true;
+  endif;
+end;
+
+procedure enter_init(e: engine_t; k: link_t);
+begin
+  alias p: port[e][k] do
+    p.state := LINK_INIT;
+    undefine p.reply;
+    p.my_id := !p.my_id;
+    p.init_rx := false;
+    undefine p.peer_id;
+    p.init_ack_rx := false;
+    p.init_ack_sent := false;
+    undefine p.tx_seq;
+    undefine p.una;
+    undefine p.expect;
+    undefine p.nak_sent;
+    p.ack_pend := false;
+    p.nak_pend := false;
+  endalias;
+  empty_ring(e, k);
+end;
+
+procedure go_up(e: engine_t; k: link_t);
+begin
+  alias p: port[e][k] do
+    p.state := LINK_UP;
+    p.reply := false;
+    undefine p.init_rx;
+    undefine p.init_ack_rx;
+    undefine p.init_ack_sent;
+    p.tx_seq := 0;
+    p.una := 0;
+    p.expect := 0;
+    p.nak_sent := false;
+  endalias;
+end;
+
+-- engine pair state and epoch
+
+procedure set_epoch(e: engine_t; v: epoch_t);
+begin
+  eng[e].epoch := v;
+  eng[e].ev := true;
+  for k: link_t do
+    eng[e].echo[k] := false;
+  endfor;
+end;
+
+procedure clear_pairs(e: engine_t);
+begin
+  alias n: eng[e] do
+    n.next_seq := 0;
+    n.peer_head := 0;
+    n.tail_pend := false;
+    n.inc := (n.inc + 1) % INCS;
+    n.head := 0;
+    n.tail := 0;
+    for s: slot_t do
+      n.slot_valid[s] := false;
+    endfor;
+    undefine n.slot;
+    n.bound_valid := false;
+    undefine n.bound;
+  endalias;
+end;
+
+procedure epoch_event(e: engine_t; k: link_t; b: beat_t; answer: boolean);
+begin
+  alias n: eng[e] do
+    if b.tr then
+      if !n.ev then
+        if answer then
+          set_epoch(e, (n.epoch + 1) % EPOCHS);
+        endif;
+      elsif n.echo[k] then
+        set_epoch(e, (n.epoch + 1) % EPOCHS);
+        clear_pairs(e);
+      endif;
+    elsif b.ev then
+      if !n.ev & answer then
+        set_epoch(e, b.epoch);
+      endif;
+    else
+      error "init without tr or epoch_valid";
+    endif;
+    if b.ev & n.ev & b.epoch = n.epoch then
+      n.echo[k] := true;
+    endif;
+  endalias;
+end;
+
+-- receive side
+
+procedure take_piggyback(e: engine_t; k: link_t; b: beat_t);
+var d: lseq_t;
+var freed: count_t;
+begin
+  alias p: port[e][k]; n: eng[e] do
+    if n.ev & b.epoch = n.epoch then
+      n.echo[k] := true;
+    endif;
+
+    if b.ackv then
+      d := ldiff(b.ackseq, p.una);
+      if d < p.unacked then
+        freed := d + 1;
+        for i: ring_t do
+          if i < freed then
+            undefine p.ring[(p.una + i) % RWIN];
+          endif;
+        endfor;
+        p.una := (p.una + freed) % LSEQ_M;
+        p.unacked := p.unacked - freed;
+        if p.replay then
+          if p.replay_off > freed then
+            p.replay_off := p.replay_off - freed;
+          else
+            p.replay_off := 0;
+          endif;
+        endif;
+      elsif !b.nak then
+        assert d >= LSEQ_M / 2 "ack of a cell never sent";
+      endif;
+      if b.nak & p.unacked > 0 then
+        p.replay := true;
+        p.replay_off := 0;
+      endif;
+      if p.unacked = 0 | (p.replay & p.replay_off = p.unacked) then
+        p.replay := false;
+        undefine p.replay_off;
+      endif;
+    endif;
+
+    if e = TX & b.headv & n.ev & b.epoch = n.epoch then
+      if pdiff(b.head, n.peer_head) > 0 & pdiff(b.head, n.peer_head) <= pdiff(n.next_seq, n.peer_head) then
+        n.peer_head := b.head;
+      endif;
+      if n.peer_head = n.next_seq then
+        n.tail_pend := false;
+      endif;
+    endif;
+  endalias;
+end;
+
+procedure write_reorder(e: engine_t; b: beat_t);
+var s: slot_t;
+begin
+  alias n: eng[e] do
+    assert e = RX "cell at the sending engine";
+    s := b.cell.pseq % PWIN;
+    if n.ev & b.epoch = n.epoch & pdiff(b.cell.pseq, n.head) < PWIN & !n.slot_valid[s] then
+      if n.bound_valid then
+        assert b.cell.inc = n.bound "cell of another sender session accepted";
+      else
+        n.bound_valid := true;
+        n.bound := b.cell.inc;
+      endif;
+      n.slot_valid[s] := true;
+      n.slot[s] := b.cell;
+    endif;
+  endalias;
+end;
+
+procedure take_tail(e: engine_t; b: beat_t);
+begin
+  alias n: eng[e] do
+    if n.ev & b.epoch = n.epoch & after(b.value, n.head) then
+      if !after(n.tail, n.head) | after(b.value, n.tail) then
+        n.tail := b.value;
+      endif;
+    endif;
+  endalias;
+end;
+
+procedure receive(e: engine_t; k: link_t; b: beat_t);
+var d: lseq_t;
+var answer: boolean;
+begin
+  alias p: port[e][k] do
+    switch p.state
+    case LINK_DOWN:
+      error "beat received while down";
+
+    case LINK_INIT:
+      if !b.bad & b.kind = INIT then
+        if !p.init_rx | p.peer_id != b.id then
+          p.init_rx := true;
+          p.peer_id := b.id;
+          p.init_ack_sent := false;
+        endif;
+        answer := b.ack & b.echo = p.my_id;
+        if answer then
+          p.init_ack_rx := true;
+        endif;
+        epoch_event(e, k, b, answer);
+        if p.init_ack_rx & p.init_ack_sent then
+          go_up(e, k);
+        endif;
+      endif;
+
+    case LINK_UP:
+      switch b.kind
+      case INIT:
+        if b.id != p.peer_id then
+          enter_init(e, k);
+          p.init_rx := true;
+          p.peer_id := b.id;
+          epoch_event(e, k, b, false);
+        elsif !b.up then
+          p.reply := true;
+        endif;
+
+      case CELL:
+        if b.bad then
+          if !p.nak_sent then
+            p.nak_pend := true;
+            p.nak_sent := true;
+          endif;
+        else
+          d := ldiff(b.lseq, p.expect);
+          if d = 0 then
+            p.expect := (p.expect + 1) % LSEQ_M;
+            p.ack_pend := true;
+            p.nak_pend := false;
+            p.nak_sent := false;
+            write_reorder(e, b);
+          elsif d < LSEQ_M / 2 then
+            if !p.nak_sent then
+              p.nak_pend := true;
+              p.nak_sent := true;
+            endif;
+          else
+            p.ack_pend := true;
+          endif;
+          take_piggyback(e, k, b);
+        endif;
+
+      case HDR:
+        if !b.bad then
+          take_piggyback(e, k, b);
+        endif;
+
+      case TAIL:
+        if !b.bad then
+          take_piggyback(e, k, b);
+          take_tail(e, b);
+        endif;
+      endswitch;
+    endswitch;
+  endalias;
+end;
+
+-- transmit side
+
+procedure add_piggyback(e: engine_t; k: link_t; var b: beat_t);
+begin
+  alias p: port[e][k] do
+    if p.ack_pend | p.nak_pend then
+      b.ackv := true;
+      b.nak := p.nak_pend;
+      b.ackseq := (p.expect + LSEQ_M - 1) % LSEQ_M;
+      p.ack_pend := false;
+      p.nak_pend := false;
+    endif;
+    if e = RX & eng[e].ev then
+      b.headv := true;
+      b.head := eng[e].head;
+    endif;
+  endalias;
+end;
+
+function cell_ready(e: engine_t; k: link_t): boolean;
+begin
+  return port[e][k].replay | (port[e][k].fifo_valid & port[e][k].unacked < RWIN);
+end;
+
+function cell_beat(c: cell_t; lseq: lseq_t): beat_t;
+var b: beat_t;
+begin
+  b := blank(CELL, c.epoch);
+  b.lseq := lseq;
+  b.cell := c;
+  return b;
+end;
+
+ruleset e: engine_t; k: link_t do
+
+  rule "send cell"
+    port[e][k].state = LINK_UP & !port[e][k].replay & port[e][k].fifo_valid &
+    port[e][k].fifo.epoch = eng[e].epoch & port[e][k].unacked < RWIN & room(e, k)
+  ==>
+  var b: beat_t;
+  begin
+    alias p: port[e][k] do
+      b := cell_beat(p.fifo, p.tx_seq);
+      add_piggyback(e, k, b);
+      push(e, k, b);
+      p.ring[p.tx_seq % RWIN] := p.fifo;
+      p.tx_seq := (p.tx_seq + 1) % LSEQ_M;
+      p.unacked := p.unacked + 1;
+      p.fifo_valid := false;
+      undefine p.fifo;
+    endalias;
+  end;
+
+  rule "drop cell of another epoch"
+    port[e][k].state = LINK_UP & port[e][k].fifo_valid & port[e][k].fifo.epoch != eng[e].epoch
+  ==>
+  begin
+    port[e][k].fifo_valid := false;
+    undefine port[e][k].fifo;
+  end;
+
+  rule "replay cell"
+    port[e][k].state = LINK_UP & port[e][k].replay & room(e, k)
+  ==>
+  var b: beat_t;
+  begin
+    alias p: port[e][k] do
+      b := cell_beat(p.ring[(p.una + p.replay_off) % RWIN], (p.una + p.replay_off) % LSEQ_M);
+      add_piggyback(e, k, b);
+      push(e, k, b);
+      p.replay_off := p.replay_off + 1;
+      if p.replay_off = p.unacked then
+        p.replay := false;
+        undefine p.replay_off;
+      endif;
+    endalias;
+  end;
+
+  rule "replay timeout"
+    port[e][k].state = LINK_UP & port[e][k].unacked > 0 & !port[e][k].replay &
+    chan[e][k].fill = 0 & chan[1 - e][k].fill = 0 &
+    !port[1 - e][k].ack_pend & !port[1 - e][k].nak_pend
+  ==>
+  begin
+    port[e][k].replay := true;
+    port[e][k].replay_off := 0;
+  end;
+
+  rule "send header only"
+    port[e][k].state = LINK_UP & !cell_ready(e, k) & room(e, k) &
+    (port[e][k].ack_pend | port[e][k].nak_pend | (e = RX & eng[e].ev & chan[e][k].fill = 0))
+  ==>
+  var b: beat_t;
+  begin
+    b := blank(HDR, eng[e].epoch);
+    add_piggyback(e, k, b);
+    push(e, k, b);
+  end;
+
+  rule "send tail"
+    e = TX & port[e][k].state = LINK_UP & eng[e].tail_pend & chan[e][k].fill = 0
+  ==>
+  var b: beat_t;
+  begin
+    b := blank(TAIL, eng[e].epoch);
+    b.value := eng[e].next_seq;
+    add_piggyback(e, k, b);
+    push(e, k, b);
+  end;
+
+  rule "send init"
+    port[e][k].state = LINK_INIT & room(e, k)
+  ==>
+  var b: beat_t;
+  begin
+    alias p: port[e][k] do
+      b := blank(INIT, eng[e].epoch);
+      b.tr := !eng[e].ev;
+      b.ack := p.init_rx;
+      b.ev := eng[e].ev;
+      b.id := p.my_id;
+      b.up := false;
+      if p.init_rx then
+        b.echo := p.peer_id;
+      endif;
+      push(e, k, b);
+      if p.init_rx then
+        p.init_ack_sent := true;
+      endif;
+      if p.init_ack_rx & p.init_ack_sent then
+        go_up(e, k);
+      endif;
+    endalias;
+  end;
+
+  rule "send init reply"
+    port[e][k].state = LINK_UP & port[e][k].reply & room(e, k)
+  ==>
+  var b: beat_t;
+  begin
+    alias p: port[e][k] do
+      b := blank(INIT, eng[e].epoch);
+      b.tr := !eng[e].ev;
+      b.ack := true;
+      b.ev := eng[e].ev;
+      b.id := p.my_id;
+      b.echo := p.peer_id;
+      b.up := true;
+      push(e, k, b);
+      p.reply := false;
+    endalias;
+  end;
+
+  rule "receive"
+    chan[1 - e][k].fill > 0
+  ==>
+  var b: beat_t;
+  begin
+    b := chan[1 - e][k].beat[0];
+    remove(1 - e, k, 0);
+    receive(e, k, b);
+  end;
+
+  rule "stamp cell"
+    e = TX & port[e][k].state = LINK_UP & !port[e][k].fifo_valid &
+    eng[e].next_seq < CELLS & pdiff(eng[e].next_seq, eng[e].peer_head) < PWIN
+  ==>
+  begin
+    alias n: eng[e]; p: port[e][k] do
+      p.fifo_valid := true;
+      p.fifo.pseq := n.next_seq;
+      p.fifo.epoch := n.epoch;
+      p.fifo.inc := n.inc;
+      n.next_seq := n.next_seq + 1;
+    endalias;
+  end;
+
+  rule "lose beat"
+    chan[e][k].fill > 0 & faults < FAULTS
+  ==>
+  begin
+    faults := faults + 1;
+    remove(e, k, 0);
+  end;
+
+  rule "receive corrupted cell"
+    chan[1 - e][k].fill > 0 & chan[1 - e][k].beat[0].kind = CELL & faults < FAULTS
+  ==>
+  var b: beat_t;
+  begin
+    faults := faults + 1;
+    b := blank(CELL, 0);
+    b.bad := true;
+    remove(1 - e, k, 0);
+    receive(e, k, b);
+  end;
+
+endruleset;
+
+-- reorder release and timeout
+
+rule "release"
+  eng[RX].slot_valid[eng[RX].head % PWIN]
+==>
+begin
+  alias n: eng[RX]; c: eng[RX].slot[eng[RX].head % PWIN] do
+    assert c.pseq = n.head "cell released out of order";
+    assert n.bound_valid & c.inc = n.bound "released cell was not sent in this session";
+    n.slot_valid[n.head % PWIN] := false;
+    undefine c;
+    n.head := n.head + 1;
+  endalias;
+end;
+
+rule "reorder timeout"
+  !eng[RX].slot_valid[eng[RX].head % PWIN] &
+  (exists s: slot_t do eng[RX].slot_valid[s] endexists | after(eng[RX].tail, eng[RX].head))
+==>
+var skip: pseq_t;
+begin
+  alias n: eng[RX] do
+    skip := 0;
+    for d: slot_t do
+      if skip = 0 & d > 0 & n.slot_valid[(n.head + d) % PWIN] then
+        skip := d;
+      endif;
+    endfor;
+    if skip = 0 then
+      skip := pdiff(n.tail, n.head);
+    endif;
+    n.head := (n.head + skip) % PSEQ_M;
+  endalias;
+end;
+
+-- events
+
+ruleset e: engine_t do
+  rule "core reset"
+    core_resets < CORE_RESETS
+  ==>
+  begin
+    core_resets := core_resets + 1;
+    eng[e].epoch := 0;
+    eng[e].ev := false;
+    for k: link_t do
+      eng[e].echo[k] := false;
+    endfor;
+    clear_pairs(e);
+    eng[e].tail_pend := false;
+    for k: link_t do
+      port[e][k].fifo_valid := false;
+      undefine port[e][k].fifo;
+      if port[e][k].state != LINK_DOWN then
+        enter_init(e, k);
+      endif;
+    endfor;
+    eng[e].tail_pend := false;
+  end;
+endruleset;
+
+ruleset k: link_t do
+  rule "link down"
+    link_downs < LINK_DOWNS & port[TX][k].state != LINK_DOWN
+  ==>
+  begin
+    link_downs := link_downs + 1;
+    for e: engine_t do
+      flush(e, k);
+      enter_init(e, k);
+      port[e][k].state := LINK_DOWN;
+      undefine port[e][k].init_rx;
+      undefine port[e][k].init_ack_rx;
+      undefine port[e][k].init_ack_sent;
+    endfor;
+  end;
+
+  rule "link up"
+    port[TX][k].state = LINK_DOWN
+  ==>
+  begin
+    for e: engine_t do
+      enter_init(e, k);
+    endfor;
+  end;
+endruleset;
+
+startstate
+begin
+  core_resets := 0;
+  link_downs := 0;
+  faults := 0;
+  for e: engine_t do
+    undefine eng[e];
+    eng[e].epoch := 0;
+    eng[e].ev := true;
+    for k: link_t do
+      eng[e].echo[k] := true;
+    endfor;
+    eng[e].inc := INCS - 1;
+    clear_pairs(e);
+    eng[e].tail_pend := false;
+    for k: link_t do
+      undefine port[e][k];
+      port[e][k].fifo_valid := false;
+      port[e][k].unacked := 0;
+      port[e][k].replay := false;
+      port[e][k].ack_pend := false;
+      port[e][k].nak_pend := false;
+      port[e][k].my_id := false;
+      port[e][k].peer_id := false;
+      port[e][k].reply := false;
+      go_up(e, k);
+      flush(e, k);
+    endfor;
+  endfor;
+end;
+
+liveness "traffic completes"
+  eng[TX].ev & eng[RX].ev & eng[TX].epoch = eng[RX].epoch &
+  eng[TX].next_seq = CELLS & eng[TX].peer_head = CELLS & eng[RX].head = CELLS;

@@ -1,0 +1,51 @@
+module crc16_step #(
+  parameter int DATA_W = 128,
+  parameter int ZERO_W = 0
+) (
+  input  logic [15:0]       crc_in,
+  input  logic [DATA_W-1:0] data,
+  output logic [15:0]       crc_out
+);
+
+  localparam int IN_W = 16 + DATA_W;
+  localparam logic [15:0] POLY = 16'h1021;
+
+  typedef logic [IN_W-1:0] row_t;
+
+  // reference register, message most significant bit first, then ZERO_W zero bits
+  function automatic logic [15:0] serial(logic [15:0] crc, logic [DATA_W-1:0] message);
+    logic [15:0] state;
+    state = crc;
+    for (int i = DATA_W - 1; i >= 0; i--) begin
+      state = {state[14:0], 1'b0} ^ (POLY & {16{state[15] ^ message[i]}});
+    end
+    for (int i = 0; i < ZERO_W; i++) begin
+      state = {state[14:0], 1'b0} ^ (POLY & {16{state[15]}});
+    end
+    return state;
+  endfunction
+
+  // row i holds the inputs that feed output bit i
+  function automatic row_t [15:0] matrix();
+    row_t [15:0] rows;
+    row_t unit;
+    logic [15:0] column;
+    rows = '0;
+    for (int j = 0; j < IN_W; j++) begin
+      unit = '0;
+      unit[j] = 1'b1;
+      column = serial(unit[IN_W-1:DATA_W], unit[DATA_W-1:0]);
+      for (int i = 0; i < 16; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam row_t [15:0] ROWS = matrix();
+
+  for (genvar i = 0; i < 16; i++) begin : g_bit
+    assign crc_out[i] = ^({crc_in, data} & ROWS[i]);
+  end
+
+endmodule

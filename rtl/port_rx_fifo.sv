@@ -1,0 +1,193 @@
+module port_rx_fifo #(
+  parameter int DEPTH = fte_pkg::FIFO_DEPTH
+) (
+  // pclk side
+  input  logic                        pclk,
+  input  logic                        pclk_rst_n,    // synchronized, active low
+  input  logic                        wr_valid,
+  input  logic [fte_pkg::ENTRY_W-1:0] wr_data,
+  input  logic [fte_pkg::TAG_W-1:0]   wr_tag,
+  output logic                        wr_overflow,
+
+  // core side
+  input  logic                        core_clk,
+  input  logic                        core_rst_n,    // synchronized, active low
+  output logic                        rxc_valid,
+  output logic [fte_pkg::ENTRY_W-1:0] rxc_data,
+  output logic [fte_pkg::TAG_W-1:0]   rxc_tag
+);
+
+  import fte_pkg::ENTRY_W;
+  import fte_pkg::TAG_W;
+  import fte_pkg::gray_from_binary;
+
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(DEPTH - 1);
+
+  // reset handshake timing as in the transmit fifo
+  localparam logic [3:0] HOLD_CYCLES  = 4'd15;
+  localparam logic [3:0] CLEAR_CYCLES = 4'd6;
+
+  // storage, written from the pclk side
+  logic [ENTRY_W-1:0] entry_data [DEPTH];
+  logic [TAG_W-1:0]   entry_tag  [DEPTH];
+
+  // pclk side reset handshake
+  logic [3:0] pclk_hold;
+  logic       pclk_ready;
+  logic       pclk_run;
+  logic       pclk_clear;
+  logic       core_ready_pclk;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_hold  <= '0;
+      pclk_ready <= 1'b0;
+      pclk_run   <= 1'b0;
+    end else begin
+      if (pclk_hold != HOLD_CYCLES) begin
+        pclk_hold <= pclk_hold + 4'd1;
+      end
+      pclk_ready <= pclk_hold == HOLD_CYCLES;
+      pclk_run   <= pclk_ready & core_ready_pclk;
+    end
+  end
+
+  assign pclk_clear = !pclk_run && pclk_hold >= CLEAR_CYCLES;
+
+  // write pointer
+  logic [2:0]        write_count;
+  logic [2:0]        write_gray;
+  logic [2:0]        full_gray;
+  logic [SLOT_W-1:0] write_slot;
+  logic [2:0]        read_gray_pclk;
+  logic              pclk_full;
+  logic              write_accept;
+  logic [2:0]        write_count_next;
+
+  assign pclk_full        = read_gray_pclk == full_gray;
+  assign write_accept     = wr_valid && pclk_run && !pclk_full;
+  assign write_count_next = write_count + 3'd1;
+
+  // the pointer moves at the edge that writes the row, so each entry is published as written
+  always_ff @(posedge pclk) begin
+    if (pclk_clear) begin
+      write_count <= '0;
+      write_gray  <= '0;
+      full_gray   <= gray_from_binary(3'(-DEPTH));
+      write_slot  <= '0;
+    end else if (write_accept) begin
+      write_count <= write_count_next;
+      write_gray  <= gray_from_binary(write_count_next);
+      full_gray   <= gray_from_binary(write_count_next - 3'(DEPTH));
+      write_slot  <= write_slot == LAST_SLOT ? '0 : write_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (write_accept && write_slot == SLOT_W'(slot)) begin
+        entry_data[slot] <= wr_data;
+        entry_tag[slot]  <= wr_tag;
+      end
+    end
+  end
+
+  // writes while either side is out of service are dropped without a pulse
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      wr_overflow <= 1'b0;
+    end else begin
+      wr_overflow <= wr_valid && pclk_run && pclk_full;
+    end
+  end
+
+  // core side reset handshake
+  logic [3:0] core_hold;
+  logic       core_ready;
+  logic       core_run;
+  logic       core_clear;
+  logic       pclk_ready_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_hold  <= '0;
+      core_ready <= 1'b0;
+      core_run   <= 1'b0;
+    end else begin
+      if (core_hold != HOLD_CYCLES) begin
+        core_hold <= core_hold + 4'd1;
+      end
+      core_ready <= core_hold == HOLD_CYCLES;
+      core_run   <= core_ready & pclk_ready_core;
+    end
+  end
+
+  assign core_clear = !core_run && core_hold >= CLEAR_CYCLES;
+
+  // read pointer and output register
+  logic [2:0]        read_count;
+  logic [2:0]        read_gray;
+  logic [SLOT_W-1:0] read_slot;
+  logic [2:0]        write_gray_core;
+  logic [2:0]        read_count_next;
+  logic              entry_present;
+
+  assign read_count_next = read_count + 3'd1;
+  assign entry_present   = core_run && read_gray != write_gray_core;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      read_count <= '0;
+      read_gray  <= '0;
+      read_slot  <= '0;
+    end else if (entry_present) begin
+      read_count <= read_count_next;
+      read_gray  <= gray_from_binary(read_count_next);
+      read_slot  <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rxc_valid <= 1'b0;
+    end else begin
+      rxc_valid <= entry_present;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (entry_present) begin
+      rxc_data <= entry_data[read_slot];
+      rxc_tag  <= entry_tag[read_slot];
+    end
+  end
+
+  // crossings
+  sync_2ff u_pclk_ready_sync (
+    .clk (core_clk),
+    .d   (pclk_ready),
+    .q   (pclk_ready_core)
+  );
+
+  sync_2ff u_core_ready_sync (
+    .clk (pclk),
+    .d   (core_ready),
+    .q   (core_ready_pclk)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_pointer_sync
+    sync_2ff u_write_gray_sync (
+      .clk (core_clk),
+      .d   (write_gray[i]),
+      .q   (write_gray_core[i])
+    );
+
+    sync_2ff u_read_gray_sync (
+      .clk (pclk),
+      .d   (read_gray[i]),
+      .q   (read_gray_pclk[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,192 @@
+module port_tx_fifo #(
+  parameter int DEPTH = fte_pkg::FIFO_DEPTH
+) (
+  // core side
+  input  logic                        core_clk,
+  input  logic                        core_rst_n,    // synchronized, active low
+  input  logic                        txc_valid,
+  input  logic [fte_pkg::ENTRY_W-1:0] txc_data,
+  input  logic [fte_pkg::TAG_W-1:0]   txc_tag,
+  output logic [2:0]                  txc_level,
+  output logic                        txc_ready,
+
+  // pclk side
+  input  logic                        pclk,
+  input  logic                        pclk_rst_n,    // synchronized, active low
+  output logic                        rd_valid,
+  output logic [fte_pkg::ENTRY_W-1:0] rd_data,
+  output logic [fte_pkg::TAG_W-1:0]   rd_tag,
+  input  logic                        rd_pop
+);
+
+  import fte_pkg::ENTRY_W;
+  import fte_pkg::TAG_W;
+  import fte_pkg::gray_from_binary;
+  import fte_pkg::binary_from_gray;
+
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(DEPTH - 1);
+
+  // A side that leaves reset keeps its ready flag low for HOLD_CYCLES, long enough for the
+  // other side to see it, stop and clear its pointer, and for that pointer to cross back.
+  // Its own pointer is cleared only CLEAR_CYCLES after reset, once the other side has stopped
+  // reading it, so that a multi-bit jump of the pointer is never taken as an entry.
+  localparam logic [3:0] HOLD_CYCLES  = 4'd15;
+  localparam logic [3:0] CLEAR_CYCLES = 4'd6;
+
+  // storage, written from the core side
+  logic [ENTRY_W-1:0] entry_data [DEPTH];
+  logic [TAG_W-1:0]   entry_tag  [DEPTH];
+
+  // core side reset handshake
+  logic [3:0] core_hold;
+  logic       core_ready;
+  logic       core_run;
+  logic       core_clear;
+  logic       pclk_ready_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_hold  <= '0;
+      core_ready <= 1'b0;
+      core_run   <= 1'b0;
+    end else begin
+      if (core_hold != HOLD_CYCLES) begin
+        core_hold <= core_hold + 4'd1;
+      end
+      core_ready <= core_hold == HOLD_CYCLES;
+      core_run   <= core_ready & pclk_ready_core;
+    end
+  end
+
+  assign core_clear = !core_run && core_hold >= CLEAR_CYCLES;
+
+  // write pointer
+  logic [2:0]        write_count;
+  logic [2:0]        write_gray;
+  logic [2:0]        full_gray;
+  logic [SLOT_W-1:0] write_slot;
+  logic [2:0]        read_gray_core;
+  logic              core_full;
+  logic              core_open;
+  logic              write_accept;
+  logic [2:0]        write_count_next;
+
+  // full compares Gray codes directly, to keep the row enables short
+  assign core_full        = read_gray_core == full_gray;
+  assign core_open        = core_run && !core_full;
+  assign write_accept     = txc_valid && core_open;
+  assign write_count_next = write_count + 3'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      write_count <= '0;
+      write_gray  <= '0;
+      full_gray   <= gray_from_binary(3'(-DEPTH));
+      write_slot  <= '0;
+    end else if (write_accept) begin
+      write_count <= write_count_next;
+      write_gray  <= gray_from_binary(write_count_next);
+      full_gray   <= gray_from_binary(write_count_next - 3'(DEPTH));
+      write_slot  <= write_slot == LAST_SLOT ? '0 : write_slot + 1'b1;
+    end
+  end
+
+  // The open row takes txc_data in every cycle, so the inputs need no staging register.
+  // The row is unpublished until the write pointer passes it, so writes without txc_valid
+  // are never read.
+  always_ff @(posedge core_clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (core_open && write_slot == SLOT_W'(slot)) begin
+        entry_data[slot] <= txc_data;
+        entry_tag[slot]  <= txc_tag;
+      end
+    end
+  end
+
+  // level, including a write at the same edge
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !core_run) begin
+      txc_level <= '0;
+    end else begin
+      txc_level <= write_count + 3'(write_accept) - binary_from_gray(read_gray_core);
+    end
+  end
+
+  assign txc_ready = core_run;
+
+  // pclk side reset handshake
+  logic [3:0] pclk_hold;
+  logic       pclk_ready;
+  logic       pclk_run;
+  logic       pclk_clear;
+  logic       core_ready_pclk;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_hold  <= '0;
+      pclk_ready <= 1'b0;
+      pclk_run   <= 1'b0;
+    end else begin
+      if (pclk_hold != HOLD_CYCLES) begin
+        pclk_hold <= pclk_hold + 4'd1;
+      end
+      pclk_ready <= pclk_hold == HOLD_CYCLES;
+      pclk_run   <= pclk_ready & core_ready_pclk;
+    end
+  end
+
+  assign pclk_clear = !pclk_run && pclk_hold >= CLEAR_CYCLES;
+
+  // read pointer
+  logic [2:0]        read_count;
+  logic [2:0]        read_gray;
+  logic [SLOT_W-1:0] read_slot;
+  logic [2:0]        write_gray_pclk;
+  logic [2:0]        read_count_next;
+
+  assign read_count_next = read_count + 3'd1;
+  assign rd_valid        = pclk_run && read_gray != write_gray_pclk;
+  assign rd_data         = entry_data[read_slot];
+  assign rd_tag          = entry_tag[read_slot];
+
+  always_ff @(posedge pclk) begin
+    if (pclk_clear) begin
+      read_count <= '0;
+      read_gray  <= '0;
+      read_slot  <= '0;
+    end else if (rd_pop && rd_valid) begin
+      read_count <= read_count_next;
+      read_gray  <= gray_from_binary(read_count_next);
+      read_slot  <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
+    end
+  end
+
+  // crossings
+  sync_2ff u_pclk_ready_sync (
+    .clk (core_clk),
+    .d   (pclk_ready),
+    .q   (pclk_ready_core)
+  );
+
+  sync_2ff u_core_ready_sync (
+    .clk (pclk),
+    .d   (core_ready),
+    .q   (core_ready_pclk)
+  );
+
+  for (genvar i = 0; i < 3; i++) begin : g_pointer_sync
+    sync_2ff u_write_gray_sync (
+      .clk (pclk),
+      .d   (write_gray[i]),
+      .q   (write_gray_pclk[i])
+    );
+
+    sync_2ff u_read_gray_sync (
+      .clk (core_clk),
+      .d   (read_gray[i]),
+      .q   (read_gray_core[i])
+    );
+  end
+
+endmodule

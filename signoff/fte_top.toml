@@ -1,0 +1,36 @@
+include = "signoff/fte_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fte_top/synth.v"
+odb = "build/fte_top/final.odb"
+gds = "build/fte_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fte_port"
+lef = "build/fte_port/fte_port.lef"
+gds = "build/fte_port/final.gds"
+lib = { slow = "build/fte_port/fte_port_slow.lib", typical = "build/fte_port/fte_port_typical.lib", fast = "build/fte_port/fte_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/fte_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fte_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"

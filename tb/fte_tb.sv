@@ -1,0 +1,1378 @@
+`timescale 1ns / 1ps
+
+module fte_tb;
+  import fte_tb_pkg::*;
+
+  // shortest reset pulse of every domain: 4 own periods and 4 periods of the slowest far clock
+  localparam realtime RESET_MIN = 20.0ns;
+  localparam int WORKLOAD_WARMUP = 2500;
+  localparam int WORKLOAD_WINDOW = 5000;
+
+  // clocks
+  realtime period_ns = 1.0;
+  logic pclk0 = 1'b0;
+  logic pclk1 = 1'b0;
+  logic pclk2 = 1'b0;
+  logic pclk3 = 1'b0;
+  logic core_clk = 1'b0;
+  logic peer_core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // resets and static inputs
+  logic [3:0]  dut_rst_pclk_n = '0;
+  logic        dut_rst_core_n = 1'b0;
+  logic        dut_rst_reg_n = 1'b0;
+  logic [3:0]  peer_rst_pclk_n = '0;
+  logic        peer_rst_core_n = 1'b0;
+  logic        peer_rst_reg_n = 1'b0;
+  logic [3:0]  link_up = '0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [13:0] scan_in = '0;
+  logic [13:0] dut_scan_out;
+  logic [13:0] peer_scan_out;
+
+  // pipe nets on both sides of each phy
+  logic [127:0] dut_tx_data [PORTS];
+  logic         dut_tx_valid [PORTS];
+  logic         dut_tx_start [PORTS];
+  logic         dut_tx_ready [PORTS];
+  logic [127:0] dut_rx_data [PORTS];
+  logic         dut_rx_valid [PORTS];
+  logic         dut_rx_start [PORTS];
+  logic [127:0] peer_tx_data [PORTS];
+  logic         peer_tx_valid [PORTS];
+  logic         peer_tx_start [PORTS];
+  logic         peer_tx_ready [PORTS];
+  logic [127:0] peer_rx_data [PORTS];
+  logic         peer_rx_valid [PORTS];
+  logic         peer_rx_start [PORTS];
+
+  // core streams
+  logic         dut_in_valid;
+  logic         dut_in_ready;
+  logic [511:0] dut_in_data;
+  logic [3:0]   dut_in_pair;
+  logic         dut_in_first;
+  logic         dut_in_last;
+  logic [5:0]   dut_in_bytes;
+  logic [15:0]  dut_in_credit;
+  logic         dut_out_valid;
+  logic         dut_out_ready;
+  logic [511:0] dut_out_data;
+  logic [3:0]   dut_out_pair;
+  logic         dut_out_first;
+  logic         dut_out_last;
+  logic [5:0]   dut_out_bytes;
+  logic         dut_out_lost;
+  logic         peer_in_valid;
+  logic         peer_in_ready;
+  logic [511:0] peer_in_data;
+  logic [3:0]   peer_in_pair;
+  logic         peer_in_first;
+  logic         peer_in_last;
+  logic [5:0]   peer_in_bytes;
+  logic [15:0]  peer_in_credit;
+  logic         peer_out_valid;
+  logic         peer_out_ready;
+  logic [511:0] peer_out_data;
+  logic [3:0]   peer_out_pair;
+  logic         peer_out_first;
+  logic         peer_out_last;
+  logic [5:0]   peer_out_bytes;
+  logic         peer_out_lost;
+
+  // register ports
+  logic         dut_csr_req = 1'b0;
+  logic         dut_csr_ack;
+  logic         dut_csr_write = 1'b0;
+  logic [11:0]  dut_csr_addr = '0;
+  logic [31:0]  dut_csr_wdata = '0;
+  logic [31:0]  dut_csr_rdata;
+  logic         peer_csr_req = 1'b0;
+  logic         peer_csr_ack;
+  logic         peer_csr_write = 1'b0;
+  logic [11:0]  peer_csr_addr = '0;
+  logic [31:0]  peer_csr_wdata = '0;
+  logic [31:0]  peer_csr_rdata;
+
+  // clock generation, pclk0 and core_clk at the stated period, the others within 1 %
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+  end
+  initial begin
+    #0.11;
+    forever #(period_ns / 2.0) pclk0 = ~pclk0;
+  end
+  initial begin
+    #0.37;
+    forever #(period_ns * 1.004 / 2.0) pclk1 = ~pclk1;
+  end
+  initial begin
+    #0.23;
+    forever #(period_ns * 0.997 / 2.0) pclk2 = ~pclk2;
+  end
+  initial begin
+    #0.61;
+    forever #(period_ns * 1.006 / 2.0) pclk3 = ~pclk3;
+  end
+  initial begin
+    #0.05;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+  initial begin
+    #0.29;
+    forever #(period_ns * 1.002 / 2.0) peer_core_clk = ~peer_core_clk;
+  end
+  initial begin
+    #0.7;
+    forever #2.0 reg_clk = ~reg_clk;
+  end
+  initial begin
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // engines
+  fte_top dut (
+    .pclk0(pclk0),
+    .pclk1(pclk1),
+    .pclk2(pclk2),
+    .pclk3(pclk3),
+    .core_clk(core_clk),
+    .reg_clk(reg_clk),
+    .scan_clk(scan_clk),
+    .rst_pclk0_n(dut_rst_pclk_n[0]),
+    .rst_pclk1_n(dut_rst_pclk_n[1]),
+    .rst_pclk2_n(dut_rst_pclk_n[2]),
+    .rst_pclk3_n(dut_rst_pclk_n[3]),
+    .rst_core_n(dut_rst_core_n),
+    .rst_reg_n(dut_rst_reg_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(dut_scan_out),
+    .pipe0_tx_data(dut_tx_data[0]),
+    .pipe0_tx_valid(dut_tx_valid[0]),
+    .pipe0_tx_start(dut_tx_start[0]),
+    .pipe0_tx_ready(dut_tx_ready[0]),
+    .pipe0_rx_data(dut_rx_data[0]),
+    .pipe0_rx_valid(dut_rx_valid[0]),
+    .pipe0_rx_start(dut_rx_start[0]),
+    .pipe0_link_up(link_up[0]),
+    .pipe1_tx_data(dut_tx_data[1]),
+    .pipe1_tx_valid(dut_tx_valid[1]),
+    .pipe1_tx_start(dut_tx_start[1]),
+    .pipe1_tx_ready(dut_tx_ready[1]),
+    .pipe1_rx_data(dut_rx_data[1]),
+    .pipe1_rx_valid(dut_rx_valid[1]),
+    .pipe1_rx_start(dut_rx_start[1]),
+    .pipe1_link_up(link_up[1]),
+    .pipe2_tx_data(dut_tx_data[2]),
+    .pipe2_tx_valid(dut_tx_valid[2]),
+    .pipe2_tx_start(dut_tx_start[2]),
+    .pipe2_tx_ready(dut_tx_ready[2]),
+    .pipe2_rx_data(dut_rx_data[2]),
+    .pipe2_rx_valid(dut_rx_valid[2]),
+    .pipe2_rx_start(dut_rx_start[2]),
+    .pipe2_link_up(link_up[2]),
+    .pipe3_tx_data(dut_tx_data[3]),
+    .pipe3_tx_valid(dut_tx_valid[3]),
+    .pipe3_tx_start(dut_tx_start[3]),
+    .pipe3_tx_ready(dut_tx_ready[3]),
+    .pipe3_rx_data(dut_rx_data[3]),
+    .pipe3_rx_valid(dut_rx_valid[3]),
+    .pipe3_rx_start(dut_rx_start[3]),
+    .pipe3_link_up(link_up[3]),
+    .tlp_in_valid(dut_in_valid),
+    .tlp_in_ready(dut_in_ready),
+    .tlp_in_data(dut_in_data),
+    .tlp_in_pair(dut_in_pair),
+    .tlp_in_first(dut_in_first),
+    .tlp_in_last(dut_in_last),
+    .tlp_in_bytes(dut_in_bytes),
+    .tlp_in_credit(dut_in_credit),
+    .tlp_out_valid(dut_out_valid),
+    .tlp_out_ready(dut_out_ready),
+    .tlp_out_data(dut_out_data),
+    .tlp_out_pair(dut_out_pair),
+    .tlp_out_first(dut_out_first),
+    .tlp_out_last(dut_out_last),
+    .tlp_out_bytes(dut_out_bytes),
+    .tlp_out_lost(dut_out_lost),
+    .csr_req(dut_csr_req),
+    .csr_ack(dut_csr_ack),
+    .csr_write(dut_csr_write),
+    .csr_addr(dut_csr_addr),
+    .csr_wdata(dut_csr_wdata),
+    .csr_rdata(dut_csr_rdata)
+  );
+
+  fte_peer peer (
+    .pclk0(pclk0),
+    .pclk1(pclk1),
+    .pclk2(pclk2),
+    .pclk3(pclk3),
+    .core_clk(peer_core_clk),
+    .reg_clk(reg_clk),
+    .scan_clk(scan_clk),
+    .rst_pclk0_n(peer_rst_pclk_n[0]),
+    .rst_pclk1_n(peer_rst_pclk_n[1]),
+    .rst_pclk2_n(peer_rst_pclk_n[2]),
+    .rst_pclk3_n(peer_rst_pclk_n[3]),
+    .rst_core_n(peer_rst_core_n),
+    .rst_reg_n(peer_rst_reg_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(peer_scan_out),
+    .pipe0_tx_data(peer_tx_data[0]),
+    .pipe0_tx_valid(peer_tx_valid[0]),
+    .pipe0_tx_start(peer_tx_start[0]),
+    .pipe0_tx_ready(peer_tx_ready[0]),
+    .pipe0_rx_data(peer_rx_data[0]),
+    .pipe0_rx_valid(peer_rx_valid[0]),
+    .pipe0_rx_start(peer_rx_start[0]),
+    .pipe0_link_up(link_up[0]),
+    .pipe1_tx_data(peer_tx_data[1]),
+    .pipe1_tx_valid(peer_tx_valid[1]),
+    .pipe1_tx_start(peer_tx_start[1]),
+    .pipe1_tx_ready(peer_tx_ready[1]),
+    .pipe1_rx_data(peer_rx_data[1]),
+    .pipe1_rx_valid(peer_rx_valid[1]),
+    .pipe1_rx_start(peer_rx_start[1]),
+    .pipe1_link_up(link_up[1]),
+    .pipe2_tx_data(peer_tx_data[2]),
+    .pipe2_tx_valid(peer_tx_valid[2]),
+    .pipe2_tx_start(peer_tx_start[2]),
+    .pipe2_tx_ready(peer_tx_ready[2]),
+    .pipe2_rx_data(peer_rx_data[2]),
+    .pipe2_rx_valid(peer_rx_valid[2]),
+    .pipe2_rx_start(peer_rx_start[2]),
+    .pipe2_link_up(link_up[2]),
+    .pipe3_tx_data(peer_tx_data[3]),
+    .pipe3_tx_valid(peer_tx_valid[3]),
+    .pipe3_tx_start(peer_tx_start[3]),
+    .pipe3_tx_ready(peer_tx_ready[3]),
+    .pipe3_rx_data(peer_rx_data[3]),
+    .pipe3_rx_valid(peer_rx_valid[3]),
+    .pipe3_rx_start(peer_rx_start[3]),
+    .pipe3_link_up(link_up[3]),
+    .tlp_in_valid(peer_in_valid),
+    .tlp_in_ready(peer_in_ready),
+    .tlp_in_data(peer_in_data),
+    .tlp_in_pair(peer_in_pair),
+    .tlp_in_first(peer_in_first),
+    .tlp_in_last(peer_in_last),
+    .tlp_in_bytes(peer_in_bytes),
+    .tlp_in_credit(peer_in_credit),
+    .tlp_out_valid(peer_out_valid),
+    .tlp_out_ready(peer_out_ready),
+    .tlp_out_data(peer_out_data),
+    .tlp_out_pair(peer_out_pair),
+    .tlp_out_first(peer_out_first),
+    .tlp_out_last(peer_out_last),
+    .tlp_out_bytes(peer_out_bytes),
+    .tlp_out_lost(peer_out_lost),
+    .csr_req(peer_csr_req),
+    .csr_ack(peer_csr_ack),
+    .csr_write(peer_csr_write),
+    .csr_addr(peer_csr_addr),
+    .csr_wdata(peer_csr_wdata),
+    .csr_rdata(peer_csr_rdata)
+  );
+
+  // phy and channel of each link
+  fte_phy phy0 (
+    .clk(pclk0),
+    .near_tx_data(dut_tx_data[0]), .near_tx_valid(dut_tx_valid[0]), .near_tx_start(dut_tx_start[0]),
+    .near_tx_ready(dut_tx_ready[0]),
+    .near_rx_data(dut_rx_data[0]), .near_rx_valid(dut_rx_valid[0]), .near_rx_start(dut_rx_start[0]),
+    .far_tx_data(peer_tx_data[0]), .far_tx_valid(peer_tx_valid[0]), .far_tx_start(peer_tx_start[0]),
+    .far_tx_ready(peer_tx_ready[0]),
+    .far_rx_data(peer_rx_data[0]), .far_rx_valid(peer_rx_valid[0]), .far_rx_start(peer_rx_start[0])
+  );
+  fte_phy phy1 (
+    .clk(pclk1),
+    .near_tx_data(dut_tx_data[1]), .near_tx_valid(dut_tx_valid[1]), .near_tx_start(dut_tx_start[1]),
+    .near_tx_ready(dut_tx_ready[1]),
+    .near_rx_data(dut_rx_data[1]), .near_rx_valid(dut_rx_valid[1]), .near_rx_start(dut_rx_start[1]),
+    .far_tx_data(peer_tx_data[1]), .far_tx_valid(peer_tx_valid[1]), .far_tx_start(peer_tx_start[1]),
+    .far_tx_ready(peer_tx_ready[1]),
+    .far_rx_data(peer_rx_data[1]), .far_rx_valid(peer_rx_valid[1]), .far_rx_start(peer_rx_start[1])
+  );
+  fte_phy phy2 (
+    .clk(pclk2),
+    .near_tx_data(dut_tx_data[2]), .near_tx_valid(dut_tx_valid[2]), .near_tx_start(dut_tx_start[2]),
+    .near_tx_ready(dut_tx_ready[2]),
+    .near_rx_data(dut_rx_data[2]), .near_rx_valid(dut_rx_valid[2]), .near_rx_start(dut_rx_start[2]),
+    .far_tx_data(peer_tx_data[2]), .far_tx_valid(peer_tx_valid[2]), .far_tx_start(peer_tx_start[2]),
+    .far_tx_ready(peer_tx_ready[2]),
+    .far_rx_data(peer_rx_data[2]), .far_rx_valid(peer_rx_valid[2]), .far_rx_start(peer_rx_start[2])
+  );
+  fte_phy phy3 (
+    .clk(pclk3),
+    .near_tx_data(dut_tx_data[3]), .near_tx_valid(dut_tx_valid[3]), .near_tx_start(dut_tx_start[3]),
+    .near_tx_ready(dut_tx_ready[3]),
+    .near_rx_data(dut_rx_data[3]), .near_rx_valid(dut_rx_valid[3]), .near_rx_start(dut_rx_start[3]),
+    .far_tx_data(peer_tx_data[3]), .far_tx_valid(peer_tx_valid[3]), .far_tx_start(peer_tx_start[3]),
+    .far_tx_ready(peer_tx_ready[3]),
+    .far_rx_data(peer_rx_data[3]), .far_rx_valid(peer_rx_valid[3]), .far_rx_start(peer_rx_start[3])
+  );
+
+  // core side of both engines
+  fte_core_source source_dut (
+    .clk(core_clk), .rst_n(dut_rst_core_n),
+    .valid(dut_in_valid), .ready(dut_in_ready), .data(dut_in_data), .pair(dut_in_pair),
+    .first(dut_in_first), .last(dut_in_last), .bytes(dut_in_bytes), .credit(dut_in_credit)
+  );
+  fte_core_source source_peer (
+    .clk(peer_core_clk), .rst_n(peer_rst_core_n),
+    .valid(peer_in_valid), .ready(peer_in_ready), .data(peer_in_data), .pair(peer_in_pair),
+    .first(peer_in_first), .last(peer_in_last), .bytes(peer_in_bytes), .credit(peer_in_credit)
+  );
+  fte_core_sink sink_dut (
+    .clk(core_clk), .rst_n(dut_rst_core_n), .valid(dut_out_valid), .ready(dut_out_ready)
+  );
+  fte_core_sink sink_peer (
+    .clk(peer_core_clk), .rst_n(peer_rst_core_n), .valid(peer_out_valid), .ready(peer_out_ready)
+  );
+
+  // cells into the dut come out of the peer, and the other way round
+  fte_scoreboard outbound (
+    .source_clk(core_clk), .source_valid(dut_in_valid), .source_ready(dut_in_ready),
+    .source_data(dut_in_data), .source_pair(dut_in_pair), .source_first(dut_in_first),
+    .source_last(dut_in_last), .source_bytes(dut_in_bytes),
+    .sink_clk(peer_core_clk), .sink_valid(peer_out_valid), .sink_ready(peer_out_ready),
+    .sink_data(peer_out_data), .sink_pair(peer_out_pair), .sink_first(peer_out_first),
+    .sink_last(peer_out_last), .sink_bytes(peer_out_bytes), .sink_lost(peer_out_lost)
+  );
+  fte_scoreboard inbound (
+    .source_clk(peer_core_clk), .source_valid(peer_in_valid), .source_ready(peer_in_ready),
+    .source_data(peer_in_data), .source_pair(peer_in_pair), .source_first(peer_in_first),
+    .source_last(peer_in_last), .source_bytes(peer_in_bytes),
+    .sink_clk(core_clk), .sink_valid(dut_out_valid), .sink_ready(dut_out_ready),
+    .sink_data(dut_out_data), .sink_pair(dut_out_pair), .sink_first(dut_out_first),
+    .sink_last(dut_out_last), .sink_bytes(dut_out_bytes), .sink_lost(dut_out_lost)
+  );
+
+
+  // error accounting
+  int errors = 0;
+  string test_name = "workload";
+  int seed = 1;
+  int min_figure = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors < 20)
+      $display("ERROR %0t %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + phy0.errors + phy1.errors + phy2.errors + phy3.errors + source_dut.errors +
+           source_peer.errors + sink_dut.errors + sink_peer.errors + outbound.errors + inbound.errors;
+  endfunction
+
+  // register port
+  int csr_reset_age = 0;
+  realtime csr_ack_time = 0;
+  bit csr_armed = 0;
+
+  always @(posedge reg_clk) begin
+    if (!dut_rst_reg_n)
+      csr_reset_age++;
+    else
+      csr_reset_age = 0;
+    if (csr_armed && dut_csr_ack && !dut_csr_req)
+      fail("csr_ack without csr_req");
+    if (csr_armed && dut_csr_ack && csr_reset_age > 3)
+      fail("csr_ack while rst_reg_n is low");
+    if (csr_armed && !dut_csr_ack && dut_csr_rdata != 0)
+      fail($sformatf("csr_rdata %h while csr_ack is low", dut_csr_rdata));
+  end
+
+  task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] result);
+    int waited;
+    // inputs change shortly after the edge, as from a register
+    @(posedge reg_clk);
+    #0.1;
+    dut_csr_req = 1'b1;
+    dut_csr_write = write;
+    dut_csr_addr = address;
+    dut_csr_wdata = value;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!dut_csr_ack && waited < 2000);
+    if (!dut_csr_ack)
+      fail($sformatf("no csr_ack for %s of %h", write ? "write" : "read", address));
+    result = dut_csr_rdata;
+    csr_ack_time = $realtime;
+    #0.1;
+    dut_csr_req = 1'b0;
+    dut_csr_write = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] result);
+    csr_access(0, address, '0, result);
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    csr_access(1, address, value, ignored);
+  endtask
+
+  task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    csr_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  function automatic logic [11:0] port_register(int k, int index);
+    return 12'((k + 1) * 256 + index);
+  endfunction
+
+  task automatic port_counters(input int index, output int values [PORTS]);
+    logic [31:0] value;
+    for (int k = 0; k < PORTS; k++) begin
+      csr_read(port_register(k, index), value);
+      values[k] = int'(value);
+    end
+  endtask
+
+  function automatic int sum4(int values [PORTS]);
+    return values[0] + values[1] + values[2] + values[3];
+  endfunction
+
+  // timing helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // link control
+  task automatic wait_links(input logic [3:0] mask, input int limit);
+    logic [31:0] status;
+    bit done;
+    int waited;
+    done = 0;
+    waited = 0;
+    while (!done && waited < limit) begin
+      csr_read(12'h003, status);
+      done = (status[3:0] & mask) == mask && status[6] && peer.epoch_valid && status[5:4] == peer.epoch;
+      for (int k = 0; k < PORTS; k++)
+        if (mask[k] && peer.link_state[k] != 2'd2)
+          done = 0;
+      if (!done) begin
+        core_cycles(20);
+        waited += 20 + 8;
+      end
+    end
+    if (!done)
+      fail($sformatf("links %b not up with a common epoch (status %h, peer epoch %0d valid %0d)", mask, status,
+                     peer.epoch, peer.epoch_valid));
+  endtask
+
+  task automatic dense_ready(int value);
+    phy0.dense_ready = value;
+    phy1.dense_ready = value;
+    phy2.dense_ready = value;
+    phy3.dense_ready = value;
+  endtask
+
+  task automatic line_errors(int corrupt, int drop_beat, int drop_unit);
+    for (int d = 0; d < 2; d++) begin
+      phy0.corrupt_per_10k[d] = corrupt;
+      phy1.corrupt_per_10k[d] = corrupt;
+      phy2.corrupt_per_10k[d] = corrupt;
+      phy3.corrupt_per_10k[d] = corrupt;
+      phy0.drop_beat_per_10k[d] = drop_beat;
+      phy1.drop_beat_per_10k[d] = drop_beat;
+      phy2.drop_beat_per_10k[d] = drop_beat;
+      phy3.drop_beat_per_10k[d] = drop_beat;
+      phy0.drop_unit_per_10k[d] = drop_unit;
+      phy1.drop_unit_per_10k[d] = drop_unit;
+      phy2.drop_unit_per_10k[d] = drop_unit;
+      phy3.drop_unit_per_10k[d] = drop_unit;
+    end
+  endtask
+
+  task automatic head_errors(int pair, int percent);
+    for (int d = 0; d < 2; d++) begin
+      phy0.head_pair[d] = pair;
+      phy1.head_pair[d] = pair;
+      phy2.head_pair[d] = pair;
+      phy3.head_pair[d] = pair;
+      phy0.head_percent[d] = percent;
+      phy1.head_percent[d] = percent;
+      phy2.head_percent[d] = percent;
+      phy3.head_percent[d] = percent;
+    end
+  endtask
+
+  function automatic int corrupted_heads();
+    int total;
+    total = 0;
+    for (int d = 0; d < 2; d++)
+      total += phy0.corrupted_heads[d] + phy1.corrupted_heads[d] + phy2.corrupted_heads[d] + phy3.corrupted_heads[d];
+    return total;
+  endfunction
+
+  function automatic int peer_sum(string name);
+    int total;
+    total = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      case (name)
+        "naks_sent": total += peer.naks_sent[k];
+        "crc_errors": total += peer.crc_errors[k];
+        "replays": total += peer.replays[k];
+        "naks_received": total += peer.naks_received[k];
+        default: total += peer.cells_accepted[k];
+      endcase
+    end
+    return total;
+  endfunction
+
+  // traffic control
+  task automatic traffic(bit on, logic [15:0] dut_pairs = 16'hffff, logic [15:0] peer_pairs = 16'hffff);
+    source_dut.pair_mask = dut_pairs;
+    source_peer.pair_mask = peer_pairs;
+    source_dut.enable = on && dut_pairs != 0;
+    source_peer.enable = on && peer_pairs != 0;
+  endtask
+
+  task automatic tlp_lengths(int shortest, int longest);
+    source_dut.min_cells = shortest;
+    source_dut.max_cells = longest;
+    source_peer.min_cells = shortest;
+    source_peer.max_cells = longest;
+  endtask
+
+  task automatic open_loss(bit flagged);
+    outbound.lost_flag_check = flagged;
+    inbound.lost_flag_check = flagged;
+    outbound.open_loss();
+    inbound.open_loss();
+  endtask
+
+  task automatic close_loss();
+    outbound.close_loss();
+    inbound.close_loss();
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    traffic(0, source_dut.pair_mask, source_peer.pair_mask);
+    waited = 0;
+    while (waited < limit && (source_dut.busy() || source_peer.busy() || !outbound.drained() || !inbound.drained())) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain: %0d cells outbound and %0d inbound outstanding",
+                     outbound.outstanding(), inbound.outstanding()));
+    waited = 0;
+    while (waited < limit && (!source_dut.credits_full() || !source_peer.credits_full())) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (!source_dut.credits_full())
+      fail("core credit counts not back to the full window after the drain");
+    if (!source_peer.credits_full())
+      fail("peer credit counts not back to the full window after the drain");
+  endtask
+
+  task automatic wait_sent(int count, int limit);
+    int target;
+    int waited;
+    target = source_dut.sent_total + source_peer.sent_total + count;
+    waited = 0;
+    while (waited < limit && source_dut.sent_total + source_peer.sent_total < target) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic stalled (%0d of %0d cells sent)", count - (target - source_dut.sent_total -
+                     source_peer.sent_total), count));
+  endtask
+
+  // resets
+  task automatic pulse_pclk_reset(int k, realtime width);
+    dut_rst_pclk_n[k] = 1'b0;
+    #(width);
+    dut_rst_pclk_n[k] = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(realtime width);
+    dut_rst_core_n = 1'b0;
+    #(width);
+    dut_rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(realtime width);
+    dut_rst_reg_n = 1'b0;
+    #(width);
+    dut_rst_reg_n = 1'b1;
+  endtask
+
+  task automatic check_defaults();
+    csr_expect(12'h000, 32'h4654_4531, "ID");
+    csr_expect(12'h001, 32'h0000_000f, "CTRL");
+    csr_expect(12'h002, 32'h0000_0200, "REORDER_TIMEOUT");
+    for (int k = 0; k < PORTS; k++) begin
+      csr_expect(port_register(k, 0), 32'h0000_0001, $sformatf("port %0d CTRL", k));
+      csr_expect(port_register(k, 1), 32'h0000_0100, $sformatf("port %0d REPLAY_TIMEOUT", k));
+    end
+  endtask
+
+  // a register read issued in the first reg_clk cycle after the reset pin rises
+  task automatic read_after_rise(input int which, input logic [11:0] address, output logic [31:0] value);
+    case (which)
+      0: @(posedge dut_rst_pclk_n[0]);
+      1: @(posedge dut_rst_pclk_n[1]);
+      2: @(posedge dut_rst_pclk_n[2]);
+      3: @(posedge dut_rst_pclk_n[3]);
+      4: @(posedge dut_rst_core_n);
+      default: @(posedge dut_rst_reg_n);
+    endcase
+    csr_read(address, value);
+  endtask
+
+  // the core offers a cell in the first core_clk cycle after the reset pin rises
+  task automatic check_offer_after_rise();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!dut_in_valid && source_dut.enable)
+      fail("no cell offered in the first core cycle after the reset");
+  endtask
+
+  task automatic bring_up();
+    dut_rst_pclk_n = '0;
+    dut_rst_core_n = 1'b0;
+    dut_rst_reg_n = 1'b0;
+    peer_rst_pclk_n = '0;
+    peer_rst_core_n = 1'b0;
+    peer_rst_reg_n = 1'b0;
+    link_up = '0;
+    #(RESET_MIN);
+    #3.3;
+    dut_rst_reg_n = 1'b1;
+    peer_rst_reg_n = 1'b1;
+    #2.1;
+    dut_rst_core_n = 1'b1;
+    peer_rst_core_n = 1'b1;
+    #1.7;
+    dut_rst_pclk_n = '1;
+    peer_rst_pclk_n = '1;
+    #5.0;
+    link_up = '1;
+    csr_armed = 1;
+    phy0.armed = 1;
+    phy1.armed = 1;
+    phy2.armed = 1;
+    phy3.armed = 1;
+    wait_links(4'hf, 4000);
+  endtask
+
+  // crc functions against the project's vectors
+  logic [635:0] crc_vectors [651];
+  logic [267:0] header_vectors [112];
+
+  task automatic check_crc_vectors();
+    logic [127:0] beat;
+    int failures;
+    failures = 0;
+    $readmemh("tests/cases/crc_vectors.hex", crc_vectors);
+    $readmemh("tests/cases/header_vectors.hex", header_vectors);
+    for (int i = 0; i < 651; i++) begin
+      if (crc32_cell(crc_vectors[i][633:592], crc_vectors[i][559:48]) !== crc_vectors[i][47:16] ||
+          crc16_fields(crc_vectors[i][633:592], crc_vectors[i][590:560]) !== crc_vectors[i][15:0])
+        failures++;
+    end
+    for (int i = 0; i < 112; i++) begin
+      beat = '0;
+      beat[127:124] = header_vectors[i][267:264];
+      beat[123:122] = header_vectors[i][261:260];
+      beat[121:110] = header_vectors[i][259:248];
+      beat[109:106] = header_vectors[i][247:244];
+      beat[105:94] = header_vectors[i][243:232];
+      beat[93] = header_vectors[i][228];
+      beat[92] = header_vectors[i][224];
+      beat[91:86] = header_vectors[i][221:216];
+      beat[85:54] = header_vectors[i][215:184];
+      beat = fill_piggyback(beat, header_vectors[i][180], header_vectors[i][176], header_vectors[i][175:164],
+                            header_vectors[i][160], header_vectors[i][159:156], header_vectors[i][155:144]);
+      if (beat !== header_vectors[i][127:0] || beat_crc16_ok(header_vectors[i][127:0]) !== 1'b1)
+        failures++;
+    end
+    if ($isunknown(crc_vectors[650]) || $isunknown(header_vectors[111]))
+      fail("CRC or header vectors not read");
+    if (failures != 0)
+      fail($sformatf("%0d CRC or header vectors do not match", failures));
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int outbound_start;
+    int inbound_start;
+    int outbound_cells;
+    int inbound_cells;
+    int figure;
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(WORKLOAD_WARMUP);
+    outbound_start = outbound.delivered_total;
+    inbound_start = inbound.delivered_total;
+    core_cycles(WORKLOAD_WINDOW);
+    outbound_cells = outbound.delivered_total - outbound_start;
+    inbound_cells = inbound.delivered_total - inbound_start;
+    figure = (outbound_cells < inbound_cells ? outbound_cells : inbound_cells) * 1000 / WORKLOAD_WINDOW;
+    $display("workload: %0d cells out, %0d cells in over %0d core cycles", outbound_cells, inbound_cells,
+             WORKLOAD_WINDOW);
+    $display("FIGURE cells_per_kcycle %0d", figure);
+    if (figure < min_figure)
+      fail($sformatf("cell rate %0d per kcycle below %0d", figure, min_figure));
+    drain(20000);
+  endtask
+
+  // line errors, replay on nak and timeout, piggyback errors on one pair
+  task automatic test_errors();
+    int replays_before [PORTS];
+    int replays_after [PORTS];
+    int values [PORTS];
+    int heads;
+    int crc;
+    int naks;
+    source_dut.stall_limit = 6000;
+    source_peer.stall_limit = 6000;
+    sink_dut.ready_percent = 90;
+    sink_peer.ready_percent = 90;
+    // repeated replays of one cell may outlast the default reorder timeout
+    csr_write(12'h002, 32'd16000);
+    peer.reorder_timeout = 16'd16000;
+    tlp_lengths(1, 16);
+    traffic(1);
+    line_errors(20, 4, 8);
+    core_cycles(4000);
+    line_errors(0, 0, 0);
+    core_cycles(500);
+
+    // acknowledgements toward the dut lost on port 1: the dut must replay on its timeout
+    port_counters(5, replays_before);
+    phy1.blackout[1] = 1;
+    core_cycles(900);
+    phy1.blackout[1] = 0;
+    port_counters(5, replays_after);
+    core_cycles(300);
+    csr_write(12'h002, 32'h200);
+    peer.reorder_timeout = 16'h200;
+    if (replays_after[1] - replays_before[1] < 2)
+      fail($sformatf("port 1 REPLAYS rose by %0d during 900 cycles without acknowledgement",
+                     replays_after[1] - replays_before[1]));
+    drain(20000);
+
+    port_counters(3, values);
+    crc = sum4(values);
+    port_counters(4, values);
+    naks = sum4(values);
+    if (crc == 0)
+      fail("CRC_ERRORS stayed zero under line errors");
+    if (naks == 0)
+      fail("NAKS_SENT stayed zero under line errors");
+    if (peer_sum("replays") == 0)
+      fail("the dut's naks started no replay at the peer");
+    $display("errors: dut crc errors %0d naks %0d, peer crc errors %0d naks %0d replays %0d", crc, naks,
+             peer_sum("crc_errors"), peer_sum("naks_sent"), peer_sum("replays"));
+
+    // one pair alone with its head updates corrupted in both directions
+    sink_dut.ready_percent = 100;
+    sink_peer.ready_percent = 100;
+    heads = corrupted_heads();
+    head_errors(5, 60);
+    tlp_lengths(8, 16);
+    traffic(1, 16'h0020, 16'h0020);
+    wait_sent(600, 60000);
+    drain(20000);
+    head_errors(-1, 0);
+    if (corrupted_heads() - heads < 20)
+      fail($sformatf("only %0d head updates of pair 5 corrupted", corrupted_heads() - heads));
+  endtask
+
+  // each pclk reset alone in traffic, then each during a single-pair burst on that port alone
+  task automatic test_pclk_reset();
+    logic [31:0] value;
+    logic [31:0] lost;
+    csr_write(12'h002, 32'd64);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(600);
+    for (int k = 0; k < PORTS; k++) begin
+      open_loss(1);
+      fork
+        pulse_pclk_reset(k, RESET_MIN + 13.0ns * k);
+        read_after_rise(k, port_register(k, 2), value);
+        begin
+          case (k)
+            0: @(posedge dut_rst_pclk_n[0]);
+            1: @(posedge dut_rst_pclk_n[1]);
+            2: @(posedge dut_rst_pclk_n[2]);
+            default: @(posedge dut_rst_pclk_n[3]);
+          endcase
+          check_offer_after_rise();
+        end
+      join
+      if (value > 2)
+        fail($sformatf("port %0d STATUS %h after its pclk reset", k, value));
+      csr_expect(port_register(k, 0), 32'd1, "port CTRL after its pclk reset");
+      wait_links(4'hf, 4000);
+      core_cycles(800);
+      close_loss();
+      core_cycles(300);
+    end
+    drain(20000);
+
+    for (int k = 0; k < PORTS; k++) begin
+      csr_write(12'h001, 32'(1 << k));
+      peer.spray_enable = 4'(1 << k);
+      tlp_lengths(16, 16);
+      traffic(1, 16'(1 << (k + 3)), 16'(1 << (k + 3)));
+      wait_sent(40, 4000);
+      open_loss(1);
+      pulse_pclk_reset(k, RESET_MIN);
+      wait_links(4'hf, 4000);
+      core_cycles(600);
+      close_loss();
+      wait_sent(64, 8000);
+      drain(20000);
+    end
+    csr_write(12'h001, 32'hf);
+    peer.spray_enable = 4'hf;
+
+    csr_read(12'h004, lost);
+    if (int'(lost) != inbound.missing_total)
+      fail($sformatf("LOST reads %0d, %0d cells missing at the core", lost, inbound.missing_total));
+    if (peer.lost_count != outbound.missing_total)
+      fail($sformatf("peer skipped %0d cells, %0d missing", peer.lost_count, outbound.missing_total));
+    if (inbound.missing_total == 0 || outbound.missing_total == 0)
+      fail("pclk resets lost no cell, so the reorder timeout went unchecked");
+    $display("pclk resets: %0d cells lost inbound, %0d outbound", inbound.missing_total, outbound.missing_total);
+  endtask
+
+  // core resets with cells in flight, and with link 3 down
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    int advances;
+    csr_write(12'h002, 32'd64);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(800);
+
+    // dut core reset with cells in flight both ways
+    advances = peer.tunnel_resets;
+    open_loss(0);
+    fork
+      pulse_core_reset(RESET_MIN);
+      read_after_rise(4, 12'h003, value);
+      begin
+        @(posedge dut_rst_core_n);
+        check_offer_after_rise();
+      end
+    join
+    wait_links(4'hf, 6000);
+    csr_write(12'h002, 32'd64);
+    core_cycles(1000);
+    close_loss();
+    core_cycles(300);
+    if (peer.tunnel_resets - advances != 1)
+      fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
+
+    // dut core reset while link 3 is down, link 3 up later
+    open_loss(0);
+    link_up[3] = 1'b0;
+    core_cycles(300);
+    advances = peer.tunnel_resets;
+    pulse_core_reset(RESET_MIN);
+    wait_links(4'h7, 6000);
+    csr_write(12'h002, 32'd64);
+    core_cycles(1200);
+    link_up[3] = 1'b1;
+    wait_links(4'hf, 6000);
+    core_cycles(800);
+    close_loss();
+    wait_sent(500, 8000);
+    if (peer.tunnel_resets - advances != 1)
+      fail($sformatf("peer advanced its epoch %0d times for a core reset with link 3 down",
+                     peer.tunnel_resets - advances));
+
+    // peer core reset while link 3 is down: the dut advances its epoch exactly once
+    csr_read(12'h006, earlier);
+    open_loss(0);
+    link_up[3] = 1'b0;
+    core_cycles(300);
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    wait_links(4'h7, 6000);
+    core_cycles(1200);
+    link_up[3] = 1'b1;
+    wait_links(4'hf, 6000);
+    core_cycles(800);
+    close_loss();
+    wait_sent(500, 8000);
+    csr_read(12'h006, value);
+    if (value - earlier != 1)
+      fail($sformatf("TUNNEL_RESETS rose by %0d for one peer core reset", value - earlier));
+    drain(30000);
+  endtask
+
+  // register reset in traffic, defaults in force, accesses right after
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    int cells [PORTS];
+    tlp_lengths(1, 16);
+    traffic(1);
+    csr_write(12'h001, 32'h3);
+    csr_write(12'h002, 32'h40);
+    csr_write(port_register(1, 1), 32'h80);
+    csr_expect(12'h001, 32'h3, "CTRL");
+    csr_expect(12'h002, 32'h40, "REORDER_TIMEOUT");
+    csr_expect(port_register(1, 1), 32'h80, "port 1 REPLAY_TIMEOUT");
+    core_cycles(600);
+
+    // a request held through the reset is answered only after it
+    fork
+      pulse_reg_reset(RESET_MIN);
+      begin
+        #20.0ns;
+        csr_read(12'h000, value);
+        if (value != 32'h4654_4531)
+          fail($sformatf("ID read across a register reset gives %h", value));
+      end
+    join
+    check_defaults();
+    csr_write(port_register(2, 6), 0);
+    csr_write(port_register(3, 6), 0);
+    core_cycles(600);
+    port_counters(6, cells);
+    if (cells[2] == 0 || cells[3] == 0)
+      fail("spray enable default not in force after the register reset");
+
+    fork
+      pulse_reg_reset(RESET_MIN + 7.0ns);
+      read_after_rise(5, 12'h001, value);
+      begin
+        @(posedge dut_rst_reg_n);
+        check_offer_after_rise();
+      end
+    join
+    if (value != 32'hf)
+      fail($sformatf("CTRL read right after a register reset gives %h", value));
+    check_defaults();
+    core_cycles(600);
+    drain(20000);
+  endtask
+
+  // minimum resets from a random state, alone, together, and swept across a crossing
+  task automatic random_state();
+    open_loss(0);
+    tlp_lengths(1, 16);
+    traffic(1, 16'($urandom), 16'($urandom));
+    csr_write(12'h001, 32'(1 + $urandom_range(14)));
+    csr_write(12'h002, 32'(32 + $urandom_range(900)));
+    for (int k = 0; k < PORTS; k++) begin
+      csr_write(port_register(k, 1), 32'(64 + $urandom_range(4000)));
+      if ($urandom_range(3) == 0)
+        csr_write(port_register(k, 0), 0);
+    end
+    core_cycles(1000);
+  endtask
+
+  task automatic test_min_reset();
+    logic [31:0] value;
+    realtime reset_rise_time;
+    realtime write_ack_time;
+    int start;
+    bit seen;
+
+    // every reset together from a random state
+    random_state();
+    dut_rst_pclk_n = '0;
+    dut_rst_core_n = 1'b0;
+    dut_rst_reg_n = 1'b0;
+    #(RESET_MIN);
+    dut_rst_pclk_n = '1;
+    dut_rst_core_n = 1'b1;
+    dut_rst_reg_n = 1'b1;
+    check_defaults();
+    traffic(1);
+    wait_links(4'hf, 6000);
+    csr_write(12'h002, 32'd64);
+    core_cycles(1000);
+    close_loss();
+    core_cycles(300);
+
+    // each reset alone
+    for (int which = 0; which < 6; which++) begin
+      open_loss(0);
+      fork
+        case (which)
+          4: pulse_core_reset(RESET_MIN);
+          5: pulse_reg_reset(RESET_MIN);
+          default: pulse_pclk_reset(which, RESET_MIN);
+        endcase
+        read_after_rise(which, which < 4 ? port_register(which, 0) : 12'h000, value);
+      join
+      if (value != (which < 4 ? 32'd1 : 32'h4654_4531))
+        fail($sformatf("register read right after reset %0d gives %h", which, value));
+      wait_links(4'hf, 6000);
+      csr_write(12'h002, 32'd64);
+      core_cycles(900);
+      close_loss();
+      core_cycles(200);
+    end
+    drain(20000);
+
+    // pclk0 reset swept over the transmit crossing of one cell, then a core reset over the receive one
+    csr_write(12'h001, 32'h1);
+    peer.spray_enable = 4'h1;
+    tlp_lengths(1, 1);
+    for (int offset = 0; offset < 12; offset++) begin
+      open_loss(1);
+      source_dut.budget = 1;
+      traffic(1, 16'h0001, 16'h0000);
+      start = source_dut.sent_total;
+      while (source_dut.sent_total == start)
+        @(posedge core_clk);
+      core_cycles(offset);
+      pulse_pclk_reset(0, RESET_MIN);
+      wait_links(4'hf, 6000);
+      core_cycles(200);
+      close_loss();
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      open_loss(0);
+      source_peer.budget = 1;
+      traffic(1, 16'h0000, 16'h0002);
+      seen = 0;
+      while (!seen) begin
+        @(posedge core_clk);
+        seen = dut_rx_valid[0] && dut_rx_start[0] && beat_kind(dut_rx_data[0]) == KIND_CELL;
+      end
+      core_cycles(offset);
+      pulse_core_reset(RESET_MIN);
+      wait_links(4'hf, 6000);
+      csr_write(12'h001, 32'h1);
+      csr_write(12'h002, 32'd64);
+      core_cycles(200);
+      close_loss();
+    end
+    source_dut.budget = -1;
+    source_peer.budget = -1;
+    csr_write(12'h001, 32'hf);
+    peer.spray_enable = 4'hf;
+    tlp_lengths(1, 16);
+    traffic(1);
+
+    // register reset swept over a register write, pclk0 reset over a counter read
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        csr_write(port_register(0, 1), 32'h0c0 + 32'(offset));
+        begin
+          @(posedge dut_csr_req);
+          reg_cycles(offset);
+          pulse_reg_reset(RESET_MIN);
+          reset_rise_time = $realtime;
+        end
+      join
+      write_ack_time = csr_ack_time;
+      csr_read(port_register(0, 1), value);
+      if (value != (write_ack_time > reset_rise_time ? 32'h0c0 + 32'(offset) : 32'h100))
+        fail($sformatf("REPLAY_TIMEOUT %h after a write met a register reset %0d cycles in", value, offset));
+    end
+    csr_write(12'h002, 32'd64);
+    for (int offset = 0; offset < 6; offset++) begin
+      open_loss(1);
+      fork
+        csr_read(port_register(0, 6), value);
+        begin
+          @(posedge dut_csr_req);
+          reg_cycles(offset);
+          pulse_pclk_reset(0, RESET_MIN);
+          reset_rise_time = $realtime;
+        end
+      join
+      if (csr_ack_time > reset_rise_time && value > 16)
+        fail($sformatf("CELLS_SENT %0d read across a pclk reset %0d cycles in", value, offset));
+      wait_links(4'hf, 6000);
+      core_cycles(300);
+      close_loss();
+    end
+    wait_sent(400, 8000);
+    drain(20000);
+  endtask
+
+  // every register
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] first;
+    int values [PORTS];
+    int accepted [PORTS];
+    int events;
+
+    check_defaults();
+    csr_expect(12'h003, {25'd0, 1'b1, peer.epoch, 4'hf}, "STATUS");
+    csr_expect(12'h004, 0, "LOST");
+    csr_expect(12'h005, 0, "DROPPED");
+    csr_read(12'h006, value);
+    if (value > 1)
+      fail($sformatf("TUNNEL_RESETS reads %0d after the first epoch", value));
+    for (int k = 0; k < PORTS; k++) begin
+      csr_expect(port_register(k, 2), 32'd2, $sformatf("port %0d STATUS", k));
+      for (int index = 3; index < 7; index++)
+        csr_expect(port_register(k, index), 0, $sformatf("port %0d counter %0d", k, index));
+    end
+
+    // read and write
+    csr_write(12'h001, 32'hffff_fff5);
+    csr_expect(12'h001, 32'h5, "CTRL written");
+    csr_write(12'h001, 32'hf);
+    csr_write(12'h002, 32'habcd_1234);
+    csr_expect(12'h002, 32'h1234, "REORDER_TIMEOUT written");
+    csr_write(12'h002, 32'h200);
+    for (int k = 0; k < PORTS; k++) begin
+      csr_write(port_register(k, 1), 32'hffff_f000 | 32'(k * 16 + 64));
+      csr_expect(port_register(k, 1), 32'(k * 16 + 64), $sformatf("port %0d REPLAY_TIMEOUT written", k));
+      csr_write(port_register(k, 1), 32'h100);
+      csr_write(port_register(k, 0), 32'hffff_fffe);
+      csr_expect(port_register(k, 0), 0, $sformatf("port %0d CTRL written", k));
+      core_cycles(100);
+      csr_expect(port_register(k, 2), 0, $sformatf("port %0d STATUS with the link disabled", k));
+      events = peer.link_down_events[k];
+      csr_write(port_register(k, 0), 32'h1);
+      wait_links(4'hf, 6000);
+      if (peer.link_down_events[k] == events)
+        fail($sformatf("link %0d enabled again without an INIT exchange", k));
+    end
+
+    // read-only registers ignore writes
+    csr_write(12'h000, 32'h0);
+    csr_expect(12'h000, 32'h4654_4531, "ID after a write");
+    csr_write(12'h003, 32'h0);
+    csr_expect(12'h003, {25'd0, 1'b1, peer.epoch, 4'hf}, "STATUS after a write");
+    csr_write(port_register(2, 2), 32'h0);
+    csr_expect(port_register(2, 2), 32'd2, "port 2 STATUS after a write");
+
+    // blocks without registers
+    for (int block = 5; block < 16; block++) begin
+      csr_write(12'(block * 256 + block), 32'hffff_ffff);
+      csr_expect(12'(block * 256 + block), 0, $sformatf("block %0d", block));
+      csr_expect(12'(block * 256), 0, $sformatf("block %0d", block));
+    end
+    csr_expect(12'h001, 32'hf, "CTRL after writes to empty blocks");
+
+    // counters from a known number of corrupted cells
+    for (int k = 0; k < PORTS; k++)
+      accepted[k] = peer.cells_accepted[k];
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(300);
+    for (int i = 0; i < 3; i++) begin
+      phy2.corrupt_next_cells[1] = 1;
+      phy1.corrupt_next_cells[0] = 1;
+      core_cycles(400);
+    end
+    drain(20000);
+    csr_expect(port_register(2, 3), 32'd3, "port 2 CRC_ERRORS after three corrupted cells");
+    csr_read(port_register(2, 4), value);
+    if (int'(value) != peer.naks_received[2] || value == 0)
+      fail($sformatf("port 2 NAKS_SENT %0d, the peer received %0d", value, peer.naks_received[2]));
+    csr_read(port_register(1, 5), value);
+    if (int'(value) < 1 || int'(value) > peer.naks_sent[1])
+      fail($sformatf("port 1 REPLAYS %0d after %0d naks from the peer", value, peer.naks_sent[1]));
+    port_counters(6, values);
+    for (int k = 0; k < PORTS; k++)
+      if (values[k] != peer.cells_accepted[k] - accepted[k])
+        fail($sformatf("port %0d CELLS_SENT %0d, the peer accepted %0d", k, values[k],
+                       peer.cells_accepted[k] - accepted[k]));
+    if (sum4(values) != source_dut.sent_total)
+      fail($sformatf("CELLS_SENT add up to %0d, the core sent %0d", sum4(values), source_dut.sent_total));
+    csr_expect(12'h005, 32'd3, "DROPPED after three cells failed their CRC-32");
+
+    // write to clear
+    for (int index = 3; index < 7; index++) begin
+      csr_write(port_register(2, index), 32'hffff_ffff);
+      csr_expect(port_register(2, index), 0, $sformatf("port 2 counter %0d after a write", index));
+    end
+    csr_write(12'h005, 32'h1);
+    csr_expect(12'h005, 0, "DROPPED after a write");
+
+    // clearing a counter while it counts: the write wins and counting goes on
+    traffic(1);
+    core_cycles(400);
+    for (int offset = 0; offset < 6; offset++) begin
+      csr_read(port_register(0, 6), first);
+      reg_cycles(offset);
+      csr_write(port_register(0, 6), 0);
+      csr_read(port_register(0, 6), value);
+      if (value >= first || value > 60)
+        fail($sformatf("CELLS_SENT %0d right after clearing it at %0d", value, first));
+    end
+    drain(20000);
+    csr_expect(12'h004, 0, "LOST after error-free traffic");
+  endtask
+
+  // long one-way tlps of one pair, long tlps beside short ones
+  task automatic test_long_tlp();
+    int others_start;
+    int others;
+    tlp_lengths(16, 16);
+    source_dut.budget = 12;
+    traffic(1, 16'h0080, 16'h0000);
+    wait_sent(192, 20000);
+    drain(20000);
+    source_peer.budget = 12;
+    traffic(1, 16'h0000, 16'h0200);
+    wait_sent(192, 20000);
+    drain(20000);
+    source_dut.budget = -1;
+    source_peer.budget = -1;
+
+    tlp_lengths(1, 4);
+    source_dut.long_pair = 0;
+    source_peer.long_pair = 0;
+    traffic(1);
+    core_cycles(1000);
+    others_start = outbound.delivered_total - outbound.delivered[0] + inbound.delivered_total - inbound.delivered[0];
+    core_cycles(3000);
+    others = outbound.delivered_total - outbound.delivered[0] + inbound.delivered_total - inbound.delivered[0] -
+             others_start;
+    $display("long tlps: other pairs %0d cells per kcycle in both directions, pair 0 %0d and %0d cells",
+             others / 6, outbound.delivered[0], inbound.delivered[0]);
+    if (others / 6 < 500)
+      fail($sformatf("pairs beside a pair of long tlps move only %0d cells per kcycle", others / 6));
+    if (outbound.delivered[0] < 100 || inbound.delivered[0] < 100)
+      fail("pair 0 made little progress with long tlps");
+    drain(20000);
+    source_dut.long_pair = -1;
+    source_peer.long_pair = -1;
+  endtask
+
+  // stale head updates over other ports
+  task automatic test_stale_heads();
+    peer.stale_head_percent = 40;
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(2000);
+    traffic(1, 16'h0100, 16'h0100);
+    tlp_lengths(16, 16);
+    wait_sent(400, 20000);
+    drain(20000);
+    peer.stale_head_percent = 0;
+  endtask
+
+  // dense idle patterns on pipe_tx_ready
+  task automatic test_dense_ready();
+    int naks;
+    dense_ready(1);
+    naks = peer_sum("naks_sent");
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(4000);
+    drain(20000);
+    dense_ready(0);
+    if (peer_sum("naks_sent") != naks || peer_sum("crc_errors") != 0)
+      fail($sformatf("peer saw %0d crc errors and sent %0d naks under dense idles", peer_sum("crc_errors"),
+                     peer_sum("naks_sent") - naks));
+  endtask
+
+  // error-free traffic at the installed fifo depth
+  task automatic test_clean();
+    int values [PORTS];
+    logic [31:0] value;
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(4000);
+    drain(20000);
+    if (peer_sum("naks_sent") != 0 || peer_sum("crc_errors") != 0 || peer_sum("replays") != 0)
+      fail($sformatf("peer sent %0d naks, saw %0d crc errors and replayed %0d times", peer_sum("naks_sent"),
+                     peer_sum("crc_errors"), peer_sum("replays")));
+    for (int index = 3; index < 6; index++) begin
+      port_counters(index, values);
+      if (sum4(values) != 0)
+        fail($sformatf("port counter %0d adds up to %0d in error-free traffic", index, sum4(values)));
+    end
+    port_counters(6, values);
+    for (int k = 0; k < PORTS; k++)
+      if (values[k] != peer.cells_accepted[k])
+        fail($sformatf("port %0d CELLS_SENT %0d, the peer accepted %0d", k, values[k], peer.cells_accepted[k]));
+    csr_expect(12'h004, 0, "LOST");
+    csr_expect(12'h005, 0, "DROPPED");
+    $display("clean: %0d cells out, %0d in", outbound.delivered_total, inbound.delivered_total);
+  endtask
+
+  // watchdog
+  initial begin
+    #400us;
+    $display("ERROR watchdog expired in %s", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("min_figure=%d", min_figure))
+      ;
+    void'($urandom(seed));
+    source_dut.stream = 0;
+    source_peer.stream = 1;
+    outbound.stream = 0;
+    inbound.stream = 1;
+    sink_dut.name = 0;
+    sink_peer.name = 1;
+    phy0.port = 0;
+    phy1.port = 1;
+    phy2.port = 2;
+    phy3.port = 3;
+    check_crc_vectors();
+    bring_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "pclk_reset": test_pclk_reset();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "min_reset": test_min_reset();
+      "registers": test_registers();
+      "long_tlp": test_long_tlp();
+      "stale_heads": test_stale_heads();
+      "dense_ready": test_dense_ready();
+      "clean": test_clean();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    outbound.final_check();
+    inbound.final_check();
+    csr_expect(12'h000, 32'h4654_4531, "ID at the end");
+    $display("%s: %0d cells out, %0d in, %0d errors, %0t", test_name, outbound.delivered_total,
+             inbound.delivered_total, total_errors(), $time);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
