@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
-review. Rows P1 to P3 are faults in the port rules found later, settled and covered in the same way.
+review. Rows P1 to P8 are faults found later in the port rules, the protocol and the derived
+budgets, settled and covered in the same way.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
 ``FIFO_DEPTH`` 3, 4 and 6, and ``make model`` runs the Murphi models.
@@ -35,8 +36,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - Each entry is published as it is written, and the verdict goes in the second entry's tag.
        ``rx_merge`` drops a failed cell and never stalls a port.
-     - Overflow assertion in every bench run, ``workload`` at depth 3 with no NAK in
-       ``scripts/depth_sweep.sh``
+     - The receive FIFO's assertion that no write meets a full FIFO, in every bench run,
+       ``clean``, which fails on any NAK, CRC error or replay, and ``workload`` at depths 3, 4 and
+       6 in ``scripts/depth_sweep.sh``
    * - R3
      - Publishing a whole cell moves a pointer two places at once, and a Gray count modulo twice
        the depth changes three bits at the wrap for depths 3, 5 and 6. The far side can read a stale
@@ -44,8 +46,8 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A 3-bit Gray pointer over eight positions for every depth, at most one step per cycle, full
        at ``FIFO_DEPTH``, with a slot index modulo ``FIFO_DEPTH`` on each side.
-     - One-bit-change assertion on every pointer, run at each depth by
-       ``scripts/depth_sweep.sh``
+     - The FIFOs' assertions that every pointer moves by at most one Gray step per cycle, in every
+       bench run and in ``workload`` at depths 3, 4 and 6 in ``scripts/depth_sweep.sh``
    * - R4
      - A 9-cell TLP of one pair waits a whole credit loop for its ninth cell with ``tlp_in_ready``
        low, so no other pair enters (about 72 cells per 1000 cycles).
@@ -60,7 +62,7 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A pending ACK or head update goes out in an HDR beat when the transmitter has no cell,
        within the acknowledgement bound.
-     - ``single_pair``
+     - ``long_tlp``
    * - R6
      - A pair waits at 8 outstanding cells for one head update, which a CRC-16 error or a port
        reset loses. Only changed heads are offered again, so the pair deadlocks.
@@ -73,21 +75,21 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Moderate
      - A head is applied only when it lies after the stored head and no later than the sender's
        next sequence.
-     - ``late_heads``, with an assertion that credit never decreases, and ``murphi/reorder.m``
+     - ``stale_heads``, with an assertion that credit never decreases, and ``murphi/reorder.m``
    * - R8
      - Eight cells of an idle pair are lost in a port reset. The receiver holds no later cell, so
        the reorder timeout has no gap to skip, and the sender has no credit.
      - Serious
      - After a link-down event the sender sends tail beats with every pair's next sequence, and
        the timeout skips to the oldest cell present or to the tail.
-     - ``reset_pclk``, ``murphi/link.m``
+     - ``pclk_reset``, ``murphi/link.m``
    * - R9
      - After a core reset an old cell still in flight on another link arrives after the peer has
        discarded its state and is taken as a new cell with the same sequence.
      - Serious
      - A 2-bit tunnel epoch in INIT and in every header, and cells and head updates of another
        epoch are dropped.
-     - ``reset_core``, ``murphi/link.m``
+     - ``core_reset``, ``murphi/link.m``
    * - R10
      - With a scan clock multiplexer inside each partition, the two sides of the level boundary
        are on different trees in shift mode. About 1,140 boundary hops per partition then need
@@ -112,7 +114,7 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A request counts as a new reset only on a link that has echoed the current epoch, and the
        resetting end stops sending the flag once it has adopted an epoch.
-     - ``reset_core``, ``reset_min``, ``murphi/link.m``
+     - ``core_reset``, ``min_reset``, ``murphi/link.m``
    * - P2
      - ``pipe_tx_ready`` is registered before the transmit pipeline. With a same-cycle ready, the
        beat presented in the PHY's idle cycle is not taken and is lost.
@@ -120,7 +122,7 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - ``pipe_tx_ready`` is two cycles of advance notice. Low in cycle t means the PHY takes no beat
        in t + 2, and the port holds ``pipe_tx_valid`` low in t + 2. The PHY's behaviour must be
        confirmed at integration.
-     - ``phy_idle``, whose PHY model fails on a beat two cycles after ready low
+     - ``dense_ready``, whose PHY model fails on a beat two cycles after ready low
    * - P3
      - The credit bit of a pair falls a cycle after its eighth cell. A core that registers its
        choice of pair offers a ninth cell, and ``tlp_in_ready`` stays low for a whole credit loop
@@ -128,5 +130,59 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - ``tlp_in_credit[p]`` pulses once per returned credit, each pair starts at 8 after a core
        reset, and the core counts.
-     - ``workload``, ``single_pair``, with a core model that registers its choice and counts
+     - ``workload``, ``long_tlp``, with a core model that registers its choice and counts
        pulses
+   * - P4
+     - Engine B holds epoch 1 when engine A's core reset reaches it as a tunnel reset request on
+       links 0 and 1. The request on link 0 is counted and B moves to epoch 2, but the port of link
+       1 still holds the copy 1 and offers it. A adopts 1 and stops requesting, and every cell and
+       head between the two engines is then dropped as another epoch.
+     - Serious
+     - A port that passes a request which the engine will count enters epoch_wait and offers
+       nothing until its copy changes. An engine without a valid epoch acts only on INITs that
+       answer its current phase.
+     - ``core_reset``, which resets the core while the peer's offers of the old epoch are still on
+       the link and requires the advanced epoch at both ends, and the link model (``make model``)
+   * - P5
+     - Port A goes UP while copies of B's INIT, sent before B had A's acknowledgement, are still on
+       the link. Any valid INIT in UP sent A back to INIT, A's new INIT then sent B back, and at a
+       latency of 32 ns the two ends took turns in INIT without end. Ignoring every INIT with ack
+       = 1 in UP ends this, but a port can then go UP on an INIT that answered its previous phase
+       and ignore a peer that still waits in INIT.
+     - Serious
+     - INIT phases carry a 1-bit id and echo the peer's id. Only an INIT that echoes the current id
+       is an answer. In UP only a new id or ack = 0 restarts the link, and a copy from the finished
+       handshake with up = 0 gets one INIT in reply.
+     - ``pclk_reset`` and ``min_reset``, which restart links at a latency of 32 ns, ``core_reset``,
+       which makes a port reuse an earlier phase id while answers to that phase are on the link,
+       and the link model (``make model``)
+   * - P6
+     - Engine B counts A's request on link 0 and moves from epoch 1 to 2. A's request on link 1
+       reaches B's top before link 1's copy has changed, with the echo that link 1 set for epoch
+       1, so one core reset is counted twice and the state of epoch 2 is discarded.
+     - Serious
+     - With a request the port reports its own copy of the epoch and the echo of that copy, and the
+       engine counts the request only when that copy is its current epoch.
+     - ``core_reset``, which fails unless the peer advances its epoch exactly once per core reset
+       and TUNNEL_RESETS rises by one
+   * - P7
+     - A port reset loses 8 cells of an idle pair, and the TAIL beat that carries the pair's next
+       sequence meets a CRC-16 error. Tails were sent once per link-down event, so the far end
+       never skips the lost cells and the pair has no credit again, as in R8.
+     - Serious
+     - ``credit_return`` sends owed tails first and then refreshes heads and tails of every pair in
+       turn. A tail equal to the receiver's head changes nothing.
+     - ``pclk_reset``, which corrupts every TAIL beat until after the owed tails are sent, and
+       the link model (``make model``)
+   * - P8
+     - Derived from the RTL, the transmit FIFO's slot loop through ``tx_spray`` was
+       6 + phi1 + phi2 cycles (7 to 8), not 5 to 6 as R1 assumed, because the ``txc_level`` output
+       register and the spray register each added a cycle. Depth 3 then carried 0.375 entries per
+       cycle in the worst phase against 0.394 needed, about 750 cells per 1000 cycles.
+     - Serious
+     - ``txc_level`` is decoded straight from the pointer registers with no output register, so the
+       loop is 5 + phi1 + phi2 (6 to 7) and depth 3 carries 0.429 in the worst phase. The boundary
+       path through ``txc_level`` is the one that carries logic on both sides.
+     - ``workload`` at depths 3, 4 and 6 in ``scripts/depth_sweep.sh``, which simulates the
+       typical phase only, the FIFO's assertion that no write meets a full FIFO, and the loop
+       derived in the specification

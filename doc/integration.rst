@@ -18,8 +18,9 @@ Every reset pin is active low and can be asserted and released at any time, beca
 synchronized inside every domain that uses it. Each reset must be held low for at least 20 ns
 (20 cycles of pclk or core_clk, 5 cycles of reg_clk). A reset of one domain alone is allowed, with
 the results given in the specification. Note that a core reset re-initializes all four links and
-resets the peer engine's tunnel state, and that a pclk reset loses the cells held by that port. In
-shift mode the resets are held high.
+resets the peer engine's tunnel state, and that a pclk reset loses the cells held by that port. A
+register read of the top's STATUS or counters waits while the core domain is in reset, so management
+software should not read them then. In shift mode the resets are held high.
 
 PHY transmit ready
 ------------------

@@ -245,7 +245,7 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
      - out
      - 3
      - Entries held as the core side counts them, written entries less the synchronized read
-       pointer
+       pointer, decoded from registers with no output register
    * - ``txc_ready``
      - out
      - 1
@@ -265,15 +265,19 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
    * - ``crd_tx_valid``, ``crd_tx_ready``
      - in, out
      - 1
-     - Head offer to send to the peer
+     - Head or tail offer to send to the peer
+   * - ``crd_tx_tail``
+     - in
+     - 1
+     - 1 for a tail (TAIL beat), 0 for a head (head field of a header beat)
    * - ``crd_tx_pair``
      - in
      - 4
-     - Pair of the head
+     - Pair of the head or tail
    * - ``crd_tx_head``
      - in
      - 12
-     - Head value
+     - Head value, or the pair's next sequence for a tail
    * - ``crd_rx_valid``, ``crd_rx_ready``
      - out, in
      - 1
@@ -294,11 +298,16 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
    * - ``crd_rx_epoch``
      - out
      - 2
-     - Epoch field of the beat that carried the event
+     - Kinds 0, 1 and 3, the epoch field of the beat. Kind 2, the port's copy of the engine's epoch.
    * - ``crd_rx_echo``
      - out
      - 1
-     - With kind 2, the link has echoed the current epoch since it last changed
+     - With kind 2, the link has carried a beat of the epoch in ``crd_rx_epoch`` since the port's
+       copy last changed
+   * - ``crd_rx_answer``
+     - out
+     - 1
+     - With kinds 2 and 3, the INIT answers the port's current INIT phase
    * - ``crd_epoch``
      - in
      - 2
@@ -412,11 +421,14 @@ Transmit cells (``txc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In each cycle in which ``txc_valid`` and ``txc_ready`` are high, the port writes one entry. A write
-in core cycle c is included in ``txc_level`` from cycle c + 1. The top writes an entry only while
+in core cycle c is included in ``txc_level`` from cycle c + 1. An entry taken by the pclk side at
+pclk edge P leaves ``txc_level`` phi2 + 1 core cycles after P, in the cycle after the second
+synchronizer stage. Here phi2, up to 1 cycle, is the time from P to the first core_clk edge that
+captures the read pointer, and a late resolution of that stage adds a cycle. ``txc_level`` is 0 while ``txc_ready`` is low. The top writes an entry only while
 ``txc_level`` plus the write it is driving is below ``FIFO_DEPTH``, and it writes entry 0 and then
-entry 1 of a cell with no entry of another cell between them. Writes while ``txc_ready`` is low are ignored. ``txc_ready`` is low while either of the
-FIFO's domains is in reset, and for a hold time after it in which each side makes sure that the
-other has seen the reset and cleared its pointer.
+entry 1 of a cell with no entry of another cell between them. Writes while ``txc_ready`` is low are
+ignored. ``txc_ready`` is low while either of the FIFO's domains is in reset, and for a hold time
+after it in which each side makes sure that the other has seen the reset and cleared its pointer.
 
 Received cells (``rxc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,8 +443,14 @@ Heads and events (``crd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``crd_tx`` and ``crd_rx`` are valid/ready handshakes. A transfer takes place at an edge at which
-valid and ready are both high, and valid and its fields stay unchanged until then. An offered head
-that the port has not yet sent can be replaced by a newer offer, also of another pair.
+valid and ready are both high, and valid and its fields stay unchanged until then. ``crd_tx_ready``
+and every ``crd_rx`` output are driven from registers. An offered head that the port has not yet
+sent can be replaced by a newer head offer, also of another pair. A tail offer is never replaced.
+The port takes the next tail only after the one it holds has left, so ``crd_tx_ready`` can stay low
+for a while after a tail. The port carries the engine's epoch at the offer with each head and tail,
+and drops one whose epoch is no longer current when it would be sent. When several events wait in
+the port, a tunnel reset request or offer goes first, then a tail, then a head, and a newer head
+replaces a waiting one.
 ``crd_epoch`` and ``crd_epoch_valid`` are levels that change only when the engine adopts or
 advances its epoch or is reset, and the port carries them into pclk.
 
@@ -675,6 +693,14 @@ Concurrent requests
      - The replay restarts from the new oldest cell.
    * - A link-down event during a replay
      - The replay stops and the ring is emptied.
+   * - Tunnel reset requests of one peer core reset on several links
+     - The first request taken that names the current epoch with echo set advances the epoch and
+       discards the pair state. The others change nothing, and TUNNEL_RESETS rises by one.
+   * - Epoch offers or reset requests on several links while the engine's epoch is not valid
+     - The first answer taken decides. The others change nothing, and INITs that are not answers
+       are ignored.
+   * - A copy of the peer's INIT from the finished handshake received in UP
+     - The link stays UP. The port sends one INIT when the copy's up flag is 0.
    * - A new peer reset counted while cells of the old epoch are in flight or queued
      - Every cell and head update of the old epoch is dropped, and received cells are counted in
        DROPPED.

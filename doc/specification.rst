@@ -41,7 +41,8 @@ Units
      - Beat parsing, CRC and link sequence check, ACK and NAK generation, piggyback extraction
    * - ``port_link``
      - pclk
-     - Link states DOWN, INIT and UP, INIT beats, tunnel reset flag, replay timer
+     - Link states DOWN, INIT and UP, INIT handshake with phase ids, the port's copy of the
+       engine's epoch, tunnel reset flag and echo
    * - ``port_rx_fifo``
      - pclk to core_clk
      - CDC FIFO of received cells, each entry published as it is written, check verdict in the tag
@@ -86,8 +87,11 @@ Units
      - ``tlp_out`` stream with a skid buffer sized to the SRAM read latency
    * - ``credit_return``
      - core_clk
-     - Offers changed pair heads to the ports and refreshes all heads in turn, applies heads and
-       tails received from the peer, holds the tunnel epoch
+     - Offers owed tails, changed heads and a refresh of every head and tail to the ports, applies
+       heads and tails received from the peer
+   * - ``tunnel_epoch``
+     - core_clk
+     - Tunnel epoch and epoch_valid, decisions on tunnel reset requests and epoch offers
    * - ``top_csr``
      - reg_clk
      - Register port, decode to the four ``port_csr`` blocks, handshakes into core_clk
@@ -170,8 +174,7 @@ cycle can be written again only after the write pointer has crossed to the read 
 been read and the read pointer has crossed back. Let phi1 be the time from the writer's edge to the
 first reader edge that captures the write pointer, and phi2 the time from the reader's edge to the
 first writer edge that captures the read pointer. With equal periods phi1 + phi2 is 1 cycle, or 2
-when the edges nearly coincide or a first synchronizer stage resolves late. No register at the
-partition boundary is inside either loop.
+when the edges nearly coincide or a first synchronizer stage resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +189,21 @@ partition boundary is inside either loop.
      - 4 + phi1 + phi2, 5 to 6
    * - Transmit
      - Write pointer and row at one edge, two synchronizer flops in pclk, read pointer, two
-       synchronizer flops in core_clk, the ``txc_level`` register, the spray register
-     - 6 + phi1 + phi2, 7 to 8
+       synchronizer flops in core_clk, the spray register
+     - 5 + phi1 + phi2, 6 to 7
 
-The top's spray register drives the transmit FIFO's storage directly. A write with ``txc_valid``
-high in core cycle c is included in ``txc_level`` from cycle c + 1, so ``tx_spray`` adds exactly one
-write in flight, the one it is driving, to the level. It admits a cell's entries one by one, each
-while the level and the write in flight are below ``FIFO_DEPTH``, because waiting for room for both
-entries would cut depth 3 to 2/7 entries per cycle. A FIFO of depth D sustains D divided by its loop
-in entries per cycle.
+In the receive loop the core side's output register and the read pointer advance at the same edge,
+so the partition boundary adds no cycle. The transmit loop inside the FIFO alone is also
+4 + phi1 + phi2 cycles, and the spray register in the top adds one. ``txc_level`` has no output
+register. It is the write count less the synchronized read pointer, so it falls in the same cycle
+as the FIFO's own full flag, one core cycle after the second synchronizer stage, and the spray
+register can write the freed slot at the next edge. The spray register drives the transmit FIFO's
+storage directly. A write with ``txc_valid`` high in core cycle c is included in ``txc_level`` from
+cycle c + 1, so ``tx_spray`` adds exactly one write in flight, the one it is driving, to the level,
+and its count never exceeds the FIFO's own. It admits a cell's entries one by one, each while the
+level and the write in flight are below ``FIFO_DEPTH``, because waiting for room for both entries
+would cut depth 3 to 2/7 entries per cycle. A FIFO of depth D sustains D divided by its loop in
+entries per cycle.
 
 .. list-table:: Sustained rate in entries per cycle, against 0.394 needed
    :header-rows: 1
@@ -205,31 +214,86 @@ in entries per cycle.
      - Receive, typical
      - Receive, worst
    * - 3
+     - 0.500
      - 0.429
-     - 0.375
      - 0.600
      - 0.500
    * - 4
+     - 0.667
      - 0.571
-     - 0.500
      - 0.800
      - 0.667
    * - 6
+     - 1.000
      - 0.857
-     - 0.750
      - 1.000
      - 1.000
 
-Depths 4 and 6 meet the rate in every case. At depth 3 the transmit FIFO meets it only while phi1 +
-phi2 stays below 1.6 cycles. With equal periods that fails only in a narrow band of phases, and a
-small frequency offset moves the phase through that band, so the average stays near 0.42 entries per
-cycle, and depth 3 has no margin on transmit. The receive FIFO overflows only when FIFO_DEPTH + 1
+Every depth from 3 to 6 meets the rate at every phase. At depth 3 the worst phase leaves 9% on
+transmit, since 0.429 entries per cycle on each of four ports bound the engine at 857 cells per
+1000 cycles against the 788 that the links carry. The receive FIFO overflows only when FIFO_DEPTH + 1
 consecutive writes fall within one loop. The port writes a cell's entries after data beats 1 and 3,
 2 and 3 cycles apart, so at depth 3 entry k + 3 follows entry k by 7 or 8 cycles, which exceeds the
 loop even when a synchronizer resolves late. Depth 6 is the largest that the size estimate accepts.
 For every depth the pointer is a 3-bit Gray counter over eight positions that advances by at most
 one position per cycle, the FIFO is full at ``FIFO_DEPTH`` entries, and each side keeps its own slot
 index modulo ``FIFO_DEPTH``. The testbench measures the cell rate at depths 3, 4 and 6.
+
+Head, event and epoch crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three small Gray-pointer FIFOs of depth 4 (``port_credit_fifo``) carry the control traffic of each
+partition between core_clk and pclk. Their read side is combinational, so ``fte_port`` registers
+``crd_rx`` at the boundary, and a holding register keeps ``crd_tx_ready`` on a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 52
+
+   * - Instance
+     - Direction
+     - Width
+     - Contents
+   * - ``u_head_fifo``
+     - core_clk to pclk
+     - 19
+     - {tail, epoch, pair, value}, one offer from ``crd_tx`` with the engine's epoch at the offer
+   * - ``u_event_fifo``
+     - pclk to core_clk
+     - 22
+     - {kind, pair, value, epoch, echo, answer}, one event for ``crd_rx``
+   * - ``u_epoch_fifo``
+     - core_clk to pclk
+     - 3
+     - {epoch_valid, epoch}, written after the core side's reset, whenever either changes, and
+       again after a write that the FIFO refused, which covers a pclk reset
+
+.. list-table:: Event entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Port
+   * - [21:20]
+     - Kind
+     - ``crd_rx_kind``
+   * - [19:16]
+     - Pair
+     - ``crd_rx_pair``
+   * - [15:4]
+     - Head or tail value
+     - ``crd_rx_value``
+   * - [3:2]
+     - Epoch
+     - ``crd_rx_epoch``
+   * - [1]
+     - Echo
+     - ``crd_rx_echo``
+   * - [0]
+     - Answer
+     - ``crd_rx_answer``
+
+A port drops a held head or tail whose epoch differs from its copy of the engine's epoch.
 
 Acknowledgement turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +329,7 @@ use are sent as 0 and ignored on receipt.
      - Tunnel epoch
      - CRC-32 (CELL), CRC-16
    * - [121:110]
-     - Link sequence (CELL). INIT flags in [121] tr, [120] ack and [119] epoch_valid
+     - Link sequence (CELL), INIT flags in [121:116] (INIT)
      - CRC-32 (CELL), CRC-16
    * - [109:106]
      - Pair (CELL, TAIL)
@@ -310,6 +374,38 @@ use are sent as 0 and ignored on receipt.
      - 0
      -
 
+.. list-table:: INIT beat fields
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Value sent
+   * - [123:122]
+     - epoch
+     - The port's copy of the engine's epoch
+   * - [121]
+     - tr
+     - 1 while the copy is not valid and the port is not in epoch_wait (a tunnel reset request)
+   * - [120]
+     - ack
+     - 1 in UP, and in INIT once init_received is set
+   * - [119]
+     - epoch_valid
+     - 1 while the copy is valid and the port is not in epoch_wait (an epoch offer)
+   * - [118]
+     - id
+     - my_id, the id of the port's current phase
+   * - [117]
+     - echo
+     - peer_id, the id of the peer's phase that the port answers
+   * - [116]
+     - up
+     - 1 in UP
+   * - [115:86]
+     - 0
+     -
+
 Both CRCs are computed most significant bit first with no reflection and no final inversion, and
 the remainder is sent as it is.
 
@@ -342,7 +438,8 @@ Link protocol
 Link states
 ~~~~~~~~~~~
 
-Each port runs its link through three states.
+Each port runs its link through three states. A beat is valid when its CRC-16 passes, and only
+valid INIT beats take part in the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -352,25 +449,79 @@ Each port runs its link through three states.
      - Entered
      - Port sends
    * - DOWN
-     - While ``pipe_link_up`` is low, the pclk reset is active, CTRL.enable is 0, or the core side
-       is in reset or has not yet passed the engine's epoch to the port
+     - While ``pipe_link_up`` is low, the pclk reset is active, CTRL.enable is 0, the core side is
+       in reset, or the port has received no copy of the engine's epoch since its reset
      - No beat
    * - INIT
-     - From DOWN when none of these holds, and from UP on a valid INIT from the peer
+     - From DOWN when none of these holds, and from UP when the peer restarts its link
      - An INIT beat at least every 16 cycles
    * - UP
-     - From INIT after a valid INIT with ack = 1 has been received, the port has sent an INIT with
-       ack = 1, and the engine's epoch is valid
-     - Cells, HDR and TAIL beats
+     - From INIT when the handshake of the current phase is complete and the port's epoch copy is
+       valid and not in epoch_wait
+     - Cells, HDR and TAIL beats, and single INIT beats as replies
 
-An INIT beat carries ack = 1 once a valid INIT from the peer has been received in the current INIT
-phase, and tr, epoch_valid and epoch as given under the tunnel epoch. A port whose engine has no
-valid epoch stays in INIT, so no CELL, HDR or TAIL beat carries an epoch that was never adopted. A
-beat is valid when its CRC-16 passes. On entry to UP the transmit link sequence and the expected
-receive sequence are 0 and the replay ring is empty. Every change from UP to DOWN or INIT is a
-link-down event. It empties the replay ring, and the cells held there are lost. Cells in the
-transmit FIFO stay queued across a link-down event, but not across a reset of either of the FIFO's
-domains.
+Each stay in INIT is a phase with a 1-bit id. A port holds my_id, the id of its own phase, and
+peer_id, the id of the peer's phase that it answers, and every INIT that it sends carries them in
+the id and echo fields. A received INIT is an answer when it carries ack = 1 and echo = my_id, so a
+port can tell an INIT that answers its current phase from one sent for an earlier phase. The phase
+has three flags.
+
+.. list-table:: Phase flags
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Flag
+     - Set
+     - Cleared
+   * - init_received
+     - A valid INIT is received in INIT. A phase entered from UP on a restart of the peer starts
+       with it set.
+     - Entry to INIT from DOWN
+   * - init_ack_received
+     - An answer is received in INIT
+     - Entry to INIT
+   * - init_ack_sent
+     - The port sends an INIT with ack = 1 while init_received is set
+     - Entry to INIT, and a received INIT that carries a new peer id
+
+Entry to INIT from DOWN toggles my_id and clears the flags. A valid INIT received in INIT sets
+init_received, and when it is the first of the phase or its id differs from peer_id, peer_id takes
+its id. The port sends an INIT at once when init_received is set and init_ack_sent is not, and
+otherwise at least every 16 cycles. It goes UP when init_ack_received and init_ack_sent are set and
+its epoch copy is valid and not in epoch_wait (see the tunnel epoch). A port whose engine has no
+valid epoch therefore stays in INIT, so no CELL, HDR or TAIL beat carries an epoch that was never
+adopted.
+
+In UP a valid INIT is read against peer_id.
+
+.. list-table:: INIT received in UP
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - INIT
+     - Meaning
+     - Action
+   * - id differs from peer_id, or ack = 0
+     - The peer has restarted its link
+     - Go to INIT with my_id toggled, init_received set and peer_id set to the INIT's id. This is a
+       link-down event.
+   * - Same id, ack = 1 and up = 0
+     - A copy from the finished handshake, sent while the peer was still in INIT
+     - Send one INIT from UP
+   * - Same id, ack = 1 and up = 1
+     - A late copy
+     - None
+
+A late copy of the peer's INIT never sends an UP port back to INIT, and the reply from UP lets a
+peer that is still in INIT complete its phase. An INIT with ack = 0 cannot arrive after the answer
+that took the port UP, because a link delivers beats in order, so ack = 0 always marks a new phase
+of the peer. This also covers a pclk reset of the peer, which loses its id and can start the new
+phase with the old one.
+
+On entry to UP the transmit link sequence and the expected receive sequence are 0 and the replay
+ring is empty. Every change from UP to DOWN or INIT is a link-down event. It empties the replay
+ring, and the cells held there are lost. Cells in the transmit FIFO stay queued across a link-down
+event, but not across a reset of either of the FIFO's domains.
 
 Cells, ACK and NAK
 ~~~~~~~~~~~~~~~~~~
@@ -412,18 +563,22 @@ turnaround of 9 cycles. A head that is never carried would leave a pair without 
 Tail beats
 ~~~~~~~~~~
 
-After every link-down event on any of its ports, the engine sends one TAIL beat for each of the 16
-pairs on an up port as soon as one is up. A TAIL carries the pair's next sequence, so the far end
-learns how far the pair had gone even when no later cell arrives.
+After every link-down event on any of its ports, the engine owes a TAIL beat to each of the 16
+pairs and sends them on the up ports as soon as one is up. A TAIL carries the pair's next sequence,
+so the far end learns how far the pair had gone even when no later cell arrives. Tails are also
+part of the refresh under pair credits, so a TAIL beat lost to a CRC-16 error is sent again. A tail
+equal to the receiver's head changes nothing. A port holds one tail at a time and sends it in its
+own TAIL beat, and it leaves at least 8 cycles between two TAIL beats.
 
 Pair credits and heads
 ----------------------
 
 The receiving engine holds head[p], the next pair sequence that it will release for pair p.
-``credit_return`` offers changed heads first and otherwise refreshes all 16 heads in turn, so a lost
-head update is repaired. It hands one head at a time to each up port, and the port sends the newest
-head it holds in the head field of its next header beat. A held head that has not been sent may be
-replaced by a newer offer.
+``credit_return`` offers, in this order of priority, the owed tails, then changed heads, then a
+refresh that alternates the head and the tail of every pair in turn. A lost head update or tail is
+therefore repaired. It makes one offer per cycle to one up port in turn, so each port is offered a
+head or a tail every fourth cycle. The port sends the newest head it holds in the head field of its
+next header beat, and a held head that has not been sent may be replaced by a newer offer.
 
 The sending engine holds next_seq[p] and peer_head[p]. Pair p has credit while
 next_seq[p] - peer_head[p] (mod 4096) is below 8. A received head h is applied when its epoch is
@@ -436,47 +591,62 @@ Tunnel epoch and core reset
 ---------------------------
 
 Each engine holds a 2-bit tunnel epoch and an epoch_valid flag in core_clk. After a core reset the
-epoch is 0, epoch_valid is 0, every link re-initializes, and every INIT beat carries tr = 1 while
-epoch_valid is 0. Otherwise an INIT beat carries tr = 0 and offers the epoch with epoch_valid = 1.
-A port that has received an INIT with tr = 1 makes no offer (tr = 0, epoch_valid = 0) until its
-engine has answered that request. The engine answers every tunnel reset request by sending its
-epoch to the port again, whether it advanced the epoch or took the request as a reset already
-counted, and the port can tell an answer from an unchanged copy. Only then does the port offer the
-epoch, so it never offers the epoch that the request is about to replace. The engine changes its
-epoch on INIT beats as follows.
+epoch is 0 and epoch_valid is 0, and every link re-initializes. Each port keeps a copy of the two,
+which the core side sends through ``u_epoch_fifo`` after the port's reset and whenever they change,
+and its INIT beats carry that copy. While the copy is not valid, an INIT carries tr = 1, a tunnel
+reset request. Once the copy is valid, an INIT offers the epoch with epoch_valid = 1, except while
+the port is in epoch_wait, when it carries neither.
 
-.. list-table::
+A port passes INITs to the core as events on ``crd_rx``. An INIT received in INIT, or one that
+restarts the link in UP, gives a tunnel reset request (kind 2) when tr = 1 and an epoch offer (kind
+3) when epoch_valid = 1. An INIT with neither gives no event and serves the handshake only.
+``crd_rx_answer`` is 1 when the INIT is an answer to the port's current phase, which an INIT that
+restarts the link never is. With kind 3, ``crd_rx_epoch`` is the epoch offered. With kind 2, it is
+the port's own copy of the engine's epoch, and ``crd_rx_echo`` is 1 when the link has carried a beat
+of that epoch since the copy last changed. Such a beat is a valid INIT with epoch_valid = 1 and that
+epoch, or any other valid header beat with that epoch, received while the copy is valid and the port
+is not in epoch_wait.
+
+.. list-table:: Epoch decisions of the engine
    :header-rows: 1
-   :widths: 24 32 44
+   :widths: 18 36 46
 
    * - Engine state
-     - INIT received on link k
+     - Event
      - Result
    * - epoch_valid = 0
-     - tr = 0, epoch_valid = 1
-     - Adopts the offered epoch and sets epoch_valid. Its INIT beats then carry tr = 0 on every link.
-   * - epoch_valid = 1
-     - tr = 0, epoch_valid = 1
-     - No change.
+     - Kind 3 with answer = 1
+     - Adopts ``crd_rx_epoch`` and sets epoch_valid.
    * - epoch_valid = 0
-     - tr = 1
+     - Kind 2 with answer = 1
      - Both ends are fresh. The epoch is incremented, epoch_valid is set and TUNNEL_RESETS counts
        it. Both ends meet at the same epoch.
+   * - epoch_valid = 0
+     - Kind 2 or 3 with answer = 0
+     - Ignored, because the INIT was sent for an earlier phase and can offer a stale epoch.
    * - epoch_valid = 1
-     - tr = 1, link k has echoed the current epoch
+     - Kind 2 with echo = 1 and ``crd_rx_epoch`` equal to the epoch
      - A new reset of the peer. The epoch is incremented, all pair state is discarded, and
        TUNNEL_RESETS counts it.
    * - epoch_valid = 1
-     - tr = 1, link k has not echoed the current epoch
-     - The reset already counted on another link. Only the current epoch is offered back.
-   * - Either
-     - tr = 0, epoch_valid = 0
-     - No change. The beat serves the INIT handshake only.
+     - Any other kind 2, and every kind 3
+     - No change. A kind 2 of this row belongs to a reset already counted.
 
-A link has echoed the current epoch when, since the epoch last changed, it has received an INIT
-with epoch_valid = 1 and the current epoch, or any other beat with the current epoch. The resetting
-engine stops sending tr = 1 as soon as it has adopted an epoch, so a single core reset is counted
-once even though it reaches the peer on four links.
+A port that passes a kind 2 with echo = 1 while its copy is valid clears its echo and enters
+epoch_wait, because the engine is about to count the request and replace the epoch in the copy. In
+epoch_wait the port's INIT beats carry neither tr nor an offer, it sets no echo, and it does not go
+UP. It leaves epoch_wait when its copy changes. The wait always ends. The engine counts a request
+with echo = 1 exactly when the copy that it names is current, and it then sends the new epoch to
+the port. When the copy is not current, the engine has changed its epoch since, and that change is
+already on its way to the port. A port therefore never offers an epoch that a counted request is
+about to replace, and the resetting engine adopts the epoch that the peer holds after counting.
+
+The resetting engine stops sending tr = 1 once it has adopted an epoch. A single core reset reaches
+the peer on up to four links and is counted once. The first request taken that names the current
+epoch with echo = 1 advances the epoch. Every other request then names an older copy, or comes from
+a link whose echo was cleared by the change of its copy, and changes nothing. A fresh engine with
+all links at epoch_valid = 0 takes the first answer and ignores the rest in the same way, because a
+port whose copy is not valid reports no echo.
 
 When a new reset of the peer is counted, the engine sets its pair sequence counters and peer heads
 to 0, restores full credit to every pair with a credit pulse for each outstanding cell, clears the
@@ -528,20 +698,21 @@ has ``tlp_out_lost`` set, and the advanced head is offered to the peer, which re
 credits.
 
 REORDER_TIMEOUT must exceed the time that a replay can delay a cell behind a later cell of its pair,
-which is REPLAY_TIMEOUT plus the link round trip. The defaults (512 and 256 cycles) meet this while
-256 + 2L + 30 is below 512, for L up to 113 ns, which is the range that the replay buffer covers.
+which is REPLAY_TIMEOUT plus the link round trip. A refreshed tail can also overtake cells of its
+pair that are still queued or in replay on another port, and the same bound applies to it. The
+defaults (512 and 256 cycles) meet this while 256 + 2L + 30 is below 512, for L up to 113 ns, which is the range that the replay buffer covers.
 
 Transmit path
 -------------
 
 ``tx_ingress`` takes cells from ``tlp_in`` into a small input buffer while some port is up.
 ``tx_sequencer`` passes the oldest cell on when its pair has credit, ``tx_spray`` has room and the
-epoch is valid, and stamps it with next_seq[p] and the current epoch.
-``tx_spray`` sends each cell to the up port with the lowest level, where a port is up when its
-``link_up_core`` and ``txc_ready`` are high and its spray enable bit in CTRL is set. The level is the
-port's ``txc_level`` plus the write in flight, and ties go to the lowest port index. Each entry is
-written while this count is below ``FIFO_DEPTH``, entry 0 before entry 1, and no entry of another
-cell is written to the port between them. With no port up, ``tlp_in_ready`` stays low. A cell written to a port that enters
+epoch is valid, and stamps it with next_seq[p] and the current epoch. ``tx_spray`` sends each cell
+to the up port with the lowest level, where a port is up when its ``link_up_core`` and ``txc_ready``
+are high and its spray enable bit in CTRL is set. The level is the port's ``txc_level`` plus the
+write in flight, and ties go to the lowest port index. Each entry is written while this count is
+below ``FIFO_DEPTH``, entry 0 before entry 1, and no entry of another cell is written to the port
+between them. With no port up, ``tlp_in_ready`` stays low. A cell written to a port that enters
 reset is lost, like a cell in its replay ring.
 
 Clocks, resets and modes
@@ -795,7 +966,11 @@ are bounded at 1.0 ns, the shortest period of the clocks. The bits of a Gray poi
 the order they were written, and the data settle before their pointer or request passes the first
 synchronizer flop. Each such constraint carries its reason as a comment. No clock group or blanket
 false path is used. Every partition boundary path has a register on at least one side and little
-logic on the other, and flat timing checks the paths across the boundary in both modes.
+logic on the other, with one exception. ``txc_level`` leaves the partition through a Gray-to-binary
+conversion and a 3-bit subtraction, about five gate levels behind the synchronizer and write count
+registers, and ``tx_spray`` compares it and chooses a port in the top before its ``txc_valid``
+register. The path is kept unregistered because an output register would add a cycle to the
+transmit slot loop. Flat timing checks the paths across the boundary in both modes.
 
 Memories
 --------

@@ -24,7 +24,7 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) 
 FLOW_SCRIPTS := flow/scripts/load.tcl
 
 # synthesis
-$(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk flow/%/flow.sdc flow/%/func.sdc $(wildcard rtl/*.sv rtl/lib/*.sv)
+$(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk $(wildcard rtl/*.sv rtl/lib/*.sv)
 	$(call orfs,$*) $@
 
 # partition
@@ -60,29 +60,31 @@ $(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl
 
 # partition views for the top, one corner in each session
 $(FLOW_DIR)/fte_port/fte_port_%.lib: $(FLOW_DIR)/fte_port/3_place.odb flow/scripts/write_views.tcl
-	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_$*,VIEW_CORNER=$*)
+	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_$*,VIEW_CORNER=$* VIEW_SOURCE=3_place.odb)
 
 $(FLOW_DIR)/fte_port/fte_port.lef: $(FLOW_DIR)/fte_port/fte_port_slow.lib
+
+# constraint, supply and placement checks in every mode, then the floorplan check
+CHECK_DB ?= 3_place.odb
+check = $(foreach mode,func shift flow,$(call stage,$(1),flow/scripts/check_constraints.tcl,check_constraints_$(mode),CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode)) &&) \
+	$(call stage,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB))
 
 .PHONY: flow-synth-port flow-floorplan-port flow-place-port flow-views-port flow-check-port
 flow-synth-port: $(FLOW_DIR)/fte_port/1_2_yosys.v
 flow-floorplan-port: $(FLOW_DIR)/fte_port/2_3_pdn.odb
 flow-place-port: $(FLOW_DIR)/fte_port/3_place.odb
 flow-views-port: $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
-flow-check-port: $(FLOW_DIR)/fte_port/3_place.odb
-	$(call stage,fte_port,flow/scripts/check_constraints.tcl,check_constraints_3_place,CHECK_DB=3_place.odb)
-	$(call stage,fte_port,scripts/check_floorplan.tcl,check_floorplan_3_place,CHECK_DB=3_place.odb)
+flow-check-port: $(FLOW_DIR)/fte_port/$(CHECK_DB)
+	$(call check,fte_port)
 
 .PHONY: flow-synth-top flow-floorplan-top flow-place-top flow-check-top
 flow-synth-top: $(FLOW_DIR)/fte_top/1_2_yosys.v
 flow-floorplan-top: $(FLOW_DIR)/fte_top/2_3_pdn.odb
 flow-place-top: $(FLOW_DIR)/fte_top/3_place.odb
-flow-check-top: $(FLOW_DIR)/fte_top/3_place.odb
-	$(call stage,fte_top,flow/scripts/check_constraints.tcl,check_constraints_3_place,CHECK_DB=3_place.odb)
-	$(call stage,fte_top,scripts/check_floorplan.tcl,check_floorplan_3_place,CHECK_DB=3_place.odb)
+flow-check-top: $(FLOW_DIR)/fte_top/$(CHECK_DB)
+	$(call check,fte_top)
 
 # continuous integration: the partition through global placement
 .PHONY: flow-ci
 flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
-	$(call stage,fte_port,flow/scripts/check_constraints.tcl,check_constraints_3_3_place_gp,CHECK_DB=3_3_place_gp.odb)
-	$(call stage,fte_port,scripts/check_floorplan.tcl,check_floorplan_3_3_place_gp,CHECK_DB=3_3_place_gp.odb)
+	$(MAKE) -f flow/Makefile flow-check-port CHECK_DB=3_3_place_gp.odb

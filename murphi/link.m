@@ -181,8 +181,10 @@ begin
   port[e][k].replay := false;
   undefine port[e][k].replay_off;
   undefine port[e][k].ring;
-  if e = TX & eng[e].next_seq != eng[e].peer_head then
-    eng[e].tail_pend := true;
+  if e = TX then
+    if eng[e].next_seq != eng[e].peer_head then
+      eng[e].tail_pend := true;
+    endif;
   endif;
 end;
 
@@ -235,18 +237,21 @@ end;
 procedure clear_pairs(e: engine_t);
 begin
   alias n: eng[e] do
-    n.next_seq := 0;
-    n.peer_head := 0;
-    n.tail_pend := false;
-    n.inc := (n.inc + 1) % INCS;
-    n.head := 0;
-    n.tail := 0;
-    for s: slot_t do
-      n.slot_valid[s] := false;
-    endfor;
-    undefine n.slot;
-    n.bound_valid := false;
-    undefine n.bound;
+    if e = TX then
+      n.next_seq := 0;
+      n.peer_head := 0;
+      n.tail_pend := false;
+      n.inc := (n.inc + 1) % INCS;
+    else
+      n.head := 0;
+      n.tail := 0;
+      for s: slot_t do
+        n.slot_valid[s] := false;
+      endfor;
+      undefine n.slot;
+      n.bound_valid := false;
+      undefine n.bound;
+    endif;
   endalias;
 end;
 
@@ -328,6 +333,21 @@ begin
   endalias;
 end;
 
+procedure release();
+begin
+  alias n: eng[RX] do
+    while n.slot_valid[n.head % PWIN] do
+      alias c: n.slot[n.head % PWIN] do
+        assert c.pseq = n.head "cell released out of order";
+        assert n.bound_valid & c.inc = n.bound "released cell was not sent in this session";
+        n.slot_valid[n.head % PWIN] := false;
+        undefine c;
+      endalias;
+      n.head := (n.head + 1) % PSEQ_M;
+    endwhile;
+  endalias;
+end;
+
 procedure write_reorder(e: engine_t; b: beat_t);
 var s: slot_t;
 begin
@@ -343,6 +363,7 @@ begin
       endif;
       n.slot_valid[s] := true;
       n.slot[s] := b.cell;
+      release();
     endif;
   endalias;
 end;
@@ -547,7 +568,7 @@ ruleset e: engine_t; k: link_t do
   end;
 
   rule "send init"
-    port[e][k].state = LINK_INIT & room(e, k)
+    port[e][k].state = LINK_INIT & chan[e][k].fill = 0
   ==>
   var b: beat_t;
   begin
@@ -637,37 +658,79 @@ endruleset;
 
 -- reorder release and timeout
 
-rule "release"
-  eng[RX].slot_valid[eng[RX].head % PWIN]
-==>
+
+-- the timeout is taken to be longer than any replay, so it fires only
+-- once no copy of a skipped cell is left in a port or on a link
+
+function in_flight(s: pseq_t): boolean;
 begin
-  alias n: eng[RX]; c: eng[RX].slot[eng[RX].head % PWIN] do
-    assert c.pseq = n.head "cell released out of order";
-    assert n.bound_valid & c.inc = n.bound "released cell was not sent in this session";
-    n.slot_valid[n.head % PWIN] := false;
-    undefine c;
-    n.head := n.head + 1;
+  for k: link_t do
+    alias p: port[TX][k]; c: chan[TX][k] do
+      if p.fifo_valid then
+        if p.fifo.pseq = s & p.fifo.epoch = eng[RX].epoch then
+          return true;
+        endif;
+      endif;
+      for i: ring_t do
+        if i < p.unacked then
+          if p.ring[(p.una + i) % RWIN].pseq = s & p.ring[(p.una + i) % RWIN].epoch = eng[RX].epoch then
+            return true;
+          endif;
+        endif;
+      endfor;
+      for i: index_t do
+        if i < c.fill then
+          if c.beat[i].kind = CELL then
+            if c.beat[i].cell.pseq = s & c.beat[i].epoch = eng[RX].epoch then
+              return true;
+            endif;
+          endif;
+        endif;
+      endfor;
+    endalias;
+  endfor;
+  return false;
+end;
+
+function skip_target(): pseq_t;
+begin
+  alias n: eng[RX] do
+    for d: slot_t do
+      if d > 0 & n.slot_valid[(n.head + d) % PWIN] then
+        return (n.head + d) % PSEQ_M;
+      endif;
+    endfor;
+    if after(n.tail, n.head) then
+      return n.tail;
+    endif;
+    return n.head;
+  endalias;
+end;
+
+function gap_lost(): boolean;
+var s: pseq_t;
+begin
+  alias n: eng[RX] do
+    if n.slot_valid[n.head % PWIN] | skip_target() = n.head then
+      return false;
+    endif;
+    s := n.head;
+    while s != skip_target() do
+      if in_flight(s) then
+        return false;
+      endif;
+      s := (s + 1) % PSEQ_M;
+    endwhile;
+    return true;
   endalias;
 end;
 
 rule "reorder timeout"
-  !eng[RX].slot_valid[eng[RX].head % PWIN] &
-  (exists s: slot_t do eng[RX].slot_valid[s] endexists | after(eng[RX].tail, eng[RX].head))
+  eng[RX].ev & gap_lost()
 ==>
-var skip: pseq_t;
 begin
-  alias n: eng[RX] do
-    skip := 0;
-    for d: slot_t do
-      if skip = 0 & d > 0 & n.slot_valid[(n.head + d) % PWIN] then
-        skip := d;
-      endif;
-    endfor;
-    if skip = 0 then
-      skip := pdiff(n.tail, n.head);
-    endif;
-    n.head := (n.head + skip) % PSEQ_M;
-  endalias;
+  eng[RX].head := skip_target();
+  release();
 end;
 
 -- events
@@ -697,26 +760,15 @@ ruleset e: engine_t do
 endruleset;
 
 ruleset k: link_t do
+  -- the link drops and retrains at once: every beat on it is lost, and
+  -- a port that has not yet sent an init is taken as still down
   rule "link down"
-    link_downs < LINK_DOWNS & port[TX][k].state != LINK_DOWN
+    link_downs < LINK_DOWNS
   ==>
   begin
     link_downs := link_downs + 1;
     for e: engine_t do
       flush(e, k);
-      enter_init(e, k);
-      port[e][k].state := LINK_DOWN;
-      undefine port[e][k].init_rx;
-      undefine port[e][k].init_ack_rx;
-      undefine port[e][k].init_ack_sent;
-    endfor;
-  end;
-
-  rule "link up"
-    port[TX][k].state = LINK_DOWN
-  ==>
-  begin
-    for e: engine_t do
       enter_init(e, k);
     endfor;
   end;
@@ -734,7 +786,9 @@ begin
     for k: link_t do
       eng[e].echo[k] := true;
     endfor;
-    eng[e].inc := INCS - 1;
+    if e = TX then
+      eng[e].inc := INCS - 1;
+    endif;
     clear_pairs(e);
     eng[e].tail_pend := false;
     for k: link_t do

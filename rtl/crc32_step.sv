@@ -10,8 +10,6 @@ module crc32_step #(
   localparam int IN_W = 32 + DATA_W;
   localparam logic [31:0] POLY = 32'h04C11DB7;
 
-  typedef logic [IN_W-1:0] row_t;
-
   // reference register, message most significant bit first, then ZERO_W zero bits
   function automatic logic [31:0] serial(logic [31:0] crc, logic [DATA_W-1:0] message);
     logic [31:0] state;
@@ -25,27 +23,27 @@ module crc32_step #(
     return state;
   endfunction
 
-  // row i holds the inputs that feed output bit i
-  function automatic row_t [31:0] matrix();
-    row_t [31:0] rows;
-    row_t unit;
-    logic [31:0] column;
+  // row i, bits [i*IN_W +: IN_W], holds the inputs that feed output bit i
+  function automatic logic [32*IN_W-1:0] matrix();
+    logic [32*IN_W-1:0] rows;
+    logic [IN_W-1:0]    unit;
+    logic [31:0]        column;
     rows = '0;
     for (int j = 0; j < IN_W; j++) begin
       unit = '0;
       unit[j] = 1'b1;
       column = serial(unit[IN_W-1:DATA_W], unit[DATA_W-1:0]);
       for (int i = 0; i < 32; i++) begin
-        rows[i][j] = column[i];
+        rows[i*IN_W+j] = column[i];
       end
     end
     return rows;
   endfunction
 
-  localparam row_t [31:0] ROWS = matrix();
+  localparam logic [32*IN_W-1:0] ROWS = matrix();
 
   for (genvar i = 0; i < 32; i++) begin : g_bit
-    assign crc_out[i] = ^({crc_in, data} & ROWS[i]);
+    assign crc_out[i] = ^({crc_in, data} & ROWS[i*IN_W +: IN_W]);
   end
 
 endmodule

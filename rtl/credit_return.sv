@@ -31,6 +31,8 @@ module credit_return
   input  logic [PORTS-1:0][3:0]             crd_rx_pair,
   input  logic [PORTS-1:0][SEQ_W-1:0]       crd_rx_value,
   input  logic [PORTS-1:0][1:0]             crd_rx_epoch,
+  input  logic [PORTS-1:0]                  crd_rx_echo,
+  input  logic [PORTS-1:0]                  crd_rx_answer,
 
   // decoded events
   output logic                              peer_head_valid,
@@ -41,8 +43,9 @@ module credit_return
   output logic [SEQ_W-1:0]                  peer_tail_value,
   output logic                              link_event_valid,
   output logic [1:0]                        link_event_kind,
-  output logic [1:0]                        link_event_port,
-  output logic [1:0]                        link_event_epoch
+  output logic [1:0]                        link_event_epoch,
+  output logic                              link_event_echo,
+  output logic                              link_event_answer
 );
 
   localparam logic [1:0] KIND_HEAD = 2'd0;
@@ -84,7 +87,8 @@ module credit_return
   logic [3:0]       event_pair;
   logic [SEQ_W-1:0] event_value;
   logic [1:0]       event_epoch;
-  logic [1:0]       event_port;
+  logic             event_echo;
+  logic             event_answer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,14 +103,16 @@ module credit_return
     event_pair <= '0;
     event_value <= '0;
     event_epoch <= '0;
-    event_port <= '0;
+    event_echo <= 1'b0;
+    event_answer <= 1'b0;
     for (int q = 0; q < PORTS; q++) begin
       if (crd_rx_ready[q]) begin
         event_kind <= crd_rx_kind[q];
         event_pair <= crd_rx_pair[q];
         event_value <= crd_rx_value[q];
         event_epoch <= crd_rx_epoch[q];
-        event_port <= q[1:0];
+        event_echo <= crd_rx_echo[q];
+        event_answer <= crd_rx_answer[q];
       end
     end
   end
@@ -124,8 +130,9 @@ module credit_return
   assign peer_tail_value = event_value;
   assign link_event_valid = event_valid;
   assign link_event_kind = event_kind;
-  assign link_event_port = event_port;
   assign link_event_epoch = event_epoch;
+  assign link_event_echo = event_echo;
+  assign link_event_answer = event_answer;
 
   // tails are owed to every pair after a link-down event on any port
   logic [PORTS-1:0] link_up_last;
@@ -141,11 +148,11 @@ module credit_return
 
   assign link_down = (link_up_last & ~link_up) != '0;
 
-  // Offers go to one port per cycle, so each port is offered a head or a tail every fourth cycle.
+  // offers go to one port per cycle, so each port is offered a head or a tail every fourth cycle
   logic [1:0]                  slot;
   logic [PORTS-1:0][PAIRS-1:0] changed;
   logic [PAIRS-1:0]            tail_owed;
-  logic [PORTS-1:0][3:0]       refresh;
+  logic [PORTS-1:0][4:0]       refresh;
   logic [PORTS-1:0][3:0]       offer_last;
 
   always_ff @(posedge clk) begin
@@ -177,34 +184,52 @@ module credit_return
   end
 
   // changed heads in round-robin order after the last one offered on this port
-  logic [3:0] changed_choice;
-  logic [3:0] changed_candidate;
+  logic [PAIRS-1:0] changed_above;
+  logic [PAIRS-1:0] changed_upper;
+  logic [3:0]       upper_choice;
+  logic [3:0]       lowest_choice;
+  logic [3:0]       changed_choice;
 
   always_comb begin
-    changed_choice = slot_last;
-    changed_candidate = slot_last;
-    for (int k = PAIRS; k >= 1; k--) begin
-      changed_candidate = slot_last + 4'(k);
-      if (slot_changed[changed_candidate]) begin
-        changed_choice = changed_candidate;
+    for (int p = 0; p < PAIRS; p++) begin
+      changed_above[p] = p[3:0] > slot_last;
+    end
+    changed_upper = slot_changed & changed_above;
+    upper_choice = 4'd0;
+    lowest_choice = 4'd0;
+    for (int p = PAIRS - 1; p >= 0; p--) begin
+      if (changed_upper[p]) begin
+        upper_choice = p[3:0];
+      end
+      if (slot_changed[p]) begin
+        lowest_choice = p[3:0];
       end
     end
+    changed_choice = (changed_upper != '0) ? upper_choice : lowest_choice;
   end
 
-  logic       offer_tail;
+  // owed tails first, then changed heads, then a refresh of the head and the tail of each pair in
+  // turn, which repairs an update lost on the link
+  logic       offer_owed;
   logic       offer_changed;
+  logic       offer_refresh;
+  logic       offer_tail;
   logic [3:0] offer_pair;
+  logic [4:0] slot_refresh;
 
-  assign offer_tail = tail_owed != '0;
+  assign slot_refresh = refresh[slot];
+  assign offer_owed = tail_owed != '0;
   assign offer_changed = slot_changed != '0;
+  assign offer_refresh = ~offer_owed & ~offer_changed;
+  assign offer_tail = offer_owed | (offer_refresh & slot_refresh[0]);
 
   always_comb begin
-    if (offer_tail) begin
+    if (offer_owed) begin
       offer_pair = tail_choice;
     end else if (offer_changed) begin
       offer_pair = changed_choice;
     end else begin
-      offer_pair = refresh[slot];
+      offer_pair = slot_refresh[4:1];
     end
   end
 
@@ -228,6 +253,17 @@ module credit_return
     end
   end
 
+  // flags are cleared from the offer stage, one cycle after the choice
+  logic stage_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_changed <= 1'b0;
+    end else begin
+      stage_changed <= slot_open & ~offer_owed & offer_changed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       changed <= '0;
@@ -239,7 +275,7 @@ module credit_return
         for (int p = 0; p < PAIRS; p++) begin
           if (head_changed[p]) begin
             changed[q][p] <= 1'b1;
-          end else if (slot_open & ~offer_tail & (slot == q[1:0]) & (offer_pair == p[3:0])) begin
+          end else if (stage_valid & ~stage_tail & (stage_port == q[1:0]) & (stage_pair == p[3:0])) begin
             changed[q][p] <= 1'b0;
           end
         end
@@ -249,15 +285,15 @@ module credit_return
           tail_owed[p] <= 1'b0;
         end else if (link_down) begin
           tail_owed[p] <= 1'b1;
-        end else if (slot_open & offer_tail & (tail_choice == p[3:0])) begin
+        end else if (slot_open & offer_owed & (tail_choice == p[3:0])) begin
           tail_owed[p] <= 1'b0;
         end
       end
-      if (slot_open & ~offer_tail & offer_changed) begin
-        offer_last[slot] <= changed_choice;
+      if (stage_changed) begin
+        offer_last[stage_port] <= stage_pair;
       end
-      if (slot_open & ~offer_tail & ~offer_changed) begin
-        refresh[slot] <= refresh[slot] + 4'd1;
+      if (slot_open & offer_refresh) begin
+        refresh[slot] <= slot_refresh + 5'd1;
       end
     end
   end

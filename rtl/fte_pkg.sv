@@ -22,4 +22,11 @@ package fte_pkg;
     return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
   endfunction
 
+  // at most one bit differs
+  function automatic logic gray_step(logic [2:0] value, logic [2:0] previous);
+    logic [2:0] change;
+    change = value ^ previous;
+    return (change & (change - 3'd1)) == 3'd0;
+  endfunction
+
 endpackage

@@ -10,7 +10,9 @@ module fte_port
 
   // scan
   input  logic               scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]         scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]         scan_out,
 
   // pipe
@@ -48,6 +50,7 @@ module fte_port
   output logic [SEQ_W-1:0]   crd_rx_value,
   output logic [1:0]         crd_rx_epoch,
   output logic               crd_rx_echo,
+  output logic               crd_rx_answer,
   input  logic [1:0]         crd_epoch,
   input  logic               crd_epoch_valid,
   output logic               link_up_core,
@@ -117,6 +120,7 @@ module fte_port
     .txc_ready  (txc_ready),
     .pclk       (pclk),
     .pclk_rst_n (pclk_rst_n),
+    .scan_en    (scan_en),
     .rd_valid   (tx_fifo_valid),
     .rd_data    (tx_fifo_data),
     .rd_tag     (tx_fifo_tag),
@@ -128,7 +132,9 @@ module fte_port
   logic               rx_fifo_write;
   logic [ENTRY_W-1:0] rx_fifo_data;
   logic [TAG_W-1:0]   rx_fifo_tag;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic               rx_fifo_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   port_rx_fifo u_rx_fifo (
     .pclk        (pclk),
@@ -139,30 +145,40 @@ module fte_port
     .wr_overflow (rx_fifo_overflow),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .rxc_valid   (rxc_valid),
     .rxc_data    (rxc_data),
     .rxc_tag     (rxc_tag)
   );
 
-  // head and tail requests, core to pclk, {tail, epoch, pair, value}; a holding register keeps
-  // crd_tx_ready on a flop
+  // head and tail requests, core to pclk, {tail, epoch, pair, value}
+  // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset
 
   logic        request_hold_valid;
+  logic        request_hold_next;
   logic [18:0] request_hold;
   logic        request_push_ready;
   logic        request_valid;
   logic [18:0] request_data;
   logic        request_pop;
 
-  assign crd_tx_ready = !request_hold_valid;
+  always_comb begin
+    if (crd_tx_valid && crd_tx_ready) begin
+      request_hold_next = 1'b1;
+    end else if (request_push_ready) begin
+      request_hold_next = 1'b0;
+    end else begin
+      request_hold_next = request_hold_valid;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       request_hold_valid <= 1'b0;
-    end else if (crd_tx_valid && crd_tx_ready) begin
-      request_hold_valid <= 1'b1;
-    end else if (request_push_ready) begin
-      request_hold_valid <= 1'b0;
+      crd_tx_ready <= 1'b0;
+    end else begin
+      request_hold_valid <= request_hold_next;
+      crd_tx_ready <= !request_hold_next && request_push_ready;
     end
   end
 
@@ -185,16 +201,16 @@ module fte_port
     .rd_data  (request_data)
   );
 
-  // events, pclk to core, {kind, pair, value, epoch, echo}
+  // events, pclk to core, {kind, pair, value, epoch, echo, answer}
 
   logic        event_valid;
   logic        event_ready;
-  logic [20:0] event_data;
+  logic [21:0] event_data;
   logic        event_out_valid;
   logic        event_out_ready;
-  logic [20:0] event_out_data;
+  logic [21:0] event_out_data;
 
-  port_credit_fifo #(.WIDTH(21), .DEPTH(4)) u_event_fifo (
+  port_credit_fifo #(.WIDTH(22), .DEPTH(4)) u_event_fifo (
     .wr_clk   (pclk),
     .wr_rst_n (pclk_rst_n),
     .wr_valid (event_valid),
@@ -208,7 +224,7 @@ module fte_port
   );
 
   // output register, so that crd_rx comes from flops
-  logic [20:0] event_hold;
+  logic [21:0] event_hold;
 
   assign event_out_ready = !crd_rx_valid || crd_rx_ready;
 
@@ -226,14 +242,16 @@ module fte_port
     end
   end
 
-  assign crd_rx_kind = event_hold[20:19];
-  assign crd_rx_pair = event_hold[18:15];
-  assign crd_rx_value = event_hold[14:3];
-  assign crd_rx_epoch = event_hold[2:1];
-  assign crd_rx_echo = event_hold[0];
+  assign crd_rx_kind = event_hold[21:20];
+  assign crd_rx_pair = event_hold[19:16];
+  assign crd_rx_value = event_hold[15:4];
+  assign crd_rx_epoch = event_hold[3:2];
+  assign crd_rx_echo = event_hold[1];
+  assign crd_rx_answer = event_hold[0];
 
-  // epoch copy: the core side sends {epoch_valid, epoch} whenever it changes, and again each time
-  // the fifo has refused a write, which covers a pclk reset
+  // epoch copy
+  // the core side sends {epoch_valid, epoch} whenever it changes, and again each time the fifo has
+  // refused a write, which covers a pclk reset
 
   logic [2:0] epoch_core;
   logic [2:0] epoch_sent;
@@ -308,46 +326,62 @@ module fte_port
 
   logic       link_up;
   logic       epoch_known;
-  logic       epoch_valid;
   logic [1:0] epoch;
   logic       echo;
+  logic       init_event;
+  logic       init_answer;
   logic       init_due;
   logic       init_send_tr;
+  logic       init_send_epoch_valid;
   logic       init_send_ack;
+  logic       init_send_id;
+  logic       init_send_echo;
+  logic       init_send_up;
   logic       init_sent;
-  logic       init_sent_ack;
   logic       beat_seen;
   logic       beat_init;
   logic [1:0] beat_epoch;
   logic       init_seen;
+  logic       init_tr;
   logic       init_ack;
   logic       init_epoch_valid;
+  logic       init_id;
+  logic       init_echo;
+  logic       init_up;
 
   port_link u_link (
-    .pclk              (pclk),
-    .rst_n             (pclk_rst_n),
-    .pipe_link_up      (pipe_link_up),
-    .cfg_link_enable   (cfg_link_enable),
-    .core_in_reset     (!core_run_pclk),
-    .epoch_update      (epoch_update),
-    .epoch_update_data (epoch_update_data),
-    .epoch_known       (epoch_known),
-    .epoch_valid       (epoch_valid),
-    .epoch             (epoch),
-    .beat_seen         (beat_seen),
-    .beat_init         (beat_init),
-    .beat_epoch        (beat_epoch),
-    .init_seen         (init_seen),
-    .init_ack          (init_ack),
-    .init_epoch_valid  (init_epoch_valid),
-    .echo              (echo),
-    .init_sent         (init_sent),
-    .init_sent_ack     (init_sent_ack),
-    .init_due          (init_due),
-    .init_send_tr      (init_send_tr),
-    .init_send_ack     (init_send_ack),
-    .link_state        (link_state),
-    .link_up           (link_up)
+    .pclk                  (pclk),
+    .rst_n                 (pclk_rst_n),
+    .pipe_link_up          (pipe_link_up),
+    .cfg_link_enable       (cfg_link_enable),
+    .core_in_reset         (!core_run_pclk),
+    .epoch_update          (epoch_update),
+    .epoch_update_data     (epoch_update_data),
+    .epoch_known           (epoch_known),
+    .epoch                 (epoch),
+    .beat_seen             (beat_seen),
+    .beat_init             (beat_init),
+    .beat_epoch            (beat_epoch),
+    .init_seen             (init_seen),
+    .init_tr               (init_tr),
+    .init_ack              (init_ack),
+    .init_epoch_valid      (init_epoch_valid),
+    .init_id               (init_id),
+    .init_echo             (init_echo),
+    .init_up               (init_up),
+    .echo                  (echo),
+    .init_event            (init_event),
+    .init_answer           (init_answer),
+    .init_sent             (init_sent),
+    .init_due              (init_due),
+    .init_send_tr          (init_send_tr),
+    .init_send_epoch_valid (init_send_epoch_valid),
+    .init_send_ack         (init_send_ack),
+    .init_send_id          (init_send_id),
+    .init_send_echo        (init_send_echo),
+    .init_send_up          (init_send_up),
+    .link_state            (link_state),
+    .link_up               (link_up)
   );
 
   sync_2ff u_link_up_sync (
@@ -358,7 +392,6 @@ module fte_port
 
   // receiver
 
-  logic             ack_valid;
   logic             ack_pending;
   logic             nak_pending;
   logic [SEQ_W-1:0] ack_seq;
@@ -368,7 +401,7 @@ module fte_port
   logic [SEQ_W-1:0] ack_in_seq;
 
   port_rx u_rx (
-    .scan_en            (scan_en),
+    .scan_en          (scan_en),
     .pclk             (pclk),
     .rst_n            (pclk_rst_n),
     .link_up          (link_up),
@@ -378,7 +411,6 @@ module fte_port
     .fifo_write       (rx_fifo_write),
     .fifo_data        (rx_fifo_data),
     .fifo_tag         (rx_fifo_tag),
-    .ack_valid        (ack_valid),
     .ack_pending      (ack_pending),
     .nak_pending      (nak_pending),
     .ack_seq          (ack_seq),
@@ -390,9 +422,16 @@ module fte_port
     .beat_init        (beat_init),
     .beat_epoch       (beat_epoch),
     .init_seen        (init_seen),
+    .init_tr          (init_tr),
     .init_ack         (init_ack),
     .init_epoch_valid (init_epoch_valid),
+    .init_id          (init_id),
+    .init_echo        (init_echo),
+    .init_up          (init_up),
+    .epoch            (epoch),
     .echo             (echo),
+    .init_event       (init_event),
+    .init_answer      (init_answer),
     .event_valid      (event_valid),
     .event_data       (event_data),
     .event_ready      (event_ready),
@@ -404,7 +443,7 @@ module fte_port
   logic [SEQ_W-1:0]  tx_seq;
   logic              window_full;
   logic              replay_busy;
-  logic              cell_start;
+  logic              cell_started;
   logic              cell_active;
   logic              replay_cell;
   logic              ring_write;
@@ -430,7 +469,7 @@ module fte_port
     .tx_seq             (tx_seq),
     .window_full        (window_full),
     .replay_busy        (replay_busy),
-    .cell_start         (cell_start),
+    .cell_started       (cell_started),
     .cell_active        (cell_active),
     .replay_cell        (replay_cell),
     .ring_write         (ring_write),
@@ -473,50 +512,51 @@ module fte_port
   // transmitter
 
   port_tx u_tx (
-    .scan_en            (scan_en),
-    .pclk          (pclk),
-    .rst_n         (pclk_rst_n),
-    .fifo_valid    (tx_fifo_valid),
-    .fifo_data     (tx_fifo_data),
-    .fifo_tag      (tx_fifo_tag),
-    .fifo_pop      (tx_fifo_pop),
-    .request_valid (request_valid),
-    .request_data  (request_data),
-    .request_pop   (request_pop),
-    .epoch_known   (epoch_known),
-    .epoch_valid   (epoch_valid),
-    .epoch         (epoch),
-    .link_up       (link_up),
-    .init_due      (init_due),
-    .init_tr       (init_send_tr),
-    .init_ack      (init_send_ack),
-    .init_sent     (init_sent),
-    .init_sent_ack (init_sent_ack),
-    .ack_valid     (ack_valid),
-    .ack_pending   (ack_pending),
-    .nak_pending   (nak_pending),
-    .ack_seq       (ack_seq),
-    .ack_taken     (ack_taken),
-    .tx_seq        (tx_seq),
-    .window_full   (window_full),
-    .replay_busy   (replay_busy),
-    .replay_valid  (replay_valid),
-    .replay_first  (replay_first),
-    .replay_data   (replay_data),
-    .replay_crc    (replay_crc),
-    .replay_pop    (replay_pop),
-    .replay_cell   (replay_cell),
-    .cell_start    (cell_start),
-    .cell_active   (cell_active),
-    .ring_write    (ring_write),
-    .ring_first    (ring_first),
-    .ring_data     (ring_data),
-    .ev_cell_sent  (ev_cell_sent),
-    .ev_nak_sent   (ev_nak_sent),
-    .pipe_tx_data  (pipe_tx_data),
-    .pipe_tx_valid (pipe_tx_valid),
-    .pipe_tx_start (pipe_tx_start),
-    .pipe_tx_ready (pipe_tx_ready)
+    .scan_en          (scan_en),
+    .pclk             (pclk),
+    .rst_n            (pclk_rst_n),
+    .fifo_valid       (tx_fifo_valid),
+    .fifo_data        (tx_fifo_data),
+    .fifo_tag         (tx_fifo_tag),
+    .fifo_pop         (tx_fifo_pop),
+    .request_valid    (request_valid),
+    .request_data     (request_data),
+    .request_pop      (request_pop),
+    .epoch_known      (epoch_known),
+    .epoch            (epoch),
+    .link_up          (link_up),
+    .init_due         (init_due),
+    .init_tr          (init_send_tr),
+    .init_epoch_valid (init_send_epoch_valid),
+    .init_ack         (init_send_ack),
+    .init_id          (init_send_id),
+    .init_echo        (init_send_echo),
+    .init_up          (init_send_up),
+    .init_sent        (init_sent),
+    .ack_pending      (ack_pending),
+    .nak_pending      (nak_pending),
+    .ack_seq          (ack_seq),
+    .ack_taken        (ack_taken),
+    .tx_seq           (tx_seq),
+    .window_full      (window_full),
+    .replay_busy      (replay_busy),
+    .replay_valid     (replay_valid),
+    .replay_first     (replay_first),
+    .replay_data      (replay_data),
+    .replay_crc       (replay_crc),
+    .replay_pop       (replay_pop),
+    .replay_cell      (replay_cell),
+    .cell_started     (cell_started),
+    .cell_active      (cell_active),
+    .ring_write       (ring_write),
+    .ring_first       (ring_first),
+    .ring_data        (ring_data),
+    .ev_cell_sent     (ev_cell_sent),
+    .ev_nak_sent      (ev_nak_sent),
+    .pipe_tx_data     (pipe_tx_data),
+    .pipe_tx_valid    (pipe_tx_valid),
+    .pipe_tx_start    (pipe_tx_start),
+    .pipe_tx_ready    (pipe_tx_ready)
   );
 
 endmodule

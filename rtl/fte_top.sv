@@ -16,7 +16,9 @@ module fte_top
   input  logic                  rst_reg_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TOP_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TOP_CHAINS-1:0] scan_out,
 
   output logic [BEAT_W-1:0]     pipe0_tx_data,
@@ -158,6 +160,8 @@ module fte_top
   logic [PORTS-1:0]                crd_tx_tail;
   logic [PORTS-1:0][3:0]           crd_tx_pair;
   logic [PORTS-1:0][SEQ_W-1:0]     crd_tx_head;
+  logic [PORTS-1:0]                crd_rx_echo;
+  logic [PORTS-1:0]                crd_rx_answer;
   logic [PORTS-1:0]                crd_rx_valid;
   logic [PORTS-1:0]                crd_rx_ready;
   logic [PORTS-1:0][1:0]           crd_rx_kind;
@@ -257,7 +261,8 @@ module fte_top
     .crd_rx_pair     (crd_rx_pair[0]),
     .crd_rx_value    (crd_rx_value[0]),
     .crd_rx_epoch    (crd_rx_epoch[0]),
-    .crd_rx_echo     (),
+    .crd_rx_echo     (crd_rx_echo[0]),
+    .crd_rx_answer   (crd_rx_answer[0]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
     .link_up_core    (link_up_core[0]),
@@ -306,7 +311,8 @@ module fte_top
     .crd_rx_pair     (crd_rx_pair[1]),
     .crd_rx_value    (crd_rx_value[1]),
     .crd_rx_epoch    (crd_rx_epoch[1]),
-    .crd_rx_echo     (),
+    .crd_rx_echo     (crd_rx_echo[1]),
+    .crd_rx_answer   (crd_rx_answer[1]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
     .link_up_core    (link_up_core[1]),
@@ -355,7 +361,8 @@ module fte_top
     .crd_rx_pair     (crd_rx_pair[2]),
     .crd_rx_value    (crd_rx_value[2]),
     .crd_rx_epoch    (crd_rx_epoch[2]),
-    .crd_rx_echo     (),
+    .crd_rx_echo     (crd_rx_echo[2]),
+    .crd_rx_answer   (crd_rx_answer[2]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
     .link_up_core    (link_up_core[2]),
@@ -404,7 +411,8 @@ module fte_top
     .crd_rx_pair     (crd_rx_pair[3]),
     .crd_rx_value    (crd_rx_value[3]),
     .crd_rx_epoch    (crd_rx_epoch[3]),
-    .crd_rx_echo     (),
+    .crd_rx_echo     (crd_rx_echo[3]),
+    .crd_rx_answer   (crd_rx_answer[3]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
     .link_up_core    (link_up_core[3]),
@@ -456,20 +464,22 @@ module fte_top
   logic             flush;
   logic             link_event_valid;
   logic [1:0]       link_event_kind;
-  logic [1:0]       link_event_port;
   logic [1:0]       link_event_epoch;
+  logic             link_event_echo;
+  logic             link_event_answer;
 
   tunnel_epoch u_tunnel_epoch (
-    .clk         (core_clock),
-    .rst_n       (core_rst_n),
-    .event_valid (link_event_valid),
-    .event_kind  (link_event_kind),
-    .event_port  (link_event_port),
-    .event_epoch (link_event_epoch),
-    .epoch       (epoch),
-    .epoch_valid (epoch_valid),
-    .flush       (flush),
-    .peer_reset  (peer_reset)
+    .clk          (core_clock),
+    .rst_n        (core_rst_n),
+    .event_valid  (link_event_valid),
+    .event_kind   (link_event_kind),
+    .event_epoch  (link_event_epoch),
+    .event_echo   (link_event_echo),
+    .event_answer (link_event_answer),
+    .epoch        (epoch),
+    .epoch_valid  (epoch_valid),
+    .flush        (flush),
+    .peer_reset   (peer_reset)
   );
 
   // transmit path
@@ -488,6 +498,7 @@ module fte_top
   tx_ingress u_tx_ingress (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .tlp_in_valid   (tlp_in_valid),
     .tlp_in_ready   (tlp_in_ready),
     .tlp_in_data    (tlp_in_data),
@@ -535,6 +546,7 @@ module fte_top
   tx_spray u_tx_spray (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cell_offer     (cell_offer),
     .cell_take      (cell_take),
     .cell_data      (cell_data),
@@ -566,6 +578,7 @@ module fte_top
   rx_merge u_rx_merge (
     .clk        (core_clock),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rxc_valid  (rxc_valid),
     .rxc_data   (rxc_data),
     .rxc_tag    (rxc_tag),
@@ -610,6 +623,7 @@ module fte_top
   reorder_buffer u_reorder_buffer (
     .clk               (core_clock),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .epoch             (epoch),
     .epoch_valid       (epoch_valid),
     .flush             (flush),
@@ -762,6 +776,7 @@ module fte_top
   rx_egress u_rx_egress (
     .clk           (core_clock),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .read_valid    (read_valid),
     .read_pair     (read_pair),
     .read_first    (info_first),
@@ -782,37 +797,40 @@ module fte_top
 
   // heads to the peer, events from it
   credit_return u_credit_return (
-    .clk             (core_clock),
-    .rst_n           (core_rst_n),
-    .epoch           (epoch),
-    .epoch_valid     (epoch_valid),
-    .flush           (flush),
-    .link_up         (link_up_core),
-    .head            (head),
-    .head_changed    (head_changed),
-    .tail_pair       (tail_pair),
-    .tail_value      (tail_value),
-    .crd_tx_valid    (crd_tx_valid),
-    .crd_tx_ready    (crd_tx_ready),
-    .crd_tx_tail     (crd_tx_tail),
-    .crd_tx_pair     (crd_tx_pair),
-    .crd_tx_head     (crd_tx_head),
-    .crd_rx_valid    (crd_rx_valid),
-    .crd_rx_ready    (crd_rx_ready),
-    .crd_rx_kind     (crd_rx_kind),
-    .crd_rx_pair     (crd_rx_pair),
-    .crd_rx_value    (crd_rx_value),
-    .crd_rx_epoch    (crd_rx_epoch),
-    .peer_head_valid (peer_head_valid),
-    .peer_head_pair  (peer_head_pair),
-    .peer_head_value (peer_head_value),
-    .peer_tail_valid (peer_tail_valid),
-    .peer_tail_pair  (peer_tail_pair),
-    .peer_tail_value (peer_tail_value),
-    .link_event_valid (link_event_valid),
-    .link_event_kind  (link_event_kind),
-    .link_event_port  (link_event_port),
-    .link_event_epoch (link_event_epoch)
+    .clk               (core_clock),
+    .rst_n             (core_rst_n),
+    .epoch             (epoch),
+    .epoch_valid       (epoch_valid),
+    .flush             (flush),
+    .link_up           (link_up_core),
+    .head              (head),
+    .head_changed      (head_changed),
+    .tail_pair         (tail_pair),
+    .tail_value        (tail_value),
+    .crd_tx_valid      (crd_tx_valid),
+    .crd_tx_ready      (crd_tx_ready),
+    .crd_tx_tail       (crd_tx_tail),
+    .crd_tx_pair       (crd_tx_pair),
+    .crd_tx_head       (crd_tx_head),
+    .crd_rx_valid      (crd_rx_valid),
+    .crd_rx_ready      (crd_rx_ready),
+    .crd_rx_kind       (crd_rx_kind),
+    .crd_rx_pair       (crd_rx_pair),
+    .crd_rx_value      (crd_rx_value),
+    .crd_rx_epoch      (crd_rx_epoch),
+    .crd_rx_echo       (crd_rx_echo),
+    .crd_rx_answer     (crd_rx_answer),
+    .peer_head_valid   (peer_head_valid),
+    .peer_head_pair    (peer_head_pair),
+    .peer_head_value   (peer_head_value),
+    .peer_tail_valid   (peer_tail_valid),
+    .peer_tail_pair    (peer_tail_pair),
+    .peer_tail_value   (peer_tail_value),
+    .link_event_valid  (link_event_valid),
+    .link_event_kind   (link_event_kind),
+    .link_event_epoch  (link_event_epoch),
+    .link_event_echo   (link_event_echo),
+    .link_event_answer (link_event_answer)
   );
 
 endmodule

@@ -10,24 +10,32 @@ module port_link (
   input  logic       epoch_update,
   input  logic [2:0] epoch_update_data,
   output logic       epoch_known,
-  output logic       epoch_valid,
   output logic [1:0] epoch,
 
-  // receiver
+  // valid header beats from the receiver
   input  logic       beat_seen,
   input  logic       beat_init,
   input  logic [1:0] beat_epoch,
   input  logic       init_seen,
+  input  logic       init_tr,
   input  logic       init_ack,
   input  logic       init_epoch_valid,
+  input  logic       init_id,
+  input  logic       init_echo,
+  input  logic       init_up,
   output logic       echo,
+  output logic       init_event,
+  output logic       init_answer,
 
-  // transmitter
+  // init beats to send
   input  logic       init_sent,
-  input  logic       init_sent_ack,
   output logic       init_due,
   output logic       init_send_tr,
+  output logic       init_send_epoch_valid,
   output logic       init_send_ack,
+  output logic       init_send_id,
+  output logic       init_send_echo,
+  output logic       init_send_up,
 
   output logic [1:0] link_state,
   output logic       link_up
@@ -40,13 +48,17 @@ module port_link (
   // due a few cycles early so that ready low cycles still keep the 16-cycle spacing
   localparam int INIT_DUE = 12;
 
+  // longest wait in DOWN for the peer to echo the current id
+  localparam logic [7:0] ID_HOLD = 8'd255;
+
   logic pin_up;
+  logic epoch_valid;
 
   always_ff @(posedge pclk) begin
     pin_up <= pipe_link_up;
   end
 
-  // epoch copy; a core reset invalidates it until the core side sends the new value
+  // epoch copy, invalid from a core reset until the core side sends the new value
   always_ff @(posedge pclk) begin
     if (!rst_n || core_in_reset) begin
       epoch_known <= 1'b0;
@@ -59,30 +71,74 @@ module port_link (
     end
   end
 
-  // echo of the current epoch since it last changed
+  // a reset request that the core will count (tr with the current epoch echoed) advances the
+  // epoch there. until the new epoch has crossed back, the echo is held clear and init beats
+  // carry neither tr nor an offer, so that the peer never adopts the epoch being replaced
   logic echo_beat;
   logic epoch_change;
+  logic epoch_wait;
+  logic reset_counted;
 
-  assign echo_beat = beat_seen && epoch_known && epoch_valid && beat_epoch == epoch
+  assign echo_beat = beat_seen && epoch_known && epoch_valid && !epoch_wait && beat_epoch == epoch
                      && (!beat_init || init_epoch_valid);
   assign epoch_change = epoch_update && epoch_update_data != {epoch_valid, epoch};
+  assign reset_counted = init_event && init_tr && epoch_valid && echo;
 
   always_ff @(posedge pclk) begin
-    if (!rst_n || core_in_reset || epoch_change) begin
+    if (!rst_n || core_in_reset || epoch_change || reset_counted) begin
       echo <= 1'b0;
     end else if (echo_beat) begin
       echo <= 1'b1;
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (!rst_n || core_in_reset || epoch_change) begin
+      epoch_wait <= 1'b0;
+    end else if (reset_counted) begin
+      epoch_wait <= 1'b1;
+    end
+  end
+
   // link state
+  // each init phase takes a new id, so that an init beat of an earlier phase is told apart from a
+  // peer that re-initialized
   logic       allow;
+  logic       in_init;
+  logic       my_id;
+  logic       peer_id;
   logic       init_received;
-  logic       peer_ack;
-  logic       sent_ack;
+  logic       init_ack_received;
+  logic       init_ack_sent;
+  logic       reply;
+  logic       new_peer;
+  logic       peer_restart;
+  logic       go_up;
   logic [3:0] init_timer;
+  logic       id_sent;
+  logic       id_seen;
+  logic [7:0] id_age;
+  logic       id_ready;
+  logic       toggle_id;
 
   assign allow = pin_up && cfg_link_enable && !core_in_reset && epoch_known;
+  assign in_init = link_state == STATE_INIT;
+  assign link_up = link_state == STATE_UP;
+  assign new_peer = !init_received || peer_id != init_id;
+  // an init without ack while up also starts a new phase, because a reset of this side's peer
+  // loses its id and the new phase may reuse the old one
+  assign peer_restart = link_up && init_seen && (init_id != peer_id || !init_ack);
+  assign init_answer = in_init && init_ack && init_echo == my_id;
+  // an init with neither tr nor an offer serves the handshake only and gives no event
+  assign init_event = init_seen && (in_init || peer_restart) && (init_tr || init_epoch_valid);
+  assign go_up = in_init && init_ack_received && init_ack_sent && epoch_valid && !epoch_wait;
+
+  // ids are one bit, so the next toggle brings back the id of the phase before last. the id
+  // toggles only once the peer has echoed it, when every answer to that earlier phase has arrived
+  // on the in-order link, and the port waits in DOWN until then. an id that no INIT has carried,
+  // or that the peer has not echoed within ID_HOLD cycles, is kept for the next phase instead
+  assign id_ready = !id_sent || id_seen || id_age == ID_HOLD;
+  assign toggle_id = allow && id_seen && (link_state == STATE_DOWN || peer_restart);
 
   always_ff @(posedge pclk) begin
     if (!rst_n || !allow) begin
@@ -90,15 +146,17 @@ module port_link (
     end else begin
       case (link_state)
         STATE_DOWN: begin
-          link_state <= STATE_INIT;
+          if (id_ready) begin
+            link_state <= STATE_INIT;
+          end
         end
         STATE_INIT: begin
-          if (peer_ack && sent_ack) begin
+          if (go_up) begin
             link_state <= STATE_UP;
           end
         end
         STATE_UP: begin
-          if (init_seen && !init_ack) begin
+          if (peer_restart) begin
             link_state <= STATE_INIT;
           end
         end
@@ -109,38 +167,96 @@ module port_link (
     end
   end
 
-  assign link_up = link_state == STATE_UP;
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      my_id <= 1'b0;
+    end else if (toggle_id) begin
+      my_id <= !my_id;
+    end
+  end
+
+  // current id sent, echoed by the peer, and its age from the first INIT that carried it
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      id_sent <= 1'b1;
+      id_seen <= 1'b1;
+      id_age <= ID_HOLD;
+    end else if (toggle_id) begin
+      id_sent <= 1'b0;
+      id_seen <= 1'b0;
+    end else begin
+      if (init_sent && !id_sent) begin
+        id_sent <= 1'b1;
+        id_age <= 8'd0;
+      end else if (id_age != ID_HOLD) begin
+        id_age <= id_age + 8'd1;
+      end
+      if (id_sent && init_seen && init_ack && init_echo == my_id) begin
+        id_seen <= 1'b1;
+      end
+    end
+  end
 
   // handshake flags of the current init phase
+  // an init from a re-initialized peer starts the new phase as already received
   always_ff @(posedge pclk) begin
-    if (!rst_n || link_state != STATE_INIT) begin
+    if (!rst_n || !allow || link_state == STATE_DOWN) begin
       init_received <= 1'b0;
-      peer_ack <= 1'b0;
-      sent_ack <= 1'b0;
-    end else begin
+      init_ack_received <= 1'b0;
+      init_ack_sent <= 1'b0;
+    end else if (peer_restart) begin
+      init_received <= 1'b1;
+      init_ack_received <= 1'b0;
+      init_ack_sent <= 1'b0;
+    end else if (in_init && !go_up) begin
       if (init_seen) begin
         init_received <= 1'b1;
       end
-      if (init_seen && init_ack) begin
-        peer_ack <= 1'b1;
+      if (init_seen && init_answer) begin
+        init_ack_received <= 1'b1;
       end
-      if (init_sent && init_sent_ack) begin
-        sent_ack <= 1'b1;
+      if (init_seen && new_peer) begin
+        init_ack_sent <= 1'b0;
+      end else if (init_sent && init_received) begin
+        init_ack_sent <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      peer_id <= 1'b0;
+    end else if ((in_init && init_seen && new_peer) || peer_restart) begin
+      peer_id <= init_id;
+    end
+  end
+
+  // an init beat of this phase seen again while up means the peer has not seen this side go up
+  always_ff @(posedge pclk) begin
+    if (!rst_n || !link_up) begin
+      reply <= 1'b0;
+    end else if (init_seen && !peer_restart && !init_up) begin
+      reply <= 1'b1;
+    end else if (init_sent) begin
+      reply <= 1'b0;
     end
   end
 
   // an init beat at least every 16 cycles, and one at once when the ack flag first rises
   always_ff @(posedge pclk) begin
-    if (!rst_n || link_state != STATE_INIT || init_sent) begin
+    if (!rst_n || !in_init || init_sent) begin
       init_timer <= 4'd0;
     end else if (init_timer != 4'(INIT_DUE)) begin
       init_timer <= init_timer + 4'd1;
     end
   end
 
-  assign init_due = link_state == STATE_INIT && (init_timer == 4'(INIT_DUE) || (init_received && !sent_ack));
-  assign init_send_tr = !epoch_valid;
-  assign init_send_ack = init_received;
+  assign init_due = (in_init && (init_timer == 4'(INIT_DUE) || (init_received && !init_ack_sent))) || reply;
+  assign init_send_tr = !epoch_valid && !epoch_wait;
+  assign init_send_epoch_valid = epoch_valid && !epoch_wait;
+  assign init_send_ack = link_up || init_received;
+  assign init_send_id = my_id;
+  assign init_send_echo = peer_id;
+  assign init_send_up = link_up;
 
 endmodule

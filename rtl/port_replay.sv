@@ -13,7 +13,7 @@ module port_replay
   output logic [SEQ_W-1:0]  tx_seq,
   output logic              window_full,
   output logic              replay_busy,
-  input  logic              cell_start,
+  input  logic              cell_started,
   input  logic              cell_active,
   input  logic              replay_cell,
   input  logic              ring_write,
@@ -61,9 +61,10 @@ module port_replay
   assign tx_seq = next_seq;
   assign window_full = count == 6'(REPLAY_CELLS);
 
-  // acknowledgement processing: a one-entry hold register (newest wins, nak sticky) feeds a
-  // three-cycle update (distance, window check, pointer update); one acknowledgement is in flight
-  // at a time, so the count can only have grown between the check and the update
+  // acknowledgement processing
+  // a one-entry hold register (the newest wins, a nak sticks) feeds a three-cycle update of
+  // distance, window check and pointers. only one acknowledgement is in flight at a time, so the
+  // count can only have grown between the check and the update
 
   logic             hold_valid;
   logic             hold_nak;
@@ -151,12 +152,12 @@ module port_replay
       count <= 6'd0;
       acked_seq <= '1;
     end else begin
-      if (cell_start) begin
+      if (cell_started) begin
         next_seq <= next_seq + 1'b1;
         next_slot <= next_slot == 6'(LAST_SLOT) ? 6'd0 : next_slot + 6'd1;
         next_base <= next_base == 8'(LAST_BASE) ? 8'd0 : next_base + 8'd5;
       end
-      count <= count - (progress ? update_freed : 6'd0) + 6'(cell_start);
+      count <= count - (progress ? update_freed : 6'd0) + 6'(cell_started);
       if (progress) begin
         acked_seq <= update_seq;
       end
@@ -169,7 +170,8 @@ module port_replay
     end
   end
 
-  // replay control: a restart waits for the transmitter to finish the replayed cell in hand
+  // replay control
+  // a restart waits until the transmitter has finished the replayed cell in hand
 
   logic [6:0]  start_slot_raw;
   logic [5:0]  start_slot;
@@ -183,8 +185,8 @@ module port_replay
   logic        first1;
   logic        first2;
   logic [2:0]  fifo_count;
-  logic [1:0]  fifo_write;
-  logic [1:0]  fifo_read;
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
 
   assign replay_start = replay_request && !cell_active && !replay_cell && !setup_slot && !setup_base;
   assign start_slot_raw = {1'b0, next_slot} - {1'b0, count};
@@ -213,7 +215,13 @@ module port_replay
     end
   end
 
-  assign ev_replay = replay_start && !clear;
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ev_replay <= 1'b0;
+    end else begin
+      ev_replay <= replay_start && !clear;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (replay_start) begin
@@ -233,7 +241,7 @@ module port_replay
     end
   end
 
-  // prefetch fifo; the credit counts reads still in the memory pipeline
+  // prefetch fifo, whose credit counts the reads still in the memory pipeline
   assign read_issue = reading && !setup_base && !cell_active
                       && fifo_count + 3'(issue1) + 3'(issue2) < 3'(PREFETCH);
 
@@ -257,18 +265,16 @@ module port_replay
     if (flush) begin
       issue1 <= 1'b0;
       issue2 <= 1'b0;
-      fifo_count <= 3'd0;
-      fifo_write <= 2'd0;
-      fifo_read <= 2'd0;
+      fifo_write <= 3'd0;
+      fifo_read <= 3'd0;
     end else begin
       issue1 <= read_issue;
       issue2 <= issue1;
-      fifo_count <= fifo_count + 3'(fifo_push) - 3'(replay_pop);
       if (fifo_push) begin
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= fifo_write + 3'd1;
       end
       if (replay_pop) begin
-        fifo_read <= fifo_read + 2'd1;
+        fifo_read <= fifo_read + 3'd1;
       end
     end
   end
@@ -287,7 +293,7 @@ module port_replay
 
     clock_gate u_gate (
       .clk         (pclk),
-      .enable      (fifo_push && fifo_write == 2'(i)),
+      .enable      (fifo_push && fifo_write[1:0] == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
@@ -303,11 +309,34 @@ module port_replay
     assign fifo_first[i] = first;
   end
 
+  // head flags are registered, so that the launch logic does not wait for the read multiplexer
+  logic [2:0] read_next;
+  logic [2:0] write_next;
+  logic       head_valid;
+  logic       head_first;
+
+  assign read_next = fifo_read + 3'(replay_pop);
+  assign write_next = fifo_write + 3'(fifo_push);
+
+  always_ff @(posedge pclk) begin
+    if (flush) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= write_next != read_next;
+    end
+    if (fifo_push && fifo_write == read_next) begin
+      head_first <= first2;
+    end else begin
+      head_first <= fifo_first[read_next[1:0]];
+    end
+  end
+
   // a pending restart keeps the transmitter from starting another replayed cell
-  assign replay_first = fifo_first[fifo_read];
-  assign replay_data = fifo_data[fifo_read];
-  assign replay_crc = fifo_crc[fifo_read];
-  assign replay_valid = fifo_count != 3'd0 && !(replay_first && replay_request);
+  assign fifo_count = fifo_write - fifo_read;
+  assign replay_first = head_first;
+  assign replay_data = fifo_data[fifo_read[1:0]];
+  assign replay_crc = fifo_crc[fifo_read[1:0]];
+  assign replay_valid = head_valid && !(replay_first && replay_request);
   assign replay_busy = replay_request || setup_slot || setup_base || reading || issue1 || issue2
                        || fifo_count != 3'd0;
 
@@ -322,10 +351,11 @@ module port_replay
     end
   end
 
+  // write data is taken every cycle, because only the enable and write pins need to hold
   always_ff @(posedge pclk) begin
+    sram_write_data <= ring_data;
     if (ring_write) begin
       sram_address <= ring_first ? next_base : write_pointer;
-      sram_write_data <= ring_data;
     end else if (read_issue) begin
       sram_address <= read_address;
     end

@@ -18,7 +18,6 @@ module port_rx
   output logic [TAG_W-1:0]   fifo_tag,
 
   // acknowledgement to send
-  output logic               ack_valid,
   output logic               ack_pending,
   output logic               nak_pending,
   output logic [SEQ_W-1:0]   ack_seq,
@@ -34,13 +33,20 @@ module port_rx
   output logic               beat_init,
   output logic [1:0]         beat_epoch,
   output logic               init_seen,
+  output logic               init_tr,
   output logic               init_ack,
   output logic               init_epoch_valid,
+  output logic               init_id,
+  output logic               init_echo,
+  output logic               init_up,
+  input  logic [1:0]         epoch,
   input  logic               echo,
+  input  logic               init_event,
+  input  logic               init_answer,
 
-  // events to the core, {kind, pair, value, epoch, echo}
+  // events to the core, {kind, pair, value, epoch, echo, answer}
   output logic               event_valid,
-  output logic [20:0]        event_data,
+  output logic [21:0]        event_data,
   input  logic               event_ready,
 
   output logic               ev_crc_error
@@ -230,7 +236,7 @@ module port_rx
       end
       if (verdict_nak && !nak_block) begin
         nak_pending <= 1'b1;
-      end else if (ack_taken) begin
+      end else if (ack_taken || accept) begin
         nak_pending <= 1'b0;
       end
       if (accept) begin
@@ -240,8 +246,6 @@ module port_rx
       end
     end
   end
-
-  assign ack_valid = link_up;
 
   // receive fifo entries: entry 0 when data beat 1 is held, entry 1 with the verdict
 
@@ -296,7 +300,6 @@ module port_rx
   // piggyback fields and single-beat units
   logic header_good;
   logic single_bad;
-  logic init_tr;
 
   assign header_good = header_new && header_crc16_ok;
   assign single_bad = header_new && !header_crc16_ok && header_single;
@@ -312,17 +315,26 @@ module port_rx
   assign init_tr = header[121];
   assign init_ack = header[120];
   assign init_epoch_valid = header[119];
+  assign init_id = header[118];
+  assign init_echo = header[117];
+  assign init_up = header[116];
 
-  assign ev_crc_error = single_bad || (cell_end && (!cell_crc_ok || !cell_crc16_ok));
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      ev_crc_error <= 1'b0;
+    end else begin
+      ev_crc_error <= single_bad || (cell_end && (!cell_crc_ok || !cell_crc16_ok));
+    end
+  end
 
-  // event registers: a reset request or offer and a tail wait for the fifo, a newer head replaces
-  // a waiting one
+  // event registers
+  // a reset request, an offer and a tail wait for the fifo, and a newer head replaces a waiting one
   logic        reset_event;
-  logic [20:0] reset_data;
+  logic [21:0] reset_data;
   logic        tail_event;
-  logic [20:0] tail_data;
+  logic [21:0] tail_data;
   logic        head_event;
-  logic [20:0] head_data;
+  logic [21:0] head_data;
   logic        take_reset;
   logic        take_tail;
   logic        take_head;
@@ -330,7 +342,7 @@ module port_rx
   logic        new_tail;
   logic        new_head;
 
-  assign new_reset = init_seen;
+  assign new_reset = init_event;
   assign new_tail = header_good && link_up && header_type == TYPE_TAIL;
   assign new_head = header_good && link_up && header_type != TYPE_INIT && header[39];
 
@@ -361,15 +373,22 @@ module port_rx
     end
   end
 
+  // a reset request carries this port's epoch copy, an offer the peer's epoch. a request that the
+  // core will count is kept until it is taken, because the link holds its epoch until the answer
+  logic reset_counted_held;
+
+  assign reset_counted_held = reset_event && !take_reset && reset_data[21:20] == KIND_RESET && reset_data[1];
+
   always_ff @(posedge pclk) begin
-    if (new_reset) begin
-      reset_data <= {init_tr ? KIND_RESET : KIND_OFFER, 16'd0, header[123:122], echo};
+    if (new_reset && !reset_counted_held) begin
+      reset_data <= init_tr ? {KIND_RESET, 16'd0, epoch, echo, init_answer}
+                            : {KIND_OFFER, 16'd0, header[123:122], echo, init_answer};
     end
     if (new_tail) begin
-      tail_data <= {KIND_TAIL, header[109:94], header[123:122], 1'b0};
+      tail_data <= {KIND_TAIL, header[109:94], header[123:122], 2'b00};
     end
     if (new_head) begin
-      head_data <= {KIND_HEAD, header[38:23], header[123:122], 1'b0};
+      head_data <= {KIND_HEAD, header[38:23], header[123:122], 2'b00};
     end
   end
 

@@ -12,6 +12,7 @@ module port_rx_fifo #(
   // core side
   input  logic                        core_clk,
   input  logic                        core_rst_n,    // synchronized, active low
+  input  logic                        scan_en,
   output logic                        rxc_valid,
   output logic [fte_pkg::ENTRY_W-1:0] rxc_data,
   output logic [fte_pkg::TAG_W-1:0]   rxc_tag
@@ -20,6 +21,7 @@ module port_rx_fifo #(
   import fte_pkg::ENTRY_W;
   import fte_pkg::TAG_W;
   import fte_pkg::gray_from_binary;
+  import fte_pkg::gray_step;
 
   localparam int SLOT_W = $clog2(DEPTH);
   localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(DEPTH - 1);
@@ -84,13 +86,25 @@ module port_rx_fifo #(
     end
   end
 
-  always_ff @(posedge pclk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (write_accept && write_slot == SLOT_W'(slot)) begin
-        entry_data[slot] <= wr_data;
-        entry_tag[slot]  <= wr_tag;
-      end
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_row
+    logic               clk_row;
+    logic [ENTRY_W-1:0] data;
+    logic [TAG_W-1:0]   tag;
+
+    clock_gate u_gate (
+      .clk         (pclk),
+      .enable      (write_accept && write_slot == SLOT_W'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_row)
+    );
+
+    always_ff @(posedge clk_row) begin
+      data <= wr_data;
+      tag  <= wr_tag;
     end
+
+    assign entry_data[slot] = data;
+    assign entry_tag[slot]  = tag;
   end
 
   // writes while either side is out of service are dropped without a pulse
@@ -156,12 +170,29 @@ module port_rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (entry_present) begin
-      rxc_data <= entry_data[read_slot];
-      rxc_tag  <= entry_tag[read_slot];
-    end
+  logic clk_output;
+
+  clock_gate u_gate_output (
+    .clk         (core_clk),
+    .enable      (entry_present),
+    .test_enable (scan_en),
+    .gated_clk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
+    rxc_data <= entry_data[read_slot];
+    rxc_tag  <= entry_tag[read_slot];
   end
+
+  // each published pointer moves by one gray step at most, and no write finds the fifo full
+  assert property (@(posedge pclk) disable iff (!pclk_run) gray_step(write_gray, $past(write_gray)))
+    else $error("receive fifo write pointer changed more than one bit");
+
+  assert property (@(posedge core_clk) disable iff (!core_run) gray_step(read_gray, $past(read_gray)))
+    else $error("receive fifo read pointer changed more than one bit");
+
+  assert property (@(posedge pclk) disable iff (!pclk_run) !(wr_valid && pclk_full))
+    else $error("receive fifo overflow");
 
   // crossings
   sync_2ff u_pclk_ready_sync (

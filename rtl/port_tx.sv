@@ -18,19 +18,20 @@ module port_tx
 
   // tunnel epoch copy
   input  logic               epoch_known,
-  input  logic               epoch_valid,
   input  logic [1:0]         epoch,
 
   // link control
   input  logic               link_up,
   input  logic               init_due,
   input  logic               init_tr,
+  input  logic               init_epoch_valid,
   input  logic               init_ack,
+  input  logic               init_id,
+  input  logic               init_echo,
+  input  logic               init_up,
   output logic               init_sent,
-  output logic               init_sent_ack,
 
   // piggyback acknowledgement
-  input  logic               ack_valid,
   input  logic               ack_pending,
   input  logic               nak_pending,
   input  logic [SEQ_W-1:0]   ack_seq,
@@ -46,7 +47,7 @@ module port_tx
   input  logic [15:0]        replay_crc,
   output logic               replay_pop,
   output logic               replay_cell,
-  output logic               cell_start,
+  output logic               cell_started,
   output logic               cell_active,
   output logic               ring_write,
   output logic               ring_first,
@@ -126,9 +127,10 @@ module port_tx
 
   assign fifo_pop = store_low | store_high | discard_entry;
 
-  // crc-32 of the data beats: the low beat of an entry is taken as the entry is stored and the
-  // high beat in the next cycle, so entries are stored at most every second cycle; the header
-  // terms are added once the cell is complete
+  // crc-32 of the data beats
+  // the low beat of an entry enters the crc as the entry is stored and the high beat in the next
+  // cycle, so entries are stored at most every second cycle. the header terms are added when the
+  // cell is complete
   logic               crc_last;
   logic               crc_target;
   logic [BEAT_W-1:0]  crc_high_beat;
@@ -181,6 +183,7 @@ module port_tx
   logic              pick_new;
   logic              pick_hdr;
   logic              start_unit;
+  logic              cell_start;
   logic              send_data;
   logic              send_last;
   logic              launch;
@@ -210,12 +213,13 @@ module port_tx
   assign new_epoch_ok = stage_tag[launch_buffer][25:24] == epoch && epoch_known;
   assign new_drop = cell_ready[launch_buffer] && !new_epoch_ok && boundary;
 
-  assign pick_init = !link_up && init_due;
-  assign pick_replay = link_up && replay_valid && replay_first;
-  assign pick_tail = link_up && !pick_replay && tail_send;
-  assign pick_new = link_up && !pick_replay && !pick_tail && !replay_busy && !window_full
+  // an init beat goes first, in init and as a reply while up
+  assign pick_init = init_due;
+  assign pick_replay = link_up && !pick_init && replay_valid && replay_first;
+  assign pick_tail = link_up && !pick_init && !pick_replay && tail_send;
+  assign pick_new = link_up && !pick_init && !pick_replay && !pick_tail && !replay_busy && !window_full
                     && cell_ready[launch_buffer] && new_epoch_ok;
-  assign pick_hdr = link_up && !pick_replay && !pick_tail && !pick_new
+  assign pick_hdr = link_up && !pick_init && !pick_replay && !pick_tail && !pick_new
                     && (ack_pending || nak_pending || head_send);
 
   assign start_unit = boundary && (pick_init || pick_replay || pick_tail || pick_new || pick_hdr);
@@ -246,11 +250,14 @@ module port_tx
   logic [BEAT_W-1:0] beat;
   logic              piggy_ack;
   logic              piggy_nak;
+  logic              piggy_head;
 
-  assign piggy_ack = link_up && (ack_valid || nak_pending);
-  assign piggy_nak = link_up && nak_pending;
-  assign piggy = {piggy_ack, piggy_nak, link_up ? ack_seq : 12'd0,
-                  link_up && head_send, link_up && head_send ? {head_pair, head_value} : 16'd0};
+  // init beats carry no piggyback fields
+  assign piggy_ack = link_up && !init_due;
+  assign piggy_nak = link_up && !init_due && nak_pending;
+  assign piggy_head = link_up && !init_due && head_send;
+  assign piggy = {piggy_ack, piggy_nak, piggy_ack ? ack_seq : 12'd0,
+                  piggy_head, piggy_head ? {head_pair, head_value} : 16'd0};
 
   crc16_step #(.DATA_W(31)) u_crc_piggy (
     .crc_in  (16'd0),
@@ -270,7 +277,7 @@ module port_tx
     .crc_out (seq_crc16)
   );
 
-  assign init_header = {TYPE_INIT, epoch, init_tr, init_ack, epoch_valid, 33'd0};
+  assign init_header = {TYPE_INIT, epoch, init_tr, init_ack, init_epoch_valid, init_id, init_echo, init_up, 30'd0};
   assign tail_header = {TYPE_TAIL, epoch, 12'd0, tail_pair, tail_value, 8'd0};
   assign hdr_header = {TYPE_HDR, epoch, 36'd0};
 
@@ -354,6 +361,19 @@ module port_tx
 
   // replay ring and replay fifo
   assign cell_start = launch_header && pick_new;
+
+  // counters and ring pointers follow one cycle later, which the five-beat cell allows
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      cell_started <= 1'b0;
+      ev_cell_sent <= 1'b0;
+      ev_nak_sent <= 1'b0;
+    end else begin
+      cell_started <= cell_start;
+      ev_cell_sent <= cell_start;
+      ev_nak_sent <= launch_header && piggy_nak;
+    end
+  end
   assign cell_active = unit_active && unit_new;
   assign replay_cell = unit_active && !unit_new;
   assign ring_write = launch && (boundary ? pick_new : unit_new);
@@ -363,14 +383,12 @@ module port_tx
 
   // link and receiver handshakes
   assign init_sent = launch_header && pick_init;
-  assign init_sent_ack = init_ack;
   assign ack_taken = launch_header && !pick_init;
-  assign head_taken = launch_header && !pick_init && head_send;
+  assign head_taken = launch_header && piggy_head;
   assign tail_taken = launch_header && pick_tail;
-  assign ev_cell_sent = cell_start;
-  assign ev_nak_sent = launch_header && piggy_nak;
 
-  // staging buffer state; cells staged before a core reset belong to an old epoch
+  // staging buffer state, cleared while the epoch is unknown because cells staged before a core
+  // reset belong to an old epoch
   always_ff @(posedge pclk) begin
     if (!rst_n || !epoch_known) begin
       low_busy <= 2'b00;
@@ -489,7 +507,8 @@ module port_tx
     end
   end
 
-  // head and tail requests: the newest head offer replaces the held one, tails wait for room
+  // head and tail requests
+  // the newest head offer replaces the held one, and a tail waits until the last one has left
   logic request_tail;
 
   assign request_tail = request_data[18];

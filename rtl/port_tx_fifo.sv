@@ -13,6 +13,7 @@ module port_tx_fifo #(
   // pclk side
   input  logic                        pclk,
   input  logic                        pclk_rst_n,    // synchronized, active low
+  input  logic                        scan_en,
   output logic                        rd_valid,
   output logic [fte_pkg::ENTRY_W-1:0] rd_data,
   output logic [fte_pkg::TAG_W-1:0]   rd_tag,
@@ -23,6 +24,7 @@ module port_tx_fifo #(
   import fte_pkg::TAG_W;
   import fte_pkg::gray_from_binary;
   import fte_pkg::binary_from_gray;
+  import fte_pkg::gray_step;
 
   localparam int SLOT_W = $clog2(DEPTH);
   localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(DEPTH - 1);
@@ -95,23 +97,30 @@ module port_tx_fifo #(
   // The open row takes txc_data in every cycle, so the inputs need no staging register.
   // The row is unpublished until the write pointer passes it, so writes without txc_valid
   // are never read.
-  always_ff @(posedge core_clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (core_open && write_slot == SLOT_W'(slot)) begin
-        entry_data[slot] <= txc_data;
-        entry_tag[slot]  <= txc_tag;
-      end
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_row
+    logic               clk_row;
+    logic [ENTRY_W-1:0] data;
+    logic [TAG_W-1:0]   tag;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (core_open && write_slot == SLOT_W'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_row)
+    );
+
+    always_ff @(posedge clk_row) begin
+      data <= txc_data;
+      tag  <= txc_tag;
     end
+
+    assign entry_data[slot] = data;
+    assign entry_tag[slot]  = tag;
   end
 
-  // level, including a write at the same edge
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n || !core_run) begin
-      txc_level <= '0;
-    end else begin
-      txc_level <= write_count + 3'(write_accept) - binary_from_gray(read_gray_core);
-    end
-  end
+  // level straight from the pointer registers, so that a read reaches tx_spray in the cycle
+  // after the synchronizer. a write counts from the edge that stores it
+  assign txc_level = core_run ? write_count - binary_from_gray(read_gray_core) : 3'd0;
 
   assign txc_ready = core_run;
 
@@ -161,6 +170,16 @@ module port_tx_fifo #(
       read_slot  <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
     end
   end
+
+  // each published pointer moves by one gray step at most, and tx_spray never writes a full fifo
+  assert property (@(posedge core_clk) disable iff (!core_run) gray_step(write_gray, $past(write_gray)))
+    else $error("transmit fifo write pointer changed more than one bit");
+
+  assert property (@(posedge pclk) disable iff (!pclk_run) gray_step(read_gray, $past(read_gray)))
+    else $error("transmit fifo read pointer changed more than one bit");
+
+  assert property (@(posedge core_clk) disable iff (!core_run) !(txc_valid && core_full))
+    else $error("transmit fifo written while full");
 
   // crossings
   sync_2ff u_pclk_ready_sync (

@@ -3,6 +3,7 @@ module reorder_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [1:0]                  epoch,
   input  logic                        epoch_valid,
@@ -80,8 +81,8 @@ module reorder_buffer
     end
   end
 
-  // Macro inputs come straight from these registers, which drive nothing else, so that the
-  // macros' hold time is met at the register next to the pin.
+  // macro inputs come straight from these registers, which drive nothing else, so that the
+  // macros' hold time is met at the register next to the pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_write_enable <= '0;
@@ -114,10 +115,23 @@ module reorder_buffer
     set_info <= {cell_first, cell_last, cell_bytes};
   end
 
-  always_ff @(posedge clk) begin
-    if (set_valid) begin
-      info[{set_pair, set_slot}] <= set_info;
+  // one clock gate per slot of framing
+  for (genvar slot = 0; slot < 128; slot++) begin : g_info
+    logic       clk_slot;
+    logic [7:0] framing;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_valid & ({set_pair, set_slot} == 7'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      framing <= set_info;
     end
+
+    assign info[slot] = framing;
   end
 
   assign {info_first, info_last, info_bytes} = info[info_address];
@@ -165,9 +179,9 @@ module reorder_buffer
 
   assign slot_valid = valid;
 
-  // The releasable flag is registered, so it is computed for the head that the next cycle will
-  // hold. A released pair looks one slot ahead, which lets it be chosen again at once. A skipped
-  // pair shows nothing for one cycle.
+  // the releasable flag is registered, so it is computed for the head that the next cycle will
+  // hold. a released pair looks one slot ahead, which lets it be chosen again at once. a skipped
+  // pair shows nothing for one cycle
   logic [PAIRS-1:0][7:0] row_ahead;
 
   always_comb begin

@@ -91,8 +91,8 @@ module reorder_release
     end
   end
 
-  // Macro inputs come straight from these registers, which drive nothing else, so that the
-  // macros' hold time is met at the register next to the pin.
+  // macro inputs come straight from these registers, which drive nothing else, so that the
+  // macros' hold time is met at the register next to the pin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_read_enable <= '0;

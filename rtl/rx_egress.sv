@@ -3,6 +3,7 @@ module rx_egress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              read_valid,
   input  logic [3:0]        read_pair,
@@ -58,13 +59,25 @@ module rx_egress
   assign push = data_valid & ~(out_load & skid_empty);
   assign pop = out_load & ~skid_empty;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SKID; k++) begin
-      if (data_valid & (write_ptr == k[1:0])) begin
-        skid_data[k] <= ram_data;
-        skid_info[k] <= data_info;
-      end
+  for (genvar k = 0; k < SKID; k++) begin : g_skid
+    logic              clk_entry;
+    logic [CELL_W-1:0] data;
+    logic [INFO_W-1:0] info;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_valid & (write_ptr == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      data <= ram_data;
+      info <= data_info;
     end
+
+    assign skid_data[k] = data;
+    assign skid_info[k] = info;
   end
 
   always_ff @(posedge clk) begin
@@ -98,10 +111,17 @@ module rx_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      tlp_out_data <= next_data;
-    end
+  logic clk_out;
+
+  clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    tlp_out_data <= next_data;
   end
 
   always_ff @(posedge clk) begin

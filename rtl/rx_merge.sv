@@ -3,6 +3,7 @@ module rx_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [PORTS-1:0]              rxc_valid,
   input  logic [PORTS-1:0][ENTRY_W-1:0] rxc_data,
@@ -38,13 +39,25 @@ module rx_merge
   logic [PORTS-1:0][ENTRY_W-1:0] lower_data;
   logic [PORTS-1:0][INFO_W-1:0]  lower_info;
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < PORTS; q++) begin
-      if (lower_strobe[q]) begin
-        lower_data[q] <= rxc_data[q];
-        lower_info[q] <= rxc_tag[q][25:0];
-      end
+  for (genvar q = 0; q < PORTS; q++) begin : g_lower
+    logic               clk_lower;
+    logic [ENTRY_W-1:0] data;
+    logic [INFO_W-1:0]  info;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lower_strobe[q]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_lower)
+    );
+
+    always_ff @(posedge clk_lower) begin
+      data <= rxc_data[q];
+      info <= rxc_tag[q][25:0];
     end
+
+    assign lower_data[q] = data;
+    assign lower_info[q] = info;
   end
 
   always_ff @(posedge clk) begin
@@ -83,13 +96,25 @@ module rx_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < PORTS; q++) begin
-      if (!stored_hold[q]) begin
-        stored_data[q] <= {rxc_data[q], lower_data[q]};
-        stored_info[q] <= lower_info[q];
-      end
+  for (genvar q = 0; q < PORTS; q++) begin : g_stored
+    logic              clk_stored;
+    logic [CELL_W-1:0] data;
+    logic [INFO_W-1:0] info;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~stored_hold[q]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_stored)
+    );
+
+    always_ff @(posedge clk_stored) begin
+      data <= {rxc_data[q], lower_data[q]};
+      info <= lower_info[q];
     end
+
+    assign stored_data[q] = data;
+    assign stored_info[q] = info;
   end
 
   always_ff @(posedge clk) begin

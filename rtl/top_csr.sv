@@ -299,36 +299,66 @@ module top_csr
   assign clear_dropped = serve & core_clear & (core_select == 2'd2);
   assign clear_tunnel_resets = serve & core_clear & (core_select == 2'd3);
 
-  logic [32:0] lost_sum;
-  logic [32:0] dropped_sum;
+  // the 32-bit counters add into their low 12 bits and carry into the high 20 bits one cycle
+  // later, to keep the adder short. a read adds a carry still in flight
+  logic [12:0] lost_low_sum;
+  logic [12:0] dropped_low_sum;
   logic [16:0] tunnel_reset_sum;
+  logic [11:0] lost_low;
+  logic [19:0] lost_high;
+  logic        lost_carry;
+  logic        lost_full;
+  logic [11:0] dropped_low;
+  logic [19:0] dropped_high;
+  logic        dropped_carry;
+  logic        dropped_full;
 
-  assign lost_sum = {1'b0, lost_count} + {21'b0, lost_step};
-  assign dropped_sum = {1'b0, dropped_count} + {30'b0, dropped_step};
+  assign lost_low_sum = {1'b0, lost_low} + {1'b0, lost_step};
+  assign dropped_low_sum = {1'b0, dropped_low} + {10'b0, dropped_step};
   assign tunnel_reset_sum = {1'b0, tunnel_reset_count} + {16'b0, tunnel_reset_step};
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      lost_count <= 32'd0;
-      dropped_count <= 32'd0;
-      tunnel_reset_count <= 16'd0;
-    end else begin
-      if (clear_lost) begin
-        lost_count <= 32'd0;
-      end else begin
-        lost_count <= lost_sum[32] ? 32'hFFFF_FFFF : lost_sum[31:0];
-      end
-      if (clear_dropped) begin
-        dropped_count <= 32'd0;
-      end else begin
-        dropped_count <= dropped_sum[32] ? 32'hFFFF_FFFF : dropped_sum[31:0];
-      end
-      if (clear_tunnel_resets) begin
-        tunnel_reset_count <= 16'd0;
-      end else begin
-        tunnel_reset_count <= tunnel_reset_sum[16] ? 16'hFFFF : tunnel_reset_sum[15:0];
-      end
+    if (!core_rst_n || clear_lost) begin
+      lost_low <= 12'd0;
+      lost_high <= 20'd0;
+      lost_carry <= 1'b0;
+      lost_full <= 1'b0;
+    end else if (!lost_full) begin
+      lost_low <= lost_low_sum[11:0];
+      lost_carry <= lost_low_sum[12];
+      lost_high <= lost_high + {19'b0, lost_carry};
+      lost_full <= lost_carry & (lost_high == 20'hF_FFFF);
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear_dropped) begin
+      dropped_low <= 12'd0;
+      dropped_high <= 20'd0;
+      dropped_carry <= 1'b0;
+      dropped_full <= 1'b0;
+    end else if (!dropped_full) begin
+      dropped_low <= dropped_low_sum[11:0];
+      dropped_carry <= dropped_low_sum[12];
+      dropped_high <= dropped_high + {19'b0, dropped_carry};
+      dropped_full <= dropped_carry & (dropped_high == 20'hF_FFFF);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || clear_tunnel_resets) begin
+      tunnel_reset_count <= 16'd0;
+    end else if (!tunnel_reset_sum[16]) begin
+      tunnel_reset_count <= tunnel_reset_sum[15:0];
+    end
+  end
+
+  logic [20:0] lost_high_read;
+  logic [20:0] dropped_high_read;
+
+  assign lost_high_read = {1'b0, lost_high} + {20'b0, lost_carry};
+  assign dropped_high_read = {1'b0, dropped_high} + {20'b0, dropped_carry};
+  assign lost_count = (lost_full | lost_high_read[20]) ? 32'hFFFF_FFFF : {lost_high_read[19:0], lost_low};
+  assign dropped_count = (dropped_full | dropped_high_read[20]) ? 32'hFFFF_FFFF : {dropped_high_read[19:0], dropped_low};
 
 endmodule

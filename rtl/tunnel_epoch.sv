@@ -1,13 +1,12 @@
-module tunnel_epoch
-  import fte_pkg::*;
-(
+module tunnel_epoch (
   input  logic       clk,
   input  logic       rst_n,
 
   input  logic       event_valid,
   input  logic [1:0] event_kind,
-  input  logic [1:0] event_port,
   input  logic [1:0] event_epoch,
+  input  logic       event_echo,
+  input  logic       event_answer,
 
   output logic [1:0] epoch,
   output logic       epoch_valid,
@@ -18,25 +17,22 @@ module tunnel_epoch
   localparam logic [1:0] KIND_RESET = 2'd2;
   localparam logic [1:0] KIND_OFFER = 2'd3;
 
-  // The port's own echo flag follows its copy of the epoch, which arrives several cycles after a
-  // change, so a reset request in that window can still carry the old flag. The echo is kept
-  // here instead, per link, and cleared in the cycle that the epoch changes.
-  logic [PORTS-1:0] echo;
-  logic             reset_request;
-  logic             offer;
-  logic             current;
-  logic             adopt;
-  logic             advance;
+  logic reset_request;
+  logic offer;
+  logic adopt;
+  logic advance;
 
   assign reset_request = event_valid & (event_kind == KIND_RESET);
   assign offer = event_valid & (event_kind == KIND_OFFER);
-  assign current = event_valid & (event_kind != KIND_RESET) & epoch_valid & (event_epoch == epoch);
 
-  // an offer is taken only while no epoch is held
-  assign adopt = offer & ~epoch_valid;
+  // without an epoch only an answer of the current init phase counts, so that a stale init of an
+  // earlier phase is ignored
+  assign adopt = offer & ~epoch_valid & event_answer;
 
-  // a reset request advances the epoch when fresh, or when its link has carried the current epoch
-  assign advance = reset_request & (~epoch_valid | echo[event_port]);
+  // with an epoch a request is a new reset of the peer exactly when its link has carried the
+  // current epoch. the port reports its own copy, so a request against an older copy is the reset
+  // already counted, and that port's copy is about to change
+  assign advance = reset_request & (epoch_valid ? (event_echo & (event_epoch == epoch)) : event_answer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,7 +40,6 @@ module tunnel_epoch
       epoch_valid <= 1'b0;
       flush <= 1'b0;
       peer_reset <= 1'b0;
-      echo <= '0;
     end else begin
       if (adopt) begin
         epoch <= event_epoch;
@@ -56,13 +51,6 @@ module tunnel_epoch
       end
       flush <= advance & epoch_valid;
       peer_reset <= advance;
-      for (int q = 0; q < PORTS; q++) begin
-        if (adopt | advance) begin
-          echo[q] <= adopt & (event_port == q[1:0]);
-        end else if (current & (event_port == q[1:0])) begin
-          echo[q] <= 1'b1;
-        end
-      end
     end
   end
 

@@ -3,6 +3,7 @@ module tx_ingress
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              tlp_in_valid,
   output logic              tlp_in_ready,
@@ -57,27 +58,39 @@ module tx_ingress
   logic              write_ptr;
   logic              read_ptr;
   logic [1:0]        count;
+  logic [1:0]        next_count;
+  logic              from_buffer;
   logic              bypass;
 
-  assign bypass = (count == 2'd0) & held & cell_pop;
+  assign bypass = ~from_buffer & held & cell_pop;
 
   // an entry is written whenever the pin register holds a cell, and kept only without bypass
-  always_ff @(posedge clk) begin
-    if (held & ~write_ptr) begin
-      buffer_data[0] <= pin_data;
-      buffer_info[0] <= pin_info;
+  for (genvar k = 0; k < 2; k++) begin : g_buffer
+    logic              clk_entry;
+    logic [CELL_W-1:0] data;
+    logic [INFO_W-1:0] info;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (held & (write_ptr == 1'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      data <= pin_data;
+      info <= pin_info;
     end
-    if (held & write_ptr) begin
-      buffer_data[1] <= pin_data;
-      buffer_info[1] <= pin_info;
-    end
+
+    assign buffer_data[k] = data;
+    assign buffer_info[k] = info;
   end
 
   logic push;
   logic pop_buffer;
 
   assign push = held & ~bypass;
-  assign pop_buffer = cell_pop & (count != 2'd0);
+  assign pop_buffer = cell_pop & from_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -91,23 +104,44 @@ module tx_ingress
       if (pop_buffer) begin
         read_ptr <= ~read_ptr;
       end
-      count <= count + {1'b0, push} - {1'b0, pop_buffer};
+      count <= next_count;
     end
   end
 
-  // head of the queue
-  logic [INFO_W-1:0] head_info;
+  // head of the queue, with its pair kept in a register of its own for the credit lookup
+  logic [7:0]        head_info;
+  logic [3:0]        buffer_pair;
+  logic              next_read_ptr;
 
-  assign cell_valid = (count != 2'd0) | held;
-  assign cell_data = (count != 2'd0) ? buffer_data[read_ptr] : pin_data;
-  assign head_info = (count != 2'd0) ? buffer_info[read_ptr] : pin_info;
-  assign cell_pair = head_info[11:8];
+  assign next_read_ptr = pop_buffer ? ~read_ptr : read_ptr;
+  assign next_count = count + {1'b0, push} - {1'b0, pop_buffer};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_buffer <= 1'b0;
+    end else begin
+      from_buffer <= next_count != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held & (write_ptr == next_read_ptr)) begin
+      buffer_pair <= pin_info[11:8];
+    end else begin
+      buffer_pair <= buffer_info[next_read_ptr][11:8];
+    end
+  end
+
+  assign cell_valid = from_buffer | held;
+  assign cell_data = from_buffer ? buffer_data[read_ptr] : pin_data;
+  assign head_info = from_buffer ? buffer_info[read_ptr][7:0] : pin_info[7:0];
+  assign cell_pair = from_buffer ? buffer_pair : pin_info[11:8];
   assign cell_first = head_info[7];
   assign cell_last = head_info[6];
   assign cell_bytes = head_info[5:0];
 
-  // Ready is registered, so a cell can still arrive in the pin register and another in the
-  // cycle after ready falls. It is raised only when both would find room.
+  // ready is registered, so a cell can still arrive in the pin register and another in the
+  // cycle after ready falls. it is raised only when both would find room
   logic [2:0] committed;
 
   assign committed = {1'b0, count} + {2'b0, held} + {2'b0, ready_q} - {2'b0, cell_pop};

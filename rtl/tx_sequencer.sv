@@ -43,14 +43,14 @@ module tx_sequencer
   logic [3:0]       read_pair;
   logic [SEQ_W-1:0] read_value;
   logic [SEQ_W-1:0] read_peer_head;
-  logic [SEQ_W-1:0] read_next_seq;
+  logic [3:0]       read_next_seq;
   logic             apply_valid;
   logic [3:0]       apply_pair;
   logic [SEQ_W-1:0] apply_value;
   logic [3:0]       apply_count;
 
-  // A head still in the apply stage has not reached peer_head yet, so both earlier stages take
-  // it from there.
+  // a head still in the apply stage has not reached peer_head yet, so both earlier stages take
+  // it from there
   logic             forward_read;
   logic             forward_compare;
 
@@ -69,18 +69,30 @@ module tx_sequencer
     read_pair <= head_pair;
     read_value <= head_value;
     read_peer_head <= forward_read ? apply_value : peer_head[head_pair];
-    read_next_seq <= next_seq[head_pair];
+    read_next_seq <= next_seq[head_pair][3:0];
   end
 
-  logic [SEQ_W-1:0] base;
-  logic [SEQ_W-1:0] advance;
-  logic [SEQ_W-1:0] outstanding;
+  // both bases are tried at once and the forward picks one. the outstanding count is at most 8,
+  // so an advance above 15 never passes
+  logic [SEQ_W-1:0] advance_read;
+  logic [SEQ_W-1:0] advance_forward;
+  logic [3:0]       outstanding_read;
+  logic [3:0]       outstanding_forward;
+  logic             ok_read;
+  logic             ok_forward;
   logic             forward_ok;
+  logic [3:0]       advance;
 
-  assign base = forward_compare ? apply_value : read_peer_head;
-  assign advance = read_value - base;
-  assign outstanding = read_next_seq - base;
-  assign forward_ok = (advance != '0) & (advance <= outstanding);
+  assign advance_read = read_value - read_peer_head;
+  assign advance_forward = read_value - apply_value;
+  assign outstanding_read = read_next_seq - read_peer_head[3:0];
+  assign outstanding_forward = read_next_seq - apply_value[3:0];
+  assign ok_read = (advance_read[SEQ_W-1:4] == '0) & (advance_read[3:0] != 4'd0)
+                 & (advance_read[3:0] <= outstanding_read);
+  assign ok_forward = (advance_forward[SEQ_W-1:4] == '0) & (advance_forward[3:0] != 4'd0)
+                    & (advance_forward[3:0] <= outstanding_forward);
+  assign forward_ok = forward_compare ? ok_forward : ok_read;
+  assign advance = forward_compare ? advance_forward[3:0] : advance_read[3:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,14 +105,17 @@ module tx_sequencer
   always_ff @(posedge clk) begin
     apply_pair <= read_pair;
     apply_value <= read_value;
-    apply_count <= advance[3:0];
+    apply_count <= advance;
   end
 
-  // counters per pair
+  // counters per pair, with both outcomes of a take prepared ahead of it
   logic [PAIRS-1:0]      take;
   logic [PAIRS-1:0]      pulse;
   logic [PAIRS-1:0]      applied;
+  logic [PAIRS-1:0][3:0] credit_kept;
+  logic [PAIRS-1:0][3:0] credit_taken;
   logic [PAIRS-1:0][3:0] credit_next;
+  logic [PAIRS-1:0]      has_credit_next;
   logic [PAIRS-1:0][3:0] pending_next;
 
   always_comb begin
@@ -108,12 +123,15 @@ module tx_sequencer
       take[p] = accept & (cell_pair == p[3:0]);
       pulse[p] = pending[p] != 4'd0;
       applied[p] = apply_valid & (apply_pair == p[3:0]);
-      credit_next[p] = credit[p] + {3'b0, pulse[p]} - {3'b0, take[p]};
+      credit_kept[p] = credit[p] + {3'b0, pulse[p]};
+      credit_taken[p] = credit_kept[p] - 4'd1;
+      credit_next[p] = take[p] ? credit_taken[p] : credit_kept[p];
+      has_credit_next[p] = take[p] ? (credit_taken[p] != 4'd0) : (credit_kept[p] != 4'd0);
       pending_next[p] = pending[p] - {3'b0, pulse[p]} + (applied[p] ? apply_count : 4'd0);
 
-      // a peer reset returns every outstanding cell as credit pulses
+      // a peer reset returns every outstanding cell as credit pulses; no cell is taken then
       if (flush) begin
-        pending_next[p] = 4'(PAIR_WINDOW) - credit_next[p];
+        pending_next[p] = 4'(PAIR_WINDOW) - credit_kept[p];
       end
     end
   end
@@ -143,9 +161,7 @@ module tx_sequencer
       credit <= credit_next;
       pending <= pending_next;
       tlp_in_credit <= pulse;
-      for (int p = 0; p < PAIRS; p++) begin
-        has_credit[p] <= credit_next[p] != 4'd0;
-      end
+      has_credit <= has_credit_next;
     end
   end
 

@@ -3,6 +3,7 @@ module tx_spray
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            cell_offer,
   output logic                            cell_take,
@@ -39,8 +40,8 @@ module tx_spray
     upper_data <= cell_data[CELL_W-1:ENTRY_W];
   end
 
-  // The FIFO counts a write in txc_level from the edge that stores it, so only the write
-  // shown on txc_valid in this cycle is missing from the level.
+  // the FIFO counts a write in txc_level from the edge that stores it, so only the write
+  // shown on txc_valid in this cycle is missing from the level
   logic [PORTS-1:0][3:0] occupancy;
 
   always_comb begin
@@ -49,9 +50,9 @@ module tx_spray
     end
   end
 
-  // A cell is started on a port with room for its first entry. The second entry follows in the
+  // a cell is started on a port with room for its first entry. the second entry follows in the
   // next cycle, or waits in the port register until the port has room, so that a FIFO of depth 3
-  // can hold one and a half cells.
+  // can hold one and a half cells
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] busy;
   logic [PORTS-1:0] upper_wait;
@@ -125,16 +126,31 @@ module tx_spray
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < PORTS; q++) begin
+  // a waiting second entry holds its port register
+  for (genvar q = 0; q < PORTS; q++) begin : g_port
+    logic               clk_port;
+    logic [ENTRY_W-1:0] data;
+    logic [TAG_W-1:0]   tag;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (busy[q] | ~upper_wait[q]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_port)
+    );
+
+    always_ff @(posedge clk_port) begin
       if (busy[q]) begin
-        txc_data[q] <= upper_data;
-        txc_tag[q] <= {1'b1, {(TAG_W - 1){1'b0}}};
-      end else if (!upper_wait[q]) begin
-        txc_data[q] <= cell_data[ENTRY_W-1:0];
-        txc_tag[q] <= cell_tag;
+        data <= upper_data;
+        tag <= {1'b1, {(TAG_W - 1){1'b0}}};
+      end else begin
+        data <= cell_data[ENTRY_W-1:0];
+        tag <= cell_tag;
       end
     end
+
+    assign txc_data[q] = data;
+    assign txc_tag[q] = tag;
   end
 
   // some port can take cells

@@ -68,8 +68,14 @@ foreach macro $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail "[$macro getName] is not inside the core"
   }
-  if {[$box xMin] % 54 || [$box yMin] % 48} {
-    fail "[$macro getName] is off the site and M4 track grid"
+  # a partition must land where its own sites and tracks meet the top's
+  if {[[$macro getMaster] getName] eq "fte_port"} {
+    set grid {432 2160}
+  } else {
+    set grid {54 48}
+  }
+  if {[$box xMin] % [lindex $grid 0] || [$box yMin] % [lindex $grid 1]} {
+    fail "[$macro getName] is off its placement grid ($grid nm)"
   }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "[$macro getName] is not fixed"
@@ -132,7 +138,7 @@ if {$level eq "fte_port"} {
     if {[$port getOrient] ne "R0"} {
       fail "[$port getName] is [$port getOrient], not R0"
     }
-    if {[[$port getBBox] yMin] != [[lindex $ports 0] getBBox] yMin]} {
+    if {[[$port getBBox] yMin] != [[[lindex $ports 0] getBBox] yMin]} {
       fail "[$port getName] is not in the row"
     }
     if {[um [expr {[$die yMax] - [[$port getBBox] yMax]}]] > $::env(TOP_PIPE_STRIP) + 1.1} {

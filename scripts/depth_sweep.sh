@@ -9,7 +9,8 @@ rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 
-# kit cells that the clock wrappers instantiate
+# behavioural macro models with the LEF's pins, and the kit cells that the clock wrappers instantiate
+models="models/fakeram_256x64.sv models/fakeregfile_128x64.sv"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells=""
 for library in "$kit"/asap7sc7p5t_*_RVT_*.v; do
@@ -32,12 +33,15 @@ for depth in 3 4 6; do
     esac
   done
 
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module "$bench_top" \
-    --Mdir "$work/obj" -o bench $files $bench_files $cells > "$work/build.log" 2>&1
-  "$work/obj/bench" +test=workload +period_ns=1.0 > "$work/workload.log" 2>&1
-  grep -q "^BENCH PASS$" "$work/workload.log"
-  if grep -q "BENCH FAIL" "$work/workload.log"; then
-    echo "FIFO_DEPTH $depth: workload failed" >&2
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --top-module "$bench_top" --Mdir "$work/obj" -o bench $models $files $bench_files $cells \
+      > "$work/build.log" 2>&1; then
+    echo "FIFO_DEPTH $depth: build failed, see $work/build.log" >&2
+    exit 1
+  fi
+  "$work/obj/bench" +test=workload +period_ns=1.0 > "$work/workload.log" 2>&1 || true
+  if grep -q "BENCH FAIL" "$work/workload.log" || ! grep -q "^BENCH PASS$" "$work/workload.log"; then
+    echo "FIFO_DEPTH $depth: workload failed, see $work/workload.log" >&2
     exit 1
   fi
   figure=$(grep "^FIGURE cells_per_kcycle" "$work/workload.log" | awk '{print $3}')

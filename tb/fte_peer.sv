@@ -82,6 +82,8 @@ module fte_peer
   localparam logic [1:0] LINK_UP = 2'd2;
   localparam int QUEUE_CELLS = 4;
   localparam int INIT_INTERVAL_DEFAULT = 8;
+  localparam int EVENT_CYCLES = 4;
+  localparam int COPY_CYCLES = 4;
 
   // knobs set by the testbench
   int stale_head_percent = 0;
@@ -142,12 +144,41 @@ module fte_peer
 
   // link state per port
   logic [1:0]  link_state [PORTS];
-  bit          init_heard [PORTS];
-  bit          init_acked [PORTS];
+  bit          my_id [PORTS];
+  bit          peer_id [PORTS];
+  bit          init_received [PORTS];
+  bit          init_ack_received [PORTS];
   bit          init_ack_sent [PORTS];
+  bit          init_now [PORTS];
+  bit          reply_due [PORTS];
   int          init_timer [PORTS];
-  bit          echo [PORTS];
   bit          ready_previous [PORTS];
+
+  // epoch copy per port, written by the engine through a few cycles of delay
+  typedef struct {
+    bit         valid;
+    logic [1:0] epoch;
+    int         due;
+  } copy_t;
+  copy_t       copy_queue [PORTS][$];
+  bit          epoch_known [PORTS];
+  bit          copy_valid [PORTS];
+  logic [1:0]  copy_epoch [PORTS];
+  bit          epoch_wait [PORTS];
+  bit          echo [PORTS];
+  int          port_count [PORTS];
+
+  // link events to the engine
+  typedef struct {
+    int         port;
+    bit         request;
+    logic [1:0] epoch;
+    bit         echo;
+    bit         answer;
+    int         due;
+  } event_t;
+  event_t      event_queue [$];
+  int          core_count;
 
   // transmit and replay per port
   logic [11:0] tx_next [PORTS];
@@ -193,10 +224,13 @@ module fte_peer
   cell_t       rob_cell [PAIRS][PAIR_WINDOW];
   logic [11:0] rob_head [PAIRS];
   logic [11:0] rob_tail [PAIRS];
+  bit          rob_tail_valid [PAIRS];
   int          gap_timer [PAIRS];
   bit          lost_mark [PAIRS];
   bit          head_changed [PAIRS];
   int          refresh_pair;
+  int          tail_refresh_pair;
+  bit          refresh_tail_next;
   int          changed_pointer;
   int          release_pointer;
   logic [15:0] tail_todo;
@@ -233,6 +267,7 @@ module fte_peer
       peer_head[p] = '0;
       rob_head[p] = '0;
       rob_tail[p] = '0;
+      rob_tail_valid[p] = 0;
       gap_timer[p] = 0;
       lost_mark[p] = 0;
       head_changed[p] = 1;
@@ -253,66 +288,109 @@ module fte_peer
 
   function automatic void enter_init(int k);
     link_state[k] = LINK_INIT;
-    init_heard[k] = 0;
-    init_acked[k] = 0;
+    my_id[k] = !my_id[k];
+    init_received[k] = 0;
+    init_ack_received[k] = 0;
     init_ack_sent[k] = 0;
+    init_now[k] = 0;
+    reply_due[k] = 0;
     init_timer[k] = 0;
   endfunction
 
-  function automatic void epoch_change();
-    for (int k = 0; k < PORTS; k++)
+  // the engine's copy reaches every port after COPY_CYCLES of its pclk
+  function automatic void publish_epoch();
+    copy_t entry;
+    entry.valid = epoch_valid;
+    entry.epoch = epoch;
+    for (int k = 0; k < PORTS; k++) begin
+      entry.due = port_count[k] + COPY_CYCLES;
+      copy_queue[k].push_back(entry);
+    end
+  endfunction
+
+  function automatic void take_copy(int k);
+    while (copy_queue[k].size() > 0 && copy_queue[k][0].due <= port_count[k]) begin
+      if (!epoch_known[k] || copy_queue[k][0].valid != copy_valid[k] || copy_queue[k][0].epoch != copy_epoch[k]) begin
+        echo[k] = 0;
+        epoch_wait[k] = 0;
+      end
+      copy_valid[k] = copy_queue[k][0].valid;
+      copy_epoch[k] = copy_queue[k][0].epoch;
+      epoch_known[k] = 1;
+      void'(copy_queue[k].pop_front());
+    end
+  endfunction
+
+  function automatic void raise_event(int k, bit request, logic [1:0] beat_epoch, bit answer);
+    event_t entry;
+    entry.port = k;
+    entry.request = request;
+    entry.epoch = request ? copy_epoch[k] : beat_epoch;
+    entry.echo = request && echo[k] && copy_valid[k];
+    entry.answer = answer;
+    entry.due = core_count + EVENT_CYCLES;
+    event_queue.push_back(entry);
+    if (entry.echo) begin
       echo[k] = 0;
+      epoch_wait[k] = 1;
+    end
   endfunction
 
   function automatic void receive_init(int k, logic [127:0] beat);
     logic tr;
     logic ack;
-    logic offered_valid;
+    logic offered;
     logic [1:0] offered_epoch;
+    logic id;
+    logic their_echo;
+    logic up;
+    bit raise;
+    bit answer;
     tr = beat[121];
     ack = beat[120];
-    offered_valid = beat[119];
+    offered = beat[119];
+    id = beat[118];
+    their_echo = beat[117];
+    up = beat[116];
     offered_epoch = beat[123:122];
     if (trace)
-      $display("%0t peer link %0d INIT tr %0d ack %0d ev %0d epoch %0d | state %0d epoch %0d ev %0d echo %0d", $time, k,
-               tr, ack, offered_valid, offered_epoch, link_state[k], epoch, epoch_valid, echo[k]);
+      $display("%0t peer link %0d INIT tr %0d ack %0d ev %0d id %0d echo %0d up %0d epoch %0d | state %0d my %0d peer %0d",
+               $time, k, tr, ack, offered, id, their_echo, up, offered_epoch, link_state[k], my_id[k], peer_id[k]);
 
-    if (!core_in_reset) begin
-      if (!epoch_valid) begin
-        if (!tr && offered_valid) begin
-          epoch = offered_epoch;
-          epoch_valid = 1;
-          epoch_change();
-          echo[k] = 1;
-        end else if (tr) begin
-          epoch = epoch + 2'd1;
-          epoch_valid = 1;
-          tunnel_resets++;
-          epoch_change();
-        end
-      end else if (tr) begin
-        if (echo[k]) begin
-          for (int p = 0; p < PAIRS; p++)
-            credit_owed[p] += int'(distance(next_seq[p], peer_head[p]));
-          clear_pair_state();
-          epoch = epoch + 2'd1;
-          tunnel_resets++;
-          epoch_change();
-        end
-      end else if (offered_valid && offered_epoch == epoch) begin
-        echo[k] = 1;
+    if (copy_valid[k] && offered && offered_epoch == copy_epoch[k])
+      echo[k] = 1;
+
+    raise = 0;
+    answer = 0;
+    if (link_state[k] == LINK_UP) begin
+      if (id != peer_id[k] || !ack) begin
+        link_down_event(k);
+        enter_init(k);
+        init_received[k] = 1;
+        peer_id[k] = id;
+        init_now[k] = 1;
+        answer = ack && their_echo == my_id[k];
+        raise = 1;
+      end else if (!up) begin
+        reply_due[k] = 1;
       end
+    end else if (link_state[k] == LINK_INIT) begin
+      if (!init_received[k] || id != peer_id[k]) begin
+        peer_id[k] = id;
+        init_ack_sent[k] = 0;
+        init_now[k] = 1;
+      end
+      init_received[k] = 1;
+      answer = ack && their_echo == my_id[k];
+      if (answer)
+        init_ack_received[k] = 1;
+      raise = 1;
     end
 
-    if (link_state[k] == LINK_UP && !ack) begin
-      link_down_event(k);
-      enter_init(k);
-    end
-    if (link_state[k] == LINK_INIT) begin
-      init_heard[k] = 1;
-      if (ack)
-        init_acked[k] = 1;
-    end
+    if (raise && tr)
+      raise_event(k, 1, offered_epoch, answer);
+    if (raise && offered)
+      raise_event(k, 0, offered_epoch, answer);
   endfunction
 
   function automatic void apply_head(logic [3:0] pair, logic [11:0] head, logic [1:0] beat_epoch);
@@ -329,9 +407,12 @@ module fte_peer
   function automatic void apply_tail(logic [3:0] pair, logic [11:0] tail, logic [1:0] beat_epoch);
     logic [11:0] step;
     if (beat_epoch == epoch && epoch_valid && !core_in_reset) begin
-      step = distance(tail, rob_tail[pair]);
-      if (step != 0 && step < 12'd2048)
+      step = distance(tail, rob_head[pair]);
+      if (step != 0 && step < 12'd2048 &&
+          (!rob_tail_valid[pair] || (distance(tail, rob_tail[pair]) != 0 && distance(tail, rob_tail[pair]) < 12'd2048))) begin
         rob_tail[pair] = tail;
+        rob_tail_valid[pair] = 1;
+      end
     end
   endfunction
 
@@ -432,7 +513,7 @@ module fte_peer
         end
       end
       crc_ok = beat_crc16_ok(beat);
-      if (crc_ok && epoch_valid && beat[123:122] == epoch && beat_kind(beat) != KIND_INIT)
+      if (crc_ok && copy_valid[k] && beat[123:122] == copy_epoch[k] && beat_kind(beat) != KIND_INIT)
         echo[k] = 1;
       case (beat_kind(beat))
         KIND_INIT: begin
@@ -535,6 +616,30 @@ module fte_peer
     unit_position[k] = 0;
   endfunction
 
+  function automatic void load_init_unit(int k);
+    logic [127:0] beat;
+    beat = '0;
+    beat[127:124] = KIND_INIT;
+    beat[123:122] = copy_epoch[k];
+    beat[121] = !copy_valid[k] && !epoch_wait[k];
+    beat[120] = link_state[k] == LINK_UP || init_received[k];
+    beat[119] = copy_valid[k] && !epoch_wait[k];
+    beat[118] = my_id[k];
+    beat[117] = peer_id[k];
+    beat[116] = link_state[k] == LINK_UP;
+    unit_beat[k][0] = seal_header(beat);
+    unit_length[k] = 1;
+    unit_position[k] = 0;
+    if (trace)
+      $display("%0t peer link %0d sends INIT tr %0d ack %0d ev %0d id %0d echo %0d up %0d epoch %0d", $time, k,
+               beat[121], beat[120], beat[119], beat[118], beat[117], beat[116], beat[123:122]);
+    if (link_state[k] == LINK_INIT && init_received[k])
+      init_ack_sent[k] = 1;
+    init_now[k] = 0;
+    reply_due[k] = 0;
+    init_timer[k] = init_interval;
+  endfunction
+
   function automatic bit any_head_changed();
     for (int p = 0; p < PAIRS; p++)
       if (head_changed[p])
@@ -553,21 +658,12 @@ module fte_peer
     beat = '0;
 
     if (link_state[k] == LINK_INIT) begin
-      if (init_timer[k] == 0) begin
-        beat[127:124] = KIND_INIT;
-        beat[123:122] = epoch;
-        beat[121] = !epoch_valid;
-        beat[120] = init_heard[k];
-        beat[119] = epoch_valid;
-        unit_beat[k][0] = seal_header(beat);
-        unit_length[k] = 1;
-        if (trace)
-          $display("%0t peer link %0d sends INIT tr %0d ack %0d ev %0d epoch %0d", $time, k, beat[121], beat[120],
-                   beat[119], beat[123:122]);
-        if (init_heard[k])
-          init_ack_sent[k] = 1;
-        init_timer[k] = init_interval;
-      end
+      if (init_timer[k] == 0 || init_now[k])
+        load_init_unit(k);
+      return;
+    end
+    if (link_state[k] == LINK_UP && reply_due[k]) begin
+      load_init_unit(k);
       return;
     end
     if (link_state[k] != LINK_UP || !epoch_valid || core_in_reset)
@@ -609,7 +705,19 @@ module fte_peer
       return;
     end
 
-    if (ack_pending[k] || nak_pending[k] || any_head_changed() || idle_timer[k] >= refresh_interval) begin
+    // idle refresh alternates a head in an HDR beat and a tail in a TAIL beat
+    if (!ack_pending[k] && !nak_pending[k] && !any_head_changed() && idle_timer[k] >= refresh_interval &&
+        refresh_tail_next) begin
+      refresh_tail_next = 0;
+      beat[127:124] = KIND_TAIL;
+      beat[123:122] = epoch;
+      beat[109:106] = 4'(tail_refresh_pair);
+      beat[105:94] = next_seq[tail_refresh_pair];
+      tail_refresh_pair = (tail_refresh_pair + 1) % PAIRS;
+      load_single_unit(k, beat);
+    end else if (ack_pending[k] || nak_pending[k] || any_head_changed() || idle_timer[k] >= refresh_interval) begin
+      if (idle_timer[k] >= refresh_interval)
+        refresh_tail_next = 1;
       beat[127:124] = KIND_HDR;
       beat[123:122] = epoch;
       load_single_unit(k, beat);
@@ -626,7 +734,9 @@ module fte_peer
 
     allowed = ready_previous[k];
     ready_previous[k] = tx_ready[k];
-    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset;
+    port_count[k]++;
+    take_copy(k);
+    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || !epoch_known[k];
 
     if (!rst_pclk_pin_n[k]) begin
       port_queue[k].delete();
@@ -651,7 +761,8 @@ module fte_peer
     if (link_state[k] != LINK_DOWN && rx_valid[k])
       receive_beat(k, rx_data[k], rx_start[k]);
 
-    if (link_state[k] == LINK_INIT && init_acked[k] && init_ack_sent[k] && epoch_valid && !core_in_reset) begin
+    if (link_state[k] == LINK_INIT && init_ack_received[k] && init_ack_sent[k] && copy_valid[k] && !epoch_wait[k] &&
+        !core_in_reset) begin
       link_state[k] = LINK_UP;
       tx_next[k] = '0;
       tx_oldest[k] = '0;
@@ -726,11 +837,45 @@ module fte_peer
     end
     for (int k = 0; k < PORTS; k++) begin
       port_queue[k].delete();
+      copy_queue[k].delete();
+      epoch_known[k] = 0;
+      copy_valid[k] = 0;
+      copy_epoch[k] = '0;
+      epoch_wait[k] = 0;
       echo[k] = 0;
     end
+    event_queue.delete();
     tail_todo = '0;
     out_full = 0;
     release_pointer = 0;
+  endfunction
+
+  // epoch decisions on link events
+  function automatic void engine_event(event_t entry);
+    if (trace)
+      $display("%0t peer engine event link %0d %s epoch %0d echo %0d answer %0d | epoch %0d valid %0d", $time,
+               entry.port, entry.request ? "request" : "offer", entry.epoch, entry.echo, entry.answer, epoch,
+               epoch_valid);
+    // with no valid epoch, an INIT that answers no phase of ours may be a stale one and is ignored
+    if (!epoch_valid) begin
+      if (entry.answer && entry.request) begin
+        epoch = epoch + 2'd1;
+        epoch_valid = 1;
+        tunnel_resets++;
+        publish_epoch();
+      end else if (entry.answer) begin
+        epoch = entry.epoch;
+        epoch_valid = 1;
+        publish_epoch();
+      end
+    end else if (entry.request && entry.echo && entry.epoch == epoch) begin
+      for (int p = 0; p < PAIRS; p++)
+        credit_owed[p] += int'(distance(next_seq[p], peer_head[p]));
+      clear_pair_state();
+      epoch = epoch + 2'd1;
+      tunnel_resets++;
+      publish_epoch();
+    end
   endfunction
 
   function automatic void reorder_timeout_check();
@@ -748,10 +893,12 @@ module fte_peer
             waiting = 1;
           end
         end
-        offset = distance(rob_tail[p], rob_head[p]);
-        if (offset != 0 && offset < 12'd2048)
-          waiting = 1;
       end
+      offset = distance(rob_tail[p], rob_head[p]);
+      if (offset == 0 || offset >= 12'd2048)
+        rob_tail_valid[p] = 0;
+      if (!rob_valid[p][rob_head[p][2:0]] && rob_tail_valid[p])
+        waiting = 1;
       if (!waiting) begin
         gap_timer[p] = 0;
       end else begin
@@ -781,6 +928,7 @@ module fte_peer
     logic [15:0] credit_ok;
     bit open;
 
+    core_count++;
     if (!rst_core_n) begin
       core_reset();
       tlp_out_valid <= 1'b0;
@@ -790,7 +938,12 @@ module fte_peer
       in_credit_ok <= '0;
       return;
     end
+    if (core_in_reset)
+      publish_epoch();
     core_in_reset = 0;
+
+    while (event_queue.size() > 0 && event_queue[0].due <= core_count)
+      engine_event(event_queue.pop_front());
 
     if (tlp_in_valid && tlp_in_ready) begin
       entry.epoch = epoch;
@@ -953,6 +1106,9 @@ module fte_peer
     if ($value$plusargs("init_interval=%d", init_interval))
       ;
     refresh_pair = 0;
+    tail_refresh_pair = 0;
+    refresh_tail_next = 0;
+    core_count = 0;
     changed_pointer = 0;
     lost_count = 0;
     dropped_count = 0;
@@ -973,7 +1129,9 @@ module fte_peer
       nak_sent[k] = 0;
       rx_expected[k] = '0;
       rx_count[k] = 0;
-      echo[k] = 0;
+      my_id[k] = 0;
+      peer_id[k] = 0;
+      port_count[k] = 0;
     end
     csr_defaults();
     core_reset();

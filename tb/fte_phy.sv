@@ -33,6 +33,7 @@ module fte_phy
   int blackout [2] = '{0, 0};
   int head_pair [2] = '{-1, -1};
   int head_percent [2] = '{0, 0};
+  int corrupt_tails [2] = '{0, 0};
 
   // statistics
   int beats [2] = '{0, 0};
@@ -40,6 +41,7 @@ module fte_phy
   int corrupted_cells [2] = '{0, 0};
   int dropped_beats [2] = '{0, 0};
   int corrupted_heads [2] = '{0, 0};
+  int corrupted_tails [2] = '{0, 0};
   int violations = 0;
   int errors = 0;
 
@@ -119,6 +121,11 @@ module fte_phy
         bit_index = 23 + int'($urandom_range(11));
         beat[bit_index] = !beat[bit_index];
         corrupted_heads[d]++;
+      end
+      if (!dropping_unit[d] && corrupt_tails[d] != 0 && beat_kind(beat) == KIND_TAIL) begin
+        bit_index = 94 + int'($urandom_range(11));
+        beat[bit_index] = !beat[bit_index];
+        corrupted_tails[d]++;
       end
     end
     if (dropping_unit[d]) begin

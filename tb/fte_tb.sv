@@ -518,6 +518,19 @@ module fte_tb;
     end
   endtask
 
+  task automatic tail_errors(int on);
+    for (int d = 0; d < 2; d++) begin
+      phy0.corrupt_tails[d] = on;
+      phy1.corrupt_tails[d] = on;
+      phy2.corrupt_tails[d] = on;
+      phy3.corrupt_tails[d] = on;
+    end
+  endtask
+
+  function automatic int corrupted_tails(int d);
+    return phy0.corrupted_tails[d] + phy1.corrupted_tails[d] + phy2.corrupted_tails[d] + phy3.corrupted_tails[d];
+  endfunction
+
   function automatic int corrupted_heads();
     int total;
     total = 0;
@@ -810,6 +823,9 @@ module fte_tb;
   task automatic test_pclk_reset();
     logic [31:0] value;
     logic [31:0] lost;
+    int outbound_missing;
+    int inbound_missing;
+    int tails [2];
     csr_write(12'h002, 32'd64);
     tlp_lengths(1, 16);
     traffic(1);
@@ -853,6 +869,43 @@ module fte_tb;
       wait_sent(64, 8000);
       drain(20000);
     end
+
+    // lost tails repaired by the refresh. The last cells of one pair are lost in a pclk reset, no
+    // later cell follows, and every TAIL beat is corrupted until well after the owed tails are
+    // sent, so only a refreshed tail lets the reorder timeout skip and return the credits.
+    csr_write(12'h001, 32'h2);
+    peer.spray_enable = 4'h2;
+    tlp_lengths(8, 8);
+    source_dut.budget = 1;
+    source_peer.budget = 1;
+    outbound_missing = outbound.missing_total;
+    inbound_missing = inbound.missing_total;
+    tails[0] = corrupted_tails(0);
+    tails[1] = corrupted_tails(1);
+    traffic(1, 16'h0002, 16'h0002);
+    wait_sent(16, 4000);
+    open_loss(1);
+    tail_errors(1);
+    pulse_pclk_reset(1, RESET_MIN);
+    wait_links(4'hf, 4000);
+    core_cycles(1500);
+    tail_errors(0);
+    close_loss();
+    drain(20000);
+    source_dut.budget = 1;
+    source_peer.budget = 1;
+    traffic(1, 16'h0002, 16'h0002);
+    wait_sent(16, 4000);
+    drain(20000);
+    $display("tail refresh: %0d and %0d TAIL beats corrupted, %0d and %0d cells lost", corrupted_tails(0) - tails[0],
+             corrupted_tails(1) - tails[1], outbound.missing_total - outbound_missing,
+             inbound.missing_total - inbound_missing);
+    if (corrupted_tails(0) == tails[0] || corrupted_tails(1) == tails[1])
+      fail("no TAIL beat corrupted after the pclk reset");
+    if (outbound.missing_total == outbound_missing || inbound.missing_total == inbound_missing)
+      fail("the pclk reset lost no cell of the last burst, so the tail refresh went unchecked");
+    source_dut.budget = -1;
+    source_peer.budget = -1;
     csr_write(12'h001, 32'hf);
     peer.spray_enable = 4'hf;
 
@@ -871,6 +924,11 @@ module fte_tb;
     logic [31:0] value;
     logic [31:0] earlier;
     int advances;
+    logic [1:0] stale_epoch;
+    int stale_count;
+    bit phase;
+    bit aliased;
+    int errors_before;
     csr_write(12'h002, 32'd64);
     tlp_lengths(1, 16);
     traffic(1);
@@ -894,6 +952,29 @@ module fte_tb;
     core_cycles(300);
     if (peer.tunnel_resets - advances != 1)
       fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
+
+    // stale offer across a core reset. Link 3 restarts, and the core is reset as soon as the peer has
+    // answered the new phase, so the peer's offers of the old epoch are still on the wire when it
+    // takes the reset request. The dut must adopt the advanced epoch, not the stale one.
+    open_loss(0);
+    link_up[3] = 1'b0;
+    core_cycles(100);
+    advances = peer.tunnel_resets;
+    stale_epoch = peer.epoch;
+    stale_count = stale_answers[3];
+    link_up[3] = 1'b1;
+    wait (peer.link_state[3] == 2'd1 && peer.init_ack_sent[3] && peer.copy_valid[3]);
+    pulse_core_reset(RESET_MIN);
+    wait_links(4'hf, 6000);
+    csr_write(12'h002, 32'd64);
+    core_cycles(800);
+    close_loss();
+    core_cycles(300);
+    if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
+      fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset against a stale offer",
+                     peer.tunnel_resets - advances, peer.epoch));
+    if (stale_answers[3] == stale_count)
+      fail("no stale offer reached port 3 after its core reset");
 
     // dut core reset while link 3 is down, link 3 up later
     open_loss(0);
@@ -932,6 +1013,43 @@ module fte_tb;
     if (value - earlier != 1)
       fail($sformatf("TUNNEL_RESETS rose by %0d for one peer core reset", value - earlier));
     drain(30000);
+
+    // phase id reuse across two core resets. While link 3 initializes, the core is reset twice, the
+    // second time as soon as port 3 starts the phase that the first reset began. Port 3 is then back
+    // at its earlier phase id while the peer's answers to that phase, which offer the epoch that the
+    // peer has since left, are still on the wire. Placed last because a wrong adoption never recovers.
+    open_loss(0);
+    traffic(1);
+    errors_before = total_errors();
+    aliased = 0;
+    for (int offset = 0; offset < 4 && !aliased && total_errors() == errors_before; offset++) begin
+      link_up[3] = 1'b0;
+      core_cycles(100);
+      advances = peer.tunnel_resets;
+      link_up[3] = 1'b1;
+      phase = dut_phase[3];
+      wait (dut_phase[3] != phase);
+      core_cycles(10 + 4 * offset);
+      pulse_core_reset(RESET_MIN);
+      phase = dut_phase[3];
+      wait (dut_phase[3] != phase);
+      pulse_core_reset(RESET_MIN);
+      wait_links(4'hf, 6000);
+      if (peer.tunnel_resets - advances < 1 || peer.tunnel_resets - advances > 2)
+        fail($sformatf("peer advanced its epoch %0d times for two core resets", peer.tunnel_resets - advances));
+      aliased = aliased_answers[3] != 0;
+    end
+    $display("core resets: %0d stale and %0d aliased answers reached port 3", stale_answers[3], aliased_answers[3]);
+    if (total_errors() == errors_before) begin
+      csr_write(12'h002, 32'd64);
+      core_cycles(800);
+      close_loss();
+      wait_sent(500, 8000);
+      drain(30000);
+    end else begin
+      traffic(0);
+      close_loss();
+    end
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
@@ -1002,6 +1120,9 @@ module fte_tb;
     realtime write_ack_time;
     int start;
     bit seen;
+
+    // the peer sends INIT beats near the longest allowed interval
+    peer.init_interval = 14;
 
     // every reset together from a random state
     random_state();
@@ -1316,8 +1437,68 @@ module fte_tb;
         fail($sformatf("port %0d CELLS_SENT %0d, the peer accepted %0d", k, values[k], peer.cells_accepted[k]));
     csr_expect(12'h004, 0, "LOST");
     csr_expect(12'h005, 0, "DROPPED");
+    for (int k = 0; k < PORTS; k++)
+      if (peer.link_down_events[k] != 0)
+        fail($sformatf("link %0d went down %0d times in error-free traffic", k, peer.link_down_events[k]));
     $display("clean: %0d cells out, %0d in", outbound.delivered_total, inbound.delivered_total);
   endtask
+
+  // init beats at the dut's pins
+  bit dut_phase [PORTS];
+  bit dut_phase_seen [PORTS];
+  realtime dut_phase_start [PORTS];
+  bit dut_answered [PORTS];
+  int stale_answers [PORTS];
+  int aliased_answers [PORTS];
+
+  function automatic void init_monitor(int k);
+    logic [127:0] beat;
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
+      beat = dut_tx_data[k];
+      if (beat[115:54] != 0 || (beat[121] && beat[119]) || (beat[116] && !beat[120]))
+        fail($sformatf("port %0d sent an INIT with flags tr %0d ack %0d ev %0d up %0d and bits [115:54] %h", k,
+                       beat[121], beat[120], beat[119], beat[116], beat[115:54]));
+      if (!dut_phase_seen[k] || beat[118] != dut_phase[k]) begin
+        dut_phase_start[k] = $realtime;
+        dut_answered[k] = 0;
+      end
+      dut_phase[k] = beat[118];
+      dut_phase_seen[k] = 1;
+    end
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) != KIND_INIT && dut_phase_seen[k] &&
+        !dut_answered[k])
+      fail($sformatf("port %0d sent a beat of type %0d before the peer answered its INIT phase", k,
+                     beat_kind(dut_tx_data[k])));
+    if (dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(dut_rx_data[k]) == KIND_INIT &&
+        beat_crc16_ok(dut_rx_data[k])) begin
+      beat = dut_rx_data[k];
+      // a true answer to the current phase needs a round trip after its first INIT
+      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] != dut_phase[k])
+        stale_answers[k]++;
+      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] == dut_phase[k] &&
+          $realtime < dut_phase_start[k] + 60.0ns)
+        aliased_answers[k]++;
+      if (beat[120] && beat[117] == dut_phase[k])
+        dut_answered[k] = 1;
+    end
+  endfunction
+
+  initial begin
+    for (int k = 0; k < PORTS; k++) begin
+      dut_phase_seen[k] = 0;
+      stale_answers[k] = 0;
+      aliased_answers[k] = 0;
+    end
+  end
+
+  always @(posedge pclk0)
+    init_monitor(0);
+  always @(posedge pclk1)
+    init_monitor(1);
+  always @(posedge pclk2)
+    init_monitor(2);
+  always @(posedge pclk3)
+    init_monitor(3);
 
   // watchdog
   initial begin

@@ -42,9 +42,10 @@ set_output_delay {*}$pclk_outside -max 450 $pipe_outputs
 set_output_delay {*}$pclk_outside -min 0 $pipe_outputs
 
 # cells, credits and link state, core_clk
-# Each boundary path has a register on one side. That side gets 400 ps and the
-# side with logic gets the rest, so top inputs arrive at 400 ps and outputs are
-# required by 400 ps after the partition's clock.
+# The top drives txc and crd from registers, and the partition drives its
+# outputs from registers, so the side with the register gets 400 ps and the
+# side with logic the other 570 ps: inputs arrive at 400 ps, and outputs must
+# leave by 400 ps.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports -filter "direction == input" {txc_* crd_*}]
 set core_outputs [get_ports -filter "direction == output" {txc_* rxc_* crd_* link_up_core}]
@@ -54,7 +55,7 @@ set_output_delay {*}$core_outside -max 600 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # register port, reg_clk
-# the same 40 and 60 percent split of the 4 ns period
+# the same split, scaled to the 4 ns period
 set reg_outside [at_mean_arrival reg_clk]
 set csr_inputs [get_ports -filter "direction == input" csr_*]
 set csr_outputs [get_ports -filter "direction == output" csr_*]

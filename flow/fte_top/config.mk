@@ -18,6 +18,10 @@ export PORT_VIEWS = $(FLOW_DIR)/fte_port
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS)/fte_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# The partition's replay macro is named in the shared sources, so synthesis of
+# the top needs its cell too, although no copy of it is placed here.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
 # synthesis
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -27,8 +31,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # corners of the own stages
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/fte_port_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_VIEWS)/fte_port_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/fte_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PORT_VIEWS)/fte_port_fast.lib
 
 # floorplan
 export TOP_CHANNEL = 8.0

@@ -20,10 +20,12 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test controls
-# test_mode selects the functional clock at every root clock mux.
+# test_mode selects the functional clock at every root clock mux, and scan_clk
+# is idle in this mode.
 if {![info exists scan_free]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_clk]
 }
 
 # drive and load

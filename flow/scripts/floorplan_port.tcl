@@ -73,11 +73,5 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# tie cells, one for each load
-set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
-set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
-repair_tie_fanout [lindex [get_lib_pins */$tielo/[lindex $::env(TIELO_CELL_AND_PORT) 1]] 0]
-repair_tie_fanout [lindex [get_lib_pins */$tiehi/[lindex $::env(TIEHI_CELL_AND_PORT) 1]] 0]
-
 report_design_area
 save_database 2_1_floorplan.odb

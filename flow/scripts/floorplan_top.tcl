@@ -1,0 +1,71 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+open_netlist
+set block [ord::get_db_block]
+
+# partitions in one row along the upper (PHY) edge
+# Their corners land on 0.432 um across and 2.16 um up, where the partition's
+# own sites and tracks meet the top's. The channel between copies is the
+# largest such step that stays within TOP_CHANNEL.
+set ports [instances_of fte_port]
+if {[llength $ports] != 4} {
+  error "expected four fte_port instances, found [llength $ports]"
+}
+set port_width [microns [[[lindex $ports 0] getMaster] getWidth]]
+set port_height [microns [[[lindex $ports 0] getMaster] getHeight]]
+set margin 1.08
+set side 4.32
+set pitch [snap [expr {$port_width + $::env(TOP_CHANNEL)}] 0.432]
+set die_width [expr {ceil((2 * ($margin + $side) + 3 * $pitch + $port_width) / 0.432 + 1) * 0.432}]
+set port_y [expr {ceil(($margin + $::env(TOP_LOGIC_STRIP)) / 2.16) * 2.16}]
+set die_height [expr {$port_y + $port_height + $::env(TOP_PIPE_STRIP) + $margin}]
+puts [format "partition %.3f x %.3f um, channel %.3f um, die %.3f x %.3f um" \
+  $port_width $port_height [expr {$pitch - $port_width}] $die_width $die_height]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]" \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+set port_x [expr {ceil(($margin + $side) / 0.432) * 0.432}]
+foreach port $ports {
+  place_macro -macro_name [$port getName] -location "$port_x $port_y" -orientation R0
+  $port setPlacementStatus FIRM
+  set port_x [expr {$port_x + $pitch}]
+}
+
+# reorder macros
+# Four mirrored pairs stand under the middle partitions, each pair's pin edges
+# facing one channel that holds the write registers. rx_merge and the write
+# registers sit above them, reorder_release and rx_egress below.
+set reorder [instances_of fakeregfile_128x64]
+if {[llength $reorder] != 8} {
+  error "expected eight fakeregfile_128x64 instances, found [llength $reorder]"
+}
+set macro_width [microns [[[lindex $reorder 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $reorder 0] getMaster] getHeight]]
+set channel $::env(REORDER_CHANNEL)
+set pair_gap 4.32
+set pair_width [expr {2 * $macro_width + $channel}]
+set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set macro_y [snap [expr {($port_y + $margin - $macro_height) / 2}] 2.16]
+set pair_x [expr {$die_width / 2 - $row_width / 2}]
+foreach {left right} $reorder {
+  set left_x [snap $pair_x 0.054]
+  set right_x [expr {ceil(($left_x + $macro_width + $channel) / 0.054 - 1e-6) * 0.054}]
+  place_macro -macro_name [$left getName] -location "$left_x $macro_y" -orientation MY
+  place_macro -macro_name [$right getName] -location "$right_x $macro_y" -orientation R0
+  $left setPlacementStatus FIRM
+  $right setPlacementStatus FIRM
+  set pair_x [expr {$pair_x + $pair_width + $pair_gap}]
+}
+
+# pins
+source $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/pins.tcl
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 0.096
+
+# taps, and the rows cut around the macros and partitions
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+report_design_area
+save_database 2_1_floorplan.odb
