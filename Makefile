@@ -19,7 +19,7 @@ vectors:
 
 # protocol models, outside CI
 model:
-	bash scripts/run_models.sh
+	$(MAKE) -C murphi
 
 # design, lock and bench checks of both levels
 bench:

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
-review. Rows P1 to P8 are faults found later in the port rules, the protocol and the derived
+review. Rows P1 to P10 are faults found later in the port rules, the protocol and the derived
 budgets, settled and covered in the same way.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
@@ -75,21 +75,22 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Moderate
      - A head is applied only when it lies after the stored head and no later than the sender's
        next sequence.
-     - ``stale_heads``, with an assertion that credit never decreases, and ``murphi/reorder.m``
+     - ``stale_heads``, whose core model fails when a pair's credit count exceeds 8 or a cell is
+       taken without credit, and the reorder model
    * - R8
      - Eight cells of an idle pair are lost in a port reset. The receiver holds no later cell, so
        the reorder timeout has no gap to skip, and the sender has no credit.
      - Serious
      - After a link-down event the sender sends tail beats with every pair's next sequence, and
        the timeout skips to the oldest cell present or to the tail.
-     - ``pclk_reset``, ``murphi/link.m``
+     - ``pclk_reset``, the link model
    * - R9
      - After a core reset an old cell still in flight on another link arrives after the peer has
        discarded its state and is taken as a new cell with the same sequence.
      - Serious
      - A 2-bit tunnel epoch in INIT and in every header, and cells and head updates of another
        epoch are dropped.
-     - ``core_reset``, ``murphi/link.m``
+     - ``core_reset``, the link model
    * - R10
      - With a scan clock multiplexer inside each partition, the two sides of the level boundary
        are on different trees in shift mode. About 1,140 boundary hops per partition then need
@@ -114,7 +115,8 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A request counts as a new reset only on a link that has echoed the current epoch, and the
        resetting end stops sending the flag once it has adopted an epoch.
-     - ``core_reset``, ``min_reset``, ``murphi/link.m``
+     - ``core_reset``, ``min_reset``, and the link model (case C6), in which a peer without the
+       echo rule advances on every repeated INIT and wraps back to the old epoch
    * - P2
      - ``pipe_tx_ready`` is registered before the transmit pipeline. With a same-cycle ready, the
        beat presented in the PHY's idle cycle is not taken and is lost.
@@ -142,20 +144,21 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        nothing until its copy changes. An engine without a valid epoch acts only on INITs that
        answer its current phase.
      - ``core_reset``, which resets the core while the peer's offers of the old epoch are still on
-       the link and requires the advanced epoch at both ends, and the link model (``make model``)
+       the link and requires the advanced epoch at both ends. The link model passes the epoch to
+       the ports at once and does not cover this case.
    * - P5
      - Port A goes UP while copies of B's INIT, sent before B had A's acknowledgement, are still on
-       the link. Any valid INIT in UP sent A back to INIT, A's new INIT then sent B back, and at a
-       latency of 32 ns the two ends took turns in INIT without end. Ignoring every INIT with ack
-       = 1 in UP ends this, but a port can then go UP on an INIT that answered its previous phase
-       and ignore a peer that still waits in INIT.
+       the link. Any valid INIT in UP sent A back to INIT, A's new INIT then sent B back, and the
+       two ends could take turns in INIT without end. Ignoring every INIT with ack = 1 in UP ends
+       this, but a port can then go UP on an INIT that answered its previous phase and ignore a
+       peer that still waits in INIT.
      - Serious
      - INIT phases carry a 1-bit id and echo the peer's id. Only an INIT that echoes the current id
        is an answer. In UP only a new id or ack = 0 restarts the link, and a copy from the finished
        handshake with up = 0 gets one INIT in reply.
-     - ``pclk_reset`` and ``min_reset``, which restart links at a latency of 32 ns, ``core_reset``,
-       which makes a port reuse an earlier phase id while answers to that phase are on the link,
-       and the link model (``make model``)
+     - ``pclk_reset`` and ``min_reset``, which restart links in traffic at the bench's link
+       latency of 32 ns, ``errors``, which loses the last INIT of a handshake from each end, and
+       the link model (cases C1 and C3 of the specification)
    * - P6
      - Engine B counts A's request on link 0 and moves from epoch 1 to 2. A's request on link 1
        reaches B's top before link 1's copy has changed, with the echo that link 1 set for epoch
@@ -173,7 +176,7 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - ``credit_return`` sends owed tails first and then refreshes heads and tails of every pair in
        turn. A tail equal to the receiver's head changes nothing.
      - ``pclk_reset``, which corrupts every TAIL beat until after the owed tails are sent, and
-       the link model (``make model``)
+       the link model (case C4)
    * - P8
      - Derived from the RTL, the transmit FIFO's slot loop through ``tx_spray`` was
        6 + phi1 + phi2 cycles (7 to 8), not 5 to 6 as R1 assumed, because the ``txc_level`` output
@@ -183,6 +186,27 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - ``txc_level`` is decoded straight from the pointer registers with no output register, so the
        loop is 5 + phi1 + phi2 (6 to 7) and depth 3 carries 0.429 in the worst phase. The boundary
        path through ``txc_level`` is the one that carries logic on both sides.
-     - ``workload`` at depths 3, 4 and 6 in ``scripts/depth_sweep.sh``, which simulates the
-       typical phase only, the FIFO's assertion that no write meets a full FIFO, and the loop
-       derived in the specification
+     - ``scripts/depth_sweep.sh`` at depths 3, 4 and 6 (786 cells per 1000 cycles each), the
+       FIFO's assertion that no write meets a full FIFO, and the loop derived in the specification.
+       ``workload`` at depth 3 with every pclk edge moved onto a core_clk edge, the worst phase,
+       gave 750 before the fix and 787 after.
+   * - P9
+     - Two core resets close together while link 3 initializes. Port 3 toggles its 1-bit phase id
+       twice and is back at the id of the phase before last while the peer's answers to that
+       phase, which offer the epoch the peer has since left, are still on the link. The fresh
+       engine takes one as an answer and adopts the stale epoch, and the two ends never agree
+       again.
+     - Serious
+     - A port takes a new phase id only after the peer has echoed the current one with ack = 1,
+       and waits in DOWN until then. An id that no INIT has carried, or that the peer has not
+       echoed within 255 pclk cycles, is kept for the next phase.
+     - ``core_reset``, whose last case resets the core a second time as soon as port 3 has started
+       the phase of the first reset. The link model (case C5) checks a 2-bit id instead.
+   * - P10
+     - After A's core reset, B offers its old epoch in INIT before anything from A has arrived. A
+       adopts it and never sends tr = 1, so B keeps its pair state, and A's new cell 1 is taken as
+       cell 1 of the old session.
+     - Serious
+     - An engine without a valid epoch adopts an offer, or advances as a fresh end, only from an
+       INIT that answers its current phase.
+     - ``core_reset``, and the link model (case C2)

@@ -237,7 +237,36 @@ consecutive writes fall within one loop. The port writes a cell's entries after 
 loop even when a synchronizer resolves late. Depth 6 is the largest that the size estimate accepts.
 For every depth the pointer is a 3-bit Gray counter over eight positions that advances by at most
 one position per cycle, the FIFO is full at ``FIFO_DEPTH`` entries, and each side keeps its own slot
-index modulo ``FIFO_DEPTH``. The testbench measures the cell rate at depths 3, 4 and 6.
+index modulo ``FIFO_DEPTH``.
+
+The testbench measures the cell rate at depths 3, 4 and 6. In its zero-delay simulation a pclk
+edge that falls in the same time step as a core_clk edge gives phi1 = phi2 = 1, so the worst phase
+is the one in which every pclk edge is moved onto a core_clk edge. The figures below come from the
+workload run with the pclk edges placed as given.
+
+.. list-table:: Workload cell rate, against 788 that the links carry and the goal of 760
+   :header-rows: 1
+
+   * - FIFO_DEPTH
+     - pclk phase against core_clk
+     - ``FIGURE cells_per_kcycle``
+   * - 3
+     - Coincident (worst)
+     - 787
+   * - 3
+     - Offset by 0.25, 0.5 and 0.75 ns
+     - 787
+   * - 4
+     - Coincident
+     - 787
+   * - 6
+     - Coincident
+     - 787
+   * - 3, 4 and 6
+     - The bench clocks, pclk1 to pclk3 within 1% of core_clk
+     - 786
+
+The links set the rate at every depth and phase.
 
 Head, event and epoch crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,7 +482,8 @@ valid INIT beats take part in the handshake.
        in reset, or the port has received no copy of the engine's epoch since its reset
      - No beat
    * - INIT
-     - From DOWN when none of these holds, and from UP when the peer restarts its link
+     - From DOWN when none of these holds and the phase id is ready, and from UP when the peer
+       restarts its link
      - An INIT beat at least every 16 cycles
    * - UP
      - From INIT when the handshake of the current phase is complete and the port's epoch copy is
@@ -484,7 +514,13 @@ has three flags.
      - The port sends an INIT with ack = 1 while init_received is set
      - Entry to INIT, and a received INIT that carries a new peer id
 
-Entry to INIT from DOWN toggles my_id and clears the flags. A valid INIT received in INIT sets
+Entry to INIT clears the flags. Because the id has one bit, a second toggle brings back the id of
+the phase before last, whose answers may still be on the link. A port therefore takes a new id
+only after the peer has echoed the current one in an INIT with ack = 1, because every older answer
+has then arrived on the in-order link. On entry to INIT from DOWN it toggles my_id when the
+current id has been echoed. It keeps the id for the next phase when no INIT has carried it yet, or
+when the peer has not echoed it within 255 pclk cycles (ID_HOLD) of the first INIT that carried
+it, and it stays in DOWN until one of these three holds. A valid INIT received in INIT sets
 init_received, and when it is the first of the phase or its id differs from peer_id, peer_id takes
 its id. The port sends an INIT at once when init_received is set and init_ack_sent is not, and
 otherwise at least every 16 cycles. It goes UP when init_ack_received and init_ack_sent are set and
@@ -714,6 +750,153 @@ write in flight, and ties go to the lowest port index. Each entry is written whi
 below ``FIFO_DEPTH``, entry 0 before entry 1, and no entry of another cell is written to the port
 between them. With no port up, ``tlp_in_ready`` stays low. A cell written to a port that enters
 reset is lost, like a cell in its replay ring.
+
+Protocol models
+---------------
+
+The link protocol and the reorder pipeline are each checked in a Murphi model with rumur
+(``make model``). A run passes when the verifier finds no error, and it fails when it takes longer
+than its limit of 300 s.
+
+Link model
+~~~~~~~~~~
+
+The link model has two engines and one pair. Engine A stamps and sends cells, and engine B
+reorders them and returns cumulative ACK and NAK and pair heads. Every port has the link states,
+the INIT handshake with phase ids and the up flag, the replay ring with replay from the oldest
+cell, the piggyback ACK and head, TAIL beats, and the epoch rules with the echo of each link. Each
+link delivers in order in each direction, a beat can be lost, and a cell can arrive with a CRC
+error. Core resets and link drops are bounded events at any point.
+
+.. list-table:: Properties of the link model
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Property
+     - Check
+   * - Ownership
+     - A cell written to B's reorder buffer belongs to the session of A's pair state that B's pair
+       state belongs to, and carries B's current epoch.
+   * - Data and order
+     - Each released cell is the cell that A stamped with the pair sequence equal to the head, in
+       that session, and is released once.
+   * - Link consistency
+     - No end receives an ACK of a link sequence that it has not sent in the current exchange.
+   * - Epoch
+     - A port is UP only while its engine holds a valid epoch.
+   * - Deadlock
+     - From every reachable state a path leads to a state in which both epochs are valid and
+       equal, every cell of the session has been stamped and released or skipped, and all credit
+       is back.
+
+Link sequences are taken mod 4 with a replay window of 2, pair sequences mod 8 with a window of 2,
+and phase ids have 2 bits. A channel holds two beats forward and one back.
+
+.. list-table:: Sizes of the link model, 4 threads
+   :header-rows: 1
+
+   * - Run
+     - Links
+     - Core resets
+     - Link drops
+     - Faults
+     - Cells
+     - States
+     - Time
+   * - ``link``
+     - 2
+     - 1, at A
+     - 1
+     - 0
+     - 2
+     - 3,722,297
+     - 88 s
+   * - ``link_faults``
+     - 1
+     - 2, at A or B
+     - 1
+     - 2
+     - 3
+     - 1,605,595
+     - 28 s
+   * - ``link_heads``
+     - 2
+     - 0
+     - 0
+     - 2
+     - 3
+     - 36,957
+     - 1 s
+
+.. list-table:: Counterexamples of the link model
+   :header-rows: 1
+   :widths: 6 44 28 22
+
+   * - Case
+     - Counterexample
+     - Fix
+     - Bench run
+   * - C1
+     - A copy of B's INIT, sent before B saw A's acknowledgement, reaches A in UP and sends it back
+       to INIT, and the two ends re-initialize in turn. A then receives an ACK of a cell that it
+       has not sent in the current exchange. Under real timing the flapping never stops.
+     - Phase ids. An INIT with the recorded peer id does not restart an UP link.
+     - ``pclk_reset``, ``min_reset``
+   * - C2
+     - After A's core reset, B offers its old epoch before anything from A has arrived. A adopts
+       it and never sends tr = 1, and B takes A's new cell 1 as cell 1 of the old session.
+     - An engine without a valid epoch acts only on an INIT that answers its current phase.
+     - ``core_reset``
+   * - C3
+     - With the fix of C1 alone, A goes UP and its last INIT is lost. B stays in INIT, and A
+       ignores B's INITs because they carry the recorded id.
+     - The up flag, and one INIT sent from UP for an INIT of the recorded id with up = 0.
+     - ``errors``, which loses the last INIT of a handshake from each end in turn
+   * - C4
+     - Cells of a pair are lost with a link, and the one TAIL beat sent afterwards is lost too. B
+       has no later cell and no tail, so the reorder timeout has nothing to skip to, and A has no
+       credit.
+     - Tails are sent again until they are repaired.
+     - ``pclk_reset``, which corrupts every TAIL beat until after the owed tails are sent
+   * - C5
+     - Two core resets of A in a row bring a 1-bit phase id back to the value that B recorded, so
+       B takes A's new INIT as a copy of the old exchange and ACKs a cell of that exchange.
+     - A 2-bit id in the model. The design keeps a 1-bit id that changes only after the peer has
+       echoed it.
+     - ``core_reset``, whose last case resets the core twice in a row
+   * - C6
+     - With the echo condition removed, B advances its epoch on every repeated copy of A's INIT
+       with tr = 1, wraps back to the old epoch, and accepts a cell that A sent before its reset.
+     - None. The case confirms the echo rule.
+     - ``core_reset``
+
+The model rests on these decisions:
+
+* The reorder timeout is longer than any replay. The model skips only when no copy of a skipped
+  cell is left in a port or on a link, and an early skip is left to the reorder model.
+* The replay timeout fires only on a quiet link, which holds while REPLAY_TIMEOUT exceeds the round
+  trip and the acknowledgement bound.
+* A link drop or a pclk reset takes both ends to INIT at once and loses every beat on the link.
+* A corrupted single-beat unit is a lost one. A corrupted cell is NAKed and its piggyback fields are
+  ignored.
+* A pending NAK is replaced by an ACK when the expected cell then arrives.
+* A head update carries the engine's head as the beat leaves, and a refresh HDR beat is sent only on
+  an idle link.
+* An engine with a valid epoch ignores an offer of another epoch.
+* A transmit FIFO cell of an old epoch is dropped when it reaches the head of the port.
+* The epoch reaches the ports at once.
+
+The model leaves out the timing of the acknowledgement bound, the INIT period and both timeouts, so
+the deadlock check shows that a path to completion exists, not that the timers take it. It has one
+pair and data in one direction, and a core reset of the receiving engine is checked on one link
+only. Sequence numbers are far narrower than the 12-bit fields, so aliasing of a very late head,
+tail or cell is not checked. The replay ring of 51 cells, PHY idle cycles, the CDC FIFOs, the credit
+pulses and the CRC fields are not modelled, nor is a pclk reset that leaves the far end up. Because
+the epoch reaches the ports at once, the port's epoch copy, epoch_wait and the count rule on the
+copy are checked by the testbench only (``core_reset``). The model's 2-bit phase id advances on
+every entry to INIT, whereas the design keeps the 1-bit id and its echo rule under the link states,
+which ``core_reset`` checks. The model repeats the tails of a pair after a link-down event until
+the pair's peer head reaches them, where the design refreshes every tail at all times.
 
 Clocks, resets and modes
 ------------------------

@@ -83,6 +83,7 @@ module fte_peer
   localparam int QUEUE_CELLS = 4;
   localparam int INIT_INTERVAL_DEFAULT = 8;
   localparam int EVENT_CYCLES = 4;
+  localparam int ID_HOLD = 255;
   localparam int COPY_CYCLES = 4;
 
   // knobs set by the testbench
@@ -151,6 +152,9 @@ module fte_peer
   bit          init_ack_sent [PORTS];
   bit          init_now [PORTS];
   bit          reply_due [PORTS];
+  bit          id_carried [PORTS];
+  bit          id_echoed [PORTS];
+  int          id_first_cycle [PORTS];
   int          init_timer [PORTS];
   bit          ready_previous [PORTS];
 
@@ -238,6 +242,7 @@ module fte_peer
   int          lost_count;
   int          dropped_count;
   int          tunnel_resets;
+  int          errors;
 
   logic        in_ready_base;
   logic [15:0] in_credit_ok;
@@ -286,9 +291,17 @@ module fte_peer
     tail_todo = '1;
   endfunction
 
+  // a 1-bit id may come back only when no answer to its last use can still be on the link
+  function automatic bit id_ready(int k);
+    return id_echoed[k] || !id_carried[k] || port_count[k] - id_first_cycle[k] >= ID_HOLD;
+  endfunction
+
   function automatic void enter_init(int k);
     link_state[k] = LINK_INIT;
-    my_id[k] = !my_id[k];
+    if (id_echoed[k])
+      my_id[k] = !my_id[k];
+    id_echoed[k] = 0;
+    id_carried[k] = 0;
     init_received[k] = 0;
     init_ack_received[k] = 0;
     init_ack_sent[k] = 0;
@@ -357,8 +370,10 @@ module fte_peer
       $display("%0t peer link %0d INIT tr %0d ack %0d ev %0d id %0d echo %0d up %0d epoch %0d | state %0d my %0d peer %0d",
                $time, k, tr, ack, offered, id, their_echo, up, offered_epoch, link_state[k], my_id[k], peer_id[k]);
 
-    if (copy_valid[k] && offered && offered_epoch == copy_epoch[k])
+    if (copy_valid[k] && !epoch_wait[k] && offered && offered_epoch == copy_epoch[k])
       echo[k] = 1;
+    if (ack && their_echo == my_id[k])
+      id_echoed[k] = 1;
 
     raise = 0;
     answer = 0;
@@ -369,7 +384,6 @@ module fte_peer
         init_received[k] = 1;
         peer_id[k] = id;
         init_now[k] = 1;
-        answer = ack && their_echo == my_id[k];
         raise = 1;
       end else if (!up) begin
         reply_due[k] = 1;
@@ -419,6 +433,15 @@ module fte_peer
   function automatic void apply_ack(int k, logic nak, logic [11:0] seq);
     logic [11:0] window;
     window = distance(tx_next[k], tx_oldest[k]);
+
+    // the two ends are up in different exchanges
+    if (distance(seq + 12'd1, tx_oldest[k]) > window) begin
+      errors++;
+      if (errors < 10)
+        $display("ERROR %0t peer link %0d: %s of link sequence %0d, but only %0d to %0d are unacknowledged", $time, k,
+                 nak ? "NAK" : "ACK", seq, tx_oldest[k], tx_next[k] - 12'd1);
+    end
+
     if (distance(seq, tx_oldest[k]) < window) begin
       tx_oldest[k] = seq + 12'd1;
       replay_timer[k] = 0;
@@ -513,7 +536,7 @@ module fte_peer
         end
       end
       crc_ok = beat_crc16_ok(beat);
-      if (crc_ok && copy_valid[k] && beat[123:122] == copy_epoch[k] && beat_kind(beat) != KIND_INIT)
+      if (crc_ok && copy_valid[k] && !epoch_wait[k] && beat[123:122] == copy_epoch[k] && beat_kind(beat) != KIND_INIT)
         echo[k] = 1;
       case (beat_kind(beat))
         KIND_INIT: begin
@@ -635,6 +658,9 @@ module fte_peer
                beat[121], beat[120], beat[119], beat[118], beat[117], beat[116], beat[123:122]);
     if (link_state[k] == LINK_INIT && init_received[k])
       init_ack_sent[k] = 1;
+    if (!id_carried[k])
+      id_first_cycle[k] = port_count[k];
+    id_carried[k] = 1;
     init_now[k] = 0;
     reply_due[k] = 0;
     init_timer[k] = init_interval;
@@ -754,7 +780,7 @@ module fte_peer
       unit_length[k] = 0;
       unit_position[k] = 0;
       rx_in_cell[k] = 0;
-    end else if (link_state[k] == LINK_DOWN) begin
+    end else if (link_state[k] == LINK_DOWN && id_ready(k)) begin
       enter_init(k);
     end
 
@@ -1113,6 +1139,7 @@ module fte_peer
     lost_count = 0;
     dropped_count = 0;
     tunnel_resets = 0;
+    errors = 0;
     for (int k = 0; k < PORTS; k++) begin
       cells_accepted[k] = 0;
       naks_received[k] = 0;
@@ -1131,6 +1158,9 @@ module fte_peer
       rx_count[k] = 0;
       my_id[k] = 0;
       peer_id[k] = 0;
+      id_carried[k] = 0;
+      id_echoed[k] = 0;
+      id_first_cycle[k] = 0;
       port_count[k] = 0;
     end
     csr_defaults();

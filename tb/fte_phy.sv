@@ -34,6 +34,7 @@ module fte_phy
   int head_pair [2] = '{-1, -1};
   int head_percent [2] = '{0, 0};
   int corrupt_tails [2] = '{0, 0};
+  int drop_init_acks [2] = '{0, 0};
 
   // statistics
   int beats [2] = '{0, 0};
@@ -42,6 +43,7 @@ module fte_phy
   int dropped_beats [2] = '{0, 0};
   int corrupted_heads [2] = '{0, 0};
   int corrupted_tails [2] = '{0, 0};
+  int dropped_init_acks [2] = '{0, 0};
   int violations = 0;
   int errors = 0;
 
@@ -100,6 +102,10 @@ module fte_phy
       unit_beats[d] = 0;
       unit_is_cell[d] = beat_kind(beat) == KIND_CELL;
       dropping_unit[d] = chance(drop_unit_per_10k[d]) || blackout[d] != 0;
+      if (drop_init_acks[d] != 0 && beat_kind(beat) == KIND_INIT && beat[120]) begin
+        dropping_unit[d] = 1;
+        dropped_init_acks[d]++;
+      end
       corrupting_unit[d] = 0;
       corrupt_target[d] = 0;
       if (unit_is_cell[d] && corrupt_next_cells[d] > 0) begin

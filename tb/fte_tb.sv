@@ -371,7 +371,7 @@ module fte_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + phy0.errors + phy1.errors + phy2.errors + phy3.errors + source_dut.errors +
+    return errors + peer.errors + phy0.errors + phy1.errors + phy2.errors + phy3.errors + source_dut.errors +
            source_peer.errors + sink_dut.errors + sink_peer.errors + outbound.errors + inbound.errors;
   endfunction
 
@@ -392,6 +392,70 @@ module fte_tb;
     if (csr_armed && !dut_csr_ack && dut_csr_rdata != 0)
       fail($sformatf("csr_rdata %h while csr_ack is low", dut_csr_rdata));
   end
+
+  // init beats at the dut's pins
+  int dut_inits [PORTS];
+  int dut_headers [PORTS];
+  bit dut_phase [PORTS];
+  bit dut_phase_seen [PORTS];
+  realtime dut_phase_start [PORTS];
+  bit dut_answered [PORTS];
+  int stale_answers [PORTS];
+  int aliased_answers [PORTS];
+
+  function automatic void init_monitor(int k);
+    logic [127:0] beat;
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
+      beat = dut_tx_data[k];
+      if (beat[115:54] != 0 || (beat[121] && beat[119]) || (beat[116] && !beat[120]))
+        fail($sformatf("port %0d sent an INIT with flags tr %0d ack %0d ev %0d up %0d and bits [115:54] %h", k,
+                       beat[121], beat[120], beat[119], beat[116], beat[115:54]));
+      if (!dut_phase_seen[k] || beat[118] != dut_phase[k]) begin
+        dut_phase_start[k] = $realtime;
+        dut_answered[k] = 0;
+      end
+      dut_phase[k] = beat[118];
+      dut_phase_seen[k] = 1;
+      dut_inits[k]++;
+    end
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) != KIND_INIT)
+      dut_headers[k]++;
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) != KIND_INIT && dut_phase_seen[k] &&
+        !dut_answered[k])
+      fail($sformatf("port %0d sent a beat of type %0d before the peer answered its INIT phase", k,
+                     beat_kind(dut_tx_data[k])));
+    if (dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(dut_rx_data[k]) == KIND_INIT &&
+        beat_crc16_ok(dut_rx_data[k])) begin
+      beat = dut_rx_data[k];
+      // a true answer to the current phase needs a round trip after its first INIT
+      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] != dut_phase[k])
+        stale_answers[k]++;
+      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] == dut_phase[k] &&
+          $realtime < dut_phase_start[k] + 60.0ns)
+        aliased_answers[k]++;
+      if (beat[120] && beat[117] == dut_phase[k])
+        dut_answered[k] = 1;
+    end
+  endfunction
+
+  initial begin
+    for (int k = 0; k < PORTS; k++) begin
+      dut_inits[k] = 0;
+      dut_headers[k] = 0;
+      dut_phase_seen[k] = 0;
+      stale_answers[k] = 0;
+      aliased_answers[k] = 0;
+    end
+  end
+
+  always @(posedge pclk0)
+    init_monitor(0);
+  always @(posedge pclk1)
+    init_monitor(1);
+  always @(posedge pclk2)
+    init_monitor(2);
+  always @(posedge pclk3)
+    init_monitor(3);
 
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] result);
@@ -448,6 +512,18 @@ module fte_tb;
   function automatic int sum4(int values [PORTS]);
     return values[0] + values[1] + values[2] + values[3];
   endfunction
+
+  // the first INIT that port k sends after it had sent count of them
+  task automatic wait_dut_init(int k, int count);
+    int waited;
+    waited = 0;
+    while (dut_inits[k] == count && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("port %0d sent no INIT within 2000 cycles", k));
+  endtask
 
   // timing helpers
   task automatic core_cycles(int count);
@@ -764,6 +840,10 @@ module fte_tb;
     int heads;
     int crc;
     int naks;
+    int dropped;
+    int headers;
+    int waited;
+    int events;
     source_dut.stall_limit = 6000;
     source_peer.stall_limit = 6000;
     sink_dut.ready_percent = 90;
@@ -817,6 +897,46 @@ module fte_tb;
     head_errors(-1, 0);
     if (corrupted_heads() - heads < 20)
       fail($sformatf("only %0d head updates of pair 5 corrupted", corrupted_heads() - heads));
+
+    // lost final INIT of a handshake, from each end in turn. That end disables and enables link 2,
+    // and every INIT with ack = 1 that it sends is lost, so it goes UP and the other end stays in
+    // INIT until a reply sent from UP completes its phase.
+    tlp_lengths(1, 16);
+    traffic(1);
+    for (int d = 0; d < 2; d++) begin
+      open_loss(1);
+      if (d == 0)
+        csr_write(port_register(2, 0), 0);
+      else
+        peer.link_enable[2] = 0;
+      core_cycles(100);
+      dropped = phy2.dropped_init_acks[d];
+      events = peer.link_down_events[2];
+      phy2.drop_init_acks[d] = 1;
+      if (d == 0)
+        csr_write(port_register(2, 0), 1);
+      else
+        peer.link_enable[2] = 1;
+      waited = 0;
+      while (d == 0 && waited < 4000 && peer.link_down_events[2] == events) begin
+        core_cycles(1);
+        waited++;
+      end
+      headers = dut_headers[2];
+      while (waited < 4000 && (d == 0 ? dut_headers[2] == headers : peer.link_state[2] != 2'd2)) begin
+        core_cycles(1);
+        waited++;
+      end
+      phy2.drop_init_acks[d] = 0;
+      if (waited >= 4000)
+        fail($sformatf("the %s end of link 2 did not go UP without its last INIT", d == 0 ? "dut" : "peer"));
+      if (phy2.dropped_init_acks[d] == dropped)
+        fail("no INIT with ack = 1 was lost on link 2");
+      wait_links(4'hf, 4000);
+      core_cycles(800);
+      close_loss();
+    end
+    drain(20000);
   endtask
 
   // each pclk reset alone in traffic, then each during a single-pair burst on that port alone
@@ -926,9 +1046,10 @@ module fte_tb;
     int advances;
     logic [1:0] stale_epoch;
     int stale_count;
-    bit phase;
     bit aliased;
     int errors_before;
+    int count;
+    int waited;
     csr_write(12'h002, 32'd64);
     tlp_lengths(1, 16);
     traffic(1);
@@ -963,7 +1084,13 @@ module fte_tb;
     stale_epoch = peer.epoch;
     stale_count = stale_answers[3];
     link_up[3] = 1'b1;
-    wait (peer.link_state[3] == 2'd1 && peer.init_ack_sent[3] && peer.copy_valid[3]);
+    waited = 0;
+    while (!(peer.link_state[3] == 2'd1 && peer.init_ack_sent[3] && peer.copy_valid[3]) && waited < 2000) begin
+      @(posedge pclk3);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("peer port 3 never answered after link 3 came up");
     pulse_core_reset(RESET_MIN);
     wait_links(4'hf, 6000);
     csr_write(12'h002, 32'd64);
@@ -994,7 +1121,9 @@ module fte_tb;
       fail($sformatf("peer advanced its epoch %0d times for a core reset with link 3 down",
                      peer.tunnel_resets - advances));
 
-    // peer core reset while link 3 is down: the dut advances its epoch exactly once
+    // peer core reset while link 3 is down. The dut advances its epoch exactly once, although the
+    // peer repeats its tunnel reset request in every cycle until it has an epoch.
+    peer.init_interval = 1;
     csr_read(12'h006, earlier);
     open_loss(0);
     link_up[3] = 1'b0;
@@ -1010,6 +1139,7 @@ module fte_tb;
     close_loss();
     wait_sent(500, 8000);
     csr_read(12'h006, value);
+    peer.init_interval = 8;
     if (value - earlier != 1)
       fail($sformatf("TUNNEL_RESETS rose by %0d for one peer core reset", value - earlier));
     drain(30000);
@@ -1026,13 +1156,13 @@ module fte_tb;
       link_up[3] = 1'b0;
       core_cycles(100);
       advances = peer.tunnel_resets;
+      count = dut_inits[3];
       link_up[3] = 1'b1;
-      phase = dut_phase[3];
-      wait (dut_phase[3] != phase);
+      wait_dut_init(3, count);
       core_cycles(10 + 4 * offset);
       pulse_core_reset(RESET_MIN);
-      phase = dut_phase[3];
-      wait (dut_phase[3] != phase);
+      count = dut_inits[3];
+      wait_dut_init(3, count);
       pulse_core_reset(RESET_MIN);
       wait_links(4'hf, 6000);
       if (peer.tunnel_resets - advances < 1 || peer.tunnel_resets - advances > 2)
@@ -1262,7 +1392,9 @@ module fte_tb;
         csr_expect(port_register(k, index), 0, $sformatf("port %0d counter %0d", k, index));
     end
 
-    // read and write
+    // read and write, and each link enabled again. The peer sends an INIT in every cycle of INIT,
+    // so trailing copies of its handshake reach the dut after it is UP and must not restart the link.
+    peer.init_interval = 1;
     csr_write(12'h001, 32'hffff_fff5);
     csr_expect(12'h001, 32'h5, "CTRL written");
     csr_write(12'h001, 32'hf);
@@ -1280,9 +1412,13 @@ module fte_tb;
       events = peer.link_down_events[k];
       csr_write(port_register(k, 0), 32'h1);
       wait_links(4'hf, 6000);
+      core_cycles(300);
       if (peer.link_down_events[k] == events)
         fail($sformatf("link %0d enabled again without an INIT exchange", k));
+      if (peer.link_down_events[k] - events > 1)
+        fail($sformatf("link %0d went down %0d times for one enable", k, peer.link_down_events[k] - events));
     end
+    peer.init_interval = 8;
 
     // read-only registers ignore writes
     csr_write(12'h000, 32'h0);
@@ -1442,63 +1578,6 @@ module fte_tb;
         fail($sformatf("link %0d went down %0d times in error-free traffic", k, peer.link_down_events[k]));
     $display("clean: %0d cells out, %0d in", outbound.delivered_total, inbound.delivered_total);
   endtask
-
-  // init beats at the dut's pins
-  bit dut_phase [PORTS];
-  bit dut_phase_seen [PORTS];
-  realtime dut_phase_start [PORTS];
-  bit dut_answered [PORTS];
-  int stale_answers [PORTS];
-  int aliased_answers [PORTS];
-
-  function automatic void init_monitor(int k);
-    logic [127:0] beat;
-    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
-      beat = dut_tx_data[k];
-      if (beat[115:54] != 0 || (beat[121] && beat[119]) || (beat[116] && !beat[120]))
-        fail($sformatf("port %0d sent an INIT with flags tr %0d ack %0d ev %0d up %0d and bits [115:54] %h", k,
-                       beat[121], beat[120], beat[119], beat[116], beat[115:54]));
-      if (!dut_phase_seen[k] || beat[118] != dut_phase[k]) begin
-        dut_phase_start[k] = $realtime;
-        dut_answered[k] = 0;
-      end
-      dut_phase[k] = beat[118];
-      dut_phase_seen[k] = 1;
-    end
-    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) != KIND_INIT && dut_phase_seen[k] &&
-        !dut_answered[k])
-      fail($sformatf("port %0d sent a beat of type %0d before the peer answered its INIT phase", k,
-                     beat_kind(dut_tx_data[k])));
-    if (dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(dut_rx_data[k]) == KIND_INIT &&
-        beat_crc16_ok(dut_rx_data[k])) begin
-      beat = dut_rx_data[k];
-      // a true answer to the current phase needs a round trip after its first INIT
-      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] != dut_phase[k])
-        stale_answers[k]++;
-      if (beat[120] && beat[119] && dut_phase_seen[k] && beat[117] == dut_phase[k] &&
-          $realtime < dut_phase_start[k] + 60.0ns)
-        aliased_answers[k]++;
-      if (beat[120] && beat[117] == dut_phase[k])
-        dut_answered[k] = 1;
-    end
-  endfunction
-
-  initial begin
-    for (int k = 0; k < PORTS; k++) begin
-      dut_phase_seen[k] = 0;
-      stale_answers[k] = 0;
-      aliased_answers[k] = 0;
-    end
-  end
-
-  always @(posedge pclk0)
-    init_monitor(0);
-  always @(posedge pclk1)
-    init_monitor(1);
-  always @(posedge pclk2)
-    init_monitor(2);
-  always @(posedge pclk3)
-    init_monitor(3);
 
   // watchdog
   initial begin
