@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_DIR := $(abspath build/flow)
+FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
 
 # The platform sets DONT_USE_CELLS, so the list goes on make's command line.
@@ -8,11 +8,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-	WORK_HOME=$(FLOW_DIR)/$(1) \
-	RESULTS_DIR=$(FLOW_DIR)/$(1) \
-	LOG_DIR=$(FLOW_DIR)/$(1)/logs \
-	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports \
-	OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
+	WORK_HOME=$(abspath $(FLOW_DIR))/$(1) \
+	RESULTS_DIR=$(abspath $(FLOW_DIR))/$(1) \
+	LOG_DIR=$(abspath $(FLOW_DIR))/$(1)/logs \
+	REPORTS_DIR=$(abspath $(FLOW_DIR))/$(1)/reports \
+	OBJECTS_DIR=$(abspath $(FLOW_DIR))/$(1)/objects \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_ARGS)
@@ -23,9 +23,12 @@ stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) 
 
 FLOW_SCRIPTS := flow/scripts/load.tcl
 
+# keep every stage's database, so that a later stage can start from it
+.PRECIOUS: $(FLOW_DIR)/%.odb $(FLOW_DIR)/%.v
+
 # synthesis
 $(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk $(wildcard rtl/*.sv rtl/lib/*.sv)
-	$(call orfs,$*) $@
+	$(call orfs,$*) $(abspath $@)
 
 # partition
 $(FLOW_DIR)/fte_port/2_1_floorplan.odb: $(FLOW_DIR)/fte_port/1_2_yosys.v flow/scripts/floorplan_port.tcl flow/fte_port/pins.tcl $(FLOW_SCRIPTS)

@@ -3,9 +3,9 @@ design = "designs/fte_port.json"
 patience = 2
 
 [files]
-synth = "build/fte_port/synth.v"
-odb = "build/fte_port/final.odb"
-gds = "build/fte_port/final.gds"
+synth = "build/flow/fte_port/1_2_yosys.v"
+odb = "build/flow/fte_port/6_final.odb"
+gds = "build/flow/fte_port/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

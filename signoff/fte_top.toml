@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/fte_top/synth.v"
-odb = "build/fte_top/final.odb"
-gds = "build/fte_top/final.gds"
+synth = "build/flow/fte_top/1_2_yosys.v"
+odb = "build/flow/fte_top/6_final.odb"
+gds = "build/flow/fte_top/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -17,9 +17,9 @@ model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fte_port"
-lef = "build/fte_port/fte_port.lef"
-gds = "build/fte_port/final.gds"
-lib = { slow = "build/fte_port/fte_port_slow.lib", typical = "build/fte_port/fte_port_typical.lib", fast = "build/fte_port/fte_port_fast.lib" }
+lef = "build/flow/fte_port/fte_port.lef"
+gds = "build/flow/fte_port/6_final.gds"
+lib = { slow = "build/flow/fte_port/fte_port_slow.lib", typical = "build/flow/fte_port/fte_port_typical.lib", fast = "build/flow/fte_port/fte_port_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -11,6 +11,7 @@ repair_tie_fanout [lindex [get_lib_pins */$tiehi/[lindex $::env(TIEHI_CELL_AND_P
 # port buffers, then the timing-driven placement
 buffer_ports
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
