@@ -129,7 +129,8 @@
       "+test=long_tlp",
       "+test=stale_heads",
       "+test=dense_ready",
-      "+test=clean"
+      "+test=clean",
+      "+test=ports_alone"
     ]
   },
   "spec": "doc/specification.rst",

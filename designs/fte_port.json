@@ -95,7 +95,8 @@
       "+test=long_tlp",
       "+test=stale_heads",
       "+test=dense_ready",
-      "+test=clean"
+      "+test=clean",
+      "+test=ports_alone"
     ],
     "instance": "dut.u_port0"
   },

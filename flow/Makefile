@@ -76,7 +76,7 @@ check = $(foreach mode,func shift flow,$(call stage,$(1),flow/scripts/check_cons
 flow-synth-port: $(FLOW_DIR)/fte_port/1_2_yosys.v
 flow-floorplan-port: $(FLOW_DIR)/fte_port/2_3_pdn.odb
 flow-place-port: $(FLOW_DIR)/fte_port/3_place.odb
-flow-views-port: $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
+flow-views-port: $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_typical.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
 flow-check-port: $(FLOW_DIR)/fte_port/$(CHECK_DB)
 	$(call check,fte_port)
 

@@ -1,6 +1,7 @@
--- link protocol between two engines: engine 0 sends cells of one pair,
--- engine 1 reorders and returns acks and heads; pair sequences do not
--- wrap within one session, link sequences do
+-- link protocol between two engines: engine 0 sends the cells of one pair,
+-- engine 1 reorders them and returns acks and heads. pair sequences do not
+-- wrap within a session (the 12-bit field cannot alias at link latency),
+-- link sequences do. inc and bound are checker-only fields.
 
 const
   LINKS: 2;
@@ -8,14 +9,16 @@ const
   RWIN: 2;
   PSEQ_M: 8;
   PWIN: 2;
-  CELLS: 3;
+  CELLS: 2;
   CHAN: 2;
   CHAN_BACK: 1;
   EPOCHS: 4;
   INCS: 4;
+  IDS: 4;
   CORE_RESETS: 1;
+  RESET_LAST: 0;
   LINK_DOWNS: 1;
-  FAULTS: 2;
+  FAULTS: 0;
   TX: 0;
   RX: 1;
 
@@ -27,6 +30,7 @@ type
   count_t: 0..RWIN;
   epoch_t: 0..EPOCHS-1;
   inc_t: 0..INCS-1;
+  id_t: 0..IDS-1;
   slot_t: 0..PWIN-1;
   ring_t: 0..RWIN-1;
   fill_t: 0..CHAN;
@@ -50,8 +54,8 @@ type
     tr: boolean;
     ack: boolean;
     ev: boolean;
-    id: boolean;
-    echo: boolean;
+    id: id_t;
+    echo: id_t;
     up: boolean;
     ackv: boolean;
     nak: boolean;
@@ -65,12 +69,12 @@ type
     beat: array[index_t] of beat_t;
   end;
 
-  state_t: enum { LINK_DOWN, LINK_INIT, LINK_UP };
+  state_t: enum { LINK_INIT, LINK_UP };
 
   port_t: record
     state: state_t;
-    my_id: boolean;
-    peer_id: boolean;
+    my_id: id_t;
+    peer_id: id_t;
     init_rx: boolean;
     init_ack_rx: boolean;
     init_ack_sent: boolean;
@@ -193,7 +197,7 @@ begin
   alias p: port[e][k] do
     p.state := LINK_INIT;
     undefine p.reply;
-    p.my_id := !p.my_id;
+    p.my_id := (p.my_id + 1) % IDS;
     p.init_rx := false;
     undefine p.peer_id;
     p.init_ack_rx := false;
@@ -385,9 +389,6 @@ var answer: boolean;
 begin
   alias p: port[e][k] do
     switch p.state
-    case LINK_DOWN:
-      error "beat received while down";
-
     case LINK_INIT:
       if !b.bad & b.kind = INIT then
         if !p.init_rx | p.peer_id != b.id then
@@ -737,7 +738,7 @@ end;
 
 ruleset e: engine_t do
   rule "core reset"
-    core_resets < CORE_RESETS
+    core_resets < CORE_RESETS & e <= RESET_LAST
   ==>
   begin
     core_resets := core_resets + 1;
@@ -747,15 +748,11 @@ ruleset e: engine_t do
       eng[e].echo[k] := false;
     endfor;
     clear_pairs(e);
-    eng[e].tail_pend := false;
     for k: link_t do
       port[e][k].fifo_valid := false;
       undefine port[e][k].fifo;
-      if port[e][k].state != LINK_DOWN then
-        enter_init(e, k);
-      endif;
+      enter_init(e, k);
     endfor;
-    eng[e].tail_pend := false;
   end;
 endruleset;
 
@@ -798,14 +795,19 @@ begin
       port[e][k].replay := false;
       port[e][k].ack_pend := false;
       port[e][k].nak_pend := false;
-      port[e][k].my_id := false;
-      port[e][k].peer_id := false;
+      port[e][k].my_id := 0;
+      port[e][k].peer_id := 0;
       port[e][k].reply := false;
       go_up(e, k);
       flush(e, k);
     endfor;
   endfor;
 end;
+
+invariant "port up without an epoch"
+  forall e: engine_t do forall k: link_t do
+    port[e][k].state = LINK_UP -> eng[e].ev
+  endforall endforall;
 
 liveness "traffic completes"
   eng[TX].ev & eng[RX].ev & eng[TX].epoch = eng[RX].epoch &

@@ -88,6 +88,9 @@ module fte_peer
 
   // knobs set by the testbench
   int stale_head_percent = 0;
+  int ahead_head_percent = 0;
+  int head_pair_only = -1;
+  int lose_cells [PAIRS];
   int refresh_interval = 24;
   int init_interval = INIT_INTERVAL_DEFAULT;
   bit trace = 0;
@@ -414,6 +417,11 @@ module fte_peer
       if (step != 0 && step <= distance(next_seq[pair], peer_head[pair])) begin
         credit_owed[pair] += int'(step);
         peer_head[pair] = head;
+      end else if (step > distance(next_seq[pair], peer_head[pair]) && step < 12'd2048) begin
+        errors++;
+        if (errors < 10)
+          $display("ERROR %0t peer: head %0d of pair %0d is ahead of the next sequence %0d", $time, head, pair,
+                   next_seq[pair]);
       end
     end
   endfunction
@@ -587,7 +595,10 @@ module fte_peer
       if (chosen < 0 && head_changed[(changed_pointer + i) % PAIRS])
         chosen = (changed_pointer + i) % PAIRS;
     end
-    if (chosen >= 0) begin
+    if (head_pair_only >= 0) begin
+      chosen = head_pair_only;
+      head_changed[chosen] = 0;
+    end else if (chosen >= 0) begin
       head_changed[chosen] = 0;
       changed_pointer = (chosen + 1) % PAIRS;
     end else begin
@@ -599,6 +610,8 @@ module fte_peer
     value = rob_head[chosen];
     if (stale_head_percent > 0 && int'($urandom_range(99)) < stale_head_percent)
       value = value - 12'($urandom_range(6));
+    else if (ahead_head_percent > 0 && int'($urandom_range(99)) < ahead_head_percent)
+      value = value + ($urandom_range(1) == 0 ? 12'd17 + 12'($urandom_range(2)) : 12'd9 + 12'($urandom_range(31)));
   endfunction
 
   function automatic logic [127:0] finish_header(int k, logic [127:0] beat);
@@ -983,7 +996,11 @@ module fte_peer
       port = lowest_queue();
       if (port < 0)
         port = 0;
-      port_queue[port].push_back(entry);
+      // a lost cell, as if it had been held in a port that was reset
+      if (lose_cells[tlp_in_pair] > 0)
+        lose_cells[tlp_in_pair]--;
+      else
+        port_queue[port].push_back(entry);
     end
 
     if (out_full && tlp_out_ready)
@@ -1140,6 +1157,8 @@ module fte_peer
     dropped_count = 0;
     tunnel_resets = 0;
     errors = 0;
+    for (int p = 0; p < PAIRS; p++)
+      lose_cells[p] = 0;
     for (int k = 0; k < PORTS; k++) begin
       cells_accepted[k] = 0;
       naks_received[k] = 0;

@@ -97,38 +97,42 @@ module fte_tb;
   logic [31:0]  peer_csr_wdata = '0;
   logic [31:0]  peer_csr_rdata;
 
-  // clock generation, pclk0 and core_clk at the stated period, the others within 1 %
+  // clock generation, pclk0 and core_clk at the stated period, the others within 1 %. Functional
+  // clocks stop high while the scan clock drives the dut, so a clock root left on its functional
+  // input holds its domain still.
+  bit functional_clocks_stopped = 0;
+  bit scan_phase = 0;
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
       ;
   end
   initial begin
     #0.11;
-    forever #(period_ns / 2.0) pclk0 = ~pclk0;
+    forever #(period_ns / 2.0) if (!functional_clocks_stopped || !pclk0) pclk0 = ~pclk0;
   end
   initial begin
     #0.37;
-    forever #(period_ns * 1.004 / 2.0) pclk1 = ~pclk1;
+    forever #(period_ns * 1.004 / 2.0) if (!functional_clocks_stopped || !pclk1) pclk1 = ~pclk1;
   end
   initial begin
     #0.23;
-    forever #(period_ns * 0.997 / 2.0) pclk2 = ~pclk2;
+    forever #(period_ns * 0.997 / 2.0) if (!functional_clocks_stopped || !pclk2) pclk2 = ~pclk2;
   end
   initial begin
     #0.61;
-    forever #(period_ns * 1.006 / 2.0) pclk3 = ~pclk3;
+    forever #(period_ns * 1.006 / 2.0) if (!functional_clocks_stopped || !pclk3) pclk3 = ~pclk3;
   end
   initial begin
     #0.05;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever #(period_ns / 2.0) if (!functional_clocks_stopped || !core_clk) core_clk = ~core_clk;
   end
   initial begin
     #0.29;
-    forever #(period_ns * 1.002 / 2.0) peer_core_clk = ~peer_core_clk;
+    forever #(period_ns * 1.002 / 2.0) if (!functional_clocks_stopped || !peer_core_clk) peer_core_clk = ~peer_core_clk;
   end
   initial begin
     #0.7;
-    forever #2.0 reg_clk = ~reg_clk;
+    forever #2.0 if (!functional_clocks_stopped || !reg_clk) reg_clk = ~reg_clk;
   end
   initial begin
     forever #5.0 scan_clk = ~scan_clk;
@@ -158,7 +162,7 @@ module fte_tb;
     .pipe0_tx_start(dut_tx_start[0]),
     .pipe0_tx_ready(dut_tx_ready[0]),
     .pipe0_rx_data(dut_rx_data[0]),
-    .pipe0_rx_valid(dut_rx_valid[0]),
+    .pipe0_rx_valid(dut_rx_valid[0] && !scan_phase),
     .pipe0_rx_start(dut_rx_start[0]),
     .pipe0_link_up(link_up[0]),
     .pipe1_tx_data(dut_tx_data[1]),
@@ -166,7 +170,7 @@ module fte_tb;
     .pipe1_tx_start(dut_tx_start[1]),
     .pipe1_tx_ready(dut_tx_ready[1]),
     .pipe1_rx_data(dut_rx_data[1]),
-    .pipe1_rx_valid(dut_rx_valid[1]),
+    .pipe1_rx_valid(dut_rx_valid[1] && !scan_phase),
     .pipe1_rx_start(dut_rx_start[1]),
     .pipe1_link_up(link_up[1]),
     .pipe2_tx_data(dut_tx_data[2]),
@@ -174,7 +178,7 @@ module fte_tb;
     .pipe2_tx_start(dut_tx_start[2]),
     .pipe2_tx_ready(dut_tx_ready[2]),
     .pipe2_rx_data(dut_rx_data[2]),
-    .pipe2_rx_valid(dut_rx_valid[2]),
+    .pipe2_rx_valid(dut_rx_valid[2] && !scan_phase),
     .pipe2_rx_start(dut_rx_start[2]),
     .pipe2_link_up(link_up[2]),
     .pipe3_tx_data(dut_tx_data[3]),
@@ -182,7 +186,7 @@ module fte_tb;
     .pipe3_tx_start(dut_tx_start[3]),
     .pipe3_tx_ready(dut_tx_ready[3]),
     .pipe3_rx_data(dut_rx_data[3]),
-    .pipe3_rx_valid(dut_rx_valid[3]),
+    .pipe3_rx_valid(dut_rx_valid[3] && !scan_phase),
     .pipe3_rx_start(dut_rx_start[3]),
     .pipe3_link_up(link_up[3]),
     .tlp_in_valid(dut_in_valid),
@@ -448,14 +452,76 @@ module fte_tb;
     end
   end
 
-  always @(posedge pclk0)
+  // header and cell format at the dut's transmit pins
+  int           tx_cycle [PORTS];
+  int           tail_cycle [PORTS];
+  int           cell_beats [PORTS];
+  logic [127:0] cell_header [PORTS];
+  logic [511:0] cell_data [PORTS];
+  int           bad_headers [PORTS];
+  int           scan_headers [PORTS];
+
+  initial begin
+    for (int k = 0; k < PORTS; k++) begin
+      scan_headers[k] = 0;
+      tx_cycle[k] = 0;
+      tail_cycle[k] = -100;
+      cell_beats[k] = 0;
+      bad_headers[k] = 0;
+    end
+  end
+
+  function automatic void format_monitor(int k);
+    logic [127:0] beat;
+    tx_cycle[k]++;
+    // the dut's own cycles on scan_clk are not counted here
+    if (scan_phase)
+      tail_cycle[k] = tx_cycle[k] - 100;
+    if (!csr_armed || dut_tx_valid[k] !== 1'b1)
+      return;
+    beat = dut_tx_data[k];
+    if (dut_tx_start[k]) begin
+      cell_beats[k] = 0;
+      if (!beat_crc16_ok(beat) || beat[6:0] != 0) begin
+        bad_headers[k]++;
+        if (bad_headers[k] < 4)
+          fail($sformatf("port %0d sent a header beat of type %0d with a bad CRC-16: %h", k, beat_kind(beat), beat));
+      end
+      if (beat_kind(beat) != KIND_INIT && !beat[53])
+        fail($sformatf("port %0d sent a header beat of type %0d without ACK valid", k, beat_kind(beat)));
+      if (beat_kind(beat) == KIND_TAIL) begin
+        if (tx_cycle[k] - tail_cycle[k] < 8)
+          fail($sformatf("port %0d sent TAIL beats %0d cycles apart", k, tx_cycle[k] - tail_cycle[k]));
+        tail_cycle[k] = tx_cycle[k];
+      end
+      if (beat_kind(beat) == KIND_CELL) begin
+        cell_header[k] = beat;
+        cell_beats[k] = 4;
+      end
+    end else if (cell_beats[k] > 0) begin
+      cell_data[k][128 * (4 - cell_beats[k]) +: 128] = beat;
+      cell_beats[k]--;
+      if (cell_beats[k] == 0 && crc32_cell(cell_header[k][127:86], cell_data[k]) != cell_header[k][85:54])
+        fail($sformatf("port %0d sent cell %0d with a bad CRC-32", k, cell_header[k][121:110]));
+    end
+  endfunction
+
+  always @(posedge pclk0) begin
     init_monitor(0);
-  always @(posedge pclk1)
+    format_monitor(0);
+  end
+  always @(posedge pclk1) begin
     init_monitor(1);
-  always @(posedge pclk2)
+    format_monitor(1);
+  end
+  always @(posedge pclk2) begin
     init_monitor(2);
-  always @(posedge pclk3)
+    format_monitor(2);
+  end
+  always @(posedge pclk3) begin
     init_monitor(3);
+    format_monitor(3);
+  end
 
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] result);
@@ -897,6 +963,39 @@ module fte_tb;
     head_errors(-1, 0);
     if (corrupted_heads() - heads < 20)
       fail($sformatf("only %0d head updates of pair 5 corrupted", corrupted_heads() - heads));
+
+    // replays of cells whose pair sequence has bit 8 set, so every sequence bit passes the replay CRC-16
+    csr_write(12'h002, 32'd16000);
+    peer.reorder_timeout = 16'd16000;
+    for (int k = 0; k < PORTS; k++) begin
+      csr_write(port_register(k, 3), 32'h1);
+      csr_write(port_register(k, 4), 32'h1);
+    end
+    tlp_lengths(8, 16);
+    traffic(1, 16'h0020, 16'h0000);
+    phy0.corrupt_cells_only[0] = 1;
+    phy1.corrupt_cells_only[0] = 1;
+    phy2.corrupt_cells_only[0] = 1;
+    phy3.corrupt_cells_only[0] = 1;
+    phy0.corrupt_per_10k[0] = 300;
+    phy1.corrupt_per_10k[0] = 300;
+    phy2.corrupt_per_10k[0] = 300;
+    phy3.corrupt_per_10k[0] = 300;
+    wait_sent(100, 30000);
+    line_errors(0, 0, 0);
+    phy0.corrupt_cells_only[0] = 0;
+    phy1.corrupt_cells_only[0] = 0;
+    phy2.corrupt_cells_only[0] = 0;
+    phy3.corrupt_cells_only[0] = 0;
+    drain(20000);
+    csr_write(12'h002, 32'h200);
+    peer.reorder_timeout = 16'h200;
+    port_counters(3, values);
+    if (sum4(values) != 0)
+      fail($sformatf("CRC_ERRORS add up to %0d with errors only toward the peer", sum4(values)));
+    port_counters(4, values);
+    if (sum4(values) != 0)
+      fail($sformatf("NAKS_SENT add up to %0d with errors only toward the peer", sum4(values)));
 
     // lost final INIT of a handshake, from each end in turn. That end disables and enables link 2,
     // and every INIT with ack = 1 that it sends is lost, so it goes UP and the other end stays in
@@ -1485,6 +1584,166 @@ module fte_tb;
     end
     drain(20000);
     csr_expect(12'h004, 0, "LOST after error-free traffic");
+
+    exact_counters();
+    scan_clock();
+  endtask
+
+  function automatic int corrupt_pending();
+    int total;
+    total = 0;
+    for (int d = 0; d < 2; d++)
+      total += phy0.corrupt_next_cells[d] + phy1.corrupt_next_cells[d] + phy2.corrupt_next_cells[d] +
+               phy3.corrupt_next_cells[d];
+    return total;
+  endfunction
+
+  // one corrupted cell in each direction of every link per round, so every port counts past 16
+  task automatic corrupt_rounds(int rounds);
+    int waited;
+    for (int round = 0; round < rounds; round++) begin
+      phy0.corrupt_next_cells = '{1, 1};
+      phy1.corrupt_next_cells = '{1, 1};
+      phy2.corrupt_next_cells = '{1, 1};
+      phy3.corrupt_next_cells = '{1, 1};
+      waited = 0;
+      while (waited < 3000 && corrupt_pending() != 0) begin
+        core_cycles(10);
+        waited += 10;
+      end
+      if (waited >= 3000)
+        fail("a link carried no cell to corrupt");
+      core_cycles(150);
+    end
+  endtask
+
+  // the phy models skip the advance notice check and the beats while the dut leaves the scan clock
+  task automatic phy_armed(bit on);
+    phy0.armed = on;
+    phy1.armed = on;
+    phy2.armed = on;
+    phy3.armed = on;
+  endtask
+
+  // register access timed on scan_clk while test_mode selects it at every clock root
+  task automatic scan_csr_read(input logic [11:0] address, output logic [31:0] result);
+    int waited;
+    @(posedge scan_clk);
+    #0.1;
+    dut_csr_req = 1'b1;
+    dut_csr_write = 1'b0;
+    dut_csr_addr = address;
+    waited = 0;
+    do begin
+      @(posedge scan_clk);
+      waited++;
+    end while (!dut_csr_ack && waited < 200);
+    if (!dut_csr_ack)
+      fail($sformatf("no csr_ack on scan_clk for a read of %h", address));
+    result = dut_csr_rdata;
+    #0.1;
+    dut_csr_req = 1'b0;
+  endtask
+
+  always @(posedge scan_clk) begin
+    if (test_mode)
+      for (int k = 0; k < PORTS; k++)
+        if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_crc16_ok(dut_tx_data[k]))
+          scan_headers[k]++;
+  end
+
+  // functional clocks stopped, test_mode high and scan_en low: the dut runs on scan_clk alone
+  task automatic scan_clock();
+    logic [31:0] value;
+    core_cycles(50);
+    scan_phase = 1;
+    phy_armed(0);
+    functional_clocks_stopped = 1;
+    #20.0ns;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    for (int k = 0; k < PORTS; k++)
+      scan_headers[k] = 0;
+    scan_csr_read(12'h000, value);
+    if (value != 32'h4654_4531)
+      fail($sformatf("ID read on scan_clk gives %h", value));
+    scan_csr_read(12'h003, value);
+    if (value != {25'd0, 1'b1, peer.epoch, 4'hf})
+      fail($sformatf("STATUS read on scan_clk gives %h", value));
+    for (int k = 0; k < PORTS; k++) begin
+      scan_csr_read(port_register(k, 2), value);
+      if (value != 32'd2)
+        fail($sformatf("port %0d STATUS read on scan_clk gives %h", k, value));
+    end
+    repeat (100) @(posedge scan_clk);
+    // an idle UP link carries the refresh of every head, about one HDR beat in three cycles
+    for (int k = 0; k < PORTS; k++)
+      if (scan_headers[k] < 10)
+        fail($sformatf("port %0d sent %0d header beats in 100 scan_clk cycles", k, scan_headers[k]));
+    $display("scan clock: header beats %0d %0d %0d %0d", scan_headers[0], scan_headers[1], scan_headers[2],
+             scan_headers[3]);
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    #20.0ns;
+    functional_clocks_stopped = 0;
+    core_cycles(20);
+    scan_phase = 0;
+    phy_armed(1);
+    csr_expect(12'h003, {25'd0, 1'b1, peer.epoch, 4'hf}, "STATUS after the scan clock");
+    traffic(1);
+    core_cycles(500);
+    drain(20000);
+  endtask
+
+  task automatic exact_counters();
+    int values [PORTS];
+    int naks [PORTS];
+    int replays [PORTS];
+    int accepted [PORTS];
+    int cells;
+
+    for (int k = 0; k < PORTS; k++) begin
+      for (int index = 3; index < 7; index++)
+        csr_write(port_register(k, index), 32'h1);
+      naks[k] = peer.naks_received[k];
+      replays[k] = peer.naks_sent[k];
+      accepted[k] = peer.cells_accepted[k];
+    end
+    csr_write(12'h005, 32'h1);
+    cells = source_dut.sent_total;
+    tlp_lengths(1, 16);
+    traffic(1);
+    corrupt_rounds(18);
+    drain(20000);
+    for (int k = 0; k < PORTS; k++) begin
+      csr_expect(port_register(k, 3), 32'd18, $sformatf("port %0d CRC_ERRORS after 18 corrupted cells", k));
+      csr_expect(port_register(k, 4), 32'(peer.naks_received[k] - naks[k]), $sformatf("port %0d NAKS_SENT", k));
+      csr_expect(port_register(k, 5), 32'(peer.naks_sent[k] - replays[k]),
+                 $sformatf("port %0d REPLAYS after the peer's NAKs", k));
+      csr_expect(port_register(k, 6), 32'(peer.cells_accepted[k] - accepted[k]), $sformatf("port %0d CELLS_SENT", k));
+    end
+    port_counters(6, values);
+    if (sum4(values) != source_dut.sent_total - cells)
+      fail($sformatf("CELLS_SENT add up to %0d, the core sent %0d", sum4(values), source_dut.sent_total - cells));
+    csr_expect(12'h005, 32'd72, "DROPPED after 72 received cells failed their CRC-32");
+
+    // each counter of each port clears alone and counts again from zero
+    for (int k = 0; k < PORTS; k++) begin
+      for (int index = 3; index < 7; index++) begin
+        csr_write(port_register(k, index), 32'h0);
+        csr_expect(port_register(k, index), 0, $sformatf("port %0d counter %0d after a clear", k, index));
+      end
+      naks[k] = peer.naks_received[k];
+      replays[k] = peer.naks_sent[k];
+    end
+    traffic(1);
+    corrupt_rounds(2);
+    drain(20000);
+    for (int k = 0; k < PORTS; k++) begin
+      csr_expect(port_register(k, 3), 32'd2, $sformatf("port %0d CRC_ERRORS after a clear and 2 corrupted cells", k));
+      csr_expect(port_register(k, 4), 32'(peer.naks_received[k] - naks[k]), $sformatf("port %0d NAKS_SENT", k));
+      csr_expect(port_register(k, 5), 32'(peer.naks_sent[k] - replays[k]), $sformatf("port %0d REPLAYS", k));
+    end
   endtask
 
   // long one-way tlps of one pair, long tlps beside short ones
@@ -1534,6 +1793,89 @@ module fte_tb;
     wait_sent(400, 20000);
     drain(20000);
     peer.stale_head_percent = 0;
+
+    // heads ahead of the next sequence are never applied, also right after a head of the same pair
+    peer.ahead_head_percent = 40;
+    peer.head_pair_only = 8;
+    traffic(1, 16'h0100, 16'h0100);
+    wait_sent(300, 20000);
+    peer.head_pair_only = -1;
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(1500);
+    drain(20000);
+    peer.ahead_head_percent = 0;
+  endtask
+
+  // every pair loses cells at the peer, once with a later cell present and once as its last cell
+  task automatic lost_every_pair();
+    logic [31:0] lost;
+    logic [31:0] dropped;
+    int missing;
+    int start;
+    int waited;
+    csr_read(12'h004, lost);
+    csr_read(12'h005, dropped);
+    missing = inbound.missing_total;
+    tlp_lengths(1, 1);
+    for (int later = 0; later < 2; later++) begin
+      open_loss(1);
+      for (int p = 0; p < PAIRS; p++) begin
+        peer.lose_cells[p] = 1;
+        source_peer.budget = 1 + later;
+        start = source_peer.sent_total;
+        traffic(1, 16'h0000, 16'(1 << p));
+        waited = 0;
+        while (source_peer.sent_total < start + 1 + later && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (waited >= 2000)
+          fail($sformatf("peer took no cell of pair %0d", p));
+      end
+      traffic(0, 16'h0000, 16'h0000);
+      source_peer.budget = -1;
+      core_cycles(2000);
+      close_loss();
+    end
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(300);
+    drain(20000);
+    csr_expect(12'h004, lost + 32'd32, "LOST after two lost cells of every pair");
+    csr_expect(12'h005, dropped, "DROPPED after lost cells");
+    if (inbound.missing_total - missing != 32)
+      fail($sformatf("%0d cells missing at the core after two lost cells of every pair", inbound.missing_total - missing));
+  endtask
+
+  // each link alone carries the traffic both ways, its heads and tails, and a reset of its port
+  task automatic test_ports_alone();
+    csr_write(12'h002, 32'd64);
+    peer.reorder_timeout = 16'd64;
+    for (int k = 0; k < PORTS; k++) begin
+      open_loss(1);
+      link_up = 4'(1 << k);
+      wait_links(4'(1 << k), 6000);
+      tlp_lengths(1, 16);
+      traffic(1);
+      core_cycles(800);
+      close_loss();
+      core_cycles(700);
+      open_loss(1);
+      pulse_pclk_reset(k, RESET_MIN);
+      wait_links(4'(1 << k), 6000);
+      core_cycles(600);
+      close_loss();
+      core_cycles(400);
+      drain(20000);
+      if (k == 3)
+        lost_every_pair();
+    end
+    link_up = '1;
+    wait_links(4'hf, 6000);
+    traffic(1);
+    core_cycles(500);
+    drain(20000);
   endtask
 
   // dense idle patterns on pipe_tx_ready
@@ -1620,6 +1962,7 @@ module fte_tb;
       "stale_heads": test_stale_heads();
       "dense_ready": test_dense_ready();
       "clean": test_clean();
+      "ports_alone": test_ports_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

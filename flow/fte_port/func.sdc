@@ -19,6 +19,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # test controls
 if {![info exists scan_free]} {
+  # scan_en is held low in functional mode
   set_case_analysis 0 [get_ports scan_en]
 }
 

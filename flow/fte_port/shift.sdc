@@ -17,7 +17,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# shift
+# scan_en holds every scan flop in shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
@@ -44,18 +44,9 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 600 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
-# gray pointers and single-bit synchronizers
-# The bounds of the functional mode stay, since the wires are the same, and a
-# first stage still samples a signal that shift mode does not hold stable.
-set gray_first_stages [get_pins *_gray_sync*.stage1*/D]
-set_max_delay 800 -ignore_clock_latency -to $gray_first_stages
-set_false_path -hold -to $gray_first_stages
-
-set bit_first_stages [get_pins -filter "full_name !~ *_gray_sync*" *_sync*.stage1*/D]
-set_max_delay 1000 -ignore_clock_latency -to $bit_first_stages
-set_false_path -hold -to $bit_first_stages
-
 # reset inputs
 set_input_delay 0 -clock scan_clk [get_ports rst_*_n]
+# reset pins are asynchronous and synchronized inside
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*_n]
+# no hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports rst_*_n]

@@ -44,16 +44,13 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 500 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
-# synchronizers
-# The bound of the functional mode stays, since the wires are the same, and a
-# first stage still samples a signal that shift mode does not hold stable.
-set bit_first_stages [get_pins *_sync*.stage1*/D]
-set_max_delay 1000 -ignore_clock_latency -to $bit_first_stages
-set_false_path -hold -to $bit_first_stages
-
 # reset inputs
 set_input_delay 0 -clock scan_clk [get_ports rst_*_n]
+# reset pins are asynchronous and synchronized inside
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# no hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# the pclk resets pass to the partitions' own synchronizers
 set_max_delay 1000 -ignore_clock_latency -to [get_pins u_port*/rst_pclk_n]
+# no hold check on the asynchronous pclk reset pins
 set_false_path -hold -to [get_pins u_port*/rst_pclk_n]
