@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
 
+# content, not dates, decides what is rebuilt under the kept build folder
+CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
+
 include flow/Makefile
 
 .PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top
@@ -33,8 +36,9 @@ depth-sweep:
 	bash scripts/depth_sweep.sh
 
 # constraints and taps before routing
-early-port: build/flow/fte_port/3_place.odb
-	signoff run signoff/fte_port.toml --early build/flow/fte_port/3_place.odb --out build/signoff/early_port
+EARLY_PORT_DB ?= 3_place.odb
+early-port: build/flow/fte_port/$(EARLY_PORT_DB)
+	signoff run signoff/fte_port.toml --early build/flow/fte_port/$(EARLY_PORT_DB) --out build/signoff/early_port
 
 early-top: build/flow/fte_top/1_2_yosys.v
 	signoff run signoff/fte_top.toml --early build/flow/fte_top/1_2_yosys.v --out build/signoff/early_top
@@ -42,7 +46,10 @@ early-top: build/flow/fte_top/1_2_yosys.v
 # CI: function checks beside the partition's flow through placement
 ci-function: unit bench mutants
 
-ci-flow: flow-check-port early-port early-top
+ci-flow:
+	$(MAKE) flow-ci
+	$(MAKE) early-port EARLY_PORT_DB=3_3_place_gp.odb
+	$(MAKE) early-top
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow

@@ -14,7 +14,7 @@ def_file, png_file = sys.argv[1], sys.argv[2]
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeregfile_128x64.lef")]
-lefs += sys.argv[3:]
+lefs += [os.path.abspath(path) for path in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
@@ -25,8 +25,8 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
 view.add_missing_layers()
-view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
 width = 1200
-height = max(200, round(width * box.height() / box.width())) if box.width() > 0 else 800
+height = max(200, round(width * box.height() / box.width()))
 view.save_image(png_file, width, height)

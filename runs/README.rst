@@ -1,0 +1,69 @@
+Run records
+===========
+
+Each run below decided something. Timing figures are at the SS corner in func mode with scan flops,
+5% OCV and 30 ps setup uncertainty, before clock tree synthesis, so clocks are ideal and hold is
+not judged. Overflow and DRC count are blank until a run reaches global and detailed routing. Cell
+area is the placed standard-cell area without taps and fill, as the flow's placement log gives it
+(design area, macros included).
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `port_place_1 <port_place_1.rst>`_
+     - fte_port
+     - working tree after 4c486f7, not committed as run
+     - placement
+     - 37,000 synthesized
+     - +80
+     - 0
+     - not judged
+     -
+     -
+     - not kept
+   * - `top_place_1 <top_place_1.rst>`_
+     - fte_top
+     - working tree after 4c486f7, not committed as run
+     - placement
+     - 61,000 synthesized
+     - -238
+     - -32
+     - not judged
+     -
+     -
+     - not kept
+   * - `port_place_2 <port_place_2.rst>`_
+     - fte_port
+     - a452e72
+     - placement
+     - 25,550 synthesized, 25,732 placed
+     - +11.9
+     - 0
+     - not judged
+     -
+     -
+     - 5,737 at 55% utilization
+   * - `top_place_2 <top_place_2.rst>`_
+     - fte_top
+     - a452e72
+     - placement
+     - 44,002 synthesized, 49,253 placed
+     - +3.2
+     - 0
+     - -12 ps into reorder macro pins, before the tree
+     -
+     -
+     - 53,912 at 73% (partitions as macros)
+
+Function runs are recorded in `bench_runs <bench_runs.rst>`_.

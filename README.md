@@ -1,0 +1,86 @@
+# Tombolo-FTE
+
+Tombolo-FTE is the fabric TLP tunneling engine of a multi-host PCIe fabric switch. It takes host
+TLPs from the switch core on a 512-bit stream, cuts them into 64-byte cells, numbers and
+credit-checks them per source-destination pair and sprays them over four x4 fabric links. Each
+link port adds a header with piggybacked acknowledgements, credits and a CRC-32, keeps every cell
+in a replay buffer until the far end acknowledges it, and on receive checks the cell and crosses
+it into the core clock. The top puts each pair's cells back in order in a reorder buffer and
+releases them to the core. The design is SystemVerilog for ASAP7 at a 1.0 GHz port clock, built as
+the partition `fte_port`, hardened once and placed four times, and the top `fte_top`.
+
+![fte_top after placement: four partitions along the PHY edge, the reorder SRAMs below them](runs/fte_top_placed.png)
+
+The design is **not signed off**. Both levels are placed; clock trees, routing and the sign-off
+run of either level have not been made yet.
+
+## Targets and results
+
+Figures come from the RTL of commit a452e72 and the flow and bench of commit a86b4e7 or later, as
+each run record in [runs/](runs/README.rst) names. Timing is at SS after placement with ideal
+clocks.
+
+| Target | Required | Measured | Status |
+|---|---|---|---|
+| Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
+| Cell rate at FIFO depth 3, 4, 6 | 760 | 786, 786, 786 (depth sweep) | met in RTL simulation |
+| Partition size | about 25,000 cells | 25,550 synthesized, 25,732 placed | near the estimate |
+| Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
+| Port clock and core clock | 1.0 GHz at SS with OCV | WNS +11.9 ps partition, +3.2 ps top (placement, ideal clocks) | not signed off |
+| Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | `signoff --early` passes |
+| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints | `signoff --early` passes |
+| Clock insertion delay and skew | 600 ps, 100 ps | no clock tree yet | open |
+| Hold buffers | under 8% of cell area per level | no clock tree yet | open |
+| SLVT share | at most 35% of cells | 5.7% partition, 5.5% top | met at placement |
+| Partition utilization | 56% | 54.9% | within the 1.5-point tolerance of the floorplan check |
+| Channels between partitions | at most 8 um | 7.776 um | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | not analysed | open |
+| Mutants | 85% of 30, 70% of 20 in control | 70%, 55% | open |
+| Coverage | 90% of lines and branches | not run | open |
+
+## What is closed and what is open
+
+Closed: the specification with its derivations and reset rules (doc/), the design review table,
+the Python reference model and its vectors, the Murphi link model, the RTL of both levels, the
+self-checking bench with eleven runs and the depth sweep, the constraints of both levels in both
+modes, and the flow through placement of both levels with its floorplan check.
+
+Open: the reorder pipeline's Murphi model is still being checked, and the link model follows an
+earlier INIT id rule than the RTL; the mutant bars; coverage; clock trees, routing, GDS and the
+sign-off run of both levels; the hold-buffer, insertion-delay, skew and IR-drop targets; the top's
+size. Each open sign-off item is listed in signoff/pending.
+
+## Building and testing
+
+The project needs the machine's EDA tools: the `signoff` command (the project's sign-off; only
+its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 kit,
+Yosys, OpenROAD, Verilator, KLayout's Python module (`$PYTHON_EXE`) and Python 3. The Murphi
+models need rumur (`apt-get install rumur`).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: reference model tests, lock, design and bench checks, mutants, the partition through global placement with its checks, and `signoff --early` on both levels |
+| `make bench` | lock, design and bench checks of both levels |
+| `make depth-sweep` | the bench's workload at FIFO depths 3, 4, 5 and 6 |
+| `make model` | the Murphi models, outside CI |
+| `make flow-place-port`, `make flow-place-top` | synthesis, floorplan, power grid, scan and placement of a level |
+| `make flow-check-port`, `make flow-check-top` | constraint, supply, placement and floorplan checks of a placed level |
+
+Build output goes to build/, which may be a link to a kept folder. A stage is redone when the
+content of its inputs changes.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| rtl/, rtl/lib/ | the RTL, one module per file; wrappers for SRAMs, clock gates, clock multiplexers and synchronizers |
+| models/ | simulation models of the two SRAM macros with the pins of their LEF views |
+| model/ | the Python reference model and the vector generator |
+| murphi/ | the protocol models |
+| tb/ | the top-level bench |
+| tests/cases/ | vectors written by model/gen_vectors.py |
+| flow/ | ORFS configuration, constraints and the Tcl stages of both levels |
+| signoff/ | the sign-off configuration of each level, its locked limits and the pending list |
+| scripts/ | the project's own checks |
+| doc/ | specification, interface, integration notes and the design review |
+| runs/ | run table, run records and layout pictures |
