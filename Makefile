@@ -24,9 +24,9 @@ vectors:
 model:
 	$(MAKE) -C murphi
 
-# design, lock and bench checks of both levels
+# design, lock, bench and coverage checks
 bench:
-	signoff run signoff/fte_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/fte_top.toml --only lock,design,bench,coverage --out build/signoff/bench_top
 	signoff run signoff/fte_port.toml --only lock,design,bench --out build/signoff/bench_port
 
 mutants:

@@ -9,7 +9,7 @@ review. Rows P1 to P10 are faults found later in the port rules, the protocol an
 budgets, settled and covered in the same way.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
-``FIFO_DEPTH`` 3, 4 and 6, and ``make model`` runs the Murphi models.
+``FIFO_DEPTH`` 3, 4, 5 and 6, and ``make model`` runs the Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - Each entry is published as it is written, and the verdict goes in the second entry's tag.
        ``rx_merge`` drops a failed cell and never stalls a port.
-     - The receive FIFO's assertion that no write meets a full FIFO, in every bench run,
-       ``clean``, which fails on any NAK, CRC error or replay, and ``workload`` at depths 3, 4 and
-       6 in ``scripts/depth_sweep.sh``
+     - ``clean``, which fails on any NAK, CRC error or replay, and the receive FIFO's assertion that
+       no write meets a full FIFO, active in ``scripts/depth_sweep.sh``, which builds the bench with
+       assertions and runs ``workload`` at depths 3 to 6
    * - R3
      - Publishing a whole cell moves a pointer two places at once, and a Gray count modulo twice
        the depth changes three bits at the wrap for depths 3, 5 and 6. The far side can read a stale
@@ -46,8 +46,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A 3-bit Gray pointer over eight positions for every depth, at most one step per cycle, full
        at ``FIFO_DEPTH``, with a slot index modulo ``FIFO_DEPTH`` on each side.
-     - The FIFOs' assertions that every pointer moves by at most one Gray step per cycle, in every
-       bench run and in ``workload`` at depths 3, 4 and 6 in ``scripts/depth_sweep.sh``
+     - The FIFOs' assertions that every pointer moves by at most one Gray step per cycle, active
+       in ``scripts/depth_sweep.sh``, which builds the bench with assertions and runs ``workload``
+       at depths 3 to 6
    * - R4
      - A 9-cell TLP of one pair waits a whole credit loop for its ninth cell with ``tlp_in_ready``
        low, so no other pair enters (about 72 cells per 1000 cycles).

@@ -17,7 +17,9 @@ for library in "$kit"/asap7sc7p5t_*_RVT_*.v; do
   cells="$cells -v $library"
 done
 
-for depth in 3 4 6; do
+# the rtl assertions are built in: gray pointers step one bit per cycle, no receive fifo overflow
+status=0
+for depth in 3 4 5 6; do
   work=build/depth/$depth
   rm -rf "$work"
   mkdir -p "$work"
@@ -33,17 +35,33 @@ for depth in 3 4 6; do
     esac
   done
 
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module "$bench_top" --Mdir "$work/obj" -o bench $models $files $bench_files $cells \
       > "$work/build.log" 2>&1; then
     echo "FIFO_DEPTH $depth: build failed, see $work/build.log" >&2
-    exit 1
+    status=1
+    continue
   fi
-  "$work/obj/bench" +test=workload +period_ns=1.0 > "$work/workload.log" 2>&1 || true
+
+  run=0
+  "$work/obj/bench" +test=workload +period_ns=1.0 < /dev/null > "$work/workload.log" 2>&1 || run=$?
+  figure=$(awk '/^FIGURE cells_per_kcycle/ {print $3}' "$work/workload.log")
+  echo "FIFO_DEPTH $depth: FIGURE cells_per_kcycle ${figure:-none}"
+  if [ "$run" -ne 0 ]; then
+    echo "FIFO_DEPTH $depth: workload exited with status $run, see $work/workload.log" >&2
+    status=1
+  fi
+  if grep -Eq "Assertion failed|%Error|\\\$error" "$work/workload.log"; then
+    echo "FIFO_DEPTH $depth: assertion failed, see $work/workload.log" >&2
+    status=1
+  fi
   if grep -q "BENCH FAIL" "$work/workload.log" || ! grep -q "^BENCH PASS$" "$work/workload.log"; then
     echo "FIFO_DEPTH $depth: workload failed, see $work/workload.log" >&2
-    exit 1
+    status=1
   fi
-  figure=$(grep "^FIGURE cells_per_kcycle" "$work/workload.log" | awk '{print $3}')
-  echo "FIFO_DEPTH $depth: FIGURE cells_per_kcycle $figure"
+  if [ -z "$figure" ]; then
+    echo "FIFO_DEPTH $depth: no cell rate printed" >&2
+    status=1
+  fi
 done
+exit $status

@@ -90,6 +90,8 @@ module fte_peer
   int stale_head_percent = 0;
   int ahead_head_percent = 0;
   int head_pair_only = -1;
+  int hdr_delay = 0;
+  int replay_bound = 0;
   int lose_cells [PAIRS];
   int refresh_interval = 24;
   int init_interval = INIT_INTERVAL_DEFAULT;
@@ -206,6 +208,8 @@ module fte_peer
   bit          ack_pending [PORTS];
   bit          nak_pending [PORTS];
   bit          nak_sent [PORTS];
+  bit          nak_open [PORTS];
+  int          nak_cycle [PORTS];
   logic [127:0] rx_header [PORTS];
   logic [511:0] rx_cell [PORTS];
   int          rx_count [PORTS];
@@ -501,6 +505,15 @@ module fte_peer
     seq = rx_header[k][121:110];
     good = crc32_cell(rx_header[k][127:86], rx_cell[k]) == rx_header[k][85:54];
     offset = distance(seq, rx_expected[k]);
+    if (nak_open[k] && offset == 0) begin
+      nak_open[k] = 0;
+      if (replay_bound > 0 && port_count[k] - nak_cycle[k] > replay_bound) begin
+        errors++;
+        if (errors < 10)
+          $display("ERROR %0t peer link %0d: the replay after a NAK came %0d cycles later", $time, k,
+                   port_count[k] - nak_cycle[k]);
+      end
+    end
     if (!good)
       crc_errors[k]++;
     if (!good && offset == 0)
@@ -626,6 +639,8 @@ module fte_peer
       ack_valid = 1;
       nak = 1;
       naks_sent[k]++;
+      nak_open[k] = 1;
+      nak_cycle[k] = port_count[k];
     end else begin
       ack_valid = 1;
     end
@@ -744,6 +759,9 @@ module fte_peer
       return;
     end
 
+    if (hdr_delay > 0 && idle_timer[k] < hdr_delay)
+      return;
+
     // idle refresh alternates a head in an HDR beat and a tail in a TAIL beat
     if (!ack_pending[k] && !nak_pending[k] && !any_head_changed() && idle_timer[k] >= refresh_interval &&
         refresh_tail_next) begin
@@ -812,6 +830,7 @@ module fte_peer
       ack_pending[k] = 0;
       nak_pending[k] = 0;
       nak_sent[k] = 0;
+      nak_open[k] = 0;
       unit_length[k] = 0;
       unit_position[k] = 0;
     end
@@ -1173,6 +1192,8 @@ module fte_peer
       ack_pending[k] = 0;
       nak_pending[k] = 0;
       nak_sent[k] = 0;
+      nak_open[k] = 0;
+      nak_cycle[k] = 0;
       rx_expected[k] = '0;
       rx_count[k] = 0;
       my_id[k] = 0;

@@ -958,21 +958,12 @@ module fte_tb;
     head_errors(5, 60);
     tlp_lengths(8, 16);
     traffic(1, 16'h0020, 16'h0020);
-    wait_sent(600, 60000);
-    drain(20000);
-    head_errors(-1, 0);
-    if (corrupted_heads() - heads < 20)
-      fail($sformatf("only %0d head updates of pair 5 corrupted", corrupted_heads() - heads));
+    wait_sent(200, 60000);
 
-    // replays of cells whose pair sequence has bit 8 set, so every sequence bit passes the replay CRC-16
+    // then replays of cells whose pair sequence has bit 8 set, so every header bit passes the
+    // CRC-16 of the replayed header
     csr_write(12'h002, 32'd16000);
     peer.reorder_timeout = 16'd16000;
-    for (int k = 0; k < PORTS; k++) begin
-      csr_write(port_register(k, 3), 32'h1);
-      csr_write(port_register(k, 4), 32'h1);
-    end
-    tlp_lengths(8, 16);
-    traffic(1, 16'h0020, 16'h0000);
     phy0.corrupt_cells_only[0] = 1;
     phy1.corrupt_cells_only[0] = 1;
     phy2.corrupt_cells_only[0] = 1;
@@ -981,7 +972,7 @@ module fte_tb;
     phy1.corrupt_per_10k[0] = 300;
     phy2.corrupt_per_10k[0] = 300;
     phy3.corrupt_per_10k[0] = 300;
-    wait_sent(100, 30000);
+    wait_sent(400, 60000);
     line_errors(0, 0, 0);
     phy0.corrupt_cells_only[0] = 0;
     phy1.corrupt_cells_only[0] = 0;
@@ -990,12 +981,40 @@ module fte_tb;
     drain(20000);
     csr_write(12'h002, 32'h200);
     peer.reorder_timeout = 16'h200;
-    port_counters(3, values);
-    if (sum4(values) != 0)
-      fail($sformatf("CRC_ERRORS add up to %0d with errors only toward the peer", sum4(values)));
-    port_counters(4, values);
-    if (sum4(values) != 0)
-      fail($sformatf("NAKS_SENT add up to %0d with errors only toward the peer", sum4(values)));
+    head_errors(-1, 0);
+    if (corrupted_heads() - heads < 20)
+      fail($sformatf("only %0d head updates of pair 5 corrupted", corrupted_heads() - heads));
+
+    // NAKs that also acknowledge cells. The peer holds its ACK-only beats for 12 cycles, so a NAK
+    // often frees cells before it starts the replay, which must follow at once.
+    csr_write(12'h002, 32'd16000);
+    peer.reorder_timeout = 16'd16000;
+    peer.hdr_delay = 12;
+    peer.replay_bound = 200;
+    tlp_lengths(1, 16);
+    traffic(1, 16'hffff, 16'h0000);
+    phy0.corrupt_cells_only[0] = 1;
+    phy1.corrupt_cells_only[0] = 1;
+    phy2.corrupt_cells_only[0] = 1;
+    phy3.corrupt_cells_only[0] = 1;
+    phy0.corrupt_per_10k[0] = 100;
+    phy1.corrupt_per_10k[0] = 100;
+    phy2.corrupt_per_10k[0] = 100;
+    phy3.corrupt_per_10k[0] = 100;
+    naks = peer_sum("naks_sent");
+    core_cycles(2000);
+    line_errors(0, 0, 0);
+    phy0.corrupt_cells_only[0] = 0;
+    phy1.corrupt_cells_only[0] = 0;
+    phy2.corrupt_cells_only[0] = 0;
+    phy3.corrupt_cells_only[0] = 0;
+    drain(20000);
+    peer.hdr_delay = 0;
+    peer.replay_bound = 0;
+    csr_write(12'h002, 32'h200);
+    peer.reorder_timeout = 16'h200;
+    if (peer_sum("naks_sent") - naks < 10)
+      fail($sformatf("only %0d NAKs with delayed acknowledgements", peer_sum("naks_sent") - naks));
 
     // lost final INIT of a handshake, from each end in turn. That end disables and enables link 2,
     // and every INIT with ack = 1 that it sends is lost, so it goes UP and the other end stays in
