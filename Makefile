@@ -9,7 +9,7 @@ CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
 
 include flow/Makefile
 
-.PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top
+.PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top x-check scan-shift
 
 all: ci
 
@@ -34,6 +34,14 @@ mutants:
 
 depth-sweep:
 	bash scripts/depth_sweep.sh
+
+# no control output unknown after reset, four-state
+x-check:
+	bash scripts/x_check.sh
+
+# a pattern through every scan chain of both placed levels
+scan-shift: build/flow/fte_port/3_place.odb build/flow/fte_top/3_place.odb
+	bash scripts/scan_shift.sh
 
 # constraints and taps before routing
 EARLY_PORT_DB ?= 3_place.odb
