@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
-review. Rows P1 to P10 are faults found later in the port rules, the protocol and the derived
+review. Rows P1 to P13 are faults found later in the port rules, the protocol and the derived
 budgets, settled and covered in the same way.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
@@ -211,3 +211,24 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - An engine without a valid epoch adopts an offer, or advances as a fresh end, only from an
        INIT that answers its current phase.
      - ``core_reset``, and the link model (case C2)
+   * - P11
+     - A pair's reorder timeout expires in the cycle in which a cell of that pair inside the skipped
+       range is written. The head passes the slot, its valid bit stays set, and the cell is later
+       released in place of a later sequence number.
+     - Serious
+     - A skip of a pair gives up when a cell of that pair is written or released while it is in
+       flight, and is taken again later.
+     - The reorder model (case R-C1). The bench makes skips but does not force this meeting.
+   * - P12
+     - A tail that is never retired lies after the head again once the head has moved on by half
+       the sequence space, and a later timeout skips far past the sender's next sequence, which
+       kills the pair.
+     - Serious
+     - A tail is live only until the head reaches it.
+     - The reorder model (case R-C2)
+   * - P13
+     - A pair's head advances in the cycle in which its changed flag is cleared. The older head is
+       offered and the sender waits for credit for ever.
+     - Serious
+     - Setting the flag wins over clearing it.
+     - ``long_tlp``, and the reorder model (case R-C3)

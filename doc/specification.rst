@@ -898,6 +898,88 @@ every entry to INIT, whereas the design keeps the 1-bit id and its echo rule und
 which ``core_reset`` checks. The model repeats the tails of a pair after a link-down event until
 the pair's peer head reaches them, where the design refreshes every tail at all times.
 
+Reorder model
+~~~~~~~~~~~~~
+
+The reorder model takes one rule firing as one core cycle of the top's receive side. It holds every
+register of the receive path: the holding register of each port in ``rx_merge`` and its round-robin
+write, the valid bits and slots, the head and tail of each pair, the release choice, the read
+register and the skid fill, and the changed flags and port choice of ``credit_return``. The reorder
+timeout expires as a free input in every cycle, so every REORDER_TIMEOUT value is covered. All
+decisions of a cycle use the register values at its start, and the head written at the edge is the
+one that the next cycle's choice sees, which is the same-pair bypass. The peer sends cells within
+its credit, applies heads by the late-head rule and sends tails after a lost cell.
+
+The model checks that each released slot holds exactly the cell with the pair's head sequence, that
+releases follow the head, that no pair ever has more cells outstanding than credits, that the peer
+never applies a head behind its stored head or past its next sequence, that ``rx_merge`` never
+finds a holding register full, that the skid buffer never overflows, that no write meets the slot
+being read, and that from every state every pair can drain with all credit back.
+
+.. list-table:: Sizes of the reorder model, 4 threads
+   :header-rows: 1
+
+   * - Run
+     - Pairs
+     - Ports
+     - Lost cells
+     - States
+     - Time
+   * - ``reorder``
+     - 2
+     - 2
+     - 0
+     - 2,917,342
+     - 128 s
+   * - ``reorder_tail``
+     - 1
+     - 2
+     - 1, then tails
+     - 304,512
+     - 9 s
+
+Window 2 and sequence numbers mod 6 are the smallest sizes at which a full window stays inside half
+the sequence space.
+
+.. list-table:: Counterexamples of the reorder model
+   :header-rows: 1
+   :widths: 6 44 28 22
+
+   * - Case
+     - Counterexample
+     - Fix
+     - Covered by
+   * - R-C1
+     - The timeout of a pair expires in the cycle in which ``rx_merge`` writes a cell of that pair
+       inside the skipped range. The head moves past the slot, whose valid bit stays set, and the
+       cell is later released in place of a later sequence number.
+     - A skip of a pair waits while a cell of that pair is written. The design's skip pipeline
+       gives up when its pair is written or released in the meantime.
+     - The model only. The bench makes skips (``ports_alone``, ``pclk_reset``) but does not force
+       the same-cycle meeting.
+   * - R-C2
+     - A tail that is never retired lies after the head again once the head has moved on by half
+       the sequence space, and a later timeout skips to it, far past the sender's next sequence.
+     - A tail is live until the head reaches it. The design keeps a live bit per pair.
+     - The model only. The 2,048 cells of one pair that the case needs take far longer than a
+       bench run.
+   * - R-C3
+     - A pair's head advances in the cycle in which its changed flag is cleared, the older head is
+       offered and no later change follows, so the sender waits for credit for ever.
+     - Setting the flag wins over clearing it.
+     - ``long_tlp``
+   * - R-C4
+     - Without the bound at the sender's next sequence, a head held on one port while newer heads
+       pass over another is applied late and takes credit back.
+     - None. The case confirms the late-head rule.
+     - ``stale_heads``
+
+The model assumes that a port completes at most one cell in four core cycles, which a port's five
+pclk cycles per cell give unless synchronizer delay brings two cells closer, and it shows that a
+release in every cycle needs a skid buffer of the read latency plus two entries. It leaves out the
+refresh of unchanged heads, lost tails, epochs, core resets, the LOST and DROPPED counters,
+``tlp_out_lost``, the SRAM data and the throughput.
+
 Clocks, resets and modes
 ------------------------
 

@@ -9,7 +9,8 @@ const
   SEQ_M: 6;
   SER_M: 12;
   SKID: 2;
-  LOSSES: 1;
+  LOSSES: 0;
+  OTHER_CELLS: 2;
 
 type
   pair_t: 0..PAIRS-1;
@@ -49,6 +50,7 @@ var
   head_on_link: array[port_t] of head_reg_t;
   tail_due: boolean;
   losses: 0..LOSSES;
+  other_sent: 0..OTHER_CELLS;
 
   -- rx_merge
   merge: array[port_t] of cell_reg_t;
@@ -118,9 +120,13 @@ end;
 
 ruleset p: pair_t; l: port_t do
   rule "peer sends cell"
-    sdiff(seq(next_ser[p]), seq(peer_ser[p])) < WIN & !on_link[l].valid & recent(p)
+    sdiff(seq(next_ser[p]), seq(peer_ser[p])) < WIN & !on_link[l].valid & recent(p) &
+    (p = 0 | other_sent < OTHER_CELLS)
   ==>
   begin
+    if p != 0 then
+      other_sent := other_sent + 1;
+    endif;
     on_link[l].valid := true;
     on_link[l].cell.pair := p;
     on_link[l].cell.ser := next_ser[p];
@@ -177,8 +183,10 @@ rule "peer sends tails"
 begin
   tail_due := false;
   for p: pair_t do
-    tail_in[p].valid := true;
-    tail_in[p].ser := next_ser[p];
+    if next_ser[p] != peer_ser[p] then
+      tail_in[p].valid := true;
+      tail_in[p].ser := next_ser[p];
+    endif;
   endfor;
 end;
 
@@ -365,6 +373,7 @@ begin
   endfor;
   tail_due := false;
   losses := 0;
+  other_sent := 0;
   write_next := 0;
   release_next := 0;
   offer_next := 0;

@@ -67,3 +67,5 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 53,912 at 73% (partitions as macros)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
+
+Protocol model runs are recorded in `models <models.rst>`_.

@@ -31,6 +31,18 @@ below names the commit of the RTL and bench it came from.
      - a452e72
      - fail
      - 21 of 30 caught (85% needed), 11 of 20 control (70% needed)
+   * - mutants
+     - 5477105
+     - pass
+     - 26 of 30, 15 of 20 control
+   * - coverage
+     - 5477105
+     - pass
+     - 99.8% of lines (1540 of 1543), 98.8% of branches (681 of 689)
+   * - depth sweep 3 / 4 / 5 / 6, with assertions
+     - 5477105
+     - runs pass, no assertion fires
+     - 786 / 786 / 786 / 786
 
 core_reset
 ----------
@@ -57,4 +69,54 @@ Mutants
 
 The first draw left 18 survivors, listed in the mutant report. Several sit in one partition only
 (a counter clear of ``u_port1``, a head offer of ``u_port3``), and one is the scan clock
-multiplexer, whose select the bench never raises. The bench gains checks for each.
+multiplexer, whose select the bench never raises. Commit 5477105 adds a check for each class:
+the CRC-16 and CRC-32 of every beat the engine sends, exact counters on every port after known
+errors, a test-mode step on ``scan_clk`` alone, NAKs that also acknowledge cells, replays at high
+pair sequences, heads ahead of the next sequence, and the ``ports_alone`` run, which recovers lost
+cells through tails on each port alone. The same draw then gives 26 of 30 and 15 of 20.
+
+Four survivors of the first bar remain. Each changes behaviour that the rules then discard or
+repeat, so no pin shows it in these runs: a spent tail of pair 14 kept one cycle longer, a head
+offer of ``u_port3`` sent one cycle late or twice, old events of ``u_port1`` read again from its
+event FIFO (rejected by the forward-only and epoch rules), and a shorter read-side hold after
+reset in ``u_port0``'s epoch FIFO. The first bar is met with no margin.
+
+Assertions
+----------
+
+The sign-off bench check does not build the RTL's assertions, so the Gray-step and overflow
+assertions of the CDC FIFOs run only in the depth sweep. Built with assertions and started from
+all ones, the transmit FIFO's written-while-full assertion fires at 1 ns, before any reset has
+reached the synchronizer outputs, because its disable term is itself a register that no reset has
+set yet. The depth sweep starts from the bench's own reset, where no assertion fires.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit
+     - Result
+     - Seen to fail on
+   * - ``scripts/x_check.sh``, Icarus, four-state
+     - 2b7f94b
+     - pass: 34,362 samples of control outputs over 400 reg_clk cycles after the 20 ns resets, none
+       unknown
+     - a copy of the RTL with the reset of ``rx_egress``'s skid count removed (``X at 32.700 ns:
+       tlp_out_valid``)
+   * - ``scripts/scan_shift.sh``, Verilator, placed netlists
+     - 2b7f94b
+     - pass: chains of 4,465 (pclk), 1,670 (core_clk) and 80 (reg_clk) flops in the partition and
+       12,432 (core_clk) and 177 (reg_clk) at the top, every scan flop in a chain
+     - a netlist with the scan inputs of two pclk-chain cells swapped (``chain 0: 32 of 64 pattern
+       bits wrong after 4465 flops``)
+
+Icarus does not read a variable index into the outer dimension of a packed array followed by a
+part select, so ``x_check.sh`` converts five modules (``tx_sequencer``, ``credit_return``,
+``reorder_buffer``, ``reorder_release``, ``rx_merge``) to plain Verilog with yosys-slang for its
+run; their selects then merge an unknown more pessimistically, so the conversion can add an
+unknown but not hide one. Icarus also leaves out the concurrent assertions. The scan shift
+simulation is two-state, shifts the partition's chains in the partition netlist only, and checks
+the top's wiring of the partition chains without simulating them end to end.
