@@ -69,3 +69,5 @@ area is the placed standard-cell area without taps and fill, as the flow's place
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 
 Protocol model runs are recorded in `models <models.rst>`_.
+
+The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
