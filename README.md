@@ -35,20 +35,22 @@ clocks.
 | Partition utilization | 56% | 54.9% | within the 1.5-point tolerance of the floorplan check |
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not analysed | open |
-| Mutants | 85% of 30, 70% of 20 in control | 70%, 55% | open |
-| Coverage | 90% of lines and branches | not run | open |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | met, no margin on the first bar |
+| Coverage | 90% of lines and branches | 99.8%, 98.8% | met |
 
 ## What is closed and what is open
 
 Closed: the specification with its derivations and reset rules (doc/), the design review table,
-the Python reference model and its vectors, the Murphi link model, the RTL of both levels, the
-self-checking bench with eleven runs and the depth sweep, the constraints of both levels in both
+the Python reference model and its vectors, the Murphi link and reorder models, the RTL of both
+levels, the four-state reset check and the scan shift simulation of both placed levels, the
+self-checking bench with twelve runs, its mutant and coverage bars, and the depth sweep, the constraints of both levels in both
 modes, and the flow through placement of both levels with its floorplan check.
 
-Open: the reorder pipeline's Murphi model is still being checked, and the link model follows an
-earlier INIT id rule than the RTL; the mutant bars; coverage; clock trees, routing, GDS and the
+Open: the link model checks a 2-bit INIT phase id where the RTL keeps a 1-bit id with an echo rule,
+which only the bench checks; clock trees, routing, GDS and the
 sign-off run of both levels; the hold-buffer, insertion-delay, skew and IR-drop targets; the top's
-size. Each open sign-off item is listed in signoff/pending.
+size, which is three times the estimate, and the planned cell counts of the locked limits, which
+are twice the requirements' estimates (both in signoff/pending).
 
 ## Building and testing
 
@@ -63,6 +65,8 @@ models need rumur (`apt-get install rumur`).
 | `make bench` | lock, design and bench checks of both levels |
 | `make depth-sweep` | the bench's workload at FIFO depths 3, 4, 5 and 6 |
 | `make model` | the Murphi models, outside CI |
+| `make x-check` | four-state simulation: no control output unknown after the resets |
+| `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make flow-place-port`, `make flow-place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make flow-check-port`, `make flow-check-top` | constraint, supply, placement and floorplan checks of a placed level |
 
