@@ -244,7 +244,7 @@ module fte_peer
   bit          refresh_tail_next;
   int          changed_pointer;
   int          release_pointer;
-  logic [15:0] tail_todo;
+  logic [15:0] tail_pending;
   bit          out_full;
   int          lost_count;
   int          dropped_count;
@@ -295,7 +295,7 @@ module fte_peer
     unit_length[k] = 0;
     unit_position[k] = 0;
     rx_in_cell[k] = 0;
-    tail_todo = '1;
+    tail_pending = '1;
   endfunction
 
   // a 1-bit id may come back only when no answer to its last use can still be on the link
@@ -732,11 +732,11 @@ module fte_peer
       return;
     end
 
-    if (epoch_valid && !core_in_reset && tail_todo != 0) begin
+    if (epoch_valid && !core_in_reset && tail_pending != 0) begin
       pair = 0;
-      while (!tail_todo[pair])
+      while (!tail_pending[pair])
         pair++;
-      tail_todo[pair] = 0;
+      tail_pending[pair] = 0;
       beat[127:124] = KIND_TAIL;
       beat[123:122] = epoch;
       beat[109:106] = 4'(pair);
@@ -903,7 +903,7 @@ module fte_peer
       echo[k] = 0;
     end
     event_queue.delete();
-    tail_todo = '0;
+    tail_pending = '0;
     out_full = 0;
     release_pointer = 0;
   endfunction
