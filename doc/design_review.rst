@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 only the requirements and the plan. They worked concrete cases through it, recomputed its budgets
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
-review. Rows P1 to P13 are faults found later in the port rules, the protocol and the derived
+review. Rows P1 to P14 are faults found later in the port rules, the protocol and the derived
 budgets, settled and covered in the same way.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
@@ -200,9 +200,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - A port takes a new phase id only after the peer has echoed the current one with ack = 1,
        and waits in DOWN until then. An id that no INIT has carried, or that the peer has not
-       echoed within 255 pclk cycles, is kept for the next phase.
+       echoed within 255 pclk cycles of the last INIT that carried it, is kept for the next phase.
      - ``core_reset``, whose last case resets the core a second time as soon as port 3 has started
-       the phase of the first reset. The link model (case C5) checks a 2-bit id instead.
+       the phase of the first reset, and the link model (cases C5 and C7)
    * - P10
      - After A's core reset, B offers its old epoch in INIT before anything from A has arrived. A
        adopts it and never sends tr = 1, so B keeps its pair state, and A's new cell 1 is taken as
@@ -232,3 +232,11 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - Setting the flag wins over clearing it.
      - ``long_tlp``, and the reorder model (case R-C3)
+   * - P14
+     - A port that kept its phase id after the ID hold expired, with the hold counted from the first
+       INIT of a phase, found the hold already expired in the next phase. A core reset let it leave
+       DOWN while the peer's answer to that id was still on the link, and it adopted the old epoch
+       while the peer moved on. The tunnel stalls.
+     - Serious
+     - The hold restarts at every INIT that the port sends.
+     - The link model (case C7) and ``core_reset``

@@ -519,8 +519,10 @@ the phase before last, whose answers may still be on the link. A port therefore 
 only after the peer has echoed the current one in an INIT with ack = 1, because every older answer
 has then arrived on the in-order link. On entry to INIT from DOWN it toggles my_id when the
 current id has been echoed. It keeps the id for the next phase when no INIT has carried it yet, or
-when the peer has not echoed it within 255 pclk cycles (ID_HOLD) of the first INIT that carried
-it, and it stays in DOWN until one of these three holds. A valid INIT received in INIT sets
+when the peer has not echoed it within 255 pclk cycles (ID_HOLD) of the last INIT that carried
+it, and it stays in DOWN until one of these three holds. The hold restarts at every INIT, because
+an answer to any of them can be on the link for up to a round trip plus the INIT period after it
+(2L + 46 cycles, 110 at L = 32 ns), so ID_HOLD covers one-way latencies up to about 100 ns. A valid INIT received in INIT sets
 init_received, and when it is the first of the phase or its id differs from peer_id, peer_id takes
 its id. The port sends an INIT at once when init_received is set and init_ack_sent is not, and
 otherwise at least every 16 cycles. It goes UP when init_ack_received and init_ack_sent are set and
@@ -790,7 +792,10 @@ error. Core resets and link drops are bounded events at any point.
        is back.
 
 Link sequences are taken mod 4 with a replay window of 2, pair sequences mod 8 with a window of 2,
-and phase ids have 2 bits. A channel holds two beats forward and one back.
+and the phase id has one bit with the id rule of the link states. A channel holds two beats
+forward and one back. The ID hold is not timed: it may expire in DOWN only while no answer that
+echoes the current id can still arrive, which is sound because the hold is counted from the last
+INIT that carried the id and exceeds the round trip plus the INIT period.
 
 .. list-table:: Sizes of the link model, 4 threads
    :header-rows: 1
@@ -809,16 +814,16 @@ and phase ids have 2 bits. A channel holds two beats forward and one back.
      - 1
      - 0
      - 2
-     - 3,722,297
-     - 88 s
+     - 5,629,390
+     - 130 s
    * - ``link_faults``
      - 1
      - 2, at A or B
      - 1
      - 2
      - 3
-     - 1,605,595
-     - 28 s
+     - 2,021,354
+     - 38 s
    * - ``link_heads``
      - 2
      - 0
@@ -861,13 +866,19 @@ and phase ids have 2 bits. A channel holds two beats forward and one back.
    * - C5
      - Two core resets of A in a row bring a 1-bit phase id back to the value that B recorded, so
        B takes A's new INIT as a copy of the old exchange and ACKs a cell of that exchange.
-     - A 2-bit id in the model. The design keeps a 1-bit id that changes only after the peer has
-       echoed it.
+     - The id changes only after the peer has echoed it.
      - ``core_reset``, whose last case resets the core twice in a row
    * - C6
      - With the echo condition removed, B advances its epoch on every repeated copy of A's INIT
        with tr = 1, wraps back to the old epoch, and accepts a cell that A sent before its reset.
      - None. The case confirms the echo rule.
+     - ``core_reset``
+   * - C7
+     - A port kept its id after the ID hold expired, with the hold counted from the first INIT of a
+       phase, so in the next phase the hold was already expired. A core reset then let it leave
+       DOWN at once while the peer's answer to that id was still on the link. It took the stale
+       answer and adopted the old epoch, while the peer counted the reset and moved on.
+     - The hold restarts at every INIT the port sends.
      - ``core_reset``
 
 The model rests on these decisions:
@@ -893,9 +904,7 @@ only. Sequence numbers are far narrower than the 12-bit fields, so aliasing of a
 tail or cell is not checked. The replay ring of 51 cells, PHY idle cycles, the CDC FIFOs, the credit
 pulses and the CRC fields are not modelled, nor is a pclk reset that leaves the far end up. Because
 the epoch reaches the ports at once, the port's epoch copy, epoch_wait and the count rule on the
-copy are checked by the testbench only (``core_reset``). The model's 2-bit phase id advances on
-every entry to INIT, whereas the design keeps the 1-bit id and its echo rule under the link states,
-which ``core_reset`` checks. The model repeats the tails of a pair after a link-down event until
+copy are checked by the testbench only (``core_reset``). The model repeats the tails of a pair after a link-down event until
 the pair's peer head reaches them, where the design refreshes every tail at all times.
 
 Reorder model

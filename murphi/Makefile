@@ -66,7 +66,8 @@ $(OUT)/%.pass: $(OUT)/%.bin
 # each mutant reverts one rule that a counterexample forced and must fail;
 # its log is the counterexample trace
 MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
-	link_one_bit_id link_no_exchange_id \
+	link_toggle_every_phase link_hold_from_first_init link_early_hold \
+	link_no_exchange_id \
 	reorder_skip_during_write reorder_stale_tail reorder_any_head \
 	reorder_unbounded_delay
 
@@ -75,14 +76,21 @@ link_no_echo := -e 's/^      elsif n.echo\[k\] then/      else/'
 link_stale_offer_from := link_faults.m
 link_stale_offer := -e 's/^        epoch_event(e, k, b, answer);/        epoch_event(e, k, b, true);/'
 link_no_reply_from := link_faults.m
-link_no_reply := -e 's/^          p.reply := true;/          p.reply := false;/'
+link_no_reply := -e 's/^            p.reply := true;/            p.reply := false;/'
 link_one_tail_from := link_faults.m
 link_one_tail := -e '/^    b.value := eng\[e\].next_seq;/a\    eng[e].tail_pend := false;'
-link_one_bit_id_from := link_faults.m
-link_one_bit_id := -e 's/^  IDS: 4;/  IDS: 2;/'
+link_toggle_every_phase_from := link_faults.m
+link_toggle_every_phase := -e 's/^    return p.id_seen | !p.id_sent | p.id_aged;/    return true;/' \
+	-e 's/^    if p.id_seen then/    if true then/'
+# the id hold as built counts from the first init of an id only, and an
+# early hold expires while an answer to the kept id is on its way
+link_hold_from_first_init_from := link_faults.m
+link_hold_from_first_init := -e 's/^      p.id_aged := false;$$/      p.id_aged := p.id_aged \& p.id_sent;/'
+link_early_hold_from := link_faults.m
+link_early_hold := -e 's/^    !port\[e\]\[k\].id_aged & hold_quiet(e, k)$$/    !port[e][k].id_aged/'
 link_no_exchange_id_from := link_faults.m
 link_no_exchange_id := -e 's/^        answer := b.ack & b.echo = p.my_id;/        answer := b.ack;/' \
-	-e 's/^        if b.id != p.peer_id then/        if true then/'
+	-e 's/^        if b.id != p.peer_id | !b.ack then/        if true then/'
 reorder_skip_during_write_from := reorder.m
 reorder_skip_during_write := -e 's/ & !(writing & c.pair = p);/;/'
 reorder_stale_tail_from := reorder_tail.m

@@ -14,7 +14,7 @@ const
   CHAN_BACK: 1;
   EPOCHS: 4;
   INCS: 4;
-  IDS: 4;
+  IDS: 2;
   CORE_RESETS: 1;
   RESET_LAST: 0;
   LINK_DOWNS: 1;
@@ -69,11 +69,14 @@ type
     beat: array[index_t] of beat_t;
   end;
 
-  state_t: enum { LINK_INIT, LINK_UP };
+  state_t: enum { LINK_DOWN, LINK_INIT, LINK_UP };
 
   port_t: record
     state: state_t;
     my_id: id_t;
+    id_sent: boolean;
+    id_seen: boolean;
+    id_aged: boolean;
     peer_id: id_t;
     init_rx: boolean;
     init_ack_rx: boolean;
@@ -192,12 +195,23 @@ begin
   endif;
 end;
 
-procedure enter_init(e: engine_t; k: link_t);
+procedure next_id(e: engine_t; k: link_t);
 begin
   alias p: port[e][k] do
-    p.state := LINK_INIT;
+    if p.id_seen then
+      p.my_id := (p.my_id + 1) % IDS;
+      p.id_sent := false;
+      p.id_seen := false;
+      p.id_aged := false;
+    endif;
+  endalias;
+end;
+
+procedure start_phase(e: engine_t; k: link_t; s: state_t);
+begin
+  alias p: port[e][k] do
+    p.state := s;
     undefine p.reply;
-    p.my_id := (p.my_id + 1) % IDS;
     p.init_rx := false;
     undefine p.peer_id;
     p.init_ack_rx := false;
@@ -210,6 +224,27 @@ begin
     p.nak_pend := false;
   endalias;
   empty_ring(e, k);
+end;
+
+-- phase id
+
+function id_ready(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k] do
+    return p.id_seen | !p.id_sent | p.id_aged;
+  endalias;
+end;
+
+-- a port that must wait for the echo of its id stays in down until the
+-- rule "leave down"
+
+procedure go_down(e: engine_t; k: link_t);
+begin
+  start_phase(e, k, LINK_DOWN);
+  if id_ready(e, k) then
+    next_id(e, k);
+    start_phase(e, k, LINK_INIT);
+  endif;
 end;
 
 procedure go_up(e: engine_t; k: link_t);
@@ -285,6 +320,15 @@ begin
 end;
 
 -- receive side
+
+procedure note_echo(e: engine_t; k: link_t; b: beat_t);
+begin
+  alias n: eng[e] do
+    if n.ev & b.epoch = n.epoch & (b.kind != INIT | b.ev) then
+      n.echo[k] := true;
+    endif;
+  endalias;
+end;
 
 procedure take_piggyback(e: engine_t; k: link_t; b: beat_t);
 var d: lseq_t;
@@ -386,11 +430,24 @@ end;
 procedure receive(e: engine_t; k: link_t; b: beat_t);
 var d: lseq_t;
 var answer: boolean;
+var seen: boolean;
 begin
   alias p: port[e][k] do
+    seen := !b.bad & b.kind = INIT & b.ack & p.id_sent & b.echo = p.my_id;
     switch p.state
+    case LINK_DOWN:
+      if !b.bad then
+        note_echo(e, k, b);
+        if seen then
+          p.id_seen := true;
+        endif;
+      endif;
+
     case LINK_INIT:
       if !b.bad & b.kind = INIT then
+        if seen then
+          p.id_seen := true;
+        endif;
         if !p.init_rx | p.peer_id != b.id then
           p.init_rx := true;
           p.peer_id := b.id;
@@ -408,14 +465,27 @@ begin
 
     case LINK_UP:
       switch b.kind
+      -- an init without ack also restarts the link, because a peer that
+      -- was reset may have kept the id of its last phase
       case INIT:
-        if b.id != p.peer_id then
-          enter_init(e, k);
+        if b.id != p.peer_id | !b.ack then
+          if p.id_seen then
+            next_id(e, k);
+          elsif seen then
+            p.id_seen := true;
+          endif;
+          start_phase(e, k, LINK_INIT);
           p.init_rx := true;
           p.peer_id := b.id;
           epoch_event(e, k, b, false);
-        elsif !b.up then
-          p.reply := true;
+        else
+          note_echo(e, k, b);
+          if seen then
+            p.id_seen := true;
+          endif;
+          if !b.up then
+            p.reply := true;
+          endif;
         endif;
 
       case CELL:
@@ -489,6 +559,43 @@ begin
   b.lseq := lseq;
   b.cell := c;
   return b;
+end;
+
+-- the id hold is not timed. it may expire only while no answer that
+-- echoes the current id can still arrive: no init with that id on the
+-- link, no such answer on the way back, and no peer port that holds the
+-- id and will answer it. ID_HOLD must cover that time, counted from the
+-- last init that carried the id
+
+function hold_quiet(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k]; q: port[1 - e][k] do
+    for i: index_t do
+      if i < chan[e][k].fill then
+        if chan[e][k].beat[i].kind = INIT & chan[e][k].beat[i].id = p.my_id then
+          return false;
+        endif;
+      endif;
+      if i < chan[1 - e][k].fill then
+        if chan[1 - e][k].beat[i].kind = INIT & chan[1 - e][k].beat[i].ack then
+          if chan[1 - e][k].beat[i].echo = p.my_id then
+            return false;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if q.state = LINK_INIT then
+      if q.init_rx & q.peer_id = p.my_id then
+        return false;
+      endif;
+    endif;
+    if q.state = LINK_UP then
+      if q.reply & q.peer_id = p.my_id then
+        return false;
+      endif;
+    endif;
+    return true;
+  endalias;
 end;
 
 ruleset e: engine_t; k: link_t do
@@ -568,6 +675,22 @@ ruleset e: engine_t; k: link_t do
     push(e, k, b);
   end;
 
+  rule "id hold expires"
+    port[e][k].state = LINK_DOWN & port[e][k].id_sent & !port[e][k].id_seen &
+    !port[e][k].id_aged & hold_quiet(e, k)
+  ==>
+  begin
+    port[e][k].id_aged := true;
+  end;
+
+  rule "leave down"
+    port[e][k].state = LINK_DOWN & id_ready(e, k)
+  ==>
+  begin
+    next_id(e, k);
+    start_phase(e, k, LINK_INIT);
+  end;
+
   rule "send init"
     port[e][k].state = LINK_INIT & chan[e][k].fill = 0
   ==>
@@ -584,6 +707,8 @@ ruleset e: engine_t; k: link_t do
         b.echo := p.peer_id;
       endif;
       push(e, k, b);
+      p.id_aged := false;
+      p.id_sent := true;
       if p.init_rx then
         p.init_ack_sent := true;
       endif;
@@ -607,6 +732,8 @@ ruleset e: engine_t; k: link_t do
       b.echo := p.peer_id;
       b.up := true;
       push(e, k, b);
+      p.id_aged := false;
+      p.id_sent := true;
       p.reply := false;
     endalias;
   end;
@@ -751,7 +878,7 @@ ruleset e: engine_t do
     for k: link_t do
       port[e][k].fifo_valid := false;
       undefine port[e][k].fifo;
-      enter_init(e, k);
+      go_down(e, k);
     endfor;
   end;
 endruleset;
@@ -766,7 +893,7 @@ ruleset k: link_t do
     link_downs := link_downs + 1;
     for e: engine_t do
       flush(e, k);
-      enter_init(e, k);
+      go_down(e, k);
     endfor;
   end;
 endruleset;
@@ -796,6 +923,9 @@ begin
       port[e][k].ack_pend := false;
       port[e][k].nak_pend := false;
       port[e][k].my_id := 0;
+      port[e][k].id_sent := true;
+      port[e][k].id_seen := true;
+      port[e][k].id_aged := false;
       port[e][k].peer_id := 0;
       port[e][k].reply := false;
       go_up(e, k);

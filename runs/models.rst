@@ -13,16 +13,16 @@ requires a check to fail, so every property has been seen to fail once.
      - Verifier time
      - Result
    * - ``link``
-     - 3,722,297
-     - 88 to 94 s
+     - 5,629,390
+     - 130 s
      - pass
    * - ``link_faults``
-     - 1,605,595
-     - 28 s
+     - 2,021,354
+     - 38 s
      - pass
    * - ``link_heads``
      - 36,957
-     - 1 s
+     - under 1 s
      - pass
    * - ``reorder``
      - 2,917,342
@@ -40,6 +40,10 @@ The models were finished after the first RTL of the link layer and of the reorde
 was written from the same protocol rules in parallel. Their counterexamples (link cases C1 to C6,
 reorder cases R-C1 to R-C4, listed in the specification) were then checked against the RTL: each
 has a fix in the RTL and a covering run, except R-C1 and R-C2, which only the reorder model covers.
-The link model uses a 2-bit phase id that advances on every entry to INIT, where the design keeps
-a 1-bit id that changes only after the peer has echoed it, so that rule is checked by the bench
-(``core_reset``) and not by the model.
+
+The first link model used a 2-bit phase id that advanced on every entry to INIT, where the design
+keeps a 1-bit id that changes only after the peer has echoed it. The model was then brought to the
+design's rule (the link figures above) and found case C7: the ID hold was counted from the first
+INIT of a phase, so a port that had kept its id could leave DOWN while an answer to that id was
+still on the link. The RTL now restarts the hold at every INIT; the model's mutant
+``link_hold_from_first_init`` keeps the old rule and fails the liveness check.
