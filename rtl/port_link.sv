@@ -175,7 +175,9 @@ module port_link (
     end
   end
 
-  // current id sent, echoed by the peer, and its age from the first INIT that carried it
+  // current id sent, echoed by the peer, and its age from the last INIT that carried it.
+  // the age restarts at every INIT, because an answer to any of them can still be on the link
+  // until a round trip after it, and a port that left DOWN before then could take that answer
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       id_sent <= 1'b1;
@@ -185,7 +187,7 @@ module port_link (
       id_sent <= 1'b0;
       id_seen <= 1'b0;
     end else begin
-      if (init_sent && !id_sent) begin
+      if (init_sent) begin
         id_sent <= 1'b1;
         id_age <= 8'd0;
       end else if (id_age != ID_HOLD) begin
