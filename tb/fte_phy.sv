@@ -35,6 +35,7 @@ module fte_phy
   int head_percent [2] = '{0, 0};
   int corrupt_tails [2] = '{0, 0};
   int drop_init_acks [2] = '{0, 0};
+  int hold_answers [2] = '{0, 0};
 
   // statistics
   int beats [2] = '{0, 0};
@@ -44,6 +45,7 @@ module fte_phy
   int corrupted_heads [2] = '{0, 0};
   int corrupted_tails [2] = '{0, 0};
   int dropped_init_acks [2] = '{0, 0};
+  int held_answers [2] = '{0, 0};
   int violations = 0;
   int errors = 0;
 
@@ -57,6 +59,8 @@ module fte_phy
   int           unit_beats [2] = '{0, 0};
   bit           unit_is_cell [2] = '{0, 0};
   int           corrupt_target [2] = '{0, 0};
+  bit           holding [2] = '{0, 0};
+  logic [129:0] held [2][$];
 
   initial begin
     for (int d = 0; d < 2; d++)
@@ -151,6 +155,25 @@ module fte_phy
     return {1'b1, start, beat};
   endfunction
 
+  // from the first INIT with ack = 1 while hold_answers is set, every beat waits in order and
+  // leaves one per cycle once the knob is cleared, so the link keeps its order
+  function automatic logic [129:0] hold(int d, logic [129:0] beat);
+    if (hold_answers[d] == 0)
+      holding[d] = 0;
+    else if (beat[129] && beat[128] && beat_kind(beat[127:0]) == KIND_INIT && beat[120])
+      holding[d] = 1;
+    if (!holding[d] && held[d].size() == 0)
+      return beat;
+    if (beat[129]) begin
+      held[d].push_back(beat);
+      if (holding[d] && beat[128] && beat_kind(beat[127:0]) == KIND_INIT && beat[120])
+        held_answers[d]++;
+    end
+    if (holding[d] || held[d].size() == 0)
+      return '0;
+    return held[d].pop_front();
+  endfunction
+
   always @(posedge clk) begin
     logic [129:0] near_out;
     logic [129:0] far_out;
@@ -179,6 +202,9 @@ module fte_phy
         far_in = transport(1, far_tx_data, far_tx_start);
       end
     end
+
+    near_in = hold(0, near_in);
+    far_in = hold(1, far_in);
 
     near_out = line[1][line_pointer];
     far_out = line[0][line_pointer];

@@ -1168,6 +1168,8 @@ module fte_tb;
     int errors_before;
     int count;
     int waited;
+    bit kept_id;
+    int held;
     csr_write(12'h002, 32'd64);
     tlp_lengths(1, 16);
     traffic(1);
@@ -1298,6 +1300,57 @@ module fte_tb;
       traffic(0);
       close_loss();
     end
+
+    // kept phase id with an answer held on the link. Link 3 drops before the peer has echoed port
+    // 3's id, so the port keeps that id once the hold has run out. In the next phase the peer's
+    // answers to the id are held on the link, and the core is reset just after the port's first
+    // INIT. The port must stay in DOWN until the held answer has arrived and then take a new id.
+    // Taking the answer adopts the epoch that the peer leaves on the reset request, and the two
+    // engines never meet again. Links 0 to 2 stay down so that no other link offers the new epoch.
+    traffic(1);
+    open_loss(0);
+    link_up = '0;
+    core_cycles(300);
+    count = dut_inits[3];
+    link_up[3] = 1'b1;
+    wait_dut_init(3, count);
+    kept_id = dut_phase[3];
+    core_cycles(10);
+    link_up[3] = 1'b0;
+    core_cycles(400);
+
+    advances = peer.tunnel_resets;
+    held = phy3.held_answers[1];
+    phy3.hold_answers[1] = 1;
+    count = dut_inits[3];
+    link_up[3] = 1'b1;
+    wait_dut_init(3, count);
+    if (dut_phase[3] != kept_id)
+      fail("port 3 took a new phase id although the peer never echoed the last one");
+    core_cycles(10);
+    pulse_core_reset(RESET_MIN);
+    count = dut_inits[3];
+    repeat (100) @(posedge pclk3);
+    if (phy3.held_answers[1] == held)
+      fail("no peer answer to port 3 was held on link 3");
+    if (dut_inits[3] != count)
+      fail("port 3 left DOWN after its core reset while an answer to its phase id was still on the link");
+    phy3.hold_answers[1] = 0;
+    wait_links(4'h8, 6000);
+    if (dut_phase[3] == kept_id)
+      fail("port 3 kept its phase id after the peer had echoed it");
+    link_up = '1;
+    wait_links(4'hf, 6000);
+    if (peer.tunnel_resets - advances != 1)
+      fail($sformatf("peer advanced its epoch %0d times for a core reset against a held answer",
+                     peer.tunnel_resets - advances));
+    $display("kept phase id: %0d answers held on link 3, epoch %0d after the core reset",
+             phy3.held_answers[1] - held, peer.epoch);
+    csr_write(12'h002, 32'd64);
+    core_cycles(800);
+    close_loss();
+    wait_sent(500, 8000);
+    drain(30000);
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
