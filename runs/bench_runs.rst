@@ -39,6 +39,10 @@ below names the commit of the RTL and bench it came from.
      - 5477105
      - pass
      - 99.8% of lines (1540 of 1543), 98.8% of branches (681 of 689)
+   * - mutants, coverage and bench in a clean-clone CI run
+     - 8c0b3d3
+     - pass
+     - 26 of 30, 15 of 20 control; 99.8% lines, 98.8% branches; 786 cells per kcycle
    * - depth sweep 3 / 4 / 5 / 6, with assertions
      - 5477105
      - runs pass, no assertion fires

@@ -16,9 +16,10 @@ run of either level have not been made yet.
 
 ## Targets and results
 
-Figures come from the RTL of commit a452e72 and the flow and bench of commit a86b4e7 or later, as
-each run record in [runs/](runs/README.rst) names. Timing is at SS after placement with ideal
-clocks.
+Synthesis and placement figures come from the RTL of commit a452e72, which differs from the
+current RTL only by the phase id hold of commit 566d6b6. Bench, mutant and coverage figures come
+from commit 8c0b3d3. Each run record in [runs/](runs/README.rst) names its commit. Timing is at SS
+after placement with ideal clocks.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
