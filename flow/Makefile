@@ -91,3 +91,48 @@ flow-check-top: $(FLOW_DIR)/fte_top/$(CHECK_DB)
 .PHONY: flow-ci
 flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
 	$(MAKE) -f flow/Makefile flow-check-port CHECK_DB=3_3_place_gp.odb
+
+# partition from placement to GDS
+# Eight threads are pinned here, whatever FLOW_THREADS says, so that the
+# routed results do not depend on the caller.
+PORT_THREADS := 8
+PORT_CTS := NUM_CORES=$(PORT_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
+	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_ROOT_BUF=BUFx16f_ASAP7_75t_L REPLAY_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+	CTS_BUF_DISTANCE=20 \
+	SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
+PORT_ROUTE := $(PORT_CTS) ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+
+$(FLOW_DIR)/fte_port/4_1_cts.odb: $(FLOW_DIR)/fte_port/3_place.odb flow/scripts/cts_port.tcl flow/scripts/report_stage.tcl
+	$(call stage,fte_port,flow/scripts/cts_port.tcl,cts_port,$(PORT_CTS))
+
+$(FLOW_DIR)/fte_port/4_cts.odb: $(FLOW_DIR)/fte_port/4_1_cts.odb flow/scripts/cts_repair_port.tcl
+	$(call stage,fte_port,flow/scripts/cts_repair_port.tcl,cts_repair_port,$(PORT_CTS))
+
+$(FLOW_DIR)/fte_port/5_1_grt_func.odb: $(FLOW_DIR)/fte_port/4_cts.odb flow/scripts/global_route_port.tcl \
+		flow/scripts/hold_buffers.tcl
+	$(call stage,fte_port,flow/scripts/global_route_port.tcl,global_route_port,$(PORT_ROUTE))
+
+$(FLOW_DIR)/fte_port/5_1_grt.odb: $(FLOW_DIR)/fte_port/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
+	$(call stage,fte_port,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(PORT_ROUTE))
+
+$(FLOW_DIR)/fte_port/5_2_route.odb: $(FLOW_DIR)/fte_port/5_1_grt.odb flow/scripts/detail_route_port.tcl
+	$(call stage,fte_port,flow/scripts/detail_route_port.tcl,detail_route_port,$(PORT_ROUTE))
+
+$(FLOW_DIR)/fte_port/6_final.odb: $(FLOW_DIR)/fte_port/5_2_route.odb flow/scripts/final_port.tcl
+	$(call stage,fte_port,flow/scripts/final_port.tcl,final_port,$(PORT_ROUTE))
+
+$(FLOW_DIR)/fte_port/6_final.def $(FLOW_DIR)/fte_port/6_final.v: $(FLOW_DIR)/fte_port/6_final.odb
+
+$(FLOW_DIR)/fte_port/6_final.gds: $(FLOW_DIR)/fte_port/6_final.def
+	$(call orfs,fte_port) do-gds
+
+# routed views for the top, one corner in each session; they replace the placed ones
+.PHONY: flow-views-routed-port
+flow-views-routed-port: $(FLOW_DIR)/fte_port/6_final.odb flow/scripts/write_views.tcl
+	$(foreach corner,slow typical fast,$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_routed_$(corner),VIEW_CORNER=$(corner) VIEW_SOURCE=6_final.odb VIEW_SPEF=6_final.spef) &&) true
+
+.PHONY: flow-cts-port flow-grt-port flow-route-port flow-final-port
+flow-cts-port: $(FLOW_DIR)/fte_port/4_cts.odb
+flow-grt-port: $(FLOW_DIR)/fte_port/5_1_grt.odb
+flow-route-port: $(FLOW_DIR)/fte_port/5_2_route.odb
+flow-final-port: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_port/6_final.gds

@@ -10,11 +10,20 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
 # the functional constraints, without a driving cell on the inputs
+# Routed views have a built tree, so the port budgets count from its mean
+# arrival, and they take the extracted parasitics.
 set timing_model 1
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

@@ -1,0 +1,44 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
+source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
+set ::clock_tree_built 1
+open_database 4_cts.odb
+set_dont_use $::env(PLACE_DONT_USE)
+
+# layers
+# Signals route M2 to M5 and the clock trees M4 and M5, so the partition
+# leaves M6 and above to the top.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+file delete $::hold_record
+set before [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+record_hold_buffers $before grt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_design_area
+report_stage grt_func
+save_database 5_1_grt_func.odb
+source $::env(PROJECT_DIR)/flow/scripts/report_paths.tcl

@@ -1,0 +1,37 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
+source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
+
+# shift-mode constraints on the built tree
+# In shift mode one scan clock drives all three trees, so paths between the
+# trees, which are asynchronous in functional mode, get hold checks against
+# the skew between the trees. They are repaired here in a session of their own,
+# because the shift clock replaces the functional clocks.
+read_libraries
+read_db $::env(RESULTS_DIR)/5_1_grt_func.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(PLACE_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+estimate_parasitics -global_routing
+report_stage grt_shift_before
+
+set before [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+record_hold_buffers $before grt_shift scan
+
+# The routes are not kept between sessions, so the design is routed again.
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
+estimate_parasitics -global_routing
+report_stage grt_shift
+write_guides [file join $::env(RESULTS_DIR) route.guide]
+save_database 5_1_grt.odb
