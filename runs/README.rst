@@ -3,7 +3,8 @@ Run records
 
 Each run below decided something. Timing figures are at the SS corner in func mode with scan flops,
 5% OCV and 30 ps setup uncertainty, before clock tree synthesis, so clocks are ideal and hold is
-not judged. Overflow and DRC count are blank until a run reaches global and detailed routing. Cell
+not judged. Overflow and DRC count are blank until a run reaches global and detailed routing, and the routed
+run's figures are from extracted parasitics. Cell
 area is the placed standard-cell area without taps and fill, as the flow's placement log gives it
 (design area, macros included).
 
@@ -65,6 +66,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      -
      -
      - 53,912 at 73% (partitions as macros)
+   * - `port_route_1 <port_route_1.rst>`_
+     - fte_port
+     - a452e72
+     - GDS and sign-off (FAIL)
+     - 32,488 placed, with the clock tree and hold buffers
+     - -187.3
+     - -0.563
+     - -70.3 ps at SS, -70.1 at FF; hold buffers 7.43%
+     - 0
+     - 0
+     - 4,952.93 standard cells, 61.4% utilization
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

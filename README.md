@@ -11,8 +11,9 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 ![fte_top after placement: four partitions along the PHY edge, the reorder SRAMs below them](runs/fte_top_placed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees, routing and the sign-off
-run of either level have not been made yet.
+The design is **not signed off**. Both levels are placed. The partition has been taken to GDS
+and through a first sign-off run, which failed on setup, hold, slew and clock checks (run record
+[port_route_1](runs/port_route_1.rst)); the top has no clock tree or routing yet.
 
 ## Targets and results
 
@@ -27,15 +28,15 @@ after placement with ideal clocks.
 | Cell rate at FIFO depth 3, 4, 6 | 760 | 786, 786, 786 (depth sweep) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,550 synthesized, 25,732 placed | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
-| Port clock and core clock | 1.0 GHz at SS with OCV | WNS +11.9 ps partition, +3.2 ps top (placement, ideal clocks) | not signed off |
+| Port clock and core clock | 1.0 GHz at SS with OCV | placement with ideal clocks: WNS +11.9 ps partition, +3.2 ps top; routed partition: setup -187 ps at SS, hold -70 ps | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | `signoff --early` passes |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints | `signoff --early` passes |
-| Clock insertion delay and skew | 600 ps, 100 ps | no clock tree yet | open |
-| Hold buffers | under 8% of cell area per level | no clock tree yet | open |
+| Clock insertion delay and skew | 600 ps, 100 ps | partition alone: pclk 240 to 358 ps at SS, 118 ps of skew; top not built | open |
+| Hold buffers | under 8% of cell area per level | partition 7.43% (in-domain 1.04, SRAM pins 0, boundary 1.21, scan shift 5.18); top not built | partition met, top open |
 | SLVT share | at most 35% of cells | 5.7% partition, 5.5% top | met at placement |
 | Partition utilization | 56% | 54.9% | within the 1.5-point tolerance of the floorplan check |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | not analysed | open |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% at 28.0 mW of workload power; top not analysed | partition met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | met, no margin on the first bar |
 | Coverage | 90% of lines and branches | 99.8%, 98.8% | met |
 
@@ -45,13 +46,17 @@ Closed: the specification with its derivations and reset rules (doc/), the desig
 the Python reference model and its vectors, the Murphi link and reorder models, the RTL of both
 levels, the four-state reset check and the scan shift simulation of both placed levels, the
 self-checking bench with twelve runs, its mutant and coverage bars, and the depth sweep, the constraints of both levels in both
-modes, and the flow through placement of both levels with its floorplan check.
+modes, the flow through placement of both levels with its floorplan check, and the partition's
+stages to GDS (clock tree, routing, fill), whose first run meets the hold-buffer budget (7.43%),
+the partition's IR-drop share (0.37%), DRC and LVS.
 
-Open: the link model checks a 2-bit INIT phase id where the RTL keeps a 1-bit id with an echo rule,
-which only the bench checks; clock trees, routing, GDS and the
-sign-off run of both levels; the hold-buffer, insertion-delay, skew and IR-drop targets; the top's
-size, which is three times the estimate, and the planned cell counts of the locked limits, which
-are twice the requirements' estimates (both in signoff/pending).
+Open: the partition's timing, slew and clock-slew misses after routing, its crossing list,
+unread-input list and its own mutant draw (25 of 30); a rebuild of the partition from the current
+RTL; the top's clock tree, routing, GDS and sign-off run; flat timing across the levels; the
+insertion-delay and skew targets and the top's hold-buffer and IR-drop figures; the top's size,
+which is three times the estimate, and the planned cell counts of the locked limits, which
+are twice the requirements' estimates (both in signoff/pending). Every failed item of the partition's sign-off run stands in
+signoff/pending with its figure.
 
 ## Building and testing
 
@@ -70,6 +75,8 @@ models need rumur (`apt-get install rumur`).
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make flow-place-port`, `make flow-place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make flow-check-port`, `make flow-check-top` | constraint, supply, placement and floorplan checks of a placed level |
+| `make flow-final-port`, `make flow-views-routed-port` | the partition from placement to GDS, and its routed timing views |
+| `signoff run signoff/fte_port.toml` | the partition's full sign-off run on the routed database |
 
 Build output goes to build/, which may be a link to a kept folder. A stage is redone when the
 content of its inputs changes.
