@@ -99,16 +99,17 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - Clock multiplexers only at the top's clock roots, so the partitions' trees are the same in
        both modes.
-     - Flat timing in shift mode at FF, and hold-buffer area recorded for the boundary and scan
-       shift classes
+     - Flat timing in shift mode at FF, not run yet. Hold-buffer area by class, recorded for the
+       routed partition (boundary 1.21%, scan shift 5.18%) and not yet for the top
    * - R11
      - Both replay macros have all pins on the left edge on M4 and the partition routes to M5, so
        with both in R0 the second macro's 139 pins detour round a 42 um block.
      - Moderate
      - One macro is mirrored, and both pin edges face a shared channel of about 8 um that holds
        their input registers.
-     - Placement and global route of the partition with the congestion map, and the floorplan
-       check of macro orientation
+     - Placement, global route (no overflow) and detailed route of the partition, and the
+       floorplan check of macro orientation. Nets that cross the macros still detour on M5 (the
+       partition's first routed run)
    * - P1
      - A core reset reaches the peer as a tunnel reset request on each of the four links, and the
        peer advances its epoch once per link, discarding state each time, while the resetting end
