@@ -92,7 +92,16 @@ Sign-off
 
 Passed: lock, design, bench, coverage, size, equiv, placement, macros, grid, routing, power, ir,
 drc, lvs, corners, parasitics, constrained, exceptions, sdc. Failed: slack, electrical, clocks,
-structure, crossings, gatesim, rtl, mutants and record, each listed in signoff/pending.
+structure, crossings, gatesim, rtl, mutants and record.
+
+Structure and crossings were then closed in the configuration and checked again on the same
+netlist with ``--only structure,crossings``: the 20 write-data bits above bit 11 of the register
+port, which no port register reaches, are listed as unread inputs, and the crossings are listed
+by scheme (synchronizers, resets, FIFO words and register values qualified by them). Both pass.
+One crossing is taken on its reason alone and not verified by the command: ``link_up_core`` is
+synchronized from the decode ``link_state == UP`` rather than from a register, which is safe only
+because no change of the two-bit state passes through the UP code; registering the decode in
+pclk would remove the exception. The other seven failures stand in signoff/pending.
 
 Diagnosis
 ---------

@@ -50,8 +50,8 @@ modes, the flow through placement of both levels with its floorplan check, and t
 stages to GDS (clock tree, routing, fill), whose first run meets the hold-buffer budget (7.43%),
 the partition's IR-drop share (0.37%), DRC and LVS.
 
-Open: the partition's timing, slew and clock-slew misses after routing, its crossing list,
-unread-input list and its own mutant draw (25 of 30); a rebuild of the partition from the current
+Open: the partition's timing, slew and clock-slew misses after routing and its own mutant draw
+(25 of 30); a rebuild of the partition from the current
 RTL; the top's clock tree, routing, GDS and sign-off run; flat timing across the levels; the
 insertion-delay and skew targets and the top's hold-buffer and IR-drop figures; the top's size,
 which is three times the estimate, and the planned cell counts of the locked limits, which
