@@ -17,15 +17,15 @@ and through a first sign-off run, which failed on setup, hold, slew and clock ch
 
 ## Targets and results
 
-Synthesis and placement figures come from the RTL of commit a452e72, which differs from the
-current RTL only by the phase id hold of commit 566d6b6. Bench, mutant and coverage figures come
-from commit 8c0b3d3. Each run record in [runs/](runs/README.rst) names its commit. Timing is at SS
-after placement with ideal clocks.
+Synthesis, placement and routing figures come from the RTL of commit a452e72, which differs from
+the current RTL only by the phase id hold of commit 566d6b6. Bench, mutant and coverage figures
+come from commit 8c0b3d3. Each run record in [runs/](runs/README.rst) names its commit. Timing is
+at SS.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
-| Cell rate at FIFO depth 3, 4, 6 | 760 | 786, 786, 786 (depth sweep) | met in RTL simulation |
+| Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,550 synthesized, 25,732 placed | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
 | Port clock and core clock | 1.0 GHz at SS with OCV | placement with ideal clocks: WNS +11.9 ps partition, +3.2 ps top; routed partition: setup -187 ps at SS, hold -70 ps | open |
@@ -45,8 +45,8 @@ after placement with ideal clocks.
 Closed: the specification with its derivations and reset rules (doc/), the design review table,
 the Python reference model and its vectors, the Murphi link and reorder models, the RTL of both
 levels, the four-state reset check and the scan shift simulation of both placed levels, the
-self-checking bench with twelve runs, its mutant and coverage bars, and the depth sweep, the constraints of both levels in both
-modes, the flow through placement of both levels with its floorplan check, and the partition's
+self-checking bench with twelve runs, its mutant and coverage bars and the depth sweep, the
+constraints of both levels in both modes, the flow through placement of both levels with its floorplan check, and the partition's
 stages to GDS (clock tree, routing, fill), whose first run meets the hold-buffer budget (7.43%),
 the partition's IR-drop share (0.37%), DRC and LVS.
 
