@@ -384,9 +384,21 @@ module fte_port
     .link_up               (link_up)
   );
 
+  // The state decode is registered in pclk, so that the synchronizer's
+  // first stage samples a flop and never a decode of two state bits.
+  logic link_up_pclk;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      link_up_pclk <= 1'b0;
+    end else begin
+      link_up_pclk <= link_up;
+    end
+  end
+
   sync_2ff u_link_up_sync (
     .clk (core_clk),
-    .d   (link_up),
+    .d   (link_up_pclk),
     .q   (link_up_core)
   );
 

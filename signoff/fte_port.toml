@@ -94,12 +94,6 @@ scheme = "qualified"
 from = ["u_csr.request_read", "u_csr.read_hold", "u_csr.request_replay_timeout", "u_csr.request_link_enable", "u_csr.request_clear", "u_csr.request_addr"]
 reason = "register values and counter reads, held stable while the request or acknowledge toggle that qualifies them crosses"
 
-[[crossing]]
-scheme = "other"
-from = ["u_link.link_state"]
-to = ["u_link_up_sync.stage1"]
-reason = "the decode link_state == UP feeds the synchronizer; no change of the two-bit state passes through the UP code on the way, so the decode cannot glitch high"
-
 [[allow]]
 what = "unread_input"
 names = ["csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
