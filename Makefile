@@ -8,8 +8,10 @@ THREADS ?= 8
 CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
 
 include flow/Makefile
+include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top x-check scan-shift
+.PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top x-check scan-shift \
+	scan-shift-final layouts signoff
 
 all: ci
 
@@ -42,6 +44,25 @@ x-check:
 # a pattern through every scan chain of both placed levels
 scan-shift: build/flow/fte_port/3_place.odb build/flow/fte_top/3_place.odb
 	bash scripts/scan_shift.sh
+
+# the same on both routed levels
+scan-shift-final: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_top/6_final.odb
+	PORT_DATABASE=$(FLOW_DIR)/fte_port/6_final.odb TOP_DATABASE=$(FLOW_DIR)/fte_top/6_final.odb bash scripts/scan_shift.sh
+
+# both levels to GDS, with the partition's routed views
+layouts: flow-final-port flow-views-routed-port flow-final-top
+
+# The sign-off command on each level, then the project's own checks. Every
+# step runs whatever the one before it gave; a miss listed in signoff/pending
+# leaves the command's verdict OPEN, which passes here.
+signoff: layouts
+	@failed=0; \
+	signoff run signoff/fte_port.toml --out build/signoff/fte_port || failed=1; \
+	signoff run signoff/fte_top.toml --out build/signoff/fte_top || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory x-check || failed=1; \
+	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
+	exit $$failed
 
 # constraints and taps before routing
 EARLY_PORT_DB ?= 3_place.odb

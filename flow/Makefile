@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
-FLOW_THREADS ?= 4
+PORT_CTS_VIEWS := $(FLOW_DIR)/fte_port/cts_views
+FLOW_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS, so the list goes on make's command line.
 # DFFHQx4 has no scan twin, and the scan swap maps only DFFHQN.
@@ -39,7 +40,7 @@ $(FLOW_DIR)/fte_port/2_3_pdn.odb: $(FLOW_DIR)/fte_port/2_2_scan_swap.odb flow/sc
 
 # top
 $(FLOW_DIR)/fte_top/2_1_floorplan.odb: $(FLOW_DIR)/fte_top/1_2_yosys.v flow/scripts/floorplan_top.tcl flow/fte_top/pins.tcl $(FLOW_SCRIPTS) \
-		$(FLOW_DIR)/fte_port/fte_port.lef $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
+		$(PORT_CTS_VIEWS)/fte_port.lef $(PORT_CTS_VIEWS)/fte_port_slow.lib $(PORT_CTS_VIEWS)/fte_port_fast.lib
 	$(call stage,fte_top,flow/scripts/floorplan_top.tcl,floorplan_top)
 
 $(FLOW_DIR)/fte_top/2_3_pdn.odb: $(FLOW_DIR)/fte_top/2_2_scan_swap.odb flow/scripts/pdn_top.tcl
@@ -61,22 +62,23 @@ $(FLOW_DIR)/%/3_3_place_gp.odb: $(FLOW_DIR)/%/3_2_scan_stitch.odb flow/scripts/p
 $(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl
 	$(call stage,$*,flow/scripts/place.tcl,place)
 
-# partition views for the top, one corner in each session
-$(FLOW_DIR)/fte_port/fte_port_%.lib: $(FLOW_DIR)/fte_port/3_place.odb flow/scripts/write_views.tcl
-	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_$*,VIEW_CORNER=$* VIEW_SOURCE=3_place.odb)
+# partition views for the top's own stages, from the partition's clock tree
+# stage, one corner in each session, so that the top can be built while the
+# partition routes; the top's sign-off reads the routed views
+$(PORT_CTS_VIEWS)/fte_port_%.lib: $(FLOW_DIR)/fte_port/4_cts.odb flow/scripts/write_views.tcl
+	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_cts_$*,VIEW_CORNER=$* VIEW_SOURCE=4_cts.odb VIEW_DIR=$(abspath $(PORT_CTS_VIEWS)))
 
-$(FLOW_DIR)/fte_port/fte_port.lef: $(FLOW_DIR)/fte_port/fte_port_slow.lib
+$(PORT_CTS_VIEWS)/fte_port.lef: $(PORT_CTS_VIEWS)/fte_port_slow.lib ;
 
 # constraint, supply and placement checks in every mode, then the floorplan check
 CHECK_DB ?= 3_place.odb
 check = $(foreach mode,func shift flow,$(call stage,$(1),flow/scripts/check_constraints.tcl,check_constraints_$(mode),CHECK_DB=$(CHECK_DB) CHECK_MODE=$(mode)) &&) \
 	$(call stage,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_DB=$(CHECK_DB))
 
-.PHONY: flow-synth-port flow-floorplan-port flow-place-port flow-views-port flow-check-port
+.PHONY: flow-synth-port flow-floorplan-port flow-place-port flow-check-port
 flow-synth-port: $(FLOW_DIR)/fte_port/1_2_yosys.v
 flow-floorplan-port: $(FLOW_DIR)/fte_port/2_3_pdn.odb
 flow-place-port: $(FLOW_DIR)/fte_port/3_place.odb
-flow-views-port: $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_typical.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
 flow-check-port: $(FLOW_DIR)/fte_port/$(CHECK_DB)
 	$(call check,fte_port)
 
@@ -92,47 +94,72 @@ flow-check-top: $(FLOW_DIR)/fte_top/$(CHECK_DB)
 flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
 	$(MAKE) -f flow/Makefile flow-check-port CHECK_DB=3_3_place_gp.odb
 
-# partition from placement to GDS
+# from placement to GDS, both levels
 # Eight threads are pinned here, whatever FLOW_THREADS says, so that the
 # routed results do not depend on the caller.
-PORT_THREADS := 8
-PORT_CTS := NUM_CORES=$(PORT_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
-	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_ROOT_BUF=BUFx16f_ASAP7_75t_L REPLAY_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
-	CTS_BUF_DISTANCE=20 \
-	SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
-PORT_ROUTE := $(PORT_CTS) ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+ROUTE_THREADS := 8
+CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
+	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_ROOT_BUF=BUFx16f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_BUFFER_DELAY=20 \
+	CTS_CLUSTER_DIAMETER=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
+# The partition's clock trees stay on M4 and M5, under the top's layers, with
+# a buffer every 20 um, since a tree net that crosses a replay macro detours
+# round its ends. The top's trees use M5 to M7 and span 540 um, where
+# buffers every 20 um gave 730 ps of insertion delay at SS. The partition's
+# macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
+# flow/scripts/cts.tcl's terms.
+ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 
-$(FLOW_DIR)/fte_port/4_1_cts.odb: $(FLOW_DIR)/fte_port/3_place.odb flow/scripts/cts_port.tcl flow/scripts/report_stage.tcl
-	$(call stage,fte_port,flow/scripts/cts_port.tcl,cts_port,$(PORT_CTS))
+$(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
+	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))
 
-$(FLOW_DIR)/fte_port/4_cts.odb: $(FLOW_DIR)/fte_port/4_1_cts.odb flow/scripts/cts_repair_port.tcl
-	$(call stage,fte_port,flow/scripts/cts_repair_port.tcl,cts_repair_port,$(PORT_CTS))
+$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
+	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
-$(FLOW_DIR)/fte_port/5_1_grt_func.odb: $(FLOW_DIR)/fte_port/4_cts.odb flow/scripts/global_route_port.tcl \
-		flow/scripts/hold_buffers.tcl
-	$(call stage,fte_port,flow/scripts/global_route_port.tcl,global_route_port,$(PORT_ROUTE))
+$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl
+	$(call stage,$*,flow/scripts/global_route.tcl,global_route,$(ROUTE_$*))
 
-$(FLOW_DIR)/fte_port/5_1_grt.odb: $(FLOW_DIR)/fte_port/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
-	$(call stage,fte_port,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(PORT_ROUTE))
+$(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
+	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))
 
-$(FLOW_DIR)/fte_port/5_2_route.odb: $(FLOW_DIR)/fte_port/5_1_grt.odb flow/scripts/detail_route_port.tcl
-	$(call stage,fte_port,flow/scripts/detail_route_port.tcl,detail_route_port,$(PORT_ROUTE))
+$(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*))
 
-$(FLOW_DIR)/fte_port/6_final.odb: $(FLOW_DIR)/fte_port/5_2_route.odb flow/scripts/final_port.tcl
-	$(call stage,fte_port,flow/scripts/final_port.tcl,final_port,$(PORT_ROUTE))
+# repair on extracted parasitics, functional mode then shift mode
+# The top's repair reads the partition's routed views, which sign-off reads.
+ECO_fte_top := PORT_VIEWS=$(abspath $(FLOW_DIR))/fte_port
+$(FLOW_DIR)/fte_top/5_3_eco_func.odb $(FLOW_DIR)/fte_top/5_4_eco.odb: \
+	$(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
 
-$(FLOW_DIR)/fte_port/6_final.def $(FLOW_DIR)/fte_port/6_final.v: $(FLOW_DIR)/fte_port/6_final.odb
+$(FLOW_DIR)/%/5_3_eco_func.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/eco.tcl
+	$(call stage,$*,flow/scripts/eco.tcl,eco_func,$(ROUTE_$*) $(ECO_$*) ECO_MODE=func ECO_SOURCE=5_2_route.odb ECO_RESULT=5_3_eco_func.odb)
 
-$(FLOW_DIR)/fte_port/6_final.gds: $(FLOW_DIR)/fte_port/6_final.def
-	$(call orfs,fte_port) do-gds
+$(FLOW_DIR)/%/5_4_eco.odb: $(FLOW_DIR)/%/5_3_eco_func.odb flow/scripts/eco.tcl
+	$(call stage,$*,flow/scripts/eco.tcl,eco_shift,$(ROUTE_$*) $(ECO_$*) ECO_MODE=shift ECO_SOURCE=5_3_eco_func.odb ECO_RESULT=5_4_eco.odb)
 
-# routed views for the top, one corner in each session; they replace the placed ones
+$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/5_4_eco.odb flow/scripts/final.tcl
+	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*))
+
+$(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v: $(FLOW_DIR)/%/6_final.odb ;
+
+$(FLOW_DIR)/%/6_final.gds: $(FLOW_DIR)/%/6_final.def
+	$(call orfs,$*) do-gds
+
+# routed views of the partition for the top's sign-off, one corner in each session
+$(FLOW_DIR)/fte_port/fte_port_%.lib: $(FLOW_DIR)/fte_port/6_final.odb flow/scripts/write_views.tcl
+	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_routed_$*,VIEW_CORNER=$* VIEW_SOURCE=6_final.odb VIEW_SPEF=6_final.spef VIEW_DIR=$(abspath $(FLOW_DIR))/fte_port)
+
+$(FLOW_DIR)/fte_port/fte_port.lef: $(FLOW_DIR)/fte_port/fte_port_slow.lib ;
+
 .PHONY: flow-views-routed-port
-flow-views-routed-port: $(FLOW_DIR)/fte_port/6_final.odb flow/scripts/write_views.tcl
-	$(foreach corner,slow typical fast,$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_routed_$(corner),VIEW_CORNER=$(corner) VIEW_SOURCE=6_final.odb VIEW_SPEF=6_final.spef) &&) true
+flow-views-routed-port: $(foreach corner,slow typical fast,$(FLOW_DIR)/fte_port/fte_port_$(corner).lib)
 
-.PHONY: flow-cts-port flow-grt-port flow-route-port flow-final-port
+.PHONY: flow-cts-port flow-grt-port flow-route-port flow-final-port flow-cts-top flow-grt-top flow-route-top flow-final-top
 flow-cts-port: $(FLOW_DIR)/fte_port/4_cts.odb
 flow-grt-port: $(FLOW_DIR)/fte_port/5_1_grt.odb
-flow-route-port: $(FLOW_DIR)/fte_port/5_2_route.odb
+flow-route-port: $(FLOW_DIR)/fte_port/5_4_eco.odb
 flow-final-port: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_port/6_final.gds
+flow-cts-top: $(FLOW_DIR)/fte_top/4_cts.odb
+flow-grt-top: $(FLOW_DIR)/fte_top/5_1_grt.odb
+flow-route-top: $(FLOW_DIR)/fte_top/5_4_eco.odb
+flow-final-top: $(FLOW_DIR)/fte_top/6_final.odb $(FLOW_DIR)/fte_top/6_final.gds

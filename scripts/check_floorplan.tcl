@@ -21,10 +21,13 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 puts [format "%s: die %.3f x %.3f um" $level $die_width $die_height]
 
+# fill and decaps take no part, so a routed database reads like a placed one
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+  if {[$master isBlock]} {
     lappend macros $inst
   } else {
     lappend cells $inst

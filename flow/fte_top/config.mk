@@ -14,7 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = fte_port
 
 # reorder buffer macros and the partition's views
-export PORT_VIEWS = $(FLOW_DIR)/fte_port
+export PORT_VIEWS = $(FLOW_DIR)/fte_port/cts_views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS)/fte_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -49,3 +49,15 @@ export SCAN_CHAINS = core_clk reg_clk
 # placement
 export PLACE_DENSITY = 0.55
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*
+
+# clock tree: the partitions' clock pins that hang on the top's trees, and
+# those that a root multiplexer drives alone
+export BLOCK_MASTER = fte_port
+export BLOCK_CLOCK_PINS = core_clk reg_clk
+export BLOCK_BUFFERED_PINS = pclk
+export BLOCK_VIEW = $(PORT_VIEWS)/fte_port_slow.lib
+
+# layout of the hardened partition for the merge; the reorder macros have no
+# layout in the kit
+export ADDITIONAL_GDS = $(FLOW_DIR)/fte_port/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

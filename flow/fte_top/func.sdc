@@ -87,6 +87,19 @@ set bit_first_stages [get_pins *_sync*.stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -to $bit_first_stages
 set_false_path -hold -to $bit_first_stages
 
+# register values
+# The configuration words and the request's select and clear bits cross from
+# reg_clk into core_clk, and the response word back, each held stable while the
+# toggle or request that qualifies it passes a synchronizer. The bound keeps
+# each within the handshake's two capture cycles, and hold has no meaning
+# between asynchronous clocks.
+set reg_values [get_cells {u_top_csr.config_ctrl* u_top_csr.config_timeout* u_top_csr.core_select* u_top_csr.core_clear*}]
+set_max_delay 1000 -ignore_clock_latency -from $reg_values -to [get_clocks core_clk]
+set_false_path -hold -from $reg_values -to [get_clocks core_clk]
+set core_values [get_cells u_top_csr.core_resp*]
+set_max_delay 1000 -ignore_clock_latency -from $core_values -to [get_clocks reg_clk]
+set_false_path -hold -from $core_values -to [get_clocks reg_clk]
+
 # reset inputs
 # Each reset pin may change at any time. rst_core_n and rst_reg_n reach only
 # the top's sync_reset, and each rst_pclkN_n only the partition's, so they are

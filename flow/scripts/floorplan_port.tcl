@@ -42,8 +42,10 @@ source $::env(MAKE_TRACKS)
 # replay macros
 # Both macros have their pins on the left edge. The first is mirrored so that
 # the pin edges face each other across the channel that holds their input
-# registers. The pair sits in the middle of the left half, where the transmit
-# logic feeds it from above and below.
+# registers. The pair stands against the core's left edge, where the transmit
+# logic feeds it from above and below: with a strip of logic left of the pair,
+# as in the first routed run, nets and clock leaves with loads on both sides
+# detoured round the macros' ends.
 set replay [instances_of fakeram_256x64]
 if {[llength $replay] != 2} {
   error "expected two fakeram_256x64 instances, found [llength $replay]"
@@ -52,7 +54,7 @@ set macro_width [microns [[[lindex $replay 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $replay 0] getMaster] getHeight]]
 set channel $::env(REPLAY_CHANNEL)
 set pair_width [expr {2 * $macro_width + $channel}]
-set left_x [snap [expr {$die_width / 4 - $pair_width / 2}] 0.054]
+set left_x [expr {ceil($margin / 0.054 - 1e-6) * 0.054}]
 set right_x [expr {ceil(($left_x + $macro_width + $channel) / 0.054 - 1e-6) * 0.054}]
 # macro pins sit at 0.06 um plus multiples of 0.288 um, so y on a 0.048 um
 # step puts them on M4 tracks; 2.16 um keeps the rows aligned too
@@ -82,6 +84,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+
+# The channel between the pair takes no logic: a soft keep-out over it keeps
+# the placer out and leaves room for repair buffers, so the macros' input
+# registers sit at its two ends. Logic placed there in the first routed run
+# drove loads on the far side of a macro round the macro's ends, with up to
+# 0.9 ns of slew. An exclusive fence for the input registers made the global
+# placer diverge (GPL-0304, the macros counted inside the fence), and moving
+# them into the channel after placement left global route with overflow at
+# the channel's ends, where their data, scan and clock nets met the macros'
+# own pins.
+set left_box [[lindex $replay 0] getBBox]
+set right_box [[lindex $replay 1] getBBox]
+set channel_blockage [odb::dbBlockage_create $block [expr {[$left_box xMax] + $halo}] \
+  [expr {[$left_box yMin] - $halo}] [expr {[$right_box xMin] - $halo}] [expr {[$left_box yMax] + $halo}]]
+$channel_blockage setSoft
 
 report_design_area
 save_database 2_1_floorplan.odb

@@ -10,12 +10,10 @@ foreach file $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
 # the functional constraints, without a driving cell on the inputs
-# Routed views have a built tree, so the port budgets count from its mean
-# arrival, and they take the extracted parasitics.
+# Views after the clock tree count the port budgets from its mean arrival,
+# and routed views take the extracted parasitics.
 set timing_model 1
-if {[info exists ::env(VIEW_SPEF)]} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -25,8 +23,9 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
+file mkdir $::env(VIEW_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

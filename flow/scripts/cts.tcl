@@ -1,0 +1,317 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
+open_database 3_place.odb
+set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+
+# SRAM clocks off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# arrives far from their input registers. They are hung on the register tree
+# once it is built. A hardened partition stays on the macro tree, which
+# allows for the insertion delay that its timing view gives.
+#   SRAM_MASTER  the SRAM cell of the level
+set ::sram_clock_pins {clk wclk rclk}
+set srams [instances_of $::env(SRAM_MASTER)]
+if {![llength $srams]} {
+  error "no instance of $::env(SRAM_MASTER)"
+}
+foreach macro $srams {
+  foreach pin_name $::sram_clock_pins {
+    set iterm [$macro findITerm $pin_name]
+    if {$iterm ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+}
+
+# partition clocks off the tree
+# The builder balances a hardened block's clock pin against the registers
+# with delay buffers on the register tree: at the top it put 60 of them at
+# the root and the registers reached 630 ps at SS. The partitions' clock pins
+# are hung on the built tree instead, each its own internal latency ahead of
+# the top registers that launch into it.
+#   BLOCK_MASTER       the hardened partition, at the top only
+#   BLOCK_CLOCK_PINS   its clock pins that the top's trees drive
+#   BLOCK_VIEW         its slow timing view, for the internal latency
+set blocks {}
+if {[info exists ::env(BLOCK_MASTER)]} {
+  set blocks [instances_of $::env(BLOCK_MASTER)]
+  foreach block_inst $blocks {
+    foreach pin_name $::env(BLOCK_CLOCK_PINS) {
+      [$block_inst findITerm $pin_name] disconnect
+    }
+  }
+}
+
+# clock tree
+# The macros block M1 to M4, so a tree net that crosses them horizontally
+# detours round their ends. With the stock buffer spacing such nets gave
+# 200 ps of skew at global route that the placement estimate did not show.
+# Buffers every 20 um keep each detour short, and leaf clusters of at most
+# 20 um across keep a leaf from spanning a macro: in the first routed run,
+# leaves of 50 um reached 228 ps of slew at their clock pins.
+# The builder puts clock gates on the macro tree, with the hardened blocks,
+# where it clusters sinks four at a time over up to 250 um. At the top, with
+# 146 gates, that tree was eight levels deep and reached the partitions at
+# 525 ps, so there macro clusters get the register tree's size and a short
+# reach.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# clock arrival at a pin, midway between early and late, slow corner, in ps
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $arrivals {
+    return [expr {[dict get $corners slow] * 1e12}]
+  }
+  return 0.0
+}
+
+# SRAM clocks onto the register tree
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the tree
+# net whose arrival is nearest to 50 ps ahead of the mean of the registers
+# that launch into the SRAM's inputs, so that the clock and not hold buffers
+# gives most of the SRAMs' 50 ps input hold. The buffer keeps the macro pin's
+# load off the tree.
+set sram_lead 50.0
+
+# the registers behind a macro's inputs, through at most a few gates
+proc launching_registers {macro} {
+  set found [dict create]
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $::sram_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net depth
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict set found [$inst getName] $inst
+    } elseif {$depth < 6} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [list [$iterm getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set hookups {}
+foreach macro $srams {
+  set registers [launching_registers $macro]
+  if {![llength $registers]} {
+    error "no register launches into [$macro getName]"
+  }
+  set leaves [dict create]
+  set arrivals {}
+  foreach register $registers {
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    lappend arrivals [slow_arrival "[$register getName]/CLK"]
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_lead}]
+
+  # Each net from the leaf that clocks most of them up to the root is a
+  # candidate, judged by its driver's arrival plus the buffer's own delay.
+  # The netlist stays unchanged until every SRAM has its net, so that the
+  # timer runs once.
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set net [$block findNet $leaf]
+  set best $net
+  set best_error inf
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    set arrival [slow_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+    set error [expr {abs($arrival + $::env(SRAM_CLOCK_BUFFER_DELAY) - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set input [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]
+    set input_pin [$driver_inst findITerm $input]
+    if {$input_pin eq "NULL"} break
+    set net [$input_pin getNet]
+    if {$net eq "NULL"} break
+  }
+  lappend hookups [list $macro $best $target [llength $arrivals]]
+}
+
+foreach hookup $hookups {
+  lassign $hookup macro best target count
+  foreach pin_name $::sram_clock_pins {
+    set clock_pin [$macro findITerm $pin_name]
+    if {$clock_pin eq "NULL"} continue
+    set name [string map {. _} [$macro getName]]_$pin_name
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    $buffered setSigType CLOCK
+    $clock_pin connect $buffered
+    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm A] connect $best
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s: clock from %s, target %.1f ps, %d launching registers" \
+      [$macro getName] $pin_name [$best getName] $target $count]
+  }
+}
+
+# the internal latency of a block clock pin, in ps: the middle of the view's
+# min_clock_tree_path and max_clock_tree_path at the slow corner
+proc internal_latency {view pin_name} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "$view has no pin $pin_name"
+  }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\[^v\]*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp -start $start $pattern $text -> value]} {
+      error "$view has no $kind for $pin_name"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# the clock that a register pin takes, at the slow corner
+proc clock_of {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    return $clock
+  }
+  return ""
+}
+
+# Each block clock pin joins the tree net, from the leaf that clocks most of
+# its launching registers up to the root, whose driver arrives nearest the
+# target; the long wire to the pin is buffered by repair_clock_nets.
+set block_hookups {}
+foreach block_inst $blocks {
+  set registers [launching_registers $block_inst]
+  foreach pin_name $::env(BLOCK_CLOCK_PINS) {
+    set leaves [dict create]
+    set arrivals {}
+    foreach register $registers {
+      if {[clock_of "[$register getName]/CLK"] ne $pin_name} continue
+      dict incr leaves [[[$register findITerm CLK] getNet] getName]
+      lappend arrivals [slow_arrival "[$register getName]/CLK"]
+    }
+    if {![llength $arrivals]} {
+      error "no $pin_name register launches into [$block_inst getName]"
+    }
+    set lead [internal_latency $::env(BLOCK_VIEW) $pin_name]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $lead}]
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set net [$block findNet $leaf]
+    set best $net
+    set best_error inf
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      set gate [string match ICG* [[$driver_inst getMaster] getName]]
+      set error [expr {abs([slow_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"] - $target)}]
+      # a gated net is never a block's clock
+      if {$gate} {
+        set best NULL
+        set best_error inf
+      } elseif {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+      set input [expr {$gate ? "CLK" : "A"}]
+      set input_pin [$driver_inst findITerm $input]
+      if {$input_pin eq "NULL"} break
+      set net [$input_pin getNet]
+      if {$net eq "NULL"} break
+    }
+    if {$best eq "NULL"} {
+      error "no ungated net found for [$block_inst getName]/$pin_name"
+    }
+    lappend block_hookups [list $block_inst $pin_name $best $target $lead [llength $arrivals]]
+  }
+}
+foreach hookup $block_hookups {
+  lassign $hookup block_inst pin_name best target lead count
+  [$block_inst findITerm $pin_name] connect $best
+  puts [format "%s/%s: clock from %s, target %.1f ps (internal latency %.1f ps), %d launching registers" \
+    [$block_inst getName] $pin_name [$best getName] $target $lead $count]
+}
+
+# A clock that reaches a block alone, straight from its root multiplexer, gets
+# one strong buffer at the pin: the multiplexer cell gave the partitions' pclk
+# pins 190 ps of slew.
+#   BLOCK_BUFFERED_PINS  those clock pins of the block
+foreach block_inst $blocks {
+  foreach pin_name $::env(BLOCK_BUFFERED_PINS) {
+    set clock_pin [$block_inst findITerm $pin_name]
+    set net [$clock_pin getNet]
+    set name [string map {. _} [$block_inst getName]]_$pin_name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    $buffered setSigType CLOCK
+    $clock_pin connect $buffered
+    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm A] connect $net
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 4.32]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+if {[llength $blocks]} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
+# legalize the tree
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+foreach macro $srams {
+  set arrivals [lmap register [launching_registers $macro] {slow_arrival "[$register getName]/CLK"}]
+  foreach pin_name $::sram_clock_pins {
+    if {[$macro findITerm $pin_name] eq "NULL"} continue
+    puts [format "%s/%s at slow %.1f ps, its launching registers %.1f ps" [$macro getName] $pin_name \
+      [slow_arrival "[$macro getName]/$pin_name"] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  }
+}
+
+foreach block_inst $blocks {
+  foreach pin_name $::env(BLOCK_CLOCK_PINS) {
+    puts [format "%s/%s at slow %.1f ps" [$block_inst getName] $pin_name [slow_arrival "[$block_inst getName]/$pin_name"]]
+  }
+}
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_tree
+
+save_database 4_1_cts.odb
+source $::env(PROJECT_DIR)/flow/scripts/report_paths.tcl
