@@ -91,6 +91,7 @@ module fte_peer
   int ahead_head_percent = 0;
   int head_pair_only = -1;
   int hdr_delay = 0;
+  bit heads_in_tails = 0;
   int replay_bound = 0;
   int lose_cells [PAIRS];
   int refresh_interval = 24;
@@ -646,7 +647,14 @@ module fte_peer
     end
     nak_pending[k] = 0;
     ack_pending[k] = 0;
-    offer_head(head_valid, head_pair, head_value);
+    // heads can be carried by TAIL beats alone, which then leave in place of HDR beats
+    if (heads_in_tails && beat_kind(beat) != KIND_TAIL) begin
+      head_valid = 0;
+      head_pair = '0;
+      head_value = '0;
+    end else begin
+      offer_head(head_valid, head_pair, head_value);
+    end
     idle_timer[k] = 0;
     return fill_piggyback(beat, ack_valid, nak, rx_expected[k] - 12'd1, head_valid, head_pair, head_value);
   endfunction
@@ -756,6 +764,18 @@ module fte_peer
       load_cell_unit(k, entry, tx_next[k]);
       tx_next[k] = tx_next[k] + 12'd1;
       cells_sent[k]++;
+      return;
+    end
+
+    if (heads_in_tails) begin
+      if (ack_pending[k] || nak_pending[k] || idle_timer[k] >= 8) begin
+        beat[127:124] = KIND_TAIL;
+        beat[123:122] = epoch;
+        beat[109:106] = 4'(tail_refresh_pair);
+        beat[105:94] = next_seq[tail_refresh_pair];
+        tail_refresh_pair = (tail_refresh_pair + 1) % PAIRS;
+        load_single_unit(k, beat);
+      end
       return;
     end
 

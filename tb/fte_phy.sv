@@ -30,6 +30,8 @@ module fte_phy
   int drop_unit_per_10k [2] = '{0, 0};
   int corrupt_cells_only [2] = '{0, 0};
   int corrupt_next_cells [2] = '{0, 0};
+  int corrupt_next_singles [2] = '{0, 0};
+  int corrupt_replayed [2] = '{-1, -1};
   int blackout [2] = '{0, 0};
   int head_pair [2] = '{-1, -1};
   int head_percent [2] = '{0, 0};
@@ -41,6 +43,7 @@ module fte_phy
   int beats [2] = '{0, 0};
   int corrupted_units [2] = '{0, 0};
   int corrupted_cells [2] = '{0, 0};
+  int corrupted_singles [2] = '{0, 0};
   int dropped_beats [2] = '{0, 0};
   int corrupted_heads [2] = '{0, 0};
   int corrupted_tails [2] = '{0, 0};
@@ -60,6 +63,8 @@ module fte_phy
   bit           unit_is_cell [2] = '{0, 0};
   int           corrupt_target [2] = '{0, 0};
   bit           holding [2] = '{0, 0};
+  logic [11:0]  newest_seq [2] = '{12'hfff, 12'hfff};
+  bit           replayed [2] = '{0, 0};
   logic [129:0] held [2][$];
 
   initial begin
@@ -112,7 +117,20 @@ module fte_phy
       end
       corrupting_unit[d] = 0;
       corrupt_target[d] = 0;
-      if (unit_is_cell[d] && corrupt_next_cells[d] > 0) begin
+      // a cell that does not follow the newest link sequence is a replayed one
+      replayed[d] = 0;
+      if (unit_is_cell[d]) begin
+        replayed[d] = beat[121:110] != newest_seq[d] + 12'd1;
+        if (!replayed[d])
+          newest_seq[d] = beat[121:110];
+      end
+      if (unit_is_cell[d] && replayed[d] && corrupt_replayed[d] == 0) begin
+        corrupt_replayed[d] = -1;
+        corrupting_unit[d] = 1;
+        corrupt_target[d] = 1 + int'($urandom_range(3));
+      end else if (unit_is_cell[d] && replayed[d] && corrupt_replayed[d] > 0) begin
+        corrupt_replayed[d]--;
+      end else if (unit_is_cell[d] && corrupt_next_cells[d] > 0) begin
         corrupt_next_cells[d]--;
         corrupting_unit[d] = 1;
         corrupt_target[d] = 1 + int'($urandom_range(3));
@@ -131,6 +149,14 @@ module fte_phy
         bit_index = 23 + int'($urandom_range(11));
         beat[bit_index] = !beat[bit_index];
         corrupted_heads[d]++;
+      end
+      // one bit of the CRC-16 field, so the unit fails whatever its other bits are
+      if (!dropping_unit[d] && !corrupting_unit[d] && corrupt_next_singles[d] > 0 &&
+          (beat_kind(beat) == KIND_HDR || beat_kind(beat) == KIND_TAIL)) begin
+        corrupt_next_singles[d]--;
+        corrupted_singles[d]++;
+        bit_index = 7 + int'($urandom_range(15));
+        beat[bit_index] = !beat[bit_index];
       end
       if (!dropping_unit[d] && corrupt_tails[d] != 0 && beat_kind(beat) == KIND_TAIL) begin
         bit_index = 94 + int'($urandom_range(11));

@@ -160,7 +160,7 @@ module fte_tb;
     .pipe0_tx_data(dut_tx_data[0]),
     .pipe0_tx_valid(dut_tx_valid[0]),
     .pipe0_tx_start(dut_tx_start[0]),
-    .pipe0_tx_ready(dut_tx_ready[0]),
+    .pipe0_tx_ready(dut_tx_ready[0] || scan_phase),
     .pipe0_rx_data(dut_rx_data[0]),
     .pipe0_rx_valid(dut_rx_valid[0] && !scan_phase),
     .pipe0_rx_start(dut_rx_start[0]),
@@ -168,7 +168,7 @@ module fte_tb;
     .pipe1_tx_data(dut_tx_data[1]),
     .pipe1_tx_valid(dut_tx_valid[1]),
     .pipe1_tx_start(dut_tx_start[1]),
-    .pipe1_tx_ready(dut_tx_ready[1]),
+    .pipe1_tx_ready(dut_tx_ready[1] || scan_phase),
     .pipe1_rx_data(dut_rx_data[1]),
     .pipe1_rx_valid(dut_rx_valid[1] && !scan_phase),
     .pipe1_rx_start(dut_rx_start[1]),
@@ -176,7 +176,7 @@ module fte_tb;
     .pipe2_tx_data(dut_tx_data[2]),
     .pipe2_tx_valid(dut_tx_valid[2]),
     .pipe2_tx_start(dut_tx_start[2]),
-    .pipe2_tx_ready(dut_tx_ready[2]),
+    .pipe2_tx_ready(dut_tx_ready[2] || scan_phase),
     .pipe2_rx_data(dut_rx_data[2]),
     .pipe2_rx_valid(dut_rx_valid[2] && !scan_phase),
     .pipe2_rx_start(dut_rx_start[2]),
@@ -184,7 +184,7 @@ module fte_tb;
     .pipe3_tx_data(dut_tx_data[3]),
     .pipe3_tx_valid(dut_tx_valid[3]),
     .pipe3_tx_start(dut_tx_start[3]),
-    .pipe3_tx_ready(dut_tx_ready[3]),
+    .pipe3_tx_ready(dut_tx_ready[3] || scan_phase),
     .pipe3_rx_data(dut_rx_data[3]),
     .pipe3_rx_valid(dut_rx_valid[3] && !scan_phase),
     .pipe3_rx_start(dut_rx_start[3]),
@@ -460,6 +460,12 @@ module fte_tb;
   logic [511:0] cell_data [PORTS];
   int           bad_headers [PORTS];
   int           scan_headers [PORTS];
+  bit           unit_unknown [PORTS];
+  logic [11:0]  last_link_seq [PORTS];
+  bit           replay_seen [PORTS];
+  bit           tail_watch [PORTS];
+  int           tail_watch_count [PORTS];
+  logic [15:0]  tail_watch_pairs [PORTS];
 
   initial begin
     for (int k = 0; k < PORTS; k++) begin
@@ -468,20 +474,31 @@ module fte_tb;
       tail_cycle[k] = -100;
       cell_beats[k] = 0;
       bad_headers[k] = 0;
+      unit_unknown[k] = 0;
+      tail_watch[k] = 0;
+      last_link_seq[k] = '0;
+      replay_seen[k] = 0;
     end
   end
 
   function automatic void format_monitor(int k);
     logic [127:0] beat;
     tx_cycle[k]++;
-    // the dut's own cycles on scan_clk are not counted here
-    if (scan_phase)
+    // the dut's own cycles on scan_clk are not counted here, nor is a unit it began on them
+    if (scan_phase) begin
       tail_cycle[k] = tx_cycle[k] - 100;
+      unit_unknown[k] = 1;
+    end
     if (!csr_armed || dut_tx_valid[k] !== 1'b1)
       return;
     beat = dut_tx_data[k];
     if (dut_tx_start[k]) begin
+      // only a link-down event, after which an INIT comes first, may end a cell early
+      if (cell_beats[k] > 0 && beat_kind(beat) != KIND_INIT)
+        fail($sformatf("port %0d cut cell %0d short after %0d data beats with a unit of type %0d", k,
+                       cell_header[k][121:110], 4 - cell_beats[k], beat_kind(beat)));
       cell_beats[k] = 0;
+      unit_unknown[k] = 0;
       if (!beat_crc16_ok(beat) || beat[6:0] != 0) begin
         bad_headers[k]++;
         if (bad_headers[k] < 4)
@@ -493,16 +510,25 @@ module fte_tb;
         if (tx_cycle[k] - tail_cycle[k] < 8)
           fail($sformatf("port %0d sent TAIL beats %0d cycles apart", k, tx_cycle[k] - tail_cycle[k]));
         tail_cycle[k] = tx_cycle[k];
+        if (tail_watch[k] && tail_watch_count[k] < PAIRS) begin
+          tail_watch_pairs[k][beat[109:106]] = 1'b1;
+          tail_watch_count[k]++;
+        end
       end
       if (beat_kind(beat) == KIND_CELL) begin
         cell_header[k] = beat;
         cell_beats[k] = 4;
+        if (beat[121:110] != last_link_seq[k] + 12'd1)
+          replay_seen[k] = 1;
+        last_link_seq[k] = beat[121:110];
       end
     end else if (cell_beats[k] > 0) begin
       cell_data[k][128 * (4 - cell_beats[k]) +: 128] = beat;
       cell_beats[k]--;
       if (cell_beats[k] == 0 && crc32_cell(cell_header[k][127:86], cell_data[k]) != cell_header[k][85:54])
         fail($sformatf("port %0d sent cell %0d with a bad CRC-32", k, cell_header[k][121:110]));
+    end else if (!unit_unknown[k]) begin
+      fail($sformatf("port %0d sent a beat without pipe_tx_start outside a cell", k));
     end
   endfunction
 
@@ -522,6 +548,30 @@ module fte_tb;
     init_monitor(3);
     format_monitor(3);
   end
+
+  // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
+  bit credit_bound = 0;
+  bit [PAIRS-1:0] credit_ahead [2] = '{'0, '0};
+
+  function automatic void check_credit_bound(int side, int p, int credits, int in_flight);
+    if (credit_bound && !credit_ahead[side][p] && credits + in_flight > PAIR_WINDOW) begin
+      credit_ahead[side][p] = 1;
+      if (side == 0)
+        fail($sformatf("dut pair %0d holds %0d credits with %0d cells not yet released at the peer", p, credits,
+                       in_flight));
+      else
+        fail($sformatf("peer pair %0d holds %0d credits with %0d cells not yet released at the dut", p, credits,
+                       in_flight));
+    end
+  endfunction
+
+  always @(negedge core_clk)
+    for (int p = 0; p < PAIRS; p++)
+      check_credit_bound(0, p, source_dut.credits[p], outbound.sent[p] - 1 - outbound.last_seen[p]);
+
+  always @(negedge peer_core_clk)
+    for (int p = 0; p < PAIRS; p++)
+      check_credit_bound(1, p, source_peer.credits[p], inbound.sent[p] - 1 - inbound.last_seen[p]);
 
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] result);
@@ -898,8 +948,18 @@ module fte_tb;
     drain(20000);
   endtask
 
+  task automatic set_blackout(int k, int on);
+    case (k)
+      0: phy0.blackout[1] = on;
+      1: phy1.blackout[1] = on;
+      2: phy2.blackout[1] = on;
+      default: phy3.blackout[1] = on;
+    endcase
+  endtask
+
   // line errors, replay on nak and timeout, piggyback errors on one pair
   task automatic test_errors();
+    int accepted;
     int replays_before [PORTS];
     int replays_after [PORTS];
     int values [PORTS];
@@ -950,6 +1010,77 @@ module fte_tb;
       fail("the dut's naks started no replay at the peer");
     $display("errors: dut crc errors %0d naks %0d, peer crc errors %0d naks %0d replays %0d", crc, naks,
              peer_sum("crc_errors"), peer_sum("naks_sent"), peer_sum("replays"));
+
+    // a NAK during a long replay on each link. One cell fails while the acknowledgements are lost,
+    // so the port replays its full window on timeout, and the second cell of that replay fails too.
+    csr_write(12'h002, 32'd16000);
+    peer.reorder_timeout = 16'd16000;
+    tlp_lengths(1, 16);
+    traffic(1);
+    for (int k = 0; k < PORTS; k++) begin
+      naks = peer.naks_sent[k];
+      case (k)
+        0: phy0.corrupt_next_cells[0] = 1;
+        1: phy1.corrupt_next_cells[0] = 1;
+        2: phy2.corrupt_next_cells[0] = 1;
+        default: phy3.corrupt_next_cells[0] = 1;
+      endcase
+      set_blackout(k, 1);
+      core_cycles(200);
+      set_blackout(k, 0);
+      case (k)
+        0: phy0.corrupt_replayed[0] = 1;
+        1: phy1.corrupt_replayed[0] = 1;
+        2: phy2.corrupt_replayed[0] = 1;
+        default: phy3.corrupt_replayed[0] = 1;
+      endcase
+      core_cycles(800);
+      if (peer.naks_sent[k] - naks < 2)
+        fail($sformatf("link %0d: %0d NAKs for a failed cell and a failed replay", k, peer.naks_sent[k] - naks));
+      phy0.corrupt_replayed[0] = -1;
+      phy1.corrupt_replayed[0] = -1;
+      phy2.corrupt_replayed[0] = -1;
+      phy3.corrupt_replayed[0] = -1;
+    end
+    drain(20000);
+    csr_write(12'h002, 32'h200);
+    peer.reorder_timeout = 16'h200;
+
+    // each link drops in the middle of a replay on timeout. The ring is emptied, and the port must
+    // then send whole units only.
+    csr_write(12'h002, 32'd64);
+    peer.reorder_timeout = 16'd64;
+    tlp_lengths(1, 16);
+    traffic(1);
+    for (int k = 0; k < PORTS; k++) begin
+      open_loss(1);
+      set_blackout(k, 1);
+      replay_seen[k] = 0;
+      waited = 0;
+      while (!replay_seen[k] && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("port %0d started no replay without acknowledgements", k));
+      core_cycles(7 + 5 * k);
+      link_up[k] = 1'b0;
+      set_blackout(k, 0);
+      core_cycles(30);
+      link_up[k] = 1'b1;
+      wait_links(4'hf, 6000);
+      core_cycles(600);
+      close_loss();
+
+      // cells still queued for the port are sent once it is up again, and it takes new ones
+      accepted = peer.cells_accepted[k];
+      core_cycles(300);
+      if (peer.cells_accepted[k] == accepted)
+        fail($sformatf("link %0d carried no cell in 300 cycles of traffic after a link drop during a replay", k));
+    end
+    drain(20000);
+    csr_write(12'h002, 32'h200);
+    peer.reorder_timeout = 16'h200;
 
     // one pair alone with its head updates corrupted in both directions
     sink_dut.ready_percent = 100;
@@ -1057,6 +1188,42 @@ module fte_tb;
     drain(20000);
   endtask
 
+  // Link k drops just after its handshake and again before the new phase has sent an INIT. The
+  // peer has echoed the old id and no INIT has carried the new one, so each time the port leaves
+  // DOWN at once, whatever the age of its last INIT.
+  task automatic quick_restart(int k);
+    int count;
+    int waited;
+    open_loss(1);
+    link_up[k] = 1'b0;
+    core_cycles(50);
+    count = dut_headers[k];
+    link_up[k] = 1'b1;
+    waited = 0;
+    while (dut_headers[k] == count && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("port %0d sent no header beat after link %0d came up", k, k));
+    for (int step = 0; step < 2; step++) begin
+      link_up[k] = 1'b0;
+      core_cycles(20);
+      count = dut_inits[k];
+      link_up[k] = 1'b1;
+      waited = 0;
+      while (dut_inits[k] == count && waited < 1000 && (step == 1 || waited < 4)) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (step == 1 && waited > 40)
+        fail($sformatf("port %0d sent its first INIT %0d cycles after link %0d came up again", k, waited, k));
+    end
+    wait_links(4'hf, 6000);
+    core_cycles(600);
+    close_loss();
+  endtask
+
   // each pclk reset alone in traffic, then each during a single-pair burst on that port alone
   task automatic test_pclk_reset();
     logic [31:0] value;
@@ -1091,6 +1258,8 @@ module fte_tb;
       close_loss();
       core_cycles(300);
     end
+    for (int k = 0; k < PORTS; k++)
+      quick_restart(k);
     drain(20000);
 
     for (int k = 0; k < PORTS; k++) begin
@@ -1194,34 +1363,62 @@ module fte_tb;
     if (peer.tunnel_resets - advances != 1)
       fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
 
-    // stale offer across a core reset. Link 3 restarts, and the core is reset as soon as the peer has
-    // answered the new phase, so the peer's offers of the old epoch are still on the wire when it
-    // takes the reset request. The dut must adopt the advanced epoch, not the stale one.
-    open_loss(0);
-    link_up[3] = 1'b0;
-    core_cycles(100);
-    advances = peer.tunnel_resets;
-    stale_epoch = peer.epoch;
-    stale_count = stale_answers[3];
-    link_up[3] = 1'b1;
-    waited = 0;
-    while (!(peer.link_state[3] == 2'd1 && peer.init_ack_sent[3] && peer.copy_valid[3]) && waited < 2000) begin
-      @(posedge pclk3);
-      waited++;
+    // stale offer across a core reset, on each link in turn. The link restarts, and the core is reset
+    // as soon as the peer has answered the new phase, so the peer's offers of the old epoch are still
+    // on the wire when it takes the reset request. The dut must adopt the advanced epoch, not the
+    // stale one.
+    for (int j = 0; j < PORTS; j++) begin
+      open_loss(0);
+      link_up[j] = 1'b0;
+      core_cycles(100);
+      advances = peer.tunnel_resets;
+      stale_epoch = peer.epoch;
+      stale_count = stale_answers[j];
+      link_up[j] = 1'b1;
+      waited = 0;
+      while (!(peer.link_state[j] == 2'd1 && peer.init_ack_sent[j] && peer.copy_valid[j]) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("peer port %0d never answered after link %0d came up", j, j));
+      pulse_core_reset(RESET_MIN);
+      wait_links(4'hf, 6000);
+      csr_write(12'h002, 32'd64);
+      core_cycles(800);
+      close_loss();
+      core_cycles(300);
+      if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
+        fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset against a stale offer on link %0d",
+                       peer.tunnel_resets - advances, peer.epoch, j));
+      if (stale_answers[j] == stale_count)
+        fail($sformatf("no stale offer reached port %0d after its core reset", j));
+
+      // the same with the reset just after the port has received the peer's answer, so the
+      // answers of the old epoch have already crossed into the core side
+      open_loss(0);
+      link_up[j] = 1'b0;
+      core_cycles(100);
+      advances = peer.tunnel_resets;
+      stale_epoch = peer.epoch;
+      link_up[j] = 1'b1;
+      waited = 0;
+      while (!(dut_phase_seen[j] && dut_answered[j]) && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("port %0d received no answer after link %0d came up", j, j));
+      pulse_core_reset(RESET_MIN);
+      wait_links(4'hf, 6000);
+      csr_write(12'h002, 32'd64);
+      core_cycles(800);
+      close_loss();
+      core_cycles(300);
+      if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
+        fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset after an answer on link %0d",
+                       peer.tunnel_resets - advances, peer.epoch, j));
     end
-    if (waited >= 2000)
-      fail("peer port 3 never answered after link 3 came up");
-    pulse_core_reset(RESET_MIN);
-    wait_links(4'hf, 6000);
-    csr_write(12'h002, 32'd64);
-    core_cycles(800);
-    close_loss();
-    core_cycles(300);
-    if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
-      fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset against a stale offer",
-                     peer.tunnel_resets - advances, peer.epoch));
-    if (stale_answers[3] == stale_count)
-      fail("no stale offer reached port 3 after its core reset");
 
     // dut core reset while link 3 is down, link 3 up later
     open_loss(0);
@@ -1262,6 +1459,32 @@ module fte_tb;
     peer.init_interval = 8;
     if (value - earlier != 1)
       fail($sformatf("TUNNEL_RESETS rose by %0d for one peer core reset", value - earlier));
+    drain(30000);
+
+    // four peer core resets while link 0 is down bring the epoch back to that of the head update
+    // port 0 held when its link dropped. The head belongs to a session that has since ended, so
+    // the peer must never receive it.
+    traffic(1);
+    core_cycles(300);
+    csr_read(12'h006, earlier);
+    open_loss(0);
+    link_up[0] = 1'b0;
+    core_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      peer_rst_core_n = 1'b0;
+      #(RESET_MIN);
+      peer_rst_core_n = 1'b1;
+      wait_links(4'he, 6000);
+      core_cycles(300);
+    end
+    link_up[0] = 1'b1;
+    wait_links(4'hf, 6000);
+    core_cycles(800);
+    close_loss();
+    wait_sent(300, 8000);
+    csr_read(12'h006, value);
+    if (value - earlier != 4)
+      fail($sformatf("TUNNEL_RESETS rose by %0d for four peer core resets", value - earlier));
     drain(30000);
 
     // phase id reuse across two core resets. While link 3 initializes, the core is reset twice, the
@@ -1724,7 +1947,8 @@ module fte_tb;
           scan_headers[k]++;
   end
 
-  // functional clocks stopped, test_mode high and scan_en low: the dut runs on scan_clk alone
+  // functional clocks stopped, test_mode high and scan_en low: the dut runs on scan_clk alone. A phy
+  // model stopped with its clock holds pipe_tx_ready as it was, so ready is held high meanwhile.
   task automatic scan_clock();
     logic [31:0] value;
     core_cycles(50);
@@ -1760,6 +1984,8 @@ module fte_tb;
     functional_clocks_stopped = 0;
     core_cycles(20);
     scan_phase = 0;
+    // the phy models give their advance notice again before they check it
+    core_cycles(3);
     phy_armed(1);
     csr_expect(12'h003, {25'd0, 1'b1, peer.epoch, 4'hf}, "STATUS after the scan clock");
     traffic(1);
@@ -1768,6 +1994,7 @@ module fte_tb;
   endtask
 
   task automatic exact_counters();
+    int waited;
     int values [PORTS];
     int naks [PORTS];
     int replays [PORTS];
@@ -1816,6 +2043,25 @@ module fte_tb;
       csr_expect(port_register(k, 4), 32'(peer.naks_received[k] - naks[k]), $sformatf("port %0d NAKS_SENT", k));
       csr_expect(port_register(k, 5), 32'(peer.naks_sent[k] - replays[k]), $sformatf("port %0d REPLAYS", k));
     end
+
+    // HDR and TAIL beats with a CRC-16 error on idle links, each dropped and counted once
+    for (int k = 0; k < PORTS; k++)
+      csr_write(port_register(k, 3), 32'h0);
+    phy0.corrupt_next_singles[1] = 3;
+    phy1.corrupt_next_singles[1] = 3;
+    phy2.corrupt_next_singles[1] = 3;
+    phy3.corrupt_next_singles[1] = 3;
+    waited = 0;
+    while (waited < 3000 && phy0.corrupt_next_singles[1] + phy1.corrupt_next_singles[1] +
+           phy2.corrupt_next_singles[1] + phy3.corrupt_next_singles[1] != 0) begin
+      core_cycles(10);
+      waited += 10;
+    end
+    if (waited >= 3000)
+      fail("an idle link carried no header-only beat to corrupt");
+    core_cycles(100);
+    for (int k = 0; k < PORTS; k++)
+      csr_expect(port_register(k, 3), 32'd3, $sformatf("port %0d CRC_ERRORS after 3 corrupted header-only beats", k));
   endtask
 
   // long one-way tlps of one pair, long tlps beside short ones
@@ -1856,6 +2102,7 @@ module fte_tb;
 
   // stale head updates over other ports
   task automatic test_stale_heads();
+    credit_bound = 1;
     peer.stale_head_percent = 40;
     tlp_lengths(1, 16);
     traffic(1);
@@ -1877,6 +2124,21 @@ module fte_tb;
     core_cycles(1500);
     drain(20000);
     peer.ahead_head_percent = 0;
+
+    // each link alone, with the peer's heads carried only by TAIL beats
+    peer.heads_in_tails = 1;
+    for (int k = 0; k < PORTS; k++) begin
+      link_up = 4'(1 << k);
+      wait_links(4'(1 << k), 6000);
+      tlp_lengths(1, 16);
+      traffic(1, 16'hffff, 16'h0000);
+      wait_sent(150, 6000);
+      drain(20000);
+    end
+    peer.heads_in_tails = 0;
+    link_up = '1;
+    wait_links(4'hf, 6000);
+    credit_bound = 0;
   endtask
 
   // every pair loses cells at the peer, once with a later cell present and once as its last cell
@@ -1909,6 +2171,11 @@ module fte_tb;
       source_peer.budget = -1;
       core_cycles(2000);
       close_loss();
+
+      // each round must be recovered on its own, the last cell of a pair by its tail alone
+      csr_expect(12'h004, lost + 32'(16 * (later + 1)), $sformatf("LOST after %0d lost cells of every pair", later + 1));
+      if (!source_peer.credits_full())
+        fail($sformatf("peer credits not back after %0d lost cells of every pair", later + 1));
     end
     tlp_lengths(1, 16);
     traffic(1);
@@ -1935,9 +2202,17 @@ module fte_tb;
       core_cycles(700);
       open_loss(1);
       pulse_pclk_reset(k, RESET_MIN);
+      tail_watch_count[k] = 0;
+      tail_watch_pairs[k] = '0;
+      tail_watch[k] = 1;
       wait_links(4'(1 << k), 6000);
       core_cycles(600);
       close_loss();
+      // the owed tails come first, one for each pair
+      tail_watch[k] = 0;
+      if (tail_watch_count[k] != PAIRS || tail_watch_pairs[k] != 16'hffff)
+        fail($sformatf("port %0d, alone up after its pclk reset, sent pairs %h in its first %0d TAIL beats", k,
+                       tail_watch_pairs[k], tail_watch_count[k]));
       core_cycles(400);
       drain(20000);
       if (k == 3)
