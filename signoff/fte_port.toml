@@ -71,8 +71,8 @@ load_ff = 5
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.acknowledge_toggle", "u_csr.pclk_ready", "u_csr.reg_ready", "u_csr.request_toggle", "u_epoch_fifo.full_gray[0]", "u_epoch_fifo.read_gray", "u_epoch_fifo.read_side_ready", "u_epoch_fifo.write_gray", "u_epoch_fifo.write_side_ready", "u_event_fifo.full_gray[0]", "u_event_fifo.read_gray", "u_event_fifo.read_side_ready", "u_event_fifo.write_gray", "u_event_fifo.write_side_ready", "u_head_fifo.full_gray[0]", "u_head_fifo.read_gray", "u_head_fifo.read_side_ready", "u_head_fifo.write_gray", "u_head_fifo.write_side_ready", "u_rx_fifo.core_ready", "u_rx_fifo.full_gray[0]", "u_rx_fifo.pclk_ready", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.core_ready", "u_tx_fifo.full_gray[0]", "u_tx_fifo.pclk_ready", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
-reason = "Gray pointers, the ready flags of each FIFO's reset handshake and the register handshake toggles, each bit into its own two-flop synchronizer"
+from = ["link_up_pclk", "u_csr.acknowledge_toggle", "u_csr.pclk_ready", "u_csr.reg_ready", "u_csr.request_toggle", "u_epoch_fifo.full_gray[0]", "u_epoch_fifo.read_gray", "u_epoch_fifo.read_side_ready", "u_epoch_fifo.write_gray", "u_epoch_fifo.write_side_ready", "u_event_fifo.full_gray[0]", "u_event_fifo.read_gray", "u_event_fifo.read_side_ready", "u_event_fifo.write_gray", "u_event_fifo.write_side_ready", "u_head_fifo.full_gray[0]", "u_head_fifo.read_gray", "u_head_fifo.read_side_ready", "u_head_fifo.write_gray", "u_head_fifo.write_side_ready", "u_rx_fifo.core_ready", "u_rx_fifo.full_gray[0]", "u_rx_fifo.pclk_ready", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.core_ready", "u_tx_fifo.full_gray[0]", "u_tx_fifo.pclk_ready", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "Gray pointers, the ready flags of each FIFO's reset handshake, the register handshake toggles and the registered link-up flag, each bit into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

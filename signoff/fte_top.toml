@@ -58,3 +58,18 @@ output_ns = [0.0, 0.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_csr.core_req", "u_top_csr.core_ack", "u_top_csr.config_toggle", "u_top_csr.config_ack"]
+reason = "the register port's request and acknowledge toggles, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "each asynchronous reset pin goes only into its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_csr.config_ctrl", "u_top_csr.config_timeout", "u_top_csr.core_select", "u_top_csr.core_clear", "u_top_csr.core_resp"]
+reason = "configuration words, the request's select and clear bits and the response word, held stable while the toggle or request that qualifies them crosses"

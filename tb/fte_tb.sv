@@ -407,8 +407,13 @@ module fte_tb;
   int stale_answers [PORTS];
   int aliased_answers [PORTS];
 
+  // From power-up until the first reset has passed each port's reset
+  // synchronizer, the transmit registers hold their power-up state, so the
+  // pins are judged from the end of the first reset, as in format_monitor.
   function automatic void init_monitor(int k);
     logic [127:0] beat;
+    if (!csr_armed)
+      return;
     if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
       beat = dut_tx_data[k];
       if (beat[115:54] != 0 || (beat[121] && beat[119]) || (beat[116] && !beat[120]))
