@@ -1121,12 +1121,19 @@ Partition
    * - Routing
      - M1 to M5, supply pins on M5
 
-The two replay SRAMs stand side by side in the left half, one mirrored, so that both pin edges face
-a shared channel of about 8 um. The channel holds the SRAM input registers and is fed by the
-transmit logic above and below the pair. The macro pins are on M4 and the partition routes no
-higher than M5, so no wire can cross a macro sideways, and the outline includes the channel. The
-receive path takes the right half. The CRC trees sit near the PIPE edge, with cell padding that
+The two replay SRAMs stand side by side against the core's left edge, one mirrored, so that both
+pin edges face a shared channel of 8 um. The macro pins are on M4 and the partition routes no
+higher than M5, so no wire can cross a macro sideways, and the outline includes the channel. A soft
+placement blockage keeps logic out of the channel and leaves it to repair buffers, so the SRAM input
+registers sit at the channel's two ends and are fed by the transmit logic above and below the pair.
+The receive path takes the right half. The CRC trees sit near the PIPE edge, with cell padding that
 keeps their local density below the partition average.
+
+The first routed partition had the pair in the middle of the left half and logic in the channel.
+Nets from the channel to loads on the far side of a macro, and clock leaves with sinks on both
+sides, detoured round the macros' ends, which gave 0.9 ns of slew, -187 ps of setup slack and
+228 ps of clock-pin slew. Placing the input registers in the channel itself overflowed global
+route at the channel's ends, where their data, scan and clock nets meet the macros' own pins.
 
 Top
 ~~~
@@ -1138,14 +1145,14 @@ Top
    * - Item
      - Value
    * - Die
-     - About 515 x 130 um
+     - 537.408 x 169.560 um
    * - Partitions
      - Four, all R0, in a row along the upper (PHY) edge, plain channels of at most 8 um between
        them
    * - PIPE buffers
      - A strip of rows above the partitions
    * - Top logic
-     - A strip about 45 um high below the partitions
+     - A strip 75.6 um high below the partitions
    * - Reorder SRAMs
      - Eight ``fakeregfile_128x64`` of 8.36 x 33.6 um in the middle of the strip under
        ``u_port1`` and ``u_port2``, mirrored in pairs that share a pin channel
@@ -1154,8 +1161,14 @@ Top
    * - Routing
      - M1 to M7, supply straps above M7
 
-The die width is four partitions of 120 um, three channels of 8 um and the margins. The height is
-the PIPE buffer strip, a partition height and the top logic strip. In the top logic strip,
+The die width is four partitions of 125.712 um, three channels of 7.776 um and the margins. The
+height is the PIPE buffer strip, a partition height and the top logic strip. The partitions block
+M1 to M5, so every wire along the die runs in the strip on M2, M4 and M6 or over the partitions on
+M6. With a strip of 45 um, global route overflowed at the middle of the die (291,802 gcell
+overflows after three rounds, up to 67 on M6 over ``u_port1`` and ``u_port2``), where the
+receive data of all four ports (``rxc_data``, 4 x 256 bits) meets ``rx_merge`` and the transmit
+data leaves ``tx_sequencer``. The strip was raised to 75.6 um, which adds two thirds to its
+horizontal tracks. In the top logic strip,
 ``rx_merge`` and the reorder write registers sit above the SRAMs, ``reorder_release`` and
 ``rx_egress`` below them, and ``tx_ingress``, ``tx_sequencer`` and ``tx_spray`` are spread under all
 four partitions.

@@ -1,6 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR := build/flow
-PORT_CTS_VIEWS := $(FLOW_DIR)/fte_port/cts_views
 FLOW_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS, so the list goes on make's command line.
@@ -26,6 +25,7 @@ FLOW_SCRIPTS := flow/scripts/load.tcl
 
 # keep every stage's database, so that a later stage can start from it
 .PRECIOUS: $(FLOW_DIR)/%.odb $(FLOW_DIR)/%.v
+.SECONDARY:
 
 # synthesis
 $(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk $(wildcard rtl/*.sv rtl/lib/*.sv)
@@ -40,7 +40,7 @@ $(FLOW_DIR)/fte_port/2_3_pdn.odb: $(FLOW_DIR)/fte_port/2_2_scan_swap.odb flow/sc
 
 # top
 $(FLOW_DIR)/fte_top/2_1_floorplan.odb: $(FLOW_DIR)/fte_top/1_2_yosys.v flow/scripts/floorplan_top.tcl flow/fte_top/pins.tcl $(FLOW_SCRIPTS) \
-		$(PORT_CTS_VIEWS)/fte_port.lef $(PORT_CTS_VIEWS)/fte_port_slow.lib $(PORT_CTS_VIEWS)/fte_port_fast.lib
+		$(FLOW_DIR)/fte_port/fte_port.lef $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
 	$(call stage,fte_top,flow/scripts/floorplan_top.tcl,floorplan_top)
 
 $(FLOW_DIR)/fte_top/2_3_pdn.odb: $(FLOW_DIR)/fte_top/2_2_scan_swap.odb flow/scripts/pdn_top.tcl
@@ -61,14 +61,6 @@ $(FLOW_DIR)/%/3_3_place_gp.odb: $(FLOW_DIR)/%/3_2_scan_stitch.odb flow/scripts/p
 
 $(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl
 	$(call stage,$*,flow/scripts/place.tcl,place)
-
-# partition views for the top's own stages, from the partition's clock tree
-# stage, one corner in each session, so that the top can be built while the
-# partition routes; the top's sign-off reads the routed views
-$(PORT_CTS_VIEWS)/fte_port_%.lib: $(FLOW_DIR)/fte_port/4_cts.odb flow/scripts/write_views.tcl
-	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_cts_$*,VIEW_CORNER=$* VIEW_SOURCE=4_cts.odb VIEW_DIR=$(abspath $(PORT_CTS_VIEWS)))
-
-$(PORT_CTS_VIEWS)/fte_port.lef: $(PORT_CTS_VIEWS)/fte_port_slow.lib ;
 
 # constraint, supply and placement checks in every mode, then the floorplan check
 CHECK_DB ?= 3_place.odb
@@ -108,7 +100,7 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
 # flow/scripts/cts.tcl's terms.
 ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
 	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))
@@ -125,19 +117,7 @@ $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift
 $(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*))
 
-# repair on extracted parasitics, functional mode then shift mode
-# The top's repair reads the partition's routed views, which sign-off reads.
-ECO_fte_top := PORT_VIEWS=$(abspath $(FLOW_DIR))/fte_port
-$(FLOW_DIR)/fte_top/5_3_eco_func.odb $(FLOW_DIR)/fte_top/5_4_eco.odb: \
-	$(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
-
-$(FLOW_DIR)/%/5_3_eco_func.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/eco.tcl
-	$(call stage,$*,flow/scripts/eco.tcl,eco_func,$(ROUTE_$*) $(ECO_$*) ECO_MODE=func ECO_SOURCE=5_2_route.odb ECO_RESULT=5_3_eco_func.odb)
-
-$(FLOW_DIR)/%/5_4_eco.odb: $(FLOW_DIR)/%/5_3_eco_func.odb flow/scripts/eco.tcl
-	$(call stage,$*,flow/scripts/eco.tcl,eco_shift,$(ROUTE_$*) $(ECO_$*) ECO_MODE=shift ECO_SOURCE=5_3_eco_func.odb ECO_RESULT=5_4_eco.odb)
-
-$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/5_4_eco.odb flow/scripts/final.tcl
+$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*))
 
 $(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v: $(FLOW_DIR)/%/6_final.odb ;
@@ -157,9 +137,9 @@ flow-views-routed-port: $(foreach corner,slow typical fast,$(FLOW_DIR)/fte_port/
 .PHONY: flow-cts-port flow-grt-port flow-route-port flow-final-port flow-cts-top flow-grt-top flow-route-top flow-final-top
 flow-cts-port: $(FLOW_DIR)/fte_port/4_cts.odb
 flow-grt-port: $(FLOW_DIR)/fte_port/5_1_grt.odb
-flow-route-port: $(FLOW_DIR)/fte_port/5_4_eco.odb
+flow-route-port: $(FLOW_DIR)/fte_port/5_2_route.odb
 flow-final-port: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_port/6_final.gds
 flow-cts-top: $(FLOW_DIR)/fte_top/4_cts.odb
 flow-grt-top: $(FLOW_DIR)/fte_top/5_1_grt.odb
-flow-route-top: $(FLOW_DIR)/fte_top/5_4_eco.odb
+flow-route-top: $(FLOW_DIR)/fte_top/5_2_route.odb
 flow-final-top: $(FLOW_DIR)/fte_top/6_final.odb $(FLOW_DIR)/fte_top/6_final.gds

@@ -14,7 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = fte_port
 
 # reorder buffer macros and the partition's views
-export PORT_VIEWS = $(FLOW_DIR)/fte_port/cts_views
+export PORT_VIEWS = $(FLOW_DIR)/fte_port
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEWS)/fte_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -37,7 +37,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 # floorplan
 export TOP_CHANNEL = 8.0
 export TOP_PIPE_STRIP = 4.32
-export TOP_LOGIC_STRIP = 45.36
+export TOP_LOGIC_STRIP = 75.6
 export REORDER_CHANNEL = 8.0
 export MACRO_HALO = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -56,6 +56,7 @@ export BLOCK_MASTER = fte_port
 export BLOCK_CLOCK_PINS = core_clk reg_clk
 export BLOCK_BUFFERED_PINS = pclk
 export BLOCK_VIEW = $(PORT_VIEWS)/fte_port_slow.lib
+export BLOCK_WIRE_DELAY = 0.5
 
 # layout of the hardened partition for the merge; the reorder macros have no
 # layout in the kit

@@ -208,7 +208,9 @@ proc clock_of {pin_name} {
 
 # Each block clock pin joins the tree net, from the leaf that clocks most of
 # its launching registers up to the root, whose driver arrives nearest the
-# target; the long wire to the pin is buffered by repair_clock_nets.
+# target. The long wire to the pin is buffered by repair_clock_nets, and its
+# delay is counted at BLOCK_WIRE_DELAY ps per um from the driver: without it,
+# u_port3's pin arrived 125 ps after its target.
 set block_hookups {}
 foreach block_inst $blocks {
   set registers [launching_registers $block_inst]
@@ -234,7 +236,11 @@ foreach block_inst $blocks {
       if {$driver eq "NULL"} break
       set driver_inst [$driver getInst]
       set gate [string match ICG* [[$driver_inst getMaster] getName]]
-      set error [expr {abs([slow_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"] - $target)}]
+      lassign [$driver_inst getLocation] driver_x driver_y
+      set pin_box [[$block_inst findITerm $pin_name] getBBox]
+      set distance [microns [expr {abs([$pin_box xMin] - $driver_x) + abs([$pin_box yMin] - $driver_y)}]]
+      set arrival [slow_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]
+      set error [expr {abs($arrival + $distance * $::env(BLOCK_WIRE_DELAY) - $target)}]
       # a gated net is never a block's clock
       if {$gate} {
         set best NULL
