@@ -6,7 +6,8 @@ only the requirements and the plan. They worked concrete cases through it, recom
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
 review. Rows P1 to P14 are faults found later in the port rules, the protocol and the derived
-budgets, settled and covered in the same way.
+budgets, settled and covered in the same way, and P15 to P17 faults that the first layouts of the
+top showed in the budgets across the partition boundary.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
 ``FIFO_DEPTH`` 3, 4, 5 and 6, and ``make model`` runs the Murphi models.
@@ -241,3 +242,33 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - The hold restarts at every INIT that the port sends.
      - The link model (case C7) and ``core_reset``
+   * - P15
+     - The top has no pclk register. Its PIPE budgets count from the mean arrival at the
+       partitions' pclk registers, 250 ps or more behind the top's pclk pins, but the top sees the
+       partitions only through their views and times the PIPE ports against the ideal clock edge.
+       After the top's clock tree, every PIPE input missed hold by about 240 ps and every PIPE
+       output missed setup by about 290 ps, while against the registers' mean both have margin.
+     - Serious
+     - None in the design. The top's flow takes no hold repair on PIPE inputs, and the PIPE
+       budgets are judged by flat timing over both netlists, where the partitions' registers are
+       seen. The top's sign-off items on these ports stand in the pending list.
+     - Flat timing (``make checks-flat-timing``) in both modes at SS and FF
+   * - P16
+     - The top CSR's configuration words and request bits cross from reg_clk into core_clk, and the
+       response word back, with no bound. After the tree, with reg_clk at about 170 ps and core_clk
+       at about 550 ps, they missed hold by up to 415 ps, and hold repair would have filled them
+       with delay.
+     - Moderate
+     - Each is bounded by set_max_delay 1.0 ns with -ignore_clock_latency and has no hold check,
+       with its reason in the SDC; the crossing check lists them as qualified.
+     - ``registers``, and the sign-off crossing check of the top
+   * - P17
+     - ``txc_level`` leaves the partition 560 ps after its clock pin (the partition's internal
+       latency, the Gray-to-binary conversion and the subtraction), and ``tx_spray`` and
+       ``tx_sequencer`` take another 570 ps before ``next_seq``. After the top's tree the path
+       missed setup by 60 ps at SS.
+     - Serious
+     - Open. Hanging the partitions' core_clk earlier than their internal latency would buy the
+       margin at the cost of hold on the other boundary paths; registering ``txc_level`` costs a
+       cycle of the slot loop (P8).
+     - Top sign-off setup at SS and flat timing

@@ -83,3 +83,14 @@ Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 Protocol model runs are recorded in `models <models.rst>`_.
 
 The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
+   * - `port_route_2 <port_route_2.rst>`_
+     - fte_port
+     - 9449e16
+     - GDS and sign-off (OPEN)
+     - 25,109 synthesized, 31,524 placed with the clock tree and hold buffers
+     - +11.4
+     - 0
+     - -9.3 ps at SS, -15.7 at FF; hold buffers 8.17%
+     - 0
+     - 0
+     - 4,801.94 standard cells, 60.1% utilization
