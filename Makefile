@@ -45,9 +45,11 @@ x-check:
 scan-shift: build/flow/fte_port/3_place.odb build/flow/fte_top/3_place.odb
 	bash scripts/scan_shift.sh
 
-# the same on both routed levels
+# the same on both routed levels, with the netlists that the final stage writes
+# without fill and taps
 scan-shift-final: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_top/6_final.odb
-	PORT_DATABASE=$(FLOW_DIR)/fte_port/6_final.odb TOP_DATABASE=$(FLOW_DIR)/fte_top/6_final.odb bash scripts/scan_shift.sh
+	PORT_DATABASE=$(FLOW_DIR)/fte_port/6_final.odb PORT_NETLIST=$(FLOW_DIR)/fte_port/6_final.v \
+	TOP_DATABASE=$(FLOW_DIR)/fte_top/6_final.odb TOP_NETLIST=$(FLOW_DIR)/fte_top/6_final.v bash scripts/scan_shift.sh
 
 # both levels to GDS, with the partition's routed views
 layouts: flow-final-port flow-views-routed-port flow-final-top

@@ -12,6 +12,14 @@ Clocks and resets
 ``reg_clk`` from the management clock. They are mutually asynchronous, and no phase relation
 between them is assumed. The insertion delay of pclk and core_clk from the pin to the registers is
 at most 600 ps.
+
+The PIPE budgets count from the mean clock arrival at the partitions' pclk registers, which lie
+about 250 ps behind each ``pclkN`` pin of the top (a root multiplexer, one buffer and the
+partition's own tree). The top has no pclk register, so a timing run on the top with the
+partitions' Liberty views judges the PIPE ports against the ideal edge at the pin, where inputs
+show a hold miss and outputs a setup miss of about that size. Judge them on the flat design
+(both netlists with their parasitics), as the project's flat timing check does, or reference
+the PHY's timing to the registers' mean arrival given there.
 ``scan_clk`` is used only in shift mode.
 
 Every reset pin is active low and can be asserted and released at any time, because it is

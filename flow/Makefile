@@ -100,7 +100,8 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
 # flow/scripts/cts.tcl's terms.
 ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64
+ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
+	GRT_ALLOW_CONGESTION=1
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
 	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))
@@ -114,8 +115,13 @@ $(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_rout
 $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
 	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/5_1_grt.odb flow/scripts/detail_route.tcl
-	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*))
+# The top's shift-mode hold repair is left out: its full second global route
+# takes as long as the first, and its congestion rounds half an hour.
+ROUTE_SOURCE_fte_port := 5_1_grt.odb
+ROUTE_SOURCE_fte_top := 5_1_grt_func.odb
+.SECONDEXPANSION:
+$(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/$$(ROUTE_SOURCE_$$*) flow/scripts/detail_route.tcl
+	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*) ROUTE_SOURCE=$(ROUTE_SOURCE_$*))
 
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*))
@@ -140,6 +146,6 @@ flow-grt-port: $(FLOW_DIR)/fte_port/5_1_grt.odb
 flow-route-port: $(FLOW_DIR)/fte_port/5_2_route.odb
 flow-final-port: $(FLOW_DIR)/fte_port/6_final.odb $(FLOW_DIR)/fte_port/6_final.gds
 flow-cts-top: $(FLOW_DIR)/fte_top/4_cts.odb
-flow-grt-top: $(FLOW_DIR)/fte_top/5_1_grt.odb
+flow-grt-top: $(FLOW_DIR)/fte_top/5_1_grt_func.odb
 flow-route-top: $(FLOW_DIR)/fte_top/5_2_route.odb
 flow-final-top: $(FLOW_DIR)/fte_top/6_final.odb $(FLOW_DIR)/fte_top/6_final.gds

@@ -94,3 +94,14 @@ The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
      - 0
      - 0
      - 4,801.94 standard cells, 60.1% utilization
+   * - `top_route_1 <top_route_1.rst>`_
+     - fte_top
+     - 9449e16
+     - clock tree; global route stopped with congestion
+     - 44,002 synthesized
+     - -294.5 after the tree (PIPE outputs against the ideal edge)
+     - -53.2
+     - -147.5 ps at SS after the tree, before repair
+     - still over capacity after 30 rounds
+     -
+     - 53,938 at 60% (partitions as macros)

@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = core_clk reg_clk
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.35
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*
 
 # clock tree: the partitions' clock pins that hang on the top's trees, and

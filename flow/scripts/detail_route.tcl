@@ -1,8 +1,8 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-open_database 5_1_grt.odb
+open_database $::env(ROUTE_SOURCE)
 if {![grt::have_routes]} {
-  error "5_1_grt.odb holds no global routes"
+  error "$::env(ROUTE_SOURCE) holds no global routes"
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

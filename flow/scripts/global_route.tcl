@@ -13,8 +13,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_ADJUSTMENT)
 
+# At the top, a few gcells may stay over capacity after the congestion
+# rounds; detailed route is left to clear them, and the report lists them.
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+  lappend congestion_args -allow_congestion
+}
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 30 -verbose {*}$congestion_args \
   -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
 estimate_parasitics -global_routing
 report_stage grt_before_repair

@@ -9,54 +9,67 @@ it into the core clock. The top puts each pair's cells back in order in a reorde
 releases them to the core. The design is SystemVerilog for ASAP7 at a 1.0 GHz port clock, built as
 the partition `fte_port`, hardened once and placed four times, and the top `fte_top`.
 
-![fte_top after placement: four partitions along the PHY edge, the reorder SRAMs below them](runs/fte_top_placed.png)
+![fte_port after routing: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
-The design is **not signed off**. Both levels are placed. The partition has been taken to GDS
-and through a first sign-off run, which failed on setup, hold, slew and clock checks (run record
-[port_route_1](runs/port_route_1.rst)); the top has no clock tree or routing yet.
+The design is **not signed off**. The partition is routed to GDS and its full sign-off run ends
+in SIGNOFF OPEN, with three small misses (hold, slew and clock-pin slew) listed in
+signoff/pending ([port_route_2](runs/port_route_2.rst)). The top has its clock tree and was
+stopped in global route, which still had congestion at the middle of the die after a taller
+logic strip and a lower placement density ([top_route_1](runs/top_route_1.rst)); it has no detailed route, GDS or sign-off run,
+and flat timing across the levels has not run.
+
+RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Synthesis, placement and routing figures come from the RTL of commit a452e72, which differs from
-the current RTL only by the phase id hold of commit 566d6b6. Bench, mutant and coverage figures
-come from commit 8c0b3d3. Each run record in [runs/](runs/README.rst) names its commit. Timing is
-at SS.
+Layout figures come from the RTL of commit 9449e16, with the partition's stages of commit 1728be4
+and the top's stages of the commit that brings this README (placement density 0.35, up to its
+clock tree). Bench, mutant and coverage figures come from commit 7eb038c. Timing is at SS unless
+named. Each run record in
+[runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
-| Partition size | about 25,000 cells | 25,550 synthesized, 25,732 placed | near the estimate |
+| Partition size | about 25,000 cells | 25,109 synthesized, 31,524 placed after the tree and hold buffers | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
-| Port clock and core clock | 1.0 GHz at SS with OCV | placement with ideal clocks: WNS +11.9 ps partition, +3.2 ps top; routed partition: setup -187 ps at SS, hold -70 ps | open |
-| Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | `signoff --early` passes |
-| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints | `signoff --early` passes |
-| Clock insertion delay and skew | 600 ps, 100 ps | partition alone: pclk 240 to 358 ps at SS, 118 ps of skew; top not built | open |
-| Hold buffers | under 8% of cell area per level | partition 7.43% (in-domain 1.04, SRAM pins 0, boundary 1.21, scan shift 5.18); top not built | partition met, top open |
-| SLVT share | at most 35% of cells | 5.7% partition, 5.5% top | met at placement |
-| Partition utilization | 56% | 54.9% | within the 1.5-point tolerance of the floorplan check |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup +11.4 ps; hold -9.3 ps at SS, -15.7 ps at FF on 45 scan hops | hold open |
+| Top timing | the same | after the tree: setup -167.6 ps, hold -131.2 ps at SS before route (PIPE ports against the ideal edge, review P15; `txc_level`, P17) | open, not routed |
+| Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
+| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass | top open (P15) |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 222 to 344 ps, 122 ps; top core_clk 460 to 603 ps, 143 ps (placement estimate); flat check not run | open |
+| Clock-pin slew | 60 ps at TT | partition 135 ps on 247 pins | open |
+| Hold buffers | under 8% of cell area per level | partition 8.17% (in-domain 1.15, SRAM pins 0.00, boundary 1.52, scan shift 5.50); top not routed | open |
+| SLVT share | at most 35% of cells | partition 7.4% routed | partition met, top not routed |
+| Partition utilization | 56% | 55% placed, 60.1% routed | open after routing (own floorplan check) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.37% at 28.0 mW of workload power; top not analysed | partition met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | met, no margin on the first bar |
-| Coverage | 90% of lines and branches | 99.8%, 98.8% | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.6 mW of workload power; top not analysed | partition met |
+| DRC, LVS | clean | partition clean | partition met |
+| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
+| Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
 
 ## What is closed and what is open
 
-Closed: the specification with its derivations and reset rules (doc/), the design review table,
-the Python reference model and its vectors, the Murphi link and reorder models, the RTL of both
-levels, the four-state reset check and the scan shift simulation of both placed levels, the
-self-checking bench with twelve runs, its mutant and coverage bars and the depth sweep, the
-constraints of both levels in both modes, the flow through placement of both levels with its floorplan check, and the partition's
-stages to GDS (clock tree, routing, fill), whose first run meets the hold-buffer budget (7.43%),
-the partition's IR-drop share (0.37%), DRC and LVS.
+Closed: the specification with its derivations, reset rules and floorplans (doc/), the design
+review table (R1 to R11, P1 to P17), the Python reference model, the Murphi models, the RTL of both
+levels (frozen), the self-checking bench with twelve runs, its mutant and coverage bars at both
+levels, the four-state reset check, the scan shift simulation (routed partition, placed top), the
+constraints of both levels in both modes, the partition from RTL to GDS with its routed views and
+its sign-off record in runs/signoff.csv, and the project's own checks (`make checks`: flat timing,
+flat clock insertion, skew and slew, SLVT share, hold-buffer shares, floorplan), each seen to fail
+on a bad input (`make checks-faults`).
 
-Open: the partition's timing, slew and clock-slew misses after routing and its own mutant draw
-(25 of 30); a rebuild of the partition from the current
-RTL; the top's clock tree, routing, GDS and sign-off run; flat timing across the levels; the
-insertion-delay and skew targets and the top's hold-buffer and IR-drop figures; the top's size,
-which is three times the estimate, and the planned cell counts of the locked limits, which
-are twice the requirements' estimates (both in signoff/pending). Every failed item of the partition's sign-off run stands in
-signoff/pending with its figure.
+Open, each with its figure in signoff/pending or the run records:
+- partition: hold -15.7 ps on scan hops, 37 pins over the slew limit, clock-pin slew 135 ps,
+  hold buffers 8.17%, utilization 60.1% after routing. The repair stage on extracted parasitics
+  that was meant for the hold and slew misses stopped in incremental global route (GRT-0183) and
+  is not in the flow.
+- top: global route congestion (the placer leaves the strip's ends empty), then detailed route, GDS, sign-off, and the own flat checks,
+  which need the routed top; the top's size; the PIPE budgets that the top can only judge against
+  the ideal edge (P15, flat timing stands in); the `txc_level` boundary path (P17).
+- the planned cell counts of the locked limits, which are twice the requirements' estimates.
 
 ## Building and testing
 
@@ -73,10 +86,14 @@ models need rumur (`apt-get install rumur`).
 | `make model` | the Murphi models, outside CI |
 | `make x-check` | four-state simulation: no control output unknown after the resets |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
+| `make scan-shift-final` | the same on both routed levels |
 | `make flow-place-port`, `make flow-place-top` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make flow-check-port`, `make flow-check-top` | constraint, supply, placement and floorplan checks of a placed level |
-| `make flow-final-port`, `make flow-views-routed-port` | the partition from placement to GDS, and its routed timing views |
-| `signoff run signoff/fte_port.toml` | the partition's full sign-off run on the routed database |
+| `make flow-final-port`, `make flow-views-routed-port` | the partition from placement to GDS, and its routed timing views, one corner a session |
+| `make flow-final-top` | the top from placement to GDS, on the partition's routed views |
+| `make checks` | the project's own checks on both routed levels |
+| `make checks-faults` | each own check on a bad input, which must fail |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks, the four-state check and the routed scan shift |
 
 Build output goes to build/, which may be a link to a kept folder. A stage is redone when the
 content of its inputs changes.
@@ -90,7 +107,7 @@ content of its inputs changes.
 | model/ | the Python reference model and the vector generator |
 | murphi/ | the protocol models |
 | tb/ | the top-level bench |
-| tests/cases/ | vectors written by model/gen_vectors.py |
+| tests/cases/ | vectors written by model/gen_vectors.py, and the bad inputs of the own checks |
 | flow/ | ORFS configuration, constraints and the Tcl stages of both levels |
 | signoff/ | the sign-off configuration of each level, its locked limits and the pending list |
 | scripts/ | the project's own checks |
