@@ -1145,14 +1145,14 @@ Top
    * - Item
      - Value
    * - Die
-     - 537.408 x 169.560 um
+     - 537.408 x 193.320 um
    * - Partitions
      - Four, all R0, in a row along the upper (PHY) edge, plain channels of at most 8 um between
        them
    * - PIPE buffers
      - A strip of rows above the partitions
    * - Top logic
-     - A strip 75.6 um high below the partitions
+     - A strip 100 um high below the partitions
    * - Reorder SRAMs
      - Eight ``fakeregfile_128x64`` of 8.36 x 33.6 um in the middle of the strip under
        ``u_port1`` and ``u_port2``, mirrored in pairs that share a pin channel
@@ -1167,8 +1167,11 @@ M1 to M5, so every wire along the die runs in the strip on M2, M4 and M6 or over
 M6. With a strip of 45 um, global route overflowed at the middle of the die (291,802 gcell
 overflows after three rounds, up to 67 on M6 over ``u_port1`` and ``u_port2``), where the
 receive data of all four ports (``rxc_data``, 4 x 256 bits) meets ``rx_merge`` and the transmit
-data leaves ``tx_sequencer``. The strip was raised to 75.6 um, which adds two thirds to its
-horizontal tracks. In the top logic strip,
+data leaves ``tx_sequencer``. At 75.6 um, two rounds still left 41,071 gcell overflows, all
+between x = 216 and 324 um: over the SRAM row, where only M6 runs along the die, and on M6 just
+above the strip. About 2,300 nets cross the die's middle. A strip of 100 um left 658 overflows
+after three rounds and one of 120 um left 151; the strip is 100 um, the smaller die that routes.
+In the top logic strip,
 ``rx_merge`` and the reorder write registers sit above the SRAMs, ``reorder_release`` and
 ``rx_egress`` below them, and ``tx_ingress``, ``tx_sequencer`` and ``tx_spray`` are spread under all
 four partitions.
@@ -1198,8 +1201,12 @@ Scan
 
 Flip-flops are replaced by SDFH scan flops after floorplanning and stitched by location after
 global placement. Each chain holds the registers of one clock tree at one level and starts and ends
-at that level's scan ports, so no chain crosses a level boundary or a tree. No chain ends on the
-first stage of a synchronizer. Clock gates use ``scan_en`` as their test enable.
+at that level's scan ports, so no chain crosses a level boundary or a tree. Within a chain, the
+flops of one branch of the tree (one clock gate's output, or the port's own net) follow each other,
+in bands by location, and the branches follow each other nearest first, so that few hops see the
+skew between two branches: in the partition, 21 of 6,164 hops cross branches, and the scan shift
+hold buffers fell from 5.5% to 0.6% of the standard-cell area. No chain ends on the first stage of
+a synchronizer. Clock gates use ``scan_en`` as their test enable.
 
 .. list-table::
    :header-rows: 1

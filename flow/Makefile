@@ -100,7 +100,7 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
 # flow/scripts/cts.tcl's terms.
 ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
+ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
 	GRT_ALLOW_CONGESTION=1
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
@@ -123,8 +123,19 @@ ROUTE_SOURCE_fte_top := 5_1_grt_func.odb
 $(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/$$(ROUTE_SOURCE_$$*) flow/scripts/detail_route.tcl
 	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*) ROUTE_SOURCE=$(ROUTE_SOURCE_$*))
 
-$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/final.tcl
-	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*))
+# Repair on the partition's extracted parasitics, then a second route. Its
+# result failed sign-off's routing and DRC checks (run record "Partition to
+# GDS, third pass"), so it stays out of the chain: both levels go from
+# detailed route to fill.
+.PHONY: flow-eco-port
+flow-eco-port: $(FLOW_DIR)/fte_port/5_3_eco.odb
+$(FLOW_DIR)/fte_port/5_3_eco.odb: $(FLOW_DIR)/fte_port/5_2_route.odb flow/scripts/eco.tcl flow/scripts/hold_buffers.tcl
+	$(call stage,fte_port,flow/scripts/eco.tcl,eco,$(ROUTE_fte_port) ECO_HOLD_MARGIN=10 ECO_LAYER_ADJUSTMENT=0.22)
+
+FINAL_SOURCE_fte_port := 5_2_route.odb
+FINAL_SOURCE_fte_top := 5_2_route.odb
+$(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
+	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))
 
 $(FLOW_DIR)/%/6_final.def $(FLOW_DIR)/%/6_final.v: $(FLOW_DIR)/%/6_final.odb ;
 

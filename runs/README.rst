@@ -77,12 +77,6 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0
      - 4,952.93 standard cells, 61.4% utilization
-
-Function runs are recorded in `bench_runs <bench_runs.rst>`_.
-
-Protocol model runs are recorded in `models <models.rst>`_.
-
-The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
    * - `port_route_2 <port_route_2.rst>`_
      - fte_port
      - 9449e16
@@ -105,3 +99,31 @@ The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
      - still over capacity after 30 rounds
      -
      - 53,938 at 60% (partitions as macros)
+   * - `port_route_3 <port_route_3.rst>`_
+     - fte_port
+     - 9449e16
+     - GDS and sign-off (OPEN)
+     - 25,109 synthesized, 28,051 placed with the clock tree and hold buffers
+     - -12.4
+     - -0.071
+     - -6.6 ps at SS, -35.7 at FF; hold buffers 3.01%
+     - 0
+     - 0
+     - 4,544.56 standard cells, 57.6% utilization
+   * - `top_route_2 <top_route_2.rst>`_
+     - fte_top
+     - 9449e16
+     - global route, stopped before its hold repair
+     - 44,002 synthesized
+     - -500.3 at global route (PIPE outputs against the ideal edge)
+     - -172.5
+     - -362.8 ps at SS at global route (clock skew 481 ps)
+     - 0
+     -
+     - not kept
+
+Function runs are recorded in `bench_runs <bench_runs.rst>`_.
+
+Protocol model runs are recorded in `models <models.rst>`_.
+
+The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.

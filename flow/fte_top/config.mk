@@ -37,7 +37,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 # floorplan
 export TOP_CHANNEL = 8.0
 export TOP_PIPE_STRIP = 4.32
-export TOP_LOGIC_STRIP = 75.6
+export TOP_LOGIC_STRIP = 100
 export REORDER_CHANNEL = 8.0
 export MACRO_HALO = 1.08
 export MIN_ROUTING_LAYER = M2

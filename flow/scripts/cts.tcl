@@ -57,12 +57,22 @@ if {[info exists ::env(BLOCK_MASTER)]} {
 # reach.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# At the top, registers that each feed one partition pin stand in a band
+# along the partitions' lower edge, and leaves of the builder's 30 sinks
+# there spanned up to 200 um, with 600 ps of slew at global route.
+# CTS_CLUSTER_SIZE caps the sinks of a leaf; at 10 it took the top's skew
+# after the tree from 147 to 103 ps, but not at global route, where the
+# leaves still span two runs of registers.
+set cluster_args {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
+  lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
-  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER)
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) {*}$cluster_args
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,12 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
 source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 set ::clock_tree_built 1
-open_database 5_2_route.odb
+# the routed database, or the partition's repaired one
+if {[info exists ::env(FINAL_SOURCE)]} {
+  open_database $::env(FINAL_SOURCE)
+} else {
+  open_database 5_2_route.odb
+}
 
 # fill
 # Decap cells are left out, since cells placed after routing can break

@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 
 # order by location, in bands 2.16 um high that alternate in direction
-proc stitch_order {insts} {
+proc snake_order {insts} {
   set band_height [dbu 2.16]
   set keyed {}
   foreach inst $insts {
@@ -99,6 +99,48 @@ proc stitch_order {insts} {
   return $result
 }
 
+# A chain takes the flops of one clock net (a clock gate's output, or the
+# port's own net) together, since a hop between two branches of a tree sees
+# their skew and needs hold buffers in shift. Branches follow each other
+# nearest first, from the chain's scan input.
+proc stitch_order {insts start} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres [dict create]
+  dict for {name members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $members]
+    dict set centres $name [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+  lassign $start px py
+  set result {}
+  while {[dict size $centres] > 0} {
+    set best ""
+    set best_distance 0
+    foreach name [lsort [dict keys $centres]] {
+      lassign [dict get $centres $name] cx cy
+      set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    set ordered [snake_order [dict get $groups $best]]
+    lappend result {*}$ordered
+    lassign [[lindex $ordered end] getLocation] px py
+    dict unset centres $best
+  }
+  return $result
+}
+
 # chains, from scan_in[k] through SI and QN to scan_out[k]
 set index 0
 foreach root $::env(SCAN_CHAINS) {
@@ -106,7 +148,9 @@ foreach root $::env(SCAN_CHAINS) {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set previous [$scan_in getNet]
   set length 0
-  foreach inst [stitch_order [dict get $chains $root]] {
+  set pin_box [$scan_in getBBox]
+  set start [list [$pin_box xMin] [$pin_box yMin]]
+  foreach inst [stitch_order [dict get $chains $root] $start] {
     [$inst findITerm SI] connect $previous
     if {[dict exists $second_stages [$inst getName]]} {
       set second [dict get $second_stages [$inst getName]]

@@ -12,20 +12,21 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 ![fte_port after routing: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
 The design is **not signed off**. The partition is routed to GDS and its full sign-off run ends
-in SIGNOFF OPEN, with three small misses (hold, slew and clock-pin slew) listed in
-signoff/pending ([port_route_2](runs/port_route_2.rst)). The top has its clock tree and was
-stopped in global route, which still had congestion at the middle of the die after a taller
-logic strip and a lower placement density ([top_route_1](runs/top_route_1.rst)); it has no detailed route, GDS or sign-off run,
-and flat timing across the levels has not run.
+in SIGNOFF OPEN, with small misses in setup, hold, slew and clock-pin slew listed in
+signoff/pending ([port_route_3](runs/port_route_3.rst)). The top now routes globally with no
+overflow on a 100 um logic strip, but its clock tree misses badly at global route (404 to 481 ps
+of core_clk skew at SS), so it was stopped before hold repair
+([top_route_2](runs/top_route_2.rst)). The top has no detailed route, GDS or sign-off run, and
+flat timing across the levels has not run.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
 ## Targets and results
 
-Layout figures come from the RTL of commit 9449e16, with the partition's stages of commit 1728be4
-and the top's stages of the commit that brings this README (placement density 0.35, up to its
-clock tree). Bench, mutant and coverage figures come from commit 7eb038c. Timing is at SS unless
+Layout figures come from the RTL of commit 9449e16 with the stages of the commit that brings this
+README: the partition to GDS and sign-off, the top to global route. Bench, mutant and coverage
+figures come from commit 7eb038c. Timing is at SS unless
 named. Each run record in
 [runs/](runs/README.rst) names its commit.
 
@@ -33,19 +34,19 @@ named. Each run record in
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
-| Partition size | about 25,000 cells | 25,109 synthesized, 31,524 placed after the tree and hold buffers | near the estimate |
+| Partition size | about 25,000 cells | 25,109 synthesized, 28,051 placed after the tree and hold buffers | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup +11.4 ps; hold -9.3 ps at SS, -15.7 ps at FF on 45 scan hops | hold open |
-| Top timing | the same | after the tree: setup -167.6 ps, hold -131.2 ps at SS before route (PIPE ports against the ideal edge, review P15; `txc_level`, P17) | open, not routed |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup -12.4 ps at SS on 11 endpoints; hold -6.6 ps at SS, -35.7 ps at FF into the replay prefetch registers | open |
+| Top timing | the same | at global route, before repair: setup -500.3 ps (PIPE ports against the ideal edge, review P15), hold -362.8 ps at SS from the clock tree's skew | open, not detail-routed |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass | top open (P15) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 222 to 344 ps, 122 ps; top core_clk 460 to 603 ps, 143 ps (placement estimate); flat check not run | open |
-| Clock-pin slew | 60 ps at TT | partition 135 ps on 247 pins | open |
-| Hold buffers | under 8% of cell area per level | partition 8.17% (in-domain 1.15, SRAM pins 0.00, boundary 1.52, scan shift 5.50); top not routed | open |
-| SLVT share | at most 35% of cells | partition 7.4% routed | partition met, top not routed |
-| Partition utilization | 56% | 55% placed, 60.1% routed | open after routing (own floorplan check) |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 238 to 366 ps, 128 ps; top core_clk 482 to 964 ps, 481 ps at global route; flat check not run | open |
+| Clock-pin slew | 60 ps at TT | partition 151 ps on 268 pins | open |
+| Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top not routed | partition met, top open |
+| SLVT share | at most 35% of cells | partition 8.3% routed | partition met, top not routed |
+| Partition utilization | 56% | 55% placed, 57.6% routed | open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.6 mW of workload power; top not analysed | partition met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top not analysed | partition met |
 | DRC, LVS | clean | partition clean | partition met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
@@ -62,13 +63,15 @@ flat clock insertion, skew and slew, SLVT share, hold-buffer shares, floorplan),
 on a bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
-- partition: hold -15.7 ps on scan hops, 37 pins over the slew limit, clock-pin slew 135 ps,
-  hold buffers 8.17%, utilization 60.1% after routing. The repair stage on extracted parasitics
-  that was meant for the hold and slew misses stopped in incremental global route (GRT-0183) and
-  is not in the flow.
-- top: global route congestion (the placer leaves the strip's ends empty), then detailed route, GDS, sign-off, and the own flat checks,
-  which need the routed top; the top's size; the PIPE budgets that the top can only judge against
-  the ideal edge (P15, flat timing stands in); the `txc_level` boundary path (P17).
+- partition: setup -12.4 ps, hold -35.7 ps at FF, up to 21 pins over the slew limit, clock-pin
+  slew 151 ps and one port register 90 ps from the pclk mean, all at the replay prefetch
+  registers whose gated leaves reach round the macros; utilization 57.6% after routing. The
+  repair stage on extracted parasitics (`make flow-eco-port`) cut hold to -5.9 ps but its second
+  route failed sign-off's routing and DRC checks, so it is not in the flow.
+- top: the clock tree, whose gated leaves along the partitions' edge span up to 200 um and reach
+  617 ps of slew at global route; then hold repair, detailed route, GDS, sign-off, and the own
+  flat checks, which need the routed top; the top's size; the PIPE budgets that the top can only
+  judge against the ideal edge (P15, flat timing stands in); the `txc_level` boundary path (P17).
 - the planned cell counts of the locked limits, which are twice the requirements' estimates.
 
 ## Building and testing
