@@ -117,7 +117,7 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 44,002 synthesized
      - -500.3 at global route (PIPE outputs against the ideal edge)
      - -172.5
-     - -362.8 ps at SS at global route (clock skew 481 ps)
+     - -362.8 ps at SS at global route (clock skew 481 ps); -240.8 with long leaves cut (skew 233 ps)
      - 0
      -
      - not kept

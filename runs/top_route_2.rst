@@ -58,6 +58,9 @@ rounds) gave:
    * - the same with the tree on M4 to M7
      - 456 to 559, skew 103
      - 531 to 935, skew 404
+   * - leaves of at most 10 sinks, tree on M5 to M7, long leaves cut at 30 um (this commit)
+     - 423 to 526, skew 103
+     - 516 to 748, skew 233
 
 At global route, hold missed by up to 363 ps at SS on 4,801 endpoints in the first of these runs,
 and the runs were stopped before their hold repair. The worst path runs from
@@ -78,12 +81,19 @@ to 200 um; capping a leaf at 10 sinks brought the skew after the tree from 147 t
 left it at 404 to 468 ps at global route. Routing the tree on M4 as well, which gives it the
 strip's horizontal M4 tracks, did not cure it, and the plan keeps the top's tree on M5 and above.
 
+``flow/scripts/cts.tcl`` now cuts every leaf net whose sinks span more than ``CTS_LEAF_SPAN`` (30 um
+at the top) into parts of at most that span along its longer side, and gives each further part a
+copy of the leaf buffer beside it, fed from the leaf buffer's own input. At the top it cut 122
+leaves and added 130 buffers. At global route the skew fell from 404 to 233 ps at SS and the
+worst hold from -369 to -241 ps, and the latest register still sees 748 ps, over the 600 ps limit.
+That run went on into its hold repair, which was not waited for.
+
 Left open
 ---------
 
-The top's clock tree: the gated branches of ``tx_spray`` and ``rx_merge``, whose registers stand
-in long bands along the partitions' edge, need leaves that the project builds itself, one for
-each short run of registers, before the builder balances the branches above them. Then the hold
+The top's clock tree: after the leaf cut, 233 ps of skew and 748 ps of insertion at global
+route. The branches above the leaves of the gated ``tx_spray`` and ``rx_merge`` nets, whose
+registers stand in long bands along the partitions' edge, are the next to read. Then the hold
 repair at global route, detailed route, GDS, the top's sign-off run, flat timing and the flat
 clock check.
 

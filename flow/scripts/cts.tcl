@@ -77,6 +77,87 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# long leaves
+# At the top, the builder still joins runs of registers up to 200 um apart
+# into one leaf where they stand in a band along the partitions' edge. A leaf
+# net whose sinks span more than CTS_LEAF_SPAN is cut, in order along its
+# longer side, into parts of at most that span; each part after the first gets
+# a copy of the leaf buffer beside it, fed from the leaf buffer's own input, so
+# that it arrives with the leaf.
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set span [dbu $::env(CTS_LEAF_SPAN)]
+  set copies 0
+  set cut 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($dx, $dy) <= $span} continue
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set parts {}
+    set part {}
+    set start ""
+    foreach sink [lsort -integer -index $axis $sinks] {
+      set along [lindex $sink $axis]
+      if {$start ne "" && $along - $start > $span} {
+        lappend parts $part
+        set part {}
+        set start ""
+      }
+      if {$start eq ""} {
+        set start $along
+      }
+      lappend part $sink
+    }
+    lappend parts $part
+    set input [[$leaf findITerm A] getNet]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_part$index"]
+      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
+      $part_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $part_net
+      set sx 0
+      set sy 0
+      foreach sink $part {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $part_net
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr cut
+  }
+  puts "long leaves: $cut cut, $copies leaf buffer copies added"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # clock arrival at a pin, midway between early and late, slow corner, in ps
 proc slow_arrival {pin_name} {
   sta::worst_slack_cmd max

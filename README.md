@@ -14,8 +14,9 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 The design is **not signed off**. The partition is routed to GDS and its full sign-off run ends
 in SIGNOFF OPEN, with small misses in setup, hold, slew and clock-pin slew listed in
 signoff/pending ([port_route_3](runs/port_route_3.rst)). The top now routes globally with no
-overflow on a 100 um logic strip, but its clock tree misses badly at global route (404 to 481 ps
-of core_clk skew at SS), so it was stopped before hold repair
+overflow on a 100 um logic strip, but its clock tree misses badly at global route (233 ps of
+core_clk skew at SS after long leaves are cut, 481 ps before), so it has not gone on to detailed
+route
 ([top_route_2](runs/top_route_2.rst)). The top has no detailed route, GDS or sign-off run, and
 flat timing across the levels has not run.
 
@@ -37,10 +38,10 @@ named. Each run record in
 | Partition size | about 25,000 cells | 25,109 synthesized, 28,051 placed after the tree and hold buffers | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup -12.4 ps at SS on 11 endpoints; hold -6.6 ps at SS, -35.7 ps at FF into the replay prefetch registers | open |
-| Top timing | the same | at global route, before repair: setup -500.3 ps (PIPE ports against the ideal edge, review P15), hold -362.8 ps at SS from the clock tree's skew | open, not detail-routed |
+| Top timing | the same | at global route, before repair: setup -382.0 ps (PIPE ports against the ideal edge, review P15), hold -240.8 ps at SS from the clock tree's skew | open, not detail-routed |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass | top open (P15) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 238 to 366 ps, 128 ps; top core_clk 482 to 964 ps, 481 ps at global route; flat check not run | open |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 238 to 366 ps, 128 ps; top core_clk 516 to 748 ps, 233 ps at global route; flat check not run | open |
 | Clock-pin slew | 60 ps at TT | partition 151 ps on 268 pins | open |
 | Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top not routed | partition met, top open |
 | SLVT share | at most 35% of cells | partition 8.3% routed | partition met, top not routed |
@@ -68,8 +69,8 @@ Open, each with its figure in signoff/pending or the run records:
   registers whose gated leaves reach round the macros; utilization 57.6% after routing. The
   repair stage on extracted parasitics (`make flow-eco-port`) cut hold to -5.9 ps but its second
   route failed sign-off's routing and DRC checks, so it is not in the flow.
-- top: the clock tree, whose gated leaves along the partitions' edge span up to 200 um and reach
-  617 ps of slew at global route; then hold repair, detailed route, GDS, sign-off, and the own
+- top: the clock tree, whose gated branches along the partitions' edge give 233 ps of skew and
+  748 ps of insertion at global route even with long leaves cut; then hold repair, detailed route, GDS, sign-off, and the own
   flat checks, which need the routed top; the top's size; the PIPE budgets that the top can only
   judge against the ideal edge (P15, flat timing stands in); the `txc_level` boundary path (P17).
 - the planned cell counts of the locked limits, which are twice the requirements' estimates.
