@@ -100,7 +100,9 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
 # flow/scripts/cts.tcl's terms.
 ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 CTS_LEAF_SPAN=30 CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
+ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
+	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
+	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
 	GRT_ALLOW_CONGESTION=1
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
@@ -109,7 +111,7 @@ $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/s
 $(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
 	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl
+$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl
 	$(call stage,$*,flow/scripts/global_route.tcl,global_route,$(ROUTE_$*))
 
 $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl

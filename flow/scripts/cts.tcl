@@ -43,6 +43,126 @@ if {[info exists ::env(BLOCK_MASTER)]} {
   }
 }
 
+# root multiplexers
+# A clock multiplexer at a tree's root is a weak cell: at the top, core_clk's
+# AO22x2 gave 183 ps of slew into the root buffers at global route. Each one
+# named in CLOCK_MUX_BUFFERED gets a CTS_ROOT_BUF beside it that takes over
+# its loads, and the builder starts from that buffer.
+if {[info exists ::env(CLOCK_MUX_BUFFERED)]} {
+  foreach mux_name $::env(CLOCK_MUX_BUFFERED) {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+      error "no clock multiplexer $mux_name"
+    }
+    set output [$mux findITerm Y]
+    set net [$output getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] "${mux_name}_root_buffer"]
+    set buffered [odb::dbNet_create $block "[$net getName]_root"]
+    $buffered setSigType CLOCK
+    $output disconnect
+    $output connect $buffered
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $net
+    lassign [$mux getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "root multiplexer $mux_name: buffered"
+  }
+  global_connect
+  detailed_placement
+}
+
+# clock gate copies
+# The builder builds each gated net's tree from its clock gate. At the top,
+# the registers behind one gate of tx_spray, rx_merge, rx_egress or
+# tx_ingress (280 to 540 of them) stand in a band up to 320 um long, each
+# beside the partition pin or stream bit that it serves, so that each such
+# tree spans its band (145 um of average sink wire behind one tx_spray gate)
+# and its far registers arrive up to 230 ps after the near ones at global
+# route. A gate whose registers span more than ICG_CLONE_SPAN um is copied:
+# its registers are halved at the median along the longer side until each
+# group spans at most that or has fewer than 2 x ICG_CLONE_MIN registers, and
+# each group after the first gets a copy of the gate at its centre, on the
+# gate's own inputs. The builder then balances the copies as sinks of the
+# root tree. Every copy passes the same clock on the same enable, so the
+# registers see the clock that they saw before.
+proc split_sinks {sinks span min_size} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($dx, $dy) <= $span || [llength $sinks] < 2 * $min_size} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $min_size] \
+    [split_sinks [lrange $sorted $half end] $span $min_size]]
+}
+if {[info exists ::env(ICG_CLONE_SPAN)]} {
+  set span [dbu $::env(ICG_CLONE_SPAN)]
+  set min_size $::env(ICG_CLONE_MIN)
+  set gates 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set registers_only 0
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [$box xMin] [$box yMin] $iterm]
+    }
+    if {!$registers_only || [llength $sinks] < 2 * $min_size} continue
+    set groups [split_sinks $sinks $span $min_size]
+    if {[llength $groups] < 2} continue
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sx $x
+        incr sy $y
+      }
+      $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    # the gate itself moves to the centre of the group that it keeps
+    set sx 0
+    set sy 0
+    foreach sink [lindex $groups 0] {
+      incr sx [lindex $sink 0]
+      incr sy [lindex $sink 1]
+    }
+    set size [llength [lindex $groups 0]]
+    $gate setLocation [expr {$sx / $size}] [expr {$sy / $size}]
+    incr gates
+  }
+  puts "clock gates: $gates copied, $copies copies added"
+  global_connect
+  detailed_placement
+}
+
 # clock tree
 # The macros block M1 to M4, so a tree net that crosses them horizontally
 # detours round their ends. With the stock buffer spacing such nets gave
@@ -62,7 +182,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # there spanned up to 200 um, with 600 ps of slew at global route.
 # CTS_CLUSTER_SIZE caps the sinks of a leaf; at 10 it took the top's skew
 # after the tree from 147 to 103 ps, but not at global route, where the
-# leaves still span two runs of registers.
+# leaves still span two runs of registers. Cutting such leaves after the tree
+# (a copy of the leaf buffer for each 30 um) left long unbuffered branches on
+# the net above them, 495 ps of slew at a copy's input; the clock gate copies
+# above cure the cause instead.
 set cluster_args {}
 if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
   lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
@@ -76,87 +199,6 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
-
-# long leaves
-# At the top, the builder still joins runs of registers up to 200 um apart
-# into one leaf where they stand in a band along the partitions' edge. A leaf
-# net whose sinks span more than CTS_LEAF_SPAN is cut, in order along its
-# longer side, into parts of at most that span; each part after the first gets
-# a copy of the leaf buffer beside it, fed from the leaf buffer's own input, so
-# that it arrives with the leaf.
-if {[info exists ::env(CTS_LEAF_SPAN)]} {
-  set span [dbu $::env(CTS_LEAF_SPAN)]
-  set copies 0
-  set cut 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        set box [[$iterm getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
-      }
-      lappend sinks [list $x $y $iterm]
-    }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($dx, $dy) <= $span} continue
-    set axis [expr {$dx >= $dy ? 0 : 1}]
-    set parts {}
-    set part {}
-    set start ""
-    foreach sink [lsort -integer -index $axis $sinks] {
-      set along [lindex $sink $axis]
-      if {$start ne "" && $along - $start > $span} {
-        lappend parts $part
-        set part {}
-        set start ""
-      }
-      if {$start eq ""} {
-        set start $along
-      }
-      lappend part $sink
-    }
-    lappend parts $part
-    set input [[$leaf findITerm A] getNet]
-    set index 0
-    foreach part [lrange $parts 1 end] {
-      incr index
-      set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_part$index"]
-      set part_net [odb::dbNet_create $block "[$net getName]_part$index"]
-      $part_net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $part_net
-      set sx 0
-      set sy 0
-      foreach sink $part {
-        lassign $sink x y iterm
-        $iterm disconnect
-        $iterm connect $part_net
-        incr sx $x
-        incr sy $y
-      }
-      $copy setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
-      $copy setPlacementStatus PLACED
-      incr copies
-    }
-    incr cut
-  }
-  puts "long leaves: $cut cut, $copies leaf buffer copies added"
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # clock arrival at a pin, midway between early and late, slow corner, in ps
 proc slow_arrival {pin_name} {

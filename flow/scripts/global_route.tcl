@@ -31,6 +31,24 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]
 
+# Early clock leaves lifted on these parasitics (flow/scripts/clock_balance.tcl),
+# at the top only: each round measures again, and adds one buffer a leaf after
+# the first.
+if {[info exists ::env(CLOCK_BALANCE_CLOCKS)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_balance.tcl
+  foreach round {1 2 3} {
+    estimate_parasitics -global_routing
+    if {![balance_clock_leaves $round]} {
+      break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_clock_balance.rpt]
+  }
+  estimate_parasitics -global_routing
+  report_stage grt_clock_balance
+}
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 file delete $::hold_record
