@@ -1196,6 +1196,15 @@ within budget, each macro's clock pin is taken from a point of the tree that arr
 ahead of its input registers, and those registers sit beside the macro's pin edge. Clock wires use a
 non-default rule at the roots, on M4 and M5 in the partition and on M5 to M7 at the top.
 
+At the top, a clock gate whose registers span more than 40 um (the tx_spray, rx_merge, rx_egress
+and tx_ingress gates, whose registers stand in bands along the partitions' edge) is copied before
+the tree is built, so that each copy serves one group of registers and the tree balances the
+copies; every copy takes the gate's own clock, enable and test enable. Each root clock multiplexer
+gets a strong buffer behind it. On global-route parasitics, a leaf whose registers arrive more
+than 60 ps before the clock's 90th percentile gets delay buffers ahead of its driver, and a
+partition's clock pin is judged so with its internal latency added. The scan chains are stitched
+before the copies are made, so a chain may pass from one copy's registers to another's.
+
 Scan
 ----
 

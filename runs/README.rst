@@ -121,6 +121,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      -
      - not kept
+   * - `top_route_3 <top_route_3.rst>`_
+     - fte_top
+     - 9449e16
+     - global route with repair; detailed route stopped unfinished
+     - 58,231 standard cells at global route, besides taps and fill
+     - -380.8 at global route (PIPE outputs against the ideal edge)
+     - -69.3
+     - met at global route (+7.2 ps at SS, +3.0 at FF); hold buffers 4.59%
+     - 0
+     - 23,872 at 30% of the second detailed-route pass
+     - 55,247 at 54% (partitions as macros)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -13,11 +13,13 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 The design is **not signed off**. The partition is routed to GDS and its full sign-off run ends
 in SIGNOFF OPEN, with small misses in setup, hold, slew and clock-pin slew listed in
-signoff/pending ([port_route_3](runs/port_route_3.rst)). The top now routes globally with no
-overflow on a 100 um logic strip, but its clock tree misses badly at global route (233 ps of
-core_clk skew at SS after long leaves are cut, 481 ps before), so it has not gone on to detailed
-route
-([top_route_2](runs/top_route_2.rst)). The top has no detailed route, GDS or sign-off run, and
+signoff/pending ([port_route_3](runs/port_route_3.rst)). The top routes globally with no
+overflow on a 100 um logic strip. Its core_clk tree now copies the clock gates whose registers
+stand in long bands, buffers the root multiplexers and lifts early leaves on global-route
+parasitics: 466 to 539 ps at SS, 73 ps of skew among the top's own registers at global route
+(516 to 748 ps and 233 ps before), and hold repair there closes with 4.59% of the cell area in
+hold buffers ([top_route_3](runs/top_route_3.rst)). Its detailed route was started but stopped
+unfinished at the end of the session, so the top has no routed database, GDS or sign-off run, and
 flat timing across the levels has not run.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
@@ -26,7 +28,7 @@ a review or a failing test, written in its commit.
 ## Targets and results
 
 Layout figures come from the RTL of commit 9449e16 with the stages of the commit that brings this
-README: the partition to GDS and sign-off, the top to global route. Bench, mutant and coverage
+README: the partition to GDS and sign-off, the top to global route with its repair. Bench, mutant and coverage
 figures come from commit 7eb038c. Timing is at SS unless
 named. Each run record in
 [runs/](runs/README.rst) names its commit.
@@ -38,13 +40,13 @@ named. Each run record in
 | Partition size | about 25,000 cells | 25,109 synthesized, 28,051 placed after the tree and hold buffers | near the estimate |
 | Top size | about 14,000 cells | 44,002 synthesized | three times the estimate, open |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup -12.4 ps at SS on 11 endpoints; hold -6.6 ps at SS, -35.7 ps at FF into the replay prefetch registers | open |
-| Top timing | the same | at global route, before repair: setup -382.0 ps (PIPE ports against the ideal edge, review P15), hold -240.8 ps at SS from the clock tree's skew | open, not detail-routed |
+| Top timing | the same | at global route after repair, flow constraints: setup -380.8 ps (PIPE outputs against the ideal edge, review P15; `txc_level` -115 ps, P17; credit-return -76.9 ps; shift-mode scan outputs -245 ps), hold met (+7.2 ps SS, +3.0 ps FF) | open, not detail-routed |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass | top open (P15) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 238 to 366 ps, 128 ps; top core_clk 516 to 748 ps, 233 ps at global route; flat check not run | open |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | partition alone: pclk 238 to 366 ps, 128 ps; top's own registers, core_clk at global route: 466 to 539 ps, 73 ps at SS, 279 to 351 ps, 72 ps at FF; flat check not run | open |
 | Clock-pin slew | 60 ps at TT | partition 151 ps on 268 pins | open |
-| Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top not routed | partition met, top open |
-| SLVT share | at most 35% of cells | partition 8.3% routed | partition met, top not routed |
+| Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top 4.59% at global route (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | partition met, top open until routed |
+| SLVT share | at most 35% of cells | partition 8.3% routed; top 7.8% at global route (counted on the stage's database, not by the own check) | partition met, top open until routed |
 | Partition utilization | 56% | 55% placed, 57.6% routed | open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top not analysed | partition met |
@@ -69,10 +71,11 @@ Open, each with its figure in signoff/pending or the run records:
   registers whose gated leaves reach round the macros; utilization 57.6% after routing. The
   repair stage on extracted parasitics (`make flow-eco-port`) cut hold to -5.9 ps but its second
   route failed sign-off's routing and DRC checks, so it is not in the flow.
-- top: the clock tree, whose gated branches along the partitions' edge give 233 ps of skew and
-  748 ps of insertion at global route even with long leaves cut; then hold repair, detailed route, GDS, sign-off, and the own
-  flat checks, which need the routed top; the top's size; the PIPE budgets that the top can only
-  judge against the ideal edge (P15, flat timing stands in); the `txc_level` boundary path (P17).
+- top: detailed route (its first pass left 24,695 violations; stopped unfinished), GDS, sign-off,
+  and the own flat checks, which need the routed top; the flat skew with the partitions'
+  registers; the setup misses at global route (`txc_level` into the transmit sequencer, P17;
+  credit-return and tx_ingress paths; shift-mode scan outputs); the top's size; the PIPE budgets
+  that the top can only judge against the ideal edge (P15, flat timing stands in).
 - the planned cell counts of the locked limits, which are twice the requirements' estimates.
 
 ## Building and testing
