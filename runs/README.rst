@@ -130,7 +130,7 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - -69.3
      - met at global route (+7.2 ps at SS, +3.0 at FF); hold buffers 4.59%
      - 0
-     - 23,872 at 30% of the second detailed-route pass
+     - 5,133 after the second detailed-route pass; stopped in the third
      - 55,247 at 54% (partitions as macros)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.

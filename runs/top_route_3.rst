@@ -161,12 +161,17 @@ Setup misses at SS on the saved database, by start and end point (25 groups):
 Detailed route
 --------------
 
-Detailed route started from ``5_1_grt_func.odb`` with eight threads. Its first pass ended with
-24,695 violations after about 35 minutes and 27 GB of memory (the partition's: 10,217); the second
-pass was at 23,872 violations at 30% when this record was written. The run was stopped there,
-unfinished, at the end of the session, so the top still has no routed database, GDS or sign-off
-run, and the flat checks have not run. The saved global-route database is where the next run
-starts.
+Detailed route started from ``5_1_grt_func.odb`` with eight threads (``build/flow/fte_top/logs/detail_route.log``):
+
+.. code-block:: text
+
+   pass 1 (0th optimization iteration)   24,695 violations   about 35 minutes, 27 GB
+   pass 2 (1st optimization iteration)    5,133 violations   about 45 minutes
+   pass 3 (2nd optimization iteration)    3,991 at 90%, after 31 minutes
+
+The partition's first pass had left 10,217. The run was stopped unfinished in its third pass at
+the end of the session, so the top still has no routed database, GDS or sign-off run, and the flat
+checks have not run. The saved global-route database is where the next run starts.
 
 Left open
 ---------

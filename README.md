@@ -71,7 +71,7 @@ Open, each with its figure in signoff/pending or the run records:
   registers whose gated leaves reach round the macros; utilization 57.6% after routing. The
   repair stage on extracted parasitics (`make flow-eco-port`) cut hold to -5.9 ps but its second
   route failed sign-off's routing and DRC checks, so it is not in the flow.
-- top: detailed route (its first pass left 24,695 violations; stopped unfinished), GDS, sign-off,
+- top: detailed route (5,133 violations after its second pass; stopped unfinished), GDS, sign-off,
   and the own flat checks, which need the routed top; the flat skew with the partitions'
   registers; the setup misses at global route (`txc_level` into the transmit sequencer, P17;
   credit-return and tx_ingress paths; shift-mode scan outputs); the top's size; the PIPE budgets
