@@ -184,15 +184,34 @@ module port_rx_fifo #(
     rxc_tag  <= entry_tag[read_slot];
   end
 
+`ifndef SYNTHESIS
+  // The checks start once each side's reset has acted: a gate-level run starts
+  // from random register contents, in which the run flags may already be set.
+  bit core_reset_seen = 1'b0;
+  bit pclk_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_reset_seen <= 1'b1;
+    end
+  end
+
   // each published pointer moves by one gray step at most, and no write finds the fifo full
-  assert property (@(posedge pclk) disable iff (!pclk_run) gray_step(write_gray, $past(write_gray)))
+  assert property (@(posedge pclk) disable iff (!pclk_run || !pclk_reset_seen) gray_step(write_gray, $past(write_gray)))
     else $error("receive fifo write pointer changed more than one bit");
 
-  assert property (@(posedge core_clk) disable iff (!core_run) gray_step(read_gray, $past(read_gray)))
+  assert property (@(posedge core_clk) disable iff (!core_run || !core_reset_seen) gray_step(read_gray, $past(read_gray)))
     else $error("receive fifo read pointer changed more than one bit");
 
-  assert property (@(posedge pclk) disable iff (!pclk_run) !(wr_valid && pclk_full))
+  assert property (@(posedge pclk) disable iff (!pclk_run || !pclk_reset_seen) !(wr_valid && pclk_full))
     else $error("receive fifo overflow");
+`endif
 
   // crossings
   sync_2ff u_pclk_ready_sync (

@@ -171,15 +171,34 @@ module port_tx_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once each side's reset has acted: a gate-level run starts
+  // from random register contents, in which the run flags may already be set.
+  bit core_reset_seen = 1'b0;
+  bit pclk_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_reset_seen <= 1'b1;
+    end
+  end
+
   // each published pointer moves by one gray step at most, and tx_spray never writes a full fifo
-  assert property (@(posedge core_clk) disable iff (!core_run) gray_step(write_gray, $past(write_gray)))
+  assert property (@(posedge core_clk) disable iff (!core_run || !core_reset_seen) gray_step(write_gray, $past(write_gray)))
     else $error("transmit fifo write pointer changed more than one bit");
 
-  assert property (@(posedge pclk) disable iff (!pclk_run) gray_step(read_gray, $past(read_gray)))
+  assert property (@(posedge pclk) disable iff (!pclk_run || !pclk_reset_seen) gray_step(read_gray, $past(read_gray)))
     else $error("transmit fifo read pointer changed more than one bit");
 
-  assert property (@(posedge core_clk) disable iff (!core_run) !(txc_valid && core_full))
+  assert property (@(posedge core_clk) disable iff (!core_run || !core_reset_seen) !(txc_valid && core_full))
     else $error("transmit fifo written while full");
+`endif
 
   // crossings
   sync_2ff u_pclk_ready_sync (
