@@ -35,8 +35,9 @@ proc require_file {name} {
 }
 
 # the partition instances, checked to be modules rather than Liberty cells
+# (the top's own pclk buffers beside them are named u_portN_pclk_buffer)
 proc partition_instances {} {
-  set found [get_cells u_port*]
+  set found [get_cells -filter "ref_name == fte_port" u_port*]
   if {[llength $found] != 4} {
     error "[llength $found] partition instances, not 4"
   }

@@ -65,6 +65,12 @@ from = ["u_top_csr.core_req", "u_top_csr.core_ack", "u_top_csr.config_toggle", "
 reason = "the register port's request and acknowledge toggles, each bit into its own two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_port0.rst_core_n", "u_port1.rst_core_n", "u_port2.rst_core_n", "u_port3.rst_core_n", "u_port0.rst_reg_n", "u_port1.rst_reg_n", "u_port2.rst_reg_n", "u_port3.rst_reg_n"]
+reason = "each reset pin also enters every partition at its own reset pin, where the partition's two-flop reset synchronizer takes it; the top sees only the macro's pin, and the partition's own sign-off checks the synchronizer behind it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 reason = "each asynchronous reset pin goes only into its domain's two-flop reset synchronizer"

@@ -88,6 +88,16 @@ set gray_first_stages [get_pins *_gray_sync*.stage1*/D]
 set_max_delay 800 -ignore_clock_latency -to $gray_first_stages
 set_false_path -hold -to $gray_first_stages
 
+# FIFO words
+# Each FIFO word is written on one clock and read on the other. It is written
+# before the write pointer that publishes it crosses, and held until the read
+# pointer that frees it crosses back, two capture cycles at least, so hold has
+# no meaning between the asynchronous clocks, and the bound keeps each word's
+# wires within one capture period. Its register feeds only the read side.
+set fifo_words [get_pins {u_tx_fifo.g_row*.data*/CLK u_tx_fifo.g_row*.tag*/CLK u_rx_fifo.g_row*.data*/CLK u_rx_fifo.g_row*.tag*/CLK u_epoch_fifo.entry_data*/CLK u_event_fifo.entry_data*/CLK u_head_fifo.entry_data*/CLK}]
+set_max_delay 1000 -ignore_clock_latency -from $fifo_words
+set_false_path -hold -from $fifo_words
+
 # single-bit synchronizers
 # Every other sync_2ff first stage takes one bit from another clock. The bound
 # keeps its wire short enough for the second stage to resolve within a cycle.
