@@ -98,8 +98,10 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # round its ends. The top's trees use M5 to M7 and span 540 um, where
 # buffers every 20 um gave 730 ps of insertion delay at SS. The partition's
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
-# flow/scripts/cts.tcl's terms.
-ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+# flow/scripts/cts.tcl's terms. Both levels copy the clock gates whose
+# registers span more than 40 um (run records top_route_3 and
+# port_clock_trials).
+ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
 	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \

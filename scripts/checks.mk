@@ -77,6 +77,8 @@ checks-faults:
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,not measured)
 	@$(call fault,flat_timing,2 ns of setup uncertainty,FLAT_TOP_SDC=tests/cases/flat_timing_uncertainty.sdc FLAT_CORNERS=SS FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,func SS: setup slack -)
+	@$(call fault,flat_timing,a partition clock that the top lacks,FLAT_PORT_SDC=tests/cases/flat_timing_port_clock.sdc FLAT_CORNERS=SS FLAT_MODES=func \
+		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,does not map)
 	@$(call fault,clock_tree,a 5 ps clock-path slew limit,FLAT_TOP_SDC=tests/cases/clock_tree_slew.sdc FLAT_CORNERS=TT FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh clock_tree,over the 5 ps slew limit)
 	@echo "PASS checks-faults"

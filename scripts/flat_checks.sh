@@ -14,7 +14,8 @@ esac
 modes=${FLAT_MODES:-func shift}
 
 # FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_PORT_NETLIST and FLAT_PORT_SPEF replace
-# the routed files, and FLAT_TOP_SDC the top's constraints for the mode
+# the routed files, FLAT_TOP_SDC the top's constraints for the mode and
+# FLAT_PORT_SDC the partition's
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PROJECT_DIR=$root
 export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/flow/fte_top/6_final.v}

@@ -142,12 +142,24 @@ proc apply_partition_exceptions {sdc} {
       continue
     }
     if {![regexp {get_pins|get_lib_cells} $body]} continue
-    if {[regexp {get_ports|all_inputs|all_outputs|all_clocks|get_clocks|create_clock|at_mean_arrival|set_case_analysis} $body]} continue
+    if {[regexp {get_ports|all_inputs|all_outputs|all_clocks|create_clock|at_mean_arrival|set_case_analysis} $body]} continue
     if {![info complete $body]} {
       error "partition constraint group '$label' is not a complete command"
     }
+    # The partition's pclk is pclkN at the top for the copy u_portN; core_clk
+    # and reg_clk keep their names. Any other clock that a group names stops
+    # the check.
+    foreach name [regexp -all -inline {get_clocks\s+[^\]]+} $body] {
+      if {![regexp {^get_clocks\s+(pclk|core_clk|reg_clk)$} $name]} {
+        error "partition constraint group '$label' names a clock that the top does not map: $name"
+      }
+    }
     foreach port [partition_instances] {
-      apply_in [sta::find_instance [get_full_name $port]] $body $label
+      if {![regexp {(\d+)$} [get_full_name $port] -> index]} {
+        error "partition instance [get_full_name $port] has no copy number"
+      }
+      set copy_body [regsub -all {get_clocks\s+pclk\M} $body "get_clocks pclk$index"]
+      apply_in [sta::find_instance [get_full_name $port]] $copy_body $label
     }
     puts "partition constraints applied to each copy: $label"
     incr applied
@@ -159,6 +171,9 @@ proc read_flat_constraints {mode} {
   set ::clock_tree_built 1
   set top_sdc $::env(PROJECT_DIR)/flow/fte_top/$mode.sdc
   set port_sdc $::env(PROJECT_DIR)/flow/fte_port/$mode.sdc
+  if {[info exists ::env(FLAT_PORT_SDC)]} {
+    set port_sdc $::env(FLAT_PORT_SDC)
+  }
   if {[info exists ::env(FLAT_TOP_SDC)]} {
     set top_sdc $::env(FLAT_TOP_SDC)
   }

@@ -93,10 +93,15 @@ set_false_path -hold -to $gray_first_stages
 # before the write pointer that publishes it crosses, and held until the read
 # pointer that frees it crosses back, two capture cycles at least, so hold has
 # no meaning between the asynchronous clocks, and the bound keeps each word's
-# wires within one capture period. Its register feeds only the read side.
-set fifo_words [get_pins {u_tx_fifo.g_row*.data*/CLK u_tx_fifo.g_row*.tag*/CLK u_rx_fifo.g_row*.data*/CLK u_rx_fifo.g_row*.tag*/CLK u_epoch_fifo.entry_data*/CLK u_event_fifo.entry_data*/CLK u_head_fifo.entry_data*/CLK}]
-set_max_delay 1000 -ignore_clock_latency -from $fifo_words
-set_false_path -hold -from $fifo_words
+# wires within one capture period. The transmit rows and the head and epoch
+# entries are written on core_clk and read on pclk; the receive rows and the
+# event entries the other way.
+set core_words [get_pins {u_tx_fifo.g_row*.data*/CLK u_tx_fifo.g_row*.tag*/CLK u_head_fifo.entry_data*/CLK u_epoch_fifo.entry_data*/CLK}]
+set pclk_words [get_pins {u_rx_fifo.g_row*.data*/CLK u_rx_fifo.g_row*.tag*/CLK u_event_fifo.entry_data*/CLK}]
+set_max_delay 1000 -ignore_clock_latency -from $core_words -to [get_clocks pclk]
+set_false_path -hold -from $core_words -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from $pclk_words -to [get_clocks core_clk]
+set_false_path -hold -from $pclk_words -to [get_clocks core_clk]
 
 # single-bit synchronizers
 # Every other sync_2ff first stage takes one bit from another clock. The bound

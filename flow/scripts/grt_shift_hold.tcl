@@ -21,16 +21,20 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 estimate_parasitics -global_routing
 report_stage grt_shift_before
 
+# The functional stage's routes are kept, and only the nets that the repair
+# adds or moves are routed again. In the partition's third pass this stage
+# routed every net again, and one branch of the pclk tree above the gated
+# transmit-stage and replay prefetch leaves then went round the replay
+# macros: 303 ps of slew at two leaf buffers, against 62 ps on the functional
+# stage's route, and those leaves arrived 90 ps after the rest once extracted.
+global_route -start_incremental
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 record_hold_buffers $before grt_shift scan
-
-# The routes are not kept between sessions, so the design is routed again.
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
 estimate_parasitics -global_routing
 report_stage grt_shift
 write_guides [file join $::env(RESULTS_DIR) route.guide]
