@@ -6,8 +6,9 @@ only the requirements and the plan. They worked concrete cases through it, recom
 and reported only faults that they could show with a failing case. Each fault was checked against
 the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the findings of that
 review. Rows P1 to P14 are faults found later in the port rules, the protocol and the derived
-budgets, settled and covered in the same way, and P15 to P17 faults that the first layouts of the
-top showed in the budgets across the partition boundary.
+budgets, settled and covered in the same way, P15 to P17 faults that the first layouts of the
+top showed in the budgets across the partition boundary, and P18 to P20 faults that the first
+routed top showed in flat timing and in its supply.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
 ``FIFO_DEPTH`` 3, 4, 5 and 6, and ``make model`` runs the Murphi models.
@@ -272,3 +273,29 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        margin at the cost of hold on the other boundary paths; registering ``txc_level`` costs a
        cycle of the slot loop (P8).
      - Top sign-off setup at SS and flat timing
+   * - P18
+     - Every FIFO word is written on one clock and read on the other, and the partition's
+       constraints timed those paths as if pclk and core_clk were one clock. Inside the partition the
+       two trees are balanced and the paths passed; in flat timing of the routed top, where core_clk
+       reaches the partitions some 240 ps after pclk, the receive rows missed hold by 237 ps.
+     - Moderate
+     - Each word is written before the pointer that publishes it crosses and held until the pointer
+       that frees it crosses back, so the constraints give the words a 1 ns bound without clock
+       latency and no hold check, with that reason in the SDC.
+     - Flat timing (``make checks-flat-timing``) in func mode; the pointer assertions in the bench
+   * - P19
+     - In shift mode one scan clock drives every tree. At the top the core_clk and reg_clk trees,
+       and inside each partition the pclk and core_clk trees, stand some 200 to 240 ps apart, so
+       paths that cross domains in func mode, into the top CSR's qualified values and into
+       synchronizer first stages, miss hold in shift mode by up to 165 ps.
+     - Moderate
+     - Open. The paths carry no chain, and their registers' contents are not used while shifting;
+       a shift-mode exception needs a proof that no chain passes through them.
+     - Top sign-off hold in shift mode; flat timing in shift mode
+   * - P20
+     - The core_clk root buffer and other cells stand in the channels between the reorder macros,
+       where the core grid's straps stop at the macro halos, and reach the supply only through the
+       rails: static drop 9.9% on VDD and 11.0% on VSS at the top against 2%.
+     - Serious
+     - Open: straps through the channels, or no cells in them.
+     - Top sign-off IR drop

@@ -124,14 +124,25 @@ area is the placed standard-cell area without taps and fill, as the flow's place
    * - `top_route_3 <top_route_3.rst>`_
      - fte_top
      - 9449e16
-     - global route with repair; detailed route stopped unfinished
-     - 58,231 standard cells at global route, besides taps and fill
-     - -380.8 at global route (PIPE outputs against the ideal edge)
-     - -69.3
-     - met at global route (+7.2 ps at SS, +3.0 at FF); hold buffers 4.59%
+     - GDS and sign-off (FAIL)
+     - 58,231 standard cells, besides taps and fill
+     - -159.8 in the top (sign-off); -337.8 at the PIPE outputs against the ideal edge (P15)
+     - -25.8 (sign-off setup, PIPE outputs aside)
+     - -9.1 ps at FF in the top; PIPE inputs -334.3 against the ideal edge (P15); hold buffers 4.59%
      - 0
-     - 5,133 after the second detailed-route pass; stopped in the third
+     - 0
      - 55,247 at 54% (partitions as macros)
+   * - `port_clock_trials <port_clock_trials.rst>`_
+     - fte_port
+     - 9449e16
+     - trials; the last to GDS and sign-off (slack and electrical open)
+     - 28,051 placed before the trials' clock trees
+     - -9.5 (flow), -6.7 (sign-off, one output)
+     - -0.010
+     - +12.3 ps at SS, +0.8 at FF
+     - 0
+     - 0
+     - 4,673 standard cells (sign-off)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -3,8 +3,8 @@ fte_port,bench_cells_per_kcycle,786
 fte_port,cell_area_um2,4544.56
 fte_port,core_area_um2,10408
 fte_port,die_area_um2,10861.5
-fte_port,excepted_endpoints,104
-fte_port,exceptions,10
+fte_port,excepted_endpoints,3458
+fte_port,exceptions,14
 fte_port,hold_slack_ns,-0.035652
 fte_port,max_delays_ns,1.8
 fte_port,period_ns,1
@@ -13,3 +13,17 @@ fte_port,setup_slack_ns,-0.01236
 fte_port,synth_cells,25109
 fte_port,timed_endpoints,26160
 fte_port,wire_length_um,198297
+fte_top,bench_cells_per_kcycle,786
+fte_top,cell_area_um2,9264.96
+fte_top,core_area_um2,102318
+fte_top,die_area_um2,103892
+fte_top,excepted_endpoints,400
+fte_top,exceptions,20
+fte_top,hold_slack_ns,-0.334319
+fte_top,max_delays_ns,1
+fte_top,period_ns,1
+fte_top,power_mw,237.645
+fte_top,setup_slack_ns,-0.337764
+fte_top,synth_cells,43990
+fte_top,timed_endpoints,58116
+fte_top,wire_length_um,1.04589e+06

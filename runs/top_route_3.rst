@@ -161,23 +161,182 @@ Setup misses at SS on the saved database, by start and end point (25 groups):
 Detailed route
 --------------
 
-Detailed route started from ``5_1_grt_func.odb`` with eight threads (``build/flow/fte_top/logs/detail_route.log``):
+The first detailed route of this pass was stopped at the end of a session in its third pass. It
+was started again from ``5_1_grt_func.odb`` (``make flow-final-top``, eight threads,
+``build/flow/fte_top/logs/detail_route.log``) and this run's figures are these:
 
 .. code-block:: text
 
-   pass 1 (0th optimization iteration)   24,695 violations   about 35 minutes, 27 GB
-   pass 2 (1st optimization iteration)    5,133 violations   about 45 minutes
-   pass 3 (2nd optimization iteration)    3,991 at 90%, after 31 minutes
+   pass                                  violations   time      memory (peak)
+   0th optimization iteration            31,268       35:48     27.8 GB
+   1st optimization iteration             5,845       46:14     29.5 GB
+   2nd optimization iteration             4,100       32:10
+   3rd optimization iteration               200       16:54
+   4th optimization iteration                22        3:14
+   5th and 6th (guides tiles)              5, 0        4:23
+   total                                      0     2:18:47
 
-The partition's first pass had left 10,217. The run was stopped unfinished in its third pass at
-the end of the session, so the top still has no routed database, GDS or sign-off run, and the flat
-checks have not run. The saved global-route database is where the next run starts.
+The stopped run had counted 24,695 and 5,133 after its first two passes; the two runs were not
+compared further. Antenna check found nothing to repair. Final stage and GDS followed in about
+four minutes.
+
+Final stage (flow constraints, extracted parasitics):
+
+.. code-block:: text
+
+   slow   setup wns -338.4 tns -60617.3  hold wns -40.3 tns -2497.3
+   fast   setup wns   65.9 tns      0.0  hold wns -26.9 tns -6303.8
+   slow   core_clk  latency min 418.5 mean 472.1 max 515.1  skew 96.6  (12432 registers)
+   fast   core_clk  latency min 258.7 mean 297.7 max 333.6  skew 74.9  (12432 registers)
+   slow   reg_clk   latency min 233.9 mean 256.5 max 266.6  skew 32.7  (177 registers)
+   Design area 55247 um^2 54% utilization.
+
+The routed layout, ``runs/fte_top_routed.png`` (``scripts/layout_picture.py`` on
+``6_final.def`` with the partition's abstract), shows the four partitions as their abstracts along
+the PHY edge and the reorder macros in the middle of the logic strip:
+
+.. image:: fte_top_routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/fte_top.toml --record`` on this layout, with the partition of
+`port_route_3 <port_route_3.rst>`_ and the configuration of commit 452a577, took 88 minutes
+(each check's end time is in the list) and ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  lock          2 of 2 items passed, 0 s
+   N/A   frozen        the configuration freezes nothing
+   N/A   rebuilt       no [[rebuilt]] view is listed
+   PASS  size          2 of 2 items passed, 39 s
+   PASS  design        14 of 14 items passed, 61 s
+   PASS  structure     6 of 6 items passed, 66 s
+   PASS  equiv         6 of 6 items passed, 72 s
+   PASS  bench         21 of 21 items passed, 82 s
+   N/A   antenna       the kit has no antenna rules
+   PASS  coverage      3 of 3 items passed, 119 s
+   PASS  placement     4 of 4 items passed, 133 s
+   FAIL  gatesim       0 of 24 items passed, 212 s
+   PASS  rtl           6 of 6 items passed, 319 s
+   PASS  mutants       2 of 2 items passed, 468 s
+   PASS  power         9 of 9 items passed, 1121 s
+   PASS  grid          7 of 7 items passed, 1462 s
+   FAIL  crossings     4 of 5 items passed, 1802 s
+   PASS  lvs           7 of 7 items passed, 2576 s
+   FAIL  ir            0 of 2 items passed, 2818 s
+   PASS  drc           3 of 3 items passed, 3050 s
+   PASS  parasitics    3 of 3 items passed, 3131 s
+   FAIL  electrical    7 of 13 items passed, 3132 s
+   FAIL  slack         24 of 36 items passed, 3133 s
+   PASS  corners       11 of 11 items passed, 3133 s
+   PASS  macros        11 of 11 items passed, 3134 s
+   PASS  constrained   19 of 19 items passed, 4883 s
+   FAIL  clocks        11 of 13 items passed, 4884 s
+   PASS  exceptions    3 of 3 items passed, 4884 s
+   PASS  sdc           28 of 28 items passed, 4886 s
+   PASS  routing       5 of 5 items passed, 5305 s
+   FAIL  levels        0 of 1 items passed, 0 s
+   PASS  goals         1 of 1 items passed, 0 s
+   N/A   faults        no [[fault]] is listed for this run
+   N/A   record        14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fte_top (not signed off): 22 passed; failed: gatesim, crossings, ir, slack, clocks,
+   electrical, levels
+
+What the failed checks say:
+
+- gatesim: all 24 runs stopped on the transmit FIFO's pointer assertion in ``u_port2`` at the
+  first core_clk edge. The top simulates the partitions from their RTL, from random register
+  contents and from all ones, and the assertion did not wait for a reset. Commit 6860ca9 makes
+  each FIFO assertion wait for its side's reset; ``signoff run signoff/fte_top.toml --only
+  gatesim`` then passed 24 of 24 on the same netlists.
+- crossings: ``rst_core_n`` and ``rst_reg_n`` also enter each partition's reset pin, where the
+  partition's own synchronizer takes them; the top sees only the macro's pin ("which is no
+  flip-flop"). Commit 7b8ba3a lists those eight pins under scheme ``other``, which the command
+  prints as not verified; the partition's sign-off checks its synchronizers. ``signoff run
+  signoff/fte_top.toml --only crossings`` on that configuration passed 6 of 6.
+- ir: 9.86% (VDD) and 11.03% (VSS) against 2%, worst at the core_clk root buffer at
+  (269.1, 50.0) um. Of 1,605,041 supply nodes, the 6,796 over 2% all lie between x 220 and 300 um
+  and y 20 and 80 um, among the reorder macros; cells in the channels between the macros get
+  their supply only through the rails, since the core grid's straps stop at the macro halos.
+- clocks: two clock pins over the 60 ps slew limit at TT (117 ps at
+  ``u_tx_spray.g_port[2].data[57]``); port skew and the rest pass.
+- levels: the partition's sign-off report was older than the two FIFO files that commit 6860ca9
+  changed while this run was going; the partition's sign-off was run again on the same layout
+  (commit 55002aa, SIGNOFF OPEN with the same three open checks as before).
+- electrical: slew over 0.32 ns on 282 pins at SS, worst 0.451 ns, at the tx_spray data
+  registers and the nets into them.
+- slack, by start and end point (sign-off's endpoint slacks):
+
+.. code-block:: text
+
+   func SS   setup         547 endpoints  credit_return -159.8, tx_ingress.from_buffer -> tx_spray
+                                          -140.6, txc_level -> tx_sequencer -128.6 (P17),
+                                          rx_merge -51.2, core reset stage -> timers -35.1
+   func SS   output setup  462 PIPE outputs -337.8 (P15), 4 scan_out -159.6
+   func      hold          528 PIPE inputs -334.3 SS, -264.6 TT, -224.8 FF (P15);
+                           tlp_in_data -> tx_ingress.pin_data -8.3 SS; at FF 309 tx_ingress
+                           pin_data -> buffer (-7.9), 53 rx_merge (-7.0), rx_egress scan hops (-9.1)
+   shift     hold          137 (SS) to 587 (FF): the top CSR's crossing values and synchronizer
+                           first stages under one scan clock, -160.9 SS
+   shift     output hold   csr_rdata, one scan_out: -49.9 SS
+
+The PIPE items are review P15: the command counts their budgets from the mean arrival at the
+top's pclk registers, of which there are none, so from the ideal edge; the partitions' registers,
+250 ps and more behind the pins, it sees only through their views. Flat timing stands in for them
+(below). The shift-mode hold misses come from one scan clock driving the core_clk and reg_clk
+trees, some 200 ps apart, into paths that have no hold check in func mode.
+
+Flat checks and scan
+--------------------
+
+``make checks`` on this layout and the partition of port_route_3. Both flat checks first stopped
+unmeasured: the top's pclk buffers are named ``u_portN_pclk_buffer``, and the checks' pattern
+``u_port*`` found eight partition instances. Commit 7b8ba3a takes the ``u_port*`` cells of module
+``fte_port``. Then:
+
+.. code-block:: text
+
+   flat_timing  func SS  setup -159.8  hold -237.3      func FF  setup +226.1  hold -186.4
+                shift SS setup +473.7  hold -164.6      shift FF setup +655.0  hold -156.1
+
+The func hold misses lay at the FIFO words: each is written on one clock and read on the other,
+and the partition's constraints timed them as if pclk and core_clk were one clock. Inside the
+partition the two trees are balanced and they passed; at the top core_clk reaches the partitions
+some 240 ps after pclk. Commit 7b8ba3a gives every FIFO word a 1 ns bound without clock latency
+and no hold check, with the reason in the partition's SDC. With it (func only):
+
+.. code-block:: text
+
+   flat_timing  func SS  setup -159.8  hold -5.1        func FF  setup +226.1  hold -34.6
+
+The remaining func hold misses are the partition's own (replay prefetch) and tx_spray into the
+partitions' transmit rows (-16.2 ps at FF); the setup misses are the top's own above, and the
+PIPE ports meet their budgets flat. The shift-mode misses lie at synchronizer first stages,
+where one scan clock meets the two trees about 240 ps apart.
+
+.. code-block:: text
+
+   clock_tree   func SS  core_clk 451.9 to 685.7 ps, skew 233.8   pclk 427.6 to 570.6 ps, skew 142.9
+                shift SS core_clk up to 768.4 ps, pclk up to 714.6 ps
+                FF       core_clk skew 155.0, pclk skew 118.4
+   cell_mix     fte_top 58,231 standard cells, 4,516 SLVT (7.8%): pass
+   hold_share   fte_top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96): pass
+   floorplan    fte_top utilization 54.0%: pass (the partition's 57.6% fails, as before)
+
+The flat core_clk spread is the top's 418 to 515 ps plus the partitions' internal latency, whose
+latest leaves are the gated transmit rows; the pclk spread is the partition's own (see
+`port_clock_trials <port_clock_trials.rst>`_ for its cause).
+
+``scripts/scan_shift.sh`` on both routed netlists (``6_final.v`` against the chains of
+``6_final.odb``) shifted a pattern through every chain intact: partition chains of 4,466, 1,670
+and 80 flops, top chains of 12,432 and 177 flops, with the clock gate copies in place (``SCAN
+PASS`` on both levels).
 
 Left open
 ---------
 
-Detailed route of the top and everything after it: GDS, `signoff run signoff/fte_top.toml`, flat
-timing and the flat clock check. The setup misses above: the PIPE outputs (P15) and
-``txc_level`` (P17) at the boundary, the credit-return and tx_ingress paths inside the top, and the
-shift-mode scan outputs. The flat skew, which adds the partitions' registers to the figures above,
-is not measured.
+The top's setup misses (credit_return, tx_ingress into tx_spray, P17), the slew misses, the IR
+drop among the reorder macros, the shift-mode hold misses at the top CSR and at synchronizer first
+stages, the flat insertion delay and skew (the partitions' gated leaves), and the PIPE items of
+the command's timing (P15, a tool row, with flat timing standing in).
