@@ -149,3 +149,14 @@ Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 Protocol model runs are recorded in `models <models.rst>`_.
 
 The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
+   * - `port_route_4 <port_route_4.rst>`_
+     - fte_port
+     - 6860ca9
+     - GDS and sign-off (electrical open)
+     - 25,289 synthesized (sign-off's count)
+     - +6.4 (flow), +12.4 (sign-off)
+     - 0
+     - +0.7 ps (sign-off); hold buffers 2.74%
+     - 0
+     - 0
+     - 4,647.19 standard cells, 59% utilization

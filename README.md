@@ -12,16 +12,18 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 ![fte_port after routing: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and both have full sign-off runs.
-The partition's ends in SIGNOFF OPEN, with small misses in setup, hold, slew and clock-pin slew at
-its replay prefetch leaves ([port_route_3](runs/port_route_3.rst)). The top's ends in SIGNOFF
+The partition's fourth pass ([port_route_4](runs/port_route_4.rst)) meets setup and hold at
+every corner and mode and every clock check; its sign-off is open only on 12 pins over the slew
+limit. The top was routed and signed on the third pass ([port_route_3](runs/port_route_3.rst)),
+whose sign-off was open on setup, hold, slew and clock-pin slew at its replay prefetch leaves. The top's ends in SIGNOFF
 FAIL ([top_route_3](runs/top_route_3.rst)): DRC, LVS, routing, equivalence, power grid and port
 skew pass; open are setup inside the top (-159.8 ps), slew, two clock pins' slew, static IR drop
 among the reorder macros (9.9% against 2%), shift-mode hold, and the PIPE budgets that the
 command can only count from the ideal edge (review P15; flat timing stands in and meets them).
 Its gatesim and crossing failures were mended after the run and passed in runs of those checks
 alone (`--only gatesim`, `--only crossings`). Trials on the partition ([port_clock_trials](runs/port_clock_trials.rst)) found why its
-prefetch leaves are late and, with clock gate copies and an incremental shift-mode route, met
-hold and every clock check; those changes are in the flow but not yet in a routed partition.
+prefetch leaves were late (gates whose registers spread round the macros, and a shift-mode stage
+that routed the tree again); the fourth pass carries both fixes. The top is still to be run on it.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. One such change followed: commit 6860ca9 makes
@@ -31,7 +33,8 @@ changes the synthesized netlist's shape, so the layouts below are from 9449e16's
 ## Targets and results
 
 Layout figures come from the netlists of RTL commit 9449e16: the partition of run port_route_3
-and the top of run top_route_3, both routed, with the sign-off runs of commit 452a577 (top) and
+and the top of run top_route_3, both routed, except the partition's fourth pass (run port_route_4,
+RTL 6860ca9, stages of 55002aa), with the sign-off runs of commit 452a577 (top) and
 55002aa (partition, same layout) and the own checks of 7b8ba3a (func flat timing again at 55002aa). Bench, mutant and coverage
 figures come from commit 7eb038c. Timing is at SS unless named. Each run record in
 [runs/](runs/README.rst) names its commit.
@@ -42,15 +45,15 @@ figures come from commit 7eb038c. Timing is at SS unless named. Each run record 
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,109 synthesized, 28,051 placed after the tree and hold buffers | near the estimate |
 | Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 58,231 standard cells routed | three times the estimate, open |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup -12.4 ps at SS on 11 endpoints; hold -6.6 ps at SS, -35.7 ps at FF into the replay prefetch registers | open |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | fourth pass, sign-off: setup +12.4 ps, hold +0.7 ps (third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
 | Top timing | the same | sign-off, routed: setup -159.8 ps on 547 endpoints (credit-return; tx_ingress into tx_spray -140.6; `txc_level` -128.6, P17); hold at FF -9.1 ps in-domain; shift-mode hold -160.9 ps at the CSR's crossing values; PIPE ports -337.8 ps setup and -334.3 ps hold against the ideal edge (P15, tool). Flat timing, func: setup -159.8 ps, hold -5.1 ps SS, -34.6 ps FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing (worst flat paths elsewhere) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat, func SS: core_clk 451.9 to 685.7 ps (skew 233.8), pclk 427.6 to 570.6 ps (skew 142.9); top's own registers alone: core_clk 418.5 to 515.1 ps, 96.6 ps; partition alone 238 to 366 ps, 128 ps (trial: 202 to 248, 46) | open |
-| Clock-pin slew | 60 ps at TT | partition 151 ps on 268 pins (trial: met); top 117 ps on 2 of 12,609 pins | open |
+| Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 117 ps on 2 of 12,609 pins | partition met, top open |
 | Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | met |
 | SLVT share | at most 35% of cells | partition 8.3%, top 7.8%, both routed | met |
-| Partition utilization | 56% | 55% placed, 57.6% routed; top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
+| Partition utilization | 56% | 55% placed, 59% routed in the fourth pass (57.6% in the third); top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top 9.86% VDD, 11.03% VSS at 237.7 mW, among the reorder macros (P20) | partition met, top open |
 | DRC, LVS | clean | both levels clean, routing check clean | met |
@@ -69,13 +72,10 @@ project's own checks (`make checks`: flat timing, flat clock insertion, skew and
 hold-buffer shares, floorplan), each seen to fail on a bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
-- partition (third pass, the one routed by the flow): setup -12.4 ps, hold -35.7 ps at FF, up to
-  21 pins over the slew limit, clock-pin slew 151 ps and one port register 90 ps from the pclk
-  mean, all at the replay prefetch registers; utilization 57.6% after routing. Cause found in
-  trials: the gates' registers spread round the macros, and the shift-mode hold stage routed the
-  tree again and took one branch round the macros. The fix is in the flow; the partition's fourth
-  pass, and the top on its views, are to be run. The repair stage on extracted parasitics (`make
-  flow-eco-port`) is not in the flow (its second route failed sign-off's routing and DRC checks).
+- partition (fourth pass): 12 pins over the slew limit at the transmit rows' clock gate enables,
+  utilization 59% after routing. The top is still to be run on this partition. The repair stage
+  on extracted parasitics (`make flow-eco-port`) is not in the flow (its second route failed
+  sign-off's routing and DRC checks).
 - top: setup misses inside the top (credit-return, tx_ingress into tx_spray, `txc_level` into the
   transmit sequencer, P17), 282 pins over the slew limit, two clock pins over the clock slew
   limit, static IR drop among the reorder macros (P20), shift-mode hold at the top CSR's crossing
@@ -83,8 +83,8 @@ Open, each with its figure in signoff/pending or the run records:
   size; the PIPE items of the command's timing are a 'tool:' row (P15), with flat timing
   standing in.
 - the planned cell counts of the locked limits, which are twice the requirements' estimates.
-- `make` rebuilds both levels from the current RTL and flow; the layouts of the records are from
-  the netlists of 9449e16 and the stages before the partition's trial changes.
+- `make` rebuilds both levels from the current RTL and flow; the top's records are from the
+  netlist of 9449e16 on the third-pass partition, so the top's next pass follows the fourth.
 
 ## Building and testing
 
