@@ -43,7 +43,7 @@ figures come from commit 7eb038c. Timing is at SS unless named. Each run record 
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
-| Partition size | about 25,000 cells | 25,109 synthesized, 28,051 placed after the tree and hold buffers | near the estimate |
+| Partition size | about 25,000 cells | 25,289 synthesized in the fourth pass (25,109 in the third, 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 58,231 standard cells routed | three times the estimate, open |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | fourth pass, sign-off: setup +12.4 ps, hold +0.7 ps (third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
 | Top timing | the same | sign-off, routed: setup -159.8 ps on 547 endpoints (credit-return; tx_ingress into tx_spray -140.6; `txc_level` -128.6, P17); hold at FF -9.1 ps in-domain; shift-mode hold -160.9 ps at the CSR's crossing values; PIPE ports -337.8 ps setup and -334.3 ps hold against the ideal edge (P15, tool). Flat timing, func: setup -159.8 ps, hold -5.1 ps SS, -34.6 ps FF | open |
@@ -51,7 +51,7 @@ figures come from commit 7eb038c. Timing is at SS unless named. Each run record 
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing (worst flat paths elsewhere) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat, func SS: core_clk 451.9 to 685.7 ps (skew 233.8), pclk 427.6 to 570.6 ps (skew 142.9); top's own registers alone: core_clk 418.5 to 515.1 ps, 96.6 ps; partition alone 238 to 366 ps, 128 ps (trial: 202 to 248, 46) | open |
 | Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 117 ps on 2 of 12,609 pins | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 3.01% (in-domain 1.15, SRAM pins 0.00, boundary 1.23, scan shift 0.63); top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | met |
+| Hold buffers | under 8% of cell area per level | partition 2.74% in the fourth pass (in-domain 0.82, SRAM pins 0.00, boundary 1.34, scan shift 0.59; third pass 3.01%); top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | met |
 | SLVT share | at most 35% of cells | partition 8.3%, top 7.8%, both routed | met |
 | Partition utilization | 56% | 55% placed, 59% routed in the fourth pass (57.6% in the third); top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
