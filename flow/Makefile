@@ -87,12 +87,13 @@ flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
 	$(MAKE) -f flow/Makefile flow-check-port CHECK_DB=3_3_place_gp.odb
 
 # from placement to GDS, both levels
-# Eight threads are pinned here, whatever FLOW_THREADS says, so that the
-# routed results do not depend on the caller.
-ROUTE_THREADS := 8
-CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
+# The thread count of each level is pinned here, whatever FLOW_THREADS says,
+# so that the routed results do not depend on the caller: eight for the
+# partition, twelve for the top, whose detailed route took 2 h 19 min on eight
+# (run record top_route_3).
+CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_ROOT_BUF=BUFx16f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_BUFFER_DELAY=20 \
-	CTS_CLUSTER_DIAMETER=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
+	CTS_CLUSTER_DIAMETER=20 HOLD_SLACK_MARGIN=5
 # The partition's clock trees stay on M4 and M5, under the top's layers, with
 # a buffer every 20 um, since a tree net that crosses a replay macro detours
 # round its ends. The top's trees use M5 to M7 and span 540 um, where
@@ -100,9 +101,12 @@ CTS_COMMON := NUM_CORES=$(ROUTE_THREADS) MIN_CLK_ROUTING_LAYER=M4 \
 # macro clusters are the builder's own (4 sinks, 84 um), the top's are set in
 # flow/scripts/cts.tcl's terms. Both levels copy the clock gates whose
 # registers span more than 40 um (run records top_route_3 and
-# port_clock_trials).
-ROUTE_fte_port := $(CTS_COMMON) CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
+# port_clock_trials). The top's routed result came out 50 to 80 ps worse in
+# setup than its global route, and its slews up to 41% higher (top_route_3),
+# so the top repairs setup to a 40 ps margin and slew and capacitance to 25%
+# and 20% below their limits.
+ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=12 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
 	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
 	GRT_ALLOW_CONGESTION=1

@@ -40,6 +40,10 @@ export TOP_PIPE_STRIP = 4.32
 export TOP_LOGIC_STRIP = 100
 export REORDER_CHANNEL = 8.0
 export MACRO_HALO = 1.08
+# the core grid's M5 strap pitch, and the width that a VDD and a VSS strap
+# take together (0.12 + 0.072 + 0.12 um), read by the floorplan and the grid
+export TOP_M5_PITCH = 2.7
+export TOP_M5_PAIR_WIDTH = 0.312
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -77,5 +77,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The gaps between the macro pairs are narrower than the pitch of the core
+# grid's M5 straps, so a strap reaches some of them and not others, and a cell
+# there gets its supply only through the rails: the core_clk root buffer in
+# one such gap dropped 9.9% (run record top_route_3). Cells stay out of every
+# gap that cannot hold a VDD and a VSS strap for certain; the channels that
+# the pairs' pin edges face are wider and stay open.
+set m5_pair [expr {$::env(TOP_M5_PITCH) + $::env(TOP_M5_PAIR_WIDTH)}]
+set row [lsort -command {apply {{a b} {
+  expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}}} $reorder]
+foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+  set lbox [$left getBBox]
+  set rbox [$right getBBox]
+  set free [expr {[microns [expr {[$rbox xMin] - [$lbox xMax]}]] - 2 * $::env(MACRO_HALO)}]
+  if {$free >= $m5_pair} continue
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$lbox xMax] + $halo}] [expr {[$lbox yMin] - $halo}] \
+    [expr {[$rbox xMin] - $halo}] [expr {[$lbox yMax] + $halo}]
+  puts [format "gap between %s and %s: %.3f um free, blocked" [$left getName] [$right getName] $free]
+}
+
 report_design_area
 save_database 2_1_floorplan.odb

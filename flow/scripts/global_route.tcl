@@ -26,7 +26,16 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # repair on global-route parasitics
-repair_design
+# At the top, routed slews came out up to 41% above this stage's estimate
+# (0.451 against the 0.32 ns limit, run record top_route_3), so a level may
+# ask for a margin on slew and capacitance here.
+set design_args {}
+foreach {name flag} {REPAIR_SLEW_MARGIN -slew_margin REPAIR_CAP_MARGIN -cap_margin} {
+  if {[info exists ::env($name)]} {
+    lappend design_args $flag $::env($name)
+  }
+}
+repair_design {*}$design_args
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]

@@ -8,17 +8,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# M1 to M5 as in the partition, then M6 and M7 across the whole die and M8
-# straps that carry the supply pins. pdngen stacks vias between M6, M7 and M8
-# too closely for the deck's 45 nm cut spacing, so those connections get a cut
-# pitch of 78 nm.
+# M1 to M3 as in the partition, M5 at half the partition's pitch, then M6 and
+# M7 across the whole die and M8 straps that carry the supply pins. pdngen
+# stacks vias between M6, M7 and M8 too closely for the deck's 45 nm cut
+# spacing, so those connections get a cut pitch of 78 nm.
+# With M5 at 5.4 um and M7 at 10.8 um, the top's first routed layout dropped
+# 9.9% at a cell in a gap between the reorder macros that no M5 strap
+# reached, and 2 to 3.5% in the macros and in their channels (run record
+# top_route_3). On that placement, the drop read by analyze_power_grid fell
+# from 5.3% to 0.6% with M5 at 2.7 um, and to 0.4% with M7 at 5.4 um as well.
+# The gaps that a strap still may miss hold no cells (floorplan_top.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.054 -pitch 5.4 -offset 2.97
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
