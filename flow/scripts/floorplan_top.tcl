@@ -80,9 +80,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The gaps between the macro pairs are narrower than the pitch of the core
 # grid's M5 straps, so a strap reaches some of them and not others, and a cell
 # there gets its supply only through the rails: the core_clk root buffer in
-# one such gap dropped 9.9% (run record top_route_3). Cells stay out of every
-# gap that cannot hold a VDD and a VSS strap for certain; the channels that
-# the pairs' pin edges face are wider and stay open.
+# one such gap dropped 9.9% (run record top_route_3). Every gap that cannot
+# hold a VDD and a VSS strap for certain loses its rows, and the taps and
+# end caps on them, so that no cell stands there; the channels that the
+# pairs' pin edges face are wider and keep theirs.
 set m5_pair [expr {$::env(TOP_M5_PITCH) + $::env(TOP_M5_PAIR_WIDTH)}]
 set row [lsort -command {apply {{a b} {
   expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
@@ -92,9 +93,31 @@ foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
   set rbox [$right getBBox]
   set free [expr {[microns [expr {[$rbox xMin] - [$lbox xMax]}]] - 2 * $::env(MACRO_HALO)}]
   if {$free >= $m5_pair} continue
-  odb::dbBlockage_create [ord::get_db_block] [expr {[$lbox xMax] + $halo}] [expr {[$lbox yMin] - $halo}] \
-    [expr {[$rbox xMin] - $halo}] [expr {[$lbox yMax] + $halo}]
-  puts [format "gap between %s and %s: %.3f um free, blocked" [$left getName] [$right getName] $free]
+  set x0 [$lbox xMax]
+  set x1 [$rbox xMin]
+  set y0 [expr {[$lbox yMin] - $halo}]
+  set y1 [expr {[$lbox yMax] + $halo}]
+  set rows 0
+  foreach r [[ord::get_db_block] getRows] {
+    set box [$r getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $r
+      incr rows
+    }
+  }
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+        error "[$inst getName] ([[$inst getMaster] getName]) stands in the gap beside [$left getName]"
+      }
+      odb::dbInst_destroy $inst
+      incr cells
+    }
+  }
+  puts [format "gap between %s and %s: %.3f um free, %d rows and %d taps and end caps removed" \
+    [$left getName] [$right getName] $free $rows $cells]
 }
 
 report_design_area
