@@ -134,14 +134,20 @@ $(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/$$(ROUTE_SOURCE_$$*) flow/scripts/det
 # Repair on the partition's extracted parasitics, then a second route. Its
 # result failed sign-off's routing and DRC checks (run record "Partition to
 # GDS, third pass"), so it stays out of the chain: both levels go from
-# detailed route to fill.
+# detailed route through the flavor swap below to fill.
 .PHONY: flow-eco-port
 flow-eco-port: $(FLOW_DIR)/fte_port/5_3_eco.odb
 $(FLOW_DIR)/fte_port/5_3_eco.odb: $(FLOW_DIR)/fte_port/5_2_route.odb flow/scripts/eco.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,fte_port,flow/scripts/eco.tcl,eco,$(ROUTE_fte_port) ECO_HOLD_MARGIN=10 ECO_LAYER_ADJUSTMENT=0.22)
 
-FINAL_SOURCE_fte_port := 5_2_route.odb
-FINAL_SOURCE_fte_top := 5_2_route.odb
+# Slew misses left on the routed design move their drivers to a faster
+# threshold flavor, which keeps every wire (flow/scripts/eco_vt.tcl).
+$(FLOW_DIR)/%/5_3_eco_vt.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/eco_vt.tcl
+	$(call stage,$*,flow/scripts/eco_vt.tcl,eco_vt_extract,$(ROUTE_$*) ECO_VT_STEP=extract)
+	$(call stage,$*,flow/scripts/eco_vt.tcl,eco_vt,$(ROUTE_$*) ECO_VT_STEP=swap)
+
+FINAL_SOURCE_fte_port := 5_3_eco_vt.odb
+FINAL_SOURCE_fte_top := 5_3_eco_vt.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))
 
