@@ -123,10 +123,14 @@ $(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_rout
 $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
 	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))
 
-# The top's shift-mode hold repair is left out: its full second global route
-# takes as long as the first, and its congestion rounds half an hour.
+# Both levels take the shift-mode hold repair. At the top it was left out
+# while its global route was a full second one (half an hour of congestion
+# rounds); it is incremental now, and the top's shift-mode constraints take
+# the hold check off the unselected D pins at the crossings between its trees
+# (review P19), so that what is left to repair there is the CSR and scan
+# outputs of the reg_clk tree.
 ROUTE_SOURCE_fte_port := 5_1_grt.odb
-ROUTE_SOURCE_fte_top := 5_1_grt_func.odb
+ROUTE_SOURCE_fte_top := 5_1_grt.odb
 .SECONDEXPANSION:
 $(FLOW_DIR)/%/5_2_route.odb: $(FLOW_DIR)/%/$$(ROUTE_SOURCE_$$*) flow/scripts/detail_route.tcl
 	$(call stage,$*,flow/scripts/detail_route.tcl,detail_route,$(ROUTE_$*) ROUTE_SOURCE=$(ROUTE_SOURCE_$*))

@@ -1,7 +1,7 @@
 CHECKS_DIR ?= build/checks
 CHECK_LEVELS := fte_port fte_top
 
-.PHONY: checks checks-flat-timing checks-clock-tree checks-cell-mix checks-hold-share checks-floorplan checks-faults
+.PHONY: checks checks-flat-timing checks-clock-tree checks-cell-mix checks-hold-share checks-floorplan checks-shift-unselected checks-faults
 
 run_flat_timing = CHECK_OUT=$(CHECKS_DIR) bash scripts/flat_checks.sh flat_timing
 
@@ -15,6 +15,14 @@ run_cell_mix = mkdir -p $(CHECKS_DIR) && \
 	cat $(CHECKS_DIR)/cell_mix.txt; tail -n1 $(CHECKS_DIR)/cell_mix.txt | grep -q '^PASS cell_mix$$'
 
 run_hold_share = mkdir -p $(CHECKS_DIR) && bash scripts/hold_share.sh | tee $(CHECKS_DIR)/hold_share.txt
+
+# the proof behind the top's shift-mode hold exceptions, on the routed netlist;
+# a session that stops before its verdict still leaves a FAIL line
+shift_unselected = FLOW_HOME=$(FLOW_HOME) bash scripts/shift_unselected.sh
+run_shift_unselected = mkdir -p $(CHECKS_DIR) && ($(shift_unselected) || true) > $(CHECKS_DIR)/shift_unselected.txt; \
+	grep -q '^\(PASS\|FAIL\) shift_unselected' $(CHECKS_DIR)/shift_unselected.txt || \
+	echo "FAIL shift_unselected: sta gave no verdict" >> $(CHECKS_DIR)/shift_unselected.txt; \
+	cat $(CHECKS_DIR)/shift_unselected.txt; tail -n1 $(CHECKS_DIR)/shift_unselected.txt | grep -q '^PASS shift_unselected$$'
 
 # the placement-stage floorplan check, on each level's routed database
 floorplan_level = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
@@ -44,6 +52,9 @@ checks-hold-share:
 checks-floorplan:
 	@$(run_floorplan)
 
+checks-shift-unselected:
+	@$(run_shift_unselected)
+
 # every check runs, whatever the one before it gave
 checks:
 	@set -o pipefail; failed=0; \
@@ -52,7 +63,8 @@ checks:
 	($(run_cell_mix)) || failed=1; \
 	($(run_hold_share)) || failed=1; \
 	($(run_floorplan)) || failed=1; \
-	echo; tail -qn1 $(foreach name,flat_timing clock_tree cell_mix hold_share floorplan,$(CHECKS_DIR)/$(name).txt); \
+	($(run_shift_unselected)) || failed=1; \
+	echo; tail -qn1 $(foreach name,flat_timing clock_tree cell_mix hold_share floorplan shift_unselected,$(CHECKS_DIR)/$(name).txt); \
 	exit $$failed
 
 # Each check is run on a bad input and must fail for the reason that input
@@ -81,4 +93,9 @@ checks-faults:
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,does not map)
 	@$(call fault,clock_tree,a 5 ps clock-path slew limit,FLAT_TOP_SDC=tests/cases/clock_tree_slew.sdc FLAT_CORNERS=TT FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh clock_tree,over the 5 ps slew limit)
+	@$(call fault,shift_unselected,scan input pins in the list of unselected data pins,SHIFT_SDC=tests/cases/shift_unselected_si.sdc \
+		bash scripts/shift_unselected.sh,4 listed pins are not proved)
+	@awk -f tests/cases/tie_scan_enable.awk $(FLOW_DIR)/fte_top/6_final.v > $(FAULTS_DIR)/shift_unselected_tied.v
+	@$(call fault,shift_unselected,a scan flop with its SE pin tied high,SHIFT_NETLIST=$(FAULTS_DIR)/shift_unselected_tied.v \
+		bash scripts/shift_unselected.sh,1 listed pins are not proved)
 	@echo "PASS checks-faults"

@@ -44,6 +44,30 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 500 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
+# functional data pins while the chains shift
+# scan_en holds every scan flop's SE pin at 1 in this mode, so the flop takes
+# SI and its D pin reaches nothing. The paths below are the crossings that the
+# functional mode bounds (synchronizer first stages, and the top CSR's values
+# between reg_clk and core_clk); here one scan clock reaches both trees some
+# 200 ps apart (review P19), and a hold miss at an unselected D pin cannot
+# change what the chains shift. scripts/shift_unselected.tcl proves on the
+# routed netlist that every pin in these lists is the D pin of a scan flop
+# whose SE pin scan_en drives through buffers alone.
+set unselected_first_stages [get_pins *_sync*.stage1*/D]
+# the D pins of the top's own edge-triggered registers (in flat timing the
+# partitions' registers are registers too, and are left out of the list)
+set unselected_data {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"] {
+  if {![string match */* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend unselected_data $pin
+  }
+}
+# no hold check at the first stages' unselected D pins
+set_false_path -hold -to $unselected_first_stages
+# no hold check at unselected D pins on the CSR values' paths
+set_false_path -hold -from [get_cells {u_top_csr.config_ctrl* u_top_csr.config_timeout* u_top_csr.core_select* \
+  u_top_csr.core_clear* u_top_csr.core_resp*}] -to $unselected_data
+
 # reset inputs
 set_input_delay 0 -clock scan_clk [get_ports rst_*_n]
 # reset pins are asynchronous and synchronized inside
