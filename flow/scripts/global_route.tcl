@@ -15,6 +15,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # At the top, a few gcells may stay over capacity after the congestion
 # rounds; detailed route is left to clear them, and the report lists them.
+# That holds for the incremental routes after each repair too: with the
+# denser grid of b965d4e, the one after the first clock balance round stopped
+# the stage with GRT-0116.
 set congestion_args {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
   lappend congestion_args -allow_congestion
@@ -38,7 +41,7 @@ foreach {name flag} {REPAIR_SLEW_MARGIN -slew_margin REPAIR_CAP_MARGIN -cap_marg
 repair_design {*}$design_args
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]
+global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]
 
 # Early clock leaves lifted on these parasitics (flow/scripts/clock_balance.tcl),
 # at the top only: each round measures again, and adds one buffer a leaf after
@@ -52,7 +55,7 @@ if {[info exists ::env(CLOCK_BALANCE_CLOCKS)]} {
     }
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_clock_balance.rpt]
+    global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_clock_balance.rpt]
   }
   estimate_parasitics -global_routing
   report_stage grt_clock_balance
@@ -66,7 +69,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 record_hold_buffers $before grt
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]
+global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]
 
 check_placement -verbose
 global_connect

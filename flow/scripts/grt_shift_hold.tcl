@@ -34,7 +34,12 @@ record_hold_buffers $before grt_shift scan
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
+# the top allows a few gcells over capacity here too (global_route.tcl)
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+  lappend congestion_args -allow_congestion
+}
+global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt]
 estimate_parasitics -global_routing
 report_stage grt_shift
 write_guides [file join $::env(RESULTS_DIR) route.guide]
