@@ -3,9 +3,9 @@ fte_port,bench_cells_per_kcycle,786
 fte_port,cell_area_um2,4647.19
 fte_port,core_area_um2,10408
 fte_port,die_area_um2,10861.5
-fte_port,excepted_endpoints,3482
-fte_port,exceptions,14
-fte_port,hold_slack_ns,0.000688
+fte_port,excepted_endpoints,5376
+fte_port,exceptions,16
+fte_port,hold_slack_ns,0.001873
 fte_port,max_delays_ns,1.8
 fte_port,period_ns,1
 fte_port,power_mw,26.7254

@@ -9,21 +9,31 @@
 # SE pin is driven from the port scan_en through buffers alone, with an even
 # number of inverters. Anything else on the way (a gate, a register, a
 # constant, a second driver) is a FAIL, as is an empty list or a missing file.
-#   SHIFT_NETLIST   the top's routed netlist (build/flow/fte_top/6_final.v)
-#   SHIFT_SDC       the shift-mode constraints (flow/fte_top/shift.sdc)
-#   SHIFT_PORT_LIB  the partition's slow view (build/flow/fte_port/fte_port_slow.lib)
+#   SHIFT_DESIGN    fte_top (the default) or fte_port
+#   SHIFT_NETLIST   the level's routed netlist (build/flow/LEVEL/6_final.v)
+#   SHIFT_SDC       its shift-mode constraints (flow/LEVEL/shift.sdc)
+#   SHIFT_PORT_LIB  at the top, the partition's slow view (build/flow/fte_port/fte_port_slow.lib)
 #   FLOW_HOME       the flow's home, for the kit's libraries
 
 proc fail {reason} {
-  puts "FAIL shift_unselected: $reason"
+  puts "FAIL shift_unselected: [expr {[info exists ::design] ? "$::design: " : ""}]$reason"
   exit 1
 }
 
-set netlist [expr {[info exists ::env(SHIFT_NETLIST)] ? $::env(SHIFT_NETLIST) : "build/flow/fte_top/6_final.v"}]
-set sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/fte_top/shift.sdc"}]
-set port_lib [expr {[info exists ::env(SHIFT_PORT_LIB)] ? $::env(SHIFT_PORT_LIB) : "build/flow/fte_port/fte_port_slow.lib"}]
+set design [expr {[info exists ::env(SHIFT_DESIGN)] ? $::env(SHIFT_DESIGN) : "fte_top"}]
+if {$design ni {fte_top fte_port}} {
+  fail "no such level $design"
+}
+set netlist [expr {[info exists ::env(SHIFT_NETLIST)] ? $::env(SHIFT_NETLIST) : "build/flow/$design/6_final.v"}]
+set sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/$design/shift.sdc"}]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [list $netlist $sdc $port_lib] {
+if {$design eq "fte_top"} {
+  set macro_libs [list $kit/fakeregfile_128x64.lib \
+    [expr {[info exists ::env(SHIFT_PORT_LIB)] ? $::env(SHIFT_PORT_LIB) : "build/flow/fte_port/fte_port_slow.lib"}]]
+} else {
+  set macro_libs [list $kit/fakeram_256x64.lib]
+}
+foreach file [list $netlist $sdc {*}$macro_libs] {
   if {![file readable $file]} {
     fail "missing file $file"
   }
@@ -37,10 +47,11 @@ if {[catch {
       read_liberty $kit/asap7sc7p5t_$file
     }
   }
-  read_liberty $kit/fakeregfile_128x64.lib
-  read_liberty $port_lib
+  foreach file $macro_libs {
+    read_liberty $file
+  }
   read_verilog $netlist
-  link_design fte_top
+  link_design $design
   read_sdc $sdc
 } message]} {
   fail "the design or the constraints did not load: $message"
@@ -152,7 +163,7 @@ foreach name {unselected_first_stages unselected_data} {
   }
 }
 
-puts [format "%d first-stage and %d data pins listed, %d proved, %d enable nets traced" \
+puts [format "$design: %d first-stage and %d data pins listed, %d proved, %d enable nets traced" \
   [llength $::unselected_first_stages] [llength $::unselected_data] $checked [dict size $::traced]]
 if {[llength $misses]} {
   foreach miss [lrange $misses 0 19] {
@@ -160,4 +171,4 @@ if {[llength $misses]} {
   }
   fail "[llength $misses] listed pins are not proved unselected in shift mode"
 }
-puts "PASS shift_unselected"
+puts "PASS shift_unselected: $design"

@@ -50,3 +50,25 @@ set_input_delay 0 -clock scan_clk [get_ports rst_*_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*_n]
 # no hold check on the asynchronous reset pins
 set_false_path -hold -from [get_ports rst_*_n]
+
+# functional data pins while the chains shift
+# scan_en holds every scan flop's SE pin at 1 in this mode, so the flop takes
+# SI and its D pin reaches nothing. The paths below are the crossings that the
+# functional mode bounds (synchronizer first stages, and the FIFO words between
+# pclk and core_clk). At the top one scan clock reaches the partition's pclk
+# and core_clk pins some 240 ps apart (review P19), and a hold miss at an
+# unselected D pin cannot change what the chains shift.
+# scripts/shift_unselected.tcl proves on the routed netlist that every pin in
+# these lists is the D pin of a scan flop whose SE pin scan_en drives through
+# buffers alone. The lists name the partition's own cells, so that flat timing
+# takes them inside each copy.
+set unselected_first_stages [get_pins *_sync*.stage1*/D]
+set unselected_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
+if {![llength $unselected_first_stages] || ![llength $unselected_data]} {
+  error "shift.sdc: no scan flop found for the unselected D pins"
+}
+# no hold check at the first stages' unselected D pins
+set_false_path -hold -to $unselected_first_stages
+# no hold check at unselected D pins on the FIFO words' paths
+set_false_path -hold -from [get_cells {u_tx_fifo.g_row*.data* u_tx_fifo.g_row*.tag* u_head_fifo.entry_data* \
+  u_epoch_fifo.entry_data* u_rx_fifo.g_row*.data* u_rx_fifo.g_row*.tag* u_event_fifo.entry_data*}] -to $unselected_data
