@@ -289,13 +289,30 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        paths that cross domains in func mode, into the top CSR's qualified values and into
        synchronizer first stages, miss hold in shift mode by up to 165 ps.
      - Moderate
-     - Open. The paths carry no chain, and their registers' contents are not used while shifting;
-       a shift-mode exception needs a proof that no chain passes through them.
-     - Top sign-off hold in shift mode; flat timing in shift mode
+     - scan_en holds every scan flop's SE pin at 1 while the chains shift, so the D pins at those
+       crossings are not selected and their hold has no meaning in this mode. The top's
+       shift-mode constraints take the hold check off the synchronizer first stages' D pins and
+       off the D pins on the CSR values' paths, and ``scripts/shift_unselected.tcl`` proves on the
+       routed netlist that every pin so listed is the D pin of a scan flop whose SE pin scan_en
+       drives through buffers alone (it fails on SI pins put in the list, and on a flop with SE
+       tied high). On the first routed top, shift hold went from -160.9 ps to -21.7 ps at SS.
+       The remaining shift misses are real shift paths (scan ports and the CSR outputs), which
+       the top's flow now repairs in its shift-mode hold stage. The partition's shift-mode
+       constraints do the same for its synchronizer first stages and FIFO words, which pass the
+       partition's own sign-off but missed hold by up to 201 ps in flat timing, where the top
+       reaches the partition's pclk and core_clk pins some 240 ps apart; the same script proves
+       those lists on the partition's netlist (46 first stages, 6,216 data pins).
+     - ``make checks-shift-unselected`` and its two fault cases; top sign-off hold in shift mode;
+       flat timing in shift mode
    * - P20
-     - The core_clk root buffer and other cells stand in the channels between the reorder macros,
-       where the core grid's straps stop at the macro halos, and reach the supply only through the
-       rails: static drop 9.9% on VDD and 11.0% on VSS at the top against 2%.
+     - The core_clk root buffer and other cells stand in the gaps between the reorder macro pairs,
+       which are narrower than the core grid's M5 strap pitch of 5.4 um, so that no strap reaches
+       some of them and those cells reach the supply only through the rails: static drop 9.9% on
+       VDD and 11.0% on VSS at the top against 2%, with 2 to 3.5% in the macros and their
+       channels.
      - Serious
-     - Open: straps through the channels, or no cells in them.
-     - Top sign-off IR drop
+     - The gaps that cannot hold a VDD and a VSS strap for certain lose their rows, taps and end
+       caps, so no cell stands there, and the top's core grid has M5 at 2.7 um and M7 at 5.4 um.
+       On the first routed top's placement, analyze_power_grid read 5.3% with the old grid and
+       0.4% with the new one; on the new placement after the tree, 0.38%.
+     - Top sign-off IR drop (run record top_route_4)

@@ -143,20 +143,31 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0
      - 4,673 standard cells (sign-off)
+   * - `port_route_4 <port_route_4.rst>`_
+     - fte_port
+     - 6860ca9
+     - GDS and sign-off (PASS after the flavor swap of 6d707b8)
+     - 25,289 synthesized (sign-off's count)
+     - +6.4 (flow), +12.4 (sign-off)
+     - 0
+     - +1.9 ps (sign-off, with the shift-mode exceptions of 4c938bc); hold buffers 2.74%
+     - 0
+     - 0
+     - 4,647.19 standard cells, 58.6% utilization
+   * - `top_route_4 <top_route_4.rst>`_
+     - fte_top
+     - 6860ca9
+     - global route
+     - 44,002 synthesized
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     -
+     - 54,417 at 53% after the clock tree
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 
 Protocol model runs are recorded in `models <models.rst>`_.
 
 The choice of FIFO depth is recorded in `fifo_depth <fifo_depth.rst>`_.
-   * - `port_route_4 <port_route_4.rst>`_
-     - fte_port
-     - 6860ca9
-     - GDS and sign-off (electrical open)
-     - 25,289 synthesized (sign-off's count)
-     - +6.4 (flow), +12.4 (sign-off)
-     - 0
-     - +0.7 ps (sign-off); hold buffers 2.74%
-     - 0
-     - 0
-     - 4,647.19 standard cells, 59% utilization

@@ -1,5 +1,5 @@
 Partition to GDS, fourth pass: clock gate copies and an incremental shift-mode route
-===================================================================================
+====================================================================================
 
 ``fte_port`` through ``make -f flow/Makefile flow-final-port flow-views-routed-port`` at commit
 55002aa: the RTL of commit 6860ca9 (synthesized again, since that commit changed the FIFO
@@ -41,5 +41,50 @@ enable net). That first run failed only on the pending rows of the third pass, w
 nothing here, and on its record check against the third pass's figures; the pending list was
 brought to this pass and the run repeated with ``--record``: SIGNOFF OPEN, 26 checks pass, electrical open.
 
-The top has not been run on this partition; its floorplan reads the partition's views, so the
-top's whole flow follows.
+Flavor swap on the routed partition, and sign-off PASS
+------------------------------------------------------
+
+The three enable nets are each driven by an AND3x1 to four gate copies across 75 um. Commit
+6d707b8 adds ``flow/scripts/eco_vt.tcl`` between detailed route and fill on both levels: it
+reads the routed design with its extracted parasitics, moves the driver of every net with a slew
+miss one threshold flavor faster (R to L, L to SL; flavors share a layout, so no wire changes),
+times again and repeats up to three rounds. It was run on this pass's routed database
+(``make -f flow/Makefile flow-final-port flow-views-routed-port``, the partition's earlier stages
+held with ``make -o``):
+
+.. code-block:: text
+
+   eco_vt round 1: 12 pins over their slew limit
+   eco_vt: _24009_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_L
+   eco_vt: _24010_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_L
+   eco_vt: _24012_ AND3x1_ASAP7_75t_R -> AND3x1_ASAP7_75t_L
+   eco_vt round 2: 0 pins over their slew limit
+   slow   setup wns      6.4   hold wns     16.1      fast   hold wns      1.9   (unchanged)
+
+The stage's first version extracted and then saved the database in the same session. Its
+sign-off failed routing (8,044 ``Min_Area`` markers on M2, 2,230 ``Corner_Spacing`` on M3 and
+more) and LVS (ten wires and vias of the database missing from the GDS): ``extract_parasitics``
+drops the router's patches from the database ('signoff help layout'), and this is also the
+signature of the third pass's repair stage (run record `port_route_3 <port_route_3.rst>`_),
+whose cause was not found then. Extraction now runs in a session that saves nothing
+(``ECO_VT_STEP=extract``), and the swap session reads its SPEF.
+
+``signoff run signoff/fte_port.toml --record`` on the result (commit 6d707b8): **SIGNOFF PASS**,
+27 checks, with the same figures as before (setup +12.4 ps, hold +0.7 ps, 25,289 synthesized
+cells). The views (slow, typical, fast) were written again from it; they differ from the first
+ones in four lines each, and the LEF is the same. The top's fourth pass (run record
+`top_route_4 <top_route_4.rst>`_) reads these views.
+
+Commit 4c938bc adds the shift-mode hold exceptions at the partition's crossings (review P19); the
+sign-off run again on the same layout with ``--record`` (SIGNOFF PASS, 27 checks, 16 exceptions
+over 5,376 endpoints) gave, in ps:
+
+.. code-block:: text
+
+   mode   corner   setup    hold
+   func   SS       +12.4    +16.1
+   func   TT      +102.2     +7.4
+   func   FF      +154.9     +1.9
+   shift  SS      +899.2    +16.1
+   shift  TT      +928.1     +7.4
+   shift  FF      +945.3     +1.9

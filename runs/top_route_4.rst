@@ -1,0 +1,129 @@
+Top, fourth pass: supply among the reorder macros, repair margins, shift-mode hold (to global route)
+====================================================================================================
+
+``fte_top`` on the partition of `port_route_4 <port_route_4.rst>`_ after its flavor swap (that
+partition signs off PASS), with the top's netlist of RTL 6860ca9 (the same top netlist as
+top_route_3's: that RTL change touched only the partition's FIFO assertions). Stages of commits
+b965d4e, 3e1a522, 1e68332 and 326e509, twelve threads. This pass reached global route in this
+session; detailed route and sign-off are still to run.
+
+Changes from the third pass
+---------------------------
+
+- Supply (review P20). Top_route_3's sign-off read 9.86% of static drop on VDD at the core_clk
+  root buffer, which stood in the gap between ``u_reorder_ram3`` and ``u_reorder_ram4``. Read
+  from its ``ir/VDD.voltage.csv``, every node over 2% lay in the three gaps between reorder
+  pairs (2.2 um free between the macros' halos, where one M5 strap pitch of 5.4 um may hold no
+  strap at all: the gap of ram3 and ram4 had none), in the channels of pairs 2 and 3 (about
+  2.2%) and at the macros themselves (3 to 3.5%). Five grids were built on top_route_3's
+  placement after the tree and read with ``analyze_power_grid`` (default activity, Liberty macro
+  power, so lower than sign-off's figures; the comparison is between grids):
+
+  .. code-block:: text
+
+     grid                                   worst    worst outside the gaps   macro node
+     stock of the third pass                5.30%    0.86%                    0.86%
+     the same, built again                  5.30%
+     M5 at 2.7 um                           0.57%    0.58%                    0.58%
+     M5 at 2.7 um, M5 stripes over macros   0.58%
+     M5 at 2.7 um and M7 at 5.4 um          0.38%    0.38%                    0.32%
+     M7 at 5.4 um alone                     5.16%    0.62%                    0.62%
+
+  Sign-off's figures were three to four times these at the same nodes (its macro power is the
+  configuration's 5 mW a macro), so the stock grid's 0.86% outside the gaps matches its 3.5% at
+  the macros, and M7 at 5.4 um alone would leave some 2.5%. The pass takes M5 at 2.7 um and M7 at
+  5.4 um (``flow/scripts/pdn_top.tcl``), and the gaps that cannot hold a VDD and a VSS strap for
+  certain lose their rows, taps and end caps (``flow/scripts/floorplan_top.tcl``: 132 rows and
+  264 cells in each of the three gaps). On this pass's own placement after the tree the same
+  reading gives 0.38%.
+- Repair margins. Top_route_3 came out 50 to 80 ps worse in setup after routing than at global
+  route, and its slews up to 41% higher (0.451 ns against the 0.32 ns limit), the worst paths
+  running through x1 gates and a BUFx2 that global route had judged within their limits. The
+  top's global-route repair now takes a 25% slew and 20% capacitance margin and a 40 ps setup
+  margin.
+- Shift-mode hold (review P19). The top's shift-mode constraints take the hold check off the
+  unselected D pins at its crossings, with the proof ``scripts/shift_unselected.tcl`` (4 first
+  stages and 12,609 data pins on top_route_3's netlist, all proved). ``signoff run --only
+  exceptions,sdc,slack`` on top_route_3's layout with them: exceptions and sdc pass, shift-mode
+  hold -21.7 ps at SS (was -160.9) and -17.7 ps at FF, output hold -43.4 ps at csr_rdata. What is
+  left are real shift paths (scan ports into the partitions, the CSR outputs), so the top now runs
+  the shift-mode hold stage, whose global route is incremental.
+- A flavor-swap stage between detailed route and fill (``flow/scripts/eco_vt.tcl``), as in the
+  partition's record.
+- Twelve threads at the top.
+
+Runs that stopped
+-----------------
+
+1. Placement (``make -f flow/Makefile flow-final-top``, stages of b965d4e): the detailed
+   placer's check failed on 798 end caps (DPL-0004, 'placed in rows'). The gaps had been closed by
+   a placement blockage, which covered the end caps that tapcell had put on the gaps' rows. Commit
+   3e1a522 removes the rows and their taps and end caps instead.
+2. Global route (stages of 1e68332): after repair_design (1,225 slew misses, 1,889 buffers in
+   1,151 nets, at the new margins) and the first clock balance round (90th percentile 673.9 ps,
+   780 leaves lifted), the incremental route stopped the stage with GRT-0116 (congestion), 53
+   minutes in. The first route of the stage had needed 11 of its 30 congestion rounds. Commit
+   326e509 lets the top's incremental routes leave a few gcells over capacity, as its first route
+   may, for detailed route to clear. The stage was then run again from the same clock tree.
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   placement      design area 53,694 um2, 52% utilization
+   clock tree     18 clock gates copied (95 copies); design area 54,417 um2, 53%
+                  slow setup wns -297.4 ps, hold wns -191.3 ps; fast hold wns -119.1 ps
+                  slow core_clk latency 419.0 to 542.3 ps (skew 123.2), reg_clk 225.2 to 236.9 ps
+   global route   no overflow after 11 congestion rounds (M2 23.4%, M3 23.3%, M4 25.9%, M5 13.7%,
+                  M6 17.3%, M7 0.7%), 1,187,296 um of wire
+   before repair  slow setup wns -486.6 ps, hold wns -199.8 ps (tns -237.9 ns); fast hold -167.3 ps
+                  slow core_clk latency 483.2 to 726.8 ps (mean 597.7, skew 243.6)
+
+At the same point top_route_3 read a core_clk mean of 498.7 ps (431.1 to 663.0). The root
+buffers stand where they stood there (the register tree's root at x 226.7 um, with its delay
+chain), apart from the partitions' root buffer, which moved out of the closed gap to x 280.4 um.
+A global route of this clock tree with the third pass's grid gave the same spread (mean 578.3
+ps, against 559.7 with the new grid, in a session of its own with the flow's layers), so the
+denser grid is not the cause; the cause was not found in this session.
+
+Global route, second run (from the same clock tree)
+---------------------------------------------------
+
+The stage (``flow/scripts/global_route.tcl`` with the top's settings of ``flow/Makefile``, run by
+its make recipe alone, since make would also have rebuilt the partition's global route, whose
+script had changed without changing what the partition does) repeated the first run exactly up
+to the round that had stopped it:
+
+.. code-block:: text
+
+   after repair_design      1,225 slew and 4 capacitance misses; 197 cells resized, 1,889 buffers
+                            in 1,151 nets (+1.0% area)
+   clock balance round 1    core_clk 90th percentile 673.9 ps, 780 leaves under 613.9 ps lifted
+   clock balance round 2    90th percentile 601.7 ps, 812 leaves lifted
+   clock balance round 3    90th percentile 601.7 ps, 657 leaves lifted
+   after the rounds         slow setup wns -290.5 ps (tns -105.0 ns), hold wns -199.8 ps (tns -59.2 ns)
+                            fast hold wns -128.5 ps
+                            slow core_clk latency 502.7 to 636.4 ps (mean 569.1, skew 133.7)
+                            fast core_clk latency 294.9 to 410.7 ps (skew 115.7)
+   setup repair             1,264 endpoints under the 40 ps margin, worst first
+                            u_tx_sequencer.next_seq[81] (-290.5 ps, P17); ended with RSZ-0062,
+                            worst -281.4 ps at pipe0_tx_data[5] (P15), 1,000 endpoints left under
+                            the margin; 804 cells resized (488 of them to a faster flavor),
+                            82 buffers, 7 gates cloned, 109 pin swaps
+   hold repair              3,029 endpoints, worst u_port2/scan_in[0] -199.8 ps, which reached
+                            -126.9 ps in 10 iterations and stayed there
+
+Against top_route_3 at the same point (core_clk 465.7 to 538.9 ps after the rounds, skew 73.2;
+982 setup endpoints; 3,445 hold endpoints), the balance rounds left almost twice the skew: each
+round lifted 650 to 810 leaves, and the third moved the 90th percentile no further, so the lifted
+leaves' own arrivals did not rise as the rounds assume (one buffer a leaf after the first). The
+hold repair was stopped by hand at the end of the session, some 40 minutes in, with the hold TNS
+falling by about 0.4 ns a minute; nothing of this stage was saved, and the shift-mode hold
+stage, detailed route and sign-off have not run.
+
+Judgement at global route: the supply fix is in place and cheap (no overflow after the first
+route's rounds; M5 at 13.7% of its capacity), and the shift-mode exceptions hold on both levels.
+The clock tree is the open question for the next run: why the lifted leaves did not move, and why
+the tree's spread at global route is some 100 ps wider than the third pass's from a tree of the
+same shape, before detailed route is worth its time.

@@ -11,19 +11,20 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 ![fte_port after routing: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and both have full sign-off runs.
-The partition's fourth pass ([port_route_4](runs/port_route_4.rst)) meets setup and hold at
-every corner and mode and every clock check; its sign-off is open only on 12 pins over the slew
-limit. The top was routed and signed on the third pass ([port_route_3](runs/port_route_3.rst)),
-whose sign-off was open on setup, hold, slew and clock-pin slew at its replay prefetch leaves. The top's ends in SIGNOFF
-FAIL ([top_route_3](runs/top_route_3.rst)): DRC, LVS, routing, equivalence, power grid and port
-skew pass; open are setup inside the top (-159.8 ps), slew, two clock pins' slew, static IR drop
-among the reorder macros (9.9% against 2%), shift-mode hold, and the PIPE budgets that the
-command can only count from the ideal edge (review P15; flat timing stands in and meets them).
-Its gatesim and crossing failures were mended after the run and passed in runs of those checks
-alone (`--only gatesim`, `--only crossings`). Trials on the partition ([port_clock_trials](runs/port_clock_trials.rst)) found why its
-prefetch leaves were late (gates whose registers spread round the macros, and a shift-mode stage
-that routed the tree again); the fourth pass carries both fixes. The top is still to be run on it.
+The design is **not signed off** as a whole. The partition is: its fourth pass with the flavor
+swap on its routed design ([port_route_4](runs/port_route_4.rst)) ends in **SIGNOFF PASS**
+(`signoff run signoff/fte_port.toml --record`, commit 6d707b8), with setup +12.4 ps and hold
++0.7 ps at every corner and mode. The top's last full sign-off is of its third pass on the
+third-pass partition ([top_route_3](runs/top_route_3.rst)): SIGNOFF FAIL, with DRC, LVS, routing,
+equivalence, power grid and port skew passing and setup inside the top (-159.8 ps), slew, two
+clock pins' slew, static IR drop among the reorder macros (9.9% against 2%), shift-mode hold and
+the PIPE budgets that the command can only count from the ideal edge (review P15) open. Its
+gatesim and crossing failures were mended after the run and passed in runs of those checks alone.
+The top's fourth pass ([top_route_4](runs/top_route_4.rst)) carries the fixes for the IR drop
+(review P20: no rows in the gaps between the reorder pairs, M5 and M7 straps at half their pitch)
+and for shift-mode hold (review P19: the unselected D pins at the crossings, with a proof, and the
+shift-mode hold stage); it was taken to global route in this session, and its detailed route and
+sign-off are still to come.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. One such change followed: commit 6860ca9 makes
@@ -32,12 +33,13 @@ changes the synthesized netlist's shape, so the layouts below are from 9449e16's
 
 ## Targets and results
 
-Layout figures come from the netlists of RTL commit 9449e16: the partition of run port_route_3
-and the top of run top_route_3, both routed, except the partition's fourth pass (run port_route_4,
-RTL 6860ca9, stages of 55002aa), with the sign-off runs of commit 452a577 (top) and
-55002aa (partition, same layout) and the own checks of 7b8ba3a (func flat timing again at 55002aa). Bench, mutant and coverage
-figures come from commit 7eb038c. Timing is at SS unless named. Each run record in
-[runs/](runs/README.rst) names its commit.
+Layout figures come from these runs: the partition's fourth pass (run port_route_4, RTL 6860ca9,
+stages of 55002aa with the flavor swap of 6d707b8; sign-off of 4c938bc), and the top's third pass
+(run top_route_3, netlist of RTL 9449e16 on the third-pass partition; sign-off of 452a577). The
+own flat checks of 4c938bc combine the top of top_route_3 with the fourth-pass partition, the
+partition the top will be built on; the top's fourth pass reached global route only (run
+top_route_4). Bench, mutant and coverage figures come from commit 7eb038c. Timing is at SS unless
+named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
@@ -45,17 +47,17 @@ figures come from commit 7eb038c. Timing is at SS unless named. Each run record 
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,289 synthesized in the fourth pass (25,109 in the third, 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 58,231 standard cells routed | three times the estimate, open |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | fourth pass, sign-off: setup +12.4 ps, hold +0.7 ps (third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | sign-off, routed: setup -159.8 ps on 547 endpoints (credit-return; tx_ingress into tx_spray -140.6; `txc_level` -128.6, P17); hold at FF -9.1 ps in-domain; shift-mode hold -160.9 ps at the CSR's crossing values; PIPE ports -337.8 ps setup and -334.3 ps hold against the ideal edge (P15, tool). Flat timing, func: setup -159.8 ps, hold -5.1 ps SS, -34.6 ps FF | open |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | fourth pass with the flavor swap, sign-off PASS: setup +12.4 ps, hold +0.7 ps (third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
+| Top timing | the same | sign-off, routed: setup -159.8 ps on 547 endpoints (credit-return; tx_ingress into tx_spray -140.6; `txc_level` -128.6, P17); hold at FF -9.1 ps in-domain; shift-mode hold -160.9 ps at the CSR's crossing values (-21.7 ps with the shift-mode exceptions, --only slack); PIPE ports -337.8 ps setup and -334.3 ps hold against the ideal edge (P15, tool). Flat timing with the fourth-pass partition: func setup -174.1 ps, hold -12.3 ps SS, -38.4 ps FF; shift hold -35.8 ps SS, -43.3 ps FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing (worst flat paths elsewhere) | met flat; the command's top item open (P15, tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat, func SS: core_clk 451.9 to 685.7 ps (skew 233.8), pclk 427.6 to 570.6 ps (skew 142.9); top's own registers alone: core_clk 418.5 to 515.1 ps, 96.6 ps; partition alone 238 to 366 ps, 128 ps (trial: 202 to 248, 46) | open |
-| Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 117 ps on 2 of 12,609 pins | partition met, top open |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_3 with the fourth-pass partition), func SS: core_clk 451.9 to 708.5 ps (skew 256.6, latest at the partitions' gated transmit-row leaves), pclk 347.1 to 459.5 ps (skew 57.4); top's own registers alone (top_route_3): core_clk 418.5 to 515.1 ps, 96.6 ps; partition alone (fourth pass) pclk 208 to 261 ps, 53 ps | pclk met, core_clk open |
+| Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 117 ps on 2 of 12,609 pins (top_route_3) | partition met, top open |
 | Hold buffers | under 8% of cell area per level | partition 2.74% in the fourth pass (in-domain 0.82, SRAM pins 0.00, boundary 1.34, scan shift 0.59; third pass 3.01%); top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | met |
 | SLVT share | at most 35% of cells | partition 8.3%, top 7.8%, both routed | met |
-| Partition utilization | 56% | 55% placed, 59% routed in the fourth pass (57.6% in the third); top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
+| Partition utilization | 56% | 55% placed, 58.6% routed in the fourth pass (own floorplan check; 57.6% in the third); top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top 9.86% VDD, 11.03% VSS at 237.7 mW, among the reorder macros (P20) | partition met, top open |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top 9.86% VDD, 11.03% VSS at 237.7 mW among the reorder macros (top_route_3, P20); the fourth pass's grid and floorplan read 0.38% against 5.3% for the old grid in the flow's own analysis (not sign-off's activity) | partition met, top open |
 | DRC, LVS | clean | both levels clean, routing check clean | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
@@ -67,24 +69,29 @@ review table (R1 to R11, P1 to P20), the Python reference model, the Murphi mode
 levels (frozen, one change since with its reason), the self-checking bench with twelve runs, its
 mutant and coverage bars at both levels, the four-state reset check, the scan shift simulation on
 both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS with
-the partition's routed views, sign-off runs of both levels recorded in runs/signoff.csv, and the
-project's own checks (`make checks`: flat timing, flat clock insertion, skew and slew, SLVT share,
-hold-buffer shares, floorplan), each seen to fail on a bad input (`make checks-faults`).
+the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, fourth pass with the
+flavor swap, runs/signoff.csv), the top's sign-off run of its third pass, and the project's own
+checks (`make checks`: flat timing, flat clock insertion, skew and slew, SLVT share, hold-buffer
+shares, floorplan, and the proof behind the shift-mode hold exceptions), each seen to fail on a
+bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
-- partition (fourth pass): 12 pins over the slew limit at the transmit rows' clock gate enables,
-  utilization 59% after routing. The top is still to be run on this partition. The repair stage
-  on extracted parasitics (`make flow-eco-port`) is not in the flow (its second route failed
-  sign-off's routing and DRC checks).
-- top: setup misses inside the top (credit-return, tx_ingress into tx_spray, `txc_level` into the
-  transmit sequencer, P17), 282 pins over the slew limit, two clock pins over the clock slew
-  limit, static IR drop among the reorder macros (P20), shift-mode hold at the top CSR's crossing
-  values and at synchronizer first stages (P19), the flat insertion delay and skew, the top's
-  size; the PIPE items of the command's timing are a 'tool:' row (P15), with flat timing
-  standing in.
+- top, fourth pass ([top_route_4](runs/top_route_4.rst)): taken to global route in this session;
+  its detailed route, final stage and sign-off are still to run. At global route its core_clk
+  tree spread further than the third pass's (502.7 to 636.4 ps after the balance rounds, skew
+  133.7, against 465.7 to 538.9) and the cause is not found.
+- top, from the third pass's sign-off: setup misses inside the top (credit-return, tx_ingress into
+  tx_spray, `txc_level` into the transmit sequencer, P17), 282 pins over the slew limit, two clock
+  pins over the clock slew limit, static IR drop among the reorder macros (P20, fixed in the
+  fourth pass's grid and floorplan, not yet signed), shift-mode hold (P19: the crossings are
+  excepted with a proof; the scan and CSR output paths are for the fourth pass's shift-mode hold
+  stage), the flat core_clk insertion delay and skew, the top's size; the PIPE items of the
+  command's timing are a 'tool:' row (P15, tried again with signoff 1.6d, still counted from the
+  ideal edge), with flat timing standing in.
+- partition: utilization 58.6% after routing against the 56% it was sized for (own floorplan
+  check). The repair stage on extracted parasitics (`make flow-eco-port`) is not in the flow; its
+  failure at sign-off was the database saved after `extract_parasitics` (run record port_route_4).
 - the planned cell counts of the locked limits, which are twice the requirements' estimates.
-- `make` rebuilds both levels from the current RTL and flow; the top's records are from the
-  netlist of 9449e16 on the third-pass partition, so the top's next pass follows the fourth.
 
 ## Building and testing
 
