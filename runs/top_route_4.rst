@@ -118,9 +118,22 @@ Against top_route_3 at the same point (core_clk 465.7 to 538.9 ps after the roun
 982 setup endpoints; 3,445 hold endpoints), the balance rounds left almost twice the skew: each
 round lifted 650 to 810 leaves, and the third moved the 90th percentile no further, so the lifted
 leaves' own arrivals did not rise as the rounds assume (one buffer a leaf after the first). The
-hold repair was stopped by hand at the end of the session, some 40 minutes in, with the hold TNS
-falling by about 0.4 ns a minute; nothing of this stage was saved, and the shift-mode hold
-stage, detailed route and sign-off have not run.
+hold repair was stopped by hand at the end of the session, 20 minutes in, at its 300th
+iteration, with the hold TNS at -52.8 ns (from -60.1, about 0.35 ns a minute) and 524 buffers
+added; nothing of this stage was saved, and the shift-mode hold stage, detailed route and
+sign-off have not run.
+
+One reading towards the tree's spread, from a global route of this pass's clock tree in a session
+of its own (the flow's layers and adjustment, ``report_wire_length -global_route``): the root
+nets' routes are about twice their half-perimeter, where a three-pin net's shortest route equals
+it.
+
+.. code-block:: text
+
+   net                          pins   half-perimeter (um)   global route (um)
+   clknet_0_core_clock          4      193.3                 397.9
+   clknet_0_core_clock_regs     3      161.1                 299.3
+   clknet_0_reg_clock           17     66.1                  120.3
 
 Judgement at global route: the supply fix is in place and cheap (no overflow after the first
 route's rounds; M5 at 13.7% of its capacity), and the shift-mode exceptions hold on both levels.
