@@ -82,7 +82,7 @@ Open, each with its figure in signoff/pending or the run records:
   133.7, against 465.7 to 538.9) and the cause is not found.
 - top, from the third pass's sign-off: setup misses inside the top (credit-return, tx_ingress into
   tx_spray, `txc_level` into the transmit sequencer, P17), 282 pins over the slew limit, two clock
-  pins over the clock slew limit, static IR drop among the reorder macros (P20, fixed in the
+  pins over the clock slew limit, static IR drop among the reorder macros (P20, addressed in the
   fourth pass's grid and floorplan, not yet signed), shift-mode hold (P19: the crossings are
   excepted with a proof; the scan and CSR output paths are for the fourth pass's shift-mode hold
   stage), the flat core_clk insertion delay and skew, the top's size; the PIPE items of the
