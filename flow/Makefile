@@ -104,12 +104,14 @@ CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 # port_clock_trials). The top's routed result came out 50 to 80 ps worse in
 # setup than its global route, and its slews up to 41% higher (top_route_3),
 # so the top repairs setup to a 40 ps margin and slew and capacitance to 25%
-# and 20% below their limits.
+# and 20% below their limits. On global-route parasitics the top's clock nets
+# whose loads see over 80 ps of slew at SS get a buffer each before the
+# balance rounds (flow/scripts/clock_slew.tcl, run record top_route_4).
 ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=12 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
 	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
-	GRT_ALLOW_CONGESTION=1
+	GRT_ALLOW_CONGESTION=1 CLOCK_SLEW_LIMIT=80 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
 	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))
@@ -117,7 +119,7 @@ $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/s
 $(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
 	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl
+$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
 	$(call stage,$*,flow/scripts/global_route.tcl,global_route,$(ROUTE_$*))
 
 $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl

@@ -43,6 +43,24 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_design.rpt]
 
+# Clock nets whose loads see too much slew on these parasitics get a buffer
+# each (flow/scripts/clock_slew.tcl), at the top only, ahead of the balance
+# rounds, which then measure the repaired tree.
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_slew.tcl
+  foreach round {1 2 3} {
+    estimate_parasitics -global_routing
+    if {![repair_clock_slews $round]} {
+      break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_clock_slew.rpt]
+  }
+  estimate_parasitics -global_routing
+  report_stage grt_clock_slew
+}
+
 # Early clock leaves lifted on these parasitics (flow/scripts/clock_balance.tcl),
 # at the top only: each round measures again, and adds one buffer a leaf after
 # the first.
