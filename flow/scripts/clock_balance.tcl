@@ -7,10 +7,22 @@
 # pin registers into its buffer entries: 1,023 endpoints). A leaf whose
 # registers' mean arrival lies more than CLOCK_BALANCE_WINDOW ps before the
 # clock's 90th percentile gets buffers ahead of its driver, one leaf at a
-# time, until its mean is within the window; a partition's clock pin is
-# judged by its arrival plus the internal latency of its slow view. Late
-# leaves are left alone, so insertion delay does not grow past the 90th
-# percentile.
+# time, until its mean is within the window. Late leaves are left alone, so
+# insertion delay does not grow past the 90th percentile.
+# The floor is taken in the first round and kept: in the fourth pass, with it
+# taken again each round, the lifted leaves raised the 90th percentile from
+# 552.9 to 577.8 ps and the rounds chased it. Each round lifts a leaf by the
+# buffers that its distance to the floor calls for, at 20 ps a buffer.
+# A partition's clock pin is lifted only with CLOCK_BALANCE_BLOCKS = 1, judged
+# by its arrival plus the middle of its slow view's internal latency. The
+# tree stage hangs each pin where its internal registers meet the top
+# registers that launch into it. In the fourth pass, the rounds with the pins
+# lifted left a setup WNS of -437.7 ps at SS before repair, the repair then
+# stopping at the transmit sequencer (review P17), and hold at the
+# partitions' transmit-row inputs near -200 ps at FF. Without the pins, and
+# with the fixed floor: setup WNS -286.2 ps (-218.8 at the transmit
+# sequencer), hold TNS at FF -41.7 ns against -68.7, and core_clk skew at SS
+# 96.0 ps against 114.0 (run record top_route_4).
 #   CLOCK_BALANCE_CLOCKS  the clocks so balanced
 #   CLOCK_BALANCE_WINDOW  ps
 #   CLOCK_BALANCE_BUFFER  the delay buffer
@@ -69,7 +81,7 @@ proc balance_clock_leaves {round} {
       set net [get_full_name [get_nets -of_objects $pin]]
       dict lappend leaves "net $net" $time
     }
-    if {[info exists ::env(BLOCK_MASTER)]} {
+    if {[info exists ::env(BLOCK_MASTER)] && [info exists ::env(CLOCK_BALANCE_BLOCKS)] && $::env(CLOCK_BALANCE_BLOCKS)} {
       foreach inst [get_cells -hierarchical -filter "ref_name == $::env(BLOCK_MASTER)"] {
         foreach pin_name $::env(BLOCK_CLOCK_PINS) {
           set pin [get_pins [get_full_name $inst]/$pin_name]
@@ -82,7 +94,10 @@ proc balance_clock_leaves {round} {
     }
     set sorted [lsort -real $all]
     set p90 [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
-    set floor [expr {$p90 - $window}]
+    if {![info exists ::clock_balance_floor($clock)]} {
+      set ::clock_balance_floor($clock) [expr {$p90 - $window}]
+    }
+    set floor $::clock_balance_floor($clock)
     set lifted 0
     dict for {leaf times} $leaves {
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -104,8 +119,7 @@ proc balance_clock_leaves {round} {
       } else {
         set input [get_pins $name]
       }
-      # the first round assumes 20 ps a buffer, later rounds one at a time
-      set count [expr {$round == 1 ? max(1, int(($floor - $mean) / 20.0)) : 1}]
+      set count [expr {max(1, int(($floor - $mean) / 20.0))}]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $input]]
       lassign [$inst getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
