@@ -119,8 +119,17 @@ $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/s
 $(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
 	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
+$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
 	$(call stage,$*,flow/scripts/global_route.tcl,global_route,$(ROUTE_$*))
+
+# The top's global route in two stages: the route, the clock slew repair and
+# the balance rounds (most of an hour), then a second route of that tree with
+# setup and hold repair, so that a change to the repair does not redo the tree.
+$(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb: $(FLOW_DIR)/fte_top/4_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
+	$(call stage,fte_top,flow/scripts/global_route.tcl,global_route,$(ROUTE_fte_top) GRT_CLOCK_DB=5_1_0_grt_clock.odb)
+
+$(FLOW_DIR)/fte_top/5_1_grt_func.odb: $(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb flow/scripts/grt_repair.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl
+	$(call stage,fte_top,flow/scripts/grt_repair.tcl,grt_repair,$(ROUTE_fte_top) GRT_CLOCK_DB=5_1_0_grt_clock.odb)
 
 $(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
 	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))

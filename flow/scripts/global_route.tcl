@@ -62,8 +62,7 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
 }
 
 # Early clock leaves lifted on these parasitics (flow/scripts/clock_balance.tcl),
-# at the top only: each round measures again, and adds one buffer a leaf after
-# the first.
+# at the top only: each round measures again.
 if {[info exists ::env(CLOCK_BALANCE_CLOCKS)]} {
   source $::env(PROJECT_DIR)/flow/scripts/clock_balance.tcl
   foreach round {1 2 3} {
@@ -79,20 +78,13 @@ if {[info exists ::env(CLOCK_BALANCE_CLOCKS)]} {
   report_stage grt_clock_balance
 }
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-file delete $::hold_record
-set before [instance_names]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-record_hold_buffers $before grt
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]
-
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-report_design_area
-report_stage grt_func
-save_database 5_1_grt_func.odb
-source $::env(PROJECT_DIR)/flow/scripts/report_paths.tcl
+# The top saves its balanced tree as a stage of its own (GRT_CLOCK_DB), since
+# the rounds take most of an hour there; flow/scripts/grt_repair.tcl routes
+# it again and repairs. The partition repairs in this session.
+if {[info exists ::env(GRT_CLOCK_DB)]} {
+  estimate_parasitics -global_routing
+  report_design_area
+  save_database $::env(GRT_CLOCK_DB)
+} else {
+  source $::env(PROJECT_DIR)/flow/scripts/grt_repair_tail.tcl
+}
