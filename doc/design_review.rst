@@ -271,7 +271,11 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - Serious
      - Open. Hanging the partitions' core_clk earlier than their internal latency would buy the
        margin at the cost of hold on the other boundary paths; registering ``txc_level`` costs a
-       cycle of the slot loop (P8).
+       cycle of the slot loop (P8). In the top's fourth pass at global route, balance rounds that
+       lifted the partitions' clock pins left -437.7 ps before repair and -385.1 ps after it,
+       with hold at the partitions' transmit-row inputs near -200 ps at FF; the rounds now leave
+       the pins where the tree stage hung them: -218.8 ps before repair (run record
+       top_route_4).
      - Top sign-off setup at SS and flat timing
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's

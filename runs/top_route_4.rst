@@ -1,11 +1,12 @@
-Top, fourth pass: supply among the reorder macros, repair margins, shift-mode hold (to global route)
-====================================================================================================
+Top, fourth pass: supply among the reorder macros, repair margins, shift-mode hold, the tree at global route
+============================================================================================================
 
 ``fte_top`` on the partition of `port_route_4 <port_route_4.rst>`_ after its flavor swap (that
 partition signs off PASS), with the top's netlist of RTL 6860ca9 (the same top netlist as
 top_route_3's: that RTL change touched only the partition's FIFO assertions). Stages of commits
-b965d4e, 3e1a522, 1e68332 and 326e509, twelve threads. This pass reached global route in this
-session; detailed route and sign-off are still to run.
+b965d4e, 3e1a522, 1e68332 and 326e509, twelve threads, then of 75cfb38, 7551623 and 54c326f for
+the clock tree at global route. This pass has reached global route only; its detailed route and
+sign-off are still to run.
 
 Changes from the third pass
 ---------------------------
@@ -137,6 +138,110 @@ it.
 
 Judgement at global route: the supply fix is in place and cheap (no overflow after the first
 route's rounds; M5 at 13.7% of its capacity), and the shift-mode exceptions hold on both levels.
-The clock tree is the open question for the next run: why the lifted leaves did not move, and why
-the tree's spread at global route is some 100 ps wider than the third pass's from a tree of the
-same shape, before detailed route is worth its time.
+The clock tree was the open question for the next run: why the lifted leaves did not move, and
+why the tree's spread at global route is some 100 ps wider than the third pass's from a tree of
+the same shape, before detailed route is worth its time. The sections below answer both.
+
+Where the tree's spread came from
+---------------------------------
+
+Two global routes of this pass's clock tree in sessions of their own (``4_cts.odb``, the flow's
+layers and adjustment, six and three threads), read on their global-route parasitics at SS:
+
+- One balance round alone (757 leaves lifted, 2,224 buffers) moved the lifted leaves 89 to 115 ps
+  later, as the round intends, and the leaves that it left alone 110 to 137 ps earlier (all of the
+  reorder buffer's gated leaves by the same 136.7 ps): the mean fell from 597.7 to 543.1 ps and
+  the latest register from 726.8 to 620.1. So the lifted leaves did move; the rest of the tree
+  moved the other way, because each balance buffer took the input load of a leaf buffer off a net
+  above it. The rounds assume the rest of the tree stays put.
+- Those nets above were slew-bound. 37 clock nets had more than 80 ps of slew at a load: the root
+  net of the partitions' and clock gates' tree (``clknet_0_core_clock``: three loads, one of them
+  ``u_port2/core_clk``, 193 um of half-perimeter routed over 398 um) reached 446.2 ps, so that
+  the buffer after it took 173.6 ps; the partitions' reg_clk wires 342.1 and 222.8 ps; the pclk
+  multiplexers of ports 1 and 2 (AO22x2) 171.1 and 167.2 ps; ten ICGx1 gates of the reorder
+  buffer up to 159.1 ps; the register tree's root net 152.4 ps. In top_route_3 the same root net
+  had two loads, and ``u_port2/core_clk`` hung behind a wire buffer of its own (``wire16424``);
+  in this pass the tree stage, on the fourth-pass partition's views, hung that pin on the root
+  net itself, 61 um from its driver, with no wire buffer.
+
+Fix (commit 75cfb38, ``flow/scripts/clock_slew.tcl``, at the top only): on global-route
+parasitics, after repair_design, each clock net whose loads see more than 80 ps at SS gets one
+BUFx12f midway between its driver and the centre of those loads, which takes them over; three
+rounds, each measured again, then the balance rounds. In the session of its own (no
+repair_design), three rounds added 37, 11 and 4 buffers, and before any balance round core_clk
+went from 483.2 to 726.8 ps (mean 597.7) to 455.7 to 618.1 ps (mean 540.4), fast-corner skew
+from 195.0 to 102.5 ps, and the hold TNS at SS from -237.9 to -48.6 ns.
+
+Global route, third run (stages of 75cfb38)
+-------------------------------------------
+
+The stage, run by its make recipe alone with twelve threads, repeated the second run up to
+repair_design, then:
+
+.. code-block:: text
+
+   clock slew rounds        34, 12 and 2 nets over 80 ps at SS, one buffer each
+   after them               slow setup wns -286.2 ps (tns -73.7 ns), hold tns -47.8 ns;
+                            fast hold tns -51.9 ns
+                            slow core_clk latency 427.2 to 578.2 ps (mean 508.3, skew 151.0)
+                            fast core_clk latency 254.0 to 351.0 ps (skew 97.0)
+   clock balance round 1    90th percentile 552.9 ps, 515 leaves under 492.9 ps lifted
+   clock balance round 2    90th percentile 577.8 ps, 648 leaves under 517.8 ps lifted
+   clock balance round 3    90th percentile 577.8 ps, 386 leaves lifted
+   after the rounds         slow setup wns -437.7 ps (tns -139.0 ns), hold wns -214.9 ps
+                            (tns -36.1 ns); fast hold wns -214.6 ps (tns -68.7 ns)
+                            slow core_clk latency 496.2 to 610.2 ps (mean 535.8, skew 114.0)
+                            fast core_clk latency 292.2 to 382.3 ps (skew 90.1)
+   setup repair             1,078 endpoints under the 40 ps margin; ended with RSZ-0062 at
+                            u_tx_sequencer.next_seq[11], -385.1 ps (P17); 57 buffers, 582 cells
+                            resized (397 to a faster flavor)
+   hold repair              3,139 endpoints, worst u_port2/scan_in[1] -214.9 ps, then the
+                            partition's transmit-row inputs (u_port2/txc_tag, txc_data) near
+                            -200 ps at FF
+
+The register tree came out tighter than in the second run (skew 114.0 against 133.7 ps at SS,
+90.1 against 115.7 at FF), but setup at the transmit sequencer and hold at the partitions'
+inputs came out worse, the two paths that cross the partition boundary in opposite directions.
+Both move the same way when the partitions' clock pins arrive later, and the balance rounds had
+lifted those pins: a pin is judged there by its arrival plus the middle of its view's internal
+latency (175.7 to 237.1 ps at SS, middle 206.4) against the 90th percentile of the top's
+registers, and in a round of its own ``u_port3/core_clk`` took six buffers (it reached its pin
+at 428.5 ps). The rounds also chased their own floor: the lifted leaves raised the 90th
+percentile by 24.9 ps after the first round, and rounds 2 and 3 added one buffer a leaf. The run
+was stopped by hand in its hold repair, about 60 iterations in, since it could not reach detailed
+route in this session; nothing of it was saved.
+
+Balance rounds mended (commit 7551623)
+--------------------------------------
+
+``flow/scripts/clock_balance.tcl`` now keeps the first round's floor, lifts each leaf in every
+round by the buffers that its distance to the floor calls for (20 ps a buffer), and leaves the
+partitions' clock pins where the tree stage hung them (``CLOCK_BALANCE_BLOCKS = 1`` restores the
+old treatment). A global route of the same tree with the stage's code up to the rounds, in a
+session of its own (``4_cts.odb``, twelve threads, repair_design and the clock slew rounds as in
+the third run), then read on its parasitics:
+
+.. code-block:: text
+
+   clock balance rounds     512, 297 and 33 leaves under the kept floor of 492.9 ps lifted
+   after the rounds         slow setup wns -286.2 ps (tns -69.8 ns), 861 endpoints;
+                            core_clk group -218.8 ps at u_tx_sequencer.next_seq[81] (P17)
+                            hold wns -202.8 ps at SS (u_port0/scan_in[0], an input port into a
+                            partition), tns -36.9 ns at SS and -41.7 ns at FF, 1,998 endpoints
+                            slow core_clk latency 482.2 to 578.2 ps (mean 518.4, skew 96.0)
+                            fast core_clk latency 283.6 to 351.0 ps (skew 67.4)
+   partition clock pins     core_clk at 215.9, 300.9, 226.0 and 251.0 ps (u_port0 to 3), each
+                            with 206.4 ps of internal latency (its slow view's middle)
+
+Against the third run after its rounds: skew 96.0 against 114.0 ps at SS and 67.4 against 90.1
+at FF, setup WNS -286.2 against -437.7 ps, hold TNS at FF -41.7 against -68.7 ns. The worst
+in-domain hold misses are now scan hops into ``u_rx_egress``'s skid buffers and ``tx_ingress``'s
+pin registers, -58 to -77 ps. Left open by this: the partitions' registers sit some 10 to 95 ps
+ahead of the top's (pin plus middle internal latency 422.3 to 507.3 ps against the top's mean of
+518.4), so the flat skew, partition registers included, stays over its 100 ps limit, and the
+transmit sequencer's setup (P17) is what it is without the lift.
+
+The top's global route is now two stages (commit 54c326f): ``flow/scripts/global_route.tcl`` up
+to the balanced tree, saved as ``5_1_0_grt_clock.odb``, and ``flow/scripts/grt_repair.tcl``, which
+routes that tree again and repairs setup and hold (``flow/scripts/grt_repair_tail.tcl``, the tail
+that the partition's single stage keeps).

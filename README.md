@@ -23,8 +23,9 @@ gatesim and crossing failures were mended after the run and passed in runs of th
 The top's fourth pass ([top_route_4](runs/top_route_4.rst)) carries the fixes for the IR drop
 (review P20: no rows in the gaps between the reorder pairs, M5 and M7 straps at half their pitch)
 and for shift-mode hold (review P19: the unselected D pins at the crossings, with a proof, and the
-shift-mode hold stage); it was taken to global route in this session, and its detailed route and
-sign-off are still to come.
+shift-mode hold stage), and the mended clock tree at global route (a slew repair of the tree's
+long nets and balance rounds that keep their floor, commits 75cfb38 and 7551623); it has reached
+global route, and its detailed route and sign-off are still to come.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. One such change followed: commit 6860ca9 makes
@@ -76,18 +77,22 @@ shares, floorplan, and the proof behind the shift-mode hold exceptions), each se
 bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
-- top, fourth pass ([top_route_4](runs/top_route_4.rst)): taken to global route in this session;
-  its detailed route, final stage and sign-off are still to run. At global route its core_clk
-  tree spread further than the third pass's (502.7 to 636.4 ps after the balance rounds, skew
-  133.7, against 465.7 to 538.9) and the cause is not found.
+- top, fourth pass ([top_route_4](runs/top_route_4.rst)): global route only; its repair stage,
+  detailed route, final stage and sign-off are still to run. The tree's wider spread at global
+  route was slew: 37 clock nets over 80 ps at SS (the root net of the partitions' and gates'
+  tree at 446 ps), which also made each balance round move the leaves it left alone. With the
+  clock slew repair and the mended balance rounds, core_clk at SS is 482.2 to 578.2 ps (skew
+  96.0) before repair, setup WNS -286.2 ps and hold TNS -41.7 ns at FF, against 502.7 to 636.4
+  ps (133.7), -290.5 ps and -60.1 ns in the pass's second global route. The partitions'
+  registers sit 10 to 95 ps ahead of the top's, so the flat skew stays open.
 - top, from the third pass's sign-off: setup misses inside the top (credit-return, tx_ingress into
   tx_spray, `txc_level` into the transmit sequencer, P17), 282 pins over the slew limit, two clock
   pins over the clock slew limit, static IR drop among the reorder macros (P20, addressed in the
   fourth pass's grid and floorplan, not yet signed), shift-mode hold (P19: the crossings are
   excepted with a proof; the scan and CSR output paths are for the fourth pass's shift-mode hold
   stage), the flat core_clk insertion delay and skew, the top's size; the PIPE items of the
-  command's timing are a 'tool:' row (P15, tried again with signoff 1.6d, still counted from the
-  ideal edge), with flat timing standing in.
+  command's timing are a 'tool:' row (P15, tried again with signoff 1.6d in two sessions, still
+  counted from the ideal edge), with flat timing standing in.
 - partition: utilization 58.6% after routing against the 56% it was sized for (own floorplan
   check). The repair stage on extracted parasitics (`make flow-eco-port`) is not in the flow; its
   failure at sign-off was the database saved after `extract_parasitics` (run record port_route_4).
