@@ -233,6 +233,15 @@ the third run), then read on its parasitics:
    partition clock pins     core_clk at 215.9, 300.9, 226.0 and 251.0 ps (u_port0 to 3), each
                             with 206.4 ps of internal latency (its slow view's middle)
 
+The transmit sequencer's worst path at this point (``u_port3/txc_level[1]`` into
+``u_tx_sequencer.next_seq[81]``, -218.8 ps): the partition's pin at 269.0 ps, 591.7 ps inside
+the partition to ``txc_level`` (its internal latency, the Gray-to-binary conversion and the
+subtraction), then 781.4 ps in the top, against a capture clock at 462.4 ps. Four stages of the
+top's part, on the way from ``u_port3`` at the die's right end towards the sequencer, took 107.3,
+88.7, 78.2 and 141.5 ps from the output before them, wire and cell together, against 25 to 47 ps
+for the cells alone elsewhere on the path. With the partition's share fixed, the top's share would have
+to fall to about 560 ps, so wire alone does not close P17.
+
 Against the third run after its rounds: skew 96.0 against 114.0 ps at SS and 67.4 against 90.1
 at FF, setup WNS -286.2 against -437.7 ps, hold TNS at FF -41.7 against -68.7 ns. The worst
 in-domain hold misses are now scan hops into ``u_rx_egress``'s skid buffers and ``tx_ingress``'s
