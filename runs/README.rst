@@ -164,7 +164,7 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - see the record
      - see the record
      -
-     - 54,417 at 53% after the clock tree
+     - 54,417 at 53% after the clock tree; 55,018 at 54% with the balanced tree at global route
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

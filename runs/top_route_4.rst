@@ -253,4 +253,7 @@ transmit sequencer's setup (P17) is what it is without the lift.
 The top's global route is now two stages (commit 54c326f): ``flow/scripts/global_route.tcl`` up
 to the balanced tree, saved as ``5_1_0_grt_clock.odb``, and ``flow/scripts/grt_repair.tcl``, which
 routes that tree again and repairs setup and hold (``flow/scripts/grt_repair_tail.tcl``, the tail
-that the partition's single stage keeps).
+that the partition's single stage keeps). Its first stage then ran in the flow (stages of
+54c326f, run by its make recipe alone, twelve threads, 50 minutes) and gave the figures above to
+the digit; ``5_1_0_grt_clock.odb`` is saved (design area 55,018 um2, 54%). The repair stage, the
+shift-mode hold stage, detailed route and sign-off are next.

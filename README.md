@@ -25,7 +25,8 @@ The top's fourth pass ([top_route_4](runs/top_route_4.rst)) carries the fixes fo
 and for shift-mode hold (review P19: the unselected D pins at the crossings, with a proof, and the
 shift-mode hold stage), and the mended clock tree at global route (a slew repair of the tree's
 long nets and balance rounds that keep their floor, commits 75cfb38 and 7551623); it has reached
-global route, and its detailed route and sign-off are still to come.
+global route (its balanced tree is saved), and its repair stage, detailed route and sign-off are
+still to come.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. One such change followed: commit 6860ca9 makes
