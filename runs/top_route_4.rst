@@ -115,145 +115,31 @@ to the round that had stopped it:
    hold repair              3,029 endpoints, worst u_port2/scan_in[0] -199.8 ps, which reached
                             -126.9 ps in 10 iterations and stayed there
 
-Against top_route_3 at the same point (core_clk 465.7 to 538.9 ps after the rounds, skew 73.2;
-982 setup endpoints; 3,445 hold endpoints), the balance rounds left almost twice the skew: each
-round lifted 650 to 810 leaves, and the third moved the 90th percentile no further, so the lifted
-leaves' own arrivals did not rise as the rounds assume (one buffer a leaf after the first). The
-hold repair was stopped by hand at the end of the session, 20 minutes in, at its 300th
-iteration, with the hold TNS at -52.8 ns (from -60.1, about 0.35 ns a minute) and 524 buffers
-added; nothing of this stage was saved, and the shift-mode hold stage, detailed route and
-sign-off have not run.
+Against top_route_3's repaired global route (setup -380.8 ps with the PIPE outputs, core_clk 465.8
+to 538.9 ps at SS, skew 73.2): setup WNS -286.2 against -380.8 ps, with the same constraints, and
+the top's registers' skew at SS 96.0 against 73.2 ps (their latest leaf 578.2 against 538.9). The
+core_clk group's five worst paths are now all the transmit sequencer's (P17).
 
-One reading towards the tree's spread, from a global route of this pass's clock tree in a session
-of its own (the flow's layers and adjustment, ``report_wire_length -global_route``): the root
-nets' routes are about twice their half-perimeter, where a three-pin net's shortest route equals
-it.
+Setup by flavor on the routed design
+------------------------------------
 
-.. code-block:: text
+A new top stage after the slew stage, ``flow/scripts/eco_setup.tcl`` (``5_4_eco_setup.odb``, the
+final stage's source at the top): each combinational cell on a path that misses setup moves one
+threshold flavor faster in a round (registers, clock-tree cells and the partitions keep their
+masters), every moved cell that then lies on a path with a hold miss at any corner goes back and
+stays, and the routed parasitics of the slew stage are read again, since no wire changes. Tried
+first in a session of its own (two threads, three minutes) on top_route_3's routed database with
+its final SPEF and the fourth-pass partition's views, so the figures are that mix's, not a
+layout's:
 
-   net                          pins   half-perimeter (um)   global route (um)
-   clknet_0_core_clock          4      193.3                 397.9
-   clknet_0_core_clock_regs     3      161.1                 299.3
-   clknet_0_reg_clock           17     66.1                  120.3
+::
 
-Judgement at global route: the supply fix is in place and cheap (no overflow after the first
-route's rounds; M5 at 13.7% of its capacity), and the shift-mode exceptions hold on both levels.
-The clock tree was the open question for the next run: why the lifted leaves did not move, and
-why the tree's spread at global route is some 100 ps wider than the third pass's from a tree of
-the same shape, before detailed route is worth its time. The sections below answer both.
+   before            core_clk -159.8 ps, pclk0 -207.7 (PIPE outputs, P15); slow setup tns -55.1 ns,
+                     697 endpoints
+   three rounds      897, 137 and 4 cells moved; 16 put back for hold in round 1
+   after             core_clk -155.9 ps, pclk0 -207.7; tns -45.8 ns, 693 endpoints; hold unchanged
+                     (-40.3 ps at SS, -34.1 at FF, both misses of that mix before the stage)
+   flavors           896 cells: R to L 524, R to SL 126, L to SL 246
 
-Where the tree's spread came from
----------------------------------
-
-Two global routes of this pass's clock tree in sessions of their own (``4_cts.odb``, the flow's
-layers and adjustment, six and three threads), read on their global-route parasitics at SS:
-
-- One balance round alone (757 leaves lifted, 2,224 buffers) moved the lifted leaves 89 to 115 ps
-  later, as the round intends, and the leaves that it left alone 110 to 137 ps earlier (all of the
-  reorder buffer's gated leaves by the same 136.7 ps): the mean fell from 597.7 to 543.1 ps and
-  the latest register from 726.8 to 620.1. So the lifted leaves did move; the rest of the tree
-  moved the other way, because each balance buffer took the input load of a leaf buffer off a net
-  above it. The rounds assume the rest of the tree stays put.
-- Those nets above were slew-bound. 37 clock nets had more than 80 ps of slew at a load: the root
-  net of the partitions' and clock gates' tree (``clknet_0_core_clock``: three loads, one of them
-  ``u_port2/core_clk``, 193 um of half-perimeter routed over 398 um) reached 446.2 ps, so that
-  the buffer after it took 173.6 ps; the partitions' reg_clk wires 342.1 and 222.8 ps; the pclk
-  multiplexers of ports 1 and 2 (AO22x2) 171.1 and 167.2 ps; ten ICGx1 gates of the reorder
-  buffer up to 159.1 ps; the register tree's root net 152.4 ps. In top_route_3 the same root net
-  had two loads, and ``u_port2/core_clk`` hung behind a wire buffer of its own (``wire16424``);
-  in this pass the tree stage, on the fourth-pass partition's views, hung that pin on the root
-  net itself, 61 um from its driver, with no wire buffer.
-
-Fix (commit 75cfb38, ``flow/scripts/clock_slew.tcl``, at the top only): on global-route
-parasitics, after repair_design, each clock net whose loads see more than 80 ps at SS gets one
-BUFx12f midway between its driver and the centre of those loads, which takes them over; three
-rounds, each measured again, then the balance rounds. In the session of its own (no
-repair_design), three rounds added 37, 11 and 4 buffers, and before any balance round core_clk
-went from 483.2 to 726.8 ps (mean 597.7) to 455.7 to 618.1 ps (mean 540.4), fast-corner skew
-from 195.0 to 102.5 ps, and the hold TNS at SS from -237.9 to -48.6 ns.
-
-Global route, third run (stages of 75cfb38)
--------------------------------------------
-
-The stage, run by its make recipe alone with twelve threads, repeated the second run up to
-repair_design, then:
-
-.. code-block:: text
-
-   clock slew rounds        34, 12 and 2 nets over 80 ps at SS, one buffer each
-   after them               slow setup wns -286.2 ps (tns -73.7 ns), hold tns -47.8 ns;
-                            fast hold tns -51.9 ns
-                            slow core_clk latency 427.2 to 578.2 ps (mean 508.3, skew 151.0)
-                            fast core_clk latency 254.0 to 351.0 ps (skew 97.0)
-   clock balance round 1    90th percentile 552.9 ps, 515 leaves under 492.9 ps lifted
-   clock balance round 2    90th percentile 577.8 ps, 648 leaves under 517.8 ps lifted
-   clock balance round 3    90th percentile 577.8 ps, 386 leaves lifted
-   after the rounds         slow setup wns -437.7 ps (tns -139.0 ns), hold wns -214.9 ps
-                            (tns -36.1 ns); fast hold wns -214.6 ps (tns -68.7 ns)
-                            slow core_clk latency 496.2 to 610.2 ps (mean 535.8, skew 114.0)
-                            fast core_clk latency 292.2 to 382.3 ps (skew 90.1)
-   setup repair             1,078 endpoints under the 40 ps margin; ended with RSZ-0062 at
-                            u_tx_sequencer.next_seq[11], -385.1 ps (P17); 57 buffers, 582 cells
-                            resized (397 to a faster flavor)
-   hold repair              3,139 endpoints, worst u_port2/scan_in[1] -214.9 ps, then the
-                            partition's transmit-row inputs (u_port2/txc_tag, txc_data) near
-                            -200 ps at FF
-
-The register tree came out tighter than in the second run (skew 114.0 against 133.7 ps at SS,
-90.1 against 115.7 at FF), but setup at the transmit sequencer and hold at the partitions'
-inputs came out worse, the two paths that cross the partition boundary in opposite directions.
-Both move the same way when the partitions' clock pins arrive later, and the balance rounds had
-lifted those pins: a pin is judged there by its arrival plus the middle of its view's internal
-latency (175.7 to 237.1 ps at SS, middle 206.4) against the 90th percentile of the top's
-registers, and in a round of its own ``u_port3/core_clk`` took six buffers (it reached its pin
-at 428.5 ps). The rounds also chased their own floor: the lifted leaves raised the 90th
-percentile by 24.9 ps after the first round, and rounds 2 and 3 added one buffer a leaf. The run
-was stopped by hand in its hold repair, about 60 iterations in, since it could not reach detailed
-route in this session; nothing of it was saved.
-
-Balance rounds mended (commit 7551623)
---------------------------------------
-
-``flow/scripts/clock_balance.tcl`` now keeps the first round's floor, lifts each leaf in every
-round by the buffers that its distance to the floor calls for (20 ps a buffer), and leaves the
-partitions' clock pins where the tree stage hung them (``CLOCK_BALANCE_BLOCKS = 1`` restores the
-old treatment). A global route of the same tree with the stage's code up to the rounds, in a
-session of its own (``4_cts.odb``, twelve threads, repair_design and the clock slew rounds as in
-the third run), then read on its parasitics:
-
-.. code-block:: text
-
-   clock balance rounds     512, 297 and 33 leaves under the kept floor of 492.9 ps lifted
-   after the rounds         slow setup wns -286.2 ps (tns -69.8 ns), 861 endpoints;
-                            core_clk group -218.8 ps at u_tx_sequencer.next_seq[81] (P17)
-                            hold wns -202.8 ps at SS (u_port0/scan_in[0], an input port into a
-                            partition), tns -36.9 ns at SS and -41.7 ns at FF, 1,998 endpoints
-                            slow core_clk latency 482.2 to 578.2 ps (mean 518.4, skew 96.0)
-                            fast core_clk latency 283.6 to 351.0 ps (skew 67.4)
-   partition clock pins     core_clk at 215.9, 300.9, 226.0 and 251.0 ps (u_port0 to 3), each
-                            with 206.4 ps of internal latency (its slow view's middle)
-
-The transmit sequencer's worst path at this point (``u_port3/txc_level[1]`` into
-``u_tx_sequencer.next_seq[81]``, -218.8 ps): the partition's pin at 269.0 ps, 591.7 ps inside
-the partition to ``txc_level`` (its internal latency, the Gray-to-binary conversion and the
-subtraction), then 781.4 ps in the top, against a capture clock at 462.4 ps. Four stages of the
-top's part, on the way from ``u_port3`` at the die's right end towards the sequencer, took 107.3,
-88.7, 78.2 and 141.5 ps from the output before them, wire and cell together, against 25 to 47 ps
-for the cells alone elsewhere on the path. With the partition's share fixed, the top's share would have
-to fall to about 560 ps, so wire alone does not close P17.
-
-Against the third run after its rounds: skew 96.0 against 114.0 ps at SS and 67.4 against 90.1
-at FF, setup WNS -286.2 against -437.7 ps, hold TNS at FF -41.7 against -68.7 ns. The worst
-in-domain hold misses are now scan hops into ``u_rx_egress``'s skid buffers and ``tx_ingress``'s
-pin registers, -58 to -77 ps. Left open by this: the partitions' registers sit some 10 to 95 ps
-ahead of the top's (pin plus middle internal latency 422.3 to 507.3 ps against the top's mean of
-518.4), so the flat skew, partition registers included, stays over its 100 ps limit, and the
-transmit sequencer's setup (P17) is what it is without the lift.
-
-The top's global route is now two stages (commit 54c326f): ``flow/scripts/global_route.tcl`` up
-to the balanced tree, saved as ``5_1_0_grt_clock.odb``, and ``flow/scripts/grt_repair.tcl``, which
-routes that tree again and repairs setup and hold (``flow/scripts/grt_repair_tail.tcl``, the tail
-that the partition's single stage keeps). Its first stage then ran in the flow (stages of
-54c326f, run by its make recipe alone, twelve threads, 50 minutes) and gave the figures above to
-the digit; ``5_1_0_grt_clock.odb`` is saved (design area 55,018 um2, 54%). The repair stage, the
-shift-mode hold stage, detailed route and sign-off are next.
+So the flavors buy about a sixth of the total miss and little of the worst: the cells on the worst
+paths were already fast, and what is left there is wire and the paths' structure.
