@@ -5,8 +5,9 @@ Top, fourth pass: supply among the reorder macros, repair margins, shift-mode ho
 partition signs off PASS), with the top's netlist of RTL 6860ca9 (the same top netlist as
 top_route_3's: that RTL change touched only the partition's FIFO assertions). Stages of commits
 b965d4e, 3e1a522, 1e68332 and 326e509, twelve threads, then of 75cfb38, 7551623 and 54c326f for
-the clock tree at global route. This pass has reached global route only; its detailed route and
-sign-off are still to run.
+the clock tree at global route, 7fd86a1 for the repair stage at global route and 926ddd0 for the
+flavor stage after detailed route. This pass went to GDS, and its sign-off and the project's own
+checks are in the last sections.
 
 Changes from the third pass
 ---------------------------
@@ -143,3 +144,72 @@ layout's:
 
 So the flavors buy about a sixth of the total miss and little of the worst: the cells on the worst
 paths were already fast, and what is left there is wire and the paths' structure.
+
+Detailed route
+--------------
+
+``flow/scripts/detail_route.tcl`` from ``5_1_grt.odb`` (the shift-mode hold stage's database),
+twelve threads, 2 hours 56 minutes in all (``build/flow/fte_top/logs/detail_route.log``):
+
+::
+
+   pass                               violations   time      memory (peak)
+   0th optimization iteration           36,792     26:48     29.1 GB
+   1st optimization iteration            7,547     42:07     32.1 GB
+   2nd optimization iteration            5,298     31:11
+   3rd optimization iteration              339     18:27
+   4th optimization iteration               41      7:08
+   5th and 6th (guides tiles)           20, 20     11:50, 6:11
+   7th (stubborn tiles)                      1     29:26
+   8th (guides tiles), 9th (stubborn)     1, 0      0:00, 2:42
+   antenna check                     0 nets, 0 pins; nothing to repair
+   design area                       55,513 um2, 54%
+
+The 20 markers that the guides-tiles passes left (``reports/5_route_drc.rpt-5.rpt``) were of two
+kinds: spacing and shorts on M2 and M3 between clock-balance buffers' nets and the M3 VDD straps
+among the reorder macros (x 115 to 231 um, y 76 to 86 um), and spacing and shorts against VSS and
+VDD on M4 at the CSR pins on the bottom edge (csr_req, csr_addr[8] and two nets beside them, x 239
+um, y 1 to 2 um). The stubborn-tiles passes cleared them; the
+first of them took half an hour. Against top_route_3 (31,268 violations after the first pass,
+clean after the sixth, 2 hours 19 minutes on eight threads), this route needed three more passes.
+
+Slew stage, flavor stage, final stage and GDS
+---------------------------------------------
+
+The routed design's parasitics (``eco_vt_extract``), then the slew stage: 25 pins over the slew
+limit at SS before it, 4 after two rounds of faster drivers. The flavor stage (commit 926ddd0,
+three rounds) on the same parasitics:
+
+::
+
+   before            core_clk -168.4 ps, pclk0 -232.9 (PIPE outputs, P15); slow setup tns -60.6 ns,
+                     758 endpoints over after round 1
+   three rounds      880, 254 and 3 cells moved; 18 put back for hold in round 1
+   after             core_clk -168.4 ps, pclk0 -232.9; tns -52.8 ns, 745 endpoints; hold unchanged
+   flavors           867 cells: R to L 478, R to SL 252, L to SL 137
+
+The final stage and the GDS merge followed (``6_final.gds``, no orphan cells). Its report (flow
+constraints, extracted parasitics; the latencies are the top's own registers'):
+
+::
+
+   slow   setup wns -232.9 tns -52792.0  hold wns  -1.6 tns   -3.8
+   fast   setup wns  118.9 tns      0.0  hold wns -12.6 tns -347.4
+   slow   core_clk  latency min 455.5 mean 502.1 max 576.7  skew 121.2  (12432 registers)
+   fast   core_clk  latency min 271.6 mean 303.7 max 348.0  skew  76.4  (12432 registers)
+   slow   reg_clk   latency min 196.5 mean 204.3 max 212.3  skew  15.8  (177 registers)
+   core_clk group: the hundred worst paths all from u_port3/txc_level[1] into
+   u_tx_sequencer.next_seq (P17), -168.4 ps at next_seq[35], 16 to 19 cells each
+   hold at FF: u_rx_merge's data shift registers, -12.6 ps at g_lower[3].data[213]
+
+Against global route, the top's registers' skew at SS rose from 96.0 to 121.2 ps once extracted
+(the earliest leaf came 26.7 ps earlier, the latest 1.5 ps earlier), and the transmit sequencer's worst path
+lost 30.2 ps. Against top_route_3's final stage (-338.4 ps with the PIPE outputs, hold -40.3 ps at
+SS and -26.9 at FF): -232.9 ps, -1.6 and -12.6.
+
+The routed layout, ``runs/fte_top_routed.png`` (``scripts/layout_picture.py`` on
+``6_final.def`` with the partition's abstract): the four partitions as their abstracts along the
+PHY edge and the reorder macros in the middle of the logic strip; the top's own cells and wires
+show as one field at this scale.
+
+.. image:: fte_top_routed.png
