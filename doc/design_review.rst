@@ -275,7 +275,10 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        lifted the partitions' clock pins left -437.7 ps before repair and -385.1 ps after it,
        with hold at the partitions' transmit-row inputs near -200 ps at FF; the rounds now leave
        the pins where the tree stage hung them: -218.8 ps before repair (run record
-       top_route_4).
+       top_route_4). Routed, that pass's sign-off read -168.4 ps on 274 endpoints, every one
+       from u_port3's ``txc_level`` (into ``next_seq``, the credit counters and the ingress
+       handshake), the only setup misses left inside the top; the flavor stage after detailed
+       route left their worst slack where it was (run record top_route_4).
      - Top sign-off setup at SS and flat timing
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's
@@ -301,7 +304,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        drives through buffers alone (it fails on SI pins put in the list, and on a flop with SE
        tied high). On the first routed top, shift hold went from -160.9 ps to -21.7 ps at SS.
        The remaining shift misses are real shift paths (scan ports and the CSR outputs), which
-       the top's flow now repairs in its shift-mode hold stage. The partition's shift-mode
+       the top's flow now repairs in its shift-mode hold stage; on the fourth routed top, with
+       that stage, shift hold at sign-off was -13.1 ps at SS and -12.9 ps at FF, at tlp_in_data
+       inputs and u_rx_merge's scan hops (run record top_route_4). The partition's shift-mode
        constraints do the same for its synchronizer first stages and FIFO words, which pass the
        partition's own sign-off but missed hold by up to 201 ps in flat timing, where the top
        reaches the partition's pclk and core_clk pins some 240 ps apart; the same script proves

@@ -157,14 +157,14 @@ area is the placed standard-cell area without taps and fill, as the flow's place
    * - `top_route_4 <top_route_4.rst>`_
      - fte_top
      - 6860ca9
-     - global route
-     - 44,002 synthesized
-     - see the record
-     - see the record
-     - see the record
-     - see the record
-     -
-     - 54,417 at 53% after the clock tree; 55,018 at 54% with the balanced tree at global route
+     - GDS and sign-off (OPEN: slack, clocks, electrical, ir)
+     - 43,990 synthesized (sign-off's count), 60,027 standard cells routed
+     - -168.4 in the top (sign-off, all from txc_level, P17); -232.5 at the PIPE outputs against the ideal edge (P15)
+     - -26.66 in the top (sign-off, 274 endpoints)
+     - -12.6 ps at FF in the top (u_rx_merge scan hops); shift -13.1 ps at SS; PIPE inputs -334.9 against the ideal edge (P15); hold buffers 4.69%
+     - 0
+     - 0
+     - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -14,16 +14,16 @@ fte_port,synth_cells,25289
 fte_port,timed_endpoints,26236
 fte_port,wire_length_um,194516
 fte_top,bench_cells_per_kcycle,786
-fte_top,cell_area_um2,9264.96
+fte_top,cell_area_um2,9554.9
 fte_top,core_area_um2,102318
 fte_top,die_area_um2,103892
-fte_top,excepted_endpoints,400
-fte_top,exceptions,20
-fte_top,hold_slack_ns,-0.334319
+fte_top,excepted_endpoints,597
+fte_top,exceptions,22
+fte_top,hold_slack_ns,-0.334858
 fte_top,max_delays_ns,1
 fte_top,period_ns,1
-fte_top,power_mw,237.645
-fte_top,setup_slack_ns,-0.337764
+fte_top,power_mw,240.699
+fte_top,setup_slack_ns,-0.23247
 fte_top,synth_cells,43990
-fte_top,timed_endpoints,58116
-fte_top,wire_length_um,1.04589e+06
+fte_top,timed_endpoints,58114
+fte_top,wire_length_um,1.0579e+06

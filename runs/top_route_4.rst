@@ -213,3 +213,113 @@ PHY edge and the reorder macros in the middle of the logic strip; the top's own 
 show as one field at this scale.
 
 .. image:: fte_top_routed.png
+
+The project's own checks and the routed scan shift
+--------------------------------------------------
+
+``make checks`` on this layout and the fourth-pass partition (after its flavor swap), commit
+926ddd0's scripts, ``build/checks/``; both netlists, SPEF per instance:
+
+::
+
+   flat_timing   FAIL  func SS setup -178.6 ps (u_port3's read-pointer synchronizer through
+                       txc_level into tx_sequencer.next_seq, P17), hold -8.7 ps (tlp_in_data
+                       inputs into tx_ingress's pin registers; scan_in[2] into u_port0's
+                       transmit stage -45.6 ps under pclk0); func FF hold -13.2 ps (rx_merge's
+                       data shift registers, tlp_in_data[414]); shift SS hold -84.5 ps and FF
+                       -53.1 ps (tlp_in_data inputs into tx_ingress's pin registers against the
+                       scan clock); shift setup +573.9 ps
+   clock_tree    FAIL  core_clk, partitions' registers included, func SS 435.1 to 619.8 ps
+                       (skew 184.7; latest u_tx_spray.g_port[3].data[26], earliest
+                       u_port0/u_rx_fifo.rxc_tag[20]), TT skew 132.9, FF skew 105.4; shift SS
+                       insertion 779.2; pclk0 to pclk3 427.4 to 484.8 ps at the worst (skew
+                       57.4), within both limits
+   cell_mix      PASS  SLVT 8.6% of 60,027 top cells (5,143), 5.6% of the partition's 28,488
+   hold_share    PASS  top 4.69% of 9,532.5 um2: in-domain 2.22, SRAM pins 0.03, partition
+                       boundary 1.00, scan shift 1.45 (6,132 buffers); partition 2.74%
+   floorplan     FAIL  the partition's 58.6% against 56% (1.5 points allowed); top 54.3% passes
+   shift_unselected PASS  12,613 top and 6,262 partition pins proved
+
+Against top_route_3 with the same partition: flat core_clk 451.9 to 708.5 ps (skew 256.6) before,
+435.1 to 619.8 (184.7) now, so the latest leaves came 88.7 ps earlier and the skew is still 84.7
+ps over its limit; func setup -174.1 before, -178.6 now (both the P17 path); func FF hold -38.4
+before, -13.2 now.
+
+``scan_shift.sh`` on both routed netlists (``6_final.v`` and ``6_final.odb`` of each level):
+SCAN PASS, every chain of both levels shifted the pattern out intact (top: chains of 12,432 and
+177 flops, no scan flop left out).
+
+Sign-off
+--------
+
+``signoff run signoff/fte_top.toml --record -j 14`` (signoff 1.6d) on this layout, with the
+fourth-pass partition after its flavor swap and the configuration of commit 926ddd0, took 66
+minutes (each check's end time is in the list) and ended in SIGNOFF OPEN: every miss stands in
+``signoff/pending``, so the top is not signed off.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  structure    6 of 6 items passed, 54 s
+   PASS  bench        21 of 21 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 215 s
+   PASS  gatesim      24 of 24 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 556 s
+   PASS  rtl          6 of 6 items passed, 709 s
+   PASS  lvs          7 of 7 items passed, 823 s
+   PASS  grid         7 of 7 items passed, 1048 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   PASS  crossings    6 of 6 items passed, 1578 s
+   PASS  parasitics   3 of 3 items passed, 1712 s
+   OPEN  electrical   11 of 13 items passed, 1712 s
+   OPEN  slack        26 of 36 items passed, 1713 s
+   PASS  corners      11 of 11 items passed, 1713 s
+   PASS  constrained  19 of 19 items passed, 3097 s
+   OPEN  clocks       10 of 13 items passed, 3097 s
+   PASS  exceptions   3 of 3 items passed, 3098 s
+   PASS  sdc          28 of 28 items passed, 3099 s
+   PASS  power        9 of 9 items passed, 3360 s
+   PASS  macros       11 of 11 items passed, 3362 s
+   OPEN  ir           0 of 2 items passed, 3826 s
+   PASS  routing      5 of 5 items passed, 3958 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fte_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items, each with its pending row:
+
+- slack: setup at SS -168.4 ps on 274 endpoints, all from ``u_port3/txc_level`` (P17): into
+  ``u_tx_sequencer.next_seq`` (185 endpoints, -168.4), ``credit`` (64, -130.9), ``has_credit``
+  (16, -127.1) and ``u_tx_ingress``'s ready, buffer pair, count and pointers (9, up to -113.1),
+  counted on the flow's final database with a session of its own; top_route_3's credit_return,
+  tx_spray, rx_merge and reset-timer misses are gone. PIPE outputs -232.5 ps at SS on 468 and
+  -3.6 ps at TT on one, PIPE inputs -334.9 ps at SS, all counted from the ideal edge (P15, tool).
+  Hold not from the tool: u_rx_merge's scan hops, -1.6 ps at SS, -7.1 at TT and -12.6 at FF;
+  shift mode -13.1 ps at SS on 12 endpoints and -12.9 at FF on 220 (tlp_in_data into
+  u_tx_ingress.pin_data, u_rx_merge's scan hops); one PIPE output 0.04 ps short of output hold in
+  shift mode at FF.
+- electrical: slew over 0.32 ns on 4 pins at SS in both modes, worst 0.3249 ns at u_rx_merge
+  data registers (top_route_3: 282 pins, worst 0.451 ns).
+- clocks: u_tx_spray.g_port[2].data[59]'s clock pin at 124.5 ps of slew at TT against 60 (the
+  leaf group of top_route_3's two, 117.3 ps), and core_clk port skew 51.4 ps at SS against 50 on
+  55 of 1,076 port registers (u_rx_egress.tlp_out_data[144] at 553.8 ps against their mean of
+  502.5); top_route_3 met port skew.
+- ir: 2.27% on VDD at u_port1 (200.1, 144.7 um) and 5.62% on VSS at hold26223 (327.6, 189.0 um),
+  a hold buffer in the strip between u_port2 and the die's PHY edge, against 2%, at 240.7 mW. The
+  grid and floorplan of P20 took the drop among the reorder macros off the top of the list
+  (top_route_3: 9.86% and 11.03% at the core_clk root buffer there); the strip along the PHY edge
+  is the next place to look.
+
+Passed where top_route_3 failed: gatesim (24 of 24) and crossings (6 of 6), after the mends that
+followed that run. The figures of this run are in ``runs/signoff.csv`` (fte_top rows): cell area
+9,554.9 um2, setup -0.23247 ns and hold -0.334858 ns (the PIPE items), 240.7 mW, 1,057,900 um of
+wire, 597 excepted endpoints under 22 exceptions.

@@ -14,53 +14,51 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 The design is **not signed off** as a whole. The partition is: its fourth pass with the flavor
 swap on its routed design ([port_route_4](runs/port_route_4.rst)) ends in **SIGNOFF PASS**
 (`signoff run signoff/fte_port.toml --record`, commit 6d707b8), with setup +12.4 ps and hold
-+0.7 ps at every corner and mode. The top's last full sign-off is of its third pass on the
-third-pass partition ([top_route_3](runs/top_route_3.rst)): SIGNOFF FAIL, with DRC, LVS, routing,
-equivalence, power grid and port skew passing and setup inside the top (-159.8 ps), slew, two
-clock pins' slew, static IR drop among the reorder macros (9.9% against 2%), shift-mode hold and
-the PIPE budgets that the command can only count from the ideal edge (review P15) open. Its
-gatesim and crossing failures were mended after the run and passed in runs of those checks alone.
-The top's fourth pass ([top_route_4](runs/top_route_4.rst)) carries the fixes for the IR drop
-(review P20: no rows in the gaps between the reorder pairs, M5 and M7 straps at half their pitch)
-and for shift-mode hold (review P19: the unselected D pins at the crossings, with a proof, and the
-shift-mode hold stage), and the mended clock tree at global route (a slew repair of the tree's
-long nets and balance rounds that keep their floor, commits 75cfb38 and 7551623); it has reached
-global route (its balanced tree is saved), and its repair stage, detailed route and sign-off are
-still to come.
++0.7 ps at every corner and mode. The top's fourth pass on that partition
+([top_route_4](runs/top_route_4.rst)) went to GDS and through a full `signoff run
+signoff/fte_top.toml --record` (SIGNOFF OPEN, 25 groups passed). DRC, LVS, routing, equivalence,
+gate-level simulation, crossings, power and the power grid pass. Open there: setup inside the top, now
+only the paths from `txc_level` into the transmit sequencer and ingress (-168.4 ps on 274
+endpoints, review P17); slew on 4 pins (0.3249 ns against 0.32); hold misses of 13 ps or less
+(u_rx_merge's scan hops at FF, tlp_in_data inputs in shift mode); static IR drop of 2.27% on VDD and 5.62% on VSS against 2% (9.86% and 11.03% before the
+fourth pass's grid, review P20); one clock pin's slew at TT (124.5 ps against 60) and core_clk
+port skew (51.4 ps against 50); and the
+PIPE budgets that the command can only count from the ideal edge (review P15, a 'tool:' row,
+flat timing standing in).
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. One such change followed: commit 6860ca9 makes
 the FIFO pointer assertions wait for a reset (the top's gatesim failed from random starts); it
-changes the synthesized netlist's shape, so the layouts below are from 9449e16's netlist.
+changes the synthesized netlist's shape, so the third passes' layouts are from 9449e16's netlist and
+the fourth passes' from 6860ca9's.
 
 ## Targets and results
 
 Layout figures come from these runs: the partition's fourth pass (run port_route_4, RTL 6860ca9,
-stages of 55002aa with the flavor swap of 6d707b8; sign-off of 4c938bc), and the top's third pass
-(run top_route_3, netlist of RTL 9449e16 on the third-pass partition; sign-off of 452a577). The
-own flat checks of 4c938bc combine the top of top_route_3 with the fourth-pass partition, the
-partition the top will be built on; the top's fourth pass reached global route only (run
-top_route_4). Bench, mutant and coverage figures come from commit 7eb038c. Timing is at SS unless
-named. Each run record in [runs/](runs/README.rst) names its commit.
+stages of 55002aa with the flavor swap of 6d707b8; sign-off of 4c938bc), and the top's fourth pass
+on it (run top_route_4, the top's netlist of RTL 6860ca9, the same as top_route_3's; stages of 926ddd0;
+sign-off and own checks of commit 926ddd0's configuration). Bench, mutant and coverage figures
+come from commit 7eb038c. Timing is at SS unless named. Each run record in
+[runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,289 synthesized in the fourth pass (25,109 in the third, 28,051 placed there after the tree and hold buffers) | near the estimate |
-| Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 58,231 standard cells routed | three times the estimate, open |
+| Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4) | three times the estimate, open |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | fourth pass with the flavor swap, sign-off PASS: setup +12.4 ps, hold +0.7 ps (third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | sign-off, routed: setup -159.8 ps on 547 endpoints (credit-return; tx_ingress into tx_spray -140.6; `txc_level` -128.6, P17); hold at FF -9.1 ps in-domain; shift-mode hold -160.9 ps at the CSR's crossing values (-21.7 ps with the shift-mode exceptions, --only slack); PIPE ports -337.8 ps setup and -334.3 ps hold against the ideal edge (P15, tool). Flat timing with the fourth-pass partition: func setup -174.1 ps, hold -12.3 ps SS, -38.4 ps FF; shift hold -35.8 ps SS, -43.3 ps FF | open |
+| Top timing | the same | sign-off of top_route_4: setup -168.4 ps on 274 endpoints, all from `txc_level` (P17); hold -12.6 ps at FF (u_rx_merge's scan hops), shift-mode hold -13.1 ps SS and -12.9 ps FF (tlp_in_data into tx_ingress); PIPE ports -232.5 ps setup and -334.9 ps hold against the ideal edge (P15, tool). Flat timing: func setup -178.6 ps (P17), hold -8.7 ps SS, -13.2 ps FF; shift hold -84.5 ps SS, -53.1 ps FF (tlp_in_data against the scan clock) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing (worst flat paths elsewhere) | met flat; the command's top item open (P15, tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_3 with the fourth-pass partition), func SS: core_clk 451.9 to 708.5 ps (skew 256.6, latest at the partitions' gated transmit-row leaves), pclk 347.1 to 459.5 ps (skew 57.4); top's own registers alone (top_route_3): core_clk 418.5 to 515.1 ps, 96.6 ps; partition alone (fourth pass) pclk 208 to 261 ps, 53 ps | pclk met, core_clk open |
-| Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 117 ps on 2 of 12,609 pins (top_route_3) | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.74% in the fourth pass (in-domain 0.82, SRAM pins 0.00, boundary 1.34, scan shift 0.59; third pass 3.01%); top 4.59% (in-domain 2.68, SRAM pins 0.46, boundary 0.50, scan shift 0.96) | met |
-| SLVT share | at most 35% of cells | partition 8.3%, top 7.8%, both routed | met |
-| Partition utilization | 56% | 55% placed, 58.6% routed in the fourth pass (own floorplan check; 57.6% in the third); top 54.0% | partition open after routing (own floorplan check: 1.5 points allowed) |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_4 with the fourth-pass partition), func SS: core_clk 435.1 to 619.8 ps (skew 184.7), pclk up to 484.8 ps (skew 57.4); shift SS core_clk up to 779.2 ps; TT skew 132.9, FF 105.4; top's own registers alone (final stage): core_clk 455.5 to 576.7 ps, skew 121.2; partition alone (fourth pass) pclk 208 to 261 ps, 53 ps | pclk met, core_clk open |
+| Clock-pin slew | 60 ps at TT | partition fourth pass met (third pass 151 ps on 268 pins); top 124.5 ps on 1 of 12,609 pins (top_route_4; top_route_3: 117.3 ps on 2) | partition met, top open |
+| Hold buffers | under 8% of cell area per level | partition 2.74% in the fourth pass (in-domain 0.82, SRAM pins 0.00, boundary 1.34, scan shift 0.59); top 4.69% in top_route_4 (in-domain 2.22, SRAM pins 0.03, boundary 1.00, scan shift 1.45; top_route_3 4.59%) | met |
+| SLVT share | at most 35% of cells | partition 5.6%, top 8.6%, both routed (top_route_4's own check) | met |
+| Partition utilization | 56% | 55% placed, 58.6% routed in the fourth pass (own floorplan check; 57.6% in the third); top 54.3% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top 9.86% VDD, 11.03% VSS at 237.7 mW among the reorder macros (top_route_3, P20); the fourth pass's grid and floorplan read 0.38% against 5.3% for the old grid in the flow's own analysis (not sign-off's activity) | partition met, top open |
-| DRC, LVS | clean | both levels clean, routing check clean | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.4 mW of workload power; top 2.27% VDD, 5.62% VSS at 240.7 mW in top_route_4 (VSS worst at a hold buffer between u_port2 and the PHY edge; top_route_3 9.86% and 11.03% among the reorder macros, P20) | partition met, top open |
+| DRC, LVS | clean | both levels clean (top_route_4 sign-off), routing check clean | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
 
@@ -72,28 +70,25 @@ levels (frozen, one change since with its reason), the self-checking bench with 
 mutant and coverage bars at both levels, the four-state reset check, the scan shift simulation on
 both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS with
 the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, fourth pass with the
-flavor swap, runs/signoff.csv), the top's sign-off run of its third pass, and the project's own
+flavor swap, runs/signoff.csv), the top's sign-off runs of its third and fourth passes, and the project's own
 checks (`make checks`: flat timing, flat clock insertion, skew and slew, SLVT share, hold-buffer
 shares, floorplan, and the proof behind the shift-mode hold exceptions), each seen to fail on a
 bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
-- top, fourth pass ([top_route_4](runs/top_route_4.rst)): global route only; its repair stage,
-  detailed route, final stage and sign-off are still to run. The tree's wider spread at global
-  route was slew: 37 clock nets over 80 ps at SS (the root net of the partitions' and gates'
-  tree at 446 ps), which also made each balance round move the leaves it left alone. With the
-  clock slew repair and the mended balance rounds, core_clk at SS is 482.2 to 578.2 ps (skew
-  96.0) before repair, setup WNS -286.2 ps and hold TNS -41.7 ns at FF, against 502.7 to 636.4
-  ps (133.7), -290.5 ps and -60.1 ns in the pass's second global route. The partitions'
-  registers sit 10 to 95 ps ahead of the top's, so the flat skew stays open.
-- top, from the third pass's sign-off: setup misses inside the top (credit-return, tx_ingress into
-  tx_spray, `txc_level` into the transmit sequencer, P17), 282 pins over the slew limit, two clock
-  pins over the clock slew limit, static IR drop among the reorder macros (P20, addressed in the
-  fourth pass's grid and floorplan, not yet signed), shift-mode hold (P19: the crossings are
-  excepted with a proof; the scan and CSR output paths are for the fourth pass's shift-mode hold
-  stage), the flat core_clk insertion delay and skew, the top's size; the PIPE items of the
-  command's timing are a 'tool:' row (P15, tried again with signoff 1.6d in two sessions, still
-  counted from the ideal edge), with flat timing standing in.
+- top, fourth pass ([top_route_4](runs/top_route_4.rst)), from its sign-off: setup inside the top,
+  all of it the paths from u_port3's `txc_level` into the transmit sequencer and ingress (P17:
+  -168.4 ps, 274 endpoints, which no repair of wire or flavor closes; an RTL or floorplan answer
+  is needed); slew on 4 pins, 0.3249 ns against 0.32; hold of up to 12.6 ps at u_rx_merge's scan
+  hops and up to 13.1 ps at tlp_in_data inputs in shift mode, and one PIPE output 0.04 ps short of
+  output hold in shift mode at FF; static IR drop 2.27% on VDD and 5.62% on VSS against 2% (P20's grid took it from 9.86% and
+  11.03%; the VSS worst is now a hold buffer in the strip between u_port2 and the PHY edge); one
+  clock pin at 124.5 ps against 60 at TT; core_clk port skew 51.4 ps against 50; the PIPE items of the command's
+  timing, a 'tool:' row (P15, tried with signoff 1.6d in three sessions, still counted from the
+  ideal edge), with flat timing standing in.
+- flat, own checks on top_route_4: core_clk insertion (619.8 ps at SS against 600) and skew
+  (184.7 ps against 100; the partitions' registers sit ahead of the top's), flat setup at P17 and
+  hold of up to 84.5 ps at tlp_in_data in shift mode; the top's size.
 - partition: utilization 58.6% after routing against the 56% it was sized for (own floorplan
   check). The repair stage on extracted parasitics (`make flow-eco-port`) is not in the flow; its
   failure at sign-off was the database saved after `extract_parasitics` (run record port_route_4).
