@@ -323,5 +323,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
      - The gaps that cannot hold a VDD and a VSS strap for certain lose their rows, taps and end
        caps, so no cell stands there, and the top's core grid has M5 at 2.7 um and M7 at 5.4 um.
        On the first routed top's placement, analyze_power_grid read 5.3% with the old grid and
-       0.4% with the new one; on the new placement after the tree, 0.38%.
+       0.4% with the new one; on the new placement after the tree, 0.38%. The fourth routed
+       top's sign-off read 2.27% on VDD (at u_port1's supply) and 5.62% on VSS (at a hold buffer
+       in the strip between u_port2 and the PHY edge) against 9.86% and 11.03% before: the worst
+       nodes no longer lie among the reorder macros, and the drop stays open (run record
+       top_route_4).
      - Top sign-off IR drop (run record top_route_4)
