@@ -118,9 +118,28 @@ module port_tx_fifo #(
     assign entry_tag[slot]  = tag;
   end
 
-  // level straight from the pointer registers, so that a read reaches tx_spray in the cycle
-  // after the synchronizer. a write counts from the edge that stores it
-  assign txc_level = core_run ? write_count - binary_from_gray(read_gray_core) : 3'd0;
+  // The level is the write pointer less the synchronized read pointer, so that a read reaches
+  // tx_spray in the cycle after the synchronizer, and a write counts from the edge that stores
+  // it. The subtraction is done a cycle early for every value that the read pointer can take:
+  // each table entry is registered from the next values of core_run and the write pointer,
+  // and the synchronized read pointer only selects one. txc_level is then the same in every
+  // cycle as core_run ? write_count - binary_from_gray(read_gray_core) : 0, with one select
+  // between the registers and the port (review P17).
+  logic              core_run_next;
+  logic [2:0]        write_count_hold;
+  logic [7:0][2:0]   level_table;
+
+  assign core_run_next    = core_rst_n && core_ready && pclk_ready_core;
+  assign write_count_hold = core_clear ? 3'd0 : write_accept ? write_count_next : write_count;
+
+  always_ff @(posedge core_clk) begin
+    for (int read_value = 0; read_value < 8; read_value++) begin
+      level_table[read_value] <= core_run_next
+        ? write_count_hold - binary_from_gray(3'(read_value)) : 3'd0;
+    end
+  end
+
+  assign txc_level = level_table[read_gray_core];
 
   assign txc_ready = core_run;
 
@@ -198,6 +217,11 @@ module port_tx_fifo #(
 
   assert property (@(posedge core_clk) disable iff (!core_run || !core_reset_seen) !(txc_valid && core_full))
     else $error("transmit fifo written while full");
+
+  // the level table gives the level of the pointer registers in every cycle
+  assert property (@(posedge core_clk) disable iff (!core_reset_seen)
+                   txc_level == (core_run ? write_count - binary_from_gray(read_gray_core) : 3'd0))
+    else $error("transmit fifo level differs from its pointers");
 `endif
 
   // crossings

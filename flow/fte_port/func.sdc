@@ -54,6 +54,16 @@ set_input_delay {*}$core_outside -max 400 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 600 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+# txc_level feeds the top's spray and sequencer logic, which took 751 ps after
+# the partition's pin at SS in the top's fourth pass (run record top_route_4,
+# review P17), so the level leaves by 260 ps: its table registers drive it
+# through one select. link_up_core, a synchronizer's output, gates the same
+# spray logic; with the level table it was the top's next limit, 445.7 ps after
+# the partition's clock pin at SS through an INVx1 on a long wire (run record
+# port_route_5), so it gets the same budget. The whole path is timed at the
+# top; at 250 ps the sixth pass missed by 3.1 ps at the partition while the
+# top's path from u_port3's level met (run record port_route_6).
+set_output_delay {*}$core_outside -max 740 [get_ports {txc_level* link_up_core}]
 
 # register port, reg_clk
 # the same split, scaled to the 4 ns period
