@@ -283,8 +283,16 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        bench assertion that it equals the pointer formula in every cycle: the level left 157 ps
        earlier and the top's worst setup went from -168.4 to -69.1 ps (flow), now on u_port3's
        ``link_up_core``, but that partition layout failed its own sign-off (hold and clock-pin
-       slew at the replay prefetch gates), so the change was reverted and P17 stays open (run
-       record port_route_5).
+       slew at the replay prefetch gates), so the change was reverted (run record
+       port_route_5). The partition's sixth pass brings the table back, with its clock gates
+       copied at 30 um so that the prefetch leaves keep three copies each, and ``link_up_core``
+       under the level's budget: it signs off (SIGNOFF PASS, run record port_route_6). On it the
+       top's sign-off reads -30.2 ps on 37 endpoints, none of them from ``txc_level`` any more:
+       the worst starts at the CSR's ``cfg_spray_enable`` (run record top_route_6). Flat timing
+       reads -99.6 ps on a new path, ``txc_valid`` from the top into the level table over a top net
+       with 831 ps of slew at u_port3's pin, which the partition's view, with no transition
+       limit on its inputs, does not show. P17 stays open until the top is routed again with
+       that limit.
      - Top sign-off setup at SS and flat timing
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's

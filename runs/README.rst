@@ -187,6 +187,28 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0
      - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
+   * - `port_route_6 <port_route_6.rst>`_
+     - fte_port
+     - d275bfe (aa9a7cd's level table again)
+     - GDS and sign-off (PASS); the fifth pass's placement, tree onward again
+     - 25,063 synthesized (sign-off's count)
+     - +1.4 (flow), +6.9 (sign-off)
+     - 0
+     - +0.14 ps (sign-off); hold buffers 2.38%
+     - 0
+     - 0
+     - 4,660.58 standard cells, 58.7% utilization
+   * - `top_route_6 <top_route_6.rst>`_
+     - fte_top
+     - d275bfe (partition's level table)
+     - top_route_4's routes, stages after detailed route again on the sixth-pass partition; GDS and sign-off (OPEN: slack, clocks, electrical, ir)
+     - 43,990 synthesized (sign-off's count), 60,027 standard cells routed
+     - -30.2 in the top (sign-off, 37 endpoints into next_seq, from cfg_spray_enable); -272.4 at the PIPE outputs against the ideal edge (P15)
+     - -0.39 in the top (sign-off, 37 endpoints)
+     - in the top met at SS and TT, -5.2 ps at FF; shift met at SS and TT, -5.2 FF; PIPE transmit outputs in shift mode -22.0 ps at SS; PIPE inputs -310.3 against the ideal edge (P15); hold buffers 4.69%
+     - 0
+     - 0
+     - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -1,7 +1,8 @@
 Partition, fifth pass (trial, not kept): the transmit level from registers, pins frozen for the top
 ===================================================================================================
 
-This pass was tried and not kept: its layouts fail the partition's sign-off, and the RTL change
+The level table came back in the sixth pass, with a partition layout that signs off (run record
+`port_route_6 <port_route_6.rst>`_). This pass was tried and not kept: its layouts fail the partition's sign-off, and the RTL change
 behind it was reverted (commit 3295fed), so the partition stays at its fourth pass (run record
 `port_route_4 <port_route_4.rst>`_, SIGNOFF PASS). The frozen pins and the top's hold stage that
 came with it are kept.

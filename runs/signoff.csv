@@ -19,11 +19,11 @@ fte_top,core_area_um2,102318
 fte_top,die_area_um2,103892
 fte_top,excepted_endpoints,597
 fte_top,exceptions,22
-fte_top,hold_slack_ns,-0.334858
+fte_top,hold_slack_ns,-0.310324
 fte_top,max_delays_ns,1
 fte_top,period_ns,1
-fte_top,power_mw,240.639
-fte_top,setup_slack_ns,-0.23247
+fte_top,power_mw,241.438
+fte_top,setup_slack_ns,-0.272347
 fte_top,synth_cells,43990
 fte_top,timed_endpoints,58114
 fte_top,wire_length_um,1.0579e+06
