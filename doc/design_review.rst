@@ -291,8 +291,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        the worst starts at the CSR's ``cfg_spray_enable`` (run record top_route_6). Flat timing
        reads -99.6 ps on a new path, ``txc_valid`` from the top into the level table over a top net
        with 831 ps of slew at u_port3's pin, which the partition's view, with no transition
-       limit on its inputs, does not show. P17 stays open until the top is routed again with
-       that limit.
+       limit on its inputs, did not show. The views now carry that limit, and sign-off's
+       electrical check lists the slow partition inputs (run record top_route_7); P17 stays
+       open until the top is repaired and routed again with it.
      - Top sign-off setup at SS and flat timing
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's

@@ -209,6 +209,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0
      - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
+   * - `top_route_7 <top_route_7.rst>`_
+     - fte_top
+     - d275bfe (partition's level table)
+     - as top_route_6, on the partition's views with a transition limit on their pins; GDS and sign-off (OPEN: slack, clocks, electrical, ir)
+     - 43,990 synthesized (sign-off's count), 60,027 standard cells routed
+     - -30.2 in the top (sign-off, as top_route_6); -272.4 at the PIPE outputs against the ideal edge (P15)
+     - -0.39 in the top (sign-off, 37 endpoints)
+     - as top_route_6; electrical: 145 pins over the slew limit at SS, 140 of them partition inputs
+     - 0
+     - 0
+     - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -115,3 +115,7 @@ Hold at FF is +0.14 ps in the partition's sign-off, the least margin of any pass
 +1.9 ps). The shorter pclk tree (186.7 ps at SS against 208 in the fourth pass) brings the
 partition's PIPE transmit outputs out earlier, which the top sees in shift mode (run record
 top_route_6).
+
+The three timing views were written again later from the same routed database with a transition
+limit of 320 ps on their pins (``flow/scripts/write_views.tcl``, run record
+`top_route_7 <top_route_7.rst>`_); the abstract and every arc stayed the same.

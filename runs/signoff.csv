@@ -22,7 +22,7 @@ fte_top,exceptions,22
 fte_top,hold_slack_ns,-0.310324
 fte_top,max_delays_ns,1
 fte_top,period_ns,1
-fte_top,power_mw,241.438
+fte_top,power_mw,241.447
 fte_top,setup_slack_ns,-0.272347
 fte_top,synth_cells,43990
 fte_top,timed_endpoints,58114

@@ -24,8 +24,32 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view_file $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_file
+
+# The model's arcs are scalars and it carries no transition limit, so the
+# top could drive a partition pin as slowly as it liked: in top_route_6, 157
+# input pins saw over 320 ps at SS, up to 1,530 ps, which neither the top's
+# repair nor sign-off saw, and flat timing lost 121.8 ps against the view on
+# one of them (run record top_route_6). The view takes the limit of the kit's
+# buffer and inverter libraries (320 ps), whose port buffers stand behind the
+# partition's pins: on each input pin (the timer reads a library's default
+# limit on outputs only) and as the library's default for the outputs.
+set file [open $view_file]
+set text [read $file]
+close $file
+set count [regsub {(\n\s*time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition : 320;" text]
+if {$count != 1} {
+  error "write_views: no time_unit line of 1ps in $view_file, no transition limit written"
+}
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 320;" text]
+if {$inputs == 0} {
+  error "write_views: no input pin in $view_file"
+}
+puts "write_views: transition limit of 320 ps on $inputs input pins"
+set file [open $view_file w]
+puts -nonewline $file $text
+close $file
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }

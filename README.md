@@ -16,19 +16,21 @@ The design is **not signed off** as a whole. The partition is: its sixth pass
 signoff/fte_port.toml --record`, commit d275bfe), with setup +6.9 ps and hold +0.14 ps at every
 corner and mode. The top's fourth pass ([top_route_4](runs/top_route_4.rst)) went to GDS; its
 stages after detailed route ran again on the sixth-pass partition ([top_route_6](runs/top_route_6.rst)),
-and that layout went through a full `signoff run signoff/fte_top.toml --record` (SIGNOFF OPEN, 25
-groups passed). DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and the
+and once more on its views with a transition limit on their pins ([top_route_7](runs/top_route_7.rst));
+each went through a full `signoff run signoff/fte_top.toml --record` (SIGNOFF OPEN, 25 groups
+passed). DRC, LVS, routing, equivalence, gate-level simulation, crossings, power and the
 power grid pass. Open there: setup inside the top, -30.2 ps on 37 endpoints into the transmit
 sequencer (from the CSR's spray enable; the paths from `txc_level`, -168.4 ps in top_route_5,
 review P17, now pass); PIPE transmit outputs short of output hold in shift mode (-22.0 ps at SS on
-45), new with the sixth-pass partition's shorter pclk tree; slew on 5 pins (0.3278 ns against
-0.32); hold misses of 5.2 ps or less at FF on scan inputs; static IR drop of 2.29% on VDD and
+45), new with the sixth-pass partition's shorter pclk tree; slew on 145 pins at SS (0.32 ns
+allowed), 140 of them partition input pins driven over long top nets (up to 1.508 ns), which the
+partition's views hid until they carried a limit (top_route_7), and 5 cell pins up to 0.3278 ns;
+hold misses of 5.2 ps or less at FF on scan inputs; static IR drop of 2.29% on VDD and
 5.53% on VSS against 2% (9.86% and 11.03% before the fourth pass's grid, review P20); one clock
 pin's slew at TT (124.5 ps against 60) and core_clk port skew (51.3 ps against 50); and the PIPE
 budgets that the command can only count from the ideal edge (review P15, a 'tool:' row, flat
-timing standing in). A probe found 157 partition input pins with more than 320 ps of slew at SS,
-which no check sees since the partition's views carry no transition limit; flat timing shows one
-of them on its worst path (-99.6 ps).
+timing standing in). Flat timing's worst setup path (-82.3 ps) crosses one of those slow
+partition inputs, `txc_valid` of u_port3, into the partition's level table.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -47,7 +49,8 @@ the fifth pass's placement of commit 54161a3, stages from the tree on and sign-o
 the top's fourth pass on the partition's abstract (run top_route_4, the top's netlist of RTL
 6860ca9, the same as top_route_3's; stages of 926ddd0 through detailed route), with its later
 stages run again on the sixth-pass partition as top_route_6 (stages, sign-off and own checks of
-commit d275bfe's configuration). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
+commit d275bfe's configuration) and on that partition's views with a transition limit as
+top_route_7 (the configuration of the commit that adds the limit). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
@@ -57,13 +60,13 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 14,000 cells | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | three times the estimate, open |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS: setup +6.9 ps, hold +0.14 ps (fourth pass: +12.4 and +1.9 ps; third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | sign-off of top_route_6: setup -30.2 ps on 37 endpoints into `next_seq`, from the CSR's spray enable (top_route_5: -168.4 ps on 274, all from `txc_level`, P17); hold inside the top met at SS and TT, -5.2 ps at FF (scan inputs); shift-mode hold met at SS and TT, -5.2 ps FF; PIPE transmit outputs' hold in shift mode -22.0 ps SS, -10.7 TT, -9.6 FF (new with the sixth-pass partition); PIPE ports -272.4 ps setup and -310.3 ps hold against the ideal edge (P15, tool). Flat timing: func setup -99.6 ps (`txc_valid` over an under-driven top net into u_port3's level table), hold met at SS, -8.7 ps at FF; shift hold -78.7 ps SS, -52.5 ps FF (tlp_in_data against the scan clock) | open |
+| Top timing | the same | sign-off of top_route_6 and top_route_7 (the same slack figures): setup -30.2 ps on 37 endpoints into `next_seq`, from the CSR's spray enable (top_route_5: -168.4 ps on 274, all from `txc_level`, P17); hold inside the top met at SS and TT, -5.2 ps at FF (scan inputs); shift-mode hold met at SS and TT, -5.2 ps FF; PIPE transmit outputs' hold in shift mode -22.0 ps SS, -10.7 TT, -9.6 FF (new with the sixth-pass partition); PIPE ports -272.4 ps setup and -310.3 ps hold against the ideal edge (P15, tool). Flat timing (top_route_7): func setup -82.3 ps (`txc_valid` over an under-driven top net into u_port3's level table; -99.6 in top_route_6), hold met at SS, -8.7 ps at FF; shift hold -78.7 ps SS, -52.5 ps FF (tlp_in_data against the scan clock) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing (worst flat paths elsewhere) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_6 with the sixth-pass partition), func SS: core_clk 412.7 to 619.3 ps (skew 206.6; top_route_5 184.7), pclk up to 468.5 ps (skew 67.9); shift SS core_clk up to 778.7 ps; TT skew 151.0, FF 121.3; top's own registers alone (final stage): core_clk 455.2 to 576.2 ps, skew 121.1; partition alone (sixth pass) pclk 186.7 to 246.3 ps, 59.7 ps | pclk met, core_clk open |
 | Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 124.5 ps on 1 of 12,609 pins (top_route_4 to top_route_6; top_route_3: 117.3 ps on 2) | partition met, top open |
 | Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51; fourth pass 2.74%); top 4.69% in top_route_4 to top_route_6 (in-domain 2.22, SRAM pins 0.03, boundary 1.00, scan shift 1.45; top_route_3 4.59%) | met |
-| SLVT share | at most 35% of cells | partition 5.4%, top 8.4%, both routed (top_route_6's own check) | met |
+| SLVT share | at most 35% of cells | partition 5.4%, top 8.6%, both routed (top_route_7's own check) | met |
 | Partition utilization | 56% | 55% placed, 58.7% routed in the sixth pass (own floorplan check; 58.6% in the fourth, 57.6% in the third); top 54.3% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top 2.29% VDD, 5.53% VSS at 241.4 mW in top_route_6 (top_route_4's layout) (VSS worst in the strip between u_port2 and the PHY edge; top_route_3 9.86% and 11.03% among the reorder macros, P20) | partition met, top open |
@@ -80,33 +83,31 @@ its mutant and coverage bars at both levels, the four-state reset check, the sca
 on both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS
 with the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, sixth pass with the
 transmit level table, runs/signoff.csv), the top's sign-off runs of its third and fourth passes and
-of top_route_5 and top_route_6, the top's hold stage by threshold flavor, the partition's pins
-frozen for the routed top, and the project's own checks (`make checks`: flat timing, flat clock
+of top_route_5 to top_route_7, the top's hold stage by threshold flavor, the partition's pins
+frozen for the routed top, a transition limit on the partition views' pins, and the project's own checks (`make checks`: flat timing, flat clock
 insertion, skew and slew, SLVT share, hold-buffer shares, floorplan, and the proof behind the
 shift-mode hold exceptions), each seen to fail on a bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
 - top, fourth pass with its later stages run again on the sixth-pass partition
-  ([top_route_6](runs/top_route_6.rst)), from its sign-off: setup inside the top, -30.2 ps on 37
+  ([top_route_6](runs/top_route_6.rst), [top_route_7](runs/top_route_7.rst)), from their sign-off: setup inside the top, -30.2 ps on 37
   endpoints into u_tx_sequencer's `next_seq`, worst from the CSR's `cfg_spray_enable` through
   weak cells on long nets, and u_port3's `link_up_core` -12.4 ps in the flow (P17: the paths from
   `txc_level`, -168.4 ps in top_route_5, now pass); PIPE transmit data outputs short of output
   hold in shift mode, -22.0 ps at SS on 45, -10.7 at TT, -9.6 at FF, new with the partition's
   shorter pclk tree, which the hold stage cannot mend by flavor while those outputs' setup is
-  counted from the ideal edge; slew on 5 pins, 0.3278 ns against 0.32, behind drivers already on
-  the fastest flavor; hold of up to 5.2 ps at FF on scan inputs in both modes, which flavor changes
+  counted from the ideal edge; slew on 145 pins at SS (119 at TT, 112 at FF) against 0.32 ns: 140
+  partition input pins on long top nets behind BUFx4 or smaller drivers (up to 1.508 ns at
+  u_port3's csr_wdata[18]), which need the top's repair and a new route now that the views carry
+  the limit, and 5 cell pins up to 0.3278 ns behind drivers already on the fastest flavor; hold of up to 5.2 ps at FF on scan inputs in both modes, which flavor changes
   no longer close and buffers would need a second detailed route; static IR drop 2.29% on VDD and
   5.53% on VSS against 2% (P20's grid took it from 9.86% and 11.03%); one clock pin at 124.5 ps
   against 60 at TT; core_clk port skew 51.3 ps against 50; the PIPE items of the command's timing,
   a 'tool:' row (P15, tried with signoff 1.6d in five sessions, still counted from the ideal
   edge), with flat timing standing in.
-- a weakness found by a probe of top_route_6: 157 of the partitions' 1,948 input pins see more
-  than 320 ps of slew at SS (up to 1,530 ps, mostly CSR write data and address of u_port2 and
-  u_port3, and u_port3's `txc_valid` at 831 ps). The partition's views carry no transition limit
-  on their inputs, so neither the top's repair nor sign-off's electrical check sees them; a next
-  top pass needs that limit before its repair.
-- flat, own checks on top_route_6: setup -99.6 ps on the `txc_valid` path above, which the
-  partition's view reads as +22.2 ps; core_clk insertion (619.3 ps at SS against 600) and skew
+- flat, own checks on top_route_7: setup -82.3 ps on the path from u_tx_spray's `txc_valid`
+  over a slow top net into u_port3's level table, which the partition's view, with scalar arcs,
+  reads as met; core_clk insertion (619.3 ps at SS against 600) and skew
   (206.6 ps against 100; the partitions' registers sit ahead of the top's, now 20 ps more than
   with the fourth pass, to which the top's tree was balanced); hold of 8.7 ps at FF and up to
   78.7 ps at tlp_in_data in shift mode; the top's size.
