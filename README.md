@@ -50,7 +50,7 @@ the top's fourth pass on the partition's abstract (run top_route_4, the top's ne
 6860ca9, the same as top_route_3's; stages of 926ddd0 through detailed route), with its later
 stages run again on the sixth-pass partition as top_route_6 (stages, sign-off and own checks of
 commit d275bfe's configuration) and on that partition's views with a transition limit as
-top_route_7 (the configuration of the commit that adds the limit). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
+top_route_7 (commit 3d5e686, which adds the limit; same stages otherwise). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
