@@ -92,8 +92,9 @@ flow-ci: $(FLOW_DIR)/fte_port/3_3_place_gp.odb
 # from placement to GDS, both levels
 # The thread count of each level is pinned here, whatever FLOW_THREADS says,
 # so that the routed results do not depend on the caller: eight for the
-# partition, twelve for the top, whose detailed route took 2 h 19 min on eight
-# (run record top_route_3).
+# partition, fourteen for the top, whose detailed route took 2 h 19 min on
+# eight (run record top_route_3) and 2 h 56 min on twelve at its later size
+# (top_route_4); the top's routes before top_route_8 ran on twelve.
 CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 	CTS_BUF_LIST="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" CTS_ROOT_BUF=BUFx16f_ASAP7_75t_L SRAM_CLOCK_BUFFER=BUFx4_ASAP7_75t_L SRAM_CLOCK_BUFFER_DELAY=20 \
 	CTS_CLUSTER_DIAMETER=20 HOLD_SLACK_MARGIN=5
@@ -115,11 +116,14 @@ CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 # limit and hold at FF (run record port_route_5); buffers on those leaves after
 # the tree added up to 100 ps of latency on others and 129 ps of pclk skew at
 # global route (run record port_route_6).
+# The top repairs hold at global route to a 10 ps margin (the partition to
+# 5): with 5, its routed result missed hold at FF by up to 12.6 ps (run record
+# top_route_4), and by 5.2 ps after the hold stage by flavor (top_route_7).
 ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=30 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
-ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=12 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
+ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=14 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
 	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
-	GRT_ALLOW_CONGESTION=1 CLOCK_SLEW_LIMIT=80 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_L
+	GRT_ALLOW_CONGESTION=1 CLOCK_SLEW_LIMIT=80 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10
 
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/report_stage.tcl
 	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))

@@ -40,6 +40,9 @@ export TOP_PIPE_STRIP = 4.32
 export TOP_LOGIC_STRIP = 100
 export REORDER_CHANNEL = 8.0
 export MACRO_HALO = 1.08
+# the core grid's distance from a partition, two rows inside MACRO_HALO, so
+# that the rail of the row beside a partition reaches the M5 straps
+export TOP_PDN_HALO = 0.54
 # the core grid's M5 strap pitch, and the width that a VDD and a VSS strap
 # take together (0.12 + 0.072 + 0.12 um), read by the floorplan and the grid
 export TOP_M5_PITCH = 2.7

@@ -34,8 +34,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # partitions, whose M5 supply pins the M6 straps cross
+# The core grid stops TOP_PDN_HALO from a partition, closer than the
+# placement halo (MACRO_HALO). With the two equal, the rail of the first row
+# beside a partition lay on the grid's edge and got no via to the M5 straps
+# there: on the PIPE strip and the row under the partitions that VSS rail had
+# 25 vias across the die against 400 on the next, all in the channels between
+# partitions, and the top's sign-off read its 5.53% VSS drop on cells of that
+# row (run record top_route_7).
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells fte_port \
-  -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+  -halo "$::env(TOP_PDN_HALO) $::env(TOP_PDN_HALO) $::env(TOP_PDN_HALO) $::env(TOP_PDN_HALO)"
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # reorder macros, whose M4 supply bars the M5 straps cross
