@@ -346,5 +346,12 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        top's sign-off read 2.27% on VDD (at u_port1's supply) and 5.62% on VSS (at a hold buffer
        in the strip between u_port2 and the PHY edge) against 9.86% and 11.03% before: the worst
        nodes no longer lie among the reorder macros, and the drop stays open (run record
-       top_route_4).
-     - Top sign-off IR drop (run record top_route_4)
+       top_route_4). The VSS node of that figure lies on the rail of the first row beside a
+       partition: the core grid stopped at the placement halo, on that rail, and gave it 25
+       vias to the M5 straps across the die (in the channels) against 400 on the next VSS
+       rail, on the PIPE strip and on the row under the partitions alike. The core grid now
+       stops two rows closer to each partition (``TOP_PDN_HALO``), and those rails get 400
+       (run record top_route_8). The VDD figure is at a partition: the command puts each
+       partition's current on one node at the middle of each of its M5 supply pins, 2.3 um
+       from the nearest M6 strap, so that about 9 of its 16 mV lie on that piece of the pin.
+     - Top sign-off IR drop (run records top_route_4, top_route_8)

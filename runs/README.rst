@@ -220,6 +220,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0
      - 55,513 at 54% (partitions as macros); 9,554.9 standard cells (sign-off)
+   * - `top_route_8 <top_route_8.rst>`_
+     - fte_top
+     - 0c278ce (top's netlist of top_route_4)
+     - from the power grid through global route; detailed route not finished in the session (19 violations after six iterations)
+     - 43,990 synthesized
+     - +14.7 in core_clk at global route (flow's estimate); PIPE outputs against the ideal edge
+     - not read
+     - flow at global route: SS +5.9, FF -13.2 (one endpoint); shift SS +11.8, FF +9.3
+     - 0 (first global route)
+     - not routed
+     - 55,697 at 54% after global-route repair (partitions as macros)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

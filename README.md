@@ -51,6 +51,11 @@ the top's fourth pass on the partition's abstract (run top_route_4, the top's ne
 stages run again on the sixth-pass partition as top_route_6 (stages, sign-off and own checks of
 commit d275bfe's configuration) and on that partition's views with a transition limit as
 top_route_7 (commit 3d5e686, which adds the limit; same stages otherwise). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
+The top's eighth pass ([top_route_8](runs/top_route_8.rst), the configuration of commit 0c278ce:
+a power grid that reaches the rows beside the partitions, repair on the limited views from
+placement on, hold repair to 10 ps) has been laid out again from the power grid through global
+route; its detailed route had not finished when the session ended, so no figure below comes from
+it unless named.
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
@@ -69,7 +74,7 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | SLVT share | at most 35% of cells | partition 5.4%, top 8.6%, both routed (top_route_7's own check) | met |
 | Partition utilization | 56% | 55% placed, 58.7% routed in the sixth pass (own floorplan check; 58.6% in the fourth, 57.6% in the third); top 54.3% | partition open after routing (own floorplan check: 1.5 points allowed) |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top 2.29% VDD, 5.53% VSS at 241.4 mW in top_route_6 (top_route_4's layout) (VSS worst in the strip between u_port2 and the PHY edge; top_route_3 9.86% and 11.03% among the reorder macros, P20) | partition met, top open |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top 2.29% VDD, 5.53% VSS at 241.4 mW in top_route_6 (top_route_4's layout) (VSS worst in the strip between u_port2 and the PHY edge; top_route_3 9.86% and 11.03% among the reorder macros, P20) | partition met, top open (top_route_8's grid gives the rows beside the partitions the vias they lacked; not yet signed off) |
 | DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_6), routing check clean | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
@@ -89,6 +94,10 @@ insertion, skew and slew, SLVT share, hold-buffer shares, floorplan, and the pro
 shift-mode hold exceptions), each seen to fail on a bad input (`make checks-faults`).
 
 Open, each with its figure in signoff/pending or the run records:
+- top, eighth pass (top_route_8): through global route; detailed route (19 violations after six
+  iterations when the session ended), the later stages, the sign-off and the own checks still to
+  run; at global route the core_clk group had +14.7 ps of
+  setup (its 40 ps margin not reached) and hold buffers took about 6.6% of standard-cell area.
 - top, fourth pass with its later stages run again on the sixth-pass partition
   ([top_route_6](runs/top_route_6.rst), [top_route_7](runs/top_route_7.rst)), from their sign-off: setup inside the top, -30.2 ps on 37
   endpoints into u_tx_sequencer's `next_seq`, worst from the CSR's `cfg_spray_enable` through
@@ -103,7 +112,7 @@ Open, each with its figure in signoff/pending or the run records:
   no longer close and buffers would need a second detailed route; static IR drop 2.29% on VDD and
   5.53% on VSS against 2% (P20's grid took it from 9.86% and 11.03%); one clock pin at 124.5 ps
   against 60 at TT; core_clk port skew 51.3 ps against 50; the PIPE items of the command's timing,
-  a 'tool:' row (P15, tried with signoff 1.6d in five sessions, still counted from the ideal
+  a 'tool:' row (P15, tried with signoff 1.6d in six sessions, still counted from the ideal
   edge), with flat timing standing in.
 - flat, own checks on top_route_7: setup -82.3 ps on the path from u_tx_spray's `txc_valid`
   over a slow top net into u_port3's level table, which the partition's view, with scalar arcs,
