@@ -255,8 +255,11 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        budgets are judged by flat timing over both netlists, where the partitions' registers are
        seen. The top's sign-off items on these ports stand in the pending list as 'tool:' rows,
        which cover whole items, so every endpoint that misses under them is listed after each
-       sign-off run and any that is not a PIPE port path fails the listing (10 on top_route_7:
-       scan_out[2] at SS and 9 small hold misses at FF).
+       sign-off run and any that is not a pclk port path fails the listing (10 on top_route_7:
+       scan_out[2] at SS and 9 small hold misses at FF; 6 scan hops at FF on top_route_8). The
+       pclk chains' scan ports in the functional mode are pclk port paths too, with their budgets
+       counted from the ideal edge in the same way, and the listing reads those ports from the
+       run's own constraint table.
      - Flat timing (``make checks-flat-timing``) in both modes at SS, TT and FF, and the listing
        of the 'tool:' rows' endpoints (``make checks-tool-rows``)
    * - P16

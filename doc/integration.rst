@@ -519,10 +519,12 @@ Items that the sign-off command cannot judge
 
 Two rows of the pending list begin with 'tool:'. The command takes the mean clock arrival at the
 top's own registers and leaves hardened blocks out, and the top has no ``pclk`` register, so it
-counts the PIPE budgets from the ideal ``pclk`` edge instead of the partitions' registers (design
-review, P15). It was tried with signoff 1.6d in six sessions, each time with the same result. The
-project's flat timing check (``make checks-flat-timing``), over both netlists with their
-parasitics at SS and FF in both modes, stands in for both rows.
+counts the budgets of the ports on ``pclk`` clocks from the ideal ``pclk`` edge instead of the
+partitions' registers (design review, P15): the PIPE ports, and in the functional mode the scan
+ports of the four ``pclk`` chains. It was tried with signoff 1.6d in eight sessions, each time with
+the same result. The project's flat timing check (``make checks-flat-timing``), over both netlists
+with their parasitics at SS, TT and FF in both modes, stands in for both rows and gives the PIPE
+ports' and the ``pclk`` scan ports' slack apart.
 
 .. list-table::
    :header-rows: 1

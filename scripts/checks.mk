@@ -104,6 +104,9 @@ checks-faults:
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,func SS: setup slack -)
 	@$(call fault,flat_timing,a partition clock that the top lacks,FLAT_PORT_SDC=tests/cases/flat_timing_port_clock.sdc FLAT_CORNERS=SS FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,does not map)
+	@sed -f tests/cases/flat_timing_no_scan_out.sed flow/fte_top/func.sdc > $(FAULTS_DIR)/flat_timing_no_scan_out.sdc
+	@$(call fault,flat_timing,scan outputs without a budget,FLAT_TOP_SDC=$(FAULTS_DIR)/flat_timing_no_scan_out.sdc FLAT_CORNERS=SS FLAT_MODES=func \
+		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,func SS: 14 unconstrained endpoints)
 	@$(call fault,clock_tree,a 5 ps clock-path slew limit,FLAT_TOP_SDC=tests/cases/clock_tree_slew.sdc FLAT_CORNERS=TT FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh clock_tree,over the 5 ps slew limit)
 	@$(call fault,shift_unselected,scan input pins in the list of unselected data pins,SHIFT_DESIGNS=fte_top SHIFT_SDC=tests/cases/shift_unselected_si.sdc \
@@ -116,7 +119,7 @@ checks-faults:
 	@$(call fault,floorplan,a missing placed database,$(MAKE) --no-print-directory checks-floorplan CHECKS_DIR=$(FAULTS_DIR) \
 		CHECK_LEVELS=fte_port FLOORPLAN_ARGS=PLACED_DB=none.odb,utilization at placement not measured)
 	@$(call fault,tool_rows,a scan-input hold miss under a 'tool:' row,$(PYTHON) scripts/tool_rows.py --pending tests/cases/tool_rows/pending \
-		--runs tests/cases/tool_rows --out $(FAULTS_DIR)/tool_rows.txt,hold/func/FF: 1 off the PIPE ports)
+		--runs tests/cases/tool_rows --out $(FAULTS_DIR)/tool_rows.txt,hold/func/FF: 1 off the pclk ports)
 	@$(call fault,tool_rows,a missing sign-off run,$(PYTHON) scripts/tool_rows.py --pending tests/cases/tool_rows/pending \
 		--runs $(FAULTS_DIR)/none --out $(FAULTS_DIR)/tool_rows.txt,not measured)
 	@echo "PASS checks-faults"

@@ -167,7 +167,9 @@ proc apply_partition_exceptions {sdc} {
   return $applied
 }
 
-proc read_flat_constraints {mode} {
+# before_partition, a script run after the top's constraints and ahead of the
+# partition's exceptions, sees the endpoints that the top's budgets leave open
+proc read_flat_constraints {mode {before_partition ""}} {
   set ::clock_tree_built 1
   set top_sdc $::env(PROJECT_DIR)/flow/fte_top/$mode.sdc
   set port_sdc $::env(PROJECT_DIR)/flow/fte_port/$mode.sdc
@@ -179,6 +181,9 @@ proc read_flat_constraints {mode} {
   }
   require_file $top_sdc
   read_sdc $top_sdc
+  if {$before_partition ne ""} {
+    uplevel 1 $before_partition
+  }
   apply_partition_exceptions $port_sdc
   set_propagated_clock [all_clocks]
 }

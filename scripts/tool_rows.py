@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Endpoints that miss under the 'tool:' rows of the pending list, each a PIPE port path or not.
+"""Endpoints that miss under the 'tool:' rows of the pending list, each a pclk port path or not.
 
-The rows on the command's timing items stand for the PIPE port budgets alone (review P15),
-so an endpoint there whose path neither starts nor ends at a pipe* port of the top is a miss
-of the design that the row would hide.
+The rows on the command's timing items stand for the budgets that the command counts from the
+ideal pclk edge alone (review P15): those of the top's ports that it constrains against a pclk
+clock without a reference pin, since the top has no pclk register of its own. They are the
+PIPE ports and the scan ports of the pclk chains in the functional mode. An endpoint there
+whose path neither starts nor ends at such a port is a miss of the design that the row would
+hide. The ports are read from the constraints that the run itself records in each table.
 """
 import argparse
 import fnmatch
@@ -12,7 +15,7 @@ import os
 import re
 import sys
 
-PIPE_PORTS = "pipe*"
+PCLK_CLOCKS = "clocks:pclk*"
 
 
 class NotMeasured(Exception):
@@ -40,6 +43,7 @@ def read_table(path):
         raise NotMeasured("missing %s" % path)
     ports = set()
     slacks = {}
+    budgets = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -47,6 +51,14 @@ def read_table(path):
                 if len(fields) < 3 or fields[2] not in ("input", "output", "inout"):
                     raise NotMeasured("%s line %d not understood: %s" % (path, number, line.strip()))
                 ports.add(fields[1])
+            elif fields[0] == "sdc" and len(fields) > 1 and fields[1] in ("set_input_delay", "set_output_delay"):
+                clocks = [fields[i + 1] for i in range(len(fields) - 1) if fields[i] == "-clock"]
+                targets = [field for field in fields if field.startswith("ports:")]
+                if len(clocks) != 1 or len(targets) != 1:
+                    raise NotMeasured("%s line %d not understood: %s" % (path, number, line.strip()))
+                ideal = fnmatch.fnmatchcase(clocks[0], PCLK_CLOCKS) and "-reference_pin" not in fields
+                port = targets[0][len("ports:"):]
+                budgets[port] = budgets.get(port, True) and ideal
             elif fields[0] == "slack":
                 try:
                     if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
@@ -55,9 +67,11 @@ def read_table(path):
                 except ValueError:
                     raise NotMeasured("%s line %d not understood: %s" % (path, number, line.strip()))
                 slacks.setdefault(fields[2], []).append((slack, fields[6], fields[5]))
-    if not ports or not slacks:
-        raise NotMeasured("%s has no %s" % (path, "ports" if not ports else "slacks"))
-    return ports, slacks
+    if not ports or not slacks or not budgets:
+        raise NotMeasured("%s has no %s" % (path, "ports" if not ports else "slacks" if not slacks else "port budgets"))
+    # the ports whose every budget the command counts from the ideal pclk edge
+    ideal_ports = set(port for port, ideal in budgets.items() if ideal and port in ports)
+    return ideal_ports, slacks
 
 
 def item_count(item):
@@ -99,7 +113,7 @@ def list_row(key, runs):
             raise NotMeasured("item %s not understood" % name)
         kind, mode, corner = fields
         bar, missing, total = item_count(item)
-        ports, slacks = read_table(os.path.join(runs, level, "timing", mode, corner, "sta.tsv"))
+        ideal_ports, slacks = read_table(os.path.join(runs, level, "timing", mode, corner, "sta.tsv"))
         ends = slacks.get(kind.replace("_", " "), [])
         misses = sorted(end for end in ends if end[0] < bar)
 
@@ -110,7 +124,7 @@ def list_row(key, runs):
 
         listed = []
         for slack, start, end in misses:
-            pipe = any(point in ports and fnmatch.fnmatchcase(point, PIPE_PORTS) for point in (start, end))
+            pipe = any(point in ideal_ports for point in (start, end))
             listed.append((slack, start, end, pipe))
         results.append((name, len(ends), listed))
     return level, results
@@ -144,13 +158,13 @@ def main():
             continue
         for name, total, listed in results:
             others = [entry for entry in listed if not entry[3]]
-            lines.append("  %s %s: %d of %d endpoints miss, %d on PIPE port paths, %d elsewhere"
+            lines.append("  %s %s: %d of %d endpoints miss, %d on pclk port paths, %d elsewhere"
                          % (level, name, len(listed), total, len(listed) - len(others), len(others)))
             for slack, start, end, pipe in listed:
-                lines.append("    %8.1f ps  %s  %s to %s" % (slack * 1000, "PIPE " if pipe else "other", start, end))
+                lines.append("    %8.1f ps  %s  %s to %s" % (slack * 1000, "pclk " if pipe else "other", start, end))
             if others:
                 slack, start, end, _ = others[0]
-                misses.append("%s %s: %d off the PIPE ports, worst %.1f ps at %s from %s"
+                misses.append("%s %s: %d off the pclk ports, worst %.1f ps at %s from %s"
                               % (level, name, len(others), slack * 1000, end, start))
 
     if misses:
