@@ -128,7 +128,7 @@ CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=30 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=14 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
-	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
+	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 ROUTING_LAYER_ADJUSTMENTS="M2 0.5 M3 0.35" DETAILED_ROUTE_END_ITERATION=64 \
 	GRT_ALLOW_CONGESTION=1 CLOCK_SLEW_LIMIT=80 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
 	CORE_CLK_TRUNK=1 CORE_CLK_TAP_SPAN=60 CORE_CLK_TRUNK_SEGMENT=100 CORE_CLK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_L CORE_CLK_TAP_BUFFER=BUFx12f_ASAP7_75t_L
 
@@ -138,19 +138,19 @@ $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/s
 $(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
 	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
+$(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
 	$(call stage,$*,flow/scripts/global_route.tcl,global_route,$(ROUTE_$*))
 
 # The top's global route in two stages: the route, the clock slew repair and
 # the balance rounds (most of an hour), then a second route of that tree with
 # setup and hold repair, so that a change to the repair does not redo the tree.
-$(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb: $(FLOW_DIR)/fte_top/4_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
+$(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb: $(FLOW_DIR)/fte_top/4_cts.odb flow/scripts/global_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl
 	$(call stage,fte_top,flow/scripts/global_route.tcl,global_route,$(ROUTE_fte_top) GRT_CLOCK_DB=5_1_0_grt_clock.odb)
 
-$(FLOW_DIR)/fte_top/5_1_grt_func.odb: $(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb flow/scripts/grt_repair.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl
+$(FLOW_DIR)/fte_top/5_1_grt_func.odb: $(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb flow/scripts/grt_repair.tcl flow/scripts/layer_adjustments.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,fte_top,flow/scripts/grt_repair.tcl,grt_repair,$(ROUTE_fte_top) GRT_CLOCK_DB=5_1_0_grt_clock.odb)
 
-$(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl
+$(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl flow/scripts/layer_adjustments.tcl
 	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))
 
 # Both levels take the shift-mode hold repair. At the top it was left out
@@ -202,7 +202,7 @@ $(FLOW_DIR)/fte_top/5_5_eco_hold.odb: $(FLOW_DIR)/fte_top/5_4_eco_setup.odb flow
 # then slew, setup and hold in the flow's. The hold margin of 4 ps sits on top
 # of the constraints' 8 ps uncertainty; the test on top_route_7 with 8 ps added
 # 1,382 buffers, about 1.3% of standard-cell area.
-$(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/hold_buffers.tcl
+$(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_fte_top) ECO_ROUTE_STEP=shift $(ECO_ROUTE_MARGINS))
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_fte_top) ECO_ROUTE_STEP=route $(ECO_ROUTE_MARGINS))
 

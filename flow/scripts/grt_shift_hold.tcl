@@ -16,8 +16,8 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_LAYER_ADJUSTMENT)
+source $::env(PROJECT_DIR)/flow/scripts/layer_adjustments.tcl
+set_layer_adjustments
 estimate_parasitics -global_routing
 report_stage grt_shift_before
 
