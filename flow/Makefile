@@ -128,7 +128,7 @@ CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=30 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=14 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
-	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 ROUTING_LAYER_ADJUSTMENTS="M2 0.5 M3 0.35" DETAILED_ROUTE_END_ITERATION=64 \
+	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
 	GRT_ALLOW_CONGESTION=1 CLOCK_SLEW_LIMIT=80 CLOCK_SLEW_BUFFER=BUFx12f_ASAP7_75t_L HOLD_SLACK_MARGIN=10 \
 	CORE_CLK_TRUNK=1 CORE_CLK_TAP_SPAN=60 CORE_CLK_TRUNK_SEGMENT=100 CORE_CLK_TRUNK_BUFFER=BUFx16f_ASAP7_75t_L CORE_CLK_TAP_BUFFER=BUFx12f_ASAP7_75t_L
 
@@ -202,6 +202,13 @@ $(FLOW_DIR)/fte_top/5_5_eco_hold.odb: $(FLOW_DIR)/fte_top/5_4_eco_setup.odb flow
 # then slew, setup and hold in the flow's. The hold margin of 4 ps sits on top
 # of the constraints' 8 ps uncertainty; the test on top_route_7 with 8 ps added
 # 1,382 buffers, about 1.3% of standard-cell area.
+# Out of the chain for now: on a copy of top_route_8 (run record top_route_9)
+# the detailed route after 170 changed cells assigned tracks to every net of
+# the design again, took 71 minutes for its first iteration on six threads and
+# found 8,211 violations (4,808 of them M1 spacing), where top_route_8's own
+# route had ended clean; the router did not route only the touched nets. The
+# final stage reads the hold stage's database, as before, until the stage
+# routes incrementally.
 $(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_fte_top) ECO_ROUTE_STEP=shift $(ECO_ROUTE_MARGINS))
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_fte_top) ECO_ROUTE_STEP=route $(ECO_ROUTE_MARGINS))
@@ -209,7 +216,7 @@ $(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow
 ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10
 
 FINAL_SOURCE_fte_port := 5_3_eco_vt.odb
-FINAL_SOURCE_fte_top := 5_6_eco_route.odb
+FINAL_SOURCE_fte_top := 5_5_eco_hold.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))
 

@@ -3,6 +3,13 @@ open_database 3_3_place_gp.odb
 set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
 
+# padding of CELL_PAD_IN_SITES_DETAIL_PLACEMENT sites on each side in the
+# legalizations of this stage (see flow/scripts/place_global.tcl)
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) > 0} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
 # electrical repair, legalization, then setup repair at the slow corner
 repair_design
 detailed_placement
