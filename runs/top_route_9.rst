@@ -1,0 +1,115 @@
+Top, ninth pass: registered port enables, the grid over the partitions, the core_clk trunk
+==========================================================================================
+
+Reason: the top's next pass had to carry four changes made since top_route_8 (run record
+`top_route_8 <top_route_8.rst>`_): tx_spray's registered port enables (commit 0577f80), the
+grid over the partitions (b28fe3b), the core_clk trunk (5ddc38e) and the shift-mode budgets
+(cba41a4); and the issue asks for less detailed-route work, since top_route_8's route alone took
+3 h 59 min on fourteen threads after 42,425 violations in its first iteration.
+
+The top was synthesized again (RTL changed), then floorplan, scan swap, grid, placement and the
+tree stage ran once (commit cd6130d's configuration, the sixth-pass partition views). From the
+tree database on, four variants were judged at global route, each in a build folder of its own,
+on the same netlist and floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Variant
+     - Change against the others
+     - Outcome
+   * - 9a
+     - global-route layer adjustment 0.5 on M2 and 0.35 on M3, 0.15 elsewhere
+       (``ROUTING_LAYER_ADJUSTMENTS``)
+     - rejected at global route: detours through the channels between partitions
+   * - 9b
+     - 0.15 on every layer, as in top_route_8
+     - routed, see below
+   * - 9c
+     - placement padding of 2 sites a side in global placement, 1 in legalization
+       (``CELL_PAD_IN_SITES_*``), placed and treed again
+     - judged at global route
+   * - 9d
+     - 9c with trunk repeaters every 40 um (``CORE_CLK_TRUNK_SEGMENT``, 100 before)
+     - stopped in the global-route stage: trunk latency 83 ps higher, skew no better
+
+Tree stage (9a and 9b share it)
+-------------------------------
+
+.. code-block:: text
+
+   trunk      4,100 sinks in 32 taps (widest 50.1 um); edges from the root 78.5, 90.6, 66.7,
+              41.2, 26.8, 21.4 um, no repeater at a 100 um segment; 864 delay buffers
+   core_clk   12,436 register pins at SS 445.5 to 467.6 ps (skew 22.1), FF skew 23.4;
+              partition pins 267.0 to 272.3 ps against a target of 271.2
+   reg_clk    SS 259.9 to 269.4 ps
+   timing     slow setup -342.8 ps at the tree stage (top_route_8: -297.7)
+
+Global route, variant by variant
+--------------------------------
+
+Worst setup slack at SS on global-route parasitics; "before" is the stage's first report, ahead
+of any repair; clock figures are over the top's register pins after the clock-slew and balance
+rounds.
+
+.. code-block:: text
+
+                           9a (M2 0.5, M3 0.35)   9b (0.15)            9c (padding)         top_route_8
+   route time              20 min 51 s            6 min 24 s           7 min 25 s           6 min 12 s
+   wirelength              1,271,054 um           1,183,654 um         1,262,340 um         1,220,372 um
+   M2/M3/M4 demand         306k/493k/527k         444k/532k/426k       526k/579k/432k       461k/543k/435k
+   M5/M6/M7 demand         291k/261k/67k          182k/225k/7k         167k/230k/7k         193k/225k/10k
+   setup before repair     -777.4 (TNS -282 ns)   -363.2 (-164 ns)     -480.1 (-216 ns)     -291.4 (-58 ns)
+   core_clk SS             527.0 to 649.3         455.5 to 509.9       484.0 to 549.8       486.1 to 574.6
+   core_clk skew SS        122.3                  54.5                 65.8                 88.5
+   after repair, in core   -282.0                 -62.7                -101.1               +14.7
+   hold buffers            5,149 + 479 shift      4,240 + 195 shift    4,410                6,900 + 2,011
+   overflow                0                      0                    0                    0
+
+9a. Taking capacity off M2 and M3 moved the guides up as meant (M2 demand -34%, M7 from 0.44% to
+4.0%), but the band under the partitions, where the buses turn along the partitions' lower
+edges, needs that horizontal capacity. Long nets left it through the 8 um channels between
+partitions: the repeater chain of ``u_port3/txc_data[159]`` ran up the channel beside
+``u_port2`` to y = 189 um and down again, 610 ps of wire at FF, and its M2 and M3 guides covered
+440 um for a net of 155 um. The core_clk trunk's root net took 370 um of M5 and M6 guides for
+two edges of 181 um, reached the first-level buffers at 162 ps of slew, and the partitions' clock
+pins landed 108 ps after their target (u_port3 at 379.4 ps). The same tree database without the
+pairs (9b) read -363.2 ps before repair against 9a's -777.4. Rejected; the top sets no pairs
+(commit cc117ee), and ``flow/scripts/layer_adjustments.tcl`` says why.
+
+9b. Against top_route_8 at the same stage: core_clk skew 54.5 ps against 88.5 and insertion
+509.9 ps against 574.6, both on global-route parasitics; 4,240 functional and 195 shift-mode hold
+buffers against 6,900 and 2,011; 1,163 gcells over their tracks in the demand map against 2,386
+(``fte_top_demand_top_route_9b_grt.png``). The worst setup path inside the top, -62.7 ps at SS,
+runs from ``u_port3/txc_level[0]`` across the die into ``u_tx_sequencer.next_seq[11]`` through
+twelve levels of logic; it is launched from u_port3's clock pin at 313.2 ps (42 ps after its tree
+target, 65.8 ps of slew) and captured at 434.0 ps, 41 ps before the registers' mean. The PIPE
+outputs read -337.3 ps in the flow, from the ideal pclk edge (review P15).
+
+9c. Padding spread the band and lengthened the nets (wirelength +6.6% against 9b), and it put
+more, not less, demand on M2 and M3: setup before repair -480.1 ps with a TNS of -216 ns against
+9b's -363.2 and -164 ns, -101.1 ps inside the top after repair (the same u_port3 to next_seq
+path) against -62.7, and core_clk skew 65.8 ps against 54.5. Its detailed route was not run, so
+its effect on the router's work is not measured; on timing it loses to 9b, which went on.
+
+9d. Repeaters every 40 um put a buffer on each of the first three trunk levels: the registers'
+mean rose to 539.6 ps at the tree stage (9b: 456.8) and 558.2 at global route, skew 66.4 ps.
+Stopped after the global-route stage's first report.
+
+.. image:: fte_top_cells_top_route_9b_grt.png
+
+.. image:: fte_top_demand_top_route_9b_grt.png
+
+The routed-database ECO stage, tried on top_route_8
+---------------------------------------------------
+
+``flow/scripts/eco_route.tcl`` ran on a copy of top_route_8's hold-stage database, six threads.
+Its shift step added 52 hold buffers (shift hold SS +18.6, FF +4.0 ps); its route step found
+setup -12.2 ps at SS on 4 endpoints before repair (not read further), added 5 slew buffers, resized 12 cells and added 103 hold buffers: 170 cells new,
+resized or moved, 350 nets stripped of their wires. Its incremental global route was quick, but
+the detailed route assigned tracks to every net of the design again (297,912 vertical wires),
+took 71 min for its first iteration and ended it with 8,211 violations, 4,808 of them M1 spacing
+and 2,729 M2 spacing, where top_route_8's own route had ended clean. The second iteration was at
+8,102 after 20% when it was stopped. The stage is out of the chain until it routes the touched
+nets alone; the final stage reads the hold stage's database again (commit cc117ee).
