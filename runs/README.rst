@@ -231,6 +231,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 (first global route)
      - 0 after 9 iterations (3 h 59 min, fourteen threads)
      - 55,844 at 55% after detailed route (partitions as macros)
+   * - `top_route_9 <top_route_9.rst>`_
+     - fte_top
+     - synthesized at cd6130d; variant 9b at cc117ee's configuration, detailed route at a660c29's
+     - global route in four variants; 9b's detailed route (first stalled, second started)
+     - 59,266 standard cells at global route (9b)
+     - flow at global route, 9b: -62.7 inside the top; PIPE outputs -337.3 against the ideal edge (P15)
+     - not measured
+     - flow at global route, 9b: +11.9 SS, +0.7 FF after repair
+     - 0 in every variant
+     - first route: 348 after 11 iterations (366 RECTONLY on M5 at the tenth), stopped
+     - 55,517 at 54% at global route (9b)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

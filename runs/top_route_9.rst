@@ -113,3 +113,26 @@ took 71 min for its first iteration and ended it with 8,211 violations, 4,808 of
 and 2,729 M2 spacing, where top_route_8's own route had ended clean. The second iteration was at
 8,102 after 20% when it was stopped. The stage is out of the chain until it routes the touched
 nets alone; the final stage reads the hold stage's database again (commit cc117ee).
+
+Detailed route of 9b
+--------------------
+
+Fourteen threads, from ``5_1_grt.odb``; the machine carried the other variants' global routes
+and, for 35 minutes, a CI run beside it.
+
+.. code-block:: text
+
+   iteration          0       1      2      3     4     5     6     7     8     9     10
+   violations    38,672   8,184  6,275    872   562   429   408   393   390   372   348
+   minutes           18      25     20     12     4     3     3     3     2     3     3
+
+The first iteration took 18 minutes and left 38,672 violations, against top_route_8's 46 minutes
+and 42,425 (its route ran beside other work, so the times compare only roughly). From the fifth
+iteration on the count fell by a few a round, and the table of the tenth showed what stayed: 366
+LEF58_RECTONLY markers on M5 and 3 on M6, 2 M3 spacing and one M4 short. The core_clk trunk's
+rule (flow/scripts/clock_trunk.tcl) doubles width and spacing on M5 to M7, and a double-width
+wire that ends on a via or on a normal-width wire makes a shape that is not a rectangle, which
+the kit forbids on those layers and the router cannot mend by moving wires. The route was
+stopped after the eleventh iteration. The detailed-route stage now draws the trunk at each
+layer's own width and keeps the double spacing (commit a660c29), while global route still
+reserves double width, and the route was started again from the same ``5_1_grt.odb``.

@@ -61,10 +61,12 @@ The top's eighth pass ([top_route_8](runs/top_route_8.rst)) is the configuration
 from placement on, hold repair to 10 ps) with the shift-mode constraints of commit cba41a4, on
 top_route_4's netlist; its stages through GDS, its partial sign-off (slack, electrical, clocks,
 IR) and the own checks ran at commit 5ddc38e's checkout. Where a row names top_route_8, its figure
-comes from there; the other top figures come from top_route_7's full sign-off. The top's design
-changes since (the registered port enables of commit 0577f80, the grid over the partitions of
-commit b28fe3b, the core_clk trunk of commit 5ddc38e and the routed-database ECO stage of commit
-3dab032) are not laid out yet.
+comes from there; the other top figures come from top_route_7's full sign-off. The top's ninth
+pass ([top_route_9](runs/top_route_9.rst)) lays out the registered port enables of commit
+0577f80, the grid over the partitions of commit b28fe3b and the core_clk trunk of commit 5ddc38e,
+synthesized again at commit cd6130d; four variants were judged at global route and variant 9b
+(commit cc117ee's configuration) went on to detailed route. No figure in the table below comes
+from it yet: it has not been signed off.
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
@@ -137,11 +139,21 @@ Open, each with its figure in signoff/pending or the run records:
   mean arrival that the budgets count from. The check now lists the 520 PIPE transmit outputs
   that both levels cut in shift mode apart from unconstrained endpoints (it used to count them
   as unconstrained; rerun on top_route_8's shift mode at SS with the changed check).
-- the next pass of the top carries the changes made for these (registered port enables,
-  commit 0577f80; the grid over the partitions, b28fe3b; the core_clk trunk, 5ddc38e; the
-  routed-database ECO stage with hold buffers and an incremental route, 3dab032), none of them
-  laid out yet. The trunk was judged at the tree stage only, and the ECO stage through its
-  incremental global route only.
+- top, ninth pass (top_route_9): at global route, variant 9b reads core_clk at the top's
+  registers 455.5 to 509.9 ps at SS (skew 54.5; top_route_8 88.5), 4,240 functional and 195
+  shift-mode hold buffers (6,900 and 2,011), and -62.7 ps of setup inside the top on the path
+  from u_port3's txc_level into u_tx_sequencer.next_seq, launched 42 ps late from the partition's
+  clock pin. Its first detailed route stalled at about 370 LEF58_RECTONLY markers of the trunk's
+  double-width wires (M5, M6); the stage now draws the trunk at single width (commit a660c29)
+  and the route was started again. Not yet through the post-route stages, sign-off or the own
+  checks. Rejected at global route: layer adjustments of 0.5 on M2 and 0.35 on M3 (9a: detours,
+  -282 ps, skew 122 ps), placement padding (9c: -101 ps) and trunk repeaters every 40 um (9d:
+  83 ps more insertion).
+- the routed-database ECO stage (`flow/scripts/eco_route.tcl`) is out of the chain: on a copy
+  of top_route_8 its detailed route assigned tracks to every net again and took 71 minutes for
+  its first iteration on six threads, with 8,211 violations; the final stage reads the hold
+  stage's database, so hold misses left after the flavor stage remain the router's and the
+  ECO stage's open item.
 - partition: hold at FF has 0.14 ps of margin in its sign-off, and flat timing reads hold inside a
   partition some 4 to 6 ps worse than alone. The repair stage on extracted parasitics (`make
   flow-eco-port`) is not in the flow; its failure at sign-off was the database saved after
