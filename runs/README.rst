@@ -234,14 +234,14 @@ area is the placed standard-cell area without taps and fill, as the flow's place
    * - `top_route_9 <top_route_9.rst>`_
      - fte_top
      - synthesized at cd6130d; variant 9b at cc117ee's configuration, detailed route at a660c29's
-     - global route in four variants; 9b's detailed route (first stalled, second started)
+     - global route in four variants; 9b to GDS, sign-off of slack only
      - 59,266 standard cells at global route (9b)
-     - flow at global route, 9b: -62.7 inside the top; PIPE outputs -337.3 against the ideal edge (P15)
-     - not measured
-     - flow at global route, 9b: +11.9 SS, +0.7 FF after repair
+     - sign-off, 9b: -97.7 inside the top (u_port3 txc_level to next_seq); PIPE outputs -291.0 against the ideal edge (P15)
+     - 9.63 ns over 223 endpoints inside the top (setup/func/SS)
+     - sign-off, 9b: shift -20.0 SS, -15.6 FF at tlp_in_data; PIPE inputs -329.1 (P15)
      - 0 in every variant
-     - first route: 348 after 11 iterations (366 RECTONLY on M5 at the tenth), stopped
-     - 55,517 at 54% at global route (9b)
+     - 0 after 8 iterations (1 h 14 min, fourteen threads), second route; the first stalled on 366 RECTONLY markers
+     - 55,532 at 54% after detailed route (9b)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

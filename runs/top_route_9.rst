@@ -135,4 +135,84 @@ wire that ends on a via or on a normal-width wire makes a shape that is not a re
 the kit forbids on those layers and the router cannot mend by moving wires. The route was
 stopped after the eleventh iteration. The detailed-route stage now draws the trunk at each
 layer's own width and keeps the double spacing (commit a660c29), while global route still
-reserves double width, and the route was started again from the same ``5_1_grt.odb``.
+reserves double width, and the route was started again from the same ``5_1_grt.odb``, with
+nothing else on the machine:
+
+.. code-block:: text
+
+   iteration          0       1      2      3     4     5     6     7
+   violations    37,404   7,014  4,979    183     2     1     1     0
+   minutes           17      24     18     11     2     1     0     1
+
+   total        1 h 14 min on fourteen threads, 15.2 CPU hours, peak 31.4 GB (top_route_8:
+                3 h 59 min, 43.4 CPU hours, 33.1 GB)
+   antennas     0 nets, 0 pins
+   design area  55,532 um2, 54%
+
+With no RECTONLY marker left, the route ended clean in eight iterations. Against top_route_8 the
+first iteration's count is 12% lower, and the whole route took about a third of the CPU time:
+top_route_8's later iterations fought a residue of a few hundred markers for over an hour.
+
+After the route (9b)
+--------------------
+
+The post-route stages of the chain (extraction, slew flavors, setup flavors, hold flavors in
+both modes, final, GDS) ran from the stage lines in 16 minutes. Flow figures on the extracted
+parasitics:
+
+.. code-block:: text
+
+   slew stage    15 drivers to a faster flavor, 12 pins over their limit left
+   setup stage   683 cells to another flavor; worst by group at SS: core_clk -97.7 ps,
+                 reg_clk +1,582.0, pclk0 -291.4 (the PIPE outputs from the ideal edge)
+   hold stage    229 cells to another flavor; functional hold after it SS +3.7 ps, FF -4.2 ps
+                 (7 endpoints, -11.6 ps in all); shift mode SS +20.9, FF +2.3 ps
+   core_clk      top registers SS 449.3 to 509.5 ps (skew 60.2), FF 269.0 to 321.2 (52.1)
+   reg_clk       SS 271.1 to 301.3 ps
+
+Routing cost the core_clk group 35 ps against global route (-62.7 ps there), where top_route_8
+gained: the path from u_port3's txc_level into u_tx_sequencer.next_seq is the class-1 path of
+the closure issue, and flavors alone do not mend it.
+
+Flat clock tree of 9b (own check, partial)
+------------------------------------------
+
+``scripts/flat_checks.sh clock_tree`` on 9b's final netlist and parasitics with the sixth-pass
+partition, functional mode at SS and FF only (TT and shift mode not run this session):
+
+.. code-block:: text
+
+   core_clk SS   19,176 registers 481.8 to 549.4 ps (skew 67.6); with the 16 macros' clock pins
+                 432.8 to 549.4 ps (skew 116.6, earliest u_reorder_ram0's wclk)
+   core_clk FF   registers 289.6 to 345.6 ps (skew 56.0); with the macros 79.5
+   pclk SS       each partition's 4,466 registers skew 67.8 to 67.9 ps, insertion up to 487.1 ps
+   verdict       FAIL: core_clk skew 116.6 ps over 100 at SS, counted over every clock pin
+
+top_route_8 read 386.9 to 597.6 ps (skew 210.7) over the same pins at SS. The registers now meet
+both the 600 ps insertion and the 100 ps skew; what the check fails on is the reorder macros'
+clock pins, which the trunk clocks about 50 ps ahead of their launching registers on purpose
+(hold on the macros' inputs, run record top_route_8). Whether the skew figure of the requirement
+takes in those pins is for the specification to state; until it does, the check counts them and
+fails.
+
+Sign-off of 9b, slack only
+--------------------------
+
+``signoff run`` with ``--only slack`` (signoff 1.6d, fourteen jobs) on 9b's final layout, with a
+copy of the top's configuration that names 9b's build folder. SIGNOFF FAIL; the other groups
+were not run.
+
+.. code-block:: text
+
+   setup/func/SS         -97.7 ps, u_port3/txc_level[0] to u_tx_sequencer.next_seq[23]; 223 of
+                         27,949 endpoints
+   output_setup/func     SS -291.0 ps (395 of 1,110), TT -42.2 ps (2): PIPE outputs, ideal edge
+   hold/func             SS -329.1, TT -258.6, FF -219.8 ps: PIPE inputs, ideal edge
+   hold/shift            SS -20.0 ps (37), TT -15.2 (65), FF -15.6 (397): tlp_in_data[161] to
+                         u_tx_ingress.pin_data[161], a core stream input in shift mode
+   met                   setup at TT and FF and in shift mode; the hold/func counts hold more
+                         endpoints than the 528 PIPE inputs (530 at TT, 547 at FF), not listed
+
+Against top_route_8's partial sign-off, setup inside the top went from met to -97.7 ps, and
+shift-mode hold from met to -20.0 ps at the stream inputs; the cause of the hold miss was not
+read, and the tool rows' endpoints were not listed for 9b.

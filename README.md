@@ -144,9 +144,14 @@ Open, each with its figure in signoff/pending or the run records:
   shift-mode hold buffers (6,900 and 2,011), and -62.7 ps of setup inside the top on the path
   from u_port3's txc_level into u_tx_sequencer.next_seq, launched 42 ps late from the partition's
   clock pin. Its first detailed route stalled at about 370 LEF58_RECTONLY markers of the trunk's
-  double-width wires (M5, M6); the stage now draws the trunk at single width (commit a660c29)
-  and the route was started again. Not yet through the post-route stages, sign-off or the own
-  checks. Rejected at global route: layer adjustments of 0.5 on M2 and 0.35 on M3 (9a: detours,
+  double-width wires (M5, M6); the stage now draws the trunk at single width (commit a660c29),
+  and the second route ended clean in 1 h 14 min on fourteen threads (top_route_8: 3 h 59 min),
+  0 antenna violations. After the post-route stages: core_clk group -97.7 ps at SS in the flow
+  (the same class-1 path), functional hold -4.2 ps at FF on 7 endpoints, shift-mode hold met.
+  Flat clock check (SS and FF, functional mode only): core_clk over the 19,176 registers 481.8
+  to 549.4 ps at SS (skew 67.6; top_route_8 210.7), but 116.6 ps with the reorder macros' clock
+  pins, which the trunk clocks about 50 ps early on purpose, so the check fails. Sign-off of 9b:
+  slack only (signoff 1.6d, --only slack): SIGNOFF FAIL; setup inside the top -97.7 ps at SS on 223 endpoints (u_port3/txc_level into next_seq), shift-mode hold -20.0 ps at SS and -15.6 at FF (tlp_in_data into tx_ingress.pin_data, 397 endpoints at FF), and the PIPE 'tool:' items at -291.0 ps setup and -329.1 ps hold against the ideal edge; the other groups were not run. Rejected at global route: layer adjustments of 0.5 on M2 and 0.35 on M3 (9a: detours,
   -282 ps, skew 122 ps), placement padding (9c: -101 ps) and trunk repeaters every 40 um (9d:
   83 ps more insertion).
 - the routed-database ECO stage (`flow/scripts/eco_route.tcl`) is out of the chain: on a copy
