@@ -11,7 +11,7 @@ include flow/Makefile
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: all ci ci-function ci-flow unit vectors model bench mutants depth-sweep early-port early-top x-check scan-shift \
+.PHONY: all ci ci-function ci-flow unit vectors model bench mutants seq-equiv depth-sweep early-port early-top x-check scan-shift \
 	scan-shift-final layouts signoff
 
 # the included files' targets come first, so the default is named
@@ -36,6 +36,12 @@ bench:
 
 mutants:
 	signoff run signoff/fte_top.toml --only mutants -j 4 --out build/signoff/mutants_top
+
+# tx_sequencer against its form before the take was registered, and the fault
+# case on which the proof must fail
+seq-equiv:
+	bash scripts/seq_equiv.sh
+	bash scripts/seq_equiv.sh tests/cases/seq_equiv_flush_take.sed
 
 depth-sweep:
 	bash scripts/depth_sweep.sh
@@ -96,7 +102,7 @@ early-top: build/flow/fte_top/1_2_yosys.v
 	signoff run signoff/fte_top.toml --early build/flow/fte_top/1_2_yosys.v --out build/signoff/early_top
 
 # CI: function checks beside the partition's flow through placement
-ci-function: unit bench mutants
+ci-function: unit bench mutants seq-equiv
 
 ci-flow:
 	$(MAKE) flow-ci

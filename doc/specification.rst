@@ -774,7 +774,11 @@ to the up port with the lowest level, where a port is up when its ``txc_ready`` 
 core_clk cycle earlier, its ``link_up_core`` was high, its spray enable bit in CTRL was set and the
 epoch was valid. ``tx_spray`` registers those three beside its port choice because they arrive from
 across the die, so the choice follows a change of ``link_up_core`` or of the core_clk copy of CTRL
-one cycle later. The level is the port's ``txc_level`` plus the
+one cycle later. ``tx_sequencer`` registers the take of each pair and adds it to
+next_seq[p] and takes it from the pair's credit in the next cycle; next_seq[p] and the credit
+test read the stored value with that registered take applied, so both are the same in every cycle
+as with the take applied at its own edge, and the take's path from the ports' levels ends at 32
+registers beside the spray instead of at every pair counter. The level is the port's ``txc_level`` plus the
 write in flight, and ties go to the lowest port index. Each entry is written while this count is
 below ``FIFO_DEPTH``, entry 0 before entry 1, and no entry of another cell is written to the port
 between them. With no port up, ``tlp_in_ready`` stays low. A cell written to a port that enters

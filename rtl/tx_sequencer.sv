@@ -24,11 +24,29 @@ module tx_sequencer
 );
 
   // pair state
+  // A take reaches the pair state a cycle after the spray decides it: the take decision comes
+  // from the partitions' FIFO levels across the die, so the counters register only the take
+  // (seq_taken, credit_taken_q) and add it in the next cycle. next_seq and has_credit are the
+  // same in every cycle as with the take applied at its own edge: next_seq is the stored base
+  // plus the registered take, and has_credit selects, by the registered take, one of two flags
+  // kept for both outcomes (run record top_route_9, class 1).
   logic [PAIRS-1:0][SEQ_W-1:0] next_seq;
+  logic [PAIRS-1:0][SEQ_W-1:0] seq_base;
+  logic [PAIRS-1:0]            seq_taken;
   logic [PAIRS-1:0][SEQ_W-1:0] peer_head;
-  logic [PAIRS-1:0][3:0]       credit;
+  logic [PAIRS-1:0][3:0]       credit_base;
+  logic [PAIRS-1:0]            credit_taken_q;
   logic [PAIRS-1:0][3:0]       pending;
+  logic [PAIRS-1:0]            credit_left;
+  logic [PAIRS-1:0]            credit_left_taken;
   logic [PAIRS-1:0]            has_credit;
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      next_seq[p] = seq_base[p] + {{(SEQ_W - 1){1'b0}}, seq_taken[p]};
+      has_credit[p] = credit_taken_q[p] ? credit_left_taken[p] : credit_left[p];
+    end
+  end
 
   // credit check and stamp
   logic accept;
@@ -108,14 +126,14 @@ module tx_sequencer
     apply_count <= advance;
   end
 
-  // counters per pair, with both outcomes of a take prepared ahead of it
+  // counters per pair. credit is the stored base less the registered take; credit_kept is the
+  // credit after this cycle's pulse and before this cycle's take, which the next cycle's
+  // registered take subtracts
   logic [PAIRS-1:0]      take;
   logic [PAIRS-1:0]      pulse;
   logic [PAIRS-1:0]      applied;
+  logic [PAIRS-1:0][3:0] credit;
   logic [PAIRS-1:0][3:0] credit_kept;
-  logic [PAIRS-1:0][3:0] credit_taken;
-  logic [PAIRS-1:0][3:0] credit_next;
-  logic [PAIRS-1:0]      has_credit_next;
   logic [PAIRS-1:0][3:0] pending_next;
 
   always_comb begin
@@ -123,10 +141,8 @@ module tx_sequencer
       take[p] = accept & (cell_pair == p[3:0]);
       pulse[p] = pending[p] != 4'd0;
       applied[p] = apply_valid & (apply_pair == p[3:0]);
+      credit[p] = credit_base[p] - {3'b0, credit_taken_q[p]};
       credit_kept[p] = credit[p] + {3'b0, pulse[p]};
-      credit_taken[p] = credit_kept[p] - 4'd1;
-      credit_next[p] = take[p] ? credit_taken[p] : credit_kept[p];
-      has_credit_next[p] = take[p] ? (credit_taken[p] != 4'd0) : (credit_kept[p] != 4'd0);
       pending_next[p] = pending[p] - {3'b0, pulse[p]} + (applied[p] ? apply_count : 4'd0);
 
       // a peer reset returns every outstanding cell as credit pulses; no cell is taken then
@@ -138,30 +154,37 @@ module tx_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_seq <= '0;
+      seq_base <= '0;
+      seq_taken <= '0;
       peer_head <= '0;
-      credit <= {PAIRS{4'(PAIR_WINDOW)}};
-      has_credit <= '1;
+      credit_base <= {PAIRS{4'(PAIR_WINDOW)}};
+      credit_taken_q <= '0;
+      credit_left <= {PAIRS{1'(PAIR_WINDOW != 0)}};
+      credit_left_taken <= {PAIRS{1'(PAIR_WINDOW != 1)}};
       pending <= '0;
       tlp_in_credit <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
         if (flush) begin
-          next_seq[p] <= '0;
+          seq_base[p] <= '0;
+          seq_taken[p] <= 1'b0;
           peer_head[p] <= '0;
         end else begin
-          if (take[p]) begin
-            next_seq[p] <= next_seq[p] + 1'b1;
-          end
+          seq_base[p] <= next_seq[p];
+          seq_taken[p] <= take[p];
           if (applied[p]) begin
             peer_head[p] <= apply_value;
           end
         end
+        // has_credit in the next cycle is credit_kept != 0 without a take in this cycle, and
+        // credit_kept - 1 != 0 with one
+        credit_left[p] <= credit_kept[p] != 4'd0;
+        credit_left_taken[p] <= credit_kept[p] != 4'd1;
       end
-      credit <= credit_next;
+      credit_base <= credit_kept;
+      credit_taken_q <= take;
       pending <= pending_next;
       tlp_in_credit <= pulse;
-      has_credit <= has_credit_next;
     end
   end
 
