@@ -150,7 +150,7 @@ $(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb: $(FLOW_DIR)/fte_top/4_cts.odb flow/scri
 $(FLOW_DIR)/fte_top/5_1_grt_func.odb: $(FLOW_DIR)/fte_top/5_1_0_grt_clock.odb flow/scripts/grt_repair.tcl flow/scripts/layer_adjustments.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,fte_top,flow/scripts/grt_repair.tcl,grt_repair,$(ROUTE_fte_top) GRT_CLOCK_DB=5_1_0_grt_clock.odb)
 
-$(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl flow/scripts/layer_adjustments.tcl
+$(FLOW_DIR)/%/5_1_grt.odb: $(FLOW_DIR)/%/5_1_grt_func.odb flow/scripts/grt_shift_hold.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
 	$(call stage,$*,flow/scripts/grt_shift_hold.tcl,grt_shift_hold,$(ROUTE_$*))
 
 # Both levels take the shift-mode hold repair. At the top it was left out

@@ -70,3 +70,14 @@ export BLOCK_WIRE_DELAY = 0.5
 # layout in the kit
 export ADDITIONAL_GDS = $(FLOW_DIR)/fte_port/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# hold at the input ports (flow/scripts/hold_buffers.tcl, repair_port_hold):
+# 25 ps beyond the stages' 10 ps repair margin, for the early arrival of the
+# register that places the budgets (20 ps at SS in top_route_9's sign-off)
+export PORT_HOLD_MARGIN = 35
+export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export PORT_HOLD_PORTS = tlp_*
+
+# shift-mode sessions time the registers behind clock gates, as sign-off
+# does (flow/scripts/load.tcl, icg_timed_copy)
+export SHIFT_ICG_TIMED = 1

@@ -44,7 +44,7 @@ proc read_parasitics {spef} {
 }
 
 proc open_shift_mode {name} {
-  read_libraries
+  read_libraries shift
   read_db $::env(RESULTS_DIR)/$name
   read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/shift.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl

@@ -53,7 +53,7 @@ proc summary {label} {
 }
 
 if {$step eq "shift"} {
-  read_libraries
+  read_libraries shift
   read_db $::env(RESULTS_DIR)/5_5_eco_hold.odb
   read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/shift.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl

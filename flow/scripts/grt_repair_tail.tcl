@@ -7,6 +7,7 @@ file delete $::hold_record
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 record_hold_buffers $before grt
+repair_port_hold grt_port
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]

@@ -7,7 +7,7 @@ source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 # trees, which are asynchronous in functional mode, get hold checks against
 # the skew between the trees. They are repaired here in a session of their own,
 # because the shift clock replaces the functional clocks.
-read_libraries
+read_libraries shift
 read_db $::env(RESULTS_DIR)/5_1_grt_func.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/$::env(DESIGN_NAME)/shift.sdc
@@ -31,6 +31,7 @@ global_route -start_incremental
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 record_hold_buffers $before grt_shift scan
+repair_port_hold grt_shift_port scan
 detailed_placement
 check_placement -verbose
 global_connect

@@ -151,3 +151,57 @@ proc write_hold_shares {file_name} {
   puts $out [format "standard-cell area %.2f um2 (no macro, tap, fill or decap)" $total]
   close $out
 }
+
+# Hold margin at the input ports, beyond the stage's repair margin. An input
+# budget counts from the arrival of one register's clock pin, the one nearest
+# the mean, and at sign-off its early arrival is what launches the input. In
+# top_route_9 sign-off's reference (a register behind a clock gate) arrived
+# early 20 ps before the one that the flow's session had chosen with the same
+# mean, so the tlp_in_data paths into the ingress pin registers, repaired to
+# +10 ps here, read -7.3 ps in func and -15.6 ps in shift mode at FF. Where
+# the level's configuration sets PORT_HOLD_MARGIN (ps), each input port of
+# PORT_HOLD_PORTS whose hold slack is under it gets a PORT_HOLD_BUFFER on its
+# net, in up to four rounds, inside the caller's incremental global route.
+proc repair_port_hold {stage {forced_class ""}} {
+  if {![info exists ::env(PORT_HOLD_MARGIN)]} {
+    return
+  }
+  set margin $::env(PORT_HOLD_MARGIN)
+  set buffer $::env(PORT_HOLD_BUFFER)
+  set ports [get_ports -filter "direction == input" {*}$::env(PORT_HOLD_PORTS)]
+  if {![llength $ports]} {
+    error "repair_port_hold: no input port matches $::env(PORT_HOLD_PORTS)"
+  }
+  set before [instance_names]
+  set inserted 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set low {}
+    set worst 1e9
+    foreach port $ports {
+      set slack [get_property $port slack_min]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < $margin} {
+        lappend low $port
+      }
+    }
+    puts [format "repair_port_hold: %s round %d, %d of %d input ports under %.1f ps of hold slack, worst %.1f ps" \
+      $stage $round [llength $low] [llength $ports] $margin $worst]
+    if {![llength $low]} {
+      break
+    }
+    foreach port $low {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+      set net [get_nets -quiet [[$bterm getNet] getName]]
+      if {[llength $net] != 1} {
+        error "repair_port_hold: no single net on port [get_full_name $port]"
+      }
+      # named here: this build's insert_buffer crashes naming a buffer itself
+      set name port_hold_${stage}_$inserted
+      insert_buffer -buffer_cell $buffer -net $net -buffer_name $name -net_name ${name}_net
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  puts "repair_port_hold: $stage inserted $inserted buffers"
+  record_hold_buffers $before $stage $forced_class
+}

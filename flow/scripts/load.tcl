@@ -1,12 +1,51 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
-proc read_libraries {} {
+proc read_libraries {{mode func}} {
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
     foreach file $::env([string toupper $corner]_LIB_FILES) {
+      if {$mode eq "shift" && [info exists ::env(SHIFT_ICG_TIMED)] && $::env(SHIFT_ICG_TIMED)} {
+        set file [icg_timed_copy $file]
+      }
       read_liberty -corner $corner $file
     }
   }
+}
+
+# The kit's clock gate conditions each CLK to GCLK arc on its enables
+# (when : "(ENA) + (!ENA * SE)"). With scan_en held at 1 in shift mode the
+# timer then passes no rising edge through a gate, so every register behind
+# one has no clock: in top_route_9's shift-mode stage 4,042 of the top's
+# 12,613 registers were clocked, the scan clock's mean arrival (which places
+# the port budgets) was taken over those alone, and hold at the inputs read
+# 22.8 ps there against -20.0 ps at sign-off, which times the gates. A level
+# whose configuration sets SHIFT_ICG_TIMED reads, in its shift-mode sessions,
+# a run-time copy of each library that holds a clock gate, with those
+# conditions taken out.
+proc icg_timed_copy {file} {
+  if {[string match *.gz $file]} {
+    set channel [open $file rb]
+    zlib push gunzip $channel
+  } else {
+    set channel [open $file r]
+  }
+  set text [read $channel]
+  close $channel
+  if {![regexp {cell\s*\(\s*"?ICG} $text]} {
+    return $file
+  }
+  set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    error "icg_timed_copy: $file has clock gates but no enable condition on their arcs"
+  }
+  set dir [file join $::env(OBJECTS_DIR) icg_timed]
+  file mkdir $dir
+  set copy [file join $dir [regsub {\.gz$} [file tail $file] {}]]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "icg_timed_copy: $count clock-gate arc conditions taken out of [file tail $file]"
+  return $copy
 }
 
 proc read_constraints {} {
