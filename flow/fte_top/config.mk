@@ -77,6 +77,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export PORT_HOLD_MARGIN = 35
 export PORT_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export PORT_HOLD_PORTS = tlp_*
+export PORT_HOLD_SETUP_FLOOR = 100
 
 # shift-mode sessions time the registers behind clock gates, as sign-off
 # does (flow/scripts/load.tcl, icg_timed_copy)

@@ -7,8 +7,10 @@ file delete $::hold_record
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 record_hold_buffers $before grt
-repair_port_hold grt_port
+# inside the incremental route, which must see the port buffers' new nets
+# (made before it, they crashed the placer's update of the router's nets)
 global_route -start_incremental
+repair_port_hold grt_port
 detailed_placement
 global_route -end_incremental {*}$congestion_args -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair_timing.rpt]
 

@@ -161,7 +161,8 @@ proc write_hold_shares {file_name} {
 # +10 ps here, read -7.3 ps in func and -15.6 ps in shift mode at FF. Where
 # the level's configuration sets PORT_HOLD_MARGIN (ps), each input port of
 # PORT_HOLD_PORTS whose hold slack is under it gets a PORT_HOLD_BUFFER on its
-# net, in up to four rounds, inside the caller's incremental global route.
+# net, in up to four rounds, inside the caller's incremental global route,
+# while its setup slack stays over PORT_HOLD_SETUP_FLOOR.
 proc repair_port_hold {stage {forced_class ""}} {
   if {![info exists ::env(PORT_HOLD_MARGIN)]} {
     return
@@ -180,7 +181,10 @@ proc repair_port_hold {stage {forced_class ""}} {
     foreach port $ports {
       set slack [get_property $port slack_min]
       set worst [expr {min($worst, $slack)}]
-      if {$slack < $margin} {
+      # a port whose setup slack is under PORT_HOLD_SETUP_FLOOR (ps) gets no
+      # buffer: on tlp_out_ready, a backpressure input that fans out into the
+      # egress registers, three buffers cost 118 ps and setup fell to -40.7 ps
+      if {$slack < $margin && [get_property $port slack_max] > $::env(PORT_HOLD_SETUP_FLOOR)} {
         lappend low $port
       }
     }
