@@ -159,6 +159,21 @@ dict for {name net} $nets {
 puts "eco_route: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_route.rpt]
+
+# The detailed router routes every net that has a guide, and the database
+# keeps the global route's guides for all of them: on a copy of top_route_8
+# it assigned tracks to every net again (71 min for its first iteration on six
+# threads, 8,211 violations). With the guides taken off every net that keeps
+# its wires, a trial on top_route_9b's database assigned 4 wires and read no
+# violation in the first tenth of its first iteration; the untouched nets'
+# wires stay as they are.
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $nets [$net getName]] || ![llength [$net getGuides]]} continue
+  $net clearGuides
+  incr cleared
+}
+puts "eco_route: guides kept on the [dict size $nets] nets to route, taken off $cleared others"
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_eco_route_drc.rpt] \
   -output_maze [file join $::env(RESULTS_DIR) maze_eco_route.log] \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
