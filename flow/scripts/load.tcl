@@ -12,7 +12,7 @@ proc read_libraries {{mode func}} {
   }
 }
 
-# The kit's clock gate conditions each CLK to GCLK arc on its enables
+# The kit's clock gate conditions its CLK to GCLK delay arc on its enables
 # (when : "(ENA) + (!ENA * SE)"). With scan_en held at 1 in shift mode the
 # timer then passes no rising edge through a gate, so every register behind
 # one has no clock: in top_route_9's shift-mode stage 4,042 of the top's
@@ -34,7 +34,9 @@ proc icg_timed_copy {file} {
   if {![regexp {cell\s*\(\s*"?ICG} $text]} {
     return $file
   }
-  set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  # only the delay arcs' conditions, as sign-off's copies and the flat checks'
+  # take out; the pulse-width and power groups keep theirs
+  set count [regsub -all {(timing_type : combinational_fall;)\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
   if {$count == 0} {
     error "icg_timed_copy: $file has clock gates but no enable condition on their arcs"
   }
