@@ -305,8 +305,16 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        slow bits, the CTRL spray enable and the partitions' ``link_up_core``, that reached the
        port choice across the die in one cycle. ``tx_spray`` now registers its port enables
        beside the choice, so that a link change or a CTRL write takes effect one core_clk cycle
-       later, as the specification's transmit path states (commit 0577f80, not yet laid out).
-     - Top sign-off setup at SS and flat timing
+       later, as the specification's transmit path states (commit 0577f80). Laid out in the
+       top's ninth pass with the core_clk trunk, the sign-off read -97.7 ps on 223 endpoints,
+       again all from u_port3's ``txc_level``, now through the take decision into every pair
+       counter of ``tx_sequencer``: the take crossed the die twice and then ran through each
+       12-bit counter's carry chain (run record top_route_9). ``tx_sequencer`` now registers the
+       take of each pair and applies it a cycle later, with every output the same in every
+       cycle, which ``make seq-equiv`` proves by k-induction against the earlier form (commit
+       8b80a86); at the tenth pass's global route the core_clk group reads +22.6 ps (run record
+       top_route_10).
+     - Top sign-off setup at SS and flat timing; ``make seq-equiv``
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's
        constraints timed those paths as if pclk and core_clk were one clock. Inside the partition the

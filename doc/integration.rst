@@ -9,12 +9,12 @@ lower edge. The ports and their rules are given in the interface specification, 
 rates and budgets are derived in the specification. These notes give what the hand-off views do
 not say.
 
-The top is not signed off. Its last full sign-off, on run top_route_7, ended in SIGNOFF OPEN, with
-slack, electrical, clocks and static IR drop open (see Known weaknesses). The partition is signed
-off (SIGNOFF PASS, run port_route_6). The top's eighth pass, top_route_8, is routed and has had a
-sign-off of its timing, electrical, clock and IR items only (setup inside the top met, slew over
-the limit on 5 pins, IR 2.28% and 2.53%; run record top_route_8), so no figure below comes from
-it unless named. The top's own
+The top is not signed off. Its latest full sign-off, on run top_route_10 (the tenth pass, with
+the sequencer's registered take), ended in SIGNOFF FAIL with slack and electrical open on the
+pending list and its row for IR drop stale (see Known weaknesses); the one before it, on
+top_route_7, ended in SIGNOFF OPEN. The partition is signed off (SIGNOFF PASS, run port_route_6,
+run again in the tenth session). The tables below come from top_route_7 unless they name
+another run, and Known weaknesses from top_route_10. The top's own
 sign-off sees the partitions only through their abstract and timing model, so its figures on paths
 through a partition are estimates, and so are all power and IR figures, which rest on the kit's
 typical-only SRAM models. Both kinds are marked. Flat figures are taken over both routed netlists
@@ -548,37 +548,29 @@ the design's own and stand under Known weaknesses.
 Known weaknesses
 ----------------
 
-The top is not signed off (SIGNOFF OPEN in top_route_7). Each item below stands in the pending list
-or the README with its figure and cause. Figures are at SS unless named.
+The top is not signed off (SIGNOFF FAIL in top_route_10, every timing and slew failure on the
+pending list). Each item below stands in the pending list or the README with its figure and
+cause. Figures are at SS unless named, from top_route_10's sign-off and own checks.
 
-* Setup inside the top misses by 30.2 ps on 37 endpoints into ``u_tx_sequencer.next_seq``, the worst
-  from the CSR's ``cfg_spray_enable[3]`` through weak cells on long nets (sign-off of top_route_7,
-  estimate). Flat setup misses by 82.3 ps from ``u_tx_spray.txc_valid[3]`` over an under-driven top
-  net into u_port3's level table, which the partition's view reads as met (top_route_7).
-* Hold at FF misses by 5.2 ps on scan inputs inside the top in both modes (sign-off of top_route_7),
-  and by 8.7 ps at ``tlp_in_data`` in flat timing (top_route_7).
-* In shift mode the PIPE transmit data outputs miss output hold by 22.0 ps at SS on 45 outputs,
-  10.7 ps at TT and 9.6 ps at FF (sign-off of top_route_7, estimate). Flat hold in shift mode
-  misses by 78.7 ps at SS and 52.5 ps at FF at ``tlp_in_data`` (top_route_7).
-* In functional mode ``scan_in[2]`` misses its quarter-period budget by 35.4 ps in flat timing
-  (top_route_7), and ``scan_out`` missed by 42.2 ps in the flow's final stage of top_route_4. The
-  scan ports carry no data in this mode.
-* Slew is over 0.32 ns on 145 pins at SS (119 at TT, 112 at FF), 140 of them partition input pins on
-  long top nets behind small drivers, the worst ``u_port3/csr_wdata[18]`` at 1.508 ns (sign-off of
-  top_route_7). They need the top's repair with the partition views' transition limit and a new
-  route, which top_route_8 is doing.
-* Static IR drop is 2.29% on VDD and 5.53% on VSS against 2% (sign-off of top_route_7, estimate).
-  The VSS node lies on the rail of the first row above a partition, which had 25 vias to the M5
-  straps against 400 on the other rails. top_route_8's grid gives those rails 400 vias and has not
-  been analysed yet.
-* ``core_clk`` reaches 619.3 ps of insertion delay against 600 and 206.6 ps of skew against 100 in
-  flat timing (151.0 ps at TT, 121.3 ps at FF), its skew over the top's port registers is 51.3 ps
-  against 50, and one clock pin's slew is 124.5 ps against 60 at TT (top_route_7).
+* Hold at FF misses by up to 3.0 ps on 4 write-data inputs of ``u_reorder_ram4`` from
+  ``u_reorder_buffer.ram_write_data``, in both modes. The macro has a typical view only, timed
+  with a 10% derate.
+* Clock-pin slew is 71.2 ps at TT on 2 tx_spray port registers, against 60.
+* Slew is over 0.32 ns on 6 pins (4 at TT and FF), the worst ``u_tx_sequencer.credit_taken_q[1]``'s
+  scan input at 0.440 ns and ``u_port2/txc_data[214]`` at 0.413 ns.
+* In functional mode ``scan_in[2]`` misses its budget by 77.6 ps in flat timing: the top's hold
+  repair counts that pclk chain's input budget from the ideal pclk edge and put 14 hold buffers
+  on it. The scan ports carry no data in this mode.
+* Flat hold in shift mode misses by 44.4 ps at SS, 28.7 at TT and 22.0 at FF at ``scan_in[0]``
+  and ``tlp_in_data``, whose flat budget counts from a mean that takes in the partitions'
+  registers, which the shift-mode tree clocks earlier than the top's; the top's own sign-off
+  meets these inputs at every corner.
+* ``core_clk`` over the registers of both levels spans 502.3 to 600.0 ps in flat timing (skew
+  97.7 ps), but the reorder macros' clock pins, which the trunk clocks about 50 ps early for
+  their input hold, make the spread 135.3 ps; in shift mode the scan clock reaches 760.0 ps.
 * The partition's utilization is 55% at placement and 58.7% after routing, against the 56% that it
   was sized for, and its hold at FF has 0.14 ps of margin in its sign-off (port_route_6). The repair
   stage on extracted parasitics is not in the partition's flow.
-* The top synthesizes to 43,990 cells (sign-off of top_route_7), three times the first estimate of
-  14,000 (specification, section Cell estimates).
 
 Hand-off views
 --------------

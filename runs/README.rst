@@ -242,6 +242,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 in every variant
      - 0 after 8 iterations (1 h 14 min, fourteen threads), second route; the first stalled on 366 RECTONLY markers
      - 55,532 at 54% after detailed route (9b)
+   * - `top_route_10 <top_route_10.rst>`_
+     - fte_top
+     - 8b80a86 (registered take in tx_sequencer); stages at 5d2c6be's configuration
+     - GDS, full sign-off, flat own checks
+     - 61,798 standard cells at global route
+     - sign-off: met inside the top at every corner and mode; PIPE outputs -284.5 against the ideal edge (P15)
+     - 0 inside the top
+     - sign-off: -3.0 FF at 4 reorder macro write-data inputs (both modes); PIPE inputs -322.4 (P15)
+     - 0
+     - 0 after 8 iterations (1 h 35 min, fourteen threads)
+     - 55,786 at 55% after detailed route
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

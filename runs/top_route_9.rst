@@ -216,3 +216,56 @@ were not run.
 Against top_route_8's partial sign-off, setup inside the top went from met to -97.7 ps, and
 shift-mode hold from met to -20.0 ps at the stream inputs; the cause of the hold miss was not
 read, and the tool rows' endpoints were not listed for 9b.
+
+Causes read on 9b in the tenth session
+--------------------------------------
+
+Setup (-97.7 ps): every one of the 223 endpoints starts at u_port3's ``txc_level`` and ends in
+the cone of tx_spray's take decision: ``u_tx_sequencer.next_seq`` (149), ``credit`` (51),
+``has_credit`` (15), and ``u_tx_ingress`` and ``u_tx_spray`` registers (8). On the final
+database the level leaves u_port3's pin at x = 437 um, the eligibility and take logic sits at
+x = 195 to 238 um, and the pair counters at x = 322 to 344 um, so the take crosses the die twice
+(117.6 ps on one BUFx12f net alone) and then runs through each counter's carry chain (five OR
+levels and an XOR). The tenth pass registers the take in tx_sequencer (run record
+`top_route_10 <top_route_10.rst>`_).
+
+Hold at the stream inputs: tlp_in_data[161] into ``u_tx_ingress.pin_data[161]`` missed by 20.0 ps
+at SS in shift mode, where the flow's hold stage read +20.9 ps, and by 7.3 ps at FF in func mode
+(among the 547 func endpoints at FF that the run counts beside the PIPE inputs). Read in a flow
+session on the final database:
+
+.. code-block:: text
+
+   flow's shift session       4,042 of 12,613 registers clocked; scan_clk mean 588.9 ps at SS;
+                              tlp_in_data[161] hold +22.8 ps
+   gates timed (sign-off's    12,613 registers; mean 598.1 ps (sign-off's own figure 598.095);
+   library copies)            hold +0.1 ps
+   sign-off                   reference u_rx_merge.g_stored[0].data[154] (mid 598.097 ps),
+                              launching at its early arrival 552.5 ps; hold -20.0 ps
+
+The kit's clock gate conditions its arcs on ENA and SE, so with scan_en at 1 the flow's timer
+passes no edge through a gate and takes the mean over the ungated registers; sign-off takes the
+conditions out. With the mean the same, the remaining 20 ps lie in which register sits nearest
+the mean: the budget launches from that register's early arrival, and sign-off's choice, behind
+a clock gate, arrives earlier than the flow's. The tenth pass times the gates in the flow's
+shift-mode sessions and gives the tlp_* inputs 35 ps of hold at global route (commit 7b684da).
+
+Full sign-off of 9b
+-------------------
+
+``signoff run`` on 9b's final layout with every group (six jobs, 75 min), at the tenth session's
+working tree, whose tx_sequencer had already changed: the ``rtl`` group (2,168 registers' next
+states differ from the RTL, all in the sequencer's cone) and ``levels`` (the partition's
+sign-off is older than rtl/tx_sequencer.sv) compare against that RTL and say nothing about 9b.
+SIGNOFF FAIL; 25 groups passed, among them drc, lvs, routing, ir, clocks, grid, power, crossings,
+gatesim, equiv, placement and macros.
+
+.. code-block:: text
+
+   ir           PASS (the grid over the partitions of commit b28fe3b; top_route_8 2.28% VDD and
+                2.53% VSS against 2%)
+   clocks       PASS (top_route_8: clock-pin slew 76.3 ps at TT on 5 pins)
+   drc, lvs     PASS
+   electrical   FAIL: slew over 0.32 ns on 3 pins at SS, 2 at TT, 11 at FF; worst
+                u_tx_spray.g_port[2].data[230]/D 0.413 ns, _51734_/A 0.369 ns
+   slack        FAIL: as in the slack-only run above

@@ -13,23 +13,24 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 The design is **not signed off** as a whole. The partition is: its sixth pass
 ([port_route_6](runs/port_route_6.rst)) ends in **SIGNOFF PASS** (`signoff run
-signoff/fte_port.toml --record`, run again at commit b28fe3b's configuration with the derived
-shift-mode budgets and the locked die-area goal), with setup +6.9 ps and hold +0.14 ps at every
-corner and mode. The top's last full sign-off is that of [top_route_7](runs/top_route_7.rst)
-(SIGNOFF OPEN, 25 groups passed; DRC, LVS, routing, equivalence, gate-level simulation,
-crossings, power and the power grid pass). The top's eighth pass
-([top_route_8](runs/top_route_8.rst)) is routed to GDS and was signed off on the timing,
-electrical, clock and IR items alone (`signoff run --only slack,electrical,clocks,ir,levels`):
-setup inside the top now passes at every corner and mode (top_route_7: -30.2 ps on 37 endpoints),
-the PIPE transmit outputs' shift-mode output hold is met (their paths are cut in shift mode,
-with the reason in the specification's Shift mode section), and slew is over 0.32 ns on 5 pins
-at SS (top_route_7: 145). Open at the top: hold at FF of up to 2.6 ps on 7 scan hops in shift
-mode; the 5 slow pins (the worst 0.743 ns at the end of an unbuffered net); clock-pin slew at TT on 5 of 12,609 pins (76.3 ps against 60; core_clk port skew now passes);
-static IR drop of 2.28% on VDD and 2.53% on VSS, both at u_port1's supply pins, against 2% (top_route_7: 2.29% and 5.53%; the rows beside the partitions now have their vias, and the next pass's grid over the partitions reads 1.16% and 1.52% on the floorplan); and the PIPE budgets that the command can only count from the ideal edge (review
-P15, 'tool:' rows), for which flat timing stands in and passes at every corner. Flat timing
-misses elsewhere: -40.5 ps of setup on a core_clk path from the top into u_port3 (top_route_7:
--82.3 ps), which is the flat core_clk skew of 210.7 ps, and shift-mode hold of up to 65.0 ps at
-the core stream inputs.
+signoff/fte_port.toml --record`, run again in the tenth session at commit 5d2c6be, since the
+top's RTL had changed), with setup +6.9 ps and hold +0.14 ps at every corner and mode. The top's
+tenth pass ([top_route_10](runs/top_route_10.rst)) is routed to GDS and was signed off in full
+(`signoff run signoff/fte_top.toml --record`, commit 5d2c6be's layout stages with the checkout
+of commit da56ece): **SIGNOFF FAIL**, of which the failures of timing and slew are all on the
+pending list and the one failure beyond them is the pending list's own: its row for IR drop,
+which now passes, was still in it (dropped since). Setup inside the top
+passes at every corner and mode (top_route_9b: -97.7 ps on 223 endpoints); shift-mode hold
+passes at SS and TT; DRC, LVS, routing, IR drop, equivalence, the RTL check, gate-level
+simulation, crossings, bench, coverage and mutants pass. Open at the top: hold of up to 3.0 ps
+at FF on 4 write-data inputs of one reorder macro (both modes); slew over 0.32 ns on 6 pins at
+SS (worst 0.440 ns); clock-pin slew of 71.2 ps at TT on 2 pins against 60; and the PIPE budgets that the command can only count from the ideal edge
+(review P15, 'tool:' rows), for which flat timing stands in and passes on the PIPE paths. The
+project's own flat checks miss elsewhere (flat setup -77.6 ps at a pclk chain's scan input,
+flat shift-mode hold up to -44.4 ps, the core_clk skew with the reorder macros' clock pins,
+135.3 ps), the floorplan check at the top (a reset synchronizer's stages 68 um apart), and the
+tool-row listing (the 4 macro inputs); the SLVT, hold-buffer and shift-exception checks pass.
+The four-state check and the routed scan shift were not run on this pass.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -44,29 +45,20 @@ inside the partition.
 Commit 0577f80 registers the port enables in `tx_spray` (link state, spray enable and epoch, one
 core_clk cycle later, as the specification's transmit path now states) for the top's setup
 misses into `next_seq` from `cfg_spray_enable` and `link_up_core` (top_route_7's sign-off); it
-changes the top's netlist only, and no layout has been made from it yet: top_route_8 is from
-the netlist before it.
+changes the top's netlist only; top_route_9 is its first layout. Commit 8b80a86 registers the
+take of each pair in `tx_sequencer` for top_route_9b's setup misses from u_port3's `txc_level`
+into the pair counters (reason in the commit), with a proof by k-induction that every output is
+the same in every cycle (`make seq-equiv`); top_route_10 is its layout.
 
 ## Targets and results
 
 Layout figures come from these runs: the partition's sixth pass (run port_route_6, RTL aa9a7cd,
-the fifth pass's placement of commit 54161a3, stages from the tree on and sign-off of d275bfe), and
-the top's fourth pass on the partition's abstract (run top_route_4, the top's netlist of RTL
-6860ca9, the same as top_route_3's; stages of 926ddd0 through detailed route), with its later
-stages run again on the sixth-pass partition as top_route_6 (stages, sign-off and own checks of
-commit d275bfe's configuration) and on that partition's views with a transition limit as
-top_route_7 (commit 3d5e686, which adds the limit; same stages otherwise). Bench, mutant and coverage figures come from the sign-off runs of commit d275bfe (the same as at commit 7eb038c).
-The top's eighth pass ([top_route_8](runs/top_route_8.rst)) is the configuration of commit
-0c278ce (a power grid that reaches the rows beside the partitions, repair on the limited views
-from placement on, hold repair to 10 ps) with the shift-mode constraints of commit cba41a4, on
-top_route_4's netlist; its stages through GDS, its partial sign-off (slack, electrical, clocks,
-IR) and the own checks ran at commit 5ddc38e's checkout. Where a row names top_route_8, its figure
-comes from there; the other top figures come from top_route_7's full sign-off. The top's ninth
-pass ([top_route_9](runs/top_route_9.rst)) lays out the registered port enables of commit
-0577f80, the grid over the partitions of commit b28fe3b and the core_clk trunk of commit 5ddc38e,
-synthesized again at commit cd6130d; four variants were judged at global route and variant 9b
-(commit cc117ee's configuration) went on to detailed route. No figure in the table below comes
-from it yet: it has not been signed off.
+the fifth pass's placement of commit 54161a3, stages from the tree on and sign-off of d275bfe;
+signed off again at commit 5d2c6be), and the top's tenth pass ([top_route_10](runs/top_route_10.rst):
+RTL 8b80a86, every stage from synthesis at commit 5d2c6be's configuration, sign-off and own
+checks at the checkout of commit da56ece). Bench, mutant and coverage figures come from
+top_route_10's sign-off run. Where a row names an earlier pass, its figure comes from that
+pass's record.
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
@@ -76,18 +68,18 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS: setup +6.9 ps, hold +0.14 ps (fourth pass: +12.4 and +1.9 ps; third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | top_route_8 (partial sign-off): setup inside the top met at every corner and mode (top_route_7: -30.2 ps on 37 endpoints into `next_seq`); functional hold inside the top met at SS and TT, at FF 6 non-PIPE endpoints listed by the tool-row check; shift-mode hold met at SS and TT, -2.6 ps at FF on 7 scan hops; PIPE transmit outputs' shift-mode output hold met (cut in shift mode, specification, Shift mode; top_route_7: -22.0 ps); PIPE ports -248.4 ps setup and -286.7 ps hold against the ideal edge (P15, tool). Flat timing (top_route_8): func setup -40.5 ps (a core_clk path from the top into u_port3, the flat core_clk skew; top_route_7: -82.3), hold met at SS, -3.5 ps at FF; shift hold -65.0 ps SS, -45.9 TT, -37.6 FF (tlp_in_data against the scan clock) | open |
+| Top timing | the same | top_route_10 (full sign-off): setup inside the top met at every corner and mode (top_route_9b: -97.7 ps on 223 endpoints into the pair counters); functional and shift-mode hold met at SS and TT, -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4 in both modes; PIPE ports -284.5 ps setup and -322.4 ps hold against the ideal edge (P15, tool). Flat timing (top_route_10): func setup -77.6 ps at a pclk chain's scan input behind 14 hold buffers, hold -3.0 ps at FF; shift hold -44.4 ps SS, -28.7 TT, -22.0 FF (scan_in[0] and tlp_in_data against the flat mean) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
-| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_8: inputs +307.2 ps setup, +50.6 ps hold; outputs +160.4, +130.8 at SS) | met flat; the command's top item open (P15, tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_8 with the sixth-pass partition), func SS: core_clk 386.9 to 597.6 ps (skew 210.7; top_route_7 412.7 to 619.3, 206.6), pclk0 376.7 to 444.6 ps (skew 67.9); shift SS core_clk up to 748.4 ps; TT skew 150.1; top's own registers alone (final stage) 445.6 to 555.9 ps, skew 110.3; the next pass's trunk, at the tree stage only: top registers' skew 29.8 ps at SS; partition alone (sixth pass) pclk 186.7 to 246.3 ps, 59.7 ps | pclk met, core_clk open |
-| Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 76.3 ps on 5 of 12,609 pins in top_route_8 (top_route_7: 124.5 ps on 1); core_clk port skew at SS met in top_route_8 (top_route_7: 51.3 ps against 50) | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51); top 6.59% in top_route_8 (in-domain 3.12, SRAM pins 0.08, boundary 0.20, scan shift 3.19; top_route_7 4.69%) | met |
-| SLVT share | at most 35% of cells | partition 5.4%, top 6.0% (top_route_8, own check) | met |
+| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10 with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.3 to 600.0 ps (skew 97.7), 135.3 ps with the reorder macros' clock pins, which the trunk clocks about 50 ps early on purpose; TT 79.0 (104.9 with the macros); pclk skew 36.2 ps; shift mode SS insertion 760.0 ps (core_clk) and 614.1 ps (pclk0); partition alone (sixth pass) pclk 186.7 to 246.3 ps, 59.7 ps | pclk met in func mode; core_clk registers met, open with the macros' pins and in shift mode |
+| Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 71.2 ps on 2 of 12,661 pins in top_route_10 (top_route_8: 76.3 ps on 5); core_clk port skew met at sign-off (top_route_7: 51.3 ps against 50) | partition met, top open |
+| Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51); top 5.24% in top_route_10 (in-domain 1.34, SRAM pins 0.06, boundary 1.49, scan shift 2.35; top_route_8 6.59%) | met |
+| SLVT share | at most 35% of cells | partition 5.4%, top 6.5% (top_route_10, own check) | met |
 | Partition utilization | 56% at placement | 54.9% placed (the placement that port_route_6 kept from port_route_5), 58.7% routed (own floorplan check, which judges the placed figure within 1.5 points); top 52.5% placed (top_route_8) | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top 2.28% VDD, 2.53% VSS in top_route_8, both at u_port1's supply pins (top_route_7: 2.29% and 5.53%, VSS at the row beside a partition; top_route_3 9.86% and 11.03%, P20); the next pass's grid over the partitions, on the floorplan with macro currents only: 1.16% and 1.52% | partition met, top open |
-| DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_6), routing check clean | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20 | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top within 2% on both rails at sign-off of top_route_10 and top_route_9b, with the grid over the partitions of commit b28fe3b (top_route_8: 2.28% VDD, 2.53% VSS) | met |
+| DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_10), routing check clean | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20 (top_route_10's sign-off run); partition 27 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% | met |
 
 ## What is closed and what is open
@@ -113,52 +105,46 @@ and that measure leaves hardened blocks out. The top has no pclk register of its
 command counts the budgets of the top's ports on pclk clocks from the ideal pclk edge: the PIPE
 inputs and outputs, short by up to 310.3 ps in top_route_7 (review P15), and in the functional
 mode the scan ports of the four pclk chains. These items stand in signoff/pending as 'tool:'
-rows (tried again on top_route_8 in the eighth session: the same -248.4 ps), and flat timing,
+rows (tried again on top_route_10 in the ninth session: -284.5 ps, still from the ideal edge), and flat timing,
 which counts the same budgets from the partitions' registers, stands in for them and must pass.
 Since a row covers a whole item, `make checks` lists every endpoint that misses under each
 'tool:' row (build/checks/tool_rows.txt) and fails on any that is not a pclk port path, the ports
 being those that the run's own constraint table gives a pclk budget without a reference pin. On
-top_route_8 it finds 6 such endpoints, scan hops in u_rx_egress at FF hold of up to 2.6 ps;
-scan_out[2] and scan_out[11], short of their functional budget by 11.7 and 1.1 ps at SS, are pclk
-chains' outputs, which flat timing meets by 382.4 ps.
+top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at FF hold of up to
+3.0 ps.
 
 Open, each with its figure in signoff/pending or the run records:
-- top, eighth pass ([top_route_8](runs/top_route_8.rst)), routed to GDS with 0 violations; from
-  its partial sign-off: hold of up to 2.6 ps at FF on 7 scan hops in shift mode and 6 functional
-  hold endpoints at FF that are not pclk port paths, scan hops in u_rx_egress of up to 2.6 ps (the tool-row check's listing); slew over 0.32 ns
-  on 5 pins (0.743 ns at `_51406_/A`, three behind SL buffers, and u_port2's `csr_wdata[24]` at
-  0.324 ns); clock-pin slew of 76.3 ps at TT on 5 of 12,609 pins (core_clk port skew passes, top_route_7 51.3 ps); static IR drop 2.28% on VDD and 2.53% on VSS at u_port1 (top_route_7: 5.53% on VSS at the row beside a partition, mended by this pass's grid); the PIPE items counted
-  from the ideal edge ('tool:' rows, P15, tried with signoff 1.6d in seven sessions, still counted
-  from the ideal edge), with flat timing standing in. Its DRC, LVS and the other items of a full
-  sign-off have not run on this pass; top_route_7's full run passed them.
-- flat, own checks on top_route_8: setup -40.5 ps on a core_clk path from
-  `u_tx_spray.g_port[3].data[76]` into u_port3's transmit FIFO, whose launch is clocked 188.5 ps
-  after its capture; core_clk skew 210.7 ps at SS against 100 (insertion now 597.6 ps, within
-  600 in functional mode, 748.4 ps in shift mode); hold of 3.5 ps at FF and up to 65.0 ps at
-  tlp_in_data in shift mode, whose registers the shift-mode tree clocks about 140 ps after the
-  mean arrival that the budgets count from. The check now lists the 520 PIPE transmit outputs
-  that both levels cut in shift mode apart from unconstrained endpoints (it used to count them
-  as unconstrained; rerun on top_route_8's shift mode at SS with the changed check).
-- top, ninth pass (top_route_9): at global route, variant 9b reads core_clk at the top's
-  registers 455.5 to 509.9 ps at SS (skew 54.5; top_route_8 88.5), 4,240 functional and 195
-  shift-mode hold buffers (6,900 and 2,011), and -62.7 ps of setup inside the top on the path
-  from u_port3's txc_level into u_tx_sequencer.next_seq, launched 42 ps late from the partition's
-  clock pin. Its first detailed route stalled at about 370 LEF58_RECTONLY markers of the trunk's
-  double-width wires (M5, M6); the stage now draws the trunk at single width (commit a660c29),
-  and the second route ended clean in 1 h 14 min on fourteen threads (top_route_8: 3 h 59 min),
-  0 antenna violations. After the post-route stages: core_clk group -97.7 ps at SS in the flow
-  (the same class-1 path), functional hold -4.2 ps at FF on 7 endpoints, shift-mode hold met.
-  Flat clock check (SS and FF, functional mode only): core_clk over the 19,176 registers 481.8
-  to 549.4 ps at SS (skew 67.6; top_route_8 210.7), but 116.6 ps with the reorder macros' clock
-  pins, which the trunk clocks about 50 ps early on purpose, so the check fails. Sign-off of 9b:
-  slack only (signoff 1.6d, --only slack): SIGNOFF FAIL; setup inside the top -97.7 ps at SS on 223 endpoints (u_port3/txc_level into next_seq), shift-mode hold -20.0 ps at SS and -15.6 at FF (tlp_in_data into tx_ingress.pin_data, 397 endpoints at FF), and the PIPE 'tool:' items at -291.0 ps setup and -329.1 ps hold against the ideal edge; the other groups were not run. Rejected at global route: layer adjustments of 0.5 on M2 and 0.35 on M3 (9a: detours,
-  -282 ps, skew 122 ps), placement padding (9c: -101 ps) and trunk repeaters every 40 um (9d:
-  83 ps more insertion).
-- the routed-database ECO stage (`flow/scripts/eco_route.tcl`) is out of the chain: on a copy
-  of top_route_8 its detailed route assigned tracks to every net again and took 71 minutes for
-  its first iteration on six threads, with 8,211 violations; the final stage reads the hold
-  stage's database, so hold misses left after the flavor stage remain the router's and the
-  ECO stage's open item.
+- top, tenth pass ([top_route_10](runs/top_route_10.rst)), routed to GDS with 0 violations in
+  1 h 35 min; from its full sign-off: hold of up to 3.0 ps at FF on 4 write-data inputs of
+  u_reorder_ram4 (from `u_reorder_buffer.ram_write_data`) in both modes, which the tool-row
+  check lists as the 4 endpoints under the functional hold row that are not pclk port paths;
+  slew over 0.32 ns on 6 pins at SS and 4 at TT and FF (`u_tx_sequencer.credit_taken_q[1]/SI`
+  0.440 ns, `u_port2/txc_data[214]` 0.413 ns); the PIPE items counted from the ideal edge
+  ('tool:' rows, P15, tried with signoff 1.6d in nine sessions), with flat timing standing in on
+  the PIPE paths; clock-pin slew of 71.2 ps at TT on 2 tx_spray port registers. The run's
+  verdict is FAIL only through the pending list's row for IR drop, which now passes and which
+  the run asked to remove (dropped in this commit); it has not been run again without it.
+- own checks on top_route_10 beyond the flat ones: the floorplan check fails at the top, since
+  `u_core_reset`'s two synchronizer stages stand 68 um apart with repeaters between them, which
+  it does not read as first and second stage; the four-state check and the routed scan shift
+  did not run on this pass.
+- flat, own checks on top_route_10: setup -77.6 ps at SS at `scan_in[2]` into u_port0's first
+  scan flop in the functional mode, behind 14 hold buffers that the top's repair put there
+  against a budget it counts from the ideal pclk edge; hold -3.0 ps at FF (the macro inputs
+  above); shift-mode hold up to -44.4 ps at SS at `scan_in[0]` and the tlp_in_data inputs,
+  whose flat budget counts from a mean that takes in the partitions' registers, which the
+  shift-mode tree clocks earlier than the top's; core_clk skew 135.3 ps at SS counted with the
+  reorder macros' clock pins (97.7 ps over the registers, insertion 600.0 ps), and shift-mode
+  insertion of 760.0 ps. Whether the requirement's skew takes in the macros' pins, and whether
+  its insertion limit applies in shift mode, is for the specification to state; until then the
+  check counts both.
+- the routed-database ECO stage (`flow/scripts/eco_route.tcl`) is out of the chain. With the
+  global route's guides taken off every net that keeps its wires (commit a21cdeb), its router
+  assigned only the changed nets' wires on top_route_9b and top_route_10 and read no violation
+  in the first tenth of its first iteration; on top_route_10's copy it had added 30 hold
+  buffers and 4 slew buffers (flow hold at FF +4.1 ps in both modes) when it was stopped so
+  that the sign-off could finish. Its full run, the final stage after it and a sign-off are the
+  next step for the 4 macro-input hold misses and the slow pins.
 - partition: hold at FF has 0.14 ps of margin in its sign-off, and flat timing reads hold inside a
   partition some 4 to 6 ps worse than alone. The repair stage on extracted parasitics (`make
   flow-eco-port`) is not in the flow; its failure at sign-off was the database saved after
@@ -170,6 +156,8 @@ Open, each with its figure in signoff/pending or the run records:
   Flat timing does not use the views. The views also carry one clock-to-output value per edge,
   the latest, so the top's hold checks through them do not see earlier arrivals (up to 68.8 ps
   sooner at `txc_level[2]` at SS).
+- release 1.0 (issue 18) is not made: it needs both levels signed off from one clean `make
+  signoff`, whose time has not been measured.
 
 ## Building and testing
 
