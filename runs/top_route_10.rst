@@ -190,8 +190,8 @@ da56ece:
                  parasitics, corners, macros, constrained, exceptions, sdc, routing, levels, goals
    figures       synth_cells 44,207; cell area 9,827.4 um2; wire 1,050,800 um; power 246.5 mW
 
-Own checks on the same layout (``make checks-*`` one by one; ``make checks`` as a whole and the
-four-state and routed scan-shift steps of ``make signoff`` were not run):
+Own checks on the same layout (``make checks-*`` one by one; ``make checks`` as a whole did not
+run, and the four-state check and routed scan shift are below):
 
 .. code-block:: text
 
@@ -212,3 +212,16 @@ sign-off. What is left inside the top is 3.0 ps of hold at one macro's inputs, 6
 2 slow clock pins, which the ECO stage is for. Every failing item but ir stands on the pending
 list; with the IR row out (this commit) the verdict would read OPEN, but the run was not repeated
 to show it.
+
+Four-state check and routed scan shift
+--------------------------------------
+
+``make x-check`` passed (34,362 samples, none unknown). ``make scan-shift-final`` was stopped
+three minutes in: its prerequisites are the levels' final databases, and make, finding the
+partition's synthesis older than rtl/tx_sequencer.sv (every RTL file is a prerequisite of each
+level's synthesis, although the partition does not hold the sequencer), began to rebuild the
+partition in the kept build folder. It had rewritten the partition's synthesis, floorplan, scan
+swap, grid, first placement and scan stitch when it was stopped in global placement; each of
+those files is byte-identical to the one that the fifth pass made and the sixth pass built on
+(compared with ``cmp``), and nothing from placement on (3_3_place_gp.odb to 6_final, the views,
+the LEF) was touched. The routed scan shift did not run on this pass.

@@ -30,7 +30,7 @@ project's own flat checks miss elsewhere (flat setup -77.6 ps at a pclk chain's 
 flat shift-mode hold up to -44.4 ps, the core_clk skew with the reorder macros' clock pins,
 135.3 ps), the floorplan check at the top (a reset synchronizer's stages 68 um apart), and the
 tool-row listing (the 4 macro inputs); the SLVT, hold-buffer and shift-exception checks pass.
-The four-state check and the routed scan shift were not run on this pass.
+The four-state check passes; the routed scan shift was not run on this pass.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -126,8 +126,11 @@ Open, each with its figure in signoff/pending or the run records:
   the run asked to remove (dropped in this commit); it has not been run again without it.
 - own checks on top_route_10 beyond the flat ones: the floorplan check fails at the top, since
   `u_core_reset`'s two synchronizer stages stand 68 um apart with repeaters between them, which
-  it does not read as first and second stage; the four-state check and the routed scan shift
-  did not run on this pass.
+  it does not read as first and second stage; the four-state check passes, and the routed scan
+  shift did not run on this pass: `make scan-shift-final` began to rebuild the partition, since
+  each level's synthesis takes every RTL file as a prerequisite, the top-only tx_sequencer too
+  (stopped; the files it had rewritten are byte-identical to the sixth pass's, run record
+  top_route_10). The prerequisite lists are still to be split by level.
 - flat, own checks on top_route_10: setup -77.6 ps at SS at `scan_in[2]` into u_port0's first
   scan flop in the functional mode, behind 14 hold buffers that the top's repair put there
   against a budget it counts from the ideal pclk edge; hold -3.0 ps at FF (the macro inputs
