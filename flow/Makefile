@@ -28,8 +28,19 @@ FLOW_SCRIPTS := flow/scripts/load.tcl
 .SECONDARY:
 
 # synthesis
-$(FLOW_DIR)/%/1_2_yosys.v: flow/%/config.mk $(wildcard rtl/*.sv rtl/lib/*.sv)
-	$(call orfs,$*) $(abspath $@)
+# Each level's synthesis depends on the sources of its own hierarchy: the
+# partition's are its own module, the port_* and crc* units and the library,
+# so that a change to a top-only unit does not build the partition again
+# (with every source as a prerequisite, the tx_sequencer change of the tenth
+# top pass sent make into the partition's flow). The partition's read list
+# (flow/fte_port/config.mk) still names every source; the units outside its
+# hierarchy are parsed and not elaborated.
+PORT_RTL := rtl/fte_pkg.sv rtl/fte_port.sv $(wildcard rtl/port_*.sv rtl/crc*.sv rtl/lib/*.sv)
+TOP_RTL := $(wildcard rtl/*.sv rtl/lib/*.sv)
+$(FLOW_DIR)/fte_port/1_2_yosys.v: flow/fte_port/config.mk $(PORT_RTL)
+	$(call orfs,fte_port) $(abspath $@)
+$(FLOW_DIR)/fte_top/1_2_yosys.v: flow/fte_top/config.mk $(TOP_RTL)
+	$(call orfs,fte_top) $(abspath $@)
 
 # partition
 $(FLOW_DIR)/fte_port/2_1_floorplan.odb: $(FLOW_DIR)/fte_port/1_2_yosys.v flow/scripts/floorplan_port.tcl flow/fte_port/pins.tcl flow/fte_port/pin_positions.tcl $(FLOW_SCRIPTS)
@@ -197,26 +208,25 @@ $(FLOW_DIR)/fte_top/5_5_eco_hold.odb: $(FLOW_DIR)/fte_top/5_4_eco_setup.odb flow
 	$(call stage,fte_top,flow/scripts/eco_hold.tcl,eco_hold_report,$(ROUTE_fte_top) ECO_HOLD_STEP=report)
 
 # The last misses that flavors cannot mend get buffers and resized drivers on
-# the routed top, and only the nets that touch them are routed again
-# (flow/scripts/eco_route.tcl): hold in shift mode in a session of that mode,
-# then slew, setup and hold in the flow's. The hold margin of 4 ps sits on top
-# of the constraints' 8 ps uncertainty; the test on top_route_7 with 8 ps added
-# 1,382 buffers, about 1.3% of standard-cell area.
-# Out of the chain for now: on a copy of top_route_8 (run record top_route_9)
-# the detailed route after 170 changed cells assigned tracks to every net of
-# the design again, took 71 minutes for its first iteration on six threads and
-# found 8,211 violations (4,808 of them M1 spacing), where top_route_8's own
-# route had ended clean; the router did not route only the touched nets. The
-# final stage reads the hold stage's database, as before, until the stage
-# routes incrementally.
-$(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
+# the routed top, after the netlist edits of the level's configuration
+# (flow/scripts/eco_edits.tcl), in three sessions (flow/scripts/eco_route.tcl):
+# the edits, hold in shift mode in a session of that mode, then slew, setup
+# and hold in the flow's. The hold margin of 4 ps sits on top of the
+# constraints' 8 ps uncertainty; the test on top_route_7 with 8 ps added
+# 1,382 buffers, about 1.3% of standard-cell area. The router then routes the
+# whole top again from its global route, with every wire taken off
+# (ECO_ROUTE_ALL_WIRES): routing only the touched nets did not converge on
+# top_route_8 and top_route_10 (run records top_route_9 and top_route_10).
+$(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \
+		flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
+	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_edit,$(ROUTE_fte_top) ECO_ROUTE_STEP=edit $(ECO_ROUTE_MARGINS))
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_fte_top) ECO_ROUTE_STEP=shift $(ECO_ROUTE_MARGINS))
 	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_fte_top) ECO_ROUTE_STEP=route $(ECO_ROUTE_MARGINS))
 
-ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10
+ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10 ECO_ROUTE_ALL_WIRES=1
 
 FINAL_SOURCE_fte_port := 5_3_eco_vt.odb
-FINAL_SOURCE_fte_top := 5_5_eco_hold.odb
+FINAL_SOURCE_fte_top := 5_6_eco_route.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))
 
