@@ -1236,7 +1236,14 @@ Clock trees
 -----------
 
 ``pclk`` and ``core_clk`` insertion delay is at most 600 ps from the top pin, with 100 ps of skew,
-measured flat across both levels. The top's ``core_clk`` tree is balanced to the partitions'
+measured flat across both levels in the functional mode, where those clocks run. The skew is
+counted over the registers' clock pins. The reorder and replay macros' clock pins are scheduled
+early on purpose (below) and are held instead to a window: none more than 70 ps ahead of the
+earliest register of its tree, none after the latest. In shift mode every tree carries
+``scan_clk``, which the requirements name as a clock of its own (100 MHz, shift only) with no
+insertion limit; its insertion at each tree and the spread between the five trees are recorded
+with each run, and that spread is judged where it matters, by hold in shift mode, flat and at
+sign-off (the requirements' Known risks). The top's ``core_clk`` tree is balanced to the partitions'
 internal ``core_clk`` latency from their timing views, so the boundary registers on both sides see
 the same arrival. Both macros need 50 ps of hold on every input at every corner. To keep hold buffers
 within budget, each macro's clock pin is taken from a point of the tree that arrives about 50 ps

@@ -109,6 +109,8 @@ checks-faults:
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh flat_timing,func SS: 14 unconstrained endpoints)
 	@$(call fault,clock_tree,a 5 ps clock-path slew limit,FLAT_TOP_SDC=tests/cases/clock_tree_slew.sdc FLAT_CORNERS=TT FLAT_MODES=func \
 		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh clock_tree,over the 5 ps slew limit)
+	@$(call fault,clock_tree,a 5 ps window for the macros' early clock pins,CLOCK_MACRO_LEAD=5 FLAT_CORNERS=SS FLAT_MODES=func \
+		CHECK_OUT=$(FAULTS_DIR) bash scripts/flat_checks.sh clock_tree,macro clock pins more than 5 ps ahead)
 	@$(call fault,shift_unselected,scan input pins in the list of unselected data pins,SHIFT_DESIGNS=fte_top SHIFT_SDC=tests/cases/shift_unselected_si.sdc \
 		bash scripts/shift_unselected.sh,4 listed pins are not proved)
 	@awk -f tests/cases/tie_scan_enable.awk $(FLOW_DIR)/fte_top/6_final.v > $(FAULTS_DIR)/shift_unselected_tied.v

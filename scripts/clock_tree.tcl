@@ -4,8 +4,19 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set trees {pclk0 pclk1 pclk2 pclk3 core_clk}
 set roots [concat $trees reg_clk]
-set max_insertion 600.0
-set max_skew 100.0
+# The requirements' limits on pclk and core_clk (specification, Clock
+# trees): insertion from the top pin at most 600 ps and skew at most 100 ps
+# over the registers' clock pins, in the functional mode. Each reorder
+# macro's clock pin is scheduled about 50 ps ahead of its input registers, so
+# the macros' pins are held instead to a window from CLOCK_MACRO_LEAD ps
+# before the earliest register to the latest register. In shift mode every
+# tree carries scan_clk, which the requirements name as a clock of its own
+# without an insertion limit: the figures are recorded there, and the spread
+# between the trees is judged by shift-mode hold.
+set max_insertion [expr {[info exists ::env(CLOCK_TREE_MAX_INSERTION)] ? $::env(CLOCK_TREE_MAX_INSERTION) : 600.0}]
+set max_skew [expr {[info exists ::env(CLOCK_TREE_MAX_SKEW)] ? $::env(CLOCK_TREE_MAX_SKEW) : 100.0}]
+set macro_lead [expr {[info exists ::env(CLOCK_MACRO_LEAD)] ? $::env(CLOCK_MACRO_LEAD) : 70.0}]
+set limited [expr {$mode eq "func"}]
 
 # clock-path slew limits as the SDC sets them, by clock name
 set slew_limits [dict create]
@@ -158,17 +169,43 @@ foreach tree $trees {
   puts [format "item %s: clock %s, %d clock pins, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
     $label $clock [llength $sorted] $latest $latest_pin $earliest $earliest_pin $skew]
 
-  # registers alone, for comparison with the tree's own report
+  # registers alone, against the skew limit; macros against their window
   set registers [lmap sink $sorted {if {[lindex $sink 3]} continue; lindex $sink 0}]
-  if {[llength $registers] && [llength $registers] < [llength $sorted]} {
-    puts [format "item %s: %d registers alone, %.1f to %.1f ps, skew %.1f ps" $label [llength $registers] \
-      [lindex $registers 0] [lindex $registers end] [expr {[lindex $registers end] - [lindex $registers 0]}]]
+  set macros [lmap sink $sorted {if {![lindex $sink 3]} continue; set sink}]
+  if {![llength $registers]} {
+    puts "miss $label: no register clock pins found"
+    continue
   }
-  if {$latest > $max_insertion} {
-    puts [format "miss %s: insertion %.1f ps over %.0f" $label $latest $max_insertion]
+  set first [lindex $registers 0]
+  set last [lindex $registers end]
+  set register_skew [expr {$last - $first}]
+  puts [format "item %s: %d registers, %.1f to %.1f ps, skew %.1f ps" $label [llength $registers] $first $last $register_skew]
+  if {[llength $macros]} {
+    lassign [lindex $macros 0] macro_first - macro_first_pin
+    lassign [lindex $macros end] macro_last - macro_last_pin
+    set lead [expr {$first - $macro_first}]
+    puts [format "item %s: %d macro clock pins, %.1f ps at %s to %.1f ps at %s, the earliest %.1f ps %s the earliest register" \
+      $label [llength $macros] $macro_first $macro_first_pin $macro_last $macro_last_pin [expr {abs($lead)}] \
+      [expr {$lead >= 0 ? "ahead of" : "after"}]]
   }
-  if {$skew > $max_skew} {
-    puts [format "miss %s: skew %.1f ps over %.0f" $label $skew $max_skew]
+  if {!$limited} {
+    puts "item $label: insertion and skew recorded; the limits bind the functional clocks"
+  } else {
+    if {$latest > $max_insertion} {
+      puts [format "miss %s: insertion %.1f ps over %.0f" $label $latest $max_insertion]
+    }
+    if {$register_skew > $max_skew} {
+      puts [format "miss %s: register skew %.1f ps over %.0f" $label $register_skew $max_skew]
+    }
+    set early [lmap sink $macros {if {[lindex $sink 0] >= $first - $macro_lead} continue; lindex $sink 2}]
+    set late [lmap sink $macros {if {[lindex $sink 0] <= $last} continue; lindex $sink 2}]
+    if {[llength $early]} {
+      puts [format "miss %s: %d macro clock pins more than %.0f ps ahead of the earliest register, first %s" \
+        $label [llength $early] $macro_lead [lindex $early 0]]
+    }
+    if {[llength $late]} {
+      puts [format "miss %s: %d macro clock pins after the latest register, first %s" $label [llength $late] [lindex $late 0]]
+    }
   }
 
   # slew at every pin of the tree, where the SDC limits it
@@ -201,5 +238,20 @@ foreach tree $trees {
   if {$over} {
     puts [format "miss %s: %d clock-path pins over the %s ps slew limit, worst %.1f ps" $label $over $limit $worst]
   }
+}
+# across the trees: in shift mode one clock reaches all five
+set all {}
+foreach tree $trees {
+  if {![dict exists $sinks $tree]} continue
+  foreach sink [dict get $sinks $tree] {
+    if {![lindex $sink 3]} {
+      lappend all [lindex $sink 0]
+    }
+  }
+}
+if {$mode eq "shift" && [llength $all]} {
+  set all [lsort -real $all]
+  puts [format "item %s %s: registers of all five trees %.1f to %.1f ps, spread %.1f ps" $mode $corner \
+    [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
 }
 puts "done $mode $corner"
