@@ -313,7 +313,12 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        take of each pair and applies it a cycle later, with every output the same in every
        cycle, which ``make seq-equiv`` proves by k-induction against the earlier form (commit
        8b80a86); at the tenth pass's global route the core_clk group reads +22.6 ps (run record
-       top_route_10).
+       top_route_10), and its sign-off meets setup inside the top at every corner (+7.6 ps).
+       Flat timing still reads u_port0's ``txc_level`` into ``seq_taken`` and the ingress
+       handshake at -21.9 ps at SS on top_route_10 and -27.7 ps on top_route_10e: the level
+       leaves output939 57 um from the pin (P21) and the top's first cell on that net is a
+       BUFx2 with 224.6 ps on its input wire, and the partition's register launches 81 ps after
+       the top's captures. Open.
      - Top sign-off setup at SS and flat timing; ``make seq-equiv``
    * - P18
      - Every FIFO word is written on one clock and read on the other, and the partition's
@@ -349,7 +354,20 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        constraints do the same for its synchronizer first stages and FIFO words, which pass the
        partition's own sign-off but missed hold by up to 201 ps in flat timing, where the top
        reaches the partition's pclk and core_clk pins some 240 ps apart; the same script proves
-       those lists on the partition's netlist (46 first stages, 6,216 data pins).
+       those lists on the partition's netlist (46 first stages, 6,216 data pins). At the top,
+       the scan clock reached the core_clk root multiplexer 140.7 ps after its port in shift
+       mode, behind two BUFx2, one of which also drove the pclk0 and pclk1 multiplexers 95 um
+       away, so the core_clk registers were clocked some 170 ps after the partitions' pclk
+       registers and flat shift-mode hold at the stream inputs read -44.4 ps at SS. The
+       routed-database ECO puts that multiplexer's scan input on the port buffer's net: in
+       top_route_10e the core_clk tree's shift-mode insertion is 634.7 ps (760.0 before), the
+       five trees' registers spread 267.0 ps (351.6), and the stream inputs are no longer
+       among the flat shift-mode hold misses; the PIPE inputs, whose registers the change
+       leaves where they were, read -0.4 ps at FF (+12.4 before). The worst flat shift-mode hold
+       is now -11.8 ps at FF inside u_port1, at the D pins of ``u_csr``'s request-to-register
+       crossings (``read_hold[1]`` from ``request_addr[0]``, ``cfg_replay_timeout`` and
+       ``cfg_link_enable``), D pins that scan_en leaves unselected in shift mode and that are not
+       on the partition's shift-mode exception list (run record top_route_10, open).
      - ``make checks-shift-unselected`` and its two fault cases; top sign-off hold in shift mode;
        flat timing in shift mode
    * - P20

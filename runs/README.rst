@@ -253,6 +253,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0 after 8 iterations (1 h 35 min, fourteen threads)
      - 55,786 at 55% after detailed route
+   * - `top_route_10e <top_route_10.rst>`_
+     - fte_top
+     - top_route_10 to its hold stage, then the routed-database ECO stage of 582ace0 (netlist edits, whole top routed again from the global route)
+     - GDS, flat own checks, scan shift, sign-off of timing, constraints, placement, IR and equivalence only
+     - 61,284 standard cells routed
+     - sign-off (--only): met inside the top at every corner and mode; PIPE outputs -284.7 against the ideal edge (P15); flat -27.7 (u_port0 txc_level)
+     - 0 inside the top
+     - sign-off (--only): met inside the top at every corner and both modes; PIPE and pclk scan inputs -322.6 (P15); flat shift -11.8 FF (u_port1 CSR crossings)
+     - 0 (top_route_10's global route, incremental for the changed nets)
+     - 0 after 8 iterations (1 h 56 min, fourteen threads)
+     - 55,786 at 55% (top_route_10's placement, 41 cells legalized)
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

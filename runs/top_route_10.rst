@@ -141,21 +141,11 @@ The routed-database ECO stage on a copy (stopped)
 
 ``flow/scripts/eco_route.tcl`` (commit a21cdeb: guides taken off every net that keeps its wires)
 ran on a copy of the hold stage's database at the lowest priority beside the sign-off run, from
-01:44, and was stopped at 02:49 so that the sign-off could finish:
-
-.. code-block:: text
-
-   shift step    25 hold buffers; shift-mode hold at FF from -3.0 to +4.1 ps (flow)
-   route step    repair_design 4 buffers on 9 nets; 5 hold buffers (domain 3, SRAM 1, boundary 1);
-                 functional hold at FF +4.1 ps; one setup endpoint at -59.1 ps in the flow's
-                 constraints (scan_en free) that the repair left, not read
-   route         35 cells new, resized or moved, 70 nets to route again, guides taken off 64,111
-                 others; the router's first iteration read no violation at 10% of the die after
-                 about an hour at the lowest priority
-   not reached   the rest of the route, extraction, final stage, sign-off
-
-It shows the stage touching only the nets it changes; its run time and its result on the
-routed layout are still to be measured on an idle machine.
+01:44, and was stopped at 02:49 so that the sign-off could finish; its first iteration had read
+no violation at 10% of the die. Run again on an idle machine in the eleventh session (fourteen
+threads, from 03:46), it read 2,187 violations after its first iteration (22 min 20 s: M2
+spacing 1,458, M1 spacing 616, shorts 65) and still 2,108 at 80% of its second, and was stopped
+(section below).
 
 Sign-off
 --------
@@ -225,3 +215,120 @@ swap, grid, first placement and scan stitch when it was stopped in global placem
 those files is byte-identical to the one that the fifth pass made and the sixth pass built on
 (compared with ``cmp``), and nothing from placement on (3_3_place_gp.odb to 6_final, the views,
 the LEF) was touched. The routed scan shift did not run on this pass.
+
+The routed-database ECO: top_route_10e
+--------------------------------------
+
+The eleventh session ran the ECO stage to the end on top_route_10's hold-stage database, first as
+committed (a21cdeb) and then with netlist edits for four of the sign-off's and own checks' misses,
+each read from the layout first. The result, top_route_10e, is top_route_10 with the ECO stage
+in the chain (``FINAL_SOURCE_fte_top := 5_6_eco_route.odb``).
+
+Causes read on top_route_10's final database before the run:
+
+.. code-block:: text
+
+   scan_out[2]    the -59.1 ps setup endpoint of the trial: a pclk chain's scan output in the
+                  functional mode, its budget counted from the ideal pclk edge in the flow (flat
+                  timing: +376.8 ps); the repair chased it like a PIPE port
+   scan_in[2]     port (246.8, 1.1) to u_port0's scan_in pin (5.6, 101.5) through 14 cells: the
+                  port buffer, 3 placer repeaters and 10 hold buffers; flat func hold on the four
+                  pclk chains' scan inputs 255.6 / 207.1 / 198.1 / 184.3 ps at FF, setup -77.6 /
+                  +40.6 / +66.1 / +146.5 ps at SS
+   scan clock     in shift mode the scan clock reaches the core_clk root multiplexer 140.7 ps after
+                  the port at SS: the port buffer (BUFx2) drives four loads, the next BUFx2 drives
+                  the core_clk multiplexer beside it and the pclk0 and pclk1 multiplexers 95 um away;
+                  the pclk2 multiplexer's input sees 75.7 ps, pclk0's and pclk1's 167.4 ps
+   clock slew     u_tx_spray.g_port[0].tag[8] and [17] (x = 306.6 and 294.2 um) and tag[16]
+                  (x = 178.4 um) on one net of the clock slew stage's BUFx12f at x = 254.6 um: the
+                  only register clock net whose sinks span over 100 um (131.2 um; the next, 82 um)
+   synchronizer   u_core_reset.stage1 at x = 328.2 um, stage2 at 260.6 um in the same row; stage1's
+                  QN drives a BUFx12f 46 um below it, which drives a second buffer, then the
+                  inverter into stage2's D
+
+Edits (``flow/scripts/eco_edits.tcl``, chosen in flow/fte_top/config.mk) and the ECO sessions,
+from the stage lines at commit 582ace0's scripts on the hold stage's database:
+
+.. code-block:: text
+
+   edit step     scan_in[2], [5], [8]: 11 hold buffers each taken out; scan_in[11]: 4 (the port
+                 buffers and placer repeaters stay); u_core_clock_mux's scan input onto the
+                 port buffer's net, port buffer BUFx2 to BUFx6f; the tag clock net split at a
+                 115.9 um gap (2 sinks stay, 1 on a copy of its BUFx12f); u_core_reset.stage1
+                 beside stage2, 2 buffers taken out after it (its QN now drives the inverter
+                 into stage2's D), onto stage2's clock net; 23 nets listed to route again
+   shift step    23 hold buffers (scan); flow shift hold at FF -3.0 to +4.1 ps
+   route step    pclk chains' scan ports hidden with the PIPE ports: setup at SS +7.6 ps before
+                 repair (the trial's -59.1 was scan_out[2]); repair_design 4 buffers on 9 nets,
+                 1 flavor for setup (+11.7 ps), 9 hold buffers (domain 6, SRAM 1, boundary 1,
+                 scan 1); 41 cells new, resized or moved, legalized alone (largest move 12.4 um)
+   route         every signal wire taken off, the global route's guides kept, 70 nets of the
+                 earlier sessions marked changed, guides made for 11 local nets of the shift
+                 step's buffers; detailed route 36,970 / 6,461 / 5,026 / 193 / 6 / 1 / 1 / 0
+                 after each iteration, 1 h 56 min on fourteen threads (23.4 CPU hours, peak
+                 33.7 GB), 0 antenna violations, wire 1,050,304 um (top_route_10 1,050,800)
+   after route   flow, extracted: setup +7.1 ps at SS, hold +4.6 ps at FF (the PIPE and pclk
+                 scan ports hidden); final stage and GDS 08:52 to 08:57
+   hold buffers  7,061, 5.25% of 9,805 um2: domain 1.35, SRAM 0.06, boundary 1.48, scan 2.37
+
+Two runs before this one failed and are kept in the record. The first full run (from 04:36,
+1 h 56 min of detailed route to 0 violations) stopped at the routed check with unrouted nets and
+saved nothing: the nets that the edit and shift steps had changed in sessions of their own were
+not changed in the eyes of the route step's incremental global route, so they kept the guides
+of their old pins, or none. The stage now marks them changed, makes guides for the local nets
+that the incremental global route still leaves without one, stops before detailed route on any
+net with neither wires nor guides (which caught the 11 local nets in the next try, 7 min in),
+and saves the database before it reports unrouted nets.
+
+Checks on top_route_10e, with the sixth-pass partition, at the checkout of commit 31eb3b7 with
+build/flow/fte_top made top_route_10e (top_route_10's stages up to the hold stage, then the ECO
+stage's files):
+
+.. code-block:: text
+
+   flat_timing   FAIL: func SS setup -27.7 ps, u_port0's txc_level (read-gray synchronizer to
+                 output939, 57 um of wire, then a BUFx2 at the top with 224.6 ps on its long
+                 input net) into u_tx_sequencer.seq_taken[14]; launch 540.9 ps, capture 459.9
+                 ps. top_route_10 read -21.9 ps on the same paths (u_tx_ingress.buffer_pair[0]
+                 and seq_taken, re-measured this session), hidden there behind the scan input's
+                 -77.6; shift hold SS -1.8, TT -8.8, FF -11.8 ps inside u_port1, the D pin of
+                 u_csr.read_hold[1] from request_addr[0] (a crossing whose D pin scan_en leaves
+                 unselected in shift mode, not on the partition's shift-mode exception list),
+                 5 paths at FF, the next u_csr.cfg_replay_timeout[8] -8.3 ps
+                 passed items: func hold SS +16.3, TT +7.5, FF +0.1 ps (top_route_10 -3.0 at
+                 FF); pclk chains' scan inputs setup +269.7 ps, hold +79.7 ps at FF (-77.6 and
+                 +184.3); PIPE inputs setup +304.3 ps, hold +47.5 ps at SS, +6.2 ps func FF;
+                 PIPE outputs +159.9, +134.4 ps; shift-mode PIPE inputs hold +23.5 ps SS, +7.8 TT,
+                 -0.4 ps FF (top_route_10: +54.5, +27.1, +12.4)
+   clock_tree    PASS (the limits as the specification now states them): core_clk func SS
+                 registers 502.1 to 598.4 ps (skew 96.3), macro clock pins up to 38.0 ps ahead
+                 of the earliest register; TT skew 77.8, FF 69.0; shift mode SS core_clk
+                 insertion 634.7 ps (top_route_10 760.0), the five trees' registers 367.7 to
+                 634.7 ps (spread 267.0; top_route_10 351.6)
+   scan shift    PASS on both routed levels (14 chains at the top, pattern out intact), the
+                 first routed scan shift since top_route_8 (scripts/scan_shift.sh with the
+                 final databases and netlists, as ``make scan-shift-final`` runs it; make itself
+                 was not used, since flow/fte_top/config.mk changed and make would build the
+                 top again)
+   own checks    floorplan PASS (u_core_reset's stages now side by side; top 52.5% placed, 54.5%
+                 routed), hold_share PASS (5.25%), cell_mix PASS (61,284 standard cells, SLVT
+                 6.5%), shift_unselected PASS
+
+``signoff run signoff/fte_top.toml --only slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics,placement,ir,equiv -j 8 --out build/signoff/fte_top_r10e``
+(signoff 1.6d, from 09:03, no sign-off verdict by its nature; DRC, LVS, routing and the function
+groups did not run on this layout):
+
+.. code-block:: text
+
+   slack         setup inside the top met at SS, TT and FF in both modes; hold inside the top met
+                 at every corner in both modes: the 4 u_reorder_ram4 write-data inputs (-3.0 ps at
+                 FF) pass, and nothing fails under the pending row for shift-mode hold, which
+                 the run asks to remove (removed); 'tool:' items: output_setup/func SS -284.7 ps
+                 on 326 of 1,110, TT -37.2 ps on 1; hold/func SS -322.6, TT -253.5, FF -215.3 ps
+                 on 532 each (528 PIPE inputs and the 4 pclk chains' scan inputs, whose hold
+                 buffers the ECO took out; flat hold on them +79.7 ps at FF)
+   electrical    OPEN: slew over 0.32 ns on 13 pins at SS, 6 at TT and FF, worst
+                 credit_taken_q[1]/SI 0.419 ns, u_port2/txc_data[214] 0.381 ns (top_route_10: 6
+                 pins, 0.440 ns). The route step's repair_design ran on wire-load estimates
+                 (EST-0027) and repaired 9 other nets
+   passed        equiv, placement, parasitics, corners

@@ -15,22 +15,21 @@ The design is **not signed off** as a whole. The partition is: its sixth pass
 ([port_route_6](runs/port_route_6.rst)) ends in **SIGNOFF PASS** (`signoff run
 signoff/fte_port.toml --record`, run again in the tenth session at commit 5d2c6be, since the
 top's RTL had changed), with setup +6.9 ps and hold +0.14 ps at every corner and mode. The top's
-tenth pass ([top_route_10](runs/top_route_10.rst)) is routed to GDS and was signed off in full
-(`signoff run signoff/fte_top.toml --record`, commit 5d2c6be's layout stages with the checkout
-of commit da56ece): **SIGNOFF FAIL**, of which the failures of timing and slew are all on the
-pending list and the one failure beyond them is the pending list's own: its row for IR drop,
-which now passes, was still in it (dropped since). Setup inside the top
-passes at every corner and mode (top_route_9b: -97.7 ps on 223 endpoints); shift-mode hold
-passes at SS and TT; DRC, LVS, routing, IR drop, equivalence, the RTL check, gate-level
-simulation, crossings, bench, coverage and mutants pass. Open at the top: hold of up to 3.0 ps
-at FF on 4 write-data inputs of one reorder macro (both modes); slew over 0.32 ns on 6 pins at
-SS (worst 0.440 ns); clock-pin slew of 71.2 ps at TT on 2 pins against 60; and the PIPE budgets that the command can only count from the ideal edge
-(review P15, 'tool:' rows), for which flat timing stands in and passes on the PIPE paths. The
-project's own flat checks miss elsewhere (flat setup -77.6 ps at a pclk chain's scan input,
-flat shift-mode hold up to -44.4 ps, the core_clk skew with the reorder macros' clock pins,
-135.3 ps), the floorplan check at the top (a reset synchronizer's stages 68 um apart), and the
-tool-row listing (the 4 macro inputs); the SLVT, hold-buffer and shift-exception checks pass.
-The four-state check passes; the routed scan shift was not run on this pass.
+last full sign-off is of its tenth pass ([top_route_10](runs/top_route_10.rst), SIGNOFF FAIL
+only through the pending list's stale IR row, everything else failing on the pending list).
+In the eleventh session the routed-database ECO stage ran to the end on that pass and is back in
+the chain: top_route_10e, with netlist edits for the misses read on the layout (the pclk scan
+inputs' hold buffers, the scan clock's leg to the core_clk multiplexer, a clock net with sinks
+131 um apart, the reset synchronizer's stages) and the whole top routed again from its global
+route, to 0 violations. On it the own checks clock_tree, floorplan, hold_share, cell_mix and
+shift_unselected pass and the routed scan shift passes on both levels; flat timing fails on
+-27.7 ps at SS on u_port0's `txc_level` into the sequencer (read as -21.9 ps on top_route_10 too,
+hidden there behind a larger miss) and -11.8 ps of shift-mode hold at FF inside u_port1. Its
+sign-off was run for timing, electrical, clocks, constraints, placement, IR and equivalence
+only (`signoff run --only`, no sign-off; figures in the run record); DRC, LVS, routing and the
+function groups did not run on it. The PIPE budgets, which the command can only count from the
+ideal edge (review P15, 'tool:' rows), stand in for the top as before, and flat timing passes on
+the PIPE paths in the functional mode.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -56,7 +55,9 @@ Layout figures come from these runs: the partition's sixth pass (run port_route_
 the fifth pass's placement of commit 54161a3, stages from the tree on and sign-off of d275bfe;
 signed off again at commit 5d2c6be), and the top's tenth pass ([top_route_10](runs/top_route_10.rst):
 RTL 8b80a86, every stage from synthesis at commit 5d2c6be's configuration, sign-off and own
-checks at the checkout of commit da56ece). Bench, mutant and coverage figures come from
+checks at the checkout of commit da56ece), and its ECO'd layout top_route_10e (top_route_10 to
+its hold stage, then the ECO stage of commit 582ace0; own checks and the `--only` sign-off run
+at the checkout of commit 31eb3b7). Rows that name top_route_10e take their figures from it. Bench, mutant and coverage figures come from
 top_route_10's sign-off run. Where a row names an earlier pass, its figure comes from that
 pass's record.
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
@@ -68,12 +69,12 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS: setup +6.9 ps, hold +0.14 ps (fourth pass: +12.4 and +1.9 ps; third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | top_route_10 (full sign-off): setup inside the top met at every corner and mode (top_route_9b: -97.7 ps on 223 endpoints into the pair counters); functional and shift-mode hold met at SS and TT, -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4 in both modes; PIPE ports -284.5 ps setup and -322.4 ps hold against the ideal edge (P15, tool). Flat timing (top_route_10): func setup -77.6 ps at a pclk chain's scan input behind 14 hold buffers, hold -3.0 ps at FF; shift hold -44.4 ps SS, -28.7 TT, -22.0 FF (scan_in[0] and tlp_in_data against the flat mean) | open |
+| Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; functional hold met at SS, TT and FF inside the top, shift-mode hold met at every corner (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports and the pclk chains' scan inputs -284.7 ps setup and -322.6 ps hold against the ideal edge (P15, tool). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10 with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.3 to 600.0 ps (skew 97.7), 135.3 ps with the reorder macros' clock pins, which the trunk clocks about 50 ps early on purpose; TT 79.0 (104.9 with the macros); pclk skew 36.2 ps; shift mode SS insertion 760.0 ps (core_clk) and 614.1 ps (pclk0); partition alone (sixth pass) pclk 186.7 to 246.3 ps, 59.7 ps | pclk met in func mode; core_clk registers met, open with the macros' pins and in shift mode |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10e with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.1 to 598.4 ps (skew 96.3), the reorder macros' clock pins up to 38.0 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 77.8, FF 69.0; pclk skew 67.9 ps within a partition, insertion within 600; shift mode recorded: core_clk insertion 634.7 ps at SS (top_route_10 760.0), the five trees' registers 367.7 to 634.7 ps | met (own check clock_tree) |
 | Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 71.2 ps on 2 of 12,661 pins in top_route_10 (top_route_8: 76.3 ps on 5); core_clk port skew met at sign-off (top_route_7: 51.3 ps against 50) | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51); top 5.24% in top_route_10 (in-domain 1.34, SRAM pins 0.06, boundary 1.49, scan shift 2.35; top_route_8 6.59%) | met |
+| Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51); top 5.25% in top_route_10e (in-domain 1.35, SRAM pins 0.06, boundary 1.48, scan shift 2.37; top_route_10 5.24%) | met |
 | SLVT share | at most 35% of cells | partition 5.4%, top 6.5% (top_route_10, own check) | met |
 | Partition utilization | 56% at placement | 54.9% placed (the placement that port_route_6 kept from port_route_5), 58.7% routed (own floorplan check, which judges the placed figure within 1.5 points); top 52.5% placed (top_route_8) | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
@@ -98,7 +99,11 @@ shift-mode hold exceptions, and the listing of every endpoint under a 'tool:' ro
 to fail on a bad input (`make checks-faults`); shift-mode port budgets derived from what the PHY,
 the tester and the neighbouring logic do while the chains shift (specification, Shift mode); the
 reset test table (doc/reset_tests.rst) with its new bench checks; the integration notes; and the
-hand-off views with their manifest and own checks (`make handoff`, `make handoff-check`).
+hand-off views with their manifest and own checks (`make handoff`, `make handoff-check`); the
+routed-database ECO stage, back in the chain (netlist edits from the level's configuration,
+hold in both modes, the whole top routed again from its global route), and on its layout the
+own checks clock_tree, floorplan, hold_share, cell_mix and shift_unselected and the routed scan
+shift of both levels.
 
 signoff 1.6d counts each port budget from the mean clock arrival at the level's own registers,
 and that measure leaves hardened blocks out. The top has no pclk register of its own, so the
@@ -114,40 +119,27 @@ top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at F
 3.0 ps.
 
 Open, each with its figure in signoff/pending or the run records:
-- top, tenth pass ([top_route_10](runs/top_route_10.rst)), routed to GDS with 0 violations in
-  1 h 35 min; from its full sign-off: hold of up to 3.0 ps at FF on 4 write-data inputs of
-  u_reorder_ram4 (from `u_reorder_buffer.ram_write_data`) in both modes, which the tool-row
-  check lists as the 4 endpoints under the functional hold row that are not pclk port paths;
-  slew over 0.32 ns on 6 pins at SS and 4 at TT and FF (`u_tx_sequencer.credit_taken_q[1]/SI`
-  0.440 ns, `u_port2/txc_data[214]` 0.413 ns); the PIPE items counted from the ideal edge
-  ('tool:' rows, P15, tried with signoff 1.6d in nine sessions), with flat timing standing in on
-  the PIPE paths; clock-pin slew of 71.2 ps at TT on 2 tx_spray port registers. The run's
-  verdict is FAIL only through the pending list's row for IR drop, which now passes and which
-  the run asked to remove (dropped in this commit); it has not been run again without it.
-- own checks on top_route_10 beyond the flat ones: the floorplan check fails at the top, since
-  `u_core_reset`'s two synchronizer stages stand 68 um apart with repeaters between them, which
-  it does not read as first and second stage; the four-state check passes, and the routed scan
-  shift did not run on this pass: `make scan-shift-final` began to rebuild the partition, since
-  each level's synthesis takes every RTL file as a prerequisite, the top-only tx_sequencer too
-  (stopped; the files it had rewritten are byte-identical to the sixth pass's, run record
-  top_route_10). The prerequisite lists are still to be split by level.
-- flat, own checks on top_route_10: setup -77.6 ps at SS at `scan_in[2]` into u_port0's first
-  scan flop in the functional mode, behind 14 hold buffers that the top's repair put there
-  against a budget it counts from the ideal pclk edge; hold -3.0 ps at FF (the macro inputs
-  above); shift-mode hold up to -44.4 ps at SS at `scan_in[0]` and the tlp_in_data inputs,
-  whose flat budget counts from a mean that takes in the partitions' registers, which the
-  shift-mode tree clocks earlier than the top's; core_clk skew 135.3 ps at SS counted with the
-  reorder macros' clock pins (97.7 ps over the registers, insertion 600.0 ps), and shift-mode
-  insertion of 760.0 ps. Whether the requirement's skew takes in the macros' pins, and whether
-  its insertion limit applies in shift mode, is for the specification to state; until then the
-  check counts both.
-- the routed-database ECO stage (`flow/scripts/eco_route.tcl`) is out of the chain. With the
-  global route's guides taken off every net that keeps its wires (commit a21cdeb), its router
-  assigned only the changed nets' wires on top_route_9b and top_route_10 and read no violation
-  in the first tenth of its first iteration; on top_route_10's copy it had added 30 hold
-  buffers and 4 slew buffers (flow hold at FF +4.1 ps in both modes) when it was stopped so
-  that the sign-off could finish. Its full run, the final stage after it and a sign-off are the
-  next step for the 4 macro-input hold misses and the slow pins.
+- top, top_route_10e ([top_route_10](runs/top_route_10.rst), its ECO section): not signed off.
+  Its sign-off ran with `--only` for timing, electrical, clocks, constraints, placement, IR and
+  equivalence (no verdict; DRC, LVS, routing and the function groups did not run on this
+  layout). Open there: slew over 0.32 ns on 13 pins at SS and 6 at TT and FF
+  (`u_tx_sequencer.credit_taken_q[1]/SI` 0.419 ns), which the ECO's repair, on wire-load
+  estimates, did not see; the clock-pin slew item (top_route_10: 71.2 ps at TT on 2 tx_spray port registers, whose clock net the ECO split) was still being measured when this was written; the PIPE items and, in the functional mode, the pclk
+  chains' scan inputs counted from the ideal edge ('tool:' rows, P15, tried with signoff 1.6d
+  in ten sessions). The pending row for shift-mode hold is dropped (it passes at every corner).
+- flat, own check on top_route_10e: setup -27.7 ps at SS from u_port0's `txc_level` into
+  `u_tx_sequencer.seq_taken` and the ingress handshake (-21.9 ps on top_route_10, where the
+  scan input's -77.6 ps hid it): the partition's output buffer stands 57 um from its pin (P21)
+  and the top's first cell on that net is a BUFx2 with 224.6 ps on its input wire; shift-mode
+  hold -11.8 ps at FF inside u_port1 at the D pins of `u_csr`'s request-to-register crossings,
+  which scan_en leaves unselected in shift mode and which the partition's shift-mode exception
+  list does not name (P19); shift-mode PIPE inputs -0.4 ps at FF.
+- the ECO's netlist edits mend top_route_10's layout; their causes are still in the flow for
+  the next pass: the clock slew stage puts its buffer midway between the driver and the centre
+  of the far loads, which fails when those loads lie on both sides (flow/scripts/clock_slew.tcl),
+  the scan clock's leg to the core_clk multiplexer shares a BUFx2 with the far pclk legs, and
+  nothing keeps a synchronizer's stages together in placement. The flow's constraints already
+  leave the pclk scan inputs' functional hold to flat timing (flow/fte_top/flow.sdc).
 - partition: hold at FF has 0.14 ps of margin in its sign-off, and flat timing reads hold inside a
   partition some 4 to 6 ps worse than alone. The repair stage on extracted parasitics (`make
   flow-eco-port`) is not in the flow; its failure at sign-off was the database saved after
