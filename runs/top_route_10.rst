@@ -320,15 +320,22 @@ groups did not run on this layout):
 
 .. code-block:: text
 
-   slack         setup inside the top met at SS, TT and FF in both modes; hold inside the top met
-                 at every corner in both modes: the 4 u_reorder_ram4 write-data inputs (-3.0 ps at
-                 FF) pass, and nothing fails under the pending row for shift-mode hold, which
-                 the run asks to remove (removed); 'tool:' items: output_setup/func SS -284.7 ps
+   slack         setup/func and setup/shift met at SS, TT and FF; hold/shift met at every corner
+                 (nothing fails under its pending row, which the run asks to remove: removed);
+                 the 4 u_reorder_ram4 write-data inputs (-3.0 ps at FF before) pass by the
+                 counts below and in flat timing (functional hold +0.1 ps at FF); 'tool:' items: output_setup/func SS -284.7 ps
                  on 326 of 1,110, TT -37.2 ps on 1; hold/func SS -322.6, TT -253.5, FF -215.3 ps
-                 on 532 each (528 PIPE inputs and the 4 pclk chains' scan inputs, whose hold
-                 buffers the ECO took out; flat hold on them +79.7 ps at FF)
+                 on 532 each (top_route_10: 528 at SS and TT, 532 at FF with the 4 macro
+                 inputs); the 4 beyond the 528 PIPE inputs are by reasoning the pclk chains'
+                 scan inputs, whose hold buffers the ECO took out (flat hold on them +79.7 ps
+                 at FF); not listed, since the listing check did not run (below)
    electrical    OPEN: slew over 0.32 ns on 13 pins at SS, 6 at TT and FF, worst
                  credit_taken_q[1]/SI 0.419 ns, u_port2/txc_data[214] 0.381 ns (top_route_10: 6
                  pins, 0.440 ns). The route step's repair_design ran on wire-load estimates
                  (EST-0027) and repaired 9 other nets
    passed        equiv, placement, parasitics, corners
+   not finished  clocks, sdc, constrained, exceptions, ir: the run was in its audit sessions, one
+                 mode and corner at a time (func SS took about 12 min), at 10:01, 58 min in, and
+                 the stop that lands this record ends it; so the clock-pin slew of the split tag
+                 net, the IR drop after the full route and the 'tool:' row listing (which reads
+                 the run's report.json, not yet written) are not measured on top_route_10e

@@ -69,7 +69,7 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS: setup +6.9 ps, hold +0.14 ps (fourth pass: +12.4 and +1.9 ps; third pass: setup -12.4 ps, hold -35.7 ps at FF) | met |
-| Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; functional hold met at SS, TT and FF inside the top, shift-mode hold met at every corner (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports and the pclk chains' scan inputs -284.7 ps setup and -322.6 ps hold against the ideal edge (P15, tool). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
+| Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; shift-mode hold met at every corner; functional hold inside the top met by the endpoint counts under the 'tool:' row and in flat timing (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports -284.7 ps setup and -322.6 ps hold against the ideal edge on 532 inputs (P15, tool; by reasoning the 528 PIPE inputs and the 4 pclk scan inputs whose hold buffers the ECO took out, not listed: the tool-row listing did not run on this layout). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10e with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.1 to 598.4 ps (skew 96.3), the reorder macros' clock pins up to 38.0 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 77.8, FF 69.0; pclk skew 67.9 ps within a partition, insertion within 600; shift mode recorded: core_clk insertion 634.7 ps at SS (top_route_10 760.0), the five trees' registers 367.7 to 634.7 ps | met (own check clock_tree) |
@@ -124,7 +124,7 @@ Open, each with its figure in signoff/pending or the run records:
   equivalence (no verdict; DRC, LVS, routing and the function groups did not run on this
   layout). Open there: slew over 0.32 ns on 13 pins at SS and 6 at TT and FF
   (`u_tx_sequencer.credit_taken_q[1]/SI` 0.419 ns), which the ECO's repair, on wire-load
-  estimates, did not see; the clock-pin slew item (top_route_10: 71.2 ps at TT on 2 tx_spray port registers, whose clock net the ECO split) was still being measured when this was written; the PIPE items and, in the functional mode, the pclk
+  estimates, did not see; the clock-pin slew item (top_route_10: 71.2 ps at TT on 2 tx_spray port registers, whose clock net the ECO split), IR drop and the constraint groups, which the run had not reported when it was stopped with this stop (58 min in, in its audit sessions); the PIPE items and, in the functional mode, the pclk
   chains' scan inputs counted from the ideal edge ('tool:' rows, P15, tried with signoff 1.6d
   in ten sessions). The pending row for shift-mode hold is dropped (it passes at every corner).
 - flat, own check on top_route_10e: setup -27.7 ps at SS from u_port0's `txc_level` into
