@@ -94,3 +94,6 @@ set_false_path -hold -to $unselected_first_stages
 # no hold check at unselected D pins on the FIFO words' paths
 set_false_path -hold -from [get_cells {u_tx_fifo.g_row*.data* u_tx_fifo.g_row*.tag* u_head_fifo.entry_data* \
   u_epoch_fifo.entry_data* u_rx_fifo.g_row*.data* u_rx_fifo.g_row*.tag* u_event_fifo.entry_data*}] -to $unselected_data
+# no hold check at unselected D pins on the register requests' paths
+set_false_path -hold -from [get_cells {u_csr.request_read* u_csr.request_clear* u_csr.request_addr* \
+  u_csr.request_link_enable* u_csr.request_replay_timeout* u_csr.read_hold*}] -to $unselected_data
