@@ -485,6 +485,13 @@ Hold buffers
 Hold buffers are recorded by class with every run that changes them. They are buffer instances
 named ``hold`` and a number in the netlists. The limit is 8% of the standard-cell area at each
 level.
+Each buffer is classed by what its chain of hold buffers connects, at its loads and at its source,
+in both modes: a scan flop's SI pin or a scan port of either level (scan shift), a pin of an SRAM
+macro (SRAM pins), a port of the level or a pin of a partition (partition boundary), and otherwise
+registers of the level's own logic (in-domain). A chain that connects several classes counts in
+the first of these. The figures of runs up to top_route_10e filed buffers on the top's paths to
+and from the partitions under SRAM pins or in-domain, and its shift-mode buffers under scan
+shift.
 
 .. list-table:: Hold-buffer area, share of standard-cell area (%)
    :header-rows: 1

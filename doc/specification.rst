@@ -1285,7 +1285,8 @@ a synchronizer. Clock gates use ``scan_en`` as their test enable.
      - 2 + 3N, 3 + 3N and 4 + 3N
 
 Functional paths across the level boundary are timed for hold in shift mode, because the SDFH hold
-arc on D does not depend on the scan enable. Their hold buffers are recorded as their own class.
+arc on D does not depend on the scan enable. Their hold buffers count as partition boundary
+buffers.
 
 Timing constraints
 ------------------

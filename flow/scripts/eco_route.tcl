@@ -112,7 +112,7 @@ if {$step eq "shift"} {
   summary "shift before"
   set before [instance_names]
   repair_timing -hold -hold_margin $hold_margin -verbose
-  record_hold_buffers $before eco_route_shift scan
+  record_hold_buffers $before eco_route_shift
   summary "shift after"
   save_database 5_6_eco_shift.odb
   exit

@@ -30,8 +30,8 @@ report_stage grt_shift_before
 global_route -start_incremental
 set before [instance_names]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-record_hold_buffers $before grt_shift scan
-repair_port_hold grt_shift_port scan
+record_hold_buffers $before grt_shift
+repair_port_hold grt_shift_port
 detailed_placement
 check_placement -verbose
 global_connect

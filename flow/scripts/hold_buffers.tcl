@@ -1,11 +1,12 @@
 # Hold buffers are the instances that a hold repair adds: the names present
-# after repair_timing -hold and absent before it. Each is classed by the pins
-# that its chain of added buffers finally drives, and by the chain's source:
-#   sram      a replay macro input
-#   boundary  an output port, or a chain fed by an input port or its port buffer
-#   scan      a scan flop's SI pin, or any buffer added by the shift-mode repair
-#   domain    every other register input
-# A chain that feeds several classes counts in the first of that list. The
+# after repair_timing -hold and absent before it. Each is classed by what its
+# chain of added buffers connects, at the loads it finally drives and at the
+# source that feeds it:
+#   scan      a scan flop's SI pin, or a scan port of the level or of a partition
+#   sram      a pin of an SRAM macro
+#   boundary  a port of the level, its port buffer, or a pin of a partition
+#   domain    register pins of the level's own logic alone
+# A chain that connects several classes counts in the first of that list. The
 # record keeps every buffer with its class, so that the final stage sums the
 # area of those that are still placed, at their final sizes.
 set ::hold_record [file join $::env(REPORTS_DIR) hold_buffers.list]
@@ -28,48 +29,69 @@ proc added_instances {before} {
   return $added
 }
 
-proc fed_by_port {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return 1
-    }
-  }
-  return 0
+# class of a level port, or of a block's pin
+proc port_class {name} {
+  return [expr {[string match scan_* $name] ? "scan" : "boundary"}]
 }
 
-proc chain_source_is_port {inst added} {
+proc block_pin_class {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match fake* [$master getName]]} {
+    return sram
+  }
+  return [port_class [[$iterm getMTerm] getName]]
+}
+
+proc input_port_class {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [port_class [$bterm getName]]
+    }
+  }
+  return ""
+}
+
+# class of the cell that feeds the chain, or "" for a register or gate
+proc chain_source_class {inst added} {
   while {1} {
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return 0
+      return ""
     }
     set net [$input getNet]
-    if {[fed_by_port $net]} {
-      return 1
+    set class [input_port_class $net]
+    if {$class ne ""} {
+      return $class
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [block_pin_class $driver]
+    }
     if {![dict exists $added [$inst getName]]} {
       # a port buffer from buffer_ports counts as the port
       set input [$inst findITerm A]
-      return [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [fed_by_port [$input getNet]]}]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [input_port_class [$input getNet]]
+      }
+      return ""
     }
   }
 }
 
 proc hold_buffer_class {inst added} {
-  set classes {}
+  set classes [list [chain_source_class $inst $added]]
   set pending [list $inst]
   while {[llength $pending]} {
     set pending [lassign $pending current]
     set output [$current findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
-    if {[llength [$net getBTerms]]} {
-      lappend classes boundary
+    foreach bterm [$net getBTerms] {
+      lappend classes [port_class [$bterm getName]]
     }
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
@@ -77,7 +99,7 @@ proc hold_buffer_class {inst added} {
       if {[dict exists $added [$load_inst getName]]} {
         lappend pending $load_inst
       } elseif {[[$load_inst getMaster] isBlock]} {
-        lappend classes sram
+        lappend classes [block_pin_class $load]
       } elseif {[[$load getMTerm] getName] eq "SI"} {
         lappend classes scan
       } else {
@@ -85,10 +107,7 @@ proc hold_buffer_class {inst added} {
       }
     }
   }
-  if {[chain_source_is_port $inst $added]} {
-    lappend classes boundary
-  }
-  foreach class {sram boundary scan domain} {
+  foreach class {scan sram boundary domain} {
     if {$class in $classes} {
       return $class
     }
@@ -97,12 +116,12 @@ proc hold_buffer_class {inst added} {
 }
 
 # appends the buffers added since the snapshot to the record
-proc record_hold_buffers {before stage {forced_class ""}} {
+proc record_hold_buffers {before stage} {
   set added [added_instances $before]
   set file [open $::hold_record a]
   set counts [dict create]
   dict for {name inst} $added {
-    set class [expr {$forced_class ne "" ? $forced_class : [hold_buffer_class $inst $added]}]
+    set class [hold_buffer_class $inst $added]
     puts $file "$name $class $stage"
     dict incr counts $class
   }
@@ -163,7 +182,7 @@ proc write_hold_shares {file_name} {
 # PORT_HOLD_PORTS whose hold slack is under it gets a PORT_HOLD_BUFFER on its
 # net, in up to four rounds, inside the caller's incremental global route,
 # while its setup slack stays over PORT_HOLD_SETUP_FLOOR.
-proc repair_port_hold {stage {forced_class ""}} {
+proc repair_port_hold {stage} {
   if {![info exists ::env(PORT_HOLD_MARGIN)]} {
     return
   }
@@ -207,5 +226,5 @@ proc repair_port_hold {stage {forced_class ""}} {
     estimate_parasitics -placement
   }
   puts "repair_port_hold: $stage inserted $inserted buffers"
-  record_hold_buffers $before $stage $forced_class
+  record_hold_buffers $before $stage
 }
