@@ -237,7 +237,8 @@ synchronize the top's reset pins again. Registers use the synchronized reset syn
 the ASAP7 scan flops have no asynchronous reset, so a domain is reset only while its clock runs.
 The minimum lengths assume that every clock runs at its nominal period. They are 4 periods of the
 domain's own clock plus 4 of its slowest far clock (specification, section Minimum reset length).
-No port accepts a transfer while the logic behind it is in reset.
+Each domain's ports follow its synchronized reset (specification, section Resets), and no port
+accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +262,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_reg_n``
      - 20 ns, 5 reg_clk cycles
      - The registers return to their defaults, which are operational, so traffic continues.
-       Counters are kept. A register access in progress is not acknowledged.
+       Counters are kept. A register access that the synchronized reset interrupts is not
+       acknowledged.
 
 PHY
 ---
@@ -328,16 +330,9 @@ before it and the TLP that contains it can be incomplete, and the core must disc
 Register port
 -------------
 
-The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable and
-keeps all four unchanged until the cycle in which ``csr_ack`` is high. ``csr_ack`` is a one-cycle
-pulse, and ``csr_rdata`` holds the read data in that cycle and is zero otherwise. The requester
-lowers ``csr_req`` in the next cycle and keeps it low for at least one cycle before the next
-request. The number of cycles to the acknowledgement is not fixed, and every request is
-acknowledged, to an unused address too. A written value reaches the datapath within 10 reg_clk
-cycles after its acknowledgement. STATUS and the counters are served in the domain that counts
-them. While the core domain is in reset, an access to the top's waits, and while port N's pclk
-domain is in reset, an access to port N's is acknowledged at once (a read returns 0). The register
-map is in the interface specification.
+The register port's handshake, the time at which a written value acts, the accesses during each
+reset and the register map are given in the interface specification, sections Register port,
+Register map and Concurrent requests.
 
 Power
 -----

@@ -488,21 +488,24 @@ acknowledgement is not fixed, and every request is acknowledged, to an unused ad
      - 0
      - 0
 
-The port acknowledges no request while ``rst_reg_n`` or its synchronized reset is active. A request
-that is high when the synchronized reset ends is served as a new request, so an access raised in the
-first cycle after ``rst_reg_n`` rises is served once the synchronizer has released. An access that is
-in progress when the reset asserts is not acknowledged, and the requester repeats it after the reset.
+The port acknowledges no request while the synchronized reset of ``rst_reg_n`` is active
+(specification, section Resets). An access acknowledged before it begins is complete, and the reset
+then returns a written register to its default. An access still in progress when it begins is not
+acknowledged, and the requester repeats it after the reset. A request that is high when the
+synchronized reset ends is served as a new request, so an access raised in the first cycle after
+``rst_reg_n`` rises is served once the synchronizer has released.
 
-A written value reaches the datapath within 10 reg_clk cycles after its acknowledgement, and the
-old value stays in use until then. A read of a RW register returns the last value written. Reads of
-STATUS and of counters are taken from the counting domain, at a cycle between the request and the
-acknowledgement.
+A written value can act on the datapath from the request on, and it acts within 10 reg_clk cycles
+after its acknowledgement. Until then the old value can stay in use. A read of a RW register returns
+the last value written. Reads of STATUS and of counters are taken from the counting domain, at a
+cycle between the request and the acknowledgement.
 
 Ports during reset
 ------------------
 
-No port accepts a transfer while the logic behind it is in reset, and each port works normally
-from the first cycle in which it is ready again.
+Each domain's ports follow its synchronized reset (specification, section Resets). No port accepts
+a transfer while the logic behind it is in reset, and each port works normally from the first cycle
+in which it is ready again.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +523,8 @@ from the first cycle in which it is ready again.
        reset waits until then. Register reads of the top's STATUS and counters wait for the reset
        to end.
    * - ``rst_reg_n``
-     - No request is acknowledged. A request that is high when the synchronized reset ends is
-       served.
+     - No request is acknowledged while the synchronized reset is active. A request that is high
+       when it ends is served.
 
 Register map
 ------------
@@ -643,16 +646,17 @@ Concurrent requests
    * - A counter read and an increment
      - The order is free. The read returns the value before or after the increment.
    * - A write to a RW register while the old value is in use in another domain
-     - The old value is used until the new one arrives, within 10 reg_clk cycles after the
-       acknowledgement. After two writes in quick succession the datapath holds the second value,
-       and the first may be used for a while or not at all.
+     - The old value is used until the new one arrives, which can be from the request on and is
+       within 10 reg_clk cycles after the acknowledgement. After two writes in quick succession
+       the datapath holds the second value, and the first may be used for a while or not at all.
    * - CTRL spray enable cleared while cells are queued for that port
      - Queued cells are still sent, and no new cell is given to the port.
    * - CTRL link enable cleared
      - The link goes DOWN, which is a link-down event.
    * - ``rst_reg_n`` asserted during a register access
-     - The access is not acknowledged. RW registers return to their defaults. A counter clear in
-       flight may or may not take effect.
+     - An access acknowledged before the synchronized reset begins is complete, and one still in
+       progress then is not acknowledged. RW registers return to their defaults, a value just
+       written too. A counter clear in flight may or may not take effect.
    * - A read or clear of STATUS or a counter while its counting domain is in reset
      - At the top the access is acknowledged after the core reset ends. At port N it is
        acknowledged at once, a read returns 0 and a clear is ignored. RW registers are read and

@@ -1066,7 +1066,10 @@ Resets
 Each clock domain has its own active-low reset pin, which can change at any time. A two-flop reset
 synchronizer (``sync_reset``) takes it into its domain, and registers use the synchronized reset
 synchronously, because ASAP7 scan flops have no asynchronous reset. Every control register has a
-reset, so one edge of the synchronized reset clears the domain's pipelines. Each CDC FIFO is held
+reset, so one edge of the synchronized reset clears the domain's pipelines. Each domain's ports
+follow its synchronized reset, which begins and ends 2 to 3 cycles of the domain's clock after its
+pin. Until it begins, ``tlp_in_ready`` can stay high and take transfers, and ``csr_ack`` can rise.
+A unit with a CRC error that arrives as a pclk reset ends may go uncounted. Each CDC FIFO is held
 empty while either of its domains is in reset, and its ports refuse transfers until both sides are
 out of reset.
 
@@ -1091,9 +1094,12 @@ out of reset.
        contents, so both ends restart at pair sequence 0 with 8 credits per pair. The top's
        counters are cleared. ``tlp_in_ready`` and ``tlp_out_valid`` stay low until the reset ends.
    * - ``rst_reg_n``
-     - The registers return to their defaults, and the defaults are sent to the datapath. The
-       defaults are operational, so traffic continues. Counters are held in the domain that counts
-       them and are not cleared. A register access in progress is not acknowledged.
+     - The registers return to their defaults, and the defaults are sent to the datapath. From
+       the fall of ``rst_reg_n`` until the defaults arrive, within 16 reg_clk cycles after it
+       rises, the datapath can still use the last values written. The defaults are operational, so
+       traffic continues. Counters are held in the domain that counts them and are not cleared. An
+       access acknowledged before the synchronized reset begins is complete, and one still in
+       progress then is not acknowledged.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
