@@ -682,9 +682,11 @@ Concurrent requests
    * - ``tlp_out_ready`` low while a release is in flight
      - The cells read land in the skid buffer. No cell is lost, repeated or reordered, and release
        stalls until the skid buffer has room.
-   * - A head update and a tail for the same pair in one cycle
-     - They change different state (peer_head of this engine's transmit pair and tail of the peer's
-       transmit pair) and are both applied.
+   * - A head update and a tail in one received TAIL beat
+     - The port passes the tail to the core first while the head waits, so a head carried by the
+       port's next header beat, a cycle later, replaces it. The refresh of every head repairs the
+       loss. A head and a tail that reach the core change different state (peer_head of this
+       engine's transmit pair and tail of the peer's transmit pair) and are both applied.
    * - Two head updates, or two tails, for the same pair from different ports
      - The order is free. The result is the furthest value that passes the forward-only rule.
    * - A head increase while credit pulses of that pair are pending

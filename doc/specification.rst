@@ -640,7 +640,9 @@ The receiving engine holds head[p], the next pair sequence that it will release 
 refresh that alternates the head and the tail of every pair in turn. A lost head update or tail is
 therefore repaired. It makes one offer per cycle to one up port in turn, so each port is offered a
 head or a tail every fourth cycle. The port sends the newest head it holds in the head field of its
-next header beat, and a held head that has not been sent may be replaced by a newer offer.
+next header beat, and a held head that has not been sent may be replaced by a newer offer. A
+receiving port likewise keeps one waiting head, which a newer head of any pair replaces before it
+is passed to the core, and the refresh repairs that loss too.
 
 The sending engine holds next_seq[p] and peer_head[p]. Pair p has credit while
 next_seq[p] - peer_head[p] (mod 4096) is below 8. A received head h is applied when its epoch is
