@@ -52,8 +52,8 @@ port on ``reg_clk``.
    * - ``test_mode``
      - in
      - 1
-     - Selects ``scan_clk`` at every functional clock root and holds every reset synchronizer
-       output deasserted
+     - Selects ``scan_clk`` at every functional clock root and holds the outputs of the top's
+       core_clk and reg_clk reset synchronizers deasserted
    * - ``scan_en``
      - in
      - 1

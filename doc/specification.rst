@@ -1058,9 +1058,10 @@ The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` sel
 a clock multiplexer at the top's root of each functional clock (``pclk0`` to ``pclk3``, ``core_clk``
 and ``reg_clk``), and ``scan_en`` holds every scan flop in shift. The partitions have no scan clock
 pin and no clock multiplexer, so every tree and the balance across the level boundary are the same
-in both modes. The partition's shift-mode constraints create ``scan_clk`` on its clock pins. In
-``shift`` every reset synchronizer output is forced deasserted. A capture mode is not part of this
-block's test plan.
+in both modes. The partition's shift-mode constraints create ``scan_clk`` on its clock pins.
+``test_mode`` forces the outputs of the top's two reset synchronizers (core_clk and reg_clk)
+deasserted. The partitions tie the ``test_mode`` input of their synchronizers low, and their reset
+pins are held high in ``shift``. A capture mode is not part of this block's test plan.
 
 Resets
 ~~~~~~
@@ -1331,11 +1332,11 @@ are bounded at 1.0 ns, the shortest period of the clocks. The bits of a Gray poi
 the order they were written, and the data settle before their pointer or request passes the first
 synchronizer flop. Each such constraint carries its reason as a comment. No clock group or blanket
 false path is used. Every partition boundary path has a register on at least one side and little
-logic on the other, with one exception. ``txc_level`` leaves the partition through a Gray-to-binary
-conversion and a 3-bit subtraction, about five gate levels behind the synchronizer and write count
-registers, and ``tx_spray`` compares it and chooses a port in the top before its ``txc_valid``
-register. The path is kept unregistered because an output register would add a cycle to the
-transmit slot loop. Flat timing checks the paths across the boundary in both modes.
+logic on the other, with one exception. ``txc_level`` leaves the partition through one select, in
+which the synchronized read pointer picks one of eight level values registered a cycle early, and
+``tx_spray`` compares it and chooses a port in the top before its ``txc_valid`` register. The level
+has no output register because one would add a cycle to the transmit slot loop.
+Flat timing checks the paths across the boundary in both modes.
 
 Shift mode
 ~~~~~~~~~~
