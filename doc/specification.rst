@@ -458,6 +458,9 @@ use are sent as 0 and ignored on receipt.
    * - [115:86]
      - 0
      -
+   * - [53:23]
+     - 0
+     - No piggyback fields, ignored on receipt
 
 Both CRCs are computed most significant bit first with no reflection and no final inversion, and
 the remainder is sent as it is.
@@ -599,19 +602,21 @@ a CRC-32 error, or with a link sequence after the expected one, schedules a NAK 
 sequence, once until the next cell is accepted. A CELL with a link sequence before the expected one
 is a replayed duplicate. It is dropped without a NAK and schedules an ACK. A beat whose CRC-16 fails
 has its piggyback fields ignored, and a single-beat unit whose CRC-16 fails is dropped. A unit cut
-short by the next start beat is dropped as a failed cell. Each unit received with a CRC error counts
-once in CRC_ERRORS.
+short by the next start beat is dropped as a failed cell, but it schedules no NAK and is not counted
+in CRC_ERRORS. The next cell's sequence check, or the peer's REPLAY_TIMEOUT, recovers it. Each unit
+received with a CRC error counts once in CRC_ERRORS.
 
 ACK and NAK are cumulative. The transmitter frees every cell up to the ACK sequence, and ignores an
 ACK sequence outside its unacknowledged window (mod 4096). A port sets ACK valid in every header
-beat that it sends in UP, and a repeated ACK of the same sequence frees nothing.
+beat but INIT that it sends in UP, and a repeated ACK of the same sequence frees nothing.
 
 Replay
 ~~~~~~
 
 On a NAK the transmitter frees the acknowledged cells and then replays every unacknowledged cell
 from the oldest. When REPLAY_TIMEOUT pclk cycles pass with cells unacknowledged and no ACK
-progress, it replays from the oldest as well. A replay completes before new cells resume, and a NAK
+progress, it replays from the oldest as well. The count restarts at each ACK progress and when a
+replay ends. A replay completes before new cells resume, and a NAK
 received during a replay restarts it from the new oldest cell.
 
 Header-only beats
@@ -630,7 +635,7 @@ pairs and sends them on the up ports as soon as one is up. A TAIL carries the pa
 so the far end learns how far the pair had gone even when no later cell arrives. Tails are also
 part of the refresh under pair credits, so a TAIL beat lost to a CRC-16 error is sent again. A tail
 equal to the receiver's head changes nothing. A port holds one tail at a time and sends it in its
-own TAIL beat, and it leaves at least 8 cycles between two TAIL beats.
+own TAIL beat, and its TAIL beats start at least 8 cycles apart.
 
 Pair credits and heads
 ----------------------
@@ -757,7 +762,9 @@ and it lies after head[p] and after the stored tail, where after means ahead by 
 4096). A tail is spent when head[p] reaches or passes it. Pair p waits at a gap when its slot at
 head[p] is empty and either a later slot of the pair is valid or tail[p] lies after head[p]. When a
 pair has waited for REORDER_TIMEOUT core cycles, head[p] skips to the oldest cell present, or to
-tail[p] when no cell is present. The skipped count is added to LOST, the next cell released for p
+tail[p] when no cell is present. The count restarts whenever the pair stops waiting and after each
+of its skips, so each gap is waited for in full.
+The skipped count is added to LOST, the next cell released for p
 has ``tlp_out_lost`` set, and the advanced head is offered to the peer, which returns the skipped
 credits.
 
