@@ -125,7 +125,8 @@ port on ``reg_clk``.
    * - ``tlp_in_bytes``
      - in
      - 6
-     - Valid bytes of the cell minus one, 63 for a full cell
+     - Valid bytes of the cell minus one, 63 for a full cell. Bytes beyond them are carried
+       unchanged to ``tlp_out_data``.
    * - ``tlp_in_credit``
      - out
      - 16
@@ -530,9 +531,10 @@ Register map
 ------------
 
 ``csr_addr[11:8]`` selects the block, 0 for the top and 1 + N for port N, whose registers are at
-``csr_addr[3:0]`` (port 2's CTRL is at 0x300). Addresses not listed below read 0, ignore writes and
-are acknowledged. Unused bits of a register read 0 and ignore writes. Writes to RO registers are
-ignored. A write of any value to a counter clears it. Saturating counters stay at their maximum.
+``csr_addr[3:0]`` with ``csr_addr[7:4]`` = 0 (port 2's CTRL is at 0x300). Addresses not listed
+below, the rest of a port's block included, read 0, ignore writes and are acknowledged. Unused
+bits of a register read 0 and ignore writes. Writes to RO registers are ignored. A write of any
+value to a counter clears it. Saturating counters stay at their maximum.
 
 .. list-table:: Top registers (block 0)
    :header-rows: 1
@@ -572,7 +574,9 @@ ignored. A write of any value to a counter clears it. Saturating counters stay a
      - DROPPED
      - RO, write clears
      - 0
-     - [31:0] received cells dropped for window, epoch, CRC or an occupied slot, saturating
+     - [31:0] received cells dropped for window, epoch, CRC or an occupied slot, saturating. A port
+       passes on every CELL with the expected link sequence, so one that fails its CRC-32, or is
+       cut short after its second data beat, counts here too.
    * - 0x006
      - TUNNEL_RESETS
      - RO, write clears
