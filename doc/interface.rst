@@ -52,8 +52,8 @@ port on ``reg_clk``.
    * - ``test_mode``
      - in
      - 1
-     - Selects ``scan_clk`` at every functional clock root and holds every reset synchronizer
-       output deasserted
+     - Selects ``scan_clk`` at every functional clock root and holds the outputs of the top's
+       core_clk and reg_clk reset synchronizers deasserted
    * - ``scan_en``
      - in
      - 1
@@ -125,7 +125,8 @@ port on ``reg_clk``.
    * - ``tlp_in_bytes``
      - in
      - 6
-     - Valid bytes of the cell minus one, 63 for a full cell
+     - Valid bytes of the cell minus one, 63 for a full cell. Bytes beyond them are carried
+       unchanged to ``tlp_out_data``.
    * - ``tlp_in_credit``
      - out
      - 16
@@ -488,21 +489,24 @@ acknowledgement is not fixed, and every request is acknowledged, to an unused ad
      - 0
      - 0
 
-The port acknowledges no request while ``rst_reg_n`` or its synchronized reset is active. A request
-that is high when the synchronized reset ends is served as a new request, so an access raised in the
-first cycle after ``rst_reg_n`` rises is served once the synchronizer has released. An access that is
-in progress when the reset asserts is not acknowledged, and the requester repeats it after the reset.
+The port acknowledges no request while the synchronized reset of ``rst_reg_n`` is active
+(specification, section Resets). An access acknowledged before it begins is complete, and the reset
+then returns a written register to its default. An access still in progress when it begins is not
+acknowledged, and the requester repeats it after the reset. A request that is high when the
+synchronized reset ends is served as a new request, so an access raised in the first cycle after
+``rst_reg_n`` rises is served once the synchronizer has released.
 
-A written value reaches the datapath within 10 reg_clk cycles after its acknowledgement, and the
-old value stays in use until then. A read of a RW register returns the last value written. Reads of
-STATUS and of counters are taken from the counting domain, at a cycle between the request and the
-acknowledgement.
+A written value can act on the datapath from the request on, and it acts within 10 reg_clk cycles
+after its acknowledgement. Until then the old value can stay in use. A read of a RW register returns
+the last value written. Reads of STATUS and of counters are taken from the counting domain, at a
+cycle between the request and the acknowledgement.
 
 Ports during reset
 ------------------
 
-No port accepts a transfer while the logic behind it is in reset, and each port works normally
-from the first cycle in which it is ready again.
+Each domain's ports follow its synchronized reset (specification, section Resets). No port accepts
+a transfer while the logic behind it is in reset, and each port works normally from the first cycle
+in which it is ready again.
 
 .. list-table::
    :header-rows: 1
@@ -520,16 +524,17 @@ from the first cycle in which it is ready again.
        reset waits until then. Register reads of the top's STATUS and counters wait for the reset
        to end.
    * - ``rst_reg_n``
-     - No request is acknowledged. A request that is high when the synchronized reset ends is
-       served.
+     - No request is acknowledged while the synchronized reset is active. A request that is high
+       when it ends is served.
 
 Register map
 ------------
 
 ``csr_addr[11:8]`` selects the block, 0 for the top and 1 + N for port N, whose registers are at
-``csr_addr[3:0]`` (port 2's CTRL is at 0x300). Addresses not listed below read 0, ignore writes and
-are acknowledged. Unused bits of a register read 0 and ignore writes. Writes to RO registers are
-ignored. A write of any value to a counter clears it. Saturating counters stay at their maximum.
+``csr_addr[3:0]`` with ``csr_addr[7:4]`` = 0 (port 2's CTRL is at 0x300). Addresses not listed
+below, the rest of a port's block included, read 0, ignore writes and are acknowledged. Unused
+bits of a register read 0 and ignore writes. Writes to RO registers are ignored. A write of any
+value to a counter clears it. Saturating counters stay at their maximum.
 
 .. list-table:: Top registers (block 0)
    :header-rows: 1
@@ -569,7 +574,9 @@ ignored. A write of any value to a counter clears it. Saturating counters stay a
      - DROPPED
      - RO, write clears
      - 0
-     - [31:0] received cells dropped for window, epoch, CRC or an occupied slot, saturating
+     - [31:0] received cells dropped for window, epoch, CRC or an occupied slot, saturating. A port
+       passes on every CELL with the expected link sequence, so one that fails its CRC-32, or is
+       cut short after its second data beat, counts here too.
    * - 0x006
      - TUNNEL_RESETS
      - RO, write clears
@@ -643,16 +650,17 @@ Concurrent requests
    * - A counter read and an increment
      - The order is free. The read returns the value before or after the increment.
    * - A write to a RW register while the old value is in use in another domain
-     - The old value is used until the new one arrives, within 10 reg_clk cycles after the
-       acknowledgement. After two writes in quick succession the datapath holds the second value,
-       and the first may be used for a while or not at all.
+     - The old value is used until the new one arrives, which can be from the request on and is
+       within 10 reg_clk cycles after the acknowledgement. After two writes in quick succession
+       the datapath holds the second value, and the first may be used for a while or not at all.
    * - CTRL spray enable cleared while cells are queued for that port
      - Queued cells are still sent, and no new cell is given to the port.
    * - CTRL link enable cleared
      - The link goes DOWN, which is a link-down event.
    * - ``rst_reg_n`` asserted during a register access
-     - The access is not acknowledged. RW registers return to their defaults. A counter clear in
-       flight may or may not take effect.
+     - An access acknowledged before the synchronized reset begins is complete, and one still in
+       progress then is not acknowledged. RW registers return to their defaults, a value just
+       written too. A counter clear in flight may or may not take effect.
    * - A read or clear of STATUS or a counter while its counting domain is in reset
      - At the top the access is acknowledged after the core reset ends. At port N it is
        acknowledged at once, a read returns 0 and a clear is ignored. RW registers are read and
@@ -678,9 +686,11 @@ Concurrent requests
    * - ``tlp_out_ready`` low while a release is in flight
      - The cells read land in the skid buffer. No cell is lost, repeated or reordered, and release
        stalls until the skid buffer has room.
-   * - A head update and a tail for the same pair in one cycle
-     - They change different state (peer_head of this engine's transmit pair and tail of the peer's
-       transmit pair) and are both applied.
+   * - A head update and a tail in one received TAIL beat
+     - The port passes the tail to the core first while the head waits, so a head carried by the
+       port's next header beat, a cycle later, replaces it. The refresh of every head repairs the
+       loss. A head and a tail that reach the core change different state (peer_head of this
+       engine's transmit pair and tail of the peer's transmit pair) and are both applied.
    * - Two head updates, or two tails, for the same pair from different ports
      - The order is free. The result is the furthest value that passes the forward-only rule.
    * - A head increase while credit pulses of that pair are pending

@@ -458,6 +458,9 @@ use are sent as 0 and ignored on receipt.
    * - [115:86]
      - 0
      -
+   * - [53:23]
+     - 0
+     - No piggyback fields, ignored on receipt
 
 Both CRCs are computed most significant bit first with no reflection and no final inversion, and
 the remainder is sent as it is.
@@ -599,19 +602,21 @@ a CRC-32 error, or with a link sequence after the expected one, schedules a NAK 
 sequence, once until the next cell is accepted. A CELL with a link sequence before the expected one
 is a replayed duplicate. It is dropped without a NAK and schedules an ACK. A beat whose CRC-16 fails
 has its piggyback fields ignored, and a single-beat unit whose CRC-16 fails is dropped. A unit cut
-short by the next start beat is dropped as a failed cell. Each unit received with a CRC error counts
-once in CRC_ERRORS.
+short by the next start beat is dropped as a failed cell, but it schedules no NAK and is not counted
+in CRC_ERRORS. The next cell's sequence check, or the peer's REPLAY_TIMEOUT, recovers it. Each unit
+received with a CRC error counts once in CRC_ERRORS.
 
 ACK and NAK are cumulative. The transmitter frees every cell up to the ACK sequence, and ignores an
 ACK sequence outside its unacknowledged window (mod 4096). A port sets ACK valid in every header
-beat that it sends in UP, and a repeated ACK of the same sequence frees nothing.
+beat but INIT that it sends in UP, and a repeated ACK of the same sequence frees nothing.
 
 Replay
 ~~~~~~
 
 On a NAK the transmitter frees the acknowledged cells and then replays every unacknowledged cell
 from the oldest. When REPLAY_TIMEOUT pclk cycles pass with cells unacknowledged and no ACK
-progress, it replays from the oldest as well. A replay completes before new cells resume, and a NAK
+progress, it replays from the oldest as well. The count restarts at each ACK progress and when a
+replay ends. A replay completes before new cells resume, and a NAK
 received during a replay restarts it from the new oldest cell.
 
 Header-only beats
@@ -630,7 +635,7 @@ pairs and sends them on the up ports as soon as one is up. A TAIL carries the pa
 so the far end learns how far the pair had gone even when no later cell arrives. Tails are also
 part of the refresh under pair credits, so a TAIL beat lost to a CRC-16 error is sent again. A tail
 equal to the receiver's head changes nothing. A port holds one tail at a time and sends it in its
-own TAIL beat, and it leaves at least 8 cycles between two TAIL beats.
+own TAIL beat, and its TAIL beats start at least 8 cycles apart.
 
 Pair credits and heads
 ----------------------
@@ -640,7 +645,9 @@ The receiving engine holds head[p], the next pair sequence that it will release 
 refresh that alternates the head and the tail of every pair in turn. A lost head update or tail is
 therefore repaired. It makes one offer per cycle to one up port in turn, so each port is offered a
 head or a tail every fourth cycle. The port sends the newest head it holds in the head field of its
-next header beat, and a held head that has not been sent may be replaced by a newer offer.
+next header beat, and a held head that has not been sent may be replaced by a newer offer. A
+receiving port likewise keeps one waiting head, which a newer head of any pair replaces before it
+is passed to the core, and the refresh repairs that loss too.
 
 The sending engine holds next_seq[p] and peer_head[p]. Pair p has credit while
 next_seq[p] - peer_head[p] (mod 4096) is below 8. A received head h is applied when its epoch is
@@ -755,7 +762,9 @@ and it lies after head[p] and after the stored tail, where after means ahead by 
 4096). A tail is spent when head[p] reaches or passes it. Pair p waits at a gap when its slot at
 head[p] is empty and either a later slot of the pair is valid or tail[p] lies after head[p]. When a
 pair has waited for REORDER_TIMEOUT core cycles, head[p] skips to the oldest cell present, or to
-tail[p] when no cell is present. The skipped count is added to LOST, the next cell released for p
+tail[p] when no cell is present. The count restarts whenever the pair stops waiting and after each
+of its skips, so each gap is waited for in full.
+The skipped count is added to LOST, the next cell released for p
 has ``tlp_out_lost`` set, and the advanced head is offered to the peer, which returns the skipped
 credits.
 
@@ -1056,9 +1065,10 @@ The block has two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` sel
 a clock multiplexer at the top's root of each functional clock (``pclk0`` to ``pclk3``, ``core_clk``
 and ``reg_clk``), and ``scan_en`` holds every scan flop in shift. The partitions have no scan clock
 pin and no clock multiplexer, so every tree and the balance across the level boundary are the same
-in both modes. The partition's shift-mode constraints create ``scan_clk`` on its clock pins. In
-``shift`` every reset synchronizer output is forced deasserted. A capture mode is not part of this
-block's test plan.
+in both modes. The partition's shift-mode constraints create ``scan_clk`` on its clock pins.
+``test_mode`` forces the outputs of the top's two reset synchronizers (core_clk and reg_clk)
+deasserted. The partitions tie the ``test_mode`` input of their synchronizers low, and their reset
+pins are held high in ``shift``. A capture mode is not part of this block's test plan.
 
 Resets
 ~~~~~~
@@ -1066,7 +1076,10 @@ Resets
 Each clock domain has its own active-low reset pin, which can change at any time. A two-flop reset
 synchronizer (``sync_reset``) takes it into its domain, and registers use the synchronized reset
 synchronously, because ASAP7 scan flops have no asynchronous reset. Every control register has a
-reset, so one edge of the synchronized reset clears the domain's pipelines. Each CDC FIFO is held
+reset, so one edge of the synchronized reset clears the domain's pipelines. Each domain's ports
+follow its synchronized reset, which begins and ends 2 to 3 cycles of the domain's clock after its
+pin. Until it begins, ``tlp_in_ready`` can stay high and take transfers, and ``csr_ack`` can rise.
+A unit with a CRC error that arrives as a pclk reset ends may go uncounted. Each CDC FIFO is held
 empty while either of its domains is in reset, and its ports refuse transfers until both sides are
 out of reset.
 
@@ -1091,9 +1104,12 @@ out of reset.
        contents, so both ends restart at pair sequence 0 with 8 credits per pair. The top's
        counters are cleared. ``tlp_in_ready`` and ``tlp_out_valid`` stay low until the reset ends.
    * - ``rst_reg_n``
-     - The registers return to their defaults, and the defaults are sent to the datapath. The
-       defaults are operational, so traffic continues. Counters are held in the domain that counts
-       them and are not cleared. A register access in progress is not acknowledged.
+     - The registers return to their defaults, and the defaults are sent to the datapath. From
+       the fall of ``rst_reg_n`` until the defaults arrive, within 16 reg_clk cycles after it
+       rises, the datapath can still use the last values written. The defaults are operational, so
+       traffic continues. Counters are held in the domain that counts them and are not cleared. An
+       access acknowledged before the synchronized reset begins is complete, and one still in
+       progress then is not acknowledged.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1324,11 +1340,11 @@ are bounded at 1.0 ns, the shortest period of the clocks. The bits of a Gray poi
 the order they were written, and the data settle before their pointer or request passes the first
 synchronizer flop. Each such constraint carries its reason as a comment. No clock group or blanket
 false path is used. Every partition boundary path has a register on at least one side and little
-logic on the other, with one exception. ``txc_level`` leaves the partition through a Gray-to-binary
-conversion and a 3-bit subtraction, about five gate levels behind the synchronizer and write count
-registers, and ``tx_spray`` compares it and chooses a port in the top before its ``txc_valid``
-register. The path is kept unregistered because an output register would add a cycle to the
-transmit slot loop. Flat timing checks the paths across the boundary in both modes.
+logic on the other, with one exception. ``txc_level`` leaves the partition through one select, in
+which the synchronized read pointer picks one of eight level values registered a cycle early, and
+``tx_spray`` compares it and chooses a port in the top before its ``txc_valid`` register. The level
+has no output register because one would add a cycle to the transmit slot loop.
+Flat timing checks the paths across the boundary in both modes.
 
 Shift mode
 ~~~~~~~~~~
