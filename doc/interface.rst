@@ -701,6 +701,11 @@ Concurrent requests
        are ignored.
    * - A copy of the peer's INIT from the finished handshake received in UP
      - The link stays UP. The port sends one INIT when the copy's up flag is 0.
+   * - A CELL that arrives while the handshake completes
+     - A CELL whose header beat arrives before the link is UP is neither written nor acknowledged,
+       and the peer's replay delivers it. When the port has sent its INIT with ack = 1 and the
+       answer arrives in cycle t, the link is UP from t + 4, so a CELL header in t + 1 is dropped
+       and one from t + 2 on is accepted.
    * - A new peer reset counted while cells of the old epoch are in flight or queued
      - Every cell and head update of the old epoch is dropped, and received cells are counted in
        DROPPED.

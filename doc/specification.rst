@@ -602,6 +602,11 @@ has its piggyback fields ignored, and a single-beat unit whose CRC-16 fails is d
 short by the next start beat is dropped as a failed cell. Each unit received with a CRC error counts
 once in CRC_ERRORS.
 
+The sequence is checked when the header beat arrives, and only a CELL whose header arrives in UP is
+written to the receive FIFO and can be accepted. A CELL whose header arrives before the link goes up
+is neither written nor acknowledged, even when its last beat arrives in UP, so the peer's replay
+delivers it.
+
 ACK and NAK are cumulative. The transmitter frees every cell up to the ACK sequence, and ignores an
 ACK sequence outside its unacknowledged window (mod 4096). A port sets ACK valid in every header
 beat that it sends in UP, and a repeated ACK of the same sequence frees nothing.

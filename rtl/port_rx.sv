@@ -212,8 +212,10 @@ module port_rx
   end
 
   // verdict in the cycle after the last data beat
+  // a cell is accepted only if cell_write stored its entries. a cell whose header arrived before
+  // the link went up is not written, so it must not be acknowledged either, and replay delivers it
   assign cell_crc_ok = crc_state == header[85:54];
-  assign accept = cell_end && link_up && seq_match && cell_crc_ok;
+  assign accept = cell_end && link_up && cell_write && cell_crc_ok;
   assign verdict_nak = cell_end && link_up && (!cell_crc_ok || seq_after);
   assign verdict_ack = cell_end && link_up && !verdict_nak && !seq_match;
 
