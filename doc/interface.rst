@@ -407,7 +407,11 @@ beat in cycle t + 2, and the port holds ``pipe_tx_valid`` low in t + 2. When it 
 beat with ``pipe_tx_valid`` high in t + 2 is taken. ``pipe_tx_start`` is high with the first beat of
 every unit. A cell is the header beat and the next four beats with ``pipe_tx_valid`` high, and cycles
 with ``pipe_tx_valid`` low can fall between them. ``pipe_tx_data`` and ``pipe_tx_start`` are ignored
-while ``pipe_tx_valid`` is low. The port holds ``pipe_tx_valid`` low while its link is DOWN.
+while ``pipe_tx_valid`` is low. Each beat leaves through the pin register one cycle after the port
+launches it, and the port launches no beat while its link is DOWN, so ``pipe_tx_valid`` is low in
+every cycle that follows a cycle in DOWN. ``pipe_link_up`` low in cycle c takes the link DOWN in
+cycle c + 2, and ``pipe_tx_valid`` is then low from c + 3. A unit in progress when the link leaves
+UP is cut short, and an INIT reply that is still waiting is dropped.
 
 PIPE receive
 ~~~~~~~~~~~~
@@ -700,7 +704,8 @@ Concurrent requests
      - The first answer taken decides. The others change nothing, and INITs that are not answers
        are ignored.
    * - A copy of the peer's INIT from the finished handshake received in UP
-     - The link stays UP. The port sends one INIT when the copy's up flag is 0.
+     - The link stays UP. The port sends one INIT when the copy's up flag is 0, unless the link
+       leaves UP before the reply has left, when the reply is dropped.
    * - A CELL that arrives while the handshake completes
      - A CELL whose header beat arrives before the link is UP is neither written nor acknowledged,
        and the peer's replay delivers it. When the port has sent its INIT with ack = 1 and the

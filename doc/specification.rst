@@ -569,7 +569,7 @@ In UP a valid INIT is read against peer_id.
        link-down event.
    * - Same id, ack = 1 and up = 0
      - A copy from the finished handshake, sent while the peer was still in INIT
-     - Send one INIT from UP
+     - Send one INIT from UP. A reply that has not left when the link leaves UP is dropped.
    * - Same id, ack = 1 and up = 1
      - A late copy
      - None
@@ -582,8 +582,9 @@ phase with the old one.
 
 On entry to UP the transmit link sequence and the expected receive sequence are 0 and the replay
 ring is empty. Every change from UP to DOWN or INIT is a link-down event. It empties the replay
-ring, and the cells held there are lost. Cells in the transmit FIFO stay queued across a link-down
-event, but not across a reset of either of the FIFO's domains.
+ring, and the cells held there are lost. It also cuts short the unit being sent, and after it the
+port sends no beat until the INIT beats of its next phase. Cells in the transmit FIFO stay queued
+across a link-down event, but not across a reset of either of the FIFO's domains.
 
 Cells, ACK and NAK
 ~~~~~~~~~~~~~~~~~~

@@ -233,11 +233,12 @@ module port_link (
     end
   end
 
-  // an init beat of this phase seen again while up means the peer has not seen this side go up
+  // an init beat of this phase seen again while up means the peer has not seen this side go up.
+  // a waiting reply is dropped at the edge where the link leaves UP, so that it never leaves later
   always_ff @(posedge pclk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n || !link_up || !allow || peer_restart) begin
       reply <= 1'b0;
-    end else if (init_seen && !peer_restart && !init_up) begin
+    end else if (init_seen && !init_up) begin
       reply <= 1'b1;
     end else if (init_sent) begin
       reply <= 1'b0;

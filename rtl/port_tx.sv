@@ -222,8 +222,9 @@ module port_tx
   assign pick_hdr = link_up && !pick_init && !pick_replay && !pick_tail && !pick_new
                     && (ack_pending || nak_pending || head_send);
 
+  // a unit cut off by the link leaving UP sends no further beat, not even in the cycle it is aborted
   assign start_unit = boundary && (pick_init || pick_replay || pick_tail || pick_new || pick_hdr);
-  assign send_data = unit_active && (unit_new || replay_valid);
+  assign send_data = unit_active && link_up && (unit_new || replay_valid);
   assign send_last = send_data && unit_beat == 2'd3;
   assign launch = adv && (start_unit || send_data);
   assign launch_header = adv && start_unit;
