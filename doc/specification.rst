@@ -572,7 +572,7 @@ In UP a valid INIT is read against peer_id.
        link-down event.
    * - Same id, ack = 1 and up = 0
      - A copy from the finished handshake, sent while the peer was still in INIT
-     - Send one INIT from UP
+     - Send one INIT from UP. A reply that has not left when the link leaves UP is dropped.
    * - Same id, ack = 1 and up = 1
      - A late copy
      - None
@@ -585,8 +585,9 @@ phase with the old one.
 
 On entry to UP the transmit link sequence and the expected receive sequence are 0 and the replay
 ring is empty. Every change from UP to DOWN or INIT is a link-down event. It empties the replay
-ring, and the cells held there are lost. Cells in the transmit FIFO stay queued across a link-down
-event, but not across a reset of either of the FIFO's domains.
+ring, and the cells held there are lost. It also cuts short the unit being sent, and after it the
+port sends no beat until the INIT beats of its next phase. Cells in the transmit FIFO stay queued
+across a link-down event, but not across a reset of either of the FIFO's domains.
 
 Cells, ACK and NAK
 ~~~~~~~~~~~~~~~~~~
@@ -605,6 +606,11 @@ has its piggyback fields ignored, and a single-beat unit whose CRC-16 fails is d
 short by the next start beat is dropped as a failed cell, but it schedules no NAK and is not counted
 in CRC_ERRORS. The next cell's sequence check, or the peer's REPLAY_TIMEOUT, recovers it. Each unit
 received with a CRC error counts once in CRC_ERRORS.
+
+The sequence is checked when the header beat arrives, and only a CELL whose header arrives in UP is
+written to the receive FIFO and can be accepted. A CELL whose header arrives before the link goes up
+is neither written nor acknowledged, even when its last beat arrives in UP, so the peer's replay
+delivers it.
 
 ACK and NAK are cumulative. The transmitter frees every cell up to the ACK sequence, and ignores an
 ACK sequence outside its unacknowledged window (mod 4096). A port sets ACK valid in every header
