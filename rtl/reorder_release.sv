@@ -127,29 +127,31 @@ module reorder_release
     info_address <= {choice_index, choice_slot};
   end
 
-  // gap timers, counting down while the pair waits at a gap
+  // gap timers, counting the cycles a pair has waited at its gap
+  // the count is compared with the timeout in use, so that a value written during a wait applies
+  // to that wait
   logic commit;
 
   logic [PAIRS-1:0]       waiting;
-  logic [PAIRS-1:0][15:0] timer;
+  logic [PAIRS-1:0][15:0] waited;
   logic [PAIRS-1:0]       expired;
 
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
       waiting[p] = ~releasable[p] & ((slot_valid[p] != 8'd0) | tail_live[p]);
-      expired[p] = waiting[p] & (timer[p] == 16'd0);
+      expired[p] = waiting[p] & (waited[p] >= timeout);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      timer <= '0;
+      waited <= '0;
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
         if (!waiting[p] || (commit && (skip_pair == p[3:0]))) begin
-          timer[p] <= timeout;
-        end else if (timer[p] != 16'd0) begin
-          timer[p] <= timer[p] - 16'd1;
+          waited[p] <= 16'd0;
+        end else if (!expired[p]) begin
+          waited[p] <= waited[p] + 16'd1;
         end
       end
     end
