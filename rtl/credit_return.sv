@@ -298,6 +298,23 @@ module credit_return
     end
   end
 
+  // epoch change
+  // the port stamps an offer with the epoch of the cycle before it takes it. an epoch change
+  // withdraws every held offer at the next edge and drops the value read in its cycle, which still
+  // comes from the old pair state, so that no value leaves under a later epoch
+  logic [2:0] epoch_last;
+  logic       epoch_change;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_last <= 3'd0;
+    end else begin
+      epoch_last <= {epoch_valid, epoch};
+    end
+  end
+
+  assign epoch_change = {epoch_valid, epoch} != epoch_last;
+
   // port registers hold an offer until the port takes it
   assign tail_pair = stage_pair;
 
@@ -306,7 +323,9 @@ module credit_return
       crd_tx_valid <= '0;
     end else begin
       for (int q = 0; q < PORTS; q++) begin
-        if (stage_valid & (stage_port == q[1:0])) begin
+        if (epoch_change | flush) begin
+          crd_tx_valid[q] <= 1'b0;
+        end else if (stage_valid & (stage_port == q[1:0])) begin
           crd_tx_valid[q] <= 1'b1;
         end else if (crd_tx_ready[q]) begin
           crd_tx_valid[q] <= 1'b0;

@@ -152,7 +152,9 @@ module fte_port
   );
 
   // head and tail requests, core to pclk, {tail, epoch, pair, value}
-  // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset
+  // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset.
+  // the request takes crd_epoch of the cycle before the transfer, the epoch in which the top read
+  // the value, because the top withdraws its offers only one edge after an epoch change
 
   logic        request_hold_valid;
   logic        request_hold_next;
@@ -161,6 +163,7 @@ module fte_port
   logic        request_valid;
   logic [18:0] request_data;
   logic        request_pop;
+  logic [1:0]  request_epoch;
 
   always_comb begin
     if (crd_tx_valid && crd_tx_ready) begin
@@ -183,8 +186,12 @@ module fte_port
   end
 
   always_ff @(posedge core_clk) begin
+    request_epoch <= crd_epoch;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (crd_tx_valid && crd_tx_ready) begin
-      request_hold <= {crd_tx_tail, crd_epoch, crd_tx_pair, crd_tx_head};
+      request_hold <= {crd_tx_tail, request_epoch, crd_tx_pair, crd_tx_head};
     end
   end
 
