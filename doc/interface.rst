@@ -443,14 +443,16 @@ Heads and events (``crd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``crd_tx`` and ``crd_rx`` are valid/ready handshakes. A transfer takes place at an edge at which
-valid and ready are both high, and valid and its fields stay unchanged until then. ``crd_tx_ready``
-and every ``crd_rx`` output are driven from registers. An offered head that the port has not yet
-sent can be replaced by a newer head offer, also of another pair. A tail offer is never replaced.
-The port takes the next tail only after the one it holds has left, so ``crd_tx_ready`` can stay low
-for a while after a tail. The port carries the engine's epoch at the offer with each head and tail,
-and drops one whose epoch is no longer current when it would be sent. When several events wait in
-the port, a tunnel reset request or offer goes first, then a tail, then a head, and a newer head
-replaces a waiting one.
+valid and ready are both high, and valid and its fields stay unchanged until then, except that the
+top withdraws every ``crd_tx`` offer at the first edge after a change of ``crd_epoch`` or
+``crd_epoch_valid``. ``crd_tx_ready`` and every ``crd_rx`` output are driven from registers. An
+offered head that the port has not yet sent can be replaced by a newer head offer, also of another
+pair. A tail offer is never replaced. The port takes the next tail only after the one it holds has
+left, so ``crd_tx_ready`` can stay low for a while after a tail. The port carries with each head and
+tail the ``crd_epoch`` of the cycle before the transfer, which is the epoch in which the top read
+the value, and drops one whose epoch is no longer current when it would be sent. When several events
+wait in the port, a tunnel reset request or offer goes first, then a tail, then a head, and a newer
+head replaces a waiting one.
 ``crd_epoch`` and ``crd_epoch_valid`` are levels that change only when the engine adopts or
 advances its epoch or is reset, and the port carries them into pclk.
 
@@ -704,5 +706,12 @@ Concurrent requests
    * - A new peer reset counted while cells of the old epoch are in flight or queued
      - Every cell and head update of the old epoch is dropped, and received cells are counted in
        DROPPED.
+   * - A new peer reset counted while a head or tail offer of the old epoch waits on ``crd_tx``
+     - An offer taken in the first cycle of the new epoch carries the old epoch and is dropped by
+       the port or by the peer. Every other waiting offer is withdrawn. No value of the old epoch is
+       sent under the new one.
+   * - REORDER_TIMEOUT written while a pair waits at a gap
+     - The wait ends once it has lasted the new value, at once when it is already longer. The old
+       value applies until the new one arrives.
    * - A reset of port N between the two entries of a cell that ``tx_spray`` writes
      - The cell is lost like a cell in the port's replay ring, and the pair's tail covers it.

@@ -310,7 +310,8 @@ partition between core_clk and pclk. Their read side is combinational, so ``fte_
    * - ``u_head_fifo``
      - core_clk to pclk
      - 19
-     - {tail, epoch, pair, value}, one offer from ``crd_tx`` with the engine's epoch at the offer
+     - {tail, epoch, pair, value}, one offer from ``crd_tx`` with the epoch in which the top read
+       its value
    * - ``u_event_fifo``
      - pclk to core_clk
      - 22
@@ -718,6 +719,12 @@ Every received CELL and every head update whose epoch differs from the current e
 dropped cells are counted in DROPPED. No cell is stamped while epoch_valid is 0, and a port sends a
 cell, a head update or a tail only when its epoch is the engine's current epoch.
 
+A head or tail offer keeps the epoch in which ``credit_return`` read its value. The port stamps it
+with ``crd_epoch`` of the cycle before the transfer, and at the first edge after an epoch change
+``credit_return`` withdraws every offer that it holds and drops the value read in the change's
+cycle, which still comes from the old pair state. A value read before the change therefore never
+leaves under the new epoch.
+
 Reorder buffer
 --------------
 
@@ -755,9 +762,13 @@ and it lies after head[p] and after the stored tail, where after means ahead by 
 4096). A tail is spent when head[p] reaches or passes it. Pair p waits at a gap when its slot at
 head[p] is empty and either a later slot of the pair is valid or tail[p] lies after head[p]. When a
 pair has waited for REORDER_TIMEOUT core cycles, head[p] skips to the oldest cell present, or to
-tail[p] when no cell is present. The skipped count is added to LOST, the next cell released for p
-has ``tlp_out_lost`` set, and the advanced head is offered to the peer, which returns the skipped
-credits.
+tail[p] when no cell is present. Each pair counts the cycles that it has waited, from 0 in its first
+waiting cycle, and compares the count in every cycle with the REORDER_TIMEOUT in use, so a value
+written during a wait applies to that wait. head[p] moves at the end of the third cycle after the
+first cycle in which the count is at least the value, or later when another pair's skip is in
+progress or a write or release of the pair restarts the skip. The skipped count is added to LOST,
+the next cell released for p has ``tlp_out_lost`` set, and the advanced head is offered to the peer,
+which returns the skipped credits.
 
 REORDER_TIMEOUT must exceed the time that a replay can delay a cell behind a later cell of its pair,
 which is REPLAY_TIMEOUT plus the link round trip. A refreshed tail can also overtake cells of its
