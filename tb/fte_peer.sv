@@ -82,9 +82,7 @@ module fte_peer
   localparam logic [1:0] LINK_UP = 2'd2;
   localparam int QUEUE_CELLS = 4;
   localparam int INIT_INTERVAL_DEFAULT = 8;
-  localparam int EVENT_CYCLES = 4;
   localparam int ID_HOLD = 255;
-  localparam int COPY_CYCLES = 4;
 
   // knobs set by the testbench
   int stale_head_percent = 0;
@@ -164,30 +162,7 @@ module fte_peer
   int          init_timer [PORTS];
   bit          ready_previous [PORTS];
 
-  // epoch copy per port, written by the engine through a few cycles of delay
-  typedef struct {
-    bit         valid;
-    logic [1:0] epoch;
-    int         due;
-  } copy_t;
-  copy_t       copy_queue [PORTS][$];
-  bit          epoch_known [PORTS];
-  bit          copy_valid [PORTS];
-  logic [1:0]  copy_epoch [PORTS];
-  bit          epoch_wait [PORTS];
-  bit          echo [PORTS];
   int          port_count [PORTS];
-
-  // link events to the engine
-  typedef struct {
-    int         port;
-    bit         request;
-    logic [1:0] epoch;
-    bit         echo;
-    bit         answer;
-    int         due;
-  } event_t;
-  event_t      event_queue [$];
   int          core_count;
 
   // transmit and replay per port
@@ -264,6 +239,173 @@ module fte_peer
   int          csr_wait;
   bit          csr_done;
 
+  // tunnel epoch rules. The engine's epoch, each port's copy, echo and epoch_wait, and the engine's
+  // decisions on link events are kept in this group, so that the protocol can be replaced here alone.
+  localparam int COPY_CYCLES = 4;
+  localparam int EVENT_CYCLES = 4;
+
+  // the engine's epoch reaches each port after COPY_CYCLES of its pclk
+  typedef struct {
+    bit         valid;
+    logic [1:0] epoch;
+    int         due;
+  } copy_t;
+  copy_t       copy_queue [PORTS][$];
+  bit          epoch_known [PORTS];
+  bit          copy_valid [PORTS];
+  logic [1:0]  copy_epoch [PORTS];
+  bit          epoch_wait [PORTS];
+  bit          echo [PORTS];
+
+  // link events reach the engine after EVENT_CYCLES of core_clk
+  typedef struct {
+    int         port;
+    bit         request;
+    logic [1:0] epoch;
+    bit         echo;
+    bit         answer;
+    int         due;
+  } event_t;
+  event_t      event_queue [$];
+
+  function automatic void epoch_send_copy(int k);
+    copy_t entry;
+    entry.valid = epoch_valid;
+    entry.epoch = epoch;
+    entry.due = port_count[k] + COPY_CYCLES;
+    copy_queue[k].push_back(entry);
+  endfunction
+
+  function automatic void epoch_publish();
+    for (int k = 0; k < PORTS; k++)
+      epoch_send_copy(k);
+  endfunction
+
+  function automatic void epoch_take_copy(int k);
+    while (copy_queue[k].size() > 0 && copy_queue[k][0].due <= port_count[k]) begin
+      if (!epoch_known[k] || copy_queue[k][0].valid != copy_valid[k] || copy_queue[k][0].epoch != copy_epoch[k]) begin
+        echo[k] = 0;
+        epoch_wait[k] = 0;
+      end
+      copy_valid[k] = copy_queue[k][0].valid;
+      copy_epoch[k] = copy_queue[k][0].epoch;
+      epoch_known[k] = 1;
+      void'(copy_queue[k].pop_front());
+    end
+  endfunction
+
+  // a port in its pclk reset loses its copy and its events in flight, and gets the copy again after it
+  function automatic void epoch_port_reset(int k);
+    event_t kept [$];
+    copy_queue[k].delete();
+    epoch_known[k] = 0;
+    copy_valid[k] = 0;
+    copy_epoch[k] = '0;
+    epoch_wait[k] = 0;
+    echo[k] = 0;
+    foreach (event_queue[i])
+      if (event_queue[i].port != k)
+        kept.push_back(event_queue[i]);
+    event_queue = kept;
+  endfunction
+
+  function automatic void epoch_port_release(int k);
+    if (!core_in_reset)
+      epoch_send_copy(k);
+  endfunction
+
+  function automatic void epoch_core_reset();
+    epoch = '0;
+    epoch_valid = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      copy_queue[k].delete();
+      epoch_known[k] = 0;
+      copy_valid[k] = 0;
+      copy_epoch[k] = '0;
+      epoch_wait[k] = 0;
+      echo[k] = 0;
+    end
+    event_queue.delete();
+  endfunction
+
+  // the port's link is DOWN until a copy has arrived, and goes UP only with a valid copy outside epoch_wait
+  function automatic bit epoch_port_known(int k);
+    return epoch_known[k];
+  endfunction
+
+  function automatic bit epoch_port_ready(int k);
+    return copy_valid[k] && !epoch_wait[k];
+  endfunction
+
+  function automatic logic [127:0] epoch_init_fields(int k, logic [127:0] beat);
+    beat[123:122] = copy_epoch[k];
+    beat[121] = !copy_valid[k] && !epoch_wait[k];
+    beat[119] = copy_valid[k] && !epoch_wait[k];
+    return beat;
+  endfunction
+
+  // echo: a valid beat of the copy's epoch, an INIT only when it offers that epoch
+  function automatic void epoch_beat_received(int k, logic [127:0] beat);
+    if (copy_valid[k] && !epoch_wait[k] && beat[123:122] == copy_epoch[k] && (beat_kind(beat) != KIND_INIT || beat[119]))
+      echo[k] = 1;
+  endfunction
+
+  function automatic void epoch_raise(int k, bit request, logic [1:0] beat_epoch, bit answer);
+    event_t entry;
+    entry.port = k;
+    entry.request = request;
+    entry.epoch = request ? copy_epoch[k] : beat_epoch;
+    entry.echo = request && echo[k] && copy_valid[k];
+    entry.answer = answer;
+    entry.due = core_count + EVENT_CYCLES;
+    event_queue.push_back(entry);
+    if (entry.echo) begin
+      echo[k] = 0;
+      epoch_wait[k] = 1;
+    end
+  endfunction
+
+  // an INIT received in INIT, or one that restarts an UP link
+  function automatic void epoch_init_events(int k, logic [127:0] beat, bit answer);
+    if (beat[121])
+      epoch_raise(k, 1, beat[123:122], answer);
+    if (beat[119])
+      epoch_raise(k, 0, beat[123:122], answer);
+  endfunction
+
+  function automatic void epoch_engine_event(event_t entry);
+    if (trace)
+      $display("%0t peer engine event link %0d %s epoch %0d echo %0d answer %0d | epoch %0d valid %0d", $time,
+               entry.port, entry.request ? "request" : "offer", entry.epoch, entry.echo, entry.answer, epoch,
+               epoch_valid);
+    // with no valid epoch, an INIT that answers no phase of ours may be a stale one and is ignored
+    if (!epoch_valid) begin
+      if (entry.answer && entry.request) begin
+        epoch = epoch + 2'd1;
+        epoch_valid = 1;
+        tunnel_resets++;
+        epoch_publish();
+      end else if (entry.answer) begin
+        epoch = entry.epoch;
+        epoch_valid = 1;
+        epoch_publish();
+      end
+    end else if (entry.request && entry.echo && entry.epoch == epoch) begin
+      peer_reset_counted();
+      epoch = epoch + 2'd1;
+      tunnel_resets++;
+      epoch_publish();
+    end
+  endfunction
+
+  // the first cycle after the core reset sends the invalid epoch to every port
+  function automatic void epoch_core_cycle(bit reset_ended);
+    if (reset_ended)
+      epoch_publish();
+    while (event_queue.size() > 0 && event_queue[0].due <= core_count)
+      epoch_engine_event(event_queue.pop_front());
+  endfunction
+
   function automatic logic [11:0] distance(logic [11:0] later, logic [11:0] earlier);
     return later - earlier;
   endfunction
@@ -287,6 +429,12 @@ module fte_peer
       for (int s = 0; s < PAIR_WINDOW; s++)
         rob_valid[p][s] = 0;
     end
+  endfunction
+
+  function automatic void peer_reset_counted();
+    for (int p = 0; p < PAIRS; p++)
+      credit_owed[p] += int'(distance(next_seq[p], peer_head[p]));
+    clear_pair_state();
   endfunction
 
   function automatic void link_down_event(int k);
@@ -318,45 +466,6 @@ module fte_peer
     init_timer[k] = 0;
   endfunction
 
-  // the engine's copy reaches every port after COPY_CYCLES of its pclk
-  function automatic void publish_epoch();
-    copy_t entry;
-    entry.valid = epoch_valid;
-    entry.epoch = epoch;
-    for (int k = 0; k < PORTS; k++) begin
-      entry.due = port_count[k] + COPY_CYCLES;
-      copy_queue[k].push_back(entry);
-    end
-  endfunction
-
-  function automatic void take_copy(int k);
-    while (copy_queue[k].size() > 0 && copy_queue[k][0].due <= port_count[k]) begin
-      if (!epoch_known[k] || copy_queue[k][0].valid != copy_valid[k] || copy_queue[k][0].epoch != copy_epoch[k]) begin
-        echo[k] = 0;
-        epoch_wait[k] = 0;
-      end
-      copy_valid[k] = copy_queue[k][0].valid;
-      copy_epoch[k] = copy_queue[k][0].epoch;
-      epoch_known[k] = 1;
-      void'(copy_queue[k].pop_front());
-    end
-  endfunction
-
-  function automatic void raise_event(int k, bit request, logic [1:0] beat_epoch, bit answer);
-    event_t entry;
-    entry.port = k;
-    entry.request = request;
-    entry.epoch = request ? copy_epoch[k] : beat_epoch;
-    entry.echo = request && echo[k] && copy_valid[k];
-    entry.answer = answer;
-    entry.due = core_count + EVENT_CYCLES;
-    event_queue.push_back(entry);
-    if (entry.echo) begin
-      echo[k] = 0;
-      epoch_wait[k] = 1;
-    end
-  endfunction
-
   function automatic void receive_init(int k, logic [127:0] beat);
     logic tr;
     logic ack;
@@ -378,8 +487,6 @@ module fte_peer
       $display("%0t peer link %0d INIT tr %0d ack %0d ev %0d id %0d echo %0d up %0d epoch %0d | state %0d my %0d peer %0d",
                $time, k, tr, ack, offered, id, their_echo, up, offered_epoch, link_state[k], my_id[k], peer_id[k]);
 
-    if (copy_valid[k] && !epoch_wait[k] && offered && offered_epoch == copy_epoch[k])
-      echo[k] = 1;
     if (ack && their_echo == my_id[k])
       id_echoed[k] = 1;
 
@@ -409,10 +516,8 @@ module fte_peer
       raise = 1;
     end
 
-    if (raise && tr)
-      raise_event(k, 1, offered_epoch, answer);
-    if (raise && offered)
-      raise_event(k, 0, offered_epoch, answer);
+    if (raise)
+      epoch_init_events(k, beat, answer);
   endfunction
 
   function automatic void apply_head(logic [3:0] pair, logic [11:0] head, logic [1:0] beat_epoch);
@@ -558,8 +663,8 @@ module fte_peer
         end
       end
       crc_ok = beat_crc16_ok(beat);
-      if (crc_ok && copy_valid[k] && !epoch_wait[k] && beat[123:122] == copy_epoch[k] && beat_kind(beat) != KIND_INIT)
-        echo[k] = 1;
+      if (crc_ok)
+        epoch_beat_received(k, beat);
       case (beat_kind(beat))
         KIND_INIT: begin
           if (crc_ok)
@@ -679,10 +784,8 @@ module fte_peer
     logic [127:0] beat;
     beat = '0;
     beat[127:124] = KIND_INIT;
-    beat[123:122] = copy_epoch[k];
-    beat[121] = !copy_valid[k] && !epoch_wait[k];
+    beat = epoch_init_fields(k, beat);
     beat[120] = link_state[k] == LINK_UP || init_received[k];
-    beat[119] = copy_valid[k] && !epoch_wait[k];
     beat[118] = my_id[k];
     beat[117] = peer_id[k];
     beat[116] = link_state[k] == LINK_UP;
@@ -812,8 +915,8 @@ module fte_peer
     allowed = ready_previous[k];
     ready_previous[k] = tx_ready[k];
     port_count[k]++;
-    take_copy(k);
-    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || !epoch_known[k];
+    epoch_take_copy(k);
+    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || !epoch_port_known(k);
 
     if (!rst_pclk_pin_n[k]) begin
       port_queue[k].delete();
@@ -838,7 +941,7 @@ module fte_peer
     if (link_state[k] != LINK_DOWN && rx_valid[k])
       receive_beat(k, rx_data[k], rx_start[k]);
 
-    if (link_state[k] == LINK_INIT && init_ack_received[k] && init_ack_sent[k] && copy_valid[k] && !epoch_wait[k] &&
+    if (link_state[k] == LINK_INIT && init_ack_received[k] && init_ack_sent[k] && epoch_port_ready(k) &&
         !core_in_reset) begin
       link_state[k] = LINK_UP;
       tx_next[k] = '0;
@@ -906,54 +1009,17 @@ module fte_peer
 
   function automatic void core_reset();
     core_in_reset = 1;
-    epoch = '0;
-    epoch_valid = 0;
+    epoch_core_reset();
     clear_pair_state();
     for (int p = 0; p < PAIRS; p++) begin
       credit_owed[p] = 0;
       head_changed[p] = 0;
     end
-    for (int k = 0; k < PORTS; k++) begin
+    for (int k = 0; k < PORTS; k++)
       port_queue[k].delete();
-      copy_queue[k].delete();
-      epoch_known[k] = 0;
-      copy_valid[k] = 0;
-      copy_epoch[k] = '0;
-      epoch_wait[k] = 0;
-      echo[k] = 0;
-    end
-    event_queue.delete();
     tail_pending = '0;
     out_full = 0;
     release_pointer = 0;
-  endfunction
-
-  // epoch decisions on link events
-  function automatic void engine_event(event_t entry);
-    if (trace)
-      $display("%0t peer engine event link %0d %s epoch %0d echo %0d answer %0d | epoch %0d valid %0d", $time,
-               entry.port, entry.request ? "request" : "offer", entry.epoch, entry.echo, entry.answer, epoch,
-               epoch_valid);
-    // with no valid epoch, an INIT that answers no phase of ours may be a stale one and is ignored
-    if (!epoch_valid) begin
-      if (entry.answer && entry.request) begin
-        epoch = epoch + 2'd1;
-        epoch_valid = 1;
-        tunnel_resets++;
-        publish_epoch();
-      end else if (entry.answer) begin
-        epoch = entry.epoch;
-        epoch_valid = 1;
-        publish_epoch();
-      end
-    end else if (entry.request && entry.echo && entry.epoch == epoch) begin
-      for (int p = 0; p < PAIRS; p++)
-        credit_owed[p] += int'(distance(next_seq[p], peer_head[p]));
-      clear_pair_state();
-      epoch = epoch + 2'd1;
-      tunnel_resets++;
-      publish_epoch();
-    end
   endfunction
 
   function automatic void reorder_timeout_check();
@@ -1005,6 +1071,7 @@ module fte_peer
     logic [15:0] pulses;
     logic [15:0] credit_ok;
     bit open;
+    bit reset_ended;
 
     core_count++;
     if (!rst_core_n) begin
@@ -1016,12 +1083,9 @@ module fte_peer
       in_credit_ok <= '0;
       return;
     end
-    if (core_in_reset)
-      publish_epoch();
+    reset_ended = core_in_reset;
     core_in_reset = 0;
-
-    while (event_queue.size() > 0 && event_queue[0].due <= core_count)
-      engine_event(event_queue.pop_front());
+    epoch_core_cycle(reset_ended);
 
     if (tlp_in_valid && tlp_in_ready) begin
       entry.epoch = epoch;

@@ -18,7 +18,6 @@ module fte_phy
   output logic         far_rx_start
 );
 
-  localparam int LATENCY = 32;
   localparam int SYNC_PERIOD = 65;
 
   // knobs set by the testbench, direction 0 is near to far
@@ -38,6 +37,7 @@ module fte_phy
   int corrupt_tails [2] = '{0, 0};
   int drop_init_acks [2] = '{0, 0};
   int hold_answers [2] = '{0, 0};
+  int latency = 32;
 
   // statistics
   int beats [2] = '{0, 0};
@@ -52,8 +52,13 @@ module fte_phy
   int violations = 0;
   int errors = 0;
 
-  logic [129:0] line [2][LATENCY];
-  int           line_pointer = 0;
+  // beats on the channel with the cycle in which each arrives
+  typedef struct {
+    logic [129:0] beat;
+    longint       due;
+  } flight_t;
+  flight_t      line [2][$];
+  longint       cycle = 0;
   logic [2:0]   ready_history [2] = '{3'b000, 3'b000};
   int           sync_count [2] = '{0, 0};
   int           dense_run [2] = '{0, 0};
@@ -68,9 +73,6 @@ module fte_phy
   logic [129:0] held [2][$];
 
   initial begin
-    for (int d = 0; d < 2; d++)
-      for (int i = 0; i < LATENCY; i++)
-        line[d][i] = '0;
     near_tx_ready = 1'b0;
     far_tx_ready = 1'b0;
     near_rx_valid = 1'b0;
@@ -200,6 +202,17 @@ module fte_phy
     return held[d].pop_front();
   endfunction
 
+  // a change of latency keeps the beats in order, so a shorter one only closes up gaps
+  function automatic logic [129:0] channel(int d, logic [129:0] beat);
+    logic [129:0] arrived;
+    arrived = '0;
+    if (line[d].size() > 0 && line[d][0].due <= cycle)
+      arrived = line[d].pop_front().beat;
+    if (beat[129])
+      line[d].push_back('{beat, cycle + longint'(latency)});
+    return arrived;
+  endfunction
+
   always @(posedge clk) begin
     logic [129:0] near_out;
     logic [129:0] far_out;
@@ -232,11 +245,9 @@ module fte_phy
     near_in = hold(0, near_in);
     far_in = hold(1, far_in);
 
-    near_out = line[1][line_pointer];
-    far_out = line[0][line_pointer];
-    line[0][line_pointer] = near_in;
-    line[1][line_pointer] = far_in;
-    line_pointer = (line_pointer + 1) % LATENCY;
+    far_out = channel(0, near_in);
+    near_out = channel(1, far_in);
+    cycle++;
 
     far_rx_valid <= far_out[129];
     far_rx_start <= far_out[128];
