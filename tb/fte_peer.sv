@@ -94,6 +94,7 @@ module fte_peer
   int lose_cells [PAIRS];
   int refresh_interval = 24;
   int init_interval = INIT_INTERVAL_DEFAULT;
+  int next_cell_port = -1;
   bit trace = 0;
 
   // pipe side
@@ -161,6 +162,7 @@ module fte_peer
   int          id_first_cycle [PORTS];
   int          init_timer [PORTS];
   bit          ready_previous [PORTS];
+  bit          pclk_resetting [PORTS];
 
   int          port_count [PORTS];
   int          core_count;
@@ -918,6 +920,7 @@ module fte_peer
     epoch_take_copy(k);
     down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || !epoch_port_known(k);
 
+    // the port's pclk reset loses its phase ids and its epoch copy
     if (!rst_pclk_pin_n[k]) begin
       port_queue[k].delete();
       crc_errors[k] = 0;
@@ -925,6 +928,15 @@ module fte_peer
       replays[k] = 0;
       cells_sent[k] = 0;
       replay_timeout[k] = 12'h100;
+      my_id[k] = 0;
+      peer_id[k] = 0;
+      id_carried[k] = 0;
+      id_echoed[k] = 0;
+      epoch_port_reset(k);
+      pclk_resetting[k] = 1;
+    end else if (pclk_resetting[k]) begin
+      pclk_resetting[k] = 0;
+      epoch_port_release(k);
     end
 
     if (down) begin
@@ -1099,6 +1111,11 @@ module fte_peer
       port = lowest_queue();
       if (port < 0)
         port = 0;
+      // a cell held for one port whatever its link state, sent as soon as that link is UP
+      if (next_cell_port >= 0) begin
+        port = next_cell_port;
+        next_cell_port = -1;
+      end
       // a lost cell, as if it had been held in a port that was reset
       if (lose_cells[tlp_in_pair] > 0)
         lose_cells[tlp_in_pair]--;
@@ -1286,6 +1303,7 @@ module fte_peer
       id_echoed[k] = 0;
       id_first_cycle[k] = 0;
       port_count[k] = 0;
+      pclk_resetting[k] = 0;
     end
     csr_defaults();
     core_reset();

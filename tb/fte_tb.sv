@@ -382,6 +382,7 @@ module fte_tb;
   // register port
   int csr_reset_age = 0;
   realtime csr_ack_time = 0;
+  realtime csr_request_time = 0;
   bit csr_armed = 0;
 
   always @(posedge reg_clk) begin
@@ -540,6 +541,142 @@ module fte_tb;
     end
   endfunction
 
+  // a cell header in the cycle right after the answer that completes the port's INIT phase, at the
+  // dut's receive pins
+  bit behind_watch [PORTS] = '{0, 0, 0, 0};
+  bit behind_answer [PORTS] = '{0, 0, 0, 0};
+  bit behind_seen [PORTS] = '{0, 0, 0, 0};
+
+  function automatic void behind_monitor(int k);
+    logic [127:0] beat;
+    bit answer;
+    beat = dut_rx_data[k];
+    answer = 0;
+    if (behind_watch[k] && dut_rx_valid[k] === 1'b1 && dut_rx_start[k]) begin
+      if (beat_kind(beat) == KIND_CELL && beat[121:110] == 12'd0 && behind_answer[k])
+        behind_seen[k] = 1;
+      answer = beat_kind(beat) == KIND_INIT && beat_crc16_ok(beat) && beat[120] && beat[117] == dut_phase[k];
+    end
+    behind_answer[k] = answer;
+  endfunction
+
+  // beats of a port whose link has been taken down. Until the link is enabled again no INIT may
+  // lack ack or up, because only an UP port sends in that time, and from quiet_from on no beat leaves.
+  bit      down_watch [PORTS] = '{0, 0, 0, 0};
+  bit      down_failed [PORTS] = '{0, 0, 0, 0};
+  realtime down_quiet_from [PORTS];
+  int      down_inits [PORTS] = '{0, 0, 0, 0};
+
+  function automatic void down_monitor(int k);
+    logic [127:0] beat;
+    if (!down_watch[k] || dut_tx_valid[k] !== 1'b1)
+      return;
+    beat = dut_tx_data[k];
+    if (dut_tx_start[k] && beat_kind(beat) == KIND_INIT && (!beat[120] || !beat[116])) begin
+      down_inits[k]++;
+      if (!down_failed[k])
+        fail($sformatf("port %0d sent an INIT with ack %0d, up %0d, id %0d and echo %0d after its link was taken down",
+                       k, beat[120], beat[116], beat[118], beat[117]));
+      down_failed[k] = 1;
+    end else if ($realtime > down_quiet_from[k] && !down_failed[k]) begin
+      fail($sformatf("port %0d sent a beat of type %0d %.1f ns after its link must be DOWN", k,
+                     dut_tx_start[k] ? beat_kind(beat) : 4'hf, $realtime - down_quiet_from[k]));
+      down_failed[k] = 1;
+    end
+  endfunction
+
+  // Heads, tails and cells sent under the epoch that a counted peer reset began. A tail is the
+  // pair's next sequence, so it cannot exceed the cells of the pair taken at tlp_in since the reset,
+  // and a head cannot exceed the cells of the pair that the peer has taken since then.
+  bit          flush_watch = 0;
+  logic [1:0]  flush_epoch = '0;
+  int          flush_dut_sent [PAIRS];
+  int          flush_peer_sent [PAIRS];
+  int          flush_tails = 0;
+  int          flush_heads = 0;
+  int          flush_cells = 0;
+  int          flush_failures = 0;
+
+  function automatic void flush_arm(logic [1:0] epoch);
+    flush_epoch = epoch;
+    for (int p = 0; p < PAIRS; p++) begin
+      flush_dut_sent[p] = outbound.sent[p];
+      flush_peer_sent[p] = inbound.sent[p];
+    end
+    flush_tails = 0;
+    flush_heads = 0;
+    flush_cells = 0;
+    flush_failures = 0;
+    flush_watch = 1;
+  endfunction
+
+  function automatic void flush_fail(string message);
+    flush_failures++;
+    if (flush_failures <= 4)
+      fail(message);
+  endfunction
+
+  function automatic void flush_monitor(int k);
+    logic [127:0] beat;
+    int pair;
+    int value;
+    beat = dut_tx_data[k];
+    if (!flush_watch || dut_tx_valid[k] !== 1'b1 || !dut_tx_start[k] || beat_kind(beat) == KIND_INIT ||
+        beat[123:122] != flush_epoch)
+      return;
+    pair = int'(beat[109:106]);
+    value = int'(beat[105:94]);
+    if (beat_kind(beat) == KIND_TAIL) begin
+      flush_tails++;
+      if (value > outbound.sent[pair] - flush_dut_sent[pair])
+        flush_fail($sformatf("port %0d sent TAIL pair %0d value %0d in epoch %0d, with %0d cells of the pair taken since the peer's reset",
+                             k, pair, value, flush_epoch, outbound.sent[pair] - flush_dut_sent[pair]));
+    end
+    if (beat_kind(beat) == KIND_CELL) begin
+      flush_cells++;
+      if (value >= outbound.sent[pair] - flush_dut_sent[pair])
+        flush_fail($sformatf("port %0d sent cell pair %0d sequence %0d in epoch %0d, with %0d cells of the pair taken since the peer's reset",
+                             k, pair, value, flush_epoch, outbound.sent[pair] - flush_dut_sent[pair]));
+    end
+    if (beat[39]) begin
+      pair = int'(beat[38:35]);
+      value = int'(beat[34:23]);
+      flush_heads++;
+      if (value > inbound.sent[pair] - flush_peer_sent[pair])
+        flush_fail($sformatf("port %0d sent head pair %0d value %0d in epoch %0d, with %0d cells of the pair taken by the peer since its reset",
+                             k, pair, value, flush_epoch, inbound.sent[pair] - flush_peer_sent[pair]));
+    end
+  endfunction
+
+  // cells of each pair released at tlp_out, and cell headers of each pair at the dut's receive pins
+  int      released [PAIRS];
+  realtime release_time [PAIRS];
+  int      arrivals [PAIRS];
+  realtime arrival_time [PAIRS];
+
+  initial begin
+    for (int p = 0; p < PAIRS; p++) begin
+      released[p] = 0;
+      arrivals[p] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut_out_valid === 1'b1 && dut_out_ready) begin
+      released[dut_out_pair]++;
+      release_time[dut_out_pair] = $realtime;
+    end
+  end
+
+  function automatic void arrival_monitor(int k);
+    logic [127:0] beat;
+    beat = dut_rx_data[k];
+    if (dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(beat) == KIND_CELL && beat_crc16_ok(beat)) begin
+      arrivals[beat[109:106]]++;
+      arrival_time[beat[109:106]] = $realtime;
+    end
+  endfunction
+
   // no beat leaves a port whose pclk domain is in reset
   int pclk_reset_age [PORTS] = '{0, 0, 0, 0};
 
@@ -557,21 +694,37 @@ module fte_tb;
     reset_monitor(0);
     init_monitor(0);
     format_monitor(0);
+    behind_monitor(0);
+    down_monitor(0);
+    flush_monitor(0);
+    arrival_monitor(0);
   end
   always @(posedge pclk1) begin
     reset_monitor(1);
     init_monitor(1);
     format_monitor(1);
+    behind_monitor(1);
+    down_monitor(1);
+    flush_monitor(1);
+    arrival_monitor(1);
   end
   always @(posedge pclk2) begin
     reset_monitor(2);
     init_monitor(2);
     format_monitor(2);
+    behind_monitor(2);
+    down_monitor(2);
+    flush_monitor(2);
+    arrival_monitor(2);
   end
   always @(posedge pclk3) begin
     reset_monitor(3);
     init_monitor(3);
     format_monitor(3);
+    behind_monitor(3);
+    down_monitor(3);
+    flush_monitor(3);
+    arrival_monitor(3);
   end
 
   // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
@@ -604,6 +757,7 @@ module fte_tb;
     // inputs change shortly after the edge, as from a register
     @(posedge reg_clk);
     #0.1;
+    csr_request_time = $realtime;
     dut_csr_req = 1'b1;
     dut_csr_write = write;
     dut_csr_addr = address;
@@ -1215,6 +1369,95 @@ module fte_tb;
       close_loss();
     end
     drain(20000);
+
+    replies_at_link_down();
+  endtask
+
+  // INIT replies waiting behind a cell while port 1's link is taken down. Every INIT with ack = 1
+  // that port 1 sends is lost, so the port goes UP while the peer stays in INIT and sends a copy of
+  // its finished handshake every 16 cycles, each answered by one INIT from UP. The dut's cells all go
+  // to port 1, whose replays keep it busy. The link is taken down by a write of CTRL.enable = 0, at
+  // eight delays over the copy period after a copy has arrived in the middle of a cell, and then by
+  // pipe_link_up, 1 to 5 cycles after such a copy.
+  task automatic replies_at_link_down();
+    int headers;
+    int waited;
+    int hits;
+    bit by_register;
+    bit found;
+    logic [127:0] beat;
+    peer.init_interval = 16;
+    csr_write(12'h001, 32'h2);
+    tlp_lengths(1, 16);
+    traffic(1, 16'hffff, 16'h0000);
+    open_loss(1);
+    csr_write(port_register(1, 0), 0);
+    core_cycles(100);
+    phy1.drop_init_acks[0] = 1;
+    hits = 0;
+    for (int attempt = 0; attempt < 13; attempt++) begin
+      by_register = attempt < 8;
+      // The peer, still in INIT, holds its periodic INITs until none is left on the link, and port 1
+      // is then enabled. It sends its new id in an INIT with ack = 0, which the peer answers. An
+      // INIT of the peer that came first would make every INIT of the port's phase carry ack = 1,
+      // and all are lost.
+      if (by_register || attempt == 8) begin
+        peer.init_interval = 100000;
+        core_cycles(60);
+        csr_write(port_register(1, 0), 1);
+      end else begin
+        link_up[1] = 1'b1;
+      end
+      headers = dut_headers[1];
+      waited = 0;
+      while (waited < 1000 && (dut_headers[1] == headers || peer.link_state[1] != 2'd1)) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail("port 1 did not go UP with its INIT acknowledgements lost");
+      peer.init_interval = 16;
+      peer.init_timer[1] = 16;
+      found = 0;
+      waited = 0;
+      while (!found && waited < 2000) begin
+        @(posedge pclk1);
+        waited++;
+        beat = dut_rx_data[1];
+        found = dut_rx_valid[1] === 1'b1 && dut_rx_start[1] && beat_kind(beat) == KIND_INIT && beat_crc16_ok(beat) &&
+                beat[120] && !beat[116] && cell_beats[1] >= 2;
+      end
+      if (!found)
+        fail("no copy of the peer's INIT reached port 1 during a cell");
+
+      down_quiet_from[1] = $realtime + 1.0ms;
+      down_failed[1] = 0;
+      down_watch[1] = 1;
+      if (by_register) begin
+        #(2.0ns * attempt);
+        csr_write(port_register(1, 0), 0);
+        // 10 reg_clk cycles for the value to arrive, 4 pclk cycles for the state and the pins
+        down_quiet_from[1] = csr_ack_time + 44.0ns;
+      end else begin
+        repeat (attempt - 7) @(posedge pclk1);
+        #0.2;
+        link_up[1] = 1'b0;
+        down_quiet_from[1] = $realtime + 4.0ns;
+      end
+      core_cycles(60);
+      down_watch[1] = 0;
+      if (down_failed[1])
+        hits++;
+    end
+    phy1.drop_init_acks[0] = 0;
+    link_up[1] = 1'b1;
+    wait_links(4'hf, 6000);
+    core_cycles(300);
+    close_loss();
+    peer.init_interval = 8;
+    csr_write(12'h001, 32'hf);
+    $display("link taken down with replies waiting: %0d of 13 attempts sent a beat after leaving UP", hits);
+    drain(20000);
   endtask
 
   // Link k drops just after its handshake and again before the new phase has sent an INIT. The
@@ -1364,6 +1607,113 @@ module fte_tb;
     if (inbound.missing_total == 0 || outbound.missing_total == 0)
       fail("pclk resets lost no cell, so the reorder timeout went unchecked");
     $display("pclk resets: %0d cells lost inbound, %0d outbound", inbound.missing_total, outbound.missing_total);
+
+    cell_behind_init();
+  endtask
+
+  // A cell right behind the INIT that completes port k's handshake. The peer restarts link k with
+  // one cell held for it, so it sends the cell as soon as it is UP, and the header reaches port k in
+  // the cycle after the answer. The cell must be released in order, or else be left unacknowledged
+  // and replayed, and the pair's next cell must follow with no skip.
+  task automatic cell_behind_init();
+    logic [31:0] lost;
+    logic [31:0] dropped;
+    int pair;
+    int start;
+    int waited;
+    int attempts;
+    // the default timeout, because a cell that the port leaves unacknowledged waits for a replay
+    csr_write(12'h002, 32'h200);
+    tlp_lengths(1, 1);
+    csr_read(12'h004, lost);
+    csr_read(12'h005, dropped);
+    for (int k = 0; k < PORTS; k++) begin
+      pair = 4 + k;
+      attempts = 0;
+      behind_seen[k] = 0;
+      // a PHY idle cycle between the two beats spoils an attempt
+      while (!behind_seen[k] && attempts < 4) begin
+        attempts++;
+        peer.link_enable[k] = 0;
+        core_cycles(200);
+        peer.next_cell_port = k;
+        source_peer.budget = 1;
+        start = source_peer.sent_total;
+        traffic(1, 16'h0000, 16'(1 << pair));
+        waited = 0;
+        while (source_peer.sent_total == start && waited < 2000) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (waited >= 2000)
+          fail($sformatf("peer took no cell of pair %0d for link %0d", pair, k));
+        behind_watch[k] = 1;
+        peer.link_enable[k] = 1;
+        wait_links(4'hf, 6000);
+        core_cycles(100);
+        behind_watch[k] = 0;
+      end
+      if (!behind_seen[k])
+        fail($sformatf("no cell reached port %0d in the cycle after the answer that completes its handshake, %0d attempts",
+                       k, attempts));
+      source_peer.budget = 1;
+      start = source_peer.sent_total;
+      traffic(1, 16'h0000, 16'(1 << pair));
+      waited = 0;
+      while (source_peer.sent_total == start && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      drain(20000);
+      $display("cell behind the last INIT: port %0d, %0d attempts, %0d cells of pair %0d released", k, attempts,
+               released[pair], pair);
+    end
+    source_peer.budget = -1;
+    tlp_lengths(1, 16);
+    csr_expect(12'h004, lost, "LOST after cells right behind the last INIT of a handshake");
+    csr_expect(12'h005, dropped, "DROPPED after cells right behind the last INIT of a handshake");
+  endtask
+
+  task automatic link_latencies(int latency0, int latency1, int latency2, int latency3);
+    phy0.latency = latency0;
+    phy1.latency = latency1;
+    phy2.latency = latency2;
+    phy3.latency = latency3;
+  endtask
+
+  // A peer core reset counted while this engine's links are UP and offering tails. The links differ
+  // in latency, so some are still UP when the new epoch reaches their ports. No tail, head or cell
+  // sent under the new epoch may carry a value of the old one.
+  task automatic stale_offers(realtime width, int warmup);
+    logic [31:0] status;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    link_latencies(5, 12, 20, 30);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(warmup);
+    csr_read(12'h003, status);
+    csr_read(12'h006, earlier);
+    open_loss(0);
+    flush_arm(status[5:4] + 2'd1);
+    peer_rst_core_n = 1'b0;
+    #(width);
+    peer_rst_core_n = 1'b1;
+    wait_links(4'hf, 8000);
+    core_cycles(1000);
+    flush_watch = 0;
+    close_loss();
+    csr_read(12'h003, value);
+    if (value[5:4] != status[5:4] + 2'd1)
+      fail($sformatf("epoch %0d after a peer core reset at epoch %0d", value[5:4], status[5:4]));
+    csr_read(12'h006, value);
+    if (value - earlier != 1)
+      fail($sformatf("TUNNEL_RESETS rose by %0d for one peer core reset", value - earlier));
+    $display("peer core reset of %.0f ns: %0d tails, %0d heads and %0d cells sent in epoch %0d", width, flush_tails,
+             flush_heads, flush_cells, flush_epoch);
+    if (flush_tails == 0 || flush_heads == 0)
+      fail($sformatf("%0d tails and %0d heads sent in the new epoch, so stale offers went unchecked", flush_tails,
+                     flush_heads));
   endtask
 
   // core resets with cells in flight, and with link 3 down
@@ -1624,6 +1974,13 @@ module fte_tb;
     close_loss();
     wait_sent(500, 8000);
     drain(30000);
+
+    // two counted peer resets, each after 2.5 us of traffic in its epoch
+    stale_offers(300.0ns, 2500);
+    stale_offers(2000.0ns, 1500);
+    wait_sent(500, 8000);
+    drain(30000);
+    link_latencies(32, 32, 32, 32);
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
@@ -2080,6 +2437,83 @@ module fte_tb;
 
     exact_counters();
     scan_clock();
+
+    timeout_during_wait(9, 5251, 114, 703);
+    timeout_during_wait(10, 581, 1918, 20);
+    timeout_during_wait(11, 16'hffff, 5, 278);
+  endtask
+
+  // REORDER_TIMEOUT written while pair p waits at a gap. The peer loses the first of two cells and
+  // sends the second, and the new value is written delay cycles after the second cell's header has
+  // reached the dut. A lowered value that the wait has passed must skip within 10 reg_clk cycles of
+  // the write's acknowledgement, and a raised one counts from the start of the wait, which is no
+  // earlier than the lost cell's transfer at the peer. The wait begins within RELEASE_MARGIN of the
+  // second cell's arrival, and that cell leaves tlp_out within RELEASE_MARGIN of the skip.
+  localparam realtime RELEASE_MARGIN = 20.0ns;
+
+  task automatic timeout_during_wait(int p, int old_value, int new_value, int delay);
+    logic [31:0] lost;
+    realtime taken;
+    realtime arrived;
+    realtime earliest;
+    realtime latest;
+    int start;
+    int count;
+    int waited;
+    csr_write(12'h002, 32'(old_value));
+    csr_read(12'h004, lost);
+    open_loss(1);
+    tlp_lengths(1, 1);
+    peer.lose_cells[p] = 1;
+    source_peer.budget = 2;
+    start = source_peer.sent_total;
+    count = arrivals[p];
+    traffic(1, 16'h0000, 16'(1 << p));
+    waited = 0;
+    while (source_peer.sent_total == start && waited < 2000) begin
+      @(posedge peer_core_clk);
+      waited++;
+    end
+    taken = $realtime;
+    waited = 0;
+    while (arrivals[p] == count && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("the second cell of pair %0d never reached the dut", p));
+    arrived = arrival_time[p];
+    count = released[p];
+    while ($realtime < arrived + 1.0ns * delay)
+      @(posedge core_clk);
+    if (released[p] != count)
+      fail($sformatf("pair %0d skipped %.0f ns into its wait, before REORDER_TIMEOUT %0d was replaced by %0d",
+                     p, release_time[p] - arrived, old_value, new_value));
+    csr_write(12'h002, 32'(new_value));
+    if (new_value < old_value) begin
+      earliest = csr_request_time;
+      latest = csr_ack_time + 40.0ns + RELEASE_MARGIN;
+    end else begin
+      earliest = taken + 1.0ns * new_value;
+      latest = arrived + 1.0ns * new_value + 2.0 * RELEASE_MARGIN;
+    end
+    while (released[p] == count && $realtime < latest + 100.0ns)
+      @(posedge core_clk);
+    if (released[p] == count)
+      fail($sformatf("pair %0d did not skip within %.0f ns of its wait, REORDER_TIMEOUT %0d written %0d cycles into it as %0d",
+                     p, latest - arrived, old_value, delay, new_value));
+    else if (release_time[p] < earliest || release_time[p] > latest)
+      fail($sformatf("pair %0d skipped %.0f ns into its wait, REORDER_TIMEOUT %0d written %0d cycles into it as %0d (acknowledged at %.0f ns), expected from %.0f to %.0f ns",
+                     p, release_time[p] - arrived, old_value, delay, new_value, csr_ack_time - arrived, earliest - arrived,
+                     latest - arrived));
+    else
+      $display("reorder timeout %0d written as %0d after %0d cycles: pair %0d skipped %.0f ns after its cell arrived",
+               old_value, new_value, delay, p, release_time[p] - arrived);
+    close_loss();
+    source_peer.budget = -1;
+    tlp_lengths(1, 16);
+    csr_expect(12'h004, lost + 1, $sformatf("LOST after one cell of pair %0d skipped", p));
+    csr_write(12'h002, 32'h200);
   endtask
 
   function automatic int corrupt_pending();
