@@ -648,6 +648,18 @@ module fte_tb;
     end
   endfunction
 
+  // the first answer with an epoch offer at the dut's receive pins
+  bit offer_watch = 0;
+  bit offer_seen = 0;
+
+  function automatic void offer_monitor(int k);
+    logic [127:0] beat;
+    beat = dut_rx_data[k];
+    if (offer_watch && dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(beat) == KIND_INIT &&
+        beat_crc16_ok(beat) && beat[120] && beat[119] && beat[117] == dut_phase[k])
+      offer_seen = 1;
+  endfunction
+
   // cells of each pair released at tlp_out, and cell headers of each pair at the dut's receive pins
   int      released [PAIRS];
   realtime release_time [PAIRS];
@@ -698,6 +710,7 @@ module fte_tb;
     down_monitor(0);
     flush_monitor(0);
     arrival_monitor(0);
+    offer_monitor(0);
   end
   always @(posedge pclk1) begin
     reset_monitor(1);
@@ -707,6 +720,7 @@ module fte_tb;
     down_monitor(1);
     flush_monitor(1);
     arrival_monitor(1);
+    offer_monitor(1);
   end
   always @(posedge pclk2) begin
     reset_monitor(2);
@@ -716,6 +730,7 @@ module fte_tb;
     down_monitor(2);
     flush_monitor(2);
     arrival_monitor(2);
+    offer_monitor(2);
   end
   always @(posedge pclk3) begin
     reset_monitor(3);
@@ -725,6 +740,7 @@ module fte_tb;
     down_monitor(3);
     flush_monitor(3);
     arrival_monitor(3);
+    offer_monitor(3);
   end
 
   // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
@@ -1436,13 +1452,13 @@ module fte_tb;
       if (by_register) begin
         #(2.0ns * attempt);
         csr_write(port_register(1, 0), 0);
-        // 10 reg_clk cycles for the value to arrive, 4 pclk cycles for the state and the pins
-        down_quiet_from[1] = csr_ack_time + 44.0ns;
+        // 10 reg_clk cycles for the value to arrive, 6 pclk cycles for the state and the pins
+        down_quiet_from[1] = csr_ack_time + 46.0ns;
       end else begin
         repeat (attempt - 7) @(posedge pclk1);
         #0.2;
         link_up[1] = 1'b0;
-        down_quiet_from[1] = $realtime + 4.0ns;
+        down_quiet_from[1] = $realtime + 6.0ns;
       end
       core_cycles(60);
       down_watch[1] = 0;
@@ -1716,6 +1732,144 @@ module fte_tb;
                      flush_heads));
   endtask
 
+  // After the resets of an epoch case both engines must hold one valid epoch, and traffic on every
+  // pair must then flow with no loss and with all credit back. A case that fails leaves the engines
+  // apart, so both cores are then reset together to start the next case from a common epoch.
+  task automatic epoch_outcome(string name);
+    int errors_before;
+    logic [31:0] status;
+    errors_before = total_errors();
+    wait_links(4'hf, 2500);
+    core_cycles(200);
+    wait_links(4'hf, 100);
+    csr_read(12'h003, status);
+    $display("%s: epoch %0d and peer epoch %0d, %0d tunnel resets counted by the peer", name, status[5:4], peer.epoch,
+             peer.tunnel_resets);
+    if (total_errors() == errors_before) begin
+      close_loss();
+      tlp_lengths(1, 16);
+      traffic(1);
+      wait_sent(200, 3000);
+      drain(6000);
+    end
+    if (total_errors() != errors_before) begin
+      fail($sformatf("%s: the engines did not meet again", name));
+      traffic(0);
+      open_loss(0);
+      fork
+        pulse_core_reset(RESET_MIN);
+        begin
+          peer_rst_core_n = 1'b0;
+          #(RESET_MIN);
+          peer_rst_core_n = 1'b1;
+        end
+      join
+      wait_links(4'hf, 6000);
+      core_cycles(300);
+      close_loss();
+    end
+  endtask
+
+  // A pclk reset of one port of one engine, 27 ns, during a core reset of the other, 116 ns, both
+  // from the same instant. The reset port's link is the fastest, so it is the first to pass the
+  // other engine's tunnel reset request.
+  task automatic port_reset_in_core_reset(bit dut_port);
+    link_latencies(30, 20, 12, 5);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(200);
+    open_loss(0);
+    fork
+      begin
+        if (dut_port) begin
+          pulse_pclk_reset(3, 27.0ns);
+        end else begin
+          peer_rst_pclk_n[3] = 1'b0;
+          #27.0ns;
+          peer_rst_pclk_n[3] = 1'b1;
+        end
+      end
+      begin
+        if (dut_port) begin
+          peer_rst_core_n = 1'b0;
+          #116.0ns;
+          peer_rst_core_n = 1'b1;
+        end else begin
+          pulse_core_reset(116.0ns);
+        end
+      end
+    join
+    epoch_outcome(dut_port ? "port 3 reset during the peer's core reset" : "peer port 3 reset during the core reset");
+  endtask
+
+  // the peer's beats on links 0 to 2 are lost
+  task automatic blackout_lower(int on);
+    phy0.blackout[1] = on;
+    phy1.blackout[1] = on;
+    phy2.blackout[1] = on;
+  endtask
+
+  // Two core resets of the peer, the second 60 ns after the peer has adopted the epoch that this
+  // engine offers after counting the first. Links 0 to 2 lose the peer's beats from the adoption
+  // until the second reset, so when its requests arrive only link 3, the slowest, has carried the
+  // new epoch, and the other ports' copies have just changed.
+  task automatic peer_core_reset_twice();
+    realtime first;
+    int waited;
+    link_latencies(5, 8, 12, 30);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(200);
+    open_loss(0);
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    first = $realtime;
+    waited = 0;
+    while (!peer.epoch_valid && waited < 2000) begin
+      @(posedge peer_core_clk);
+      waited++;
+    end
+    blackout_lower(1);
+    #60.0ns;
+    peer_rst_core_n = 1'b0;
+    #10.0ns;
+    blackout_lower(0);
+    #(RESET_MIN - 10.0ns);
+    peer_rst_core_n = 1'b1;
+    epoch_outcome($sformatf("two peer core resets %.0f ns apart", $realtime - first - RESET_MIN));
+  endtask
+
+  // A core reset of this engine, and a core reset of the peer 100 ns after the peer's first answer,
+  // which offers its advanced epoch, has reached this engine. Links 0 to 2 lose the peer's beats
+  // from that answer until the peer's reset, so only link 3, the slowest, has carried the adopted
+  // epoch.
+  task automatic peer_reset_after_adoption();
+    int waited;
+    link_latencies(5, 8, 12, 30);
+    tlp_lengths(1, 16);
+    traffic(1);
+    core_cycles(200);
+    open_loss(0);
+    pulse_core_reset(RESET_MIN);
+    offer_seen = 0;
+    offer_watch = 1;
+    waited = 0;
+    while (!offer_seen && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    offer_watch = 0;
+    blackout_lower(1);
+    #100.0ns;
+    peer_rst_core_n = 1'b0;
+    #10.0ns;
+    blackout_lower(0);
+    #(RESET_MIN - 10.0ns);
+    peer_rst_core_n = 1'b1;
+    epoch_outcome("a peer core reset soon after this engine adopted the epoch of its own reset");
+  endtask
+
   // core resets with cells in flight, and with link 3 down
   task automatic test_core_reset();
     logic [31:0] value;
@@ -1980,6 +2134,11 @@ module fte_tb;
     stale_offers(2000.0ns, 1500);
     wait_sent(500, 8000);
     drain(30000);
+
+    port_reset_in_core_reset(1);
+    port_reset_in_core_reset(0);
+    peer_core_reset_twice();
+    peer_reset_after_adoption();
     link_latencies(32, 32, 32, 32);
   endtask
 
