@@ -2668,11 +2668,13 @@ module fte_tb;
     else
       $display("reorder timeout %0d written as %0d after %0d cycles: pair %0d skipped %.0f ns after its cell arrived",
                old_value, new_value, delay, p, release_time[p] - arrived);
+    // the default comes back before traffic resumes, since a timeout of a few cycles skips cells
+    // that are only reordered across the links
+    csr_write(12'h002, 32'h200);
     close_loss();
     source_peer.budget = -1;
     tlp_lengths(1, 16);
     csr_expect(12'h004, lost + 1, $sformatf("LOST after one cell of pair %0d skipped", p));
-    csr_write(12'h002, 32'h200);
   endtask
 
   function automatic int corrupt_pending();
