@@ -2607,7 +2607,8 @@ module fte_tb;
   // reached the dut. A lowered value that the wait has passed must skip within 10 reg_clk cycles of
   // the write's acknowledgement, and a raised one counts from the start of the wait, which is no
   // earlier than the lost cell's transfer at the peer. The wait begins within RELEASE_MARGIN of the
-  // second cell's arrival, and that cell leaves tlp_out within RELEASE_MARGIN of the skip.
+  // second cell's arrival, and that cell leaves tlp_out within RELEASE_MARGIN of the skip. The pair
+  // then carries more traffic and drains with its credits back and no other cell skipped.
   localparam realtime RELEASE_MARGIN = 20.0ns;
 
   task automatic timeout_during_wait(int p, int old_value, int new_value, int delay);
@@ -2668,12 +2669,15 @@ module fte_tb;
     else
       $display("reorder timeout %0d written as %0d after %0d cycles: pair %0d skipped %.0f ns after its cell arrived",
                old_value, new_value, delay, p, release_time[p] - arrived);
-    // the default comes back before traffic resumes, since a timeout of a few cycles skips cells
+    // the default is in use before traffic resumes, since a timeout of a few cycles skips cells
     // that are only reordered across the links
     csr_write(12'h002, 32'h200);
+    reg_cycles(10);
     close_loss();
     source_peer.budget = -1;
     tlp_lengths(1, 16);
+    wait_sent(16, 2000);
+    drain(20000);
     csr_expect(12'h004, lost + 1, $sformatf("LOST after one cell of pair %0d skipped", p));
   endtask
 
