@@ -45,3 +45,12 @@ export SCAN_CHAINS = pclk core_clk reg_clk
 # placement
 export PLACE_DENSITY = 0.62
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*
+# the transmit FIFO's core-side control beside txc_level and its other pins
+# (flow/scripts/place.tcl), just right of the replay macros' shadow: every
+# horizontal net between the logic under the macros and the right half passes
+# the corridor below them, and with the cluster centred under the macros
+# (x 32 um) global route overflowed at the corridor's end (x 40.5 um)
+export PIN_CLUSTER_PORTS = txc_level*
+export PIN_CLUSTER_REGISTERS = u_tx_fifo.write_* u_tx_fifo.full_gray* u_tx_fifo.txc_ready* \
+                               u_tx_fifo.level_table* u_tx_fifo.g_pointer_sync*.u_read_gray_sync.*
+export PIN_CLUSTER_TARGET = 48 8

@@ -15,6 +15,10 @@ set_layer_adjustments
 
 # At the top, a few gcells may stay over capacity after the congestion
 # rounds; detailed route is left to clear them, and the report lists them.
+# The partition allows it too: the corridor under its replay macros carries
+# every horizontal net between the logic there and the right half, and its
+# end at the macros' edge kept 13 to 60 gcells one or two tracks over after
+# thirty rounds, which repeated at every incremental route of the stage.
 # That holds for the incremental routes after each repair too: with the
 # denser grid of b965d4e, the one after the first clock balance round stopped
 # the stage with GRT-0116.

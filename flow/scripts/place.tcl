@@ -10,6 +10,99 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_I
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
+# Output cones moved to their pins
+# The global placement leaves the logic of a few outputs far from their pins
+# when the registers behind them are pulled elsewhere: in a fresh placement
+# of the partition the transmit FIFO's core-side control lay 68 um from
+# txc_level, and the level's paths missed their 250 ps budget by 43.7 ps at
+# global route. Where the configuration sets PIN_CLUSTER_PORTS, the cells of
+# those outputs' fan-in cones back to their first registers, with the
+# registers of PIN_CLUSTER_REGISTERS, are shifted together, keeping their
+# arrangement, so that their centre lies at PIN_CLUSTER_TARGET (x and y in
+# um), and each port buffer is put at its pin. The legalization below then
+# makes room for them.
+if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
+  set block [ord::get_db_block]
+  set cluster [dict create]
+  set port_buffers [dict create]
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $::env(PIN_CLUSTER_PORTS) {
+      if {[string match $pattern $name]} { set match 1 }
+    }
+    if {!$match} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    incr ports
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "place.tcl: port $name has no driver"
+    }
+    dict set port_buffers [[$driver getInst] getName] [list $x $y]
+    set pending [list [$driver getInst]]
+    while {[llength $pending]} {
+      set pending [lassign $pending inst]
+      if {[dict exists $cluster [$inst getName]]} continue
+      dict set cluster [$inst getName] $inst
+      if {[$inst isFixed] || [string match {SDF*} [[$inst getMaster] getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [[$iterm getNet] getFirstOutput]
+        if {$source ne "NULL"} {
+          lappend pending [$source getInst]
+        }
+      }
+    }
+  }
+  if {!$ports} {
+    error "place.tcl: no port matches PIN_CLUSTER_PORTS"
+  }
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(PIN_CLUSTER_REGISTERS) {
+      if {[string match $pattern [$inst getName]]} {
+        dict set cluster [$inst getName] $inst
+      }
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set moved 0
+  dict for {name inst} $cluster {
+    if {[dict exists $port_buffers $name] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr moved
+  }
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $::env(PIN_CLUSTER_TARGET) target_x target_y
+  set target_x [expr {$target_x * $dbu}]
+  set target_y [expr {$target_y * $dbu}]
+  set shift_x [expr {round($target_x - $sum_x / $moved)}]
+  set shift_y [expr {round($target_y - $sum_y / $moved)}]
+  dict for {name inst} $cluster {
+    if {[$inst isFixed]} continue
+    if {[dict exists $port_buffers $name]} {
+      lassign [dict get $port_buffers $name] x y
+      set x [expr {round(min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth]))}]
+      set y [expr {round(min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight]))}]
+    } else {
+      lassign [$inst getLocation] x y
+      set x [expr {$x + $shift_x}]
+      set y [expr {$y + $shift_y}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "pin cluster: %d cells shifted by %.2f, %.2f um, %d port buffers at their pins" $moved \
+    [expr {$shift_x / 1000.0}] [expr {$shift_y / 1000.0}] [dict size $port_buffers]]
+  estimate_parasitics -placement
+}
+
 # electrical repair, legalization, then setup repair at the slow corner
 repair_design
 detailed_placement
