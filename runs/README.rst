@@ -264,6 +264,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 (top_route_10's global route, incremental for the changed nets)
      - 0 after 8 iterations (1 h 56 min, fourteen threads)
      - 55,786 at 55% (top_route_10's placement, 41 cells legalized)
+   * - `port_route_7 <port_route_7.rst>`_ (trial)
+     - fte_port
+     - d8c0412's partition sources (link and core mends, no tunnel epoch change), the transmit FIFO control shifted beside txc_level
+     - GDS, sign-off of slack only
+     - 26,917 placed after the tree
+     - sign-off (slack only) -10.6 (read slot into the CRC, pclk); txc_level -0.15 against the derived 750 ps budget
+     - 0.05
+     - sign-off (slack only) +0.33 at FF
+     - 13 at the first global route (allowed)
+     - 0 after 7 iterations (1 h 32 min, eight threads)
+     - 4,700 standard cells
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

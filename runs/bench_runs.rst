@@ -47,6 +47,14 @@ below names the commit of the RTL and bench it came from.
      - 5477105
      - runs pass, no assertion fires
      - 786 / 786 / 786 / 786
+   * - bench, 12 runs, with the phases for the link, epoch and reorder-timeout faults
+     - 835d4df
+     - 11 of 12 pass; core_reset fails on the four tunnel epoch cases (pending)
+     - 786 cells per kcycle; the twelve runs took 37.4 s together
+   * - mutants, coverage
+     - 835d4df
+     - not run: each needs every run to pass (pending)
+     -
 
 core_reset
 ----------
