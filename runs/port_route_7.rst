@@ -96,7 +96,9 @@ groups not run) on the trial's routed database:
 
 Against the derived budget the level misses by 0.15 ps at sign-off (the sixth pass: -3.1 ps
 with its kept placement); every other item of the group, hold at every corner and mode among
-them, passes.
+them, passes. ``--only sdc,constrained,exceptions,crossings -j 2`` on the same database passes every
+item of the four groups, with the register port's request and read words now bounded as crossings
+in both modes' constraints.
 
 Result
 ------
