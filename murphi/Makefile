@@ -8,24 +8,46 @@ LIMIT ?= 300
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off
 CFLAGS := -O2 -mcx16
 
-# link.m is checked at three sizes: the base constants (two links, a core
-# reset and a link drop), one link with faults and two core resets at
-# either end, and two links with faults and no events
+# link.m is checked at four sizes with the epoch and event crossings taking
+# effect at once: the base constants (two links and a core reset), two links
+# with one cell and a link drop, one link with faults and two core resets at
+# either end, and two links with faults and no events. The epoch runs have no
+# cells, one beat per channel and crossings that take effect at any later
+# time. The two engines then behave alike, so core resets of A alone, or of A
+# and then B, stand for either order, and with late events the pclk reset is
+# at B, the end that counts A's reset.
+LINK_DROP := -e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/' \
+	-e 's/^  CELLS: 2;/  CELLS: 1;/'
 LINK_FAULTS := -e 's/^  LINKS: 2;/  LINKS: 1;/' \
 	-e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
 	-e 's/^  RESET_LAST: 0;/  RESET_LAST: 1;/' \
+	-e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/' \
 	-e 's/^  FAULTS: 0;/  FAULTS: 2;/' \
 	-e 's/^  CELLS: 2;/  CELLS: 3;/'
 LINK_HEADS := -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/' \
-	-e 's/^  LINK_DOWNS: 1;/  LINK_DOWNS: 0;/' \
 	-e 's/^  FAULTS: 0;/  FAULTS: 2;/' \
 	-e 's/^  CELLS: 2;/  CELLS: 3;/'
+EPOCH := -e 's/^  CELLS: 2;/  CELLS: 0;/' \
+	-e 's/^  INCS: 4;/  INCS: 1;/' \
+	-e 's/^  CHAN: 2;/  CHAN: 1;/'
+EPOCH_PCLK := $(EPOCH) -e 's/^  PCLK_RESETS: 0;/  PCLK_RESETS: 1;/' \
+	-e 's/^  COPY_LAG: 0;/  COPY_LAG: 1;/'
+EPOCH_EVENT := $(EPOCH) -e 's/^  PCLK_RESETS: 0;/  PCLK_RESETS: 1;/' \
+	-e 's/^  PCLK_FIRST: 0;/  PCLK_FIRST: 1;/' \
+	-e 's/^  EVENT_LAG: 0;/  EVENT_LAG: 1;/'
+EPOCH_SAME := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
+	-e 's/^  COPY_LAG: 0;/  COPY_LAG: 1;/'
+EPOCH_EACH := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
+	-e 's/^  RESET_LAST: 0;/  RESET_LAST: 1;/' \
+	-e 's/^  RESET_EACH: 0;/  RESET_EACH: 1;/' \
+	-e 's/^  COPY_LAG: 0;/  COPY_LAG: 1;/'
 
 # reorder.m runs with two pairs and no lost cell, and with one pair and a
 # lost cell followed by tails
 REORDER_TAIL := -e 's/^  PAIRS: 2;/  PAIRS: 1;/' -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
 
-MODELS := link link_faults link_heads reorder reorder_tail
+LINK_RUNS := link link_drop link_faults link_heads epoch_pclk epoch_event epoch_same epoch_each
+MODELS := $(LINK_RUNS) reorder reorder_tail
 
 .PHONY: all mutants clean
 all: $(addprefix $(OUT)/,$(addsuffix .pass,$(MODELS)))
@@ -34,13 +56,17 @@ $(OUT)/link.m: $(SRC)/link.m
 	mkdir -p $(OUT)
 	cp $< $@
 
-$(OUT)/link_faults.m: $(SRC)/link.m
-	mkdir -p $(OUT)
-	sed $(LINK_FAULTS) $< > $@
+link_drop_sed := $(LINK_DROP)
+link_faults_sed := $(LINK_FAULTS)
+link_heads_sed := $(LINK_HEADS)
+epoch_pclk_sed := $(EPOCH_PCLK)
+epoch_event_sed := $(EPOCH_EVENT)
+epoch_same_sed := $(EPOCH_SAME)
+epoch_each_sed := $(EPOCH_EACH)
 
-$(OUT)/link_heads.m: $(SRC)/link.m
+$(addprefix $(OUT)/,$(addsuffix .m,$(filter-out link,$(LINK_RUNS)))): $(OUT)/%.m: $(SRC)/link.m
 	mkdir -p $(OUT)
-	sed $(LINK_HEADS) $< > $@
+	sed $($*_sed) $< > $@
 
 $(OUT)/reorder.m: $(SRC)/reorder.m
 	mkdir -p $(OUT)
@@ -64,17 +90,24 @@ $(OUT)/%.pass: $(OUT)/%.bin
 	grep -E 'states, .* rules fired' $(OUT)/$*.log | sed 's/^\s*/$*: /' | tee $@
 
 # each mutant reverts one rule that a counterexample forced and must fail;
-# its log is the counterexample trace
+# its log is the counterexample trace. link_old_epoch checks the epoch rules
+# as they were before the link echo, the reset hold and the withheld offer.
+# The mutants that let a port go up without the echo also drop the invariant
+# that states the rule.
 MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
 	link_toggle_every_phase link_hold_from_first_init link_early_hold \
-	link_no_exchange_id \
+	link_no_exchange_id link_old_epoch epoch_offer_always epoch_no_hold \
+	epoch_port_echo epoch_up_without_echo epoch_up_after_change \
+	epoch_spray_without_echo \
 	reorder_skip_during_write reorder_stale_tail reorder_any_head \
 	reorder_unbounded_delay
 
+NO_UP_ECHO_INVARIANT := -e 's/^    (new_rules() \& port\[e\]\[k\].state = LINK_UP) -> port\[e\]\[k\].echo/    true/'
+
 link_no_echo_from := link.m
-link_no_echo := -e 's/^      elsif n.echo\[k\] then/      else/'
+link_no_echo := -e 's/^          count := n.echo\[k\];/          count := true;/'
 link_stale_offer_from := link_faults.m
-link_stale_offer := -e 's/^        epoch_event(e, k, b, answer);/        epoch_event(e, k, b, true);/'
+link_stale_offer := -e 's/^    elsif !n.ev \& p.ev_answer then/    elsif !n.ev then/'
 link_no_reply_from := link_faults.m
 link_no_reply := -e 's/^            p.reply := true;/            p.reply := false;/'
 link_one_tail_from := link_faults.m
@@ -91,16 +124,22 @@ link_early_hold := -e 's/^    !port\[e\]\[k\].id_aged & hold_quiet(e, k)$$/    !
 link_no_exchange_id_from := link_faults.m
 link_no_exchange_id := -e 's/^        answer := b.ack & b.echo = p.my_id;/        answer := b.ack;/' \
 	-e 's/^        if b.id != p.peer_id | !b.ack then/        if true then/'
-reorder_skip_during_write_from := reorder.m
-reorder_skip_during_write := -e 's/ & !(writing & c.pair = p);/;/'
-reorder_stale_tail_from := reorder_tail.m
-reorder_stale_tail := -e 's/^      if tail_valid\[p\] & !after(seq(tail\[p\]), seq(head\[p\])) then/      if false then/' \
-	-e 's/| tail_valid\[p\]) then/| (tail_valid[p] \& after(seq(tail[p]), seq(old_head[p])))) then/' \
-	-e 's/^          if !tail_valid\[p\] then/          if !tail_valid[p] | !after(seq(tail[p]), seq(old_head[p])) then/'
-reorder_any_head_from := reorder.m
-reorder_any_head := -e 's/^      if sdiff(h, ph) > 0 & sdiff(h, ph) <= sdiff(seq(next_ser\[p\]), ph) then/      if sdiff(h, ph) > 0 then/'
-reorder_unbounded_delay_from := reorder.m
-reorder_unbounded_delay := -e 's/ & recent(p) &/ \&/'
+link_old_epoch_from := epoch_pclk.m
+link_old_epoch := -e 's/^  OLD_EPOCH: 0;/  OLD_EPOCH: 1;/'
+epoch_offer_always_from := epoch_pclk.m
+epoch_offer_always := -e 's/^    return !new_rules() | p.echo | !p.cechoed | !p.asked;/    return true;/'
+epoch_no_hold_from := epoch_same.m
+epoch_no_hold := -e 's/^    eng\[e\].settle := new_rules();/    eng[e].settle := false;/'
+epoch_port_echo_from := epoch_each.m
+epoch_port_echo := -e 's/^          count := n.echo\[k\];/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
+epoch_up_without_echo_from := link_faults.m
+epoch_up_without_echo := $(NO_UP_ECHO_INVARIANT) \
+	-e 's/^    return p.cvalid \& !p.wait \& (p.echo | !new_rules());/    return p.cvalid \& !p.wait;/'
+epoch_up_after_change_from := link_faults.m
+epoch_up_after_change := $(NO_UP_ECHO_INVARIANT) \
+	-e 's/^      if new_rules() \& p.state = LINK_UP then/      if false then/'
+epoch_spray_without_echo_from := epoch_same.m
+epoch_spray_without_echo := -e 's/^  return port\[e\]\[k\].state = LINK_UP \& (!new_rules() | eng\[e\].echo\[k\]);/  return port[e][k].state = LINK_UP;/'
 
 mutants: $(addprefix $(OUT)/mutant_,$(addsuffix .fail,$(MUTANTS)))
 

@@ -1,7 +1,11 @@
 -- link protocol between two engines: engine 0 sends the cells of one pair,
 -- engine 1 reorders them and returns acks and heads. pair sequences do not
 -- wrap within a session (the 12-bit field cannot alias at link latency),
--- link sequences do. inc and bound are checker-only fields.
+-- link sequences do. inc, bound, owed, took, mutual, engaged and tainted
+-- are checker-only fields. the epoch copies (COPY_LAG) and the events (EVENT_LAG) cross at
+-- once with 0, and at any later time with 1.
+-- OLD_EPOCH: 1 checks the epoch rules as they were before the engine's
+-- link echo, the reset hold and the withheld offer were added.
 
 const
   LINKS: 2;
@@ -17,8 +21,14 @@ const
   IDS: 2;
   CORE_RESETS: 1;
   RESET_LAST: 0;
-  LINK_DOWNS: 1;
+  RESET_EACH: 0;
+  LINK_DOWNS: 0;
+  PCLK_RESETS: 0;
+  PCLK_FIRST: 0;
   FAULTS: 0;
+  COPY_LAG: 0;
+  EVENT_LAG: 0;
+  OLD_EPOCH: 0;
   TX: 0;
   RX: 1;
 
@@ -94,6 +104,18 @@ type
     nak_sent: boolean;
     ack_pend: boolean;
     nak_pend: boolean;
+    known: boolean;
+    cvalid: boolean;
+    cepoch: epoch_t;
+    cechoed: boolean;
+    echo: boolean;
+    wait: boolean;
+    asked: boolean;
+    ev_pend: boolean;
+    ev_req: boolean;
+    ev_epoch: epoch_t;
+    ev_echo: boolean;
+    ev_answer: boolean;
   end;
 
   engine_rec: record
@@ -110,6 +132,12 @@ type
     slot: array[slot_t] of cell_t;
     bound_valid: boolean;
     bound: inc_t;
+    settle: boolean;
+    engaged: boolean;
+    tainted: boolean;
+    owed: boolean;
+    took: boolean;
+    mutual: boolean;
   end;
 
 var
@@ -117,7 +145,9 @@ var
   port: array[engine_t] of array[link_t] of port_t;
   chan: array[engine_t] of array[link_t] of chan_t;
   core_resets: 0..CORE_RESETS;
+  resets_of: array[engine_t] of 0..CORE_RESETS;
   link_downs: 0..LINK_DOWNS;
+  pclk_resets: 0..PCLK_RESETS;
   faults: 0..FAULTS;
 
 -- modular helpers
@@ -235,13 +265,25 @@ begin
   endalias;
 end;
 
--- a port that must wait for the echo of its id stays in down until the
--- rule "leave down"
+-- a port leaves down once it holds a copy of the epoch, its engine's
+-- reset hold has expired and its phase id is ready. one that must wait
+-- stays in down until the rule "leave down"
+
+function new_rules(): boolean;
+begin
+  return OLD_EPOCH = 0;
+end;
+
+function leave_ready(e: engine_t; k: link_t): boolean;
+begin
+  return port[e][k].known & !eng[e].settle & id_ready(e, k);
+end;
 
 procedure go_down(e: engine_t; k: link_t);
 begin
   start_phase(e, k, LINK_DOWN);
-  if id_ready(e, k) then
+  port[e][k].asked := false;
+  if leave_ready(e, k) then
     next_id(e, k);
     start_phase(e, k, LINK_INIT);
   endif;
@@ -264,6 +306,36 @@ end;
 
 -- engine pair state and epoch
 
+function echoed(e: engine_t): boolean;
+begin
+  if new_rules() then
+    for k: link_t do
+      if eng[e].echo[k] then
+        return true;
+      endif;
+    endfor;
+  endif;
+  return false;
+end;
+
+-- the engine sprays cells only to an up port whose link has carried its
+-- epoch. engaged marks an engine that has had such a port since its pair
+-- state was last cleared
+
+function usable(e: engine_t; k: link_t): boolean;
+begin
+  return port[e][k].state = LINK_UP & (!new_rules() | eng[e].echo[k]);
+end;
+
+procedure note_engaged(e: engine_t);
+begin
+  for k: link_t do
+    if usable(e, k) then
+      eng[e].engaged := true;
+    endif;
+  endfor;
+end;
+
 procedure set_epoch(e: engine_t; v: epoch_t);
 begin
   eng[e].epoch := v;
@@ -276,6 +348,8 @@ end;
 procedure clear_pairs(e: engine_t);
 begin
   alias n: eng[e] do
+    n.engaged := false;
+    n.tainted := false;
     if e = TX then
       n.next_seq := 0;
       n.peer_head := 0;
@@ -294,51 +368,202 @@ begin
   endalias;
 end;
 
-procedure epoch_event(e: engine_t; k: link_t; b: beat_t; answer: boolean);
+-- the port's copy of the epoch, sent through the epoch fifo. it may lag
+-- the engine by any time and takes its newest value when it arrives
+
+function copy_current(e: engine_t; k: link_t): boolean;
 begin
-  alias n: eng[e] do
-    if b.tr then
+  alias p: port[e][k]; n: eng[e] do
+    if !p.known then
+      return false;
+    endif;
+    return p.cvalid = n.ev & p.cepoch = n.epoch & p.cechoed = echoed(e);
+  endalias;
+end;
+
+function up_ready(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k] do
+    return p.cvalid & !p.wait & (p.echo | !new_rules());
+  endalias;
+end;
+
+-- an offer is withheld while the peer asks for a reset, this link has not
+-- carried the epoch and another link has, because that link can carry the
+-- request that replaces it
+
+function offer_ready(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k] do
+    if !p.cvalid | p.wait then
+      return false;
+    endif;
+    return !new_rules() | p.echo | !p.cechoed | !p.asked;
+  endalias;
+end;
+
+procedure clear_event(e: engine_t; k: link_t);
+begin
+  port[e][k].ev_pend := false;
+  undefine port[e][k].ev_req;
+  undefine port[e][k].ev_epoch;
+  undefine port[e][k].ev_echo;
+  undefine port[e][k].ev_answer;
+end;
+
+procedure take_copy(e: engine_t; k: link_t);
+var changed: boolean;
+begin
+  alias p: port[e][k]; n: eng[e] do
+    changed := false;
+    if p.known then
+      changed := p.cvalid != n.ev | p.cepoch != n.epoch;
+    endif;
+    p.known := true;
+    p.cvalid := n.ev;
+    p.cepoch := n.epoch;
+    p.cechoed := echoed(e);
+    if changed then
+      p.echo := false;
+      p.wait := false;
+      if new_rules() & p.state = LINK_UP then
+        go_down(e, k);
+      endif;
+    endif;
+  endalias;
+end;
+
+procedure copies_at_once(e: engine_t);
+begin
+  if COPY_LAG = 0 then
+    for k: link_t do
+      if !copy_current(e, k) then
+        take_copy(e, k);
+      endif;
+    endfor;
+  endif;
+end;
+
+-- the engine's decision on an init event of one port. the checks compare
+-- with the peer's state: a count must follow a reset of the peer, and an
+-- adopted epoch must be the one that the peer holds
+
+procedure decide(e: engine_t; k: link_t);
+var count: boolean;
+begin
+  alias p: port[e][k]; n: eng[e]; f: eng[1 - e] do
+    if n.ev & new_rules() & p.ev_echo & p.ev_epoch = n.epoch then
+      n.echo[k] := true;
+      note_engaged(e);
+    endif;
+    if p.ev_req then
       if !n.ev then
-        if answer then
+        if p.ev_answer then
           set_epoch(e, (n.epoch + 1) % EPOCHS);
+          assert !f.ev | (f.mutual & f.epoch = n.epoch) "a fresh engine met a peer that holds another epoch";
+          n.owed := false;
+          n.mutual := true;
         endif;
-      elsif n.echo[k] then
-        set_epoch(e, (n.epoch + 1) % EPOCHS);
-        clear_pairs(e);
+      else
+        if new_rules() then
+          count := n.echo[k];
+        else
+          count := p.ev_echo & p.ev_epoch = n.epoch;
+        endif;
+        if count then
+          assert n.owed "a reset of the peer was counted twice";
+          assert !f.took "the peer adopted the epoch that this count replaces";
+          set_epoch(e, (n.epoch + 1) % EPOCHS);
+          clear_pairs(e);
+          n.owed := false;
+        endif;
+      endif;
+    elsif !n.ev & p.ev_answer then
+      assert !f.ev | f.epoch = p.ev_epoch "the engine adopted an epoch that the peer has replaced";
+      assert !f.tainted "the engine adopted an epoch whose pair state the peer kept across its reset";
+      n.owed := !(f.ev & f.epoch = p.ev_epoch);
+      set_epoch(e, p.ev_epoch);
+      n.took := true;
+    endif;
+    clear_event(e, k);
+  endalias;
+  copies_at_once(e);
+end;
+
+-- events to the engine, through the event fifo. a newer event replaces a
+-- waiting one, except one that carries the echo
+
+procedure post_event(e: engine_t; k: link_t; req: boolean; v: epoch_t; echo: boolean; answer: boolean);
+begin
+  alias p: port[e][k] do
+    if p.ev_pend then
+      if p.ev_echo then
+        return;
+      endif;
+    endif;
+    p.ev_pend := true;
+    p.ev_req := req;
+    p.ev_epoch := v;
+    p.ev_echo := echo;
+    p.ev_answer := answer;
+  endalias;
+  if EVENT_LAG = 0 then
+    decide(e, k);
+  endif;
+end;
+
+function echo_beat(e: engine_t; k: link_t; b: beat_t): boolean;
+begin
+  alias p: port[e][k] do
+    if b.bad | !p.known then
+      return false;
+    endif;
+    if !p.cvalid | p.wait then
+      return false;
+    endif;
+    return b.epoch = p.cepoch & (b.kind != INIT | b.ev);
+  endalias;
+end;
+
+procedure init_event(e: engine_t; k: link_t; b: beat_t; answer: boolean);
+begin
+  alias p: port[e][k] do
+    if b.tr then
+      post_event(e, k, true, p.cepoch, p.echo, answer);
+      if p.cvalid & p.echo then
+        p.wait := true;
+        p.echo := false;
       endif;
     elsif b.ev then
-      if !n.ev & answer then
-        set_epoch(e, b.epoch);
-      endif;
-    else
-      error "init without tr or epoch_valid";
+      post_event(e, k, false, b.epoch, new_rules() & (p.echo | echo_beat(e, k, b)) & p.cvalid & b.epoch = p.cepoch, answer);
     endif;
-    if b.ev & n.ev & b.epoch = n.epoch then
-      n.echo[k] := true;
+  endalias;
+end;
+
+procedure note_echo(e: engine_t; k: link_t; b: beat_t);
+var reported: boolean;
+begin
+  alias p: port[e][k] do
+    if echo_beat(e, k, b) & !p.echo then
+      p.echo := true;
+      reported := false;
+      if p.ev_pend then
+        reported := p.ev_echo;
+      endif;
+      if new_rules() & !reported then
+        post_event(e, k, false, p.cepoch, true, false);
+      endif;
     endif;
   endalias;
 end;
 
 -- receive side
 
-procedure note_echo(e: engine_t; k: link_t; b: beat_t);
-begin
-  alias n: eng[e] do
-    if n.ev & b.epoch = n.epoch & (b.kind != INIT | b.ev) then
-      n.echo[k] := true;
-    endif;
-  endalias;
-end;
-
 procedure take_piggyback(e: engine_t; k: link_t; b: beat_t);
 var d: lseq_t;
 var freed: count_t;
 begin
   alias p: port[e][k]; n: eng[e] do
-    if n.ev & b.epoch = n.epoch then
-      n.echo[k] := true;
-    endif;
-
     if b.ackv then
       d := ldiff(b.ackseq, p.una);
       if d < p.unacked then
@@ -436,11 +661,8 @@ begin
     seen := !b.bad & b.kind = INIT & b.ack & p.id_sent & b.echo = p.my_id;
     switch p.state
     case LINK_DOWN:
-      if !b.bad then
-        note_echo(e, k, b);
-        if seen then
-          p.id_seen := true;
-        endif;
+      if seen then
+        p.id_seen := true;
       endif;
 
     case LINK_INIT:
@@ -457,9 +679,9 @@ begin
         if answer then
           p.init_ack_rx := true;
         endif;
-        epoch_event(e, k, b, answer);
-        if p.init_ack_rx & p.init_ack_sent then
-          go_up(e, k);
+        p.asked := b.tr;
+        if b.tr | b.ev then
+          init_event(e, k, b, answer);
         endif;
       endif;
 
@@ -468,6 +690,7 @@ begin
       -- an init without ack also restarts the link, because a peer that
       -- was reset may have kept the id of its last phase
       case INIT:
+        p.asked := b.tr;
         if b.id != p.peer_id | !b.ack then
           if p.id_seen then
             next_id(e, k);
@@ -477,9 +700,10 @@ begin
           start_phase(e, k, LINK_INIT);
           p.init_rx := true;
           p.peer_id := b.id;
-          epoch_event(e, k, b, false);
+          if b.tr | b.ev then
+            init_event(e, k, b, false);
+          endif;
         else
-          note_echo(e, k, b);
           if seen then
             p.id_seen := true;
           endif;
@@ -525,10 +749,28 @@ begin
         endif;
       endswitch;
     endswitch;
+
+    note_echo(e, k, b);
+    if p.state = LINK_INIT then
+      if p.init_ack_rx & p.init_ack_sent & up_ready(e, k) then
+        go_up(e, k);
+        note_engaged(e);
+      endif;
+    endif;
   endalias;
 end;
 
 -- transmit side
+
+-- a head or tail leaves only while the port's copy is the engine's epoch,
+-- because it is stamped with the engine's epoch at the offer
+
+function offer_current(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k] do
+    return eng[e].ev & p.cvalid & p.cepoch = eng[e].epoch;
+  endalias;
+end;
 
 procedure add_piggyback(e: engine_t; k: link_t; var b: beat_t);
 begin
@@ -540,7 +782,7 @@ begin
       p.ack_pend := false;
       p.nak_pend := false;
     endif;
-    if e = RX & eng[e].ev then
+    if e = RX & offer_current(e, k) then
       b.headv := true;
       b.head := eng[e].head;
     endif;
@@ -602,7 +844,7 @@ ruleset e: engine_t; k: link_t do
 
   rule "send cell"
     port[e][k].state = LINK_UP & !port[e][k].replay & port[e][k].fifo_valid &
-    port[e][k].fifo.epoch = eng[e].epoch & port[e][k].unacked < RWIN & room(e, k)
+    port[e][k].fifo.epoch = port[e][k].cepoch & port[e][k].unacked < RWIN & room(e, k)
   ==>
   var b: beat_t;
   begin
@@ -619,7 +861,7 @@ ruleset e: engine_t; k: link_t do
   end;
 
   rule "drop cell of another epoch"
-    port[e][k].state = LINK_UP & port[e][k].fifo_valid & port[e][k].fifo.epoch != eng[e].epoch
+    port[e][k].state = LINK_UP & port[e][k].fifo_valid & port[e][k].fifo.epoch != port[e][k].cepoch
   ==>
   begin
     port[e][k].fifo_valid := false;
@@ -655,21 +897,21 @@ ruleset e: engine_t; k: link_t do
 
   rule "send header only"
     port[e][k].state = LINK_UP & !cell_ready(e, k) & room(e, k) &
-    (port[e][k].ack_pend | port[e][k].nak_pend | (e = RX & eng[e].ev & chan[e][k].fill = 0))
+    (port[e][k].ack_pend | port[e][k].nak_pend | (e = RX & CELLS > 0 & offer_current(e, k) & chan[e][k].fill = 0))
   ==>
   var b: beat_t;
   begin
-    b := blank(HDR, eng[e].epoch);
+    b := blank(HDR, port[e][k].cepoch);
     add_piggyback(e, k, b);
     push(e, k, b);
   end;
 
   rule "send tail"
-    e = TX & port[e][k].state = LINK_UP & eng[e].tail_pend & chan[e][k].fill = 0
+    e = TX & port[e][k].state = LINK_UP & eng[e].tail_pend & offer_current(e, k) & chan[e][k].fill = 0
   ==>
   var b: beat_t;
   begin
-    b := blank(TAIL, eng[e].epoch);
+    b := blank(TAIL, port[e][k].cepoch);
     b.value := eng[e].next_seq;
     add_piggyback(e, k, b);
     push(e, k, b);
@@ -684,7 +926,7 @@ ruleset e: engine_t; k: link_t do
   end;
 
   rule "leave down"
-    port[e][k].state = LINK_DOWN & id_ready(e, k)
+    port[e][k].state = LINK_DOWN & leave_ready(e, k)
   ==>
   begin
     next_id(e, k);
@@ -697,10 +939,10 @@ ruleset e: engine_t; k: link_t do
   var b: beat_t;
   begin
     alias p: port[e][k] do
-      b := blank(INIT, eng[e].epoch);
-      b.tr := !eng[e].ev;
+      b := blank(INIT, p.cepoch);
+      b.tr := !p.cvalid & !p.wait;
       b.ack := p.init_rx;
-      b.ev := eng[e].ev;
+      b.ev := offer_ready(e, k);
       b.id := p.my_id;
       b.up := false;
       if p.init_rx then
@@ -712,10 +954,19 @@ ruleset e: engine_t; k: link_t do
       if p.init_rx then
         p.init_ack_sent := true;
       endif;
-      if p.init_ack_rx & p.init_ack_sent then
+      if p.init_ack_rx & p.init_ack_sent & up_ready(e, k) then
         go_up(e, k);
+        note_engaged(e);
       endif;
     endalias;
+  end;
+
+  rule "enter up"
+    port[e][k].state = LINK_INIT & port[e][k].init_ack_rx & port[e][k].init_ack_sent & up_ready(e, k)
+  ==>
+  begin
+    go_up(e, k);
+    note_engaged(e);
   end;
 
   rule "send init reply"
@@ -724,10 +975,10 @@ ruleset e: engine_t; k: link_t do
   var b: beat_t;
   begin
     alias p: port[e][k] do
-      b := blank(INIT, eng[e].epoch);
-      b.tr := !eng[e].ev;
+      b := blank(INIT, p.cepoch);
+      b.tr := !p.cvalid & !p.wait;
       b.ack := true;
-      b.ev := eng[e].ev;
+      b.ev := offer_ready(e, k);
       b.id := p.my_id;
       b.echo := p.peer_id;
       b.up := true;
@@ -749,7 +1000,7 @@ ruleset e: engine_t; k: link_t do
   end;
 
   rule "stamp cell"
-    e = TX & port[e][k].state = LINK_UP & !port[e][k].fifo_valid &
+    e = TX & usable(e, k) & !port[e][k].fifo_valid &
     eng[e].next_seq < CELLS & pdiff(eng[e].next_seq, eng[e].peer_head) < PWIN
   ==>
   begin
@@ -760,6 +1011,53 @@ ruleset e: engine_t; k: link_t do
       p.fifo.inc := n.inc;
       n.next_seq := n.next_seq + 1;
     endalias;
+  end;
+
+  rule "epoch copy arrives"
+    !copy_current(e, k)
+  ==>
+  begin
+    take_copy(e, k);
+  end;
+
+  rule "engine takes event"
+    port[e][k].ev_pend
+  ==>
+  begin
+    decide(e, k);
+  end;
+
+  -- a reset of one port's pclk side: the port loses its copy, echo, wait,
+  -- event and ids, while the far port keeps its own. as for a link drop,
+  -- both ends go down and every beat on the link is lost
+
+  rule "pclk reset"
+    pclk_resets < PCLK_RESETS & e >= PCLK_FIRST
+  ==>
+  begin
+    alias p: port[e][k] do
+      pclk_resets := pclk_resets + 1;
+      p.fifo_valid := false;
+      undefine p.fifo;
+      p.known := false;
+      undefine p.cvalid;
+      undefine p.cepoch;
+      undefine p.cechoed;
+      p.echo := false;
+      p.wait := false;
+      clear_event(e, k);
+      p.my_id := 0;
+      p.id_sent := true;
+      p.id_seen := true;
+      p.id_aged := false;
+      p.peer_id := 0;
+      p.reply := false;
+      for g: engine_t do
+        flush(g, k);
+        go_down(g, k);
+      endfor;
+    endalias;
+    copies_at_once(e);
   end;
 
   rule "lose beat"
@@ -863,23 +1161,67 @@ end;
 
 -- events
 
+function crossings_quiet(): boolean;
+begin
+  for g: engine_t do
+    for k: link_t do
+      if chan[g][k].fill > 0 | port[g][k].ev_pend | !copy_current(g, k) then
+        return false;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
 ruleset e: engine_t do
   rule "core reset"
-    core_resets < CORE_RESETS & e <= RESET_LAST
+    core_resets < CORE_RESETS & e <= RESET_LAST &
+    (RESET_EACH = 0 | (resets_of[e] = 0 & (e = 0 | resets_of[0] > 0)))
   ==>
   begin
     core_resets := core_resets + 1;
+    resets_of[e] := resets_of[e] + 1;
     eng[e].epoch := 0;
     eng[e].ev := false;
     for k: link_t do
       eng[e].echo[k] := false;
     endfor;
+    eng[e].settle := new_rules();
+    eng[e].owed := false;
+    eng[e].took := false;
+    eng[e].mutual := false;
+    eng[1 - e].owed := true;
+    if eng[1 - e].engaged then
+      eng[1 - e].tainted := true;
+    endif;
     clear_pairs(e);
     for k: link_t do
-      port[e][k].fifo_valid := false;
-      undefine port[e][k].fifo;
-      go_down(e, k);
+      alias p: port[e][k] do
+        p.fifo_valid := false;
+        undefine p.fifo;
+        p.known := false;
+        undefine p.cvalid;
+        undefine p.cepoch;
+        undefine p.cechoed;
+        p.echo := false;
+        p.wait := false;
+        clear_event(e, k);
+        go_down(e, k);
+      endalias;
     endfor;
+    copies_at_once(e);
+  end;
+
+  -- the reset hold is not timed. it may expire only once every beat sent
+  -- in either direction before the reset, or before the events and epoch
+  -- copies that such beats cause had crossed, has arrived. the hold must
+  -- cover a link latency and those crossings
+
+  rule "reset hold expires"
+    eng[e].settle & crossings_quiet()
+  ==>
+  begin
+    eng[e].settle := false;
   end;
 endruleset;
 
@@ -901,7 +1243,11 @@ endruleset;
 startstate
 begin
   core_resets := 0;
+  for e: engine_t do
+    resets_of[e] := 0;
+  endfor;
   link_downs := 0;
+  pclk_resets := 0;
   faults := 0;
   for e: engine_t do
     undefine eng[e];
@@ -915,8 +1261,20 @@ begin
     endif;
     clear_pairs(e);
     eng[e].tail_pend := false;
+    eng[e].settle := false;
+    eng[e].owed := false;
+    eng[e].took := false;
+    eng[e].mutual := false;
     for k: link_t do
       undefine port[e][k];
+      port[e][k].known := true;
+      port[e][k].cvalid := true;
+      port[e][k].cepoch := 0;
+      port[e][k].cechoed := new_rules();
+      port[e][k].echo := true;
+      port[e][k].wait := false;
+      port[e][k].asked := false;
+      clear_event(e, k);
       port[e][k].fifo_valid := false;
       port[e][k].unacked := 0;
       port[e][k].replay := false;
@@ -931,14 +1289,24 @@ begin
       go_up(e, k);
       flush(e, k);
     endfor;
+    note_engaged(e);
   endfor;
 end;
 
 invariant "port up without an epoch"
   forall e: engine_t do forall k: link_t do
-    port[e][k].state = LINK_UP -> eng[e].ev
+    port[e][k].state = LINK_UP -> (eng[e].ev & port[e][k].known & port[e][k].cvalid)
   endforall endforall;
+
+invariant "port up on a link that has not carried its epoch"
+  forall e: engine_t do forall k: link_t do
+    (new_rules() & port[e][k].state = LINK_UP) -> port[e][k].echo
+  endforall endforall;
+
 
 liveness "traffic completes"
   eng[TX].ev & eng[RX].ev & eng[TX].epoch = eng[RX].epoch &
-  eng[TX].next_seq = CELLS & eng[TX].peer_head = CELLS & eng[RX].head = CELLS;
+  eng[TX].next_seq = CELLS & eng[TX].peer_head = CELLS & eng[RX].head = CELLS &
+  forall e: engine_t do forall k: link_t do
+    !port[e][k].wait
+  endforall endforall;
