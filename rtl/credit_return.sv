@@ -43,6 +43,7 @@ module credit_return
   output logic [SEQ_W-1:0]                  peer_tail_value,
   output logic                              link_event_valid,
   output logic [1:0]                        link_event_kind,
+  output logic [1:0]                        link_event_port,
   output logic [1:0]                        link_event_epoch,
   output logic                              link_event_echo,
   output logic                              link_event_answer
@@ -84,6 +85,7 @@ module credit_return
   // event register
   logic             event_valid;
   logic [1:0]       event_kind;
+  logic [1:0]       event_port;
   logic [3:0]       event_pair;
   logic [SEQ_W-1:0] event_value;
   logic [1:0]       event_epoch;
@@ -96,6 +98,11 @@ module credit_return
     end else begin
       event_valid <= (crd_rx_valid & crd_rx_ready) != '0;
     end
+  end
+
+  // crd_rx_ready is one-hot at event_last, so that is the port taken
+  always_ff @(posedge clk) begin
+    event_port <= event_last;
   end
 
   always_ff @(posedge clk) begin
@@ -130,6 +137,7 @@ module credit_return
   assign peer_tail_value = event_value;
   assign link_event_valid = event_valid;
   assign link_event_kind = event_kind;
+  assign link_event_port = event_port;
   assign link_event_epoch = event_epoch;
   assign link_event_echo = event_echo;
   assign link_event_answer = event_answer;

@@ -53,6 +53,7 @@ module fte_port
   output logic               crd_rx_answer,
   input  logic [1:0]         crd_epoch,
   input  logic               crd_epoch_valid,
+  input  logic               crd_epoch_echoed,
   output logic               link_up_core,
 
   // registers
@@ -250,25 +251,25 @@ module fte_port
   assign crd_rx_answer = event_hold[0];
 
   // epoch copy
-  // the core side sends {epoch_valid, epoch} whenever it changes, and again each time the fifo has
-  // refused a write, which covers a pclk reset
+  // the core side sends {epoch_echoed, epoch_valid, epoch} whenever it changes, and again each time
+  // the fifo has refused a write, which covers a pclk reset
 
-  logic [2:0] epoch_core;
-  logic [2:0] epoch_sent;
+  logic [3:0] epoch_core;
+  logic [3:0] epoch_sent;
   logic       epoch_sent_ok;
   logic       epoch_push;
   logic       epoch_push_ready;
   logic       epoch_update;
-  logic [2:0] epoch_update_data;
+  logic [3:0] epoch_update_data;
 
   assign epoch_push = !epoch_sent_ok || epoch_core != epoch_sent;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      epoch_core <= 3'd0;
+      epoch_core <= 4'd0;
       epoch_sent_ok <= 1'b0;
     end else begin
-      epoch_core <= {crd_epoch_valid, crd_epoch};
+      epoch_core <= {crd_epoch_echoed, crd_epoch_valid, crd_epoch};
       epoch_sent_ok <= epoch_push_ready && (epoch_sent_ok || epoch_push);
     end
   end
@@ -279,7 +280,7 @@ module fte_port
     end
   end
 
-  port_credit_fifo #(.WIDTH(3), .DEPTH(4)) u_epoch_fifo (
+  port_credit_fifo #(.WIDTH(4), .DEPTH(4)) u_epoch_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (epoch_push),
@@ -327,7 +328,8 @@ module fte_port
   logic       link_up;
   logic       epoch_known;
   logic [1:0] epoch;
-  logic       echo;
+  logic       event_echo;
+  logic       echo_event;
   logic       init_event;
   logic       init_answer;
   logic       init_due;
@@ -369,7 +371,8 @@ module fte_port
     .init_id               (init_id),
     .init_echo             (init_echo),
     .init_up               (init_up),
-    .echo                  (echo),
+    .event_echo            (event_echo),
+    .echo_event            (echo_event),
     .init_event            (init_event),
     .init_answer           (init_answer),
     .init_sent             (init_sent),
@@ -441,7 +444,8 @@ module fte_port
     .init_echo        (init_echo),
     .init_up          (init_up),
     .epoch            (epoch),
-    .echo             (echo),
+    .event_echo       (event_echo),
+    .echo_event       (echo_event),
     .init_event       (init_event),
     .init_answer      (init_answer),
     .event_valid      (event_valid),

@@ -177,6 +177,8 @@ module fte_top
   logic [31:0]                     port_csr_wdata;
   logic [1:0]                      epoch;
   logic                            epoch_valid;
+  logic                            epoch_echoed;
+  logic [PORTS-1:0]                link_echo;
 
   assign rst_pclk_pin = {rst_pclk3_n, rst_pclk2_n, rst_pclk1_n, rst_pclk0_n};
 
@@ -265,6 +267,7 @@ module fte_top
     .crd_rx_answer   (crd_rx_answer[0]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
+    .crd_epoch_echoed (epoch_echoed),
     .link_up_core    (link_up_core[0]),
     .csr_req         (port_csr_req[0]),
     .csr_ack         (port_csr_ack[0]),
@@ -315,6 +318,7 @@ module fte_top
     .crd_rx_answer   (crd_rx_answer[1]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
+    .crd_epoch_echoed (epoch_echoed),
     .link_up_core    (link_up_core[1]),
     .csr_req         (port_csr_req[1]),
     .csr_ack         (port_csr_ack[1]),
@@ -365,6 +369,7 @@ module fte_top
     .crd_rx_answer   (crd_rx_answer[2]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
+    .crd_epoch_echoed (epoch_echoed),
     .link_up_core    (link_up_core[2]),
     .csr_req         (port_csr_req[2]),
     .csr_ack         (port_csr_ack[2]),
@@ -415,6 +420,7 @@ module fte_top
     .crd_rx_answer   (crd_rx_answer[3]),
     .crd_epoch       (epoch),
     .crd_epoch_valid (epoch_valid),
+    .crd_epoch_echoed (epoch_echoed),
     .link_up_core    (link_up_core[3]),
     .csr_req         (port_csr_req[3]),
     .csr_ack         (port_csr_ack[3]),
@@ -464,6 +470,7 @@ module fte_top
   logic             flush;
   logic             link_event_valid;
   logic [1:0]       link_event_kind;
+  logic [1:0]       link_event_port;
   logic [1:0]       link_event_epoch;
   logic             link_event_echo;
   logic             link_event_answer;
@@ -473,11 +480,14 @@ module fte_top
     .rst_n        (core_rst_n),
     .event_valid  (link_event_valid),
     .event_kind   (link_event_kind),
+    .event_port   (link_event_port),
     .event_epoch  (link_event_epoch),
     .event_echo   (link_event_echo),
     .event_answer (link_event_answer),
     .epoch        (epoch),
     .epoch_valid  (epoch_valid),
+    .epoch_echoed (epoch_echoed),
+    .link_echo    (link_echo),
     .flush        (flush),
     .peer_reset   (peer_reset)
   );
@@ -540,8 +550,9 @@ module fte_top
     .tlp_in_credit (tlp_in_credit)
   );
 
-  // a port takes cells while its link is up and the epoch is valid
-  assign spray_enable = link_up_core & cfg_spray_enable & {PORTS{epoch_valid}};
+  // a port takes cells while its link is up, the epoch is valid and the link has carried it. a
+  // port whose epoch copy lags can be up at the epoch before, and would drop the cells
+  assign spray_enable = link_up_core & cfg_spray_enable & {PORTS{epoch_valid}} & link_echo;
 
   tx_spray u_tx_spray (
     .clk            (core_clock),
@@ -828,6 +839,7 @@ module fte_top
     .peer_tail_value   (peer_tail_value),
     .link_event_valid  (link_event_valid),
     .link_event_kind   (link_event_kind),
+    .link_event_port   (link_event_port),
     .link_event_epoch  (link_event_epoch),
     .link_event_echo   (link_event_echo),
     .link_event_answer (link_event_answer)

@@ -8,7 +8,7 @@ module port_link (
 
   // tunnel epoch copy from the core side
   input  logic       epoch_update,
-  input  logic [2:0] epoch_update_data,
+  input  logic [3:0] epoch_update_data,
   output logic       epoch_known,
   output logic [1:0] epoch,
 
@@ -23,7 +23,8 @@ module port_link (
   input  logic       init_id,
   input  logic       init_echo,
   input  logic       init_up,
-  output logic       echo,
+  output logic       event_echo,
+  output logic       echo_event,
   output logic       init_event,
   output logic       init_answer,
 
@@ -53,19 +54,24 @@ module port_link (
 
   logic pin_up;
   logic epoch_valid;
+  logic epoch_echoed;
+  logic echo;
 
   always_ff @(posedge pclk) begin
     pin_up <= pipe_link_up;
   end
 
-  // epoch copy, invalid from a core reset until the core side sends the new value
+  // epoch copy, invalid from a core reset until the core side sends the new value. epoch_echoed
+  // is set while some link of the engine has carried its epoch
   always_ff @(posedge pclk) begin
     if (!rst_n || core_in_reset) begin
       epoch_known <= 1'b0;
       epoch_valid <= 1'b0;
+      epoch_echoed <= 1'b0;
       epoch <= 2'd0;
     end else if (epoch_update) begin
       epoch_known <= 1'b1;
+      epoch_echoed <= epoch_update_data[3];
       epoch_valid <= epoch_update_data[2];
       epoch <= epoch_update_data[1:0];
     end
@@ -81,8 +87,13 @@ module port_link (
 
   assign echo_beat = beat_seen && epoch_known && epoch_valid && !epoch_wait && beat_epoch == epoch
                      && (!beat_init || init_epoch_valid);
-  assign epoch_change = epoch_update && epoch_update_data != {epoch_valid, epoch};
+  assign epoch_change = epoch_update && epoch_update_data[2:0] != {epoch_valid, epoch};
   assign reset_counted = init_event && init_tr && epoch_valid && echo;
+
+  // the engine keeps its own echo of each link, so a rising echo is reported as an event of its
+  // own unless the beat gives an init event, which then carries it
+  assign echo_event = echo_beat && !echo && !init_event;
+  assign event_echo = init_tr ? echo : (echo || echo_beat) && epoch_valid && beat_epoch == epoch;
 
   always_ff @(posedge pclk) begin
     if (!rst_n || core_in_reset || epoch_change || reset_counted) begin
@@ -120,8 +131,10 @@ module port_link (
   logic [7:0] id_age;
   logic       id_ready;
   logic       toggle_id;
+  logic       settle;
+  logic       asked;
 
-  assign allow = pin_up && cfg_link_enable && !core_in_reset && epoch_known;
+  assign allow = pin_up && cfg_link_enable && !core_in_reset && epoch_known && !settle;
   assign in_init = link_state == STATE_INIT;
   assign link_up = link_state == STATE_UP;
   assign new_peer = !init_received || peer_id != init_id;
@@ -131,7 +144,7 @@ module port_link (
   assign init_answer = in_init && init_ack && init_echo == my_id;
   // an init with neither tr nor an offer serves the handshake only and gives no event
   assign init_event = init_seen && (in_init || peer_restart) && (init_tr || init_epoch_valid);
-  assign go_up = in_init && init_ack_received && init_ack_sent && epoch_valid && !epoch_wait;
+  assign go_up = in_init && init_ack_received && init_ack_sent && epoch_valid && !epoch_wait && echo;
 
   // ids are one bit, so the next toggle brings back the id of the phase before last. the id
   // toggles only once the peer has echoed it, when every answer to that earlier phase has arrived
@@ -158,6 +171,8 @@ module port_link (
         STATE_UP: begin
           if (peer_restart) begin
             link_state <= STATE_INIT;
+          end else if (epoch_change) begin
+            link_state <= STATE_DOWN;
           end
         end
         default: begin
@@ -182,13 +197,15 @@ module port_link (
     if (!rst_n) begin
       id_sent <= 1'b1;
       id_seen <= 1'b1;
-      id_age <= ID_HOLD;
+      id_age <= 8'd0;
     end else if (toggle_id) begin
       id_sent <= 1'b0;
       id_seen <= 1'b0;
     end else begin
       if (init_sent) begin
         id_sent <= 1'b1;
+      end
+      if (init_sent || core_in_reset) begin
         id_age <= 8'd0;
       end else if (id_age != ID_HOLD) begin
         id_age <= id_age + 8'd1;
@@ -196,6 +213,28 @@ module port_link (
       if (id_sent && init_seen && init_ack && init_echo == my_id) begin
         id_seen <= 1'b1;
       end
+    end
+  end
+
+  // reset hold
+  // after a reset of the port or of its engine the port stays in DOWN for ID_HOLD cycles, the age
+  // counting from the end of the reset. every beat of the engine's earlier life, and every event
+  // and epoch copy that it causes at either end, has then arrived, so no new reset request can
+  // overtake the echo of an epoch that the earlier life held
+  always_ff @(posedge pclk) begin
+    if (!rst_n || core_in_reset) begin
+      settle <= 1'b1;
+    end else if (id_age == ID_HOLD) begin
+      settle <= 1'b0;
+    end
+  end
+
+  // the peer asks for a tunnel reset in its last init
+  always_ff @(posedge pclk) begin
+    if (!rst_n || !allow || link_state == STATE_DOWN) begin
+      asked <= 1'b0;
+    end else if (init_seen) begin
+      asked <= init_tr;
     end
   end
 
@@ -255,7 +294,9 @@ module port_link (
 
   assign init_due = (in_init && (init_timer == 4'(INIT_DUE) || (init_received && !init_ack_sent))) || reply;
   assign init_send_tr = !epoch_valid && !epoch_wait;
-  assign init_send_epoch_valid = epoch_valid && !epoch_wait;
+  // an offer is withheld from a peer that asks for a reset while another link has carried the epoch
+  // and this one has not, because the request on that link can replace it
+  assign init_send_epoch_valid = epoch_valid && !epoch_wait && (echo || !epoch_echoed || !asked);
   assign init_send_ack = link_up || init_received;
   assign init_send_id = my_id;
   assign init_send_echo = peer_id;

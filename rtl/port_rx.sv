@@ -40,7 +40,8 @@ module port_rx
   output logic               init_echo,
   output logic               init_up,
   input  logic [1:0]         epoch,
-  input  logic               echo,
+  input  logic               event_echo,
+  input  logic               echo_event,
   input  logic               init_event,
   input  logic               init_answer,
 
@@ -342,7 +343,7 @@ module port_rx
   logic        new_tail;
   logic        new_head;
 
-  assign new_reset = init_event;
+  assign new_reset = init_event || echo_event;
   assign new_tail = header_good && link_up && header_type == TYPE_TAIL;
   assign new_head = header_good && link_up && header_type != TYPE_INIT && header[39];
 
@@ -373,16 +374,22 @@ module port_rx
     end
   end
 
-  // a reset request carries this port's epoch copy, an offer the peer's epoch. a request that the
-  // core will count is kept until it is taken, because the link holds its epoch until the answer
-  logic reset_counted_held;
+  // a reset request carries this port's epoch copy, an offer the peer's epoch, and an echo alone
+  // the copy. an event with the echo set is kept until it is taken, because the core counts a
+  // request only over a link whose echo it has taken, and a newer init would lose it
+  logic echo_held;
 
-  assign reset_counted_held = reset_event && !take_reset && reset_data[21:20] == KIND_RESET && reset_data[1];
+  assign echo_held = reset_event && !take_reset && reset_data[1];
 
   always_ff @(posedge pclk) begin
-    if (new_reset && !reset_counted_held) begin
-      reset_data <= init_tr ? {KIND_RESET, 16'd0, epoch, echo, init_answer}
-                            : {KIND_OFFER, 16'd0, header[123:122], echo, init_answer};
+    if (new_reset && !echo_held) begin
+      if (!init_event) begin
+        reset_data <= {KIND_OFFER, 16'd0, epoch, 1'b1, 1'b0};
+      end else if (init_tr) begin
+        reset_data <= {KIND_RESET, 16'd0, epoch, event_echo, init_answer};
+      end else begin
+        reset_data <= {KIND_OFFER, 16'd0, header[123:122], event_echo, init_answer};
+      end
     end
     if (new_tail) begin
       tail_data <= {KIND_TAIL, header[109:94], header[123:122], 2'b00};

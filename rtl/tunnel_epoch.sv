@@ -1,17 +1,22 @@
-module tunnel_epoch (
-  input  logic       clk,
-  input  logic       rst_n,
+module tunnel_epoch
+  import fte_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
 
-  input  logic       event_valid,
-  input  logic [1:0] event_kind,
-  input  logic [1:0] event_epoch,
-  input  logic       event_echo,
-  input  logic       event_answer,
+  input  logic             event_valid,
+  input  logic [1:0]       event_kind,
+  input  logic [1:0]       event_port,
+  input  logic [1:0]       event_epoch,
+  input  logic             event_echo,
+  input  logic             event_answer,
 
-  output logic [1:0] epoch,
-  output logic       epoch_valid,
-  output logic       flush,
-  output logic       peer_reset
+  output logic [1:0]       epoch,
+  output logic             epoch_valid,
+  output logic             epoch_echoed,
+  output logic [PORTS-1:0] link_echo,
+  output logic             flush,
+  output logic             peer_reset
 );
 
   localparam logic [1:0] KIND_RESET = 2'd2;
@@ -19,25 +24,30 @@ module tunnel_epoch (
 
   logic reset_request;
   logic offer;
+  logic echo_event;
   logic adopt;
   logic advance;
 
   assign reset_request = event_valid & (event_kind == KIND_RESET);
   assign offer = event_valid & (event_kind == KIND_OFFER);
 
+  // the port's link has carried the current epoch since it was set
+  assign echo_event = (reset_request | offer) & epoch_valid & event_echo & (event_epoch == epoch);
+
   // without an epoch only an answer of the current init phase counts, so that a stale init of an
   // earlier phase is ignored
   assign adopt = offer & ~epoch_valid & event_answer;
 
   // with an epoch a request is a new reset of the peer exactly when its link has carried the
-  // current epoch. the port reports its own copy, so a request against an older copy is the reset
-  // already counted, and that port's copy is about to change
-  assign advance = reset_request & (epoch_valid ? (event_echo & (event_epoch == epoch)) : event_answer);
+  // current epoch, because on the in-order link every earlier request arrived before that beat.
+  // the echo is kept here as well as in the port, because a pclk reset of the port loses its own
+  assign advance = reset_request & (epoch_valid ? (link_echo[event_port] | echo_event) : event_answer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= 2'd0;
       epoch_valid <= 1'b0;
+      link_echo <= '0;
       flush <= 1'b0;
       peer_reset <= 1'b0;
     end else begin
@@ -48,10 +58,15 @@ module tunnel_epoch (
       end
       if (adopt | advance) begin
         epoch_valid <= 1'b1;
+        link_echo <= '0;
+      end else if (echo_event) begin
+        link_echo[event_port] <= 1'b1;
       end
       flush <= advance & epoch_valid;
       peer_reset <= advance;
     end
   end
+
+  assign epoch_echoed = link_echo != '0;
 
 endmodule
