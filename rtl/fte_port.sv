@@ -153,12 +153,15 @@ module fte_port
   );
 
   // head and tail requests, core to pclk, {tail, epoch, pair, value}
-  // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset
+  // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset.
+  // a request taken as the pclk side enters reset is dropped, so that no head or tail from before a
+  // link-down event leaves ahead of the tails that the event makes owed
 
   logic        request_hold_valid;
   logic        request_hold_next;
   logic [18:0] request_hold;
   logic        request_push_ready;
+  logic        request_run;
   logic        request_valid;
   logic [18:0] request_data;
   logic        request_pop;
@@ -166,7 +169,7 @@ module fte_port
   always_comb begin
     if (crd_tx_valid && crd_tx_ready) begin
       request_hold_next = 1'b1;
-    end else if (request_push_ready) begin
+    end else if (request_push_ready || !request_run) begin
       request_hold_next = 1'b0;
     end else begin
       request_hold_next = request_hold_valid;
@@ -194,6 +197,7 @@ module fte_port
     .wr_rst_n (core_rst_n),
     .wr_valid (request_hold_valid),
     .wr_ready (request_push_ready),
+    .wr_run   (request_run),
     .wr_data  (request_hold),
     .rd_clk   (pclk),
     .rd_rst_n (pclk_rst_n),
@@ -216,6 +220,7 @@ module fte_port
     .wr_rst_n (pclk_rst_n),
     .wr_valid (event_valid),
     .wr_ready (event_ready),
+    .wr_run   (),
     .wr_data  (event_data),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
@@ -285,6 +290,7 @@ module fte_port
     .wr_rst_n (core_rst_n),
     .wr_valid (epoch_push),
     .wr_ready (epoch_push_ready),
+    .wr_run   (),
     .wr_data  (epoch_core),
     .rd_clk   (pclk),
     .rd_rst_n (pclk_rst_n),

@@ -7,6 +7,7 @@ module port_credit_fifo #(
   input  logic             wr_rst_n,    // synchronized, active low
   input  logic             wr_valid,
   output logic             wr_ready,
+  output logic             wr_run,      // both sides out of reset and cleared
   input  logic [WIDTH-1:0] wr_data,
 
   // read side
@@ -50,6 +51,7 @@ module port_credit_fifo #(
   end
 
   assign write_clear = !write_run && write_hold >= CLEAR_CYCLES;
+  assign wr_run = write_run;
 
   // write pointer
   logic [2:0]        write_count;
