@@ -53,6 +53,7 @@ module fte_port
   output logic               crd_rx_answer,
   input  logic [1:0]         crd_epoch,
   input  logic               crd_epoch_valid,
+  input  logic               crd_epoch_echoed,
   output logic               link_up_core,
 
   // registers
@@ -154,12 +155,15 @@ module fte_port
   // head and tail requests, core to pclk, {tail, epoch, pair, value}
   // a holding register keeps crd_tx_ready on a flop, low while either side of the fifo is in reset.
   // the request takes crd_epoch of the cycle before the transfer, the epoch in which the top read
-  // the value, because the top withdraws its offers only one edge after an epoch change
+  // the value, because the top withdraws its offers only one edge after an epoch change. a request
+  // taken as the pclk side enters reset is dropped, so that no head or tail from before a link-down
+  // event leaves ahead of the tails that the event makes owed
 
   logic        request_hold_valid;
   logic        request_hold_next;
   logic [18:0] request_hold;
   logic        request_push_ready;
+  logic        request_run;
   logic        request_valid;
   logic [18:0] request_data;
   logic        request_pop;
@@ -168,7 +172,7 @@ module fte_port
   always_comb begin
     if (crd_tx_valid && crd_tx_ready) begin
       request_hold_next = 1'b1;
-    end else if (request_push_ready) begin
+    end else if (request_push_ready || !request_run) begin
       request_hold_next = 1'b0;
     end else begin
       request_hold_next = request_hold_valid;
@@ -200,6 +204,7 @@ module fte_port
     .wr_rst_n (core_rst_n),
     .wr_valid (request_hold_valid),
     .wr_ready (request_push_ready),
+    .wr_run   (request_run),
     .wr_data  (request_hold),
     .rd_clk   (pclk),
     .rd_rst_n (pclk_rst_n),
@@ -222,6 +227,7 @@ module fte_port
     .wr_rst_n (pclk_rst_n),
     .wr_valid (event_valid),
     .wr_ready (event_ready),
+    .wr_run   (),
     .wr_data  (event_data),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
@@ -257,25 +263,25 @@ module fte_port
   assign crd_rx_answer = event_hold[0];
 
   // epoch copy
-  // the core side sends {epoch_valid, epoch} whenever it changes, and again each time the fifo has
-  // refused a write, which covers a pclk reset
+  // the core side sends {epoch_echoed, epoch_valid, epoch} whenever it changes, and again each time
+  // the fifo has refused a write, which covers a pclk reset
 
-  logic [2:0] epoch_core;
-  logic [2:0] epoch_sent;
+  logic [3:0] epoch_core;
+  logic [3:0] epoch_sent;
   logic       epoch_sent_ok;
   logic       epoch_push;
   logic       epoch_push_ready;
   logic       epoch_update;
-  logic [2:0] epoch_update_data;
+  logic [3:0] epoch_update_data;
 
   assign epoch_push = !epoch_sent_ok || epoch_core != epoch_sent;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      epoch_core <= 3'd0;
+      epoch_core <= 4'd0;
       epoch_sent_ok <= 1'b0;
     end else begin
-      epoch_core <= {crd_epoch_valid, crd_epoch};
+      epoch_core <= {crd_epoch_echoed, crd_epoch_valid, crd_epoch};
       epoch_sent_ok <= epoch_push_ready && (epoch_sent_ok || epoch_push);
     end
   end
@@ -286,11 +292,12 @@ module fte_port
     end
   end
 
-  port_credit_fifo #(.WIDTH(3), .DEPTH(4)) u_epoch_fifo (
+  port_credit_fifo #(.WIDTH(4), .DEPTH(4)) u_epoch_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (epoch_push),
     .wr_ready (epoch_push_ready),
+    .wr_run   (),
     .wr_data  (epoch_core),
     .rd_clk   (pclk),
     .rd_rst_n (pclk_rst_n),
@@ -334,7 +341,8 @@ module fte_port
   logic       link_up;
   logic       epoch_known;
   logic [1:0] epoch;
-  logic       echo;
+  logic       event_echo;
+  logic       echo_event;
   logic       init_event;
   logic       init_answer;
   logic       init_due;
@@ -376,7 +384,8 @@ module fte_port
     .init_id               (init_id),
     .init_echo             (init_echo),
     .init_up               (init_up),
-    .echo                  (echo),
+    .event_echo            (event_echo),
+    .echo_event            (echo_event),
     .init_event            (init_event),
     .init_answer           (init_answer),
     .init_sent             (init_sent),
@@ -448,7 +457,8 @@ module fte_port
     .init_echo        (init_echo),
     .init_up          (init_up),
     .epoch            (epoch),
-    .echo             (echo),
+    .event_echo       (event_echo),
+    .echo_event       (echo_event),
     .init_event       (init_event),
     .init_answer      (init_answer),
     .event_valid      (event_valid),
