@@ -191,11 +191,11 @@ $(FLOW_DIR)/%/5_3_eco_vt.odb: $(FLOW_DIR)/%/5_2_route.odb flow/scripts/eco_vt.tc
 	$(call stage,$*,flow/scripts/eco_vt.tcl,eco_vt_extract,$(ROUTE_$*) ECO_VT_STEP=extract)
 	$(call stage,$*,flow/scripts/eco_vt.tcl,eco_vt,$(ROUTE_$*) ECO_VT_STEP=swap)
 
-# At the top, setup misses left on the routed design then move the cells on
+# Setup misses left on the routed design then move the cells on
 # their paths to a faster flavor, each put back where it brings a hold miss
 # (flow/scripts/eco_setup.tcl); the parasitics of the slew stage still hold.
-$(FLOW_DIR)/fte_top/5_4_eco_setup.odb: $(FLOW_DIR)/fte_top/5_3_eco_vt.odb flow/scripts/eco_setup.tcl
-	$(call stage,fte_top,flow/scripts/eco_setup.tcl,eco_setup,$(ROUTE_fte_top))
+$(FLOW_DIR)/%/5_4_eco_setup.odb: $(FLOW_DIR)/%/5_3_eco_vt.odb flow/scripts/eco_setup.tcl
+	$(call stage,$*,flow/scripts/eco_setup.tcl,eco_setup,$(ROUTE_$*))
 
 # Then hold misses left there move the cells on their paths, and the
 # registers at both ends, to a slower flavor, each put back where it brings a
@@ -225,7 +225,7 @@ $(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow
 
 ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10 ECO_ROUTE_ALL_WIRES=1
 
-FINAL_SOURCE_fte_port := 5_3_eco_vt.odb
+FINAL_SOURCE_fte_port := 5_4_eco_setup.odb
 FINAL_SOURCE_fte_top := 5_6_eco_route.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))

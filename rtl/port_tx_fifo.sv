@@ -169,26 +169,44 @@ module port_tx_fifo #(
   // read pointer
   logic [2:0]        read_count;
   logic [2:0]        read_gray;
-  logic [SLOT_W-1:0] read_slot;
   logic [2:0]        write_gray_pclk;
   logic [2:0]        read_count_next;
 
   assign read_count_next = read_count + 3'd1;
   assign rd_valid        = pclk_run && read_gray != write_gray_pclk;
-  assign rd_data         = entry_data[read_slot];
-  assign rd_tag          = entry_tag[read_slot];
 
   always_ff @(posedge pclk) begin
     if (pclk_clear) begin
       read_count <= '0;
       read_gray  <= '0;
-      read_slot  <= '0;
     end else if (rd_pop && rd_valid) begin
       read_count <= read_count_next;
       read_gray  <= gray_from_binary(read_count_next);
-      read_slot  <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
     end
   end
+
+  // read slot, one copy for each quarter of the entry
+  // the select of the 283-bit read multiplexer reaches every bit, which one register can't drive
+  // within a cycle. each copy counts on its own, so that synthesis keeps it as a register of its
+  // own, and the last copy also selects the tag
+  localparam int READ_COPIES = 4;
+  localparam int SLICE_W = ENTRY_W / READ_COPIES;
+
+  logic [SLOT_W-1:0] read_slot [READ_COPIES];
+
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_slot
+    always_ff @(posedge pclk) begin
+      if (pclk_clear) begin
+        read_slot[c] <= '0;
+      end else if (rd_pop && rd_valid) begin
+        read_slot[c] <= read_slot[c] == LAST_SLOT ? '0 : read_slot[c] + 1'b1;
+      end
+    end
+
+    assign rd_data[c*SLICE_W +: SLICE_W] = entry_data[read_slot[c]][c*SLICE_W +: SLICE_W];
+  end
+
+  assign rd_tag = entry_tag[read_slot[READ_COPIES-1]];
 
 `ifndef SYNTHESIS
   // The checks start once each side's reset has acted: a gate-level run starts
@@ -214,6 +232,11 @@ module port_tx_fifo #(
 
   assert property (@(posedge pclk) disable iff (!pclk_run || !pclk_reset_seen) gray_step(read_gray, $past(read_gray)))
     else $error("transmit fifo read pointer changed more than one bit");
+
+  for (genvar c = 1; c < READ_COPIES; c++) begin : g_read_slot_check
+    assert property (@(posedge pclk) disable iff (!pclk_reset_seen) read_slot[c] == read_slot[0])
+      else $error("transmit fifo read slot copy %0d differs from the first", c);
+  end
 
   assert property (@(posedge core_clk) disable iff (!core_run || !core_reset_seen) !(txc_valid && core_full))
     else $error("transmit fifo written while full");

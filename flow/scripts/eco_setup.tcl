@@ -1,17 +1,18 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 
-# Setup repair on the routed top by threshold flavor alone
+# Setup repair on the routed design by threshold flavor alone
 #
 # After detailed route the top still misses setup on a few hundred endpoints
-# (run records top_route_3 and top_route_4). Each combinational cell on a
+# (run records top_route_3 and top_route_4), and the partition on a few
+# (run record port_route_7). Each combinational cell on a
 # path that misses moves one threshold flavor faster (R to L, L to SL) in a
 # round; flavors of a cell share their layout, so no wire changes and the
 # routed parasitics of the slew stage (5_3_eco_vt.spef) stay valid. After each
 # round every cell that this stage moved and that now lies on a path with a
 # hold miss, at any corner, goes back to its old flavor, and the design is
-# timed again until no such cell is left; such a cell moves no more. Registers, clock-tree cells and the
-# partitions keep their masters. The stage stops when no path misses, no cell
+# timed again until no such cell is left; such a cell moves no more. Registers,
+# clock-tree cells, macros and the partitions keep their masters. The stage stops when no path misses, no cell
 # can move, or after ECO_SETUP_ROUNDS rounds, and reports what it moved.
 set ::clock_tree_built 1
 open_database 5_3_eco_vt.odb
@@ -76,8 +77,14 @@ proc misses {delay} {
 # the worst setup slack of each clock's group, in ps
 proc group_slacks {} {
   set line {}
-  foreach group {core_clk reg_clk pclk0 pclk1 pclk2 pclk3} {
-    set path [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
+  set groups {}
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  foreach group [lsort $groups] {
+    if {[catch {find_timing_paths -path_delay max -path_group $group -group_path_count 1} path]} {
+      continue
+    }
     if {[llength $path]} {
       lappend line [format "%s %.1f" $group [get_property [lindex $path 0] slack]]
     }
