@@ -43,7 +43,7 @@ $(FLOW_DIR)/fte_top/1_2_yosys.v: flow/fte_top/config.mk $(TOP_RTL)
 	$(call orfs,fte_top) $(abspath $@)
 
 # partition
-$(FLOW_DIR)/fte_port/2_1_floorplan.odb: $(FLOW_DIR)/fte_port/1_2_yosys.v flow/scripts/floorplan_port.tcl flow/fte_port/pins.tcl flow/fte_port/pin_positions.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/fte_port/2_1_floorplan.odb: $(FLOW_DIR)/fte_port/1_2_yosys.v flow/scripts/floorplan_port.tcl flow/fte_port/pins.tcl flow/fte_port/pin_positions.tcl flow/fte_port/pin_positions_added.tcl $(FLOW_SCRIPTS)
 	$(call stage,fte_port,flow/scripts/floorplan_port.tcl,floorplan_port)
 
 $(FLOW_DIR)/fte_port/2_3_pdn.odb: $(FLOW_DIR)/fte_port/2_2_scan_swap.odb flow/scripts/pdn_port.tcl

@@ -84,8 +84,9 @@ run_views_liberty = mkdir -p $(VIEWS_CHECK_DIR) && \
 	| tee $(VIEWS_CHECK_DIR)/views_liberty.txt
 
 VIEWS_LEF ?= $(HANDOFF_DIR)/fte_port/fte_port.lef
+PIN_POSITION_FILES := flow/fte_port/pin_positions.tcl flow/fte_port/pin_positions_added.tcl
 run_views_lef = mkdir -p $(VIEWS_CHECK_DIR) && \
-	$(PYTHON) scripts/views_check_lef.py $(VIEWS_LEF) fte_port flow/fte_port/pin_positions.tcl | tee $(VIEWS_CHECK_DIR)/views_lef.txt
+	$(PYTHON) scripts/views_check_lef.py $(VIEWS_LEF) fte_port $(PIN_POSITION_FILES) | tee $(VIEWS_CHECK_DIR)/views_lef.txt
 
 VIEWS_TOP_SDC_func ?= $(HANDOFF_DIR)/fte_top/fte_top_func.sdc
 VIEWS_TOP_SDC_shift ?= $(HANDOFF_DIR)/fte_top/fte_top_shift.sdc
@@ -123,9 +124,9 @@ handoff-faults:
 	@$(call fault,views_liberty,a missing view,$(call views_compare,$(VIEWS_FAULTS_DIR)/none.lib),SS not measured)
 	@awk -f tests/cases/views_lef_moved_pin.awk $(HANDOFF_DIR)/fte_port/fte_port.lef > $(VIEWS_FAULTS_DIR)/views_lef_moved_pin.lef
 	@$(call fault,views_lef,a pin moved by one track,$(PYTHON) scripts/views_check_lef.py $(VIEWS_FAULTS_DIR)/views_lef_moved_pin.lef \
-		fte_port flow/fte_port/pin_positions.tcl,pipe_tx_valid is at)
+		fte_port $(PIN_POSITION_FILES),pipe_tx_valid is at)
 	@$(call fault,views_lef,a missing abstract,$(PYTHON) scripts/views_check_lef.py $(VIEWS_FAULTS_DIR)/none.lef \
-		fte_port flow/fte_port/pin_positions.tcl,not measured)
+		fte_port $(PIN_POSITION_FILES),not measured)
 	@sed -f tests/cases/views_sdc_clock.sed $(VIEWS_TOP_SDC_func) > $(VIEWS_FAULTS_DIR)/views_sdc_clock.sdc
 	@$(call fault,views_sdc,constraints without reg_clk,$(PYTHON) scripts/views_check_sdc.py func \
 		$(VIEWS_FAULTS_DIR)/views_sdc_clock.sdc $(VIEWS_TOP_NETLIST) fte_top signoff/fte_top.limits.toml,no clock on port reg_clk)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the signal pins of a partition's abstract to its frozen pin positions.
 
-usage: views_check_lef.py LEF MACRO PIN_POSITIONS
+usage: views_check_lef.py LEF MACRO PIN_POSITIONS [PIN_POSITIONS ...]
 """
 import re
 import sys
@@ -53,11 +53,15 @@ def abstract_pins(path, macro):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: views_check_lef.py LEF MACRO PIN_POSITIONS")
-    lef, macro, positions = sys.argv[1:]
+    if len(sys.argv) < 4:
+        sys.exit("usage: views_check_lef.py LEF MACRO PIN_POSITIONS [PIN_POSITIONS ...]")
+    lef, macro = sys.argv[1:3]
+    files = sys.argv[3:]
+    positions = " and ".join(files)
     try:
-        frozen = frozen_pins(positions)
+        frozen = {}
+        for path in files:
+            frozen.update(frozen_pins(path))
         pins, shapes = abstract_pins(lef, macro)
     except (OSError, ValueError) as error:
         print("FAIL views_lef: not measured, %s" % error)

@@ -31,6 +31,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 # pins frozen where the routed top expects them (scripts/freeze_pins.py)
 export PIN_POSITIONS = $(PROJECT_DIR)/flow/fte_port/pin_positions.tcl
+export PIN_POSITIONS_ADDED = $(PROJECT_DIR)/flow/fte_port/pin_positions_added.tcl
 export CORE_UTILIZATION_TARGET = 56
 export CORE_ASPECT_RATIO = 1.5
 export PLACE_GROWTH = 1.01

@@ -127,6 +127,9 @@ proc compare_names {a b} {
 proc place_level_pins {} {
   if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
     source $::env(PIN_POSITIONS)
+    if {[info exists ::env(PIN_POSITIONS_ADDED)] && $::env(PIN_POSITIONS_ADDED) ne ""} {
+      source $::env(PIN_POSITIONS_ADDED)
+    }
     foreach bterm [[ord::get_db_block] getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} continue
       if {![llength [$bterm getBPins]]} {
