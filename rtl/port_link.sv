@@ -182,11 +182,29 @@ module port_link (
     end
   end
 
+  // a pclk reset loses the id of the phase that the far port may still be answering, so until the
+  // first toggle the port takes the echo of every answer that it receives in DOWN as its id. the
+  // toggle then picks the other one, and no answer of the earlier life matches the new phase
+  logic id_lost;
+  logic heard_id;
+
+  assign heard_id = id_lost && init_seen && init_ack ? init_echo : my_id;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      id_lost <= 1'b1;
+    end else if (toggle_id) begin
+      id_lost <= 1'b0;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       my_id <= 1'b0;
     end else if (toggle_id) begin
-      my_id <= !my_id;
+      my_id <= !heard_id;
+    end else begin
+      my_id <= heard_id;
     end
   end
 
