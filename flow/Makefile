@@ -136,7 +136,10 @@ CTS_COMMON := MIN_CLK_ROUTING_LAYER=M4 \
 # slew at SS at their ends on the tree stage's M5 estimate, under the
 # global-route stage's 80 ps limit for clock nets. Each tap drives the builder's local trees
 # through a BUFx12f, the faster of the two at the few femtofarads of a tap.
-ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 GRT_ALLOW_CONGESTION=1 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=30 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
+# The read pointer's synchronizer outputs, which launch txc_level, one tree
+# level earlier (flow/scripts/clock_early.tcl).
+CLOCK_EARLY_fte_port := CLOCK_EARLY_REGISTERS=u_tx_fifo.g_pointer_sync*.u_read_gray_sync.q* CLOCK_EARLY_BUFFER=BUFx4f_ASAP7_75t_L
+ROUTE_fte_port := $(CTS_COMMON) NUM_CORES=8 $(CLOCK_EARLY_fte_port) GRT_ALLOW_CONGESTION=1 SETUP_SLACK_MARGIN=10 CTS_BUF_DISTANCE=20 ICG_CLONE_SPAN=30 ICG_CLONE_MIN=8 CTS_MACRO_CLUSTER_SIZE=4 CTS_MACRO_CLUSTER_DIAMETER=84 SRAM_MASTER=fakeram_256x64 ROUTING_LAYER_ADJUSTMENT=0.25 DETAILED_ROUTE_END_ITERATION=64
 ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=14 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MARGIN=25 REPAIR_CAP_MARGIN=20 CTS_BUF_DISTANCE=80 CTS_CLUSTER_SIZE=10 ICG_CLONE_SPAN=40 ICG_CLONE_MIN=8 \
 	CLOCK_MUX_BUFFERED="u_core_clock_mux.u_mux u_reg_clock_mux.u_mux" \
 	CLOCK_BALANCE_CLOCKS=core_clk CLOCK_BALANCE_WINDOW=60 CLOCK_BALANCE_BUFFER=BUFx2_ASAP7_75t_L CTS_MACRO_CLUSTER_SIZE=20 CTS_MACRO_CLUSTER_DIAMETER=40 SRAM_MASTER=fakeregfile_128x64 MIN_CLK_ROUTING_LAYER=M5 ROUTING_LAYER_ADJUSTMENT=0.15 DETAILED_ROUTE_END_ITERATION=64 \
@@ -146,7 +149,7 @@ ROUTE_fte_top := $(CTS_COMMON) NUM_CORES=14 SETUP_SLACK_MARGIN=40 REPAIR_SLEW_MA
 $(FLOW_DIR)/%/4_1_cts.odb: $(FLOW_DIR)/%/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/report_stage.tcl
 	$(call stage,$*,flow/scripts/cts.tcl,cts,$(ROUTE_$*))
 
-$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl
+$(FLOW_DIR)/%/4_cts.odb: $(FLOW_DIR)/%/4_1_cts.odb flow/scripts/cts_repair.tcl flow/scripts/clock_early.tcl
 	$(call stage,$*,flow/scripts/cts_repair.tcl,cts_repair,$(ROUTE_$*))
 
 $(FLOW_DIR)/%/5_1_grt_func.odb: $(FLOW_DIR)/%/4_cts.odb flow/scripts/global_route.tcl flow/scripts/layer_adjustments.tcl flow/scripts/grt_repair_tail.tcl flow/scripts/hold_buffers.tcl flow/scripts/clock_balance.tcl flow/scripts/clock_slew.tcl

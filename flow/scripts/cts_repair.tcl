@@ -3,6 +3,12 @@ source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 set ::clock_tree_built 1
 open_database 4_1_cts.odb
 set_dont_use $::env(PLACE_DONT_USE)
+
+if {[info exists ::env(CLOCK_EARLY_REGISTERS)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_early.tcl
+  clock_early
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # electrical and setup repair
