@@ -15,7 +15,10 @@ CFLAGS := -O2 -mcx16
 # cells, one beat per channel and crossings that take effect at any later
 # time. The two engines then behave alike, so core resets of A alone, or of A
 # and then B, stand for either order, and with late events the pclk reset is
-# at B, the end that counts A's reset.
+# at B, the end that counts A's reset. epoch_restart adds a link drop to the
+# pclk reset, so that the far port can still answer a phase of the same id as
+# the one that the reset port takes next. epoch_dead lets one link go down for
+# good between two core resets of A.
 LINK_DROP := -e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/' \
 	-e 's/^  CELLS: 2;/  CELLS: 1;/'
 LINK_FAULTS := -e 's/^  LINKS: 2;/  LINKS: 1;/' \
@@ -41,12 +44,17 @@ EPOCH_EACH := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
 	-e 's/^  RESET_LAST: 0;/  RESET_LAST: 1;/' \
 	-e 's/^  RESET_EACH: 0;/  RESET_EACH: 1;/' \
 	-e 's/^  COPY_LAG: 0;/  COPY_LAG: 1;/'
+EPOCH_RESTART := $(EPOCH) -e 's/^  PCLK_RESETS: 0;/  PCLK_RESETS: 1;/' \
+	-e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/'
+EPOCH_DEAD := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
+	-e 's/^  LINK_FAILS: 0;/  LINK_FAILS: 1;/'
 
 # reorder.m runs with two pairs and no lost cell, and with one pair and a
 # lost cell followed by tails
 REORDER_TAIL := -e 's/^  PAIRS: 2;/  PAIRS: 1;/' -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
 
-LINK_RUNS := link link_drop link_faults link_heads epoch_pclk epoch_event epoch_same epoch_each
+LINK_RUNS := link link_drop link_faults link_heads epoch_pclk epoch_event epoch_same epoch_each \
+	epoch_restart epoch_dead
 MODELS := $(LINK_RUNS) reorder reorder_tail
 
 .PHONY: all mutants clean
@@ -63,6 +71,8 @@ epoch_pclk_sed := $(EPOCH_PCLK)
 epoch_event_sed := $(EPOCH_EVENT)
 epoch_same_sed := $(EPOCH_SAME)
 epoch_each_sed := $(EPOCH_EACH)
+epoch_restart_sed := $(EPOCH_RESTART)
+epoch_dead_sed := $(EPOCH_DEAD)
 
 $(addprefix $(OUT)/,$(addsuffix .m,$(filter-out link,$(LINK_RUNS)))): $(OUT)/%.m: $(SRC)/link.m
 	mkdir -p $(OUT)
@@ -98,14 +108,15 @@ MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
 	link_toggle_every_phase link_hold_from_first_init link_early_hold \
 	link_no_exchange_id link_old_epoch epoch_offer_always epoch_no_hold \
 	epoch_port_echo epoch_up_without_echo epoch_up_after_change \
-	epoch_spray_without_echo \
+	epoch_spray_without_echo epoch_fixed_id epoch_early_id epoch_no_settle \
+	epoch_early_settle \
 	reorder_skip_during_write reorder_stale_tail reorder_any_head \
 	reorder_unbounded_delay
 
 NO_UP_ECHO_INVARIANT := -e 's/^    (new_rules() \& port\[e\]\[k\].state = LINK_UP) -> port\[e\]\[k\].echo/    true/'
 
 link_no_echo_from := link.m
-link_no_echo := -e 's/^          count := n.echo\[k\];/          count := true;/'
+link_no_echo := -e 's/^          count := n.echo\[k\] | n.settled;/          count := true;/'
 link_stale_offer_from := link_faults.m
 link_stale_offer := -e 's/^    elsif !n.ev \& p.ev_answer then/    elsif !n.ev then/'
 link_no_reply_from := link_faults.m
@@ -131,7 +142,7 @@ epoch_offer_always := -e 's/^    return !new_rules() | p.echo | !p.cechoed | !p.
 epoch_no_hold_from := epoch_same.m
 epoch_no_hold := -e 's/^    eng\[e\].settle := new_rules();/    eng[e].settle := false;/'
 epoch_port_echo_from := epoch_each.m
-epoch_port_echo := -e 's/^          count := n.echo\[k\];/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
+epoch_port_echo := -e 's/^          count := n.echo\[k\] | n.settled;/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
 epoch_up_without_echo_from := link_faults.m
 epoch_up_without_echo := $(NO_UP_ECHO_INVARIANT) \
 	-e 's/^    return p.cvalid \& !p.wait \& (p.echo | !new_rules());/    return p.cvalid \& !p.wait;/'
@@ -140,6 +151,18 @@ epoch_up_after_change := $(NO_UP_ECHO_INVARIANT) \
 	-e 's/^      if new_rules() \& p.state = LINK_UP then/      if false then/'
 epoch_spray_without_echo_from := epoch_same.m
 epoch_spray_without_echo := -e 's/^  return port\[e\]\[k\].state = LINK_UP \& (!new_rules() | eng\[e\].echo\[k\]);/  return port[e][k].state = LINK_UP;/'
+# after a pclk reset the port keeps its fixed first id, or leaves the hold
+# before it has heard the far port's current echo
+epoch_fixed_id_from := epoch_restart.m
+epoch_fixed_id := -e 's/^        if p.lost then/        if false then/'
+epoch_early_id_from := epoch_restart.m
+epoch_early_id := -e 's/^    port\[e\]\[k\].hold \& chan\[e\]\[k\].fill = 0 \& answers_heard(e, k)$$/    port[e][k].hold/'
+# a request on a link whose echo bit is clear is never counted, or the
+# settle time passes while a request of the peer's earlier life is in flight
+epoch_no_settle_from := epoch_dead.m
+epoch_no_settle := -e 's/^          count := n.echo\[k\] | n.settled;/          count := n.echo[k];/'
+epoch_early_settle_from := epoch_dead.m
+epoch_early_settle := -e 's/^    new_rules() \& eng\[e\].ev \& !eng\[e\].settled \& echoed(e) \& !old_request(e)$$/    new_rules() \& eng[e].ev \& !eng[e].settled \& echoed(e)/'
 
 mutants: $(addprefix $(OUT)/mutant_,$(addsuffix .fail,$(MUTANTS)))
 

@@ -23,6 +23,7 @@ const
   RESET_LAST: 0;
   RESET_EACH: 0;
   LINK_DOWNS: 0;
+  LINK_FAILS: 0;
   PCLK_RESETS: 0;
   PCLK_FIRST: 0;
   FAULTS: 0;
@@ -67,6 +68,7 @@ type
     id: id_t;
     echo: id_t;
     up: boolean;
+    old: boolean;
     ackv: boolean;
     nak: boolean;
     ackseq: lseq_t;
@@ -92,6 +94,10 @@ type
     init_ack_rx: boolean;
     init_ack_sent: boolean;
     reply: boolean;
+    hold: boolean;
+    lost: boolean;
+    heard: 0..IDS;
+    failed: boolean;
     fifo_valid: boolean;
     fifo: cell_t;
     tx_seq: lseq_t;
@@ -116,6 +122,7 @@ type
     ev_epoch: epoch_t;
     ev_echo: boolean;
     ev_answer: boolean;
+    ev_old: boolean;
   end;
 
   engine_rec: record
@@ -133,6 +140,7 @@ type
     bound_valid: boolean;
     bound: inc_t;
     settle: boolean;
+    settled: boolean;
     engaged: boolean;
     tainted: boolean;
     owed: boolean;
@@ -147,6 +155,7 @@ var
   core_resets: 0..CORE_RESETS;
   resets_of: array[engine_t] of 0..CORE_RESETS;
   link_downs: 0..LINK_DOWNS;
+  link_fails: 0..LINK_FAILS;
   pclk_resets: 0..PCLK_RESETS;
   faults: 0..FAULTS;
 
@@ -230,6 +239,7 @@ begin
   alias p: port[e][k] do
     if p.id_seen then
       p.my_id := (p.my_id + 1) % IDS;
+      p.lost := false;
       p.id_sent := false;
       p.id_seen := false;
       p.id_aged := false;
@@ -276,7 +286,7 @@ end;
 
 function leave_ready(e: engine_t; k: link_t): boolean;
 begin
-  return port[e][k].known & !eng[e].settle & id_ready(e, k);
+  return port[e][k].known & !eng[e].settle & !port[e][k].hold & !port[e][k].failed & id_ready(e, k);
 end;
 
 procedure go_down(e: engine_t; k: link_t);
@@ -340,8 +350,31 @@ procedure set_epoch(e: engine_t; v: epoch_t);
 begin
   eng[e].epoch := v;
   eng[e].ev := true;
+  eng[e].settled := false;
   for k: link_t do
     eng[e].echo[k] := false;
+  endfor;
+end;
+
+-- checker only: when an engine takes an epoch while it has none, every
+-- request that it has sent is marked old, on the links and in the far
+-- engine's waiting events
+
+procedure mark_requests_old(e: engine_t);
+begin
+  for k: link_t do
+    for i: index_t do
+      if i < chan[e][k].fill then
+        if chan[e][k].beat[i].kind = INIT & chan[e][k].beat[i].tr then
+          chan[e][k].beat[i].old := true;
+        endif;
+      endif;
+    endfor;
+    if port[1 - e][k].ev_pend then
+      if port[1 - e][k].ev_req then
+        port[1 - e][k].ev_old := true;
+      endif;
+    endif;
   endfor;
 end;
 
@@ -409,6 +442,7 @@ begin
   undefine port[e][k].ev_epoch;
   undefine port[e][k].ev_echo;
   undefine port[e][k].ev_answer;
+  undefine port[e][k].ev_old;
 end;
 
 procedure take_copy(e: engine_t; k: link_t);
@@ -459,6 +493,7 @@ begin
     if p.ev_req then
       if !n.ev then
         if p.ev_answer then
+          mark_requests_old(e);
           set_epoch(e, (n.epoch + 1) % EPOCHS);
           assert !f.ev | (f.mutual & f.epoch = n.epoch) "a fresh engine met a peer that holds another epoch";
           n.owed := false;
@@ -466,7 +501,7 @@ begin
         endif;
       else
         if new_rules() then
-          count := n.echo[k];
+          count := n.echo[k] | n.settled;
         else
           count := p.ev_echo & p.ev_epoch = n.epoch;
         endif;
@@ -482,6 +517,7 @@ begin
       assert !f.ev | f.epoch = p.ev_epoch "the engine adopted an epoch that the peer has replaced";
       assert !f.tainted "the engine adopted an epoch whose pair state the peer kept across its reset";
       n.owed := !(f.ev & f.epoch = p.ev_epoch);
+      mark_requests_old(e);
       set_epoch(e, p.ev_epoch);
       n.took := true;
     endif;
@@ -493,7 +529,7 @@ end;
 -- events to the engine, through the event fifo. a newer event replaces a
 -- waiting one, except one that carries the echo
 
-procedure post_event(e: engine_t; k: link_t; req: boolean; v: epoch_t; echo: boolean; answer: boolean);
+procedure post_event(e: engine_t; k: link_t; req: boolean; v: epoch_t; echo: boolean; answer: boolean; old: boolean);
 begin
   alias p: port[e][k] do
     if p.ev_pend then
@@ -506,6 +542,11 @@ begin
     p.ev_epoch := v;
     p.ev_echo := echo;
     p.ev_answer := answer;
+    if req then
+      p.ev_old := old;
+    else
+      undefine p.ev_old;
+    endif;
   endalias;
   if EVENT_LAG = 0 then
     decide(e, k);
@@ -529,13 +570,13 @@ procedure init_event(e: engine_t; k: link_t; b: beat_t; answer: boolean);
 begin
   alias p: port[e][k] do
     if b.tr then
-      post_event(e, k, true, p.cepoch, p.echo, answer);
+      post_event(e, k, true, p.cepoch, p.echo, answer, b.old);
       if p.cvalid & p.echo then
         p.wait := true;
         p.echo := false;
       endif;
     elsif b.ev then
-      post_event(e, k, false, b.epoch, new_rules() & (p.echo | echo_beat(e, k, b)) & p.cvalid & b.epoch = p.cepoch, answer);
+      post_event(e, k, false, b.epoch, new_rules() & (p.echo | echo_beat(e, k, b)) & p.cvalid & b.epoch = p.cepoch, answer, false);
     endif;
   endalias;
 end;
@@ -551,7 +592,7 @@ begin
         reported := p.ev_echo;
       endif;
       if new_rules() & !reported then
-        post_event(e, k, false, p.cepoch, true, false);
+        post_event(e, k, false, p.cepoch, true, false, false);
       endif;
     endif;
   endalias;
@@ -663,6 +704,14 @@ begin
     case LINK_DOWN:
       if seen then
         p.id_seen := true;
+      endif;
+      if !b.bad & b.kind = INIT & b.ack then
+        if p.hold then
+          p.heard := b.echo;
+        endif;
+        if p.lost then
+          p.my_id := b.echo;
+        endif;
       endif;
 
     case LINK_INIT:
@@ -840,6 +889,36 @@ begin
   endalias;
 end;
 
+-- the reset hold after a pclk reset is not timed. it may expire only once
+-- every beat that the port sent before its reset has arrived, and every
+-- INIT with ack = 1 on the way back echoes the far port's current peer id,
+-- which the port has heard since its reset if the far port answers at all.
+-- ID_HOLD covers that while it exceeds a round trip plus the INIT period
+
+function answers_heard(e: engine_t; k: link_t): boolean;
+var answering: boolean;
+begin
+  alias p: port[e][k]; q: port[1 - e][k] do
+    answering := (q.state = LINK_INIT & q.init_rx) | (q.state = LINK_UP & q.reply);
+    for i: index_t do
+      if i < chan[1 - e][k].fill then
+        if chan[1 - e][k].beat[i].kind = INIT & chan[1 - e][k].beat[i].ack then
+          if !answering then
+            return false;
+          endif;
+          if chan[1 - e][k].beat[i].echo != q.peer_id then
+            return false;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if answering then
+      return p.heard = q.peer_id;
+    endif;
+    return true;
+  endalias;
+end;
+
 ruleset e: engine_t; k: link_t do
 
   rule "send cell"
@@ -941,6 +1020,9 @@ ruleset e: engine_t; k: link_t do
     alias p: port[e][k] do
       b := blank(INIT, p.cepoch);
       b.tr := !p.cvalid & !p.wait;
+      if b.tr then
+        b.old := false;
+      endif;
       b.ack := p.init_rx;
       b.ev := offer_ready(e, k);
       b.id := p.my_id;
@@ -977,6 +1059,9 @@ ruleset e: engine_t; k: link_t do
     alias p: port[e][k] do
       b := blank(INIT, p.cepoch);
       b.tr := !p.cvalid & !p.wait;
+      if b.tr then
+        b.old := false;
+      endif;
       b.ack := true;
       b.ev := offer_ready(e, k);
       b.id := p.my_id;
@@ -1028,11 +1113,11 @@ ruleset e: engine_t; k: link_t do
   end;
 
   -- a reset of one port's pclk side: the port loses its copy, echo, wait,
-  -- event and ids, while the far port keeps its own. as for a link drop,
-  -- both ends go down and every beat on the link is lost
+  -- event and ids and goes down for the reset hold. the far port keeps
+  -- its state, and the beats on the link in both directions arrive
 
   rule "pclk reset"
-    pclk_resets < PCLK_RESETS & e >= PCLK_FIRST
+    pclk_resets < PCLK_RESETS & e >= PCLK_FIRST & !port[e][k].failed
   ==>
   begin
     alias p: port[e][k] do
@@ -1050,14 +1135,21 @@ ruleset e: engine_t; k: link_t do
       p.id_sent := true;
       p.id_seen := true;
       p.id_aged := false;
-      p.peer_id := 0;
       p.reply := false;
-      for g: engine_t do
-        flush(g, k);
-        go_down(g, k);
-      endfor;
+      p.hold := true;
+      p.lost := true;
+      p.heard := IDS;
+      go_down(e, k);
     endalias;
     copies_at_once(e);
+  end;
+
+  rule "pclk reset hold expires"
+    port[e][k].hold & chan[e][k].fill = 0 & answers_heard(e, k)
+  ==>
+  begin
+    port[e][k].hold := false;
+    port[e][k].heard := IDS;
   end;
 
   rule "lose beat"
@@ -1161,6 +1253,29 @@ end;
 
 -- events
 
+function old_request(e: engine_t): boolean;
+begin
+  for k: link_t do
+    for i: index_t do
+      if i < chan[1 - e][k].fill then
+        if chan[1 - e][k].beat[i].kind = INIT & chan[1 - e][k].beat[i].tr then
+          if chan[1 - e][k].beat[i].old then
+            return true;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if port[e][k].ev_pend then
+      if port[e][k].ev_req then
+        if port[e][k].ev_old then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 function crossings_quiet(): boolean;
 begin
   for g: engine_t do
@@ -1187,6 +1302,7 @@ ruleset e: engine_t do
       eng[e].echo[k] := false;
     endfor;
     eng[e].settle := new_rules();
+    eng[e].settled := false;
     eng[e].owed := false;
     eng[e].took := false;
     eng[e].mutual := false;
@@ -1223,17 +1339,42 @@ ruleset e: engine_t do
   begin
     eng[e].settle := false;
   end;
+
+  -- the settle time is not timed. it may pass only once no request that
+  -- the peer sent before it took the current epoch is on a link or waits
+  -- as an event. SETTLE must cover a one-way latency and the crossings
+  -- from the first echo of the epoch
+
+  rule "settle time passes"
+    new_rules() & eng[e].ev & !eng[e].settled & echoed(e) & !old_request(e)
+  ==>
+  begin
+    eng[e].settled := true;
+  end;
 endruleset;
 
 ruleset k: link_t do
   -- the link drops and retrains at once: every beat on it is lost, and
   -- a port that has not yet sent an init is taken as still down
   rule "link down"
-    link_downs < LINK_DOWNS
+    link_downs < LINK_DOWNS & !port[0][k].failed
   ==>
   begin
     link_downs := link_downs + 1;
     for e: engine_t do
+      flush(e, k);
+      go_down(e, k);
+    endfor;
+  end;
+
+  -- the link goes down for good, as with the PHY down or CTRL.enable 0
+  rule "link fails"
+    link_fails < LINK_FAILS & !port[0][k].failed
+  ==>
+  begin
+    link_fails := link_fails + 1;
+    for e: engine_t do
+      port[e][k].failed := true;
       flush(e, k);
       go_down(e, k);
     endfor;
@@ -1247,6 +1388,7 @@ begin
     resets_of[e] := 0;
   endfor;
   link_downs := 0;
+  link_fails := 0;
   pclk_resets := 0;
   faults := 0;
   for e: engine_t do
@@ -1262,6 +1404,7 @@ begin
     clear_pairs(e);
     eng[e].tail_pend := false;
     eng[e].settle := false;
+    eng[e].settled := true;
     eng[e].owed := false;
     eng[e].took := false;
     eng[e].mutual := false;
@@ -1286,6 +1429,10 @@ begin
       port[e][k].id_aged := false;
       port[e][k].peer_id := 0;
       port[e][k].reply := false;
+      port[e][k].hold := false;
+      port[e][k].lost := false;
+      port[e][k].heard := IDS;
+      port[e][k].failed := false;
       go_up(e, k);
       flush(e, k);
     endfor;
