@@ -22,11 +22,17 @@ module tunnel_epoch
   localparam logic [1:0] KIND_RESET = 2'd2;
   localparam logic [1:0] KIND_OFFER = 2'd3;
 
+  // a request that the peer sent before it took the epoch arrives within a one-way latency and the
+  // event crossing of the first echo, which 120 cycles cover up to about 100 ns
+  localparam logic [6:0] SETTLE = 7'd120;
+
   logic reset_request;
   logic offer;
   logic echo_event;
   logic adopt;
   logic advance;
+  logic settled;
+  logic [6:0] settle_count;
 
   assign reset_request = event_valid & (event_kind == KIND_RESET);
   assign offer = event_valid & (event_kind == KIND_OFFER);
@@ -38,10 +44,21 @@ module tunnel_epoch
   // earlier phase is ignored
   assign adopt = offer & ~epoch_valid & event_answer;
 
-  // with an epoch a request is a new reset of the peer exactly when its link has carried the
-  // current epoch, because on the in-order link every earlier request arrived before that beat.
-  // the echo is kept here as well as in the port, because a pclk reset of the port loses its own
-  assign advance = reset_request & (epoch_valid ? (link_echo[event_port] | echo_event) : event_answer);
+  // with an epoch a request is a new reset of the peer when its link has carried the current
+  // epoch, because on the in-order link every earlier request arrived before that beat. the echo
+  // is kept here as well as in the port, because a pclk reset of the port loses its own. once some
+  // link has carried the epoch for SETTLE cycles a request on any link is new, which keeps the peer
+  // from waiting for ever when the links that carried the epoch go down
+  assign settled = settle_count == SETTLE;
+  assign advance = reset_request & (epoch_valid ? (link_echo[event_port] | echo_event | settled) : event_answer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || adopt || advance) begin
+      settle_count <= 7'd0;
+    end else if (epoch_echoed && !settled) begin
+      settle_count <= settle_count + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
