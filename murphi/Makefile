@@ -116,7 +116,7 @@ MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
 NO_UP_ECHO_INVARIANT := -e 's/^    (new_rules() \& port\[e\]\[k\].state = LINK_UP) -> port\[e\]\[k\].echo/    true/'
 
 link_no_echo_from := link.m
-link_no_echo := -e 's/^          count := n.echo\[k\] | n.settled;/          count := true;/'
+link_no_echo := -e 's/^          count := n.echo\[k\] | settled(e);/          count := true;/'
 link_stale_offer_from := link_faults.m
 link_stale_offer := -e 's/^    elsif !n.ev \& p.ev_answer then/    elsif !n.ev then/'
 link_no_reply_from := link_faults.m
@@ -142,7 +142,7 @@ epoch_offer_always := -e 's/^    return !new_rules() | p.echo | !p.cechoed | !p.
 epoch_no_hold_from := epoch_same.m
 epoch_no_hold := -e 's/^    eng\[e\].settle := new_rules();/    eng[e].settle := false;/'
 epoch_port_echo_from := epoch_each.m
-epoch_port_echo := -e 's/^          count := n.echo\[k\] | n.settled;/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
+epoch_port_echo := -e 's/^          count := n.echo\[k\] | settled(e);/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
 epoch_up_without_echo_from := link_faults.m
 epoch_up_without_echo := $(NO_UP_ECHO_INVARIANT) \
 	-e 's/^    return p.cvalid \& !p.wait \& (p.echo | !new_rules());/    return p.cvalid \& !p.wait;/'
@@ -160,9 +160,9 @@ epoch_early_id := -e 's/^    port\[e\]\[k\].hold \& chan\[e\]\[k\].fill = 0 \& a
 # a request on a link whose echo bit is clear is never counted, or the
 # settle time passes while a request of the peer's earlier life is in flight
 epoch_no_settle_from := epoch_dead.m
-epoch_no_settle := -e 's/^          count := n.echo\[k\] | n.settled;/          count := n.echo[k];/'
+epoch_no_settle := -e 's/^          count := n.echo\[k\] | settled(e);/          count := n.echo[k];/'
 epoch_early_settle_from := epoch_dead.m
-epoch_early_settle := -e 's/^    new_rules() \& eng\[e\].ev \& !eng\[e\].settled \& echoed(e) \& !old_request(e)$$/    new_rules() \& eng[e].ev \& !eng[e].settled \& echoed(e)/'
+epoch_early_settle := -e 's/^  return echoed(e) \& !old_request(e);/  return echoed(e);/'
 
 mutants: $(addprefix $(OUT)/mutant_,$(addsuffix .fail,$(MUTANTS)))
 

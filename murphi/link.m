@@ -140,7 +140,6 @@ type
     bound_valid: boolean;
     bound: inc_t;
     settle: boolean;
-    settled: boolean;
     engaged: boolean;
     tainted: boolean;
     owed: boolean;
@@ -350,7 +349,6 @@ procedure set_epoch(e: engine_t; v: epoch_t);
 begin
   eng[e].epoch := v;
   eng[e].ev := true;
-  eng[e].settled := false;
   for k: link_t do
     eng[e].echo[k] := false;
   endfor;
@@ -478,6 +476,40 @@ begin
   endif;
 end;
 
+function old_request(e: engine_t): boolean;
+begin
+  for k: link_t do
+    for i: index_t do
+      if i < chan[1 - e][k].fill then
+        if chan[1 - e][k].beat[i].kind = INIT & chan[1 - e][k].beat[i].tr then
+          if chan[1 - e][k].beat[i].old then
+            return true;
+          endif;
+        endif;
+      endif;
+    endfor;
+    if port[e][k].ev_pend then
+      if port[e][k].ev_req then
+        if port[e][k].ev_old then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- the settle time is not timed. it passes once some link has carried the
+-- epoch and no request that the peer sent before it took the epoch is on a
+-- link or waits as an event, the one being decided included. SETTLE covers
+-- that, and the reset hold makes it pass before the first request of the
+-- peer's next reset arrives
+
+function settled(e: engine_t): boolean;
+begin
+  return echoed(e) & !old_request(e);
+end;
+
 -- the engine's decision on an init event of one port. the checks compare
 -- with the peer's state: a count must follow a reset of the peer, and an
 -- adopted epoch must be the one that the peer holds
@@ -501,7 +533,7 @@ begin
         endif;
       else
         if new_rules() then
-          count := n.echo[k] | n.settled;
+          count := n.echo[k] | settled(e);
         else
           count := p.ev_echo & p.ev_epoch = n.epoch;
         endif;
@@ -1253,29 +1285,6 @@ end;
 
 -- events
 
-function old_request(e: engine_t): boolean;
-begin
-  for k: link_t do
-    for i: index_t do
-      if i < chan[1 - e][k].fill then
-        if chan[1 - e][k].beat[i].kind = INIT & chan[1 - e][k].beat[i].tr then
-          if chan[1 - e][k].beat[i].old then
-            return true;
-          endif;
-        endif;
-      endif;
-    endfor;
-    if port[e][k].ev_pend then
-      if port[e][k].ev_req then
-        if port[e][k].ev_old then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
 function crossings_quiet(): boolean;
 begin
   for g: engine_t do
@@ -1302,7 +1311,6 @@ ruleset e: engine_t do
       eng[e].echo[k] := false;
     endfor;
     eng[e].settle := new_rules();
-    eng[e].settled := false;
     eng[e].owed := false;
     eng[e].took := false;
     eng[e].mutual := false;
@@ -1338,18 +1346,6 @@ ruleset e: engine_t do
   ==>
   begin
     eng[e].settle := false;
-  end;
-
-  -- the settle time is not timed. it may pass only once no request that
-  -- the peer sent before it took the current epoch is on a link or waits
-  -- as an event. SETTLE must cover a one-way latency and the crossings
-  -- from the first echo of the epoch
-
-  rule "settle time passes"
-    new_rules() & eng[e].ev & !eng[e].settled & echoed(e) & !old_request(e)
-  ==>
-  begin
-    eng[e].settled := true;
   end;
 endruleset;
 
@@ -1404,7 +1400,6 @@ begin
     clear_pairs(e);
     eng[e].tail_pend := false;
     eng[e].settle := false;
-    eng[e].settled := true;
     eng[e].owed := false;
     eng[e].took := false;
     eng[e].mutual := false;
