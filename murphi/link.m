@@ -354,9 +354,10 @@ begin
   endfor;
 end;
 
--- checker only: when an engine takes an epoch while it has none, every
--- request that it has sent is marked old, on the links and in the far
--- engine's waiting events
+-- checker only: a request is old when its engine has taken an epoch since
+-- it was sent, or had one when a port with a lagging copy sent it. taking
+-- an epoch marks every request on the links and in the far engine's
+-- waiting events
 
 procedure mark_requests_old(e: engine_t);
 begin
@@ -1053,7 +1054,7 @@ ruleset e: engine_t; k: link_t do
       b := blank(INIT, p.cepoch);
       b.tr := !p.cvalid & !p.wait;
       if b.tr then
-        b.old := false;
+        b.old := eng[e].ev;
       endif;
       b.ack := p.init_rx;
       b.ev := offer_ready(e, k);
@@ -1092,7 +1093,7 @@ ruleset e: engine_t; k: link_t do
       b := blank(INIT, p.cepoch);
       b.tr := !p.cvalid & !p.wait;
       if b.tr then
-        b.old := false;
+        b.old := eng[e].ev;
       endif;
       b.ack := true;
       b.ev := offer_ready(e, k);
