@@ -22,9 +22,9 @@ module tunnel_epoch
   localparam logic [1:0] KIND_RESET = 2'd2;
   localparam logic [1:0] KIND_OFFER = 2'd3;
 
-  // a request that the peer sent before it took the epoch arrives within a one-way latency and the
-  // event crossing of the first echo, which 120 cycles cover up to about 100 ns
-  localparam logic [6:0] SETTLE = 7'd120;
+  // a request that the peer sent before its ports took the epoch arrives within a one-way latency
+  // and two crossings of the first echo, which 127 cycles cover up to about 95 ns
+  localparam logic [6:0] SETTLE = 7'd127;
 
   logic reset_request;
   logic offer;
