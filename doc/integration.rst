@@ -252,13 +252,15 @@ accepts a transfer while the logic behind it is in reset.
      - Port N's link goes DOWN. Its replay ring, FIFOs and counters are cleared, and the cells held
        there are lost. The top sprays no cell to port N, the peer's reorder timeout recovers the
        lost sequence numbers, and port N's register values are sent to it again after the reset.
+       The link stays DOWN for the reset hold of 255 ns after the reset ends and then
+       re-initializes.
    * - ``rst_core_n``
      - 20 ns, 20 core_clk cycles
-     - The top and the core side of every partition return to their initial state and every link
-       re-initializes. The peer engine advances its tunnel epoch and discards its pair state, so
-       both ends restart at pair sequence 0 with 8 credits per pair. ``tlp_in_ready``,
-       ``tlp_out_valid`` and ``tlp_in_credit`` stay low until the reset ends. The top's counters are
-       cleared.
+     - The top and the core side of every partition return to their initial state, and every link
+       stays DOWN for the reset hold of 255 ns after the reset ends and then re-initializes. The
+       peer engine advances its tunnel epoch and discards its pair state, so both ends restart at
+       pair sequence 0 with 8 credits per pair. ``tlp_in_ready``, ``tlp_out_valid`` and
+       ``tlp_in_credit`` stay low until the reset ends. The top's counters are cleared.
    * - ``rst_reg_n``
      - 20 ns, 5 reg_clk cycles
      - The registers return to their defaults, which are operational, so traffic continues.
@@ -278,8 +280,8 @@ backpressure. ``pipeN_rx_valid`` may be low in any cycle, inside a unit too, and
 
 The far end of each link is a second Tombolo-FTE. Let L be the one-way latency of PHY and channel,
 in ns or pclk cycles. Each mechanism below holds over the range of L given, as derived in the
-specification, sections Rates and sizes, Link states and Reorder timeout. The testbench's link
-model uses L = 32 ns.
+specification, sections Rates and sizes, Link states, Reorder timeout and Tunnel epoch and core
+reset. The testbench's link model uses L = 32 ns.
 
 .. list-table::
    :header-rows: 1
@@ -303,11 +305,18 @@ model uses L = 32 ns.
    * - INIT phase id hold (255 cycles)
      - 255 above 2L + 46
      - up to about 100 ns
+   * - Settle time (127 core_clk cycles) counts no stale reset request
+     - 127 above L + 30
+     - up to about 95 ns
+   * - Reset hold (255 cycles) ends after the settle time
+     - 255 above 127 + L + 30
+     - up to about 95 ns
 
-L must stay below about 100 ns, because the INIT phase id hold is fixed and beyond it a port can
-take a stale answer as the answer to its current phase. Beyond 51 ns the credit loop lowers the
-engine rate. A pair alone is limited to 8 cells per credit loop of 2L + 60 cycles, which is 65
-cells per 1000 cycles at L = 32 ns.
+L must stay below about 95 ns, because the INIT phase id hold, the settle time and the reset hold
+are fixed. Beyond it a port can take a stale answer as the answer to its current phase, and an
+engine can count a stale reset request. Beyond 51 ns the credit loop lowers the engine rate. A pair
+alone is limited to 8 cells per credit loop of 2L + 60 cycles, which is 65 cells per 1000 cycles at
+L = 32 ns.
 
 Switch core
 -----------

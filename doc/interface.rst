@@ -287,7 +287,7 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
      - out
      - 2
      - 0 head update, 1 tail, 2 tunnel reset request (INIT with tr = 1), 3 epoch offer (INIT with
-       tr = 0 and epoch_valid = 1)
+       tr = 0 and epoch_valid = 1) or link echo (``crd_rx_answer`` 0, ``crd_rx_echo`` 1)
    * - ``crd_rx_pair``
      - out
      - 4
@@ -303,8 +303,8 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
    * - ``crd_rx_echo``
      - out
      - 1
-     - With kind 2, the link has carried a beat of the epoch in ``crd_rx_epoch`` since the port's
-       copy last changed
+     - With kinds 2 and 3, the link has carried a beat of the epoch in ``crd_rx_epoch``, which is
+       the port's valid copy of the engine's epoch
    * - ``crd_rx_answer``
      - out
      - 1
@@ -317,6 +317,10 @@ on ``reg_clk``. The PIPE ports have the same meaning as at the top.
      - in
      - 1
      - The engine's epoch is valid
+   * - ``crd_epoch_echoed``
+     - in
+     - 1
+     - Some link of the engine has carried the engine's epoch since it was set
    * - ``link_up_core``
      - out
      - 1
@@ -455,11 +459,15 @@ offered head that the port has not yet sent can be replaced by a newer head offe
 pair. A tail offer is never replaced. The port takes the next tail only after the one it holds has
 left, so ``crd_tx_ready`` can stay low for a while after a tail. The port carries with each head and
 tail the ``crd_epoch`` of the cycle before the transfer, which is the epoch in which the top read
-the value, and drops one whose epoch is no longer current when it would be sent. When several events
-wait in the port, a tunnel reset request or offer goes first, then a tail, then a head, and a newer
-head replaces a waiting one.
+the value, and drops one whose epoch is no longer current when it would be sent. A head or tail taken
+as the port's pclk side enters reset is dropped, and the link-down event owes every tail again. When
+several events wait in the port, a tunnel reset request, offer or link echo goes first, then a tail,
+then a head, and a newer head replaces a waiting one.
+
 ``crd_epoch`` and ``crd_epoch_valid`` are levels that change only when the engine adopts or
-advances its epoch or is reset, and the port carries them into pclk.
+advances its epoch or is reset. ``crd_epoch_echoed`` rises when the engine takes an event with
+``crd_rx_echo`` set for its epoch and falls when the epoch changes. The port carries the three into
+pclk together.
 
 Register port
 -------------
@@ -522,13 +530,14 @@ in which it is ready again.
      - Behaviour at the ports
    * - ``rst_pclkN_n``
      - ``pipeN_tx_valid`` is low and received beats are ignored. The link then starts again from
-       DOWN once port N's register values have reached the pclk side. Register reads of port N's
-       STATUS and counters are acknowledged at once with 0.
+       DOWN once port N's register values and the epoch copy have reached the pclk side and the
+       reset hold of 255 pclk cycles has passed. Register reads of port N's STATUS and counters are
+       acknowledged at once with 0.
    * - ``rst_core_n``
      - ``tlp_in_ready``, ``tlp_out_valid`` and ``tlp_in_credit`` are low. After the reset
-       ``tlp_in_ready`` rises once a port is up, so a cell offered in the first cycle after the
-       reset waits until then. Register reads of the top's STATUS and counters wait for the reset
-       to end.
+       ``tlp_in_ready`` rises once a port is up, which is at least 255 pclk cycles later because of
+       the reset hold, so a cell offered in the first cycle after the reset waits until then.
+       Register reads of the top's STATUS and counters wait for the reset to end.
    * - ``rst_reg_n``
      - No request is acknowledged while the synchronized reset is active. A request that is high
        when it ends is served.
@@ -710,8 +719,14 @@ Concurrent requests
    * - A link-down event during a replay
      - The replay stops and the ring is emptied.
    * - Tunnel reset requests of one peer core reset on several links
-     - The first request taken that names the current epoch with echo set advances the epoch and
-       discards the pair state. The others change nothing, and TUNNEL_RESETS rises by one.
+     - The first request taken from a port whose link echo bit is set, or from any port once the
+       settle time has passed, advances the epoch, clears every link echo bit and discards the pair
+       state. The others change nothing, and TUNNEL_RESETS rises by one.
+   * - A tunnel reset request on a link that has not carried the epoch while another link has
+     - The port withholds its offer until its epoch copy changes or its link carries the epoch.
+       The engine counts the request once 127 core_clk cycles (the settle time) have passed since
+       the first link echo bit of its epoch was set, even when every link that carried the epoch
+       has gone down.
    * - Epoch offers or reset requests on several links while the engine's epoch is not valid
      - The first answer taken decides. The others change nothing, and INITs that are not answers
        are ignored.

@@ -318,9 +318,9 @@ partition between core_clk and pclk. Their read side is combinational, so ``fte_
      - {kind, pair, value, epoch, echo, answer}, one event for ``crd_rx``
    * - ``u_epoch_fifo``
      - core_clk to pclk
-     - 3
-     - {epoch_valid, epoch}, written after the core side's reset, whenever either changes, and
-       again after a write that the FIFO refused, which covers a pclk reset
+     - 4
+     - {epoch_echoed, epoch_valid, epoch}, written after the core side's reset, whenever one of
+       them changes, and again after a write that the FIFO refused, which covers a pclk reset
 
 .. list-table:: Event entry
    :header-rows: 1
@@ -440,13 +440,14 @@ use are sent as 0 and ignored on receipt.
      - The port's copy of the engine's epoch
    * - [121]
      - tr
-     - 1 while the copy is not valid and the port is not in epoch_wait (a tunnel reset request)
+     - 1 while the copy is not valid (a tunnel reset request)
    * - [120]
      - ack
      - 1 in UP, and in INIT once init_received is set
    * - [119]
      - epoch_valid
-     - 1 while the copy is valid and the port is not in epoch_wait (an epoch offer)
+     - 1 while the copy is valid and the port is not in epoch_wait, unless the peer's last INIT
+       carried tr = 1, the copy's epoch_echoed is set and the port's echo is not (an epoch offer)
    * - [118]
      - id
      - my_id, the id of the port's current phase
@@ -507,15 +508,16 @@ valid INIT beats take part in the handshake.
      - Port sends
    * - DOWN
      - While ``pipe_link_up`` is low, the pclk reset is active, CTRL.enable is 0, the core side is
-       in reset, or the port has received no copy of the engine's epoch since its reset
+       in reset, the port has received no copy of the engine's epoch since its reset, or the reset
+       hold after a pclk or core reset lasts
      - No beat
    * - INIT
      - From DOWN when none of these holds and the phase id is ready, and from UP when the peer
        restarts its link
      - An INIT beat at least every 16 cycles
    * - UP
-     - From INIT when the handshake of the current phase is complete and the port's epoch copy is
-       valid and not in epoch_wait
+     - From INIT when the handshake of the current phase is complete, the port's epoch copy is
+       valid and not in epoch_wait, and the link has carried that epoch
      - Cells, HDR and TAIL beats, and single INIT beats as replies
 
 Each stay in INIT is a phase with a 1-bit id. A port holds my_id, the id of its own phase, and
@@ -550,13 +552,23 @@ current id has been echoed. It keeps the id for the next phase when no INIT has 
 when the peer has not echoed it within 255 pclk cycles (ID_HOLD) of the last INIT that carried
 it, and it stays in DOWN until one of these three holds. The hold restarts at every INIT, because
 an answer to any of them can be on the link for up to a round trip plus the INIT period after it
-(2L + 46 cycles, 110 at L = 32 ns), so ID_HOLD covers one-way latencies up to about 100 ns. A valid INIT received in INIT sets
-init_received, and when it is the first of the phase or its id differs from peer_id, peer_id takes
-its id. The port sends an INIT at once when init_received is set and init_ack_sent is not, and
-otherwise at least every 16 cycles. It goes UP when init_ack_received and init_ack_sent are set and
-its epoch copy is valid and not in epoch_wait (see the tunnel epoch). A port whose engine has no
-valid epoch therefore stays in INIT, so no CELL, HDR or TAIL beat carries an epoch that was never
-adopted.
+(2L + 46 cycles, 110 at L = 32 ns), so ID_HOLD covers one-way latencies up to about 100 ns.
+
+A pclk reset loses my_id, which restarts at 0 with the id counted as echoed, so the first phase
+after the reset would always take id 1. A far port still in INIT keeps answering the phase that
+the port had before the reset, and when that phase had id 1 too the new phase would take those
+answers, and the epoch offers in them, as its own. Until its first toggle after a pclk reset the
+port therefore takes as my_id the echo of every INIT with ack = 1 that it receives, and the toggle
+picks the other id. The port is in DOWN for the reset hold meanwhile (see the tunnel epoch), which
+exceeds a round trip plus the INIT period, so the last echo heard names the newest phase that the
+far port can still answer.
+
+A valid INIT received in INIT sets init_received, and when it is the first of the phase or its id
+differs from peer_id, peer_id takes its id. The port sends an INIT at once when init_received is set
+and init_ack_sent is not, and otherwise at least every 16 cycles. It goes UP when init_ack_received
+and init_ack_sent are set and its epoch copy is valid, not in epoch_wait and echoed by the link (see
+the tunnel epoch). A port whose engine has no valid epoch therefore stays in INIT, so no CELL, HDR
+or TAIL beat carries an epoch that was never adopted.
 
 In UP a valid INIT is read against peer_id.
 
@@ -666,22 +678,33 @@ core counts its credits from the pulses.
 Tunnel epoch and core reset
 ---------------------------
 
-Each engine holds a 2-bit tunnel epoch and an epoch_valid flag in core_clk. After a core reset the
-epoch is 0 and epoch_valid is 0, and every link re-initializes. Each port keeps a copy of the two,
-which the core side sends through ``u_epoch_fifo`` after the port's reset and whenever they change,
-and its INIT beats carry that copy. While the copy is not valid, an INIT carries tr = 1, a tunnel
-reset request. Once the copy is valid, an INIT offers the epoch with epoch_valid = 1, except while
-the port is in epoch_wait, when it carries neither.
+Each engine holds a 2-bit tunnel epoch, an epoch_valid flag and a link echo bit for each port, all
+in core_clk. A link echo bit is set when the link has carried a beat of the current epoch from the
+peer, and every change of the epoch clears the four bits. epoch_echoed is set while any of them is.
+After a core reset the epoch is 0, epoch_valid is 0 and every link re-initializes.
+
+Each port keeps a copy of epoch_echoed, epoch_valid and the epoch, which the core side sends through
+``u_epoch_fifo`` after the port's reset and whenever one of them changes, and its own echo bit. The
+port's echo is set when its link carries a beat of the copy's epoch while the copy is valid and the
+port is not in epoch_wait. Such a beat is a valid INIT with epoch_valid = 1 and that epoch, or any
+other valid header beat with that epoch. A change of the copy's epoch or epoch_valid clears the
+port's echo, ends epoch_wait and takes an UP link to DOWN, which is a link-down event.
+
+INIT beats carry the copy. While the copy is not valid, an INIT carries tr = 1, a tunnel reset
+request. Once the copy is valid, an INIT offers the epoch with epoch_valid = 1. It carries neither
+while the port is in epoch_wait, and while the peer's last INIT in this state carried tr = 1,
+epoch_echoed is set and the port's own echo is not. A port goes UP only when its copy is valid, it
+is not in epoch_wait and its echo is set.
 
 A port passes INITs to the core as events on ``crd_rx``. An INIT received in INIT, or one that
 restarts the link in UP, gives a tunnel reset request (kind 2) when tr = 1 and an epoch offer (kind
 3) when epoch_valid = 1. An INIT with neither gives no event and serves the handshake only.
 ``crd_rx_answer`` is 1 when the INIT is an answer to the port's current phase, which an INIT that
-restarts the link never is. With kind 3, ``crd_rx_epoch`` is the epoch offered. With kind 2, it is
-the port's own copy of the engine's epoch, and ``crd_rx_echo`` is 1 when the link has carried a beat
-of that epoch since the copy last changed. Such a beat is a valid INIT with epoch_valid = 1 and that
-epoch, or any other valid header beat with that epoch, received while the copy is valid and the port
-is not in epoch_wait.
+restarts the link never is. With kind 2, ``crd_rx_epoch`` is the port's copy and ``crd_rx_echo`` its
+echo. With kind 3, ``crd_rx_epoch`` is the offered epoch, and ``crd_rx_echo`` is 1 when that is the
+copy's valid epoch and the link has carried it, this beat included. When the port's echo rises on a
+beat that gives no other event, the port passes a kind 3 with its copy's epoch, echo = 1 and
+answer = 0.
 
 .. list-table:: Epoch decisions of the engine
    :header-rows: 1
@@ -701,28 +724,74 @@ is not in epoch_wait.
      - Kind 2 or 3 with answer = 0
      - Ignored, because the INIT was sent for an earlier phase and can offer a stale epoch.
    * - epoch_valid = 1
-     - Kind 2 with echo = 1 and ``crd_rx_epoch`` equal to the epoch
+     - Kind 2 or 3 with echo = 1 and ``crd_rx_epoch`` equal to the epoch
+     - Sets the port's link echo bit.
+   * - epoch_valid = 1
+     - Kind 2 from a port whose link echo bit is set, by this event or earlier, or any kind 2 once
+       the settle time has passed
      - A new reset of the peer. The epoch is incremented, all pair state is discarded, and
        TUNNEL_RESETS counts it.
    * - epoch_valid = 1
-     - Any other kind 2, and every kind 3
-     - No change. A kind 2 of this row belongs to a reset already counted.
+     - Any other kind 2, and every other kind 3
+     - No change.
 
-A port that passes a kind 2 with echo = 1 while its copy is valid clears its echo and enters
-epoch_wait, because the engine is about to count the request and replace the epoch in the copy. In
-epoch_wait the port's INIT beats carry neither tr nor an offer, it sets no echo, and it does not go
-UP. It leaves epoch_wait when its copy changes. The wait always ends. The engine counts a request
-with echo = 1 exactly when the copy that it names is current, and it then sends the new epoch to
-the port. When the copy is not current, the engine has changed its epoch since, and that change is
-already on its way to the port. A port therefore never offers an epoch that a counted request is
-about to replace, and the resetting engine adopts the epoch that the peer holds after counting.
+A request is counted from a link that has carried the current epoch since it was set. On an
+in-order link every request sent before the peer held the epoch arrives ahead of that beat, so a
+request of a reset already counted never advances the epoch again. The first request counted
+clears every link echo bit, so the other requests of the same reset change nothing, and a single
+reset is counted once however many links carry it. The engine keeps the echo bits because a pclk
+reset of a port loses the port's own.
 
-The resetting engine stops sending tr = 1 once it has adopted an epoch. A single core reset reaches
-the peer on up to four links and is counted once. The first request taken that names the current
-epoch with echo = 1 advances the epoch. Every other request then names an older copy, or comes from
-a link whose echo was cleared by the change of its copy, and changes nothing. A fresh engine with
-all links at epoch_valid = 0 takes the first answer and ignores the rest in the same way, because a
-port whose copy is not valid reports no echo.
+A link echo bit stays set when its link goes down. If every link whose bit is set stays down, as
+with ``pipe_link_up`` low or CTRL.enable 0, the requests of the peer's next reset arrive only on
+links whose bits are clear, and their ports withhold their offers. The engine therefore also counts
+a request from any port once some link echo bit has been set for SETTLE = 127 core_clk cycles (the
+settle time). The counter starts when the first bit is set after an epoch change and stops at
+SETTLE, and every epoch change clears it. The peer's ports request until the adopted epoch has
+crossed into their copies, and the first beat of that epoch leaves only after such a crossing. A
+request of the peer's current life therefore arrives at most a one-way latency, the peer's epoch
+crossing and the event crossing here after the first echo. With 30 cycles for the two crossings,
+the settle time covers one-way latencies up to about 95 ns, and a request counted after it belongs
+to a new reset.
+
+The resetting engine adopts the first answer that offers an epoch, so no port may offer an epoch
+that a request in flight can replace. A port that passes a kind 2 while its echo is set enters
+epoch_wait, because the engine is about to count that request or has counted one and its new
+epoch is on its way to the port. In epoch_wait the port's INIT beats carry neither tr nor an offer,
+it sets no echo, and it does not go UP. It leaves epoch_wait when its copy changes. A port without
+echo offers to a peer that asks for a reset only while its copy shows that no link has carried the
+epoch. No request of that reset can then be counted at the epoch offered, since a request advances
+the epoch only over a link that has carried it, or once the settle time has passed after the first
+such link, by which time the copy has shown it.
+
+This needs the engine to have taken every echo of the peer's earlier life before the first request
+of its new life arrives. After a reset of a port or of its engine, the port therefore stays in DOWN
+for ID_HOLD (255) pclk cycles from the end of the reset (the reset hold). Every beat that the
+engine sent before the reset then reaches the peer, the events and epoch copies that it causes
+there cross, and the beats that the peer sent before then arrive, before the port sends its first
+INIT. This takes 2L + 30 cycles, where the 30 cover the event and epoch crossings. The first echo
+of an epoch is a beat that the peer sent before its next reset, so the first request of that reset
+leaves at least the reset hold after it. The settle time has therefore passed when the request
+arrives if ID_HOLD exceeds SETTLE + L + 30 cycles, and a new reset is counted on its first request
+whichever link carries it. Both bounds hold for one-way latencies up to about 95 ns, a little below
+the range of the ID hold. The reset hold adds 255 ns to every link-up after a pclk reset or a core
+reset.
+
+An engine's pair state changes only through an UP port whose link echo bit is set. ``tx_spray``
+gives cells only to such a port, and a peer port sends cells, heads and tails only once it is UP
+itself, which needs the link to have carried the epoch the other way. A port whose copy still holds
+the epoch before a count can be UP at that epoch for a moment, and the echo bit keeps the cells
+stamped with the new epoch away from it. While the engine holds pair state of the current
+session, some link echo bit is therefore set and the peer's next reset is counted. While no bit is
+set, the engine's pair state is the one that the epoch change left, and a reset of the peer needs
+no flush. The wait always ends. A port leaves epoch_wait when the count that it passed reaches its
+copy, and a port that withholds its offer offers once its copy changes or its link carries the
+epoch, the latter showing that the peer no longer asks. If every link whose echo bit is set stays
+down, the peer's reset is counted on another link once the settle time has passed.
+
+The resetting engine stops sending tr = 1 once it has adopted an epoch. A fresh engine with all
+links at epoch_valid = 0 takes the first answer and ignores the rest, because it acts only on
+answers and a second answer finds it valid.
 
 When a new reset of the peer is counted, the engine sets its pair sequence counters and peer heads
 to 0, restores full credit to every pair with a credit pulse for each outstanding cell, clears the
@@ -796,8 +865,9 @@ Transmit path
 ``tx_sequencer`` passes the oldest cell on when its pair has credit, ``tx_spray`` has room and the
 epoch is valid, and stamps it with next_seq[p] and the current epoch. ``tx_spray`` sends each cell
 to the up port with the lowest level, where a port is up when its ``txc_ready`` is high and, one
-core_clk cycle earlier, its ``link_up_core`` was high, its spray enable bit in CTRL was set and the
-epoch was valid. ``tx_spray`` registers those three beside its port choice because they arrive from
+core_clk cycle earlier, its ``link_up_core`` was high, its spray enable bit in CTRL was set, the
+epoch was valid and the port's link echo bit was set. ``tx_spray`` registers those four beside its
+port choice because they arrive from
 across the die, so the choice follows a change of ``link_up_core`` or of the core_clk copy of CTRL
 one cycle later. ``tx_sequencer`` registers the take of each pair and adds it to
 next_seq[p] and takes it from the pair's credit in the next cycle; next_seq[p] and the credit
@@ -822,9 +892,15 @@ Link model
 The link model has two engines and one pair. Engine A stamps and sends cells, and engine B
 reorders them and returns cumulative ACK and NAK and pair heads. Every port has the link states,
 the INIT handshake with phase ids and the up flag, the replay ring with replay from the oldest
-cell, the piggyback ACK and head, TAIL beats, and the epoch rules with the echo of each link. Each
-link delivers in order in each direction, a beat can be lost, and a cell can arrive with a CRC
-error. Core resets and link drops are bounded events at any point.
+cell, the piggyback ACK and head, and TAIL beats. It has its own copy of the epoch, epoch_echoed
+and epoch_valid, its echo, epoch_wait, the flag of a peer that asks for a reset, and one waiting
+event. Each engine has its epoch, its link echo bits, the settle time and the reset hold. Each link
+delivers in order in each direction, a beat can be lost, and a cell can arrive with a CRC error.
+Core resets, pclk resets of single ports, link drops and a link that goes down for good are
+bounded events at any point. The epoch copies and
+the events cross either at once or at any later time. A copy that crosses late takes the newest
+value of the engine, and a newer event replaces a waiting one unless that is a request with the
+echo set, as in ``port_rx``.
 
 .. list-table:: Properties of the link model
    :header-rows: 1
@@ -841,53 +917,145 @@ error. Core resets and link drops are bounded events at any point.
    * - Link consistency
      - No end receives an ACK of a link sequence that it has not sent in the current exchange.
    * - Epoch
-     - A port is UP only while its engine holds a valid epoch.
+     - A port is UP only while its engine and its copy hold a valid epoch, and only when its link
+       has carried that epoch.
+   * - Adopted epoch
+     - An engine adopts only the epoch that the peer holds at that moment, and a fresh engine that
+       meets a fresh peer meets it at the same epoch.
+   * - No replaced offer
+     - An engine never advances past an epoch that the peer has adopted from it since the peer's
+       last reset.
+   * - Counted once
+     - An engine counts a reset of the peer only if the peer has reset since the last count.
+   * - Flush when needed
+     - An engine never adopts the epoch of a peer whose pair state still holds traffic of a
+       session from before the engine's reset.
    * - Deadlock
      - From every reachable state a path leads to a state in which both epochs are valid and
-       equal, every cell of the session has been stamped and released or skipped, and all credit
-       is back.
+       equal, no port is in epoch_wait, every cell of the session has been stamped and released or
+       skipped, and all credit is back.
 
 Link sequences are taken mod 4 with a replay window of 2, pair sequences mod 8 with a window of 2,
 and the phase id has one bit with the id rule of the link states. A channel holds two beats
-forward and one back. The ID hold is not timed: it may expire in DOWN only while no answer that
-echoes the current id can still arrive, which is sound because the hold is counted from the last
-INIT that carried the id and exceeds the round trip plus the INIT period.
+forward and one back in the link runs and one beat each way in the epoch runs. The ID hold is not
+timed: it may expire in DOWN only while no answer that echoes the current id can still arrive,
+which is sound because the hold is counted from the last INIT that carried the id and exceeds the
+round trip plus the INIT period. The reset hold after a core reset is not timed either: it may
+expire only once no beat is on any link and every event and epoch copy has crossed, which ID_HOLD
+gives while 2L + 30 cycles is below it. After a pclk reset it may expire once every beat that the
+port sent before the reset has arrived, every INIT with ack = 1 on the way back echoes the far
+port's current peer_id, and the port has heard that echo if the far port answers at all. The
+settle time is taken as passed while some link echo bit is set and no request is on a link or
+waits as an event that the peer sent before it took the current epoch, or while the copy of the
+sending port still lagged it. In the design SETTLE makes
+sure of the latter, and the reset hold makes the settle time pass before the first request of the
+peer's next reset arrives (see the tunnel epoch).
 
-.. list-table:: Sizes of the link model, 4 threads
+.. list-table:: Runs of the link model (``make -C murphi THREADS=4``)
    :header-rows: 1
 
    * - Run
      - Links
      - Core resets
-     - Link drops
+     - Other events
      - Faults
      - Cells
+     - Late crossings
      - States
      - Time
    * - ``link``
      - 2
      - 1, at A
-     - 1
+     - None
      - 0
      - 2
-     - 5,629,390
-     - 130 s
+     - None
+     - 571,577
+     - 40 s
+   * - ``link_drop``
+     - 2
+     - 1, at A
+     - 1 link drop
+     - 0
+     - 1
+     - None
+     - 1,827,968
+     - 78 s
    * - ``link_faults``
      - 1
      - 2, at A or B
-     - 1
+     - 1 link drop
      - 2
      - 3
-     - 2,021,354
-     - 38 s
+     - None
+     - 3,989,265
+     - 141 s
    * - ``link_heads``
      - 2
      - 0
-     - 0
+     - None
      - 2
      - 3
+     - None
      - 36,957
      - 1 s
+   * - ``epoch_pclk``
+     - 2
+     - 1, at A
+     - 1 pclk reset
+     - 0
+     - 0
+     - Copies
+     - 9,210,422
+     - 168 s
+   * - ``epoch_event``
+     - 2
+     - 1, at A
+     - 1 pclk reset, at B
+     - 0
+     - 0
+     - Events
+     - 12,713,964
+     - 283 s
+   * - ``epoch_same``
+     - 2
+     - 2, at A
+     - None
+     - 0
+     - 0
+     - Copies
+     - 9,946,505
+     - 204 s
+   * - ``epoch_each``
+     - 2
+     - A, then B
+     - None
+     - 0
+     - 0
+     - Copies
+     - 13,285,185
+     - 275 s
+   * - ``epoch_restart``
+     - 2
+     - 1, at A
+     - 1 pclk reset, 1 link drop
+     - 0
+     - 0
+     - None
+     - 1,815,808
+     - 33 s
+   * - ``epoch_dead``
+     - 2
+     - 2, at A
+     - 1 link down for good
+     - 0
+     - 0
+     - None
+     - 185,481
+     - 5 s
+
+The link runs take about 20 minutes together. ``epoch_event`` and ``epoch_each`` come within 25 s of
+the limit on a machine under load, so a larger epoch run must be cut down first.
 
 .. list-table:: Counterexamples of the link model
    :header-rows: 1
@@ -936,6 +1104,77 @@ INIT that carried the id and exceeds the round trip plus the INIT period.
        answer and adopted the old epoch, while the peer counted the reset and moved on.
      - The hold restarts at every INIT the port sends.
      - ``core_reset``
+   * - C8
+     - Under the earlier rules, after B's core reset and a pclk reset of A's port 1, which clears
+       that port's echo, A's port 1 passes B's request with echo 0, which A ignores, and offers
+       epoch 0. A's port 0 passes the same request with echo 1 and A advances to 1. B adopts 0.
+     - A port without echo withholds its offer from a peer that asks for a reset while another
+       link has carried the epoch.
+     - ``core_reset``
+   * - C9
+     - Under the earlier rules, A adopts epoch 1 over link 0 after its first core reset and offers
+       it there, then resets again. B's port 1, whose link has not carried epoch 1, ignores A's new
+       request and offers 1, while B's port 0 takes A's offer and then the request behind it and
+       advances to 2. A adopts 1.
+     - The withheld offer of C8.
+     - ``core_reset``
+   * - C10
+     - Under the earlier rules, B adopts epoch 1 after its core reset and A resets soon after. B's
+       port 1 still has no valid copy and answers A's request with tr = 1, so A meets B as a fresh
+       peer at epoch 1 while B counts A's reset and moves to 2.
+     - The reset hold. No request of a new life leaves before every copy has caught up.
+     - ``core_reset``
+   * - C11
+     - Without the reset hold, a request of A's second life overtakes on link 1 the offer of epoch
+       1 that A's first life sent on link 0. B's port 1 offers 1 while no link has carried it, and
+       the offer on link 0 then sets B's link echo and the request behind it advances B to 2.
+     - The reset hold.
+     - None
+   * - C12
+     - With the count resting on the echo in the event alone, B adopts over a port whose own echo
+       is clear, A resets soon after and B's ports withhold their offers for ever, because B's link
+       echo bit is set and the port that carries the request reports no echo.
+     - The engine counts on its own link echo bits.
+     - None
+   * - C13
+     - After B counts A's reset, B's port 0 still holds the old epoch copy and its echo, completes
+       its handshake and goes UP at the old epoch. B sprays cells of the new epoch to it, which the
+       port drops, and A's next reset is not counted because no link has carried the new epoch.
+     - ``tx_spray`` gives cells only to a port whose link echo bit is set.
+     - None
+   * - C14
+     - A port that goes UP without the echo, or that stays UP when its copy changes, carries no
+       beat that shows the engine's epoch, so the engine never sprays to it and the session stops.
+     - A port goes UP only with its echo set, and a change of its copy takes an UP link to DOWN.
+     - None
+   * - C15
+     - With the link echo set only by the event of the INIT that carries it, a newer INIT that
+       replaces the waiting event loses it, and the engine never sprays to the port.
+     - An event with the echo set is kept until it is taken, and a rising echo without one is
+       reported on its own.
+     - None
+   * - C16
+     - Link 1 drops and both ports re-initialize with id 1. A's port 1 pclk side is reset, and
+       then A's core. B's port 1 keeps answering id 1 with an offer of epoch 0. A's port 1 restarts
+       at id 0, toggles to 1 on leaving DOWN, takes B's next answer as its own and adopts epoch 0,
+       while B still holds the pair state that A's reset must clear.
+     - After a pclk reset the port takes the echo that it hears in DOWN as its id, so that its
+       first phase has the other id.
+     - None
+   * - C17
+     - A's core is reset twice. After the first, B has set the echo bit of link 0 only, and link 0
+       goes down for good before B counts the second. A's requests then arrive only on link 1,
+       which B never counts, and B's port 1 withholds its offer, so A never gets an epoch.
+     - The settle time.
+     - None
+   * - C18
+     - A adopts epoch 1 over link 1 while its port 0 still holds the invalid copy and sends one
+       more request. Once link 1 has carried epoch 1, a settle time that covers only the requests
+       sent before the adoption lets B count that request over link 0, so A's reset is counted
+       twice.
+     - SETTLE covers the peer's epoch crossing as well as a one-way latency and the event
+       crossing.
+     - None
 
 The model rests on these decisions:
 
@@ -943,24 +1182,29 @@ The model rests on these decisions:
   cell is left in a port or on a link, and an early skip is left to the reorder model.
 * The replay timeout fires only on a quiet link, which holds while REPLAY_TIMEOUT exceeds the round
   trip and the acknowledgement bound.
-* A link drop or a pclk reset takes both ends to INIT at once and loses every beat on the link.
+* A link drop takes both ends to INIT at once and loses every beat on the link. A pclk reset takes
+  only the reset port to DOWN and clears its copy, echo, epoch_wait, waiting event and ids, while
+  the far port keeps its state and the beats on the link arrive.
 * A corrupted single-beat unit is a lost one. A corrupted cell is NAKed and its piggyback fields are
   ignored.
 * A pending NAK is replaced by an ACK when the expected cell then arrives.
 * A head update carries the engine's head as the beat leaves, and a refresh HDR beat is sent only on
-  an idle link.
+  an idle link that carries cells.
 * An engine with a valid epoch ignores an offer of another epoch.
 * A transmit FIFO cell of an old epoch is dropped when it reaches the head of the port.
-* The epoch reaches the ports at once.
+* A late epoch copy takes the engine's newest value, which covers every subsequence of the values
+  that the FIFO can deliver.
+* The epoch runs have no cells, so the engine and the peer behave alike there, and an engine has
+  used its pair state when it has had an UP port with its link echo bit set.
 
 The model leaves out the timing of the acknowledgement bound, the INIT period and both timeouts, so
 the deadlock check shows that a path to completion exists, not that the timers take it. It has one
 pair and data in one direction, and a core reset of the receiving engine is checked on one link
 only. Sequence numbers are far narrower than the 12-bit fields, so aliasing of a very late head,
-tail or cell is not checked. The replay ring of 51 cells, PHY idle cycles, the CDC FIFOs, the credit
-pulses and the CRC fields are not modelled, nor is a pclk reset that leaves the far end up. Because
-the epoch reaches the ports at once, the port's epoch copy, epoch_wait and the count rule on the
-copy are checked by the testbench only (``core_reset``). The model repeats the tails of a pair after a link-down event until
+tail or cell is not checked. The replay ring of 51 cells, PHY idle cycles, the data CDC FIFOs, the
+credit pulses and the CRC fields are not modelled. No run has both crossings late at once, a pclk
+reset together with two core resets or with late crossings and a link drop, a link that goes down
+for good together with a pclk reset, or cells together with late crossings. The model repeats the tails of a pair after a link-down event until
 the pair's peer head reaches them, where the design refreshes every tail at all times.
 
 Reorder model
@@ -981,7 +1225,7 @@ never applies a head behind its stored head or past its next sequence, that ``rx
 finds a holding register full, that the skid buffer never overflows, that no write meets the slot
 being read, and that from every state every pair can drain with all credit back.
 
-.. list-table:: Sizes of the reorder model, 4 threads
+.. list-table:: Runs of the reorder model (``make -C murphi THREADS=4``)
    :header-rows: 1
 
    * - Run
@@ -995,13 +1239,13 @@ being read, and that from every state every pair can drain with all credit back.
      - 2
      - 0
      - 2,917,342
-     - 128 s
+     - 158 s
    * - ``reorder_tail``
      - 1
      - 2
      - 1, then tails
      - 304,512
-     - 9 s
+     - 12 s
 
 Window 2 and sequence numbers mod 6 are the smallest sizes at which a full window stays inside half
 the sequence space.
@@ -1111,13 +1355,14 @@ out of reset.
        ``txc_ready`` and ``link_up_core`` fall, so the top sprays no cell to port N, and the engine
        sends tail beats on another up port. The peer's reorder timeout recovers the lost sequence
        numbers. Port N's register values are kept in reg_clk and are sent to the pclk side again
-       after the reset, and the link stays in DOWN until they have arrived.
+       after the reset, and the link stays in DOWN until they and the epoch copy have arrived and
+       the reset hold of ID_HOLD cycles has passed.
    * - ``rst_core_n``
      - The top and the core side of every partition return to their initial state, and every CDC
-       FIFO is emptied. The epoch becomes invalid, and every link goes DOWN and then re-initializes
-       with tr = 1. The
-       peer engine advances its epoch and discards its pair state, queued cells and reorder
-       contents, so both ends restart at pair sequence 0 with 8 credits per pair. The top's
+       FIFO is emptied. The epoch becomes invalid, and every link goes DOWN and, after the reset
+       hold, re-initializes with tr = 1. The peer engine advances its epoch and discards its pair
+       state, queued cells and reorder contents, so both ends restart at pair sequence 0 with 8
+       credits per pair. The top's
        counters are cleared. ``tlp_in_ready`` and ``tlp_out_valid`` stay low until the reset ends.
    * - ``rst_reg_n``
      - The registers return to their defaults, and the defaults are sent to the datapath. From
