@@ -163,6 +163,17 @@ epoch_no_settle_from := epoch_dead.m
 epoch_no_settle := -e 's/^          count := n.echo\[k\] | settled(e);/          count := n.echo[k];/'
 epoch_early_settle_from := epoch_dead.m
 epoch_early_settle := -e 's/^  return echoed(e) \& !old_request(e);/  return echoed(e);/'
+reorder_skip_during_write_from := reorder.m
+reorder_skip_during_write := -e 's/ & !(writing & c.pair = p);/;/'
+reorder_stale_tail_from := reorder_tail.m
+reorder_stale_tail := -e 's/^      if tail_valid\[p\] & !after(seq(tail\[p\]), seq(head\[p\])) then/      if false then/' \
+	-e 's/| tail_valid\[p\]) then/| (tail_valid[p] \& after(seq(tail[p]), seq(old_head[p])))) then/' \
+	-e 's/^          if !tail_valid\[p\] then/          if !tail_valid[p] | !after(seq(tail[p]), seq(old_head[p])) then/'
+reorder_any_head_from := reorder.m
+reorder_any_head := -e 's/^      if sdiff(h, ph) > 0 & sdiff(h, ph) <= sdiff(seq(next_ser\[p\]), ph) then/      if sdiff(h, ph) > 0 then/'
+reorder_unbounded_delay_from := reorder.m
+reorder_unbounded_delay := -e 's/ & recent(p) &/ \&/'
+
 
 mutants: $(addprefix $(OUT)/mutant_,$(addsuffix .fail,$(MUTANTS)))
 
