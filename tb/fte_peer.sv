@@ -241,23 +241,37 @@ module fte_peer
   int          csr_wait;
   bit          csr_done;
 
-  // tunnel epoch rules. The engine's epoch, each port's copy, echo and epoch_wait, and the engine's
-  // decisions on link events are kept in this group, so that the protocol can be replaced here alone.
+  // tunnel epoch rules. The engine's epoch and link echo bits, each port's copy, echo, epoch_wait and
+  // reset hold, and the engine's decisions on link events are kept in this group, so that the
+  // protocol can be replaced here alone.
   localparam int COPY_CYCLES = 4;
   localparam int EVENT_CYCLES = 4;
+  localparam int SETTLE = 128;
 
   // the engine's epoch reaches each port after COPY_CYCLES of its pclk
   typedef struct {
     bit         valid;
     logic [1:0] epoch;
+    bit         echoed;
     int         due;
   } copy_t;
   copy_t       copy_queue [PORTS][$];
   bit          epoch_known [PORTS];
   bit          copy_valid [PORTS];
   logic [1:0]  copy_epoch [PORTS];
+  bit          copy_echoed [PORTS];
+  bit          copy_changed [PORTS];
   bit          epoch_wait [PORTS];
   bit          echo [PORTS];
+  bit          echo_rose [PORTS];
+  bit          event_raised [PORTS];
+  bit          asked [PORTS];
+  int          hold_count [PORTS];
+
+  // links that have carried the engine's epoch since it was set, and the core cycle of each one's
+  // first such beat
+  bit          link_echo [PORTS];
+  int          link_echo_cycle [PORTS];
 
   // link events reach the engine after EVENT_CYCLES of core_clk
   typedef struct {
@@ -270,10 +284,18 @@ module fte_peer
   } event_t;
   event_t      event_queue [$];
 
+  function automatic bit epoch_echoed();
+    for (int k = 0; k < PORTS; k++)
+      if (link_echo[k])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void epoch_send_copy(int k);
     copy_t entry;
     entry.valid = epoch_valid;
     entry.epoch = epoch;
+    entry.echoed = epoch_echoed();
     entry.due = port_count[k] + COPY_CYCLES;
     copy_queue[k].push_back(entry);
   endfunction
@@ -284,27 +306,33 @@ module fte_peer
   endfunction
 
   function automatic void epoch_take_copy(int k);
+    copy_changed[k] = 0;
     while (copy_queue[k].size() > 0 && copy_queue[k][0].due <= port_count[k]) begin
       if (!epoch_known[k] || copy_queue[k][0].valid != copy_valid[k] || copy_queue[k][0].epoch != copy_epoch[k]) begin
         echo[k] = 0;
         epoch_wait[k] = 0;
+        copy_changed[k] = 1;
       end
       copy_valid[k] = copy_queue[k][0].valid;
       copy_epoch[k] = copy_queue[k][0].epoch;
+      copy_echoed[k] = copy_queue[k][0].echoed;
       epoch_known[k] = 1;
       void'(copy_queue[k].pop_front());
     end
   endfunction
 
-  // a port in its pclk reset loses its copy and its events in flight, and gets the copy again after it
+  // a port in its pclk reset loses its copy and its events in flight, and gets the copy again after
+  // it. The engine keeps the link's echo bit.
   function automatic void epoch_port_reset(int k);
     event_t kept [$];
     copy_queue[k].delete();
     epoch_known[k] = 0;
     copy_valid[k] = 0;
     copy_epoch[k] = '0;
+    copy_echoed[k] = 0;
     epoch_wait[k] = 0;
     echo[k] = 0;
+    asked[k] = 0;
     foreach (event_queue[i])
       if (event_queue[i].port != k)
         kept.push_back(event_queue[i]);
@@ -316,40 +344,69 @@ module fte_peer
       epoch_send_copy(k);
   endfunction
 
+  function automatic void epoch_clear_echo();
+    for (int k = 0; k < PORTS; k++)
+      link_echo[k] = 0;
+  endfunction
+
   function automatic void epoch_core_reset();
     epoch = '0;
     epoch_valid = 0;
+    epoch_clear_echo();
     for (int k = 0; k < PORTS; k++) begin
       copy_queue[k].delete();
       epoch_known[k] = 0;
       copy_valid[k] = 0;
       copy_epoch[k] = '0;
+      copy_echoed[k] = 0;
       epoch_wait[k] = 0;
       echo[k] = 0;
     end
     event_queue.delete();
   endfunction
 
-  // the port's link is DOWN until a copy has arrived, and goes UP only with a valid copy outside epoch_wait
-  function automatic bit epoch_port_known(int k);
-    return epoch_known[k];
+  // The link is held in DOWN until a copy has arrived, and for ID_HOLD cycles after the port's pclk
+  // reset or the engine's core reset, so that every beat that the peer sent to the earlier life has
+  // arrived before this side's first INIT. A change of the copy takes an UP link down.
+  function automatic bit epoch_port_down(int k);
+    if (!rst_pclk_pin_n[k] || core_in_reset)
+      hold_count[k] = 0;
+    else if (hold_count[k] < ID_HOLD)
+      hold_count[k]++;
+    return !epoch_known[k] || hold_count[k] < ID_HOLD || (link_state[k] == LINK_UP && copy_changed[k]);
   endfunction
 
+  function automatic void epoch_link_down(int k);
+    asked[k] = 0;
+  endfunction
+
+  // UP only once the link has carried the copy's epoch
   function automatic bit epoch_port_ready(int k);
-    return copy_valid[k] && !epoch_wait[k];
+    return copy_valid[k] && !epoch_wait[k] && echo[k];
   endfunction
 
+  // the offer is withheld from a peer that asks for a reset while another link has carried the
+  // epoch and this one has not, because the request on that link can replace it
   function automatic logic [127:0] epoch_init_fields(int k, logic [127:0] beat);
     beat[123:122] = copy_epoch[k];
     beat[121] = !copy_valid[k] && !epoch_wait[k];
-    beat[119] = copy_valid[k] && !epoch_wait[k];
+    beat[119] = copy_valid[k] && !epoch_wait[k] && (echo[k] || !copy_echoed[k] || !asked[k]);
     return beat;
   endfunction
 
   // echo: a valid beat of the copy's epoch, an INIT only when it offers that epoch
   function automatic void epoch_beat_received(int k, logic [127:0] beat);
-    if (copy_valid[k] && !epoch_wait[k] && beat[123:122] == copy_epoch[k] && (beat_kind(beat) != KIND_INIT || beat[119]))
+    echo_rose[k] = 0;
+    event_raised[k] = 0;
+    if (copy_valid[k] && !epoch_wait[k] && !echo[k] && beat[123:122] == copy_epoch[k] &&
+        (beat_kind(beat) != KIND_INIT || beat[119])) begin
       echo[k] = 1;
+      echo_rose[k] = 1;
+    end
+  endfunction
+
+  function automatic void epoch_init_seen(int k, logic [127:0] beat);
+    asked[k] = beat[121];
   endfunction
 
   function automatic void epoch_raise(int k, bit request, logic [1:0] beat_epoch, bit answer);
@@ -357,11 +414,12 @@ module fte_peer
     entry.port = k;
     entry.request = request;
     entry.epoch = request ? copy_epoch[k] : beat_epoch;
-    entry.echo = request && echo[k] && copy_valid[k];
+    entry.echo = echo[k] && copy_valid[k] && (request || beat_epoch == copy_epoch[k]);
     entry.answer = answer;
     entry.due = core_count + EVENT_CYCLES;
     event_queue.push_back(entry);
-    if (entry.echo) begin
+    event_raised[k] = 1;
+    if (request && entry.echo) begin
       echo[k] = 0;
       epoch_wait[k] = 1;
     end
@@ -375,28 +433,56 @@ module fte_peer
       epoch_raise(k, 0, beat[123:122], answer);
   endfunction
 
+  // a rising echo on a beat that gave no event is reported on its own
+  function automatic void epoch_beat_done(int k);
+    if (echo_rose[k] && !event_raised[k])
+      epoch_raise(k, 0, copy_epoch[k], 0);
+    echo_rose[k] = 0;
+  endfunction
+
+  // a request on a link that has not carried the epoch is a new reset once another link has carried
+  // it for SETTLE cycles, because every request that the peer sent before it took the epoch has
+  // arrived by then
+  function automatic bit epoch_settled(int k);
+    for (int i = 0; i < PORTS; i++)
+      if (i != k && link_echo[i] && core_count - link_echo_cycle[i] >= SETTLE)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void epoch_change(logic [1:0] next);
+    epoch = next;
+    epoch_valid = 1;
+    epoch_clear_echo();
+    epoch_publish();
+  endfunction
+
   function automatic void epoch_engine_event(event_t entry);
+    bit echo_event;
+    bit first;
+    echo_event = epoch_valid && entry.echo && entry.epoch == epoch;
     if (trace)
-      $display("%0t peer engine event link %0d %s epoch %0d echo %0d answer %0d | epoch %0d valid %0d", $time,
-               entry.port, entry.request ? "request" : "offer", entry.epoch, entry.echo, entry.answer, epoch,
-               epoch_valid);
+      $display("%0t peer engine event link %0d %s epoch %0d echo %0d answer %0d | epoch %0d valid %0d echo %b%b%b%b",
+               $time, entry.port, entry.request ? "request" : "offer", entry.epoch, entry.echo, entry.answer, epoch,
+               epoch_valid, link_echo[3], link_echo[2], link_echo[1], link_echo[0]);
     // with no valid epoch, an INIT that answers no phase of ours may be a stale one and is ignored
     if (!epoch_valid) begin
       if (entry.answer && entry.request) begin
-        epoch = epoch + 2'd1;
-        epoch_valid = 1;
         tunnel_resets++;
-        epoch_publish();
+        epoch_change(epoch + 2'd1);
       end else if (entry.answer) begin
-        epoch = entry.epoch;
-        epoch_valid = 1;
-        epoch_publish();
+        epoch_change(entry.epoch);
       end
-    end else if (entry.request && entry.echo && entry.epoch == epoch) begin
+    end else if (entry.request && (link_echo[entry.port] || echo_event || epoch_settled(entry.port))) begin
       peer_reset_counted();
-      epoch = epoch + 2'd1;
       tunnel_resets++;
-      epoch_publish();
+      epoch_change(epoch + 2'd1);
+    end else if (echo_event && !link_echo[entry.port]) begin
+      first = !epoch_echoed();
+      link_echo[entry.port] = 1;
+      link_echo_cycle[entry.port] = core_count;
+      if (first)
+        epoch_publish();
     end
   endfunction
 
@@ -413,7 +499,7 @@ module fte_peer
   endfunction
 
   function automatic bit port_open(int k);
-    return link_state[k] == LINK_UP && spray_enable[k] && !core_in_reset && epoch_valid;
+    return link_state[k] == LINK_UP && spray_enable[k] && !core_in_reset && epoch_valid && link_echo[k];
   endfunction
 
   // engine events
@@ -491,6 +577,7 @@ module fte_peer
 
     if (ack && their_echo == my_id[k])
       id_echoed[k] = 1;
+    epoch_init_seen(k, beat);
 
     raise = 0;
     answer = 0;
@@ -696,6 +783,7 @@ module fte_peer
           crc_errors[k]++;
         end
       endcase
+      epoch_beat_done(k);
     end else if (rx_in_cell[k]) begin
       rx_cell[k][128*rx_count[k] +: 128] = beat;
       rx_count[k]++;
@@ -918,7 +1006,7 @@ module fte_peer
     ready_previous[k] = tx_ready[k];
     port_count[k]++;
     epoch_take_copy(k);
-    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || !epoch_port_known(k);
+    down = !link_up_pin[k] || !rst_pclk_pin_n[k] || !link_enable[k] || core_in_reset || epoch_port_down(k);
 
     // the port's pclk reset loses its phase ids and its epoch copy
     if (!rst_pclk_pin_n[k]) begin
@@ -949,6 +1037,8 @@ module fte_peer
     end else if (link_state[k] == LINK_DOWN && id_ready(k)) begin
       enter_init(k);
     end
+    if (link_state[k] == LINK_DOWN)
+      epoch_link_down(k);
 
     if (link_state[k] != LINK_DOWN && rx_valid[k])
       receive_beat(k, rx_data[k], rx_start[k]);
