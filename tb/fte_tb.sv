@@ -5,6 +5,8 @@ module fte_tb;
 
   // shortest reset pulse of every domain: 4 own periods and 4 periods of the slowest far clock
   localparam realtime RESET_MIN = 20.0ns;
+  // pclk cycles that a port stays in DOWN after its pclk reset or its engine's core reset
+  localparam int RESET_HOLD = 255;
   localparam int WORKLOAD_WARMUP = 2500;
   localparam int WORKLOAD_WINDOW = 5000;
 
@@ -660,6 +662,35 @@ module fte_tb;
       offer_seen = 1;
   endfunction
 
+  // Offers of a given epoch that reach port hold_port from the end of a core reset until the port's
+  // first INIT, while the reset hold keeps its link in DOWN
+  int      hold_port = -1;
+  logic [1:0] hold_epoch;
+  realtime hold_start;
+  realtime hold_end;
+  int      hold_offers;
+
+  function automatic void hold_arm(int k, logic [1:0] epoch);
+    hold_epoch = epoch;
+    hold_start = $realtime;
+    hold_offers = 0;
+    hold_port = k;
+  endfunction
+
+  function automatic void hold_monitor(int k);
+    logic [127:0] beat;
+    if (k != hold_port)
+      return;
+    beat = dut_rx_data[k];
+    if (dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(beat) == KIND_INIT && beat_crc16_ok(beat) &&
+        beat[119] && beat[123:122] == hold_epoch)
+      hold_offers++;
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
+      hold_end = $realtime;
+      hold_port = -1;
+    end
+  endfunction
+
   // cells of each pair released at tlp_out, and cell headers of each pair at the dut's receive pins
   int      released [PAIRS];
   realtime release_time [PAIRS];
@@ -711,6 +742,7 @@ module fte_tb;
     flush_monitor(0);
     arrival_monitor(0);
     offer_monitor(0);
+    hold_monitor(0);
   end
   always @(posedge pclk1) begin
     reset_monitor(1);
@@ -721,6 +753,7 @@ module fte_tb;
     flush_monitor(1);
     arrival_monitor(1);
     offer_monitor(1);
+    hold_monitor(1);
   end
   always @(posedge pclk2) begin
     reset_monitor(2);
@@ -731,6 +764,7 @@ module fte_tb;
     flush_monitor(2);
     arrival_monitor(2);
     offer_monitor(2);
+    hold_monitor(2);
   end
   always @(posedge pclk3) begin
     reset_monitor(3);
@@ -741,6 +775,7 @@ module fte_tb;
     flush_monitor(3);
     arrival_monitor(3);
     offer_monitor(3);
+    hold_monitor(3);
   end
 
   // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
@@ -1735,13 +1770,13 @@ module fte_tb;
   // After the resets of an epoch case both engines must hold one valid epoch, and traffic on every
   // pair must then flow with no loss and with all credit back. A case that fails leaves the engines
   // apart, so both cores are then reset together to start the next case from a common epoch.
-  task automatic epoch_outcome(string name);
+  task automatic epoch_outcome(string name, logic [3:0] links = 4'hf);
     int errors_before;
     logic [31:0] status;
     errors_before = total_errors();
-    wait_links(4'hf, 2500);
+    wait_links(links, 2500);
     core_cycles(200);
-    wait_links(4'hf, 100);
+    wait_links(links, 100);
     csr_read(12'h003, status);
     $display("%s: epoch %0d and peer epoch %0d, %0d tunnel resets counted by the peer", name, status[5:4], peer.epoch,
              peer.tunnel_resets);
@@ -1756,6 +1791,7 @@ module fte_tb;
       fail($sformatf("%s: the engines did not meet again", name));
       traffic(0);
       open_loss(0);
+      link_up = '1;
       fork
         pulse_core_reset(RESET_MIN);
         begin
@@ -1870,6 +1906,40 @@ module fte_tb;
     epoch_outcome("a peer core reset soon after this engine adopted the epoch of its own reset");
   endtask
 
+  // A peer core reset counted while links 1 to 3 are down, so that only link 0 carries the new
+  // epoch. Link 0 then goes down for good, and the peer's core is reset again before links 1 to 3
+  // come up. Their ports have not carried the epoch and withhold their offers, so the dut counts
+  // the requests on them only once link 0's echo has stood for the settle time.
+  task automatic peer_reset_after_echo_link_lost();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    int errors_before;
+    tlp_lengths(1, 16);
+    traffic(1);
+    csr_read(12'h006, earlier);
+    open_loss(0);
+    link_up = 4'b0001;
+    core_cycles(100);
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    wait_links(4'h1, 4000);
+    core_cycles(200);
+    link_up[0] = 1'b0;
+    core_cycles(100);
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    link_up[3:1] = 3'b111;
+    errors_before = total_errors();
+    epoch_outcome("a peer core reset after the only link that carried the epoch was lost", 4'he);
+    csr_read(12'h006, value);
+    if (total_errors() == errors_before && value - earlier != 2)
+      fail($sformatf("TUNNEL_RESETS rose by %0d for two peer core resets", value - earlier));
+    link_up = '1;
+    wait_links(4'hf, 4000);
+  endtask
+
   // core resets with cells in flight, and with link 3 down
   task automatic test_core_reset();
     logic [31:0] value;
@@ -1877,7 +1947,6 @@ module fte_tb;
     logic [31:0] earlier;
     int advances;
     logic [1:0] stale_epoch;
-    int stale_count;
     bit aliased;
     int errors_before;
     int count;
@@ -1917,17 +1986,16 @@ module fte_tb;
     if (peer.tunnel_resets - advances != 1)
       fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
 
-    // stale offer across a core reset, on each link in turn. The link restarts, and the core is reset
-    // as soon as the peer has answered the new phase, so the peer's offers of the old epoch are still
-    // on the wire when it takes the reset request. The dut must adopt the advanced epoch, not the
-    // stale one.
+    // stale offers across a core reset, on each link in turn. The link restarts, and the core is
+    // reset as soon as the peer has answered the new phase, so the peer's offers of the old epoch are
+    // still on the wire. They must reach the port while the reset hold keeps it in DOWN, before its
+    // first INIT, and the dut must then adopt the advanced epoch, not the stale one.
     for (int j = 0; j < PORTS; j++) begin
       open_loss(0);
       link_up[j] = 1'b0;
       core_cycles(100);
       advances = peer.tunnel_resets;
       stale_epoch = peer.epoch;
-      stale_count = stale_answers[j];
       link_up[j] = 1'b1;
       waited = 0;
       while (!(peer.link_state[j] == 2'd1 && peer.init_ack_sent[j] && peer.copy_valid[j]) && waited < 2000) begin
@@ -1937,6 +2005,7 @@ module fte_tb;
       if (waited >= 2000)
         fail($sformatf("peer port %0d never answered after link %0d came up", j, j));
       pulse_core_reset(RESET_MIN);
+      hold_arm(j, stale_epoch);
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
       core_cycles(800);
@@ -1945,8 +2014,16 @@ module fte_tb;
       if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
         fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset against a stale offer on link %0d",
                        peer.tunnel_resets - advances, peer.epoch, j));
-      if (stale_answers[j] == stale_count)
-        fail($sformatf("no stale offer reached port %0d after its core reset", j));
+      $display("core reset at link %0d: %0d offers of epoch %0d reached port %0d in the %.1f ns before its first INIT",
+               j, hold_offers, stale_epoch, j, hold_end - hold_start);
+      if (hold_port >= 0) begin
+        fail($sformatf("port %0d sent no INIT after its core reset", j));
+        hold_port = -1;
+      end else if (hold_end - hold_start < RESET_HOLD * period_ns * 0.99)
+        fail($sformatf("port %0d sent an INIT %.1f ns after its core reset, within the reset hold", j,
+                       hold_end - hold_start));
+      if (hold_offers == 0)
+        fail($sformatf("no stale offer reached port %0d during the reset hold after its core reset", j));
 
       // the same with the reset just after the port has received the peer's answer, so the
       // answers of the old epoch have already crossed into the core side
@@ -2140,6 +2217,7 @@ module fte_tb;
     peer_core_reset_twice();
     peer_reset_after_adoption();
     link_latencies(32, 32, 32, 32);
+    peer_reset_after_echo_link_lost();
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
