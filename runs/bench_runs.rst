@@ -51,6 +51,10 @@ below names the commit of the RTL and bench it came from.
      - 835d4df
      - 11 of 12 pass; core_reset fails on the four tunnel epoch cases (pending)
      - 786 cells per kcycle; the twelve runs took 37.4 s together
+   * - bench, 12 runs, the peer on the link echo protocol, with the settle case
+     - af01119
+     - 11 of 12 pass at both levels; core_reset fails on the settle case only (pending)
+     - 786 cells per kcycle; the twelve runs took 38.1 s (top) and 36.8 s (partition) together
    * - mutants, coverage
      - 835d4df
      - not run: each needs every run to pass (pending)
@@ -66,6 +70,33 @@ several cycles after the core changes it, so repeated INIT beats of one reset we
 a new reset. The fix (commit a452e72) has the top count a request only when the port's copy is
 the current epoch, gates epoch offers on answers to the port's own INIT phase, and holds the
 port's offers until its copy changes.
+
+Settle case
+-----------
+
+With the peer on the link echo protocol the four tunnel epoch cases pass. The settle case,
+which loses the only link that has carried the epoch and then resets the peer's core, fails at
+af01119 with ``ERROR 53671000 core_reset: a peer core reset after the only link that carried the
+epoch was lost: the engines did not meet again``. From 49.386 us the dut's ports 1 to 3 answer
+the peer's requests with INITs that carry neither tr nor an offer, because link 0's echo bit is
+set and their own echo is clear, and ``tunnel_epoch`` ignores the requests, because their links'
+bits are clear. The dut holds epoch 2 (STATUS 0x60) and the peer none until the bench gives up.
+The RTL does not yet count such a request after the settle time. Built against a copy of
+``tunnel_epoch`` that does (after 128 core cycles), which is not part of the repository, the
+whole run passes with epoch 3 at both ends and TUNNEL_RESETS up by 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - core_reset
+     - Settle case
+   * - af01119
+     - fail, 5 errors
+     - engines apart: dut epoch 2, peer none
+   * - af01119 with the settle rule in ``tunnel_epoch``
+     - pass
+     - both at epoch 3, traffic drained with all credit back
 
 Depth 3
 -------
