@@ -85,6 +85,12 @@ The RTL does not yet count such a request after the settle time. Built against a
 ``tunnel_epoch`` that does (after 128 core cycles), which is not part of the repository, the
 whole run passes with epoch 3 at both ends and TUNNEL_RESETS up by 2.
 
+The loop that resets the core while the peer's offers of the old epoch are on the link now
+counts those offers during the reset hold (five reach each port) and requires the port's first
+INIT no sooner than the hold allows (273 to 276 ns after the reset). On the RTL of 493c641, before
+the hold, it fails on every port with ``port 0 sent an INIT 25.1 ns after its core reset, within
+the reset hold``.
+
 .. list-table::
    :header-rows: 1
 
