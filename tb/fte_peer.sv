@@ -246,7 +246,7 @@ module fte_peer
   // protocol can be replaced here alone.
   localparam int COPY_CYCLES = 4;
   localparam int EVENT_CYCLES = 4;
-  localparam int SETTLE = 128;
+  localparam int SETTLE = 127;
 
   // the engine's epoch reaches each port after COPY_CYCLES of its pclk
   typedef struct {
