@@ -185,6 +185,7 @@ $(OUT)/mutant_%.m: $(OUT)/$$($$*_from)
 $(OUT)/mutant_%.fail: $(OUT)/mutant_%.bin
 	rm -f $@
 	! timeout $(LIMIT) $< > $(OUT)/mutant_$*.log 2>&1 || { echo "mutant $* was not caught"; exit 1; }
+	grep -qE 'Assertion failed|invariant .* failed|liveness property .* violated' $(OUT)/mutant_$*.log || { echo "mutant $* ran past the limit"; exit 1; }
 	grep -E 'Assertion failed|invariant .* failed|liveness property .* violated' $(OUT)/mutant_$*.log | sed 's/^\s*/$*: /' | tee $@
 
 clean:
