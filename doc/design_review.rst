@@ -8,8 +8,11 @@ the plan and the kit data, and the plan was then fixed. Rows R1 to R11 are the f
 review. Rows P1 to P14 are faults found later in the port rules, the protocol and the derived
 budgets, settled and covered in the same way, P15 to P17 faults that the first layouts of the
 top showed in the budgets across the partition boundary, P18 to P20 faults that the first
-routed top showed in flat timing and in its supply, and P21 a fault that the own check of the
-hand-off views found in the partition's timing view.
+routed top showed in flat timing and in its supply, P21 a fault that the own check of the
+hand-off views found in the partition's timing view, and P22 a fault of the tunnel epoch protocol
+that the bench's core reset cases showed. The protocol change that mends P22 was reviewed in the
+same way, by working its cases through the specification, the RTL and the link model, and rows
+P23 and P24 are what that review found.
 
 Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` runs the workload at
 ``FIFO_DEPTH`` 3, 4, 5 and 6, and ``make model`` runs the Murphi models.
@@ -149,8 +152,8 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        nothing until its copy changes. An engine without a valid epoch acts only on INITs that
        answer its current phase.
      - ``core_reset``, which resets the core while the peer's offers of the old epoch are still on
-       the link and requires the advanced epoch at both ends. The link model passes the epoch to
-       the ports at once and does not cover this case.
+       the link, requires that they reach the port during its reset hold and that both ends meet at
+       the advanced epoch, and the link model (case C10)
    * - P5
      - Port A goes UP while copies of B's INIT, sent before B had A's acknowledgement, are still on
        the link. Any valid INIT in UP sent A back to INIT, A's new INIT then sent B back, and the
@@ -411,3 +414,22 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        their pins would remove the first.
      - The hand-off views' own check (``make handoff-check``): the partition's Liberty against
        its routed timing at SS, TT and FF
+   * - P22
+     - Engine A's port 3 is reset for 27 ns while both engines hold epoch 2, and B's core is reset
+       for 116 ns. Port 3 comes back with its echo cleared, passes B's tunnel reset request with
+       echo 0, which A ignores as a reset already counted, and answers with an offer of epoch 2.
+       Ports 0 to 2 pass the same request with echo 1 and A advances to 3, while B adopts 2 from
+       port 3. Every cell, head and tail is then dropped in both directions until the next core
+       reset. The same follows with the roles swapped, after two core resets of one engine a few
+       tens of ns apart, and after a core reset soon after the other engine adopted.
+     - Serious
+     - The engine keeps a link echo bit for each port and counts a request only over a link that
+       has carried its epoch, or on any link once the settle time has passed. A port withholds
+       its offer from a peer that asks for a reset while another link has carried the epoch and
+       its own has not. After a reset a port waits the reset hold in DOWN, so that every beat of
+       the engine's earlier life has arrived before its first request, and it takes the phase id
+       that the far port is not answering. A port goes UP only with its echo, goes DOWN when its
+       copy changes, and is given cells only while its link echo bit is set (specification,
+       Tunnel epoch and core reset).
+     - ``core_reset``, with the four cases and a peer that follows the same rules, and the link
+       model (cases C8 to C18), which shows the fault under the earlier rules
