@@ -720,6 +720,32 @@ module fte_tb;
     end
   endfunction
 
+  // cell headers of each epoch at the dut's transmit pins
+  int epoch_cells [PORTS][4];
+
+  initial begin
+    for (int k = 0; k < PORTS; k++)
+      for (int e = 0; e < 4; e++)
+        epoch_cells[k][e] = 0;
+  end
+
+  function automatic void epoch_cell_monitor(int k);
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_CELL)
+      epoch_cells[k][dut_tx_data[k][123:122]]++;
+  endfunction
+
+  // pclk cycles from the rise of rst_pclkN_n to the port's first INIT
+  bit hold_watch [PORTS] = '{0, 0, 0, 0};
+  int hold_cycles [PORTS] = '{0, 0, 0, 0};
+
+  function automatic void pclk_hold_monitor(int k);
+    if (!hold_watch[k] || !dut_rst_pclk_n[k])
+      return;
+    hold_cycles[k]++;
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT)
+      hold_watch[k] = 0;
+  endfunction
+
   // no beat leaves a port whose pclk domain is in reset
   int pclk_reset_age [PORTS] = '{0, 0, 0, 0};
 
@@ -743,6 +769,8 @@ module fte_tb;
     arrival_monitor(0);
     offer_monitor(0);
     hold_monitor(0);
+    epoch_cell_monitor(0);
+    pclk_hold_monitor(0);
   end
   always @(posedge pclk1) begin
     reset_monitor(1);
@@ -754,6 +782,8 @@ module fte_tb;
     arrival_monitor(1);
     offer_monitor(1);
     hold_monitor(1);
+    epoch_cell_monitor(1);
+    pclk_hold_monitor(1);
   end
   always @(posedge pclk2) begin
     reset_monitor(2);
@@ -765,6 +795,8 @@ module fte_tb;
     arrival_monitor(2);
     offer_monitor(2);
     hold_monitor(2);
+    epoch_cell_monitor(2);
+    pclk_hold_monitor(2);
   end
   always @(posedge pclk3) begin
     reset_monitor(3);
@@ -776,6 +808,8 @@ module fte_tb;
     arrival_monitor(3);
     offer_monitor(3);
     hold_monitor(3);
+    epoch_cell_monitor(3);
+    pclk_hold_monitor(3);
   end
 
   // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
@@ -1547,6 +1581,82 @@ module fte_tb;
     close_loss();
   endtask
 
+  // The reset hold after a pclk reset, to the cycle. The far port restarts its link as the reset
+  // ends and sends an INIT in every cycle, so the port answers as soon as it leaves DOWN. The
+  // synchronized reset ends 2 or 3 cycles after the pin, so the first INIT leaves between
+  // RESET_HOLD + 2 and RESET_HOLD + 3 cycles after the rise, plus the answer's turnaround.
+  localparam int ANSWER_TURNAROUND = 6;
+
+  task automatic reset_hold_length();
+    peer.init_interval = 1;
+    for (int k = 0; k < PORTS; k++) begin
+      open_loss(1);
+      link_up[k] = 1'b0;
+      dut_rst_pclk_n[k] = 1'b0;
+      #(RESET_MIN);
+      hold_cycles[k] = 0;
+      hold_watch[k] = 1;
+      dut_rst_pclk_n[k] = 1'b1;
+      link_up[k] = 1'b1;
+      wait_links(4'hf, 4000);
+      $display("reset hold of port %0d: first INIT %0d pclk cycles after rst_pclk%0d_n rose", k, hold_cycles[k], k);
+      if (hold_watch[k]) begin
+        fail($sformatf("port %0d sent no INIT after its pclk reset", k));
+        hold_watch[k] = 0;
+      end else if (hold_cycles[k] < RESET_HOLD + 2 || hold_cycles[k] > RESET_HOLD + 3 + ANSWER_TURNAROUND)
+        fail($sformatf("port %0d sent its first INIT %0d pclk cycles after its pclk reset, outside %0d to %0d", k,
+                       hold_cycles[k], RESET_HOLD + 2, RESET_HOLD + 3 + ANSWER_TURNAROUND));
+      core_cycles(600);
+      close_loss();
+    end
+    peer.init_interval = 8;
+  endtask
+
+  // A core reset while the far port still answers the port's phase, with a pclk reset of the port
+  // just before it or none. Link 1 alone is up and restarts, and the dut's beats are lost from its
+  // first INIT of phase id 1 on, so the peer's port stays in INIT answering id 1 with an offer of
+  // its epoch. After a pclk reset the port must start its next phase with id 0, so that those
+  // answers are not taken as its own. Without one, the answers already passed to the core before
+  // the reset must not reach the fresh engine after it. Either way the peer must count the reset.
+  task automatic answers_across_reset(bit pclk_first, int answered_cycles);
+    int count;
+    int advances;
+    string name;
+    name = pclk_first ? "a pclk reset and a core reset while the peer answers id 1" :
+                        $sformatf("a core reset %0d cycles into the peer's answers to id 1", answered_cycles);
+    open_loss(0);
+    tlp_lengths(1, 16);
+    traffic(1);
+    link_up = 4'b0010;
+    core_cycles(100);
+    for (int attempt = 0; attempt < 3 && phy1.blackout[0] == 0; attempt++) begin
+      link_up[1] = 1'b0;
+      core_cycles(50);
+      count = dut_inits[1];
+      link_up[1] = 1'b1;
+      wait_dut_init(1, count);
+      if (dut_phase[1])
+        phy1.blackout[0] = 1;
+      else
+        wait_links(4'h2, 4000);
+    end
+    if (phy1.blackout[0] == 0)
+      fail($sformatf("%s: port 1 began no phase with id 1", name));
+    core_cycles(answered_cycles);
+    if (peer.link_state[1] != 2'd1 || !peer.init_ack_sent[1])
+      fail($sformatf("%s: peer port 1 is not answering port 1's phase", name));
+    advances = peer.tunnel_resets;
+    if (pclk_first)
+      pulse_pclk_reset(1, RESET_MIN);
+    pulse_core_reset(RESET_MIN);
+    phy1.blackout[0] = 0;
+    epoch_outcome(name, 4'h2);
+    if (peer.tunnel_resets - advances != 1)
+      fail($sformatf("%s: peer advanced its epoch %0d times", name, peer.tunnel_resets - advances));
+    link_up = '1;
+    wait_links(4'hf, 4000);
+  endtask
+
   // each pclk reset alone in traffic, then each during a single-pair burst on that port alone
   task automatic test_pclk_reset();
     logic [31:0] value;
@@ -1592,6 +1702,7 @@ module fte_tb;
       close_loss();
       core_cycles(300);
     end
+    reset_hold_length();
     for (int k = 0; k < PORTS; k++)
       quick_restart(k);
     drain(20000);
@@ -1660,6 +1771,9 @@ module fte_tb;
     $display("pclk resets: %0d cells lost inbound, %0d outbound", inbound.missing_total, outbound.missing_total);
 
     cell_behind_init();
+    answers_across_reset(1, 200);
+    answers_across_reset(0, 200);
+    answers_across_reset(0, 236);
   endtask
 
   // A cell right behind the INIT that completes port k's handshake. The peer restarts link k with
@@ -1751,6 +1865,7 @@ module fte_tb;
     #(width);
     peer_rst_core_n = 1'b1;
     wait_links(4'hf, 8000);
+    cells_on_up_ports($sformatf("peer core reset of %.0f ns", width));
     core_cycles(1000);
     flush_watch = 0;
     close_loss();
@@ -1765,6 +1880,33 @@ module fte_tb;
     if (flush_tails == 0 || flush_heads == 0)
       fail($sformatf("%0d tails and %0d heads sent in the new epoch, so stale offers went unchecked", flush_tails,
                      flush_heads));
+  endtask
+
+  // After an epoch change every port whose link is UP must be given cells of the new epoch, with
+  // traffic on every pair. The engine sprays only to a port whose link has carried the epoch, so a
+  // port that goes UP without that echo, or keeps an old copy, would carry no cell for the session.
+  task automatic cells_on_up_ports(string name);
+    logic [31:0] status;
+    logic [1:0]  epoch;
+    logic [3:0]  idle;
+    int          cells_before [PORTS];
+    int          waited;
+    csr_read(12'h003, status);
+    epoch = status[5:4];
+    for (int k = 0; k < PORTS; k++)
+      cells_before[k] = epoch_cells[k][epoch];
+    idle = status[6] ? status[3:0] : 4'h0;
+    waited = 0;
+    while (idle != 0 && waited < 2000) begin
+      core_cycles(10);
+      waited += 10;
+      for (int k = 0; k < PORTS; k++)
+        if (epoch_cells[k][epoch] > cells_before[k])
+          idle[k] = 0;
+    end
+    for (int k = 0; k < PORTS; k++)
+      if (idle[k])
+        fail($sformatf("%s: port %0d is UP at epoch %0d and was given no cell in %0d cycles", name, k, epoch, waited));
   endtask
 
   // After the resets of an epoch case both engines must hold one valid epoch, and traffic on every
@@ -1784,6 +1926,7 @@ module fte_tb;
       close_loss();
       tlp_lengths(1, 16);
       traffic(1);
+      cells_on_up_ports(name);
       wait_sent(200, 3000);
       drain(6000);
     end
@@ -1980,6 +2123,7 @@ module fte_tb;
       fail($sformatf("STATUS read in the first cycle after the core reset gives %h", value));
     wait_links(4'hf, 6000);
     csr_write(12'h002, 32'd64);
+    cells_on_up_ports("core reset in traffic");
     core_cycles(1000);
     close_loss();
     core_cycles(300);
@@ -2008,6 +2152,7 @@ module fte_tb;
       hold_arm(j, stale_epoch);
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
+      cells_on_up_ports($sformatf("core reset against a stale offer on link %0d", j));
       core_cycles(800);
       close_loss();
       core_cycles(300);
@@ -2043,6 +2188,7 @@ module fte_tb;
       pulse_core_reset(RESET_MIN);
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
+      cells_on_up_ports($sformatf("core reset after an answer on link %0d", j));
       core_cycles(800);
       close_loss();
       core_cycles(300);
@@ -2062,6 +2208,7 @@ module fte_tb;
     core_cycles(1200);
     link_up[3] = 1'b1;
     wait_links(4'hf, 6000);
+    cells_on_up_ports("core reset with link 3 down");
     core_cycles(800);
     close_loss();
     wait_sent(500, 8000);
@@ -2083,6 +2230,7 @@ module fte_tb;
     core_cycles(1200);
     link_up[3] = 1'b1;
     wait_links(4'hf, 6000);
+    cells_on_up_ports("peer core reset with link 3 down");
     core_cycles(800);
     close_loss();
     wait_sent(500, 8000);
@@ -2106,6 +2254,7 @@ module fte_tb;
       #(RESET_MIN);
       peer_rst_core_n = 1'b1;
       wait_links(4'he, 6000);
+      cells_on_up_ports($sformatf("peer core reset %0d of 4 with link 0 down", i + 1));
       core_cycles(300);
     end
     link_up[0] = 1'b1;
@@ -2326,6 +2475,7 @@ module fte_tb;
     traffic(1);
     wait_links(4'hf, 6000);
     csr_write(12'h002, 32'd64);
+    cells_on_up_ports("every reset together");
     core_cycles(1000);
     close_loss();
     core_cycles(300);
