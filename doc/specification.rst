@@ -1129,30 +1129,33 @@ the limit on a machine under load, so a larger epoch run must be cut down first.
        1 that A's first life sent on link 0. B's port 1 offers 1 while no link has carried it, and
        the offer on link 0 then sets B's link echo and the request behind it advances B to 2.
      - The reset hold.
-     - None
+     - None. The bench cannot remove the reset hold, and with it the request cannot overtake the
+       offer.
    * - C12
      - With the count resting on the echo in the event alone, B adopts over a port whose own echo
        is clear, A resets soon after and B's ports withhold their offers for ever, because B's link
        echo bit is set and the port that carries the request reports no echo.
      - The engine counts on its own link echo bits.
-     - None
+     - ``core_reset``, with a peer core reset soon after the dut adopts the epoch of its own
+       reset
    * - C13
      - After B counts A's reset, B's port 0 still holds the old epoch copy and its echo, completes
        its handshake and goes UP at the old epoch. B sprays cells of the new epoch to it, which the
        port drops, and A's next reset is not counted because no link has carried the new epoch.
      - ``tx_spray`` gives cells only to a port whose link echo bit is set.
-     - None
+     - ``core_reset``, which checks after every epoch change that each UP port is given cells,
+       and that four peer core resets in a row are each counted once
    * - C14
      - A port that goes UP without the echo, or that stays UP when its copy changes, carries no
        beat that shows the engine's epoch, so the engine never sprays to it and the session stops.
      - A port goes UP only with its echo set, and a change of its copy takes an UP link to DOWN.
-     - None
+     - ``core_reset``, the same check of the UP ports
    * - C15
      - With the link echo set only by the event of the INIT that carries it, a newer INIT that
        replaces the waiting event loses it, and the engine never sprays to the port.
      - An event with the echo set is kept until it is taken, and a rising echo without one is
        reported on its own.
-     - None
+     - ``core_reset``, the same check after a peer core reset whose requests come in every cycle
    * - C16
      - Link 1 drops and both ports re-initialize with id 1. A's port 1 pclk side is reset, and
        then A's core. B's port 1 keeps answering id 1 with an offer of epoch 0. A's port 1 restarts
@@ -1160,13 +1163,13 @@ the limit on a machine under load, so a larger epoch run must be cut down first.
        while B still holds the pair state that A's reset must clear.
      - After a pclk reset the port takes the echo that it hears in DOWN as its id, so that its
        first phase has the other id.
-     - None
+     - ``pclk_reset``, whose last case resets port 1 and then the core while the peer answers id 1
    * - C17
      - A's core is reset twice. After the first, B has set the echo bit of link 0 only, and link 0
        goes down for good before B counts the second. A's requests then arrive only on link 1,
        which B never counts, and B's port 1 withholds its offer, so A never gets an epoch.
      - The settle time.
-     - None
+     - ``core_reset``, with a peer core reset after the only link that carried the epoch went down
    * - C18
      - A adopts epoch 1 over link 1 while its port 0 still holds the invalid copy and sends one
        more request. Once link 1 has carried epoch 1, a settle time that covers only the requests
@@ -1174,7 +1177,7 @@ the limit on a machine under load, so a larger epoch run must be cut down first.
        twice.
      - SETTLE covers the peer's epoch crossing as well as a one-way latency and the event
        crossing.
-     - None
+     - ``core_reset``, whose peer core resets over links of 5 to 30 ns are each counted once
 
 The model rests on these decisions:
 
