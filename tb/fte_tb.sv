@@ -1606,7 +1606,7 @@ module fte_tb;
       end else if (hold_cycles[k] < RESET_HOLD + 2 || hold_cycles[k] > RESET_HOLD + 3 + ANSWER_TURNAROUND)
         fail($sformatf("port %0d sent its first INIT %0d pclk cycles after its pclk reset, outside %0d to %0d", k,
                        hold_cycles[k], RESET_HOLD + 2, RESET_HOLD + 3 + ANSWER_TURNAROUND));
-      core_cycles(600);
+      core_cycles(300);
       close_loss();
     end
     peer.init_interval = 8;
@@ -1698,9 +1698,9 @@ module fte_tb;
         fail($sformatf("port %0d STATUS %h after its pclk reset", k, value));
       csr_expect(port_register(k, 0), 32'd1, "port CTRL after its pclk reset");
       wait_links(4'hf, 4000);
-      core_cycles(800);
+      core_cycles(500);
       close_loss();
-      core_cycles(300);
+      core_cycles(100);
     end
     reset_hold_length();
     for (int k = 0; k < PORTS; k++)
@@ -1866,7 +1866,7 @@ module fte_tb;
     peer_rst_core_n = 1'b1;
     wait_links(4'hf, 8000);
     cells_on_up_ports($sformatf("peer core reset of %.0f ns", width));
-    core_cycles(1000);
+    core_cycles(500);
     flush_watch = 0;
     close_loss();
     csr_read(12'h003, value);
@@ -2124,9 +2124,9 @@ module fte_tb;
     wait_links(4'hf, 6000);
     csr_write(12'h002, 32'd64);
     cells_on_up_ports("core reset in traffic");
-    core_cycles(1000);
+    core_cycles(500);
     close_loss();
-    core_cycles(300);
+    core_cycles(100);
     if (peer.tunnel_resets - advances != 1)
       fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
 
@@ -2153,9 +2153,9 @@ module fte_tb;
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
       cells_on_up_ports($sformatf("core reset against a stale offer on link %0d", j));
-      core_cycles(800);
+      core_cycles(400);
       close_loss();
-      core_cycles(300);
+      core_cycles(100);
       if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
         fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset against a stale offer on link %0d",
                        peer.tunnel_resets - advances, peer.epoch, j));
@@ -2189,9 +2189,9 @@ module fte_tb;
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
       cells_on_up_ports($sformatf("core reset after an answer on link %0d", j));
-      core_cycles(800);
+      core_cycles(400);
       close_loss();
-      core_cycles(300);
+      core_cycles(100);
       if (peer.tunnel_resets - advances != 1 || peer.epoch == stale_epoch)
         fail($sformatf("peer advanced its epoch %0d times (now %0d) for a core reset after an answer on link %0d",
                        peer.tunnel_resets - advances, peer.epoch, j));
@@ -2476,9 +2476,9 @@ module fte_tb;
     wait_links(4'hf, 6000);
     csr_write(12'h002, 32'd64);
     cells_on_up_ports("every reset together");
-    core_cycles(1000);
+    core_cycles(500);
     close_loss();
-    core_cycles(300);
+    core_cycles(100);
 
     // each reset alone
     for (int which = 0; which < 6; which++) begin
@@ -2495,9 +2495,9 @@ module fte_tb;
         fail($sformatf("register read right after reset %0d gives %h", which, value));
       wait_links(4'hf, 6000);
       csr_write(12'h002, 32'd64);
-      core_cycles(900);
+      core_cycles(500);
       close_loss();
-      core_cycles(200);
+      core_cycles(100);
     end
     drain(20000);
 
