@@ -62,6 +62,20 @@ Test sentences and their checks
        cells, ``links MASK not up with a common epoch``, ``LOST reads A, B cells missing at the
        core``, ``peer skipped A cells, B missing``
      - Passes
+   * - Reset hold after ``rst_pclkN_n``, each port
+     - ``pclk_reset``, second loop: a 20 ns reset of port N while the peer restarts link N and
+       sends an INIT in every cycle, so that port N answers as soon as it leaves DOWN
+     - ``port N sent its first INIT C pclk cycles after its pclk reset, outside 257 to 264``
+       (RESET_HOLD + 2 to RESET_HOLD + 3 cycles after the pin rises, plus 6 for the answer)
+     - Passes, at 262 cycles on every port
+   * - ``rst_core_n`` while the peer still answers the port's phase, alone and after
+       ``rst_pclk1_n``
+     - ``pclk_reset``, last three cases: link 1 alone up, the dut's beats lost from its first INIT
+       of phase id 1 on, then a 20 ns pclk reset of port 1 and a core reset, or the core reset
+       alone after 200 and 236 cycles of answers
+     - ``NAME: the engines did not meet again``, ``NAME: peer advanced its epoch N times``, the
+       scoreboards
+     - Passes
    * - ``rst_core_n`` alone in mid-traffic
      - ``core_reset``, first case
      - ``peer advanced its epoch N times for one core reset``, ``links MASK not up with a common
@@ -250,6 +264,20 @@ named is the first error of the run unless stated.
      - ``port_csr``: ``cfg_link_enable`` reset to 1, so the link starts before the register values
        arrive
      - ``min_reset``, ``sent 2 INIT beats`` at offset 0
+   * - ``port N sent its first INIT C pclk cycles after its pclk reset, outside ...``
+     - ``port_link``: ``id_age`` reset to 16, so the hold after a pclk reset is 16 cycles short
+     - ``pclk_reset``, ``246 pclk cycles`` on every port
+   * - The core reset alone while the peer answers id 1
+     - ``port_credit_fifo``: the event FIFO's write side clears its pointer only in the first 6
+       cycles after its own reset, so answers taken before a core reset reach the fresh engine
+       again
+     - ``pclk_reset``, ``scoreboard 1: pair 1: cells 719 to 722 lost``, with the dut at the old
+       epoch and the reset not counted by the peer
+   * - The pclk reset and the core reset while the peer answers id 1
+     - ``port_link``: the port does not take the echo that it hears in DOWN after a pclk reset
+       as its id
+     - ``pclk_reset``, ``source 1: cell of pair 3 with credit held for 3000 cycles``, then
+       ``links 0010 not up with a common epoch`` (dut at epoch 1, peer at 2)
    * - ``a cell offered after ... did not arrive``
      - Bench: link 0 drops every unit from the peer once the first sweep's cell is offered
      - ``min_reset``, ``... a pclk0 reset 0 cycles into a transmit crossing did not arrive``
