@@ -1612,6 +1612,37 @@ module fte_tb;
     peer.init_interval = 8;
   endtask
 
+  // The same after a core reset, on all four ports at once. The port sees the end of the reset
+  // through the core side's synchronizer and then its own, 2 or 3 cycles each, so the first INIT
+  // leaves between RESET_HOLD + 2 and RESET_HOLD + 6 cycles after the rise, plus the turnaround.
+  task automatic core_reset_hold_length();
+    peer.init_interval = 1;
+    open_loss(0);
+    link_up = '0;
+    dut_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    for (int k = 0; k < PORTS; k++) begin
+      hold_cycles[k] = 0;
+      hold_watch[k] = 1;
+    end
+    dut_rst_core_n = 1'b1;
+    link_up = '1;
+    wait_links(4'hf, 6000);
+    csr_write(12'h002, 32'd64);
+    for (int k = 0; k < PORTS; k++) begin
+      $display("reset hold of port %0d: first INIT %0d pclk cycles after rst_core_n rose", k, hold_cycles[k]);
+      if (hold_watch[k]) begin
+        fail($sformatf("port %0d sent no INIT after the core reset", k));
+        hold_watch[k] = 0;
+      end else if (hold_cycles[k] < RESET_HOLD + 2 || hold_cycles[k] > RESET_HOLD + 6 + ANSWER_TURNAROUND)
+        fail($sformatf("port %0d sent its first INIT %0d pclk cycles after the core reset, outside %0d to %0d", k,
+                       hold_cycles[k], RESET_HOLD + 2, RESET_HOLD + 6 + ANSWER_TURNAROUND));
+    end
+    peer.init_interval = 8;
+    core_cycles(500);
+    close_loss();
+  endtask
+
   // A core reset while the far port still answers the port's phase, with a pclk reset of the port
   // just before it or none. Link 1 alone is up and restarts, and the dut's beats are lost from its
   // first INIT of phase id 1 on, so the peer's port stays in INIT answering id 1 with an offer of
@@ -2129,6 +2160,7 @@ module fte_tb;
     core_cycles(100);
     if (peer.tunnel_resets - advances != 1)
       fail($sformatf("peer advanced its epoch %0d times for one core reset", peer.tunnel_resets - advances));
+    core_reset_hold_length();
 
     // stale offers across a core reset, on each link in turn. The link restarts, and the core is
     // reset as soon as the peer has answered the new phase, so the peer's offers of the old epoch are
