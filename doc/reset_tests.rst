@@ -68,6 +68,12 @@ Test sentences and their checks
      - ``port N sent its first INIT C pclk cycles after its pclk reset, outside 257 to 264``
        (RESET_HOLD + 2 to RESET_HOLD + 3 cycles after the pin rises, plus 6 for the answer)
      - Passes, at 262 cycles on every port
+   * - Reset hold after ``rst_core_n``
+     - ``core_reset``, second case: a 20 ns core reset with every link restarting as it ends and
+       the peer sending an INIT in every cycle
+     - ``port N sent its first INIT C pclk cycles after the core reset, outside 257 to 267``
+       (the core side's synchronizer and the port's own, then the answer)
+     - Passes, at 263 cycles on every port
    * - ``rst_core_n`` while the peer still answers the port's phase, alone and after
        ``rst_pclk1_n``
      - ``pclk_reset``, last three cases: link 1 alone up, the dut's beats lost from its first INIT
