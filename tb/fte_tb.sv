@@ -734,16 +734,31 @@ module fte_tb;
       epoch_cells[k][dut_tx_data[k][123:122]]++;
   endfunction
 
-  // pclk cycles from the rise of rst_pclkN_n to the port's first INIT
+  // pclk cycles from the rise of rst_pclkN_n to the port's first INIT, and that INIT's tr flag
   bit hold_watch [PORTS] = '{0, 0, 0, 0};
   int hold_cycles [PORTS] = '{0, 0, 0, 0};
+  bit hold_request [PORTS] = '{0, 0, 0, 0};
 
   function automatic void pclk_hold_monitor(int k);
     if (!hold_watch[k] || !dut_rst_pclk_n[k])
       return;
     hold_cycles[k]++;
-    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT)
+    if (dut_tx_valid[k] === 1'b1 && dut_tx_start[k] && beat_kind(dut_tx_data[k]) == KIND_INIT) begin
       hold_watch[k] = 0;
+      hold_request[k] = dut_tx_data[k][121];
+    end
+  endfunction
+
+  // the first tunnel reset request of the peer at the dut's receive pins
+  bit request_watch = 0;
+  bit request_seen = 0;
+
+  function automatic void request_monitor(int k);
+    logic [127:0] beat;
+    beat = dut_rx_data[k];
+    if (request_watch && dut_rx_valid[k] === 1'b1 && dut_rx_start[k] && beat_kind(beat) == KIND_INIT &&
+        beat_crc16_ok(beat) && beat[121])
+      request_seen = 1;
   endfunction
 
   // no beat leaves a port whose pclk domain is in reset
@@ -771,6 +786,7 @@ module fte_tb;
     hold_monitor(0);
     epoch_cell_monitor(0);
     pclk_hold_monitor(0);
+    request_monitor(0);
   end
   always @(posedge pclk1) begin
     reset_monitor(1);
@@ -784,6 +800,7 @@ module fte_tb;
     hold_monitor(1);
     epoch_cell_monitor(1);
     pclk_hold_monitor(1);
+    request_monitor(1);
   end
   always @(posedge pclk2) begin
     reset_monitor(2);
@@ -797,6 +814,7 @@ module fte_tb;
     hold_monitor(2);
     epoch_cell_monitor(2);
     pclk_hold_monitor(2);
+    request_monitor(2);
   end
   always @(posedge pclk3) begin
     reset_monitor(3);
@@ -810,6 +828,7 @@ module fte_tb;
     hold_monitor(3);
     epoch_cell_monitor(3);
     pclk_hold_monitor(3);
+    request_monitor(3);
   end
 
   // a core's credit count never runs ahead of the far end's releases, in runs without resets or loss
@@ -1637,10 +1656,57 @@ module fte_tb;
       end else if (hold_cycles[k] < RESET_HOLD + 2 || hold_cycles[k] > RESET_HOLD + 6 + ANSWER_TURNAROUND)
         fail($sformatf("port %0d sent its first INIT %0d pclk cycles after the core reset, outside %0d to %0d", k,
                        hold_cycles[k], RESET_HOLD + 2, RESET_HOLD + 6 + ANSWER_TURNAROUND));
+      else if (!hold_request[k])
+        fail($sformatf("port %0d sent its first INIT after the core reset without tr", k));
     end
     peer.init_interval = 8;
     core_cycles(500);
     close_loss();
+  endtask
+
+  // A core reset while ports wait in epoch_wait. The peer's core is reset, and this engine's core
+  // is reset the given number of cycles after the peer's first tunnel reset request has reached a
+  // port, so that the ports which passed the request wait for an epoch change that the reset
+  // cancels. The reset must end the wait, and every port's first INIT after it must request a
+  // tunnel reset. All links stay up, so each port leaves DOWN long before an answer can arrive.
+  task automatic core_reset_in_epoch_wait(int delay);
+    string name;
+    int waited;
+    name = $sformatf("a core reset %0d cycles after the peer's first reset request", delay);
+    open_loss(0);
+    request_seen = 0;
+    request_watch = 1;
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    waited = 0;
+    while (!request_seen && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    request_watch = 0;
+    if (!request_seen)
+      fail($sformatf("%s: no request arrived", name));
+    core_cycles(delay);
+    fork
+      pulse_core_reset(RESET_MIN);
+      begin
+        @(posedge dut_rst_core_n);
+        for (int k = 0; k < PORTS; k++) begin
+          hold_cycles[k] = 0;
+          hold_watch[k] = 1;
+        end
+      end
+    join
+    wait_links(4'hf, 6000);
+    for (int k = 0; k < PORTS; k++) begin
+      if (hold_watch[k]) begin
+        fail($sformatf("%s: port %0d sent no INIT", name, k));
+        hold_watch[k] = 0;
+      end else if (!hold_request[k])
+        fail($sformatf("%s: port %0d sent its first INIT after the reset without tr", name, k));
+    end
+    epoch_outcome(name);
   endtask
 
   // A core reset while the far port still answers the port's phase, with a pclk reset of the port
@@ -2399,6 +2465,7 @@ module fte_tb;
     peer_reset_after_adoption();
     link_latencies(32, 32, 32, 32);
     peer_reset_after_echo_link_lost();
+    core_reset_in_epoch_wait(3);
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
