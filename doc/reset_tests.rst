@@ -72,8 +72,15 @@ Test sentences and their checks
      - ``core_reset``, second case: a 20 ns core reset with every link restarting as it ends and
        the peer sending an INIT in every cycle
      - ``port N sent its first INIT C pclk cycles after the core reset, outside 257 to 267``
-       (the core side's synchronizer and the port's own, then the answer)
+       (the core side's synchronizer and the port's own, then the answer), ``port N sent its first
+       INIT after the core reset without tr``
      - Passes, at 263 cycles on every port
+   * - ``rst_core_n`` while ports wait in epoch_wait
+     - ``core_reset``, last case: a peer core reset, then a 20 ns core reset 3 core cycles after
+       the peer's first tunnel reset request reaches a receive pin, with all links up
+     - ``NAME: port N sent its first INIT after the reset without tr``, ``links MASK not up with a
+       common epoch``, the scoreboards
+     - Passes
    * - ``rst_core_n`` while the peer still answers the port's phase, alone and after
        ``rst_pclk1_n``
      - ``pclk_reset``, last three cases: link 1 alone up, the dut's beats lost from its first INIT
@@ -218,6 +225,14 @@ Open items
    * - The top sprays no cell to port N while ``rst_pclkN_n`` is active or its link is DOWN
      - No check. A copy of the RTL that sprays without ``link_up_core`` passes ``pclk_reset``,
        ``core_reset`` and ``min_reset``, because the port holds such cells until its link is up.
+   * - Hold times of the CDC FIFOs' reset handshakes
+     - No check, and none is possible at the minimum reset length. In all twelve runs each side
+       stopped using the far pointer at most 3 cycles into the far side's reset, so the reset
+       itself completes the handshake, and the hold and the pointer clear after it change no
+       transfer. The first event after a pclk reset waits for the epoch copy, which came 23 pclk
+       cycles after the reset at the earliest, beyond the hold. The top sprays to a port only
+       after the reset hold. A hold shortened by 2 or 8 cycles, or a pointer clear that starts 2
+       cycles early, passes every run.
    * - Random power-up state with the minimum resets together
      - ``min_reset`` leaves power-up with every pin low for exactly 20 ns, released together. The
        bench check runs it from zeros. Gate-level simulation in the full sign-off runs it from three
@@ -284,6 +299,9 @@ named is the first error of the run unless stated.
        as its id
      - ``pclk_reset``, ``source 1: cell of pair 3 with credit held for 3000 cycles``, then
        ``links 0010 not up with a common epoch`` (dut at epoch 1, peer at 2)
+   * - ``NAME: port N sent its first INIT after the reset without tr``
+     - ``port_link``: epoch_wait is not cleared by a reset of either domain
+     - ``core_reset``, on all four ports, then the engines meet once the copy changes
    * - ``a cell offered after ... did not arrive``
      - Bench: link 0 drops every unit from the peer once the first sweep's cell is offered
      - ``min_reset``, ``... a pclk0 reset 0 cycles into a transmit crossing did not arrive``
