@@ -1,7 +1,7 @@
 Bench runs
 ==========
 
-The bench (``fte_tb``) runs eleven tests under the sign-off command's bench check. Each figure
+The bench (``fte_tb``) runs twelve tests under the sign-off command's bench check. Each figure
 below names the commit of the RTL and bench it came from.
 
 .. list-table::
@@ -59,6 +59,26 @@ below names the commit of the RTL and bench it came from.
      - 835d4df
      - not run: each needs every run to pass (pending)
      -
+   * - bench, 12 runs, with the settle time in ``tunnel_epoch``
+     - c8a6229
+     - 12 of 12 pass at both levels
+     - 786 cells per kcycle; 47 s (top) and 48 s (partition) of CPU under load
+   * - coverage, top / partition
+     - 1b3168d
+     - pass
+     - lines 99.8% (1630 of 1633) / 99.6% (854 of 857), branches 98.8% (719 of 728) / 99.3% (426 of 429)
+   * - mutants, top / partition
+     - 1b3168d
+     - pass
+     - 28 of 30, 18 of 20 control / 27 of 30, 19 of 20 control
+   * - mutants, top, with the reset hold timed to the cycle and answers across a pclk and a core reset
+     - 31f2922
+     - pass
+     - 29 of 30, 19 of 20 control
+   * - mutants, partition, with a core reset during epoch_wait
+     - 01c2589
+     - pass
+     - 28 of 30, 19 of 20 control; the twelve runs took 26.1 s (partition) and 36.0 s (top)
 
 core_reset
 ----------
@@ -129,6 +149,21 @@ repeat, so no pin shows it in these runs: a spent tail of pair 14 kept one cycle
 offer of ``u_port3`` sent one cycle late or twice, old events of ``u_port1`` read again from its
 event FIFO (rejected by the forward-only and epoch rules), and a shorter read-side hold after
 reset in ``u_port0``'s epoch FIFO. The first bar is met with no margin.
+
+The draws of the current RTL (commit 1b3168d) left four survivors at the top and four in the
+partition. Three got a test that catches them: the reset hold after a core reset one count short
+(``core_reset`` now times each port's first INIT to the cycle: 263 cycles, against 247 with the
+mutant), the event FIFO clearing its write pointer at the wrong time after a reset (a core reset
+while the peer's answers are on the link, in ``pclk_reset``), and a reset that no longer clears
+epoch_wait (a core reset three cycles after the peer's first request, in ``core_reset``, whose
+first INIT must carry tr). Five survive, and no legal test shows them: the epoch FIFO's read-side
+hold count and its full flag at three entries (top), the event FIFO's write-side hold and
+read-side clear counts, and the transmit FIFO's core-side hold start (partition). At the
+minimum reset length of 20 ns the synchronized reset lasts at least 19 cycles, the far side stops
+within 3 cycles of the reset, and the cleared pointer crosses back before the reset ends, so the
+counts are margin; no port offers its first event before its epoch copy or the 255-cycle reset
+hold, and at most two epoch copies are ever in flight. Monitors in a scratch copy of the RTL, run
+through all twelve runs, showed the far side stopped at most 3 cycles into the other side's reset.
 
 Assertions
 ----------

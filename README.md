@@ -11,40 +11,30 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 ![fte_port after routing, sixth pass: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
-The design is **not signed off**, and no layout is of the current RTL. In the twelfth session the
-RTL of both levels changed for four faults of the link, the epoch change and the reorder timeout
-(a cell received just before its port enters UP was acknowledged and lost, heads and tails read
-in the old epoch were sent under the new one after a counted peer reset, an INIT reply could
-leave after the port left UP, and a REORDER_TIMEOUT written during a wait did not reach it), each
-with a bench phase that fails on the RTL before the mend. The layouts and sign-off figures below
-are of the RTL before that (commit 67f82b9), and a new layout of both levels is the next work.
-A fifth fault is not mended: the tunnel epoch protocol lets the two engines settle on different
-epochs when a port whose echo is 0 answers a reset request that another link's request then
-replaces. Its four cases stand in the bench's core_reset run and fail, and while that run fails
-the mutant and coverage checks cannot run; all three are rows of signoff/pending. The partition's
-budget on `txc_level` and `link_up_core` is back at the derived 750 ps. The partition's sixth pass
-([port_route_6](runs/port_route_6.rst)) ends in **SIGNOFF PASS** only against the loosened 740 ps
-budget (`signoff run signoff/fte_port.toml --record`, run again in the tenth session at commit
-5d2c6be), with setup +6.9 ps and hold +0.14 ps at every corner and mode. A trial layout of the
-partition's current RTL with its transmit FIFO control placed beside the level's pins
-([port_route_7](runs/port_route_7.rst), the first attempt at the derived budget) misses it by
-0.15 ps at sign-off's slack check and loses 10.6 ps on pclk paths from the transmit FIFO's read
-slot into the CRC. The top's
-last full sign-off is of its tenth pass ([top_route_10](runs/top_route_10.rst), SIGNOFF FAIL
-only through the pending list's stale IR row, everything else failing on the pending list).
-In the eleventh session the routed-database ECO stage ran to the end on that pass and is back in
-the chain: top_route_10e, with netlist edits for the misses read on the layout (the pclk scan
-inputs' hold buffers, the scan clock's leg to the core_clk multiplexer, a clock net with sinks
-131 um apart, the reset synchronizer's stages) and the whole top routed again from its global
-route, to 0 violations. On it the own checks clock_tree, floorplan, hold_share, cell_mix and
-shift_unselected pass and the routed scan shift passes on both levels; flat timing fails on
--27.7 ps at SS on u_port0's `txc_level` into the sequencer (read as -21.9 ps on top_route_10 too,
-hidden there behind a larger miss) and -11.8 ps of shift-mode hold at FF inside u_port1. Its
-sign-off was run for timing, electrical, clocks, constraints, placement, IR and equivalence
-only (`signoff run --only`, no sign-off; figures in the run record); DRC, LVS, routing and the
-function groups did not run on it. The PIPE budgets, which the command can only count from the
-ideal edge (review P15, 'tool:' rows), stand in for the top as before, and flat timing passes on
-the PIPE paths in the functional mode.
+The design is **not signed off**, and no layout of either level is of the current RTL. In the
+twelfth and thirteenth sessions the RTL of both levels changed for five faults of the link, the
+epoch change, the reorder timeout and the tunnel epoch protocol, each with a bench check that
+fails on the RTL before the mend. The tunnel epoch protocol (review P22) no longer lets the two
+engines settle on different epochs: the engine counts a peer's reset request only over a link that
+has carried its epoch, or on any link once a settle time has passed, a port withholds its offer
+while another link can still replace it, and after a reset a port waits a reset hold before its
+first INIT (specification, Tunnel epoch and core reset). The link model checks the new rules with
+the ports' epoch copies, echo and epoch_wait, and the bench's core_reset run passes its four cases
+at both levels, so the mutant and coverage checks run again and pass (figures in the table).
+The partition's budget on `txc_level` and `link_up_core` is back at the derived 750 ps. Its
+second attempt at that budget, port_route_8 on the current RTL ([port_route_8](runs/port_route_8.rst)),
+PORT_ROUTE_8_STATUS
+The partition's sixth pass ([port_route_6](runs/port_route_6.rst), RTL before these changes) ends
+in **SIGNOFF PASS** only against the loosened 740 ps budget, with setup +6.9 ps and hold +0.14 ps
+at every corner and mode. The top's last layouts, top_route_10 and its ECO'd top_route_10e
+([top_route_10](runs/top_route_10.rst)), are of the RTL of commit 67f82b9: on top_route_10e the own
+checks clock_tree, floorplan, hold_share, cell_mix and shift_unselected pass and the routed scan
+shift passes on both levels, flat timing fails on -27.7 ps at SS on u_port0's `txc_level` into the
+sequencer and -11.8 ps of shift-mode hold at FF inside u_port1 (on the register port's crossings,
+now bounded in the partition's constraints), and its sign-off ran with `--only` for timing,
+electrical, clocks, constraints, placement, IR and equivalence. The PIPE budgets, which the command
+can only count from the ideal edge (review P15, 'tool:' rows), stand in for the top as before,
+and flat timing passes on the PIPE paths in the functional mode.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -68,8 +58,14 @@ commit 8d160f2 (`port_rx` accepts a cell only when its entries were written), 3a
 drops a waiting INIT reply when the link leaves UP, and `port_tx` sends no data beat in the cycle
 it aborts a unit), 63c2d1a (`credit_return` drops every held offer at an epoch change, and
 `fte_port` stamps an offer with the epoch of the cycle before its transfer) and 7f94a97
-(`reorder_release` compares the time waited with the REORDER_TIMEOUT in use). No layout has been
-made from them.
+(`reorder_release` compares the time waited with the REORDER_TIMEOUT in use). The thirteenth
+session's: commits 819ff3e, 44109f0, d7af2d4 and cc14a0d (the tunnel epoch protocol of P22:
+link echo bits and the settle time in `tunnel_epoch`, the withheld offer, reset hold, echo report
+and phase id after a pclk reset in `port_link` and `port_rx`, cells only to ports whose link has
+carried the epoch), 31ebe77 (`fte_port` drops a head or tail request taken as its pclk side enters
+reset, which the later link-up after a reset exposed in `ports_alone`) and a49ea2b (the transmit
+FIFO's read slot in four copies, for port_route_7's setup misses into the CRC). No layout of the
+top has been made from them.
 
 ## Targets and results
 
@@ -90,7 +86,7 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS against the loosened 740 ps budget on `txc_level` and `link_up_core`: setup +6.9 ps, hold +0.14 ps (-3.1 ps at `txc_level[1]` against the derived 750 ps); trial port_route_7 on the current RTL, slack check only: `txc_level[2]` -0.15 ps against 750 ps, read slot into the CRC -10.6 ps, hold +0.33 ps | open |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS against the loosened 740 ps budget on `txc_level` and `link_up_core`: setup +6.9 ps, hold +0.14 ps (-3.1 ps at `txc_level[1]` against the derived 750 ps); trial port_route_7, slack check only: `txc_level[2]` -0.15 ps against 750 ps, read slot into the CRC -10.6 ps, hold +0.33 ps; port_route_8 on the current RTL: PORT_ROUTE_8_TIMING | open |
 | Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; shift-mode hold met at every corner; functional hold inside the top met by the endpoint counts under the 'tool:' row and in flat timing (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports -284.7 ps setup and -322.6 ps hold against the ideal edge on 532 inputs (P15, tool; by reasoning the 528 PIPE inputs and the 4 pclk scan inputs whose hold buffers the ECO took out, not listed: the tool-row listing did not run on this layout). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
@@ -102,16 +98,15 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top within 2% on both rails at sign-off of top_route_10 and top_route_9b, with the grid over the partitions of commit b28fe3b (top_route_8: 2.28% VDD, 2.53% VSS) | met |
 | DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_10), routing check clean | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 17 of 20 (top_route_10's sign-off run, RTL of 67f82b9); partition 27 of 30, 19 of 20; not measured on the current RTL, since the check needs every bench run to pass and core_reset fails on the tunnel epoch cases | open (pending) |
-| Coverage | 90% of lines and branches | top 99.8%, 98.8%; partition 99.6%, 99.5% (RTL of 67f82b9); not measured on the current RTL, for the same reason | open (pending) |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (commit 31f2922); partition 28 of 30, 19 of 20 (commit 01c2589); sign-off's mutant check with `--only`. Five survivors stay, each a hold or clear count of a crossing FIFO's reset handshake that the minimum reset length already covers (bench record, Mutants) | met |
+| Coverage | 90% of lines and branches | top 99.8% of lines, 98.8% of branches (commit 1b3168d); partition 99.6%, 99.3% (commit 01c2589); sign-off's coverage check with `--only` | met |
 
 ## What is closed and what is open
 
 Closed: the specification with its derivations, reset rules and floorplans (doc/), the design
 review table (R1 to R11, P1 to P21), the Python reference model, the Murphi models, the RTL of both
 levels (frozen; each change since has its reason in its commit), the self-checking bench with twelve runs,
-its mutant and coverage bars at both levels (met on the RTL of commit 67f82b9, not measured since;
-see Open), the four-state reset check, the scan shift simulation
+its mutant and coverage bars at both levels (met on the current RTL), the four-state reset check, the scan shift simulation
 on both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS
 with the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, sixth pass with the
 transmit level table, runs/signoff.csv), the top's sign-off runs of its third and fourth passes and
@@ -127,6 +122,10 @@ routed-database ECO stage, back in the chain (netlist edits from the level's con
 hold in both modes, the whole top routed again from its global route), and on its layout the
 own checks clock_tree, floorplan, hold_share, cell_mix and shift_unselected and the routed scan
 shift of both levels.
+In the thirteenth session: the tunnel epoch protocol (P22), with its link model runs and mutants,
+the bench's peer on the same rules, the four cases and the link model's counterexamples C12 to
+C18 in the bench's runs, the mutant and coverage checks measured again at both levels, and the
+design review rows P22 to P24.
 In the twelfth session: the four faults of the link, the epoch change and the reorder timeout named
 above, mended with a bench phase each; the register port's request and read words bounded as
 crossings in both modes' constraints of the partition (their hold had been repaired as if
@@ -149,15 +148,12 @@ top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at F
 3.0 ps.
 
 Open, each with its figure in signoff/pending or the run records:
-- the tunnel epoch protocol (specification, Tunnel epoch and core reset): a port whose echo is 0
-  passes a reset request that the engine ignores, stays out of epoch_wait and offers the current
-  epoch, while another port's request for the same reset is counted, so the resetting engine can
-  adopt an epoch that the other then replaces, and every cell is dropped until the next core
-  reset. The bench's core_reset run holds four cases that show it (this engine's port reset
-  during the peer's core reset, the roles swapped, two core resets close together, a core reset
-  soon after an adoption) and fails on them. The protocol change, its check in the Murphi model
-  with the ports' epoch copies, echo and epoch_wait, its RTL and its design review are not done.
-  While the run fails, the mutant and coverage checks cannot run (pending rows).
+- the bench's time: the twelve runs take 39 to 43 s of CPU together under this machine's load,
+  about the 40 s that the command names for gatesim and mutants to stay quick.
+- five mutants survive the draws (two at the top, three in the partition): the hold and clear
+  counts of the epoch, event and transmit FIFOs' reset handshakes, and the epoch FIFO's full
+  flag, whose changes the minimum reset length and the FIFOs' round trip cover, so that no legal
+  test shows them (bench record, Mutants). They are listed, not removed.
 - no layout of either level is of the current RTL; both need a new run, then sign-off, the own
   checks and the hand-off views again. The top's hold-buffer figures by the new classes come with
   that run.
