@@ -500,11 +500,12 @@ begin
   return false;
 end;
 
--- the settle time is not timed. it passes once some link has carried the
--- epoch and no request that the peer sent before it took the epoch is on a
--- link or waits as an event, the one being decided included. SETTLE covers
--- that, and the reset hold makes it pass before the first request of the
--- peer's next reset arrives
+-- the settle time is not timed. it passes once some link echo bit is set
+-- and no old request is on a link or waits as an event, the one being
+-- decided included. a request is old when the peer has taken an epoch
+-- since it sent the request, or already held one while the copy of the
+-- sending port lagged. SETTLE covers that, and the reset hold makes it
+-- pass before the first request of the peer's next reset arrives
 
 function settled(e: engine_t): boolean;
 begin
