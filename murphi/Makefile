@@ -18,7 +18,9 @@ CFLAGS := -O2 -mcx16
 # at B, the end that counts A's reset. epoch_restart adds a link drop to the
 # pclk reset, so that the far port can still answer a phase of the same id as
 # the one that the reset port takes next. epoch_dead lets one link go down for
-# good between two core resets of A.
+# good between two core resets of A. epoch_same_event repeats epoch_same with
+# late events instead of late copies, so that an event with the echo set can
+# wait while newer inits arrive.
 LINK_DROP := -e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/' \
 	-e 's/^  CELLS: 2;/  CELLS: 1;/'
 LINK_FAULTS := -e 's/^  LINKS: 2;/  LINKS: 1;/' \
@@ -48,13 +50,15 @@ EPOCH_RESTART := $(EPOCH) -e 's/^  PCLK_RESETS: 0;/  PCLK_RESETS: 1;/' \
 	-e 's/^  LINK_DOWNS: 0;/  LINK_DOWNS: 1;/'
 EPOCH_DEAD := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
 	-e 's/^  LINK_FAILS: 0;/  LINK_FAILS: 1;/'
+EPOCH_SAME_EVENT := $(EPOCH) -e 's/^  CORE_RESETS: 1;/  CORE_RESETS: 2;/' \
+	-e 's/^  EVENT_LAG: 0;/  EVENT_LAG: 1;/'
 
 # reorder.m runs with two pairs and no lost cell, and with one pair and a
 # lost cell followed by tails
 REORDER_TAIL := -e 's/^  PAIRS: 2;/  PAIRS: 1;/' -e 's/^  LOSSES: 0;/  LOSSES: 1;/'
 
 LINK_RUNS := link link_drop link_faults link_heads epoch_pclk epoch_event epoch_same epoch_each \
-	epoch_restart epoch_dead
+	epoch_restart epoch_dead epoch_same_event
 MODELS := $(LINK_RUNS) reorder reorder_tail
 
 .PHONY: all mutants clean
@@ -73,6 +77,7 @@ epoch_same_sed := $(EPOCH_SAME)
 epoch_each_sed := $(EPOCH_EACH)
 epoch_restart_sed := $(EPOCH_RESTART)
 epoch_dead_sed := $(EPOCH_DEAD)
+epoch_same_event_sed := $(EPOCH_SAME_EVENT)
 
 $(addprefix $(OUT)/,$(addsuffix .m,$(filter-out link,$(LINK_RUNS)))): $(OUT)/%.m: $(SRC)/link.m
 	mkdir -p $(OUT)
@@ -109,7 +114,7 @@ MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
 	link_no_exchange_id link_old_epoch epoch_offer_always epoch_no_hold \
 	epoch_port_echo epoch_up_without_echo epoch_up_after_change \
 	epoch_spray_without_echo epoch_fixed_id epoch_early_id epoch_no_settle \
-	epoch_early_settle \
+	epoch_early_settle epoch_echo_replaced epoch_no_echo_report \
 	reorder_skip_during_write reorder_stale_tail reorder_any_head \
 	reorder_unbounded_delay
 
@@ -141,7 +146,7 @@ epoch_offer_always_from := epoch_pclk.m
 epoch_offer_always := -e 's/^    return !new_rules() | p.echo | !p.cechoed | !p.asked;/    return true;/'
 epoch_no_hold_from := epoch_same.m
 epoch_no_hold := -e 's/^    eng\[e\].settle := new_rules();/    eng[e].settle := false;/'
-epoch_port_echo_from := epoch_each.m
+epoch_port_echo_from := epoch_dead.m
 epoch_port_echo := -e 's/^          count := n.echo\[k\] | settled(e);/          count := p.ev_echo \& p.ev_epoch = n.epoch;/'
 epoch_up_without_echo_from := link_faults.m
 epoch_up_without_echo := $(NO_UP_ECHO_INVARIANT) \
@@ -163,6 +168,12 @@ epoch_no_settle_from := epoch_dead.m
 epoch_no_settle := -e 's/^          count := n.echo\[k\] | settled(e);/          count := n.echo[k];/'
 epoch_early_settle_from := epoch_dead.m
 epoch_early_settle := -e 's/^  return echoed(e) \& !old_request(e);/  return echoed(e);/'
+# a newer event replaces one that carries the echo, or a rising echo that
+# comes with no event of its own is not reported
+epoch_echo_replaced_from := epoch_same_event.m
+epoch_echo_replaced := -e 's/^      if p.ev_echo then/      if false then/'
+epoch_no_echo_report_from := epoch_same_event.m
+epoch_no_echo_report := -e 's/^      if new_rules() \& !reported then/      if false then/'
 reorder_skip_during_write_from := reorder.m
 reorder_skip_during_write := -e 's/ & !(writing & c.pair = p);/;/'
 reorder_stale_tail_from := reorder_tail.m
@@ -182,7 +193,8 @@ $(OUT)/mutant_%.m: $(OUT)/$$($$*_from)
 	sed $($*) $< > $@
 	! cmp -s $< $@
 
-$(OUT)/mutant_%.fail: $(OUT)/mutant_%.bin
+# a mutant counts as caught only when the run that it comes from passes
+$(OUT)/mutant_%.fail: $(OUT)/mutant_%.bin $(OUT)/$$(basename $$($$*_from)).pass
 	rm -f $@
 	! timeout $(LIMIT) $< > $(OUT)/mutant_$*.log 2>&1 || { echo "mutant $* was not caught"; exit 1; }
 	grep -qE 'Assertion failed|invariant .* failed|liveness property .* violated' $(OUT)/mutant_$*.log || { echo "mutant $* ran past the limit"; exit 1; }
