@@ -899,8 +899,8 @@ delivers in order in each direction, a beat can be lost, and a cell can arrive w
 Core resets, pclk resets of single ports, link drops and a link that goes down for good are
 bounded events at any point. The epoch copies and
 the events cross either at once or at any later time. A copy that crosses late takes the newest
-value of the engine, and a newer event replaces a waiting one unless that is a request with the
-echo set, as in ``port_rx``.
+value of the engine, and a newer event replaces a waiting one unless the waiting one carries the
+echo, as in ``port_rx``.
 
 .. list-table:: Properties of the link model
    :header-rows: 1
@@ -963,6 +963,7 @@ peer's next reset arrives (see the tunnel epoch).
      - Late crossings
      - States
      - Time
+     - Mutants caught
    * - ``link``
      - 2
      - 1, at A
@@ -971,7 +972,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 2
      - None
      - 571,577
-     - 40 s
+     - 38 s
+     - ``link_no_echo``
    * - ``link_drop``
      - 2
      - 1, at A
@@ -980,7 +982,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 1
      - None
      - 1,827,968
-     - 78 s
+     - 83 s
+     - None
    * - ``link_faults``
      - 1
      - 2, at A or B
@@ -989,7 +992,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 3
      - None
      - 3,989,265
-     - 141 s
+     - 131 s
+     - ``link_stale_offer``, ``link_no_reply``, ``link_one_tail``, ``link_toggle_every_phase``, ``link_hold_from_first_init``, ``link_early_hold``, ``link_no_exchange_id``
    * - ``link_heads``
      - 2
      - 0
@@ -998,7 +1002,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 3
      - None
      - 36,957
-     - 1 s
+     - 2 s
+     - None
    * - ``epoch_pclk``
      - 2
      - 1, at A
@@ -1007,7 +1012,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - Copies
      - 9,210,422
-     - 168 s
+     - 141 s
+     - ``link_old_epoch``, ``epoch_offer_always``
    * - ``epoch_event``
      - 2
      - 1, at A
@@ -1016,7 +1022,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - Events
      - 12,713,964
-     - 283 s
+     - 254 s
+     - None
    * - ``epoch_same``
      - 2
      - 2, at A
@@ -1025,7 +1032,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - Copies
      - 9,946,505
-     - 204 s
+     - 215 s
+     - ``epoch_no_hold``, ``epoch_spray_without_echo``
    * - ``epoch_each``
      - 2
      - A, then B
@@ -1034,7 +1042,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - Copies
      - 13,285,185
-     - 275 s
+     - 282 s
+     - None
    * - ``epoch_restart``
      - 2
      - 1, at A
@@ -1043,7 +1052,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - None
      - 1,815,808
-     - 33 s
+     - 32 s
+     - ``epoch_fixed_id``, ``epoch_early_id``
    * - ``epoch_dead``
      - 2
      - 2, at A
@@ -1052,10 +1062,39 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - None
      - 185,481
-     - 5 s
+     - 4 s
+     - ``epoch_no_settle``, ``epoch_early_settle``, ``epoch_port_echo``
+   * - ``epoch_same_event``
+     - 2
+     - 2, at A
+     - None
+     - 0
+     - 0
+     - Events
+     - 2,910,985, fails (C19)
+     - 41 s
+     - None
 
-The link runs take about 20 minutes together. ``epoch_event`` and ``epoch_each`` come within 25 s of
-the limit on a machine under load, so a larger epoch run must be cut down first.
+
+The link runs take about 48 minutes together on 4 threads, most of it in compiling. ``epoch_each``
+comes within 20 s of the limit on a machine under load, so a larger epoch run must be cut down first.
+``epoch_same_event`` fails with C19.
+
+Each mutant undoes one rule and counts as caught only when the run that it comes from passes. The
+two mutants of the echo rules of C15, a newer event that replaces one that carries the echo
+(``epoch_echo_replaced``) and a rising echo that is not reported (``epoch_no_echo_report``), come
+from ``epoch_same_event`` and are therefore caught by no run. Three rules have no mutant that a run
+catches on its own:
+
+* A count that rests on the event's own echo instead of the link echo bit (``epoch_port_echo``) is
+  caught in ``epoch_dead`` only because the mutant also drops the settle time. With the settle time
+  kept it passes ``epoch_dead``, because a request of the peer's next reset arrives after the reset
+  hold, when the settle time has passed, and an old request is counted by neither.
+* A port that goes UP without its echo (``epoch_up_without_echo``) or stays UP when its copy changes
+  (``epoch_up_after_change``) fails no check in ``link_faults`` or ``link_drop`` once the invariant
+  that states the rule is taken out. Every beat that changes pair state carries the epoch and sets
+  the echo of the port that receives it, and B's refresh HDR beats show the epoch to A's port, so
+  such a port has its echo before any pair state changes through it.
 
 .. list-table:: Counterexamples of the link model
    :header-rows: 1
@@ -1175,6 +1214,16 @@ the limit on a machine under load, so a larger epoch run must be cut down first.
      - SETTLE covers the peer's epoch crossing as well as a one-way latency and the event
        crossing.
      - None
+   * - C19
+     - A's core is reset twice. After the first reset B counts A's request over link 0 while A's
+       request on link 1, which carries B's echo, still waits as an event at B's port 1. A adopts
+       epoch 1 and offers it on both links, so B's port 1 sets its echo at epoch 1 and goes UP, but
+       the waiting event holds back the report of that echo and is then dropped as old. B's link
+       echo bit 1 stays clear. After A's second reset B's port 0 sees no echo in its copy and offers
+       epoch 1, which A adopts, while the request on link 1 carries the echo and is counted, so B
+       moves to epoch 2.
+     - Open. The event has to wait at the port for a link round trip and two epoch crossings.
+     - None
 
 The model rests on these decisions:
 
@@ -1234,18 +1283,21 @@ being read, and that from every state every pair can drain with all credit back.
      - Lost cells
      - States
      - Time
+     - Mutants caught
    * - ``reorder``
      - 2
      - 2
      - 0
      - 2,917,342
-     - 158 s
+     - 138 s
+     - ``reorder_skip_during_write``, ``reorder_any_head``, ``reorder_unbounded_delay``
    * - ``reorder_tail``
      - 1
      - 2
      - 1, then tails
      - 304,512
-     - 12 s
+     - 8 s
+     - ``reorder_stale_tail``
 
 Window 2 and sequence numbers mod 6 are the smallest sizes at which a full window stays inside half
 the sequence space.
