@@ -47,3 +47,15 @@ design's rule (the link figures above) and found case C7: the ID hold was counte
 INIT of a phase, so a port that had kept its id could leave DOWN while an answer to that id was
 still on the link. The RTL now restarts the hold at every INIT; the model's mutant
 ``link_hold_from_first_init`` keeps the old rule and fails the liveness check.
+
+The run ``epoch_same_event`` (two core resets of A, events crossing at any later time) fails on
+the tunnel epoch protocol as built, at 2,910,985 states after 41 s::
+
+   Assertion failed: epoch_same_event.m:544.11-78: the peer adopted the epoch that this count replaces
+
+An old request that carries B's echo still waits at B's port 1 when B counts A's reset over link
+0. The waiting event holds back the report of the echo that port 1 then takes at the new epoch, so
+B's link echo bit 1 stays clear while the port is UP with its echo. After A's second reset B's port
+0 offers the epoch that the request on link 1 then replaces (case C19 of the specification). The
+case needs the event to wait for a link round trip and two epoch crossings. It is not fixed, and
+the two mutants of the echo rules come from this run, so neither counts as caught.
