@@ -433,3 +433,25 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        Tunnel epoch and core reset).
      - ``core_reset``, with the four cases and a peer that follows the same rules, and the link
        model (cases C8 to C18), which shows the fault under the earlier rules
+   * - P23
+     - No link model run needed the rule that a waiting event with the echo set is kept until it is
+       taken (C15): with the rule undone, ``epoch_event`` passes, because it has no cells and one
+       core reset, so no link echo bit has to be set again. Three other rules had mutants that no
+       run caught (the count on the engine's link echo bit rather than the event's echo, UP only
+       with the echo, DOWN when an UP link's copy changes).
+     - Moderate
+     - ``epoch_same_event`` (two core resets of one engine, events crossing late) and mutants for
+       the echo rules of C15. That run fails on the protocol as built with C19: a waiting event
+       that holds back the report of an echo is dropped as old, and after the second reset one
+       port offers the epoch that the request on another link then replaces. Open: the case needs
+       an event to wait at the port for a link round trip and two epoch crossings, and whether the
+       port's event path can wait that long is not shown. The three other rules are argued
+       necessary in the specification's link model section but no run shows it.
+     - The link model (``epoch_same_event``, failing, and its two mutants, not counted as caught)
+   * - P24
+     - The link model's counterexamples C11 to C18 had no bench test.
+     - Minor
+     - Each became a phase or check of an existing run, with cells on every UP port checked after
+       each epoch change; C11 needs the reset hold removed, which no legal input does, and has a
+       reason in place of a run.
+     - ``core_reset``, ``pclk_reset`` and ``min_reset`` (specification, link model counterexamples)
