@@ -275,6 +275,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 13 at the first global route (allowed)
      - 0 after 7 iterations (1 h 32 min, eight threads)
      - 4,700 standard cells
+   * - `port_route_8 <port_route_8.rst>`_
+     - fte_port
+     - 44109f0's partition sources (the tunnel epoch change, the read slot in four copies), flow of 55bbc11
+     - GDS, views, sign-off (SIGNOFF FAIL)
+     - 25,224 synthesized, 23,655 in sign-off's count
+     - sign-off: txc_level[1] -2.6 against the derived 750 ps budget; every other setup item met
+     - 0.003
+     - sign-off -1.1 at FF in shift mode on one txc_data input; functional hold met
+     - 0 after the congestion rounds
+     - 0 after 12 iterations (about 1 h 25 min, eight threads)
+     - 4,692 standard cells
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -23,7 +23,12 @@ the ports' epoch copies, echo and epoch_wait, and the bench's core_reset run pas
 at both levels, so the mutant and coverage checks run again and pass (figures in the table).
 The partition's budget on `txc_level` and `link_up_core` is back at the derived 750 ps. Its
 second attempt at that budget, port_route_8 on the current RTL ([port_route_8](runs/port_route_8.rst)),
-PORT_ROUTE_8_STATUS
+is routed on its RTL and misses the budget again: its sign-off (`signoff run
+signoff/fte_port.toml --record`, SIGNOFF FAIL) reads `txc_level[1]` 2.6 ps short, shift-mode hold
+1.1 ps short at FF on one `txc_data` input, and slew over 0.32 ns on 20 pins of one net whose
+repair buffer the level group's placement had pushed 70 um from its loads; every other group
+passes, DRC and LVS among them. A third attempt, and with it the top's new layout, is the next
+work.
 The partition's sixth pass ([port_route_6](runs/port_route_6.rst), RTL before these changes) ends
 in **SIGNOFF PASS** only against the loosened 740 ps budget, with setup +6.9 ps and hold +0.14 ps
 at every corner and mode. The top's last layouts, top_route_10 and its ECO'd top_route_10e
@@ -69,7 +74,7 @@ top has been made from them.
 
 ## Targets and results
 
-Layout figures come from these runs: the partition's sixth pass (run port_route_6, RTL aa9a7cd,
+Layout figures come from these runs: the partition's eighth pass (port_route_8, RTL and flow of commit 55bbc11 with the partition sources of 44109f0, sign-off at the checkout of ca92504) where a row names it, the partition's sixth pass (run port_route_6, RTL aa9a7cd,
 the fifth pass's placement of commit 54161a3, stages from the tree on and sign-off of d275bfe;
 signed off again at commit 5d2c6be), and the top's tenth pass ([top_route_10](runs/top_route_10.rst):
 RTL 8b80a86, every stage from synthesis at commit 5d2c6be's configuration, sign-off and own
@@ -86,19 +91,19 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS against the loosened 740 ps budget on `txc_level` and `link_up_core`: setup +6.9 ps, hold +0.14 ps (-3.1 ps at `txc_level[1]` against the derived 750 ps); trial port_route_7, slack check only: `txc_level[2]` -0.15 ps against 750 ps, read slot into the CRC -10.6 ps, hold +0.33 ps; port_route_8 on the current RTL: PORT_ROUTE_8_TIMING | open |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS against the loosened 740 ps budget on `txc_level` and `link_up_core`: setup +6.9 ps, hold +0.14 ps (-3.1 ps at `txc_level[1]` against the derived 750 ps); trial port_route_7, slack check only: `txc_level[2]` -0.15 ps against 750 ps, read slot into the CRC -10.6 ps, hold +0.33 ps; port_route_8 on the current RTL (sign-off FAIL): `txc_level[1]` -2.6 ps against 750 ps, shift-mode hold -1.1 ps at FF, every other setup and hold item met, read-slot paths +235 ps | open |
 | Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; shift-mode hold met at every corner; functional hold inside the top met by the endpoint counts under the 'tool:' row and in flat timing (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports -284.7 ps setup and -322.6 ps hold against the ideal edge on 532 inputs (P15, tool; by reasoning the 528 PIPE inputs and the 4 pclk scan inputs whose hold buffers the ECO took out, not listed: the tool-row listing did not run on this layout). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10e with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.1 to 598.4 ps (skew 96.3), the reorder macros' clock pins up to 38.0 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 77.8, FF 69.0; pclk skew 67.9 ps within a partition, insertion within 600; shift mode recorded: core_clk insertion 634.7 ps at SS (top_route_10 760.0), the five trees' registers 367.7 to 634.7 ps | met (own check clock_tree) |
 | Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 71.2 ps on 2 of 12,661 pins in top_route_10 (top_route_8: 76.3 ps on 5); core_clk port skew met at sign-off (top_route_7: 51.3 ps against 50) | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.38% in the sixth pass (in-domain 0.73, SRAM pins 0.00, boundary 1.13, scan shift 0.51); top 5.25% in top_route_10e (in-domain 1.35, SRAM pins 0.06, boundary 1.48, scan shift 2.37; top_route_10 5.24%) | met |
+| Hold buffers | under 8% of cell area per level | partition 2.35% in port_route_8 with the classes by connection (in-domain 0.78, SRAM pins 0.00, boundary 1.21, scan shift 0.36; sixth pass 2.38%); top 5.25% in top_route_10e (in-domain 1.35, SRAM pins 0.06, boundary 1.48, scan shift 2.37; top_route_10 5.24%) | met |
 | SLVT share | at most 35% of cells | partition 5.4%, top 6.5% (top_route_10, own check) | met |
 | Partition utilization | 56% at placement | 54.9% placed (the placement that port_route_6 kept from port_route_5), 58.7% routed (own floorplan check, which judges the placed figure within 1.5 points); top 52.5% placed (top_route_8) | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
 | Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top within 2% on both rails at sign-off of top_route_10 and top_route_9b, with the grid over the partitions of commit b28fe3b (top_route_8: 2.28% VDD, 2.53% VSS) | met |
 | DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_10), routing check clean | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (commit 31f2922); partition 28 of 30, 19 of 20 (commit 01c2589); sign-off's mutant check with `--only`. Five survivors stay, each a hold or clear count of a crossing FIFO's reset handshake that the minimum reset length already covers (bench record, Mutants) | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (commit 31f2922); partition 28 of 30, 19 of 20 (commit 01c2589, and port_route_8's sign-off at ca92504); sign-off's mutant check with `--only`. Five survivors stay, each a hold or clear count of a crossing FIFO's reset handshake that the minimum reset length already covers (bench record, Mutants) | met |
 | Coverage | 90% of lines and branches | top 99.8% of lines, 98.8% of branches (commit 1b3168d); partition 99.6%, 99.3% (commit 01c2589); sign-off's coverage check with `--only` | met |
 
 ## What is closed and what is open
@@ -109,7 +114,7 @@ levels (frozen; each change since has its reason in its commit), the self-checki
 its mutant and coverage bars at both levels (met on the current RTL), the four-state reset check, the scan shift simulation
 on both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS
 with the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, sixth pass with the
-transmit level table, runs/signoff.csv), the top's sign-off runs of its third and fourth passes and
+transmit level table; runs/signoff.csv now holds port_route_8's failing run), the top's sign-off runs of its third and fourth passes and
 of top_route_5 to top_route_7, the top's hold stage by threshold flavor, the partition's pins
 frozen for the routed top, a transition limit on the partition views' pins, and the project's own checks (`make checks`: flat timing, flat clock
 insertion, skew and slew, SLVT share, hold-buffer shares, floorplan, and the proof behind the
@@ -148,6 +153,13 @@ top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at F
 3.0 ps.
 
 Open, each with its figure in signoff/pending or the run records:
+- the tunnel epoch protocol's case C19 (review P23): the link model's run with late event
+  crossings and two core resets fails, because an event that waits at a port holds back the
+  report of that port's echo and is then dropped as old, so that after the second reset one port
+  offers the epoch that a request on another link replaces. The case needs the event to wait for
+  a link round trip and two epoch crossings; whether the RTL's event path can wait that long is not
+  shown, no bench run reaches it, and the protocol is not changed for it. `make model` fails on
+  this run, and its two mutants of the echo rules are not counted as caught.
 - the bench's time: the twelve runs take 39 to 43 s of CPU together under this machine's load,
   about the 40 s that the command names for gatesim and mutants to stay quick.
 - five mutants survive the draws (two at the top, three in the partition): the hold and clear
