@@ -11,7 +11,7 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 ![fte_port after routing, sixth pass: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
-The design is **not signed off**, and no layout of either level is of the current RTL. In the
+The design is **not signed off**, and no layout of the top is of the current RTL. In the
 twelfth and thirteenth sessions the RTL of both levels changed for five faults of the link, the
 epoch change, the reorder timeout and the tunnel epoch protocol, each with a bench check that
 fails on the RTL before the mend. The tunnel epoch protocol (review P22) no longer lets the two
@@ -20,7 +20,9 @@ has carried its epoch, or on any link once a settle time has passed, a port with
 while another link can still replace it, and after a reset a port waits a reset hold before its
 first INIT (specification, Tunnel epoch and core reset). The link model checks the new rules with
 the ports' epoch copies, echo and epoch_wait, and the bench's core_reset run passes its four cases
-at both levels, so the mutant and coverage checks run again and pass (figures in the table).
+at both levels, so the mutant and coverage checks run again and pass (figures in the table). One
+run of the link model, with late event crossings and two core resets, still fails (case C19,
+review P23, open below).
 The partition's budget on `txc_level` and `link_up_core` is back at the derived 750 ps. Its
 second attempt at that budget, port_route_8 on the current RTL ([port_route_8](runs/port_route_8.rst)),
 is routed on its RTL and misses the budget again: its sign-off (`signoff run
@@ -166,9 +168,13 @@ Open, each with its figure in signoff/pending or the run records:
   counts of the epoch, event and transmit FIFOs' reset handshakes, and the epoch FIFO's full
   flag, whose changes the minimum reset length and the FIFOs' round trip cover, so that no legal
   test shows them (bench record, Mutants). They are listed, not removed.
-- no layout of either level is of the current RTL; both need a new run, then sign-off, the own
-  checks and the hand-off views again. The top's hold-buffer figures by the new classes come with
-  that run.
+- the partition's layout of the current RTL, port_route_8, fails sign-off on three items
+  (signoff/pending): `txc_level[1]` 2.6 ps short of the derived budget (the second attempt;
+  port_route_7 was the first), shift-mode hold 1.1 ps short at FF on one `txc_data` input, and slew
+  on one net whose repair buffer the shifted level group displaced. A third attempt is next.
+- no layout of the top is of the current RTL (synthesized only, 44,799 cells); it needs a new run
+  on the partition's next views, then sign-off, the own checks and the hand-off views again. The
+  top's hold-buffer figures by the new classes come with that run.
 - top, top_route_10e ([top_route_10](runs/top_route_10.rst), its ECO section): not signed off.
   Its sign-off ran with `--only` for timing, electrical, clocks, constraints, placement, IR and
   equivalence (no verdict; DRC, LVS, routing and the function groups did not run on this
