@@ -1076,7 +1076,7 @@ peer's next reset arrives (see the tunnel epoch).
      - None
 
 
-The link runs take about 48 minutes together on 4 threads, most of it in compiling. ``epoch_each``
+``make -C murphi`` takes about 48 minutes on 4 threads, most of it in compiling. ``epoch_each``
 comes within 20 s of the limit on a machine under load, so a larger epoch run must be cut down first.
 ``epoch_same_event`` fails with C19.
 
