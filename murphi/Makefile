@@ -171,7 +171,7 @@ epoch_early_settle := -e 's/^  return echoed(e) \& !old_request(e);/  return ech
 # a newer event replaces one that carries the echo, or a rising echo that
 # comes with no event of its own is not reported
 epoch_echo_replaced_from := epoch_same_event.m
-epoch_echo_replaced := -e 's/^      if p.ev_echo then/      if false then/'
+epoch_echo_replaced := -e 's/^    if event_held(e, k) then/    if false then/'
 epoch_no_echo_report_from := epoch_same_event.m
 epoch_no_echo_report := -e 's/^      if new_rules() \& !reported then/      if false then/'
 reorder_skip_during_write_from := reorder.m

@@ -561,15 +561,28 @@ begin
 end;
 
 -- events to the engine, through the event fifo. a newer event replaces a
--- waiting one, except one that carries the echo
+-- waiting one, except one that carries the echo of the port's present
+-- copy. one whose epoch the copy no longer holds gives way, so that it
+-- cannot hold back the report of the echo at the new epoch (C19)
+
+function event_held(e: engine_t; k: link_t): boolean;
+begin
+  alias p: port[e][k] do
+    if !p.ev_pend | !p.known then
+      return false;
+    endif;
+    if !p.ev_echo | !p.cvalid then
+      return false;
+    endif;
+    return p.ev_epoch = p.cepoch;
+  endalias;
+end;
 
 procedure post_event(e: engine_t; k: link_t; req: boolean; v: epoch_t; echo: boolean; answer: boolean; old: boolean);
 begin
   alias p: port[e][k] do
-    if p.ev_pend then
-      if p.ev_echo then
-        return;
-      endif;
+    if event_held(e, k) then
+      return;
     endif;
     p.ev_pend := true;
     p.ev_req := req;
@@ -621,10 +634,7 @@ begin
   alias p: port[e][k] do
     if echo_beat(e, k, b) & !p.echo then
       p.echo := true;
-      reported := false;
-      if p.ev_pend then
-        reported := p.ev_echo;
-      endif;
+      reported := event_held(e, k);
       if new_rules() & !reported then
         post_event(e, k, false, p.cepoch, true, false, false);
       endif;

@@ -340,6 +340,7 @@ module fte_port
 
   logic       link_up;
   logic       epoch_known;
+  logic       epoch_valid;
   logic [1:0] epoch;
   logic       event_echo;
   logic       echo_event;
@@ -373,6 +374,7 @@ module fte_port
     .epoch_update          (epoch_update),
     .epoch_update_data     (epoch_update_data),
     .epoch_known           (epoch_known),
+    .epoch_valid           (epoch_valid),
     .epoch                 (epoch),
     .beat_seen             (beat_seen),
     .beat_init             (beat_init),
@@ -456,6 +458,7 @@ module fte_port
     .init_id          (init_id),
     .init_echo        (init_echo),
     .init_up          (init_up),
+    .epoch_valid      (epoch_valid),
     .epoch            (epoch),
     .event_echo       (event_echo),
     .echo_event       (echo_event),

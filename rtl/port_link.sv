@@ -10,6 +10,7 @@ module port_link (
   input  logic       epoch_update,
   input  logic [3:0] epoch_update_data,
   output logic       epoch_known,
+  output logic       epoch_valid,
   output logic [1:0] epoch,
 
   // valid header beats from the receiver
@@ -53,7 +54,6 @@ module port_link (
   localparam logic [7:0] ID_HOLD = 8'd255;
 
   logic pin_up;
-  logic epoch_valid;
   logic epoch_echoed;
   logic echo;
 

@@ -39,6 +39,7 @@ module port_rx
   output logic               init_id,
   output logic               init_echo,
   output logic               init_up,
+  input  logic               epoch_valid,
   input  logic [1:0]         epoch,
   input  logic               event_echo,
   input  logic               echo_event,
@@ -377,11 +378,13 @@ module port_rx
   end
 
   // a reset request carries this port's epoch copy, an offer the peer's epoch, and an echo alone
-  // the copy. an event with the echo set is kept until it is taken, because the core counts a
-  // request only over a link whose echo it has taken, and a newer init would lose it
+  // the copy. an event with the echo of the present copy is kept until it is taken, because the
+  // core counts a request only over a link whose echo it has taken, and a newer init would lose
+  // it. once the copy has changed the event gives way, so that it cannot hold back the report of
+  // the echo at the new epoch, which the core needs before it counts the next request here
   logic echo_held;
 
-  assign echo_held = reset_event && !take_reset && reset_data[1];
+  assign echo_held = reset_event && !take_reset && reset_data[1] && epoch_valid && reset_data[3:2] == epoch;
 
   always_ff @(posedge pclk) begin
     if (new_reset && !echo_held) begin
