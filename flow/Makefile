@@ -73,7 +73,7 @@ $(FLOW_DIR)/%/3_2_scan_stitch.odb: $(FLOW_DIR)/%/3_1_place_gp_skip_io.odb flow/s
 $(FLOW_DIR)/%/3_3_place_gp.odb: $(FLOW_DIR)/%/3_2_scan_stitch.odb flow/scripts/place_global.tcl
 	$(call stage,$*,flow/scripts/place_global.tcl,place_global)
 
-$(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl
+$(FLOW_DIR)/%/3_place.odb: $(FLOW_DIR)/%/3_3_place_gp.odb flow/scripts/place.tcl flow/scripts/level_split.tcl
 	$(call stage,$*,flow/scripts/place.tcl,place)
 
 # constraint, supply and placement checks in every mode, then the floorplan check
@@ -204,11 +204,13 @@ $(FLOW_DIR)/%/5_4_eco_setup.odb: $(FLOW_DIR)/%/5_3_eco_vt.odb flow/scripts/eco_s
 # registers at both ends, to a slower flavor, each put back where it brings a
 # setup miss or a slew miss (flow/scripts/eco_hold.tcl): the shift-mode misses
 # are listed in a session of that mode, the swap is timed in the flow's, and a
-# last session times the result in shift mode again.
-$(FLOW_DIR)/fte_top/5_5_eco_hold.odb: $(FLOW_DIR)/fte_top/5_4_eco_setup.odb flow/scripts/eco_hold.tcl
-	$(call stage,fte_top,flow/scripts/eco_hold.tcl,eco_hold_list,$(ROUTE_fte_top) ECO_HOLD_STEP=list)
-	$(call stage,fte_top,flow/scripts/eco_hold.tcl,eco_hold,$(ROUTE_fte_top) ECO_HOLD_STEP=swap)
-	$(call stage,fte_top,flow/scripts/eco_hold.tcl,eco_hold_report,$(ROUTE_fte_top) ECO_HOLD_STEP=report)
+# last session times the result in shift mode again. The partition takes the
+# stage too since port_route_8, whose routed result missed shift-mode hold at
+# FF by 1.1 ps on one txc_data input.
+$(FLOW_DIR)/%/5_5_eco_hold.odb: $(FLOW_DIR)/%/5_4_eco_setup.odb flow/scripts/eco_hold.tcl
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_hold_list,$(ROUTE_$*) ECO_HOLD_STEP=list)
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_hold,$(ROUTE_$*) ECO_HOLD_STEP=swap)
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_hold_report,$(ROUTE_$*) ECO_HOLD_STEP=report)
 
 # The last misses that flavors cannot mend get buffers and resized drivers on
 # the routed top, after the netlist edits of the level's configuration
@@ -228,7 +230,7 @@ $(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow
 
 ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10 ECO_ROUTE_ALL_WIRES=1
 
-FINAL_SOURCE_fte_port := 5_4_eco_setup.odb
+FINAL_SOURCE_fte_port := 5_5_eco_hold.odb
 FINAL_SOURCE_fte_top := 5_6_eco_route.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))

@@ -55,3 +55,5 @@ export PIN_CLUSTER_PORTS = txc_level*
 export PIN_CLUSTER_REGISTERS = u_tx_fifo.write_* u_tx_fifo.full_gray* u_tx_fifo.txc_ready* \
                                u_tx_fifo.level_table* u_tx_fifo.g_pointer_sync*.u_read_gray_sync.*
 export PIN_CLUSTER_TARGET = 48 8
+export LEVEL_SPLIT_REGISTERS = u_tx_fifo.g_pointer_sync*.u_read_gray_sync.q*
+export LEVEL_SPLIT_BUFFER = BUFx2_ASAP7_75t_SL

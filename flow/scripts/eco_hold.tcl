@@ -1,7 +1,7 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 
-# Hold repair on the routed top by threshold flavor alone
+# Hold repair on a routed level by threshold flavor alone
 #
 # The routed top's fourth pass kept hold misses of 13 ps or less (run record
 # top_route_4): scan hops inside u_rx_merge between copies of one clock gate,

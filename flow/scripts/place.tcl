@@ -24,6 +24,7 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_I
 if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
   set block [ord::get_db_block]
   set cluster [dict create]
+  set cone [dict create]
   set port_buffers [dict create]
   set ports 0
   foreach bterm [$block getBTerms] {
@@ -47,6 +48,7 @@ if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
       set pending [lassign $pending inst]
       if {[dict exists $cluster [$inst getName]]} continue
       dict set cluster [$inst getName] $inst
+      dict set cone [$inst getName] 1
       if {[$inst isFixed] || [string match {SDF*} [[$inst getMaster] getName]]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -100,6 +102,37 @@ if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
   }
   puts [format "pin cluster: %d cells shifted by %.2f, %.2f um, %d port buffers at their pins" $moved \
     [expr {$shift_x / 1000.0}] [expr {$shift_y / 1000.0}] [dict size $port_buffers]]
+  estimate_parasitics -placement
+}
+
+# The shifted group is legalized before the electrical repair. Repaired
+# first, port_route_8 kept a buffer that repair put among the group's
+# overlaps, and the legalization then moved it 70 um from its 20 loads, whose
+# slew reached 0.587 ns after routing (run record port_route_8).
+if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set far 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 10.0} {
+      incr far
+    }
+  }
+  puts [format "pin cluster legalization: %d cells moved over 10 um, at most %.1f um" $far $worst]
+  if {[info exists ::env(LEVEL_SPLIT_REGISTERS)]} {
+    source $::env(PROJECT_DIR)/flow/scripts/level_split.tcl
+    level_split $cone
+    detailed_placement
+  }
   estimate_parasitics -placement
 }
 
