@@ -130,7 +130,7 @@ if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
   puts [format "pin cluster legalization: %d cells moved over 10 um, at most %.1f um" $far $worst]
   if {[info exists ::env(LEVEL_SPLIT_REGISTERS)]} {
     source $::env(PROJECT_DIR)/flow/scripts/level_split.tcl
-    level_split $cone
+    level_split $cone $port_buffers
     detailed_placement
   }
   estimate_parasitics -placement
