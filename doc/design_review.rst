@@ -441,13 +441,14 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        with the echo, DOWN when an UP link's copy changes).
      - Moderate
      - ``epoch_same_event`` (two core resets of one engine, events crossing late) and mutants for
-       the echo rules of C15. That run fails on the protocol as built with C19: a waiting event
-       that holds back the report of an echo is dropped as old, and after the second reset one
-       port offers the epoch that the request on another link then replaces. Open: the case needs
-       an event to wait at the port for a link round trip and two epoch crossings, and whether the
-       port's event path can wait that long is not shown. The three other rules are argued
-       necessary in the specification's link model section but no run shows it.
-     - The link model (``epoch_same_event``, failing, and its two mutants, not counted as caught)
+       the echo rules of C15. That run failed on the protocol with C19: a waiting event that held
+       back the report of an echo was dropped as old, and after the second reset one port offered
+       the epoch that the request on another link then replaced. A waiting event with the echo is
+       now kept only while its epoch is the port's valid copy (``port_rx``, specification, Tunnel
+       epoch and core reset), and the run passes. The two echo rules of C15 and the two UP rules
+       still have no mutant that a run catches; the specification's link model section gives the
+       reasons.
+     - The link model (``epoch_same_event`` and the mutant ``epoch_held_across_change``)
    * - P24
      - The link model's counterexamples C11 to C18 had no bench test.
      - Minor

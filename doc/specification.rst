@@ -706,6 +706,12 @@ copy's valid epoch and the link has carried it, this beat included. When the por
 beat that gives no other event, the port passes a kind 3 with its copy's epoch, echo = 1 and
 answer = 0.
 
+Each port holds one event until the engine takes it, and a newer event replaces the waiting one.
+A waiting event whose echo is 1 and whose epoch is the copy's valid epoch is kept instead, because
+the engine counts a request only over a link whose echo it has taken, and a newer INIT would lose
+it. Once the copy has changed, that event gives way like any other, so that it cannot hold back
+the report of the echo at the new epoch (case C19).
+
 .. list-table:: Epoch decisions of the engine
    :header-rows: 1
    :widths: 18 36 46
@@ -900,7 +906,7 @@ Core resets, pclk resets of single ports, link drops and a link that goes down f
 bounded events at any point. The epoch copies and
 the events cross either at once or at any later time. A copy that crosses late takes the newest
 value of the engine, and a newer event replaces a waiting one unless the waiting one carries the
-echo, as in ``port_rx``.
+echo of the port's present copy, as in ``port_rx``.
 
 .. list-table:: Properties of the link model
    :header-rows: 1
@@ -1021,8 +1027,8 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - 0
      - Events
-     - 12,713,964
-     - 254 s
+     - 11,247,836
+     - 161 s
      - None
    * - ``epoch_same``
      - 2
@@ -1071,20 +1077,25 @@ peer's next reset arrives (see the tunnel epoch).
      - 0
      - 0
      - Events
-     - 2,910,985, fails (C19)
-     - 41 s
-     - None
+     - 12,387,657
+     - 226 s
+     - ``epoch_held_across_change``
 
 
 ``make -C murphi`` takes about 48 minutes on 4 threads, most of it in compiling. ``epoch_each``
-comes within 20 s of the limit on a machine under load, so a larger epoch run must be cut down first.
-``epoch_same_event`` fails with C19.
+and ``epoch_same_event`` come within 20 to 80 s of the limit on a machine under load, so a larger
+epoch run must be cut down first.
 
-Each mutant undoes one rule and counts as caught only when the run that it comes from passes. The
-two mutants of the echo rules of C15, a newer event that replaces one that carries the echo
-(``epoch_echo_replaced``) and a rising echo that is not reported (``epoch_no_echo_report``), come
-from ``epoch_same_event`` and are therefore caught by no run. Three rules have no mutant that a run
-catches on its own:
+Each mutant undoes one rule and counts as caught only when the run that it comes from passes.
+``epoch_held_across_change`` keeps a waiting event with the echo after the port's copy has changed,
+as the design did before C19, and fails ``epoch_same_event`` with C19. Five rules have no mutant
+that a run catches on its own:
+
+* The two echo rules of C15 pass ``epoch_same_event`` when undone: a newer event that replaces one
+  that carries the echo (``epoch_echo_replaced``) and a rising echo that is not reported
+  (``epoch_no_echo_report``). Which beat reports the echo in their place has not been traced. A
+  likely one is the INIT of the peer's next reset, whose request carries the echo too. C15 was
+  found with neither rule, under the earlier epoch rules, and the rules are kept.
 
 * A count that rests on the event's own echo instead of the link echo bit (``epoch_port_echo``) is
   caught in ``epoch_dead`` only because the mutant also drops the settle time. With the settle time
@@ -1225,7 +1236,8 @@ catches on its own:
        echo bit 1 stays clear. After A's second reset B's port 0 sees no echo in its copy and offers
        epoch 1, which A adopts, while the request on link 1 carries the echo and is counted, so B
        moves to epoch 2.
-     - Open. The event has to wait at the port for a link round trip and two epoch crossings.
+     - A waiting event with the echo is kept only while its epoch is the port's valid copy. The
+       event has to wait at the port for a link round trip and two epoch crossings.
      - None
 
 The model rests on these decisions:

@@ -114,7 +114,7 @@ MUTANTS := link_no_echo link_stale_offer link_no_reply link_one_tail \
 	link_no_exchange_id link_old_epoch epoch_offer_always epoch_no_hold \
 	epoch_port_echo epoch_up_without_echo epoch_up_after_change \
 	epoch_spray_without_echo epoch_fixed_id epoch_early_id epoch_no_settle \
-	epoch_early_settle epoch_echo_replaced epoch_no_echo_report \
+	epoch_early_settle epoch_echo_replaced epoch_no_echo_report epoch_held_across_change \
 	reorder_skip_during_write reorder_stale_tail reorder_any_head \
 	reorder_unbounded_delay
 
@@ -174,6 +174,9 @@ epoch_echo_replaced_from := epoch_same_event.m
 epoch_echo_replaced := -e 's/^    if event_held(e, k) then/    if false then/'
 epoch_no_echo_report_from := epoch_same_event.m
 epoch_no_echo_report := -e 's/^      if new_rules() \& !reported then/      if false then/'
+# C19: a waiting event with the echo that stays held after the port's copy has moved on
+epoch_held_across_change_from := epoch_same_event.m
+epoch_held_across_change := -e 's/^    return p.ev_epoch = p.cepoch;/    return true;/'
 reorder_skip_during_write_from := reorder.m
 reorder_skip_during_write := -e 's/ & !(writing & c.pair = p);/;/'
 reorder_stale_tail_from := reorder_tail.m
