@@ -2180,6 +2180,78 @@ module fte_tb;
     wait_links(4'hf, 4000);
   endtask
 
+  // Two peer core resets in which only link 1 can carry the epoch between them. Links 2 and 3 stay
+  // down, and the peer's beats on link 0 are lost from its adoption until its second reset. Port 1
+  // must be given cells once it is UP, which needs its link echo bit, and both engines must meet
+  // again after the second reset.
+  //
+  // A request of the peer's first life that waits at port 1 as an event must give way once the
+  // port's epoch copy has moved on, or it holds back the report of the echo at the new epoch and
+  // port 1 goes UP without its link echo bit. No input at the pins keeps the request waiting that
+  // long at 1 GHz, because the event crossing frees a slot within a few cycles and a request goes
+  // first, while the wait must last a link round trip and two epoch crossings. This bench does
+  // not reach inside the dut, so hold_port1_events only marks the window in which
+  // fte_tb_event_hold, a separate top outside the sign-off runs, forces crd_rx_ready of u_port1
+  // low to hold the event path.
+  bit hold_port1_events = 0;
+
+  task automatic peer_resets_over_link_1();
+    string name;
+    logic [31:0] status;
+    logic [1:0] counted;
+    bit up;
+    int waited;
+    name = "two peer core resets with only link 1 carrying the epoch between them";
+    link_latencies(8, 8, 8, 8);
+    tlp_lengths(1, 16);
+    traffic(1);
+    open_loss(0);
+    link_up = 4'b0011;
+    core_cycles(300);
+    csr_read(12'h003, status);
+    counted = status[5:4] + 2'd1;
+
+    // first reset
+    hold_port1_events = 1;
+    core_cycles(100);
+    peer_rst_core_n = 1'b0;
+    #(RESET_MIN);
+    peer_rst_core_n = 1'b1;
+    waited = 0;
+    while (!peer.epoch_valid && waited < 2000) begin
+      @(posedge peer_core_clk);
+      waited++;
+    end
+    phy0.blackout[1] = 1;
+
+    // port 1 up at the counted epoch
+    up = 0;
+    waited = 0;
+    while (!up && waited < 3000) begin
+      csr_read(12'h003, status);
+      up = status[1] && status[6] && status[5:4] == counted && peer.link_state[1] == 2'd2 && peer.epoch == counted;
+      core_cycles(10);
+      waited += 18;
+    end
+    hold_port1_events = 0;
+    if (!up)
+      fail($sformatf("%s: port 1 did not come UP at epoch %0d (status %h, peer epoch %0d)", name, counted, status,
+                     peer.epoch));
+
+    // cells to port 1 need its link echo bit
+    cells_on_up_ports($sformatf("%s, after the first", name));
+
+    // second reset, link 0 back during it
+    peer_rst_core_n = 1'b0;
+    #10.0ns;
+    phy0.blackout[1] = 0;
+    #(RESET_MIN - 10.0ns);
+    peer_rst_core_n = 1'b1;
+    epoch_outcome(name, 4'b0011);
+    link_up = '1;
+    wait_links(4'hf, 6000);
+  endtask
+
   // core resets with cells in flight, and with link 3 down
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2466,6 +2538,7 @@ module fte_tb;
     link_latencies(32, 32, 32, 32);
     peer_reset_after_echo_link_lost();
     core_reset_in_epoch_wait(3);
+    peer_resets_over_link_1();
   endtask
 
   // register reset in traffic, defaults in force, accesses right after
