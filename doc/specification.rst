@@ -1226,7 +1226,8 @@ catches on its own:
        epoch 1, which A adopts, while the request on link 1 carries the echo and is counted, so B
        moves to epoch 2.
      - Open. The event has to wait at the port for a link round trip and two epoch crossings.
-     - None
+     - ``core_reset`` under ``fte_tb_event_hold``, which holds the event path of port 1. No input
+       at the pins keeps an event waiting that long.
 
 The model rests on these decisions:
 

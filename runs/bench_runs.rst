@@ -79,6 +79,14 @@ below names the commit of the RTL and bench it came from.
      - 01c2589
      - pass
      - 28 of 30, 19 of 20 control; the twelve runs took 26.1 s (partition) and 36.0 s (top)
+   * - bench, 12 runs, with two peer core resets over link 1 in ``core_reset``
+     - 6bb0981
+     - 12 of 12 pass at both levels
+     - 786 cells per kcycle; 25.3 to 31.4 s (top) and 23.6 to 25.7 s (partition) of CPU under load
+   * - ``core_reset`` under ``fte_tb_event_hold``, RTL of fc1994c / 352a004
+     - 6bb0981
+     - fail / pass
+     - C19 shown with port 1's event path held
 
 core_reset
 ----------
@@ -123,6 +131,106 @@ the reset hold``.
    * - af01119 with the settle rule in ``tunnel_epoch``
      - pass
      - both at epoch 3, traffic drained with all credit back
+
+Held event path (C19)
+---------------------
+
+Case C19 of the link model needs a tunnel reset request of the peer's first life to wait as an
+event at the dut's port 1 while the dut counts the same reset over link 0, the new epoch reaches
+the port, the peer adopts it and port 1 takes its echo and goes UP. Before commit 352a004 the
+waiting request, which carries the old echo, kept the port's report of the new echo out, so link
+echo bit 1 stayed clear. The mend lets the waiting event give way once the port's epoch copy has
+moved on.
+
+No input at the pins keeps an event waiting that long. ``port_rx`` offers a waiting request
+ahead of its tail and head, and ``credit_return`` serves each port with an event at least once in
+four core cycles, so the event FIFO frees a slot within a few cycles even when all four ports fill
+it with heads and tails. The FIFO refuses writes for longer only during its reset handshake, when
+the port is in DOWN for the reset hold and passes no event. The wait must cover a link round trip
+and two epoch crossings, 2L + 30 cycles, which is 40 cycles at the bench's shortest link of 5 ns.
+A monitor bound into ``port_rx`` in a scratch build, run through all twelve runs of 352a004, gave
+these longest waits in pclk cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Waiting request
+     - FIFO refusing writes
+   * - ``core_reset``
+     - 3
+     - 131, during the dut's core resets
+   * - ``pclk_reset``
+     - 3
+     - 38, after the port's pclk resets
+   * - ``min_reset``
+     - 0
+     - 36
+   * - the other nine
+     - 0
+     - 17, after the first reset
+
+``core_reset`` now ends with ``peer_resets_over_link_1``. Links 2 and 3 stay down, and the peer's
+beats on link 0 are lost from its adoption until its second core reset, so only link 1 can carry
+the epoch between the resets. Port 1 must be given cells once it is UP at the counted epoch,
+which needs its link echo bit, and both engines must meet on links 0 and 1 after the second
+reset. The phase passes on the RTL before and after the mend, as the monitor predicts.
+
+The failure is shown with the event path held, which no legal input at 1 GHz gives.
+``fte_tb_event_hold`` is a top that contains ``fte_tb`` and forces ``crd_rx_ready`` of
+``u_port1`` low while the phase sets ``hold_port1_events``, from 100 core cycles before the peer's
+first reset until port 1 is UP at the new epoch (about 240 ns). It is not one of the sign-off
+runs, because the sign-off bench may not reach inside the dut. With the force in ``fte_tb``
+itself the design check fails with ``2 places where the bench reaches inside the design``. The
+force holds the port side only. ``credit_return`` still takes each of its turns at port 1 as a
+transfer of the port's output register, which in the run with the mend gave 206 copies of one head
+(pair 9, value 22, epoch 1), all ignored by the late-head and epoch rules. The held run is built
+and run by hand::
+
+    kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+      --top-module fte_tb_event_hold --Mdir build/event_hold -o bench \
+      models/fakeram_256x64.sv models/fakeregfile_128x64.sv rtl/fte_pkg.sv rtl/lib/*.sv \
+      $(ls rtl/*.sv | grep -v fte_pkg) tb/fte_tb_pkg.sv $(ls tb/*.sv | grep -v pkg) \
+      $(for f in $kit/asap7sc7p5t_*_RVT_*.v; do echo -v $f; done)
+    build/event_hold/bench +test=core_reset +period_ns=1
+
+With ``rtl/port_rx.sv``, ``rtl/fte_port.sv`` and ``rtl/port_link.sv`` of fc1994c in a scratch copy,
+the held run fails::
+
+    ERROR 49603000 core_reset: two peer core resets with only link 1 carrying the epoch between them, after the first: port 1 is UP at epoch 2 and was given no cell in 2000 cycles
+    ERROR 50479000 source 0: cell of pair 7 with credit held for 3000 cycles
+    ERROR 53583000 core_reset: links 0011 not up with a common epoch (status 00000070, peer epoch 2 valid 1)
+    two peer core resets with only link 1 carrying the epoch between them: epoch 3 and peer epoch 2, 20 tunnel resets counted by the peer
+    ERROR 53983000 core_reset: two peer core resets with only link 1 carrying the epoch between them: the engines did not meet again
+    core_reset: 21249 cells out, 22086 in, 6 errors, 54679000
+
+The held request (kind 2, epoch 1, echo 1) reached ``tunnel_epoch`` when the force was released
+and was ignored as old, and the report of port 1's echo at epoch 2 was lost. After the peer's
+second reset port 0 offered epoch 2, which the peer adopted, while the request on link 1 carried
+the echo and moved the dut to epoch 3, so a cell of each core source waited 3000 cycles. The
+``epoch_outcome`` recovery reset both cores, and the run went on to its end. With the RTL of
+352a004 the held run passes, both engines at epoch 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_reset``
+     - ``core_reset`` under ``fte_tb_event_hold``
+   * - fc1994c (before the mend)
+     - pass
+     - fail, 6 errors: port 1 given no cell, engines at epochs 3 and 2
+   * - 352a004 (the mend)
+     - pass
+     - pass, both engines at epoch 3
+
+The phase lengthens ``core_reset`` from 47.0 us to 48.7 us of simulated time. In the sign-off runs
+its CPU time was 5.7 s before and 4.3 s after. The twelve runs took 28.2 s at the top before, and
+25.3 s and 31.4 s at the top and 23.6 s and 25.7 s in the partition's runs in two sign-off runs
+after. The machine was loaded, so these figures show only that the twelve runs stay inside the
+40 s guide. The held run is not part of CI or of ``make signoff``, and gate-level runs, coverage and
+mutants were not run for this change.
 
 Depth 3
 -------
