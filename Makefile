@@ -11,7 +11,7 @@ include flow/Makefile
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: all ci ci-function ci-flow unit vectors model bench mutants seq-equiv depth-sweep early-port early-top x-check scan-shift \
+.PHONY: all ci ci-function ci-flow unit vectors model bench mutants seq-equiv depth-sweep early-port early-top x-check event-hold event-hold-fault scan-shift \
 	scan-shift-final layouts signoff
 
 # the included files' targets come first, so the default is named
@@ -45,6 +45,14 @@ seq-equiv:
 
 depth-sweep:
 	bash scripts/depth_sweep.sh
+
+# core_reset with port 1's event path held (link model case C19), on the design,
+# and on the waiting-event rule before its mend, where it must fail
+event-hold:
+	bash scripts/event_hold.sh
+
+event-hold-fault:
+	bash scripts/event_hold.sh tests/cases/event_hold_old_rule.sed
 
 # no control output unknown after reset, four-state
 x-check:
@@ -86,7 +94,7 @@ signoff: layouts
 	for name in $(CHECK_NAMES); do \
 	  tail -n1 $(CHECKS_DIR)/$$name.txt 2>/dev/null || echo "FAIL $$name: no result"; \
 	done >> $$summary; \
-	for step in x-check scan-shift-final; do \
+	for step in x-check event-hold scan-shift-final; do \
 	  if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 	  echo "$$verdict $$step" >> $$summary; \
 	done; \
@@ -102,7 +110,7 @@ early-top: build/flow/fte_top/1_2_yosys.v
 	signoff run signoff/fte_top.toml --early build/flow/fte_top/1_2_yosys.v --out build/signoff/early_top
 
 # CI: function checks beside the partition's flow through placement
-ci-function: unit bench mutants seq-equiv
+ci-function: unit bench mutants seq-equiv event-hold
 
 ci-flow:
 	$(MAKE) flow-ci

@@ -1236,9 +1236,10 @@ that a run catches on its own:
        echo bit 1 stays clear. After A's second reset B's port 0 sees no echo in its copy and offers
        epoch 1, which A adopts, while the request on link 1 carries the echo and is counted, so B
        moves to epoch 2.
-     - A waiting event with the echo is kept only while its epoch is the port's valid copy. The
-       event has to wait at the port for a link round trip and two epoch crossings.
-     - None
+     - A waiting event with the echo is kept only while its epoch is the port's valid copy.
+     - ``core_reset`` under ``fte_tb_event_hold`` (``make event-hold``), which holds the event path
+       of port 1 for about 240 ns. No input at the pins keeps an event waiting that long, since
+       the event has to wait for a link round trip and two epoch crossings.
 
 The model rests on these decisions:
 
