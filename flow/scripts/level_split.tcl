@@ -7,10 +7,27 @@
 # LEVEL_SPLIT_REGISTERS keeps on its output net only the loads in the fan-in
 # cone of the pin-cluster ports; the others move behind a buffer of their own
 # (LEVEL_SPLIT_BUFFER) beside the register, so that the cone's net stays
-# short and unbuffered.
+# short and unbuffered. The buffers that global placement put into the cone
+# are taken out first: they were placed for the group before its shift, and
+# in the ninth pass's placement the level's path ran through two of them (a
+# BUFx3, then a BUFx2 with 16.1 fF) and missed by 3.8 ps after repair. The
+# repair after legalization buffers the cone again where it needs to.
 
-proc level_split {cone} {
+proc level_split {cone port_buffers} {
   set block [ord::get_db_block]
+  set buffers {}
+  dict for {name one} $cone {
+    if {[dict exists $port_buffers $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend buffers [sta::find_instance $name]
+  }
+  if {![llength $buffers]} {
+    error "level_split: no buffer in the level's cone"
+  }
+  remove_buffers {*}$buffers
+  puts "level_split: [llength $buffers] buffers of the level's cone taken out"
+
   set split 0
   foreach inst [$block getInsts] {
     set match 0

@@ -128,16 +128,9 @@ if {[info exists ::env(PIN_CLUSTER_PORTS)]} {
     }
   }
   puts [format "pin cluster legalization: %d cells moved over 10 um, at most %.1f um" $far $worst]
-
-  # The global placement's repair buffers were sized and placed before the
-  # shift moved the group by about 40 um, and in the ninth pass's placement
-  # the level's path ran through two of them (a BUFx3, then a BUFx2 with
-  # 16.1 fF) and missed by 3.8 ps after repair. They are all taken out, and
-  # the repair below buffers the legalized placement again (+1.2 ps).
-  remove_buffers
   if {[info exists ::env(LEVEL_SPLIT_REGISTERS)]} {
     source $::env(PROJECT_DIR)/flow/scripts/level_split.tcl
-    level_split $cone
+    level_split $cone $port_buffers
     detailed_placement
   }
   estimate_parasitics -placement
