@@ -20,9 +20,12 @@ has carried its epoch, or on any link once a settle time has passed, a port with
 while another link can still replace it, and after a reset a port waits a reset hold before its
 first INIT (specification, Tunnel epoch and core reset). The link model checks the new rules with
 the ports' epoch copies, echo and epoch_wait, and the bench's core_reset run passes its four cases
-at both levels, so the mutant and coverage checks run again and pass (figures in the table). One
-run of the link model, with late event crossings and two core resets, still fails (case C19,
-review P23, open below).
+at both levels, so the mutant and coverage checks run again and pass (figures in the table). The
+link model's run with late event crossings and two core resets found case C19 (review P23): an
+event that waited at a port held back the report of the port's echo at a new epoch. A waiting
+event with the echo is now kept only while its epoch is the port's valid copy (commit 352a004),
+every run of `make model` passes, and `make event-hold` shows the case in the bench with port 1's
+event path held, failing on the old rule (`make event-hold-fault`).
 The partition's budget on `txc_level` and `link_up_core` is back at the derived 750 ps. Its
 second attempt at that budget, port_route_8 on the current RTL ([port_route_8](runs/port_route_8.rst)),
 is routed on its RTL and misses the budget again: its sign-off (`signoff run
@@ -155,15 +158,13 @@ top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at F
 3.0 ps.
 
 Open, each with its figure in signoff/pending or the run records:
-- the tunnel epoch protocol's case C19 (review P23): the link model's run with late event
-  crossings and two core resets fails, because an event that waits at a port holds back the
-  report of that port's echo and is then dropped as old, so that after the second reset one port
-  offers the epoch that a request on another link replaces. The case needs the event to wait for
-  a link round trip and two epoch crossings; whether the RTL's event path can wait that long is not
-  shown, no bench run reaches it, and the protocol is not changed for it. `make model` fails on
-  this run, and its two mutants of the echo rules are not counted as caught.
-- the bench's time: the twelve runs take 39 to 43 s of CPU together under this machine's load,
-  about the 40 s that the command names for gatesim and mutants to stay quick.
+- four of the link model's 26 mutants pass their runs (`make -C murphi mutants` fails on them):
+  the two echo rules of C15 and the two rules that take a port UP only with its echo and DOWN
+  when its copy changes. The specification's link model section says what is known of why; the
+  rules are kept.
+- the bench's time: the twelve runs took 25 to 31 s of CPU at the top and 24 to 26 s in the
+  partition in two sign-off runs under load (bench record), inside the 40 s that the command
+  names for gatesim and mutants to stay quick, but close enough that a longer run needs care.
 - five mutants survive the draws (two at the top, three in the partition): the hold and clear
   counts of the epoch, event and transmit FIFOs' reset handshakes, and the epoch FIFO's full
   flag, whose changes the minimum reset length and the FIFOs' round trip cover, so that no legal
