@@ -286,6 +286,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 after the congestion rounds
      - 0 after 12 iterations (about 1 h 25 min, eight threads)
      - 4,692 standard cells
+   * - `port_route_9 <port_route_9.rst>`_
+     - fte_port
+     - 352a004 (the C19 mend), flow of db8cc67 (level split, hold stage)
+     - GDS, views, sign-off (SIGNOFF FAIL on the two pending rows that it clears, OPEN on slew)
+     - 25,325 synthesized, 25,323 in sign-off's count
+     - sign-off +6.8; txc_level +12.5 against the derived 750 ps budget
+     - 0
+     - sign-off +3.1 at FF in both modes
+     - 0 after the congestion rounds
+     - 0 after 8 iterations (50 min, eight threads)
+     - 4,691 standard cells
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 
