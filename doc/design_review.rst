@@ -448,7 +448,9 @@ Bench runs are named as the testbench names them. ``scripts/depth_sweep.sh`` run
        epoch and core reset), and the run passes. The two echo rules of C15 and the two UP rules
        still have no mutant that a run catches; the specification's link model section gives the
        reasons.
-     - The link model (``epoch_same_event`` and the mutant ``epoch_held_across_change``)
+     - The link model (``epoch_same_event`` and the mutant ``epoch_held_across_change``), and
+       ``core_reset`` under ``fte_tb_event_hold`` (``make event-hold``, and ``make event-hold-fault``
+       on the old rule)
    * - P24
      - The link model's counterexamples C11 to C18 had no bench test.
      - Minor

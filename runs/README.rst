@@ -264,6 +264,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 (top_route_10's global route, incremental for the changed nets)
      - 0 after 8 iterations (1 h 56 min, fourteen threads)
      - 55,786 at 55% (top_route_10's placement, 41 cells legalized)
+   * - `top_route_11 <top_route_11.rst>`_
+     - fte_top
+     - 352a004 (the current RTL), stages at d0117e8's configuration, early partition views to the route, port_route_9's views after; no ECO stage
+     - GDS, full sign-off (SIGNOFF FAIL), flat own checks, scan shift
+     - 61,025 standard cells routed
+     - sign-off: core_clk -69.7 on 41 endpoints (u_port3 txc_ready into u_tx_ingress); PIPE outputs -343.2 against the ideal edge (P15); flat -97.6
+     - 1.862
+     - sign-off: -0.11 FF shift at csr_rdata[3]; PIPE inputs -331.7 (P15); flat -4.0 func FF, -7.2 shift FF
+     - 0
+     - 0 after 6 iterations (1 h 41 min, fourteen threads)
+     - 9,840 standard cells (hold buffers 4.29%)
    * - `port_route_7 <port_route_7.rst>`_ (trial)
      - fte_port
      - d8c0412's partition sources (link and core mends, no tunnel epoch change), the transmit FIFO control shifted beside txc_level
