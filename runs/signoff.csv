@@ -14,16 +14,16 @@ fte_port,synth_cells,25323
 fte_port,timed_endpoints,26278
 fte_port,wire_length_um,205475
 fte_top,bench_cells_per_kcycle,786
-fte_top,cell_area_um2,9827.42
+fte_top,cell_area_um2,9862.77
 fte_top,core_area_um2,102318
 fte_top,die_area_um2,103892
 fte_top,excepted_endpoints,1117
 fte_top,exceptions,23
-fte_top,hold_slack_ns,-0.322421
+fte_top,hold_slack_ns,-0.331724
 fte_top,max_delays_ns,1
 fte_top,period_ns,1
-fte_top,power_mw,246.468
-fte_top,setup_slack_ns,-0.2845
-fte_top,synth_cells,44207
-fte_top,timed_endpoints,57794
-fte_top,wire_length_um,1.05079e+06
+fte_top,power_mw,137.368
+fte_top,setup_slack_ns,-0.343207
+fte_top,synth_cells,44787
+fte_top,timed_endpoints,57876
+fte_top,wire_length_um,1.06305e+06

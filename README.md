@@ -11,40 +11,48 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 ![fte_port after routing, sixth pass: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
 
-The design is **not signed off**, and no layout of the top is of the current RTL. In the
-twelfth and thirteenth sessions the RTL of both levels changed for five faults of the link, the
-epoch change, the reorder timeout and the tunnel epoch protocol, each with a bench check that
-fails on the RTL before the mend. The tunnel epoch protocol (review P22) no longer lets the two
-engines settle on different epochs: the engine counts a peer's reset request only over a link that
-has carried its epoch, or on any link once a settle time has passed, a port withholds its offer
-while another link can still replace it, and after a reset a port waits a reset hold before its
-first INIT (specification, Tunnel epoch and core reset). The link model checks the new rules with
-the ports' epoch copies, echo and epoch_wait, and the bench's core_reset run passes its four cases
-at both levels, so the mutant and coverage checks run again and pass (figures in the table). The
-link model's run with late event crossings and two core resets found case C19 (review P23): an
-event that waited at a port held back the report of the port's echo at a new epoch. A waiting
-event with the echo is now kept only while its epoch is the port's valid copy (commit 352a004),
-every run of `make model` passes, and `make event-hold` shows the case in the bench with port 1's
-event path held, failing on the old rule (`make event-hold-fault`).
-The partition's budget on `txc_level` and `link_up_core` is back at the derived 750 ps. Its
-second attempt at that budget, port_route_8 on the current RTL ([port_route_8](runs/port_route_8.rst)),
-is routed on its RTL and misses the budget again: its sign-off (`signoff run
-signoff/fte_port.toml --record`, SIGNOFF FAIL) reads `txc_level[1]` 2.6 ps short, shift-mode hold
-1.1 ps short at FF on one `txc_data` input, and slew over 0.32 ns on 20 pins of one net whose
-repair buffer the level group's placement had pushed 70 um from its loads; every other group
-passes, DRC and LVS among them. A third attempt, and with it the top's new layout, is the next
-work.
-The partition's sixth pass ([port_route_6](runs/port_route_6.rst), RTL before these changes) ends
-in **SIGNOFF PASS** only against the loosened 740 ps budget, with setup +6.9 ps and hold +0.14 ps
-at every corner and mode. The top's last layouts, top_route_10 and its ECO'd top_route_10e
-([top_route_10](runs/top_route_10.rst)), are of the RTL of commit 67f82b9: on top_route_10e the own
-checks clock_tree, floorplan, hold_share, cell_mix and shift_unselected pass and the routed scan
-shift passes on both levels, flat timing fails on -27.7 ps at SS on u_port0's `txc_level` into the
-sequencer and -11.8 ps of shift-mode hold at FF inside u_port1 (on the register port's crossings,
-now bounded in the partition's constraints), and its sign-off ran with `--only` for timing,
-electrical, clocks, constraints, placement, IR and equivalence. The PIPE budgets, which the command
-can only count from the ideal edge (review P15, 'tool:' rows), stand in for the top as before,
-and flat timing passes on the PIPE paths in the functional mode.
+The design is **not signed off**. Both levels now have a layout of the current RTL. In the twelfth
+to fourteenth sessions the RTL of both levels changed for the faults of the link, the epoch
+change, the reorder timeout and the tunnel epoch protocol, each with a bench check that fails on
+the RTL before the mend. The tunnel epoch protocol (review P22) no longer lets the two engines
+settle on different epochs: the engine counts a peer's reset request only over a link that has
+carried its epoch, or on any link once a settle time has passed, a port withholds its offer while
+another link can still replace it, and after a reset a port waits a reset hold before its first
+INIT (specification, Tunnel epoch and core reset). The link model's run with late event crossings
+and two core resets found case C19 (review P23): an event that waited at a port held back the
+report of the port's echo at a new epoch. A waiting event with the echo is now kept only while its
+epoch is the port's valid copy (commit 352a004), every run of `make model` passes, and
+`make event-hold` shows the case in the bench with port 1's event path held, failing on the old
+rule (`make event-hold-fault`).
+
+The partition's ninth pass ([port_route_9](runs/port_route_9.rst), RTL of 352a004, flow of
+db8cc67) meets the derived 750 ps budget on `txc_level` and `link_up_core` at sign-off (+12.5 ps
+at `txc_level[2]`, SS), the third attempt at it, with setup +6.8 ps and hold +3.1 ps at every
+corner and mode. Its sign-off (`signoff run signoff/fte_port.toml --record`) reads SIGNOFF FAIL
+only because two pending rows had nothing left under them (removed in commit c53d346) and OPEN
+on one item: slew over 0.32 ns on 24 pins of five read-multiplexer nets (0.618 ns), whose wire
+resistance the placement estimate did not show. Every other group passes, DRC, LVS, IR, bench,
+gatesim, mutants and coverage among them.
+
+The top's eleventh pass ([top_route_11](runs/top_route_11.rst)) is the first top layout of the
+current RTL, routed to 0 violations with port_route_9's partition. It was placed and routed on
+partition views from an earlier partition run's global route and checked on port_route_9's routed
+views, and the ECO stage of the committed flow did not run on it (time). Its sign-off (`signoff run
+signoff/fte_top.toml --record`) reads SIGNOFF FAIL on four items beside the PIPE budgets that the
+command counts from the ideal edge ('tool:' rows, review P15; flat timing meets those paths):
+setup -69.7 ps at SS on 41 endpoints from u_port3's `txc_ready` into `u_tx_ingress`, shift-mode
+output hold -0.11 ps at FF on `csr_rdata[3]`, slew up to 0.448 ns on 24 pins, and the partition
+LEF, which differs from the one the layout was made with in a 0.875 um strip along the
+partition's left edge (no wire of the top overlaps the partition's wires there, and DRC and LVS
+pass). Clock-pin slew misses its 60 ps limit on 3 pins at TT (61.3 ps), and the levels item
+fails because the partition's own run read FAIL, on the two pending rows since removed, rather
+than PASS. Bench, gatesim, coverage, mutants, equivalence, crossings, routing, DRC, LVS, IR
+(1.19% VDD, 1.57% VSS) and power pass. Of the own checks, clock_tree, floorplan, hold_share (4.29%), cell_mix,
+shift_unselected and the routed scan shift of both levels pass, and flat timing fails on -97.6 ps
+of setup on the same `txc_ready` path and up to -7.2 ps of hold. The top's hold buffers are
+classed by what each chain connects (in-domain 0.98%, SRAM pins 0.01%, partition boundaries
+1.97%, scan shift 1.34%). A second top pass on the routed partition views, with the ECO stage,
+is the next work.
 
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
@@ -74,52 +82,50 @@ link echo bits and the settle time in `tunnel_epoch`, the withheld offer, reset 
 and phase id after a pclk reset in `port_link` and `port_rx`, cells only to ports whose link has
 carried the epoch), 31ebe77 (`fte_port` drops a head or tail request taken as its pclk side enters
 reset, which the later link-up after a reset exposed in `ports_alone`) and a49ea2b (the transmit
-FIFO's read slot in four copies, for port_route_7's setup misses into the CRC). No layout of the
-top has been made from them.
+FIFO's read slot in four copies, for port_route_7's setup misses into the CRC). The fourteenth
+session's: commit 352a004 (`port_rx` keeps a waiting event with the echo only while its epoch is
+the port's valid copy, C19). port_route_9 and top_route_11 are the layouts of this RTL.
 
 ## Targets and results
 
-Layout figures come from these runs: the partition's eighth pass (port_route_8, RTL and flow of commit 55bbc11 with the partition sources of 44109f0, sign-off at the checkout of ca92504) where a row names it, the partition's sixth pass (run port_route_6, RTL aa9a7cd,
-the fifth pass's placement of commit 54161a3, stages from the tree on and sign-off of d275bfe;
-signed off again at commit 5d2c6be), and the top's tenth pass ([top_route_10](runs/top_route_10.rst):
-RTL 8b80a86, every stage from synthesis at commit 5d2c6be's configuration, sign-off and own
-checks at the checkout of commit da56ece), and its ECO'd layout top_route_10e (top_route_10 to
-its hold stage, then the ECO stage of commit 582ace0; own checks and the `--only` sign-off run
-at the checkout of commit 31eb3b7). Rows that name top_route_10e take their figures from it. Bench, mutant and coverage figures come from
-top_route_10's sign-off run. Where a row names an earlier pass, its figure comes from that
-pass's record.
+Layout figures come from the partition's ninth pass ([port_route_9](runs/port_route_9.rst): RTL
+352a004, flow of db8cc67, sign-off at that checkout) and the top's eleventh pass
+([top_route_11](runs/top_route_11.rst): RTL 352a004, stages at d0117e8's configuration with early
+partition views, final stage from the hold stage, sign-off and own checks with port_route_9 at the
+checkout of c53d346), unless a row names an earlier pass, whose figure comes from that pass's
+record. Bench, mutant and coverage figures come from these sign-off runs.
 Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names its commit.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
-| Partition size | about 25,000 cells | 25,063 synthesized in the sixth pass (25,289 in the fourth, 25,109 in the third; 28,051 placed there after the tree and hold buffers) | near the estimate |
-| Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 43,990 synthesized (sign-off's count), 60,027 standard cells routed (top_route_4, top_route_6) | near the estimate |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | sixth pass, sign-off PASS against the loosened 740 ps budget on `txc_level` and `link_up_core`: setup +6.9 ps, hold +0.14 ps (-3.1 ps at `txc_level[1]` against the derived 750 ps); trial port_route_7, slack check only: `txc_level[2]` -0.15 ps against 750 ps, read slot into the CRC -10.6 ps, hold +0.33 ps; port_route_8 on the current RTL (sign-off FAIL): `txc_level[1]` -2.6 ps against 750 ps, shift-mode hold -1.1 ps at FF, every other setup and hold item met, read-slot paths +235 ps | open |
-| Top timing | the same | top_route_10e (sign-off run with `--only`, no verdict): setup inside the top met at every corner and mode; shift-mode hold met at every corner; functional hold inside the top met by the endpoint counts under the 'tool:' row and in flat timing (top_route_10: -3.0 ps at FF on 4 write-data inputs of u_reorder_ram4); PIPE ports -284.7 ps setup and -322.6 ps hold against the ideal edge on 532 inputs (P15, tool; by reasoning the 528 PIPE inputs and the 4 pclk scan inputs whose hold buffers the ECO took out, not listed: the tool-row listing did not run on this layout). Flat timing (top_route_10e): func setup -27.7 ps at SS from u_port0's txc_level into the sequencer (P17, P21; -21.9 ps on top_route_10), functional hold met (FF +0.1 ps); shift hold -1.8 SS, -8.8 TT, -11.8 ps FF inside u_port1 at unselected CSR crossing D pins (P19), PIPE inputs -0.4 ps at FF | open |
+| Partition size | about 25,000 cells | 25,325 synthesized in the ninth pass (25,323 in sign-off's count; 25,063 in the sixth), 28,554 standard cells routed | near the estimate |
+| Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 44,799 synthesized in top_route_11, 61,025 standard cells routed | near the estimate |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | port_route_9 at sign-off: setup +6.8 ps, hold +3.1 ps at every corner and mode, `txc_level` +12.5 ps against the derived 750 ps budget (the third attempt; port_route_8 -2.6 ps, port_route_7 -0.15 ps; the sixth pass passed only against a loosened 740 ps) | met |
+| Top timing | the same | top_route_11 at sign-off: setup -69.7 ps at SS on 41 endpoints from u_port3's `txc_ready` into u_tx_ingress and u_tx_sequencer, every other setup item met; functional hold met inside the top; shift-mode output hold -0.11 ps at FF on `csr_rdata[3]`; PIPE ports -343.2 ps setup and -331.7 ps hold against the ideal edge (P15, tool). Flat timing (own check, both routed levels): func SS setup -97.6 ps on the same path, func FF hold -4.0 ps (u_port1's rxc_tag into u_rx_merge), shift hold -2.2 ps TT and -7.2 ps FF (scan_in[0] into u_rx_egress); PIPE paths met (outputs +114.9 ps setup, inputs +45.3 ps hold at SS) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_10e with the sixth-pass partition), func SS: core_clk over the 19,224 registers of both levels 502.1 to 598.4 ps (skew 96.3), the reorder macros' clock pins up to 38.0 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 77.8, FF 69.0; pclk skew 67.9 ps within a partition, insertion within 600; shift mode recorded: core_clk insertion 634.7 ps at SS (top_route_10 760.0), the five trees' registers 367.7 to 634.7 ps | met (own check clock_tree) |
-| Clock-pin slew | 60 ps at TT | partition sixth pass met (fifth pass 111 ps on 24 pins; third pass 151 ps on 268); top 71.2 ps on 2 of 12,661 pins in top_route_10 (top_route_8: 76.3 ps on 5); core_clk port skew met at sign-off (top_route_7: 51.3 ps against 50) | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.35% in port_route_8 with the classes by connection (in-domain 0.78, SRAM pins 0.00, boundary 1.21, scan shift 0.36; sixth pass 2.38%); top 5.25% in top_route_10e (in-domain 1.35, SRAM pins 0.06, boundary 1.48, scan shift 2.37; top_route_10 5.24%) | met |
-| SLVT share | at most 35% of cells | partition 5.4%, top 6.5% (top_route_10, own check) | met |
-| Partition utilization | 56% at placement | 54.9% placed (the placement that port_route_6 kept from port_route_5), 58.7% routed (own floorplan check, which judges the placed figure within 1.5 points); top 52.5% placed (top_route_8) | met |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_11 with port_route_9), func SS: core_clk over the 19,272 registers of both levels 452.4 to 543.1 ps (skew 90.6), the reorder macros' clock pins up to 33.1 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 73.9; pclk skew 34.8 ps within each partition, insertion within 600 | met (own check clock_tree) |
+| Clock-pin slew | 60 ps at TT | partition met (port_route_9 sign-off); top 61.3 ps on 3 of 12,677 pins at TT in top_route_11 (top_route_10: 71.2 ps on 2), tx_spray port registers behind their port's clock gate; port skew met at sign-off | partition met, top open |
+| Hold buffers | under 8% of cell area per level | partition 2.67% in port_route_9 (in-domain 0.85, SRAM pins 0.00, boundary 1.46, scan shift 0.36); top 4.29% in top_route_11 (in-domain 0.98, SRAM pins 0.01, partition boundaries 1.97, scan shift 1.34), each buffer classed by what its chain connects | met |
+| SLVT share | at most 35% of cells | partition 7.2%, top 6.3% (port_route_9, top_route_11, own check cell_mix) | met |
+| Partition utilization | 56% at placement | 54.9% placed, 59.0% routed in port_route_9 (own floorplan check, which judges the placed figure within 1.5 points); top 52.5% placed | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% at 26.9 mW of workload power (sixth pass); top within 2% on both rails at sign-off of top_route_10 and top_route_9b, with the grid over the partitions of commit b28fe3b (top_route_8: 2.28% VDD, 2.53% VSS) | met |
-| DRC, LVS | clean | both levels clean (sign-off of the sixth pass and of top_route_10), routing check clean | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20 (commit 31f2922); partition 28 of 30, 19 of 20 (commit 01c2589, and port_route_8's sign-off at ca92504); sign-off's mutant check with `--only`. Five survivors stay, each a hold or clear count of a crossing FIFO's reset handshake that the minimum reset length already covers (bench record, Mutants) | met |
-| Coverage | 90% of lines and branches | top 99.8% of lines, 98.8% of branches (commit 1b3168d); partition 99.6%, 99.3% (commit 01c2589); sign-off's coverage check with `--only` | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% VDD, 0.32% VSS at 27.0 mW of workload power (port_route_9); top 1.19% VDD, 1.57% VSS (top_route_11 sign-off, limit 2%) | met |
+| DRC, LVS | clean | both levels clean at the sign-off of port_route_9 and top_route_11 | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20; partition 28 of 30, 19 of 20 (sign-off of top_route_11 and port_route_9, RTL 352a004). Five survivors stay, each a hold or clear count of a crossing FIFO's reset handshake or the epoch FIFO's full flag, which the minimum reset length covers (bench record, Mutants) | met |
+| Coverage | 90% of lines and branches | partition 99.65% of lines, 99.30% of branches (port_route_9's sign-off); top's coverage check passes at top_route_11's sign-off (top 99.8% and 98.8% at commit 1b3168d) | met |
 
 ## What is closed and what is open
 
 Closed: the specification with its derivations, reset rules and floorplans (doc/), the design
-review table (R1 to R11, P1 to P21), the Python reference model, the Murphi models, the RTL of both
+review table (R1 to R11, P1 to P24), the Python reference model, the Murphi models, the RTL of both
 levels (frozen; each change since has its reason in its commit), the self-checking bench with twelve runs,
 its mutant and coverage bars at both levels (met on the current RTL), the four-state reset check, the scan shift simulation
 on both routed levels, the constraints of both levels in both modes, both levels from RTL to GDS
 with the partition's routed views, the partition's sign-off (**SIGNOFF PASS**, sixth pass with the
-transmit level table; runs/signoff.csv now holds port_route_8's failing run), the top's sign-off runs of its third and fourth passes and
+transmit level table; runs/signoff.csv now holds port_route_9's run), the top's sign-off runs of its third and fourth passes and
 of top_route_5 to top_route_7, the top's hold stage by threshold flavor, the partition's pins
 frozen for the routed top, a transition limit on the partition views' pins, and the project's own checks (`make checks`: flat timing, flat clock
 insertion, skew and slew, SLVT share, hold-buffer shares, floorplan, and the proof behind the
@@ -132,6 +138,11 @@ routed-database ECO stage, back in the chain (netlist edits from the level's con
 hold in both modes, the whole top routed again from its global route), and on its layout the
 own checks clock_tree, floorplan, hold_share, cell_mix and shift_unselected and the routed scan
 shift of both levels.
+In the fourteenth session: case C19 of the tunnel epoch protocol (P23) mended in the RTL and the
+link model, with a bench phase and the held-event run (`make event-hold`); the partition's
+derived 750 ps budget met at sign-off on its third attempt (port_route_9); the first top layout
+of the current RTL (top_route_11) with its sign-off, own checks and the hold-buffer classes of
+item 7b.
 In the thirteenth session: the tunnel epoch protocol (P22), with its link model runs and mutants,
 the bench's peer on the same rules, the four cases and the link model's counterexamples C12 to
 C18 in the bench's runs, the mutant and coverage checks measured again at both levels, and the
@@ -149,7 +160,7 @@ and that measure leaves hardened blocks out. The top has no pclk register of its
 command counts the budgets of the top's ports on pclk clocks from the ideal pclk edge: the PIPE
 inputs and outputs, short by up to 310.3 ps in top_route_7 (review P15), and in the functional
 mode the scan ports of the four pclk chains. These items stand in signoff/pending as 'tool:'
-rows (tried again on top_route_10 in the ninth session: -284.5 ps, still from the ideal edge), and flat timing,
+rows (tried again on top_route_11 in the fourteenth session: -343.2 ps, still from the ideal edge), and flat timing,
 which counts the same budgets from the partitions' registers, stands in for them and must pass.
 Since a row covers a whole item, `make checks` lists every endpoint that misses under each
 'tool:' row (build/checks/tool_rows.txt) and fails on any that is not a pclk port path, the ports
@@ -169,28 +180,20 @@ Open, each with its figure in signoff/pending or the run records:
   counts of the epoch, event and transmit FIFOs' reset handshakes, and the epoch FIFO's full
   flag, whose changes the minimum reset length and the FIFOs' round trip cover, so that no legal
   test shows them (bench record, Mutants). They are listed, not removed.
-- the partition's layout of the current RTL, port_route_8, fails sign-off on three items
-  (signoff/pending): `txc_level[1]` 2.6 ps short of the derived budget (the second attempt;
-  port_route_7 was the first), shift-mode hold 1.1 ps short at FF on one `txc_data` input, and slew
-  on one net whose repair buffer the shifted level group displaced. A third attempt is next.
-- no layout of the top is of the current RTL (synthesized only, 44,799 cells); it needs a new run
-  on the partition's next views, then sign-off, the own checks and the hand-off views again. The
-  top's hold-buffer figures by the new classes come with that run.
-- top, top_route_10e ([top_route_10](runs/top_route_10.rst), its ECO section): not signed off.
-  Its sign-off ran with `--only` for timing, electrical, clocks, constraints, placement, IR and
-  equivalence (no verdict; DRC, LVS, routing and the function groups did not run on this
-  layout). Open there: slew over 0.32 ns on 13 pins at SS and 6 at TT and FF
-  (`u_tx_sequencer.credit_taken_q[1]/SI` 0.419 ns), which the ECO's repair, on wire-load
-  estimates, did not see; the clock-pin slew item (top_route_10: 71.2 ps at TT on 2 tx_spray port registers, whose clock net the ECO split), IR drop and the constraint groups, which the run had not reported when it was stopped with this stop (58 min in, in its audit sessions); the PIPE items and, in the functional mode, the pclk
-  chains' scan inputs counted from the ideal edge ('tool:' rows, P15, tried with signoff 1.6d
-  in ten sessions). The pending row for shift-mode hold is dropped (it passes at every corner).
-- flat, own check on top_route_10e: setup -27.7 ps at SS from u_port0's `txc_level` into
-  `u_tx_sequencer.seq_taken` and the ingress handshake (-21.9 ps on top_route_10, where the
-  scan input's -77.6 ps hid it): the partition's output buffer stands 57 um from its pin (P21)
-  and the top's first cell on that net is a BUFx2 with 224.6 ps on its input wire; shift-mode
-  hold -11.8 ps at FF inside u_port1 at the D pins of `u_csr`'s request-to-register crossings,
-  which scan_en leaves unselected in shift mode and which the partition's shift-mode exception
-  list does not name (P19); shift-mode PIPE inputs -0.4 ps at FF.
+- the partition, port_route_9 ([port_route_9](runs/port_route_9.rst)): slew over 0.32 ns on 24
+  pins of five nets from the transmit FIFO's read multiplexer to the u_tx stage registers (0.618
+  ns at SS). The nets are resistive routes along the partition's lower and left edges that the
+  placement estimate shows at 130 ps, so no repair stage saw them. A repair on routed parasitics
+  or a layer rule for those nets has not been tried. Its sign-off is otherwise clean.
+- the top, top_route_11 ([top_route_11](runs/top_route_11.rst)): setup -69.7 ps at SS on 41
+  endpoints from u_port3's `txc_ready` into u_tx_ingress (flat -97.6 ps), where the capture
+  registers sit on the earliest leaves of a core_clk tree of 82.3 ps skew and 197 ps of buffered
+  wire cross the top; shift-mode output hold -0.11 ps on `csr_rdata[3]`; slew up to 0.448 ns on 24
+  pins (the top's drivers of the partitions' `txc_data[68]` and `[94]`); clock-pin slew 61.3 ps on
+  3 pins at TT; the partition LEF item, because the layout was made on early partition views; flat
+  hold -4.0 ps at FF (func) and -7.2 ps (shift). The ECO stage did not run on it, and the own check
+  tool_rows, the hand-off views and their checks were not run on it. A second top pass on the
+  routed partition views, with the ECO stage, is the next work.
 - the ECO's netlist edits mend top_route_10's layout; their causes are still in the flow for
   the next pass: the clock slew stage puts its buffer midway between the driver and the centre
   of the far loads, which fails when those loads lie on both sides (flow/scripts/clock_slew.tcl),
@@ -224,6 +227,8 @@ models need rumur (`apt-get install rumur`).
 | `make bench` | lock, design and bench checks of both levels |
 | `make depth-sweep` | the bench's workload at FIFO depths 3, 4, 5 and 6 |
 | `make model` | the Murphi models, outside CI |
+| `make event-hold` | the bench's core_reset run with port 1's event path held, which shows link model case C19 (in CI) |
+| `make event-hold-fault` | the same run with the waiting-event rule before its mend, which must report errors |
 | `make x-check` | four-state simulation: no control output unknown after the resets |
 | `make scan-shift` | a pattern through every scan chain of both placed levels |
 | `make scan-shift-final` | the same on both routed levels |
