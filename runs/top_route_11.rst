@@ -99,7 +99,7 @@ commit c53d346 removed, and would read OPEN on its slew item, which leaves the t
 
 Own checks on both routed levels (``make checks-flat-timing``, ``checks-clock-tree``,
 ``checks-cell-mix``, ``checks-hold-share``, ``checks-floorplan``, ``checks-shift-unselected``,
-and ``scripts/scan_shift.sh`` on the final netlists):
+``checks-tool-rows``, and ``scripts/scan_shift.sh`` on the final netlists):
 
 .. code-block:: text
 
@@ -114,13 +114,15 @@ and ``scripts/scan_shift.sh`` on the final netlists):
    floorplan         PASS: top 52.5% placed, partition 54.9% placed
    shift_unselected  PASS
    scan shift        PASS on both routed levels
+   tool_rows         PASS: every endpoint under the 'tool:' rows is a pclk port path (403 PIPE
+                     outputs at SS, 532 PIPE inputs at each corner)
 
 What failed, and why: the setup miss is the path named under the flow figures; a tree that
-lifts the capture leaves of u_tx_ingress, or a register at the top's end of the 197 ps of wire,
-would be the next step. The LEF item is the price of starting the top on early views; the
+lifts the capture leaves of u_tx_ingress, or placement that shortens the 197 ps of wire from
+u_port3, would be the next step. The LEF item is the price of starting the top on early views; the
 comparison above and the passing DRC and LVS show no short, but the command's item stands. The
-slew pins and the small hold misses are what the ECO stage buffers, and it did not run. The own
-check tool_rows was not run on this layout. Nothing of this pass is signed off.
+slew pins and the small hold misses are what the ECO stage buffers, and it did not run. The
+hand-off views were not made for this layout. Nothing of this pass is signed off.
 
 The sign-off's power figure reads 137.4 mW against top_route_10's 246.5 mW; the cause was not
 looked into.

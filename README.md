@@ -9,7 +9,7 @@ it into the core clock. The top puts each pair's cells back in order in a reorde
 releases them to the core. The design is SystemVerilog for ASAP7 at a 1.0 GHz port clock, built as
 the partition `fte_port`, hardened once and placed four times, and the top `fte_top`.
 
-![fte_port after routing, sixth pass: the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed.png)
+![fte_port after routing, ninth pass (port_route_9): the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed_port_route_9.png)
 
 The design is **not signed off**. Both levels now have a layout of the current RTL. In the twelfth
 to fourteenth sessions the RTL of both levels changed for the faults of the link, the epoch
@@ -38,9 +38,9 @@ The top's eleventh pass ([top_route_11](runs/top_route_11.rst)) is the first top
 current RTL, routed to 0 violations with port_route_9's partition. It was placed and routed on
 partition views from an earlier partition run's global route and checked on port_route_9's routed
 views, and the ECO stage of the committed flow did not run on it (time). Its sign-off (`signoff run
-signoff/fte_top.toml --record`) reads SIGNOFF FAIL on four items beside the PIPE budgets that the
-command counts from the ideal edge ('tool:' rows, review P15; flat timing meets those paths):
-setup -69.7 ps at SS on 41 endpoints from u_port3's `txc_ready` into `u_tx_ingress`, shift-mode
+signoff/fte_top.toml --record`) reads SIGNOFF FAIL (failed: macros, slack, levels; open: clocks,
+electrical). Beside the PIPE budgets that the command counts from the ideal edge ('tool:' rows,
+review P15; flat timing meets those paths), it misses setup -69.7 ps at SS on 41 endpoints from u_port3's `txc_ready` into `u_tx_ingress`, shift-mode
 output hold -0.11 ps at FF on `csr_rdata[3]`, slew up to 0.448 ns on 24 pins, and the partition
 LEF, which differs from the one the layout was made with in a 0.875 um strip along the
 partition's left edge (no wire of the top overlaps the partition's wires there, and DRC and LVS
@@ -105,7 +105,7 @@ Timing is at SS unless named. Each run record in [runs/](runs/README.rst) names 
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | port_route_9 at sign-off: setup +6.8 ps, hold +3.1 ps at every corner and mode, `txc_level` +12.5 ps against the derived 750 ps budget (the third attempt; port_route_8 -2.6 ps, port_route_7 -0.15 ps; the sixth pass passed only against a loosened 740 ps) | met |
 | Top timing | the same | top_route_11 at sign-off: setup -69.7 ps at SS on 41 endpoints from u_port3's `txc_ready` into u_tx_ingress and u_tx_sequencer, every other setup item met; functional hold met inside the top; shift-mode output hold -0.11 ps at FF on `csr_rdata[3]`; PIPE ports -343.2 ps setup and -331.7 ps hold against the ideal edge (P15, tool). Flat timing (own check, both routed levels): func SS setup -97.6 ps on the same path, func FF hold -4.0 ps (u_port1's rxc_tag into u_rx_merge), shift hold -2.2 ps TT and -7.2 ps FF (scan_in[0] into u_rx_egress); PIPE paths met (outputs +114.9 ps setup, inputs +45.3 ps hold at SS) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
-| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_10: inputs +304.7 ps setup, +47.5 ps hold; outputs +159.9, +134.4 at SS) | met flat; the command's top item open (P15, tool) |
+| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints; partition's port checks pass; at the top the PIPE ports meet them in flat timing at SS, TT and FF (top_route_11: inputs +274.4 ps setup, +45.3 ps hold; outputs +114.9, +131.8 at SS) | met flat; the command's top item open (P15, tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_11 with port_route_9), func SS: core_clk over the 19,272 registers of both levels 452.4 to 543.1 ps (skew 90.6), the reorder macros' clock pins up to 33.1 ps ahead of the earliest register, as scheduled (specification, Clock trees); TT skew 73.9; pclk skew 34.8 ps within each partition, insertion within 600 | met (own check clock_tree) |
 | Clock-pin slew | 60 ps at TT | partition met (port_route_9 sign-off); top 61.3 ps on 3 of 12,677 pins at TT in top_route_11 (top_route_10: 71.2 ps on 2), tx_spray port registers behind their port's clock gate; port skew met at sign-off | partition met, top open |
 | Hold buffers | under 8% of cell area per level | partition 2.67% in port_route_9 (in-domain 0.85, SRAM pins 0.00, boundary 1.46, scan shift 0.36); top 4.29% in top_route_11 (in-domain 0.98, SRAM pins 0.01, partition boundaries 1.97, scan shift 1.34), each buffer classed by what its chain connects | met |
@@ -165,8 +165,9 @@ which counts the same budgets from the partitions' registers, stands in for them
 Since a row covers a whole item, `make checks` lists every endpoint that misses under each
 'tool:' row (build/checks/tool_rows.txt) and fails on any that is not a pclk port path, the ports
 being those that the run's own constraint table gives a pclk budget without a reference pin. On
-top_route_10 it finds 4 such endpoints, write-data inputs of u_reorder_ram4 at FF hold of up to
-3.0 ps.
+top_route_11 it passes: every endpoint under those rows is a pclk port path (403 PIPE outputs at
+SS, 532 inputs at each corner); on top_route_10 it had found 4 write-data inputs of u_reorder_ram4
+at FF hold.
 
 Open, each with its figure in signoff/pending or the run records:
 - four of the link model's 26 mutants pass their runs (`make -C murphi mutants` fails on them):
@@ -191,8 +192,8 @@ Open, each with its figure in signoff/pending or the run records:
   wire cross the top; shift-mode output hold -0.11 ps on `csr_rdata[3]`; slew up to 0.448 ns on 24
   pins (the top's drivers of the partitions' `txc_data[68]` and `[94]`); clock-pin slew 61.3 ps on
   3 pins at TT; the partition LEF item, because the layout was made on early partition views; flat
-  hold -4.0 ps at FF (func) and -7.2 ps (shift). The ECO stage did not run on it, and the own check
-  tool_rows, the hand-off views and their checks were not run on it. A second top pass on the
+  hold -4.0 ps at FF (func) and -7.2 ps (shift). The ECO stage did not run on it, and the hand-off
+  views and their checks were not made for it. A second top pass on the
   routed partition views, with the ECO stage, is the next work.
 - the ECO's netlist edits mend top_route_10's layout; their causes are still in the flow for
   the next pass: the clock slew stage puts its buffer midway between the driver and the centre
