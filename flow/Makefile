@@ -213,24 +213,35 @@ $(FLOW_DIR)/%/5_5_eco_hold.odb: $(FLOW_DIR)/%/5_4_eco_setup.odb flow/scripts/eco
 	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_hold_report,$(ROUTE_$*) ECO_HOLD_STEP=report)
 
 # The last misses that flavors cannot mend get buffers and resized drivers on
-# the routed top, after the netlist edits of the level's configuration
-# (flow/scripts/eco_edits.tcl), in three sessions (flow/scripts/eco_route.tcl):
-# the edits, hold in shift mode in a session of that mode, then slew, setup
-# and hold in the flow's. The hold margin of 4 ps sits on top of the
-# constraints' 8 ps uncertainty; the test on top_route_7 with 8 ps added
-# 1,382 buffers, about 1.3% of standard-cell area. The router then routes the
-# whole top again from its global route, with every wire taken off
-# (ECO_ROUTE_ALL_WIRES): routing only the touched nets did not converge on
-# top_route_8 and top_route_10 (run records top_route_9 and top_route_10).
-$(FLOW_DIR)/fte_top/5_6_eco_route.odb: $(FLOW_DIR)/fte_top/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \
-		flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl
-	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_edit,$(ROUTE_fte_top) ECO_ROUTE_STEP=edit $(ECO_ROUTE_MARGINS))
-	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_fte_top) ECO_ROUTE_STEP=shift $(ECO_ROUTE_MARGINS))
-	$(call stage,fte_top,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_fte_top) ECO_ROUTE_STEP=route $(ECO_ROUTE_MARGINS))
+# the routed level, after the netlist edits of the level's configuration
+# (flow/scripts/eco_edits.tcl), in four sessions (flow/scripts/eco_route.tcl):
+# the edits, hold in shift mode in a session of that mode, the hardened
+# blocks' current abstracts, then slew, setup and hold in the flow's, with a
+# repeater halfway along each routed net that still misses its slew limit on
+# the extracted parasitics (flow/scripts/slew_repeaters.tcl).
+# The top's hold margin of 4 ps sits on top of the constraints' 8 ps
+# uncertainty; the test on top_route_7 with 8 ps added 1,382 buffers, about
+# 1.3% of standard-cell area. Its setup margin of 30 ps covers what flat
+# timing over both routed levels read worse than the partition's views on
+# top_route_11 (u_port3's txc_ready: -97.6 ps flat, -69.7 ps at sign-off).
+# The router then routes the whole top again from its global route, with
+# every wire taken off (ECO_ROUTE_ALL_WIRES): routing only the touched nets
+# did not converge on top_route_8 and top_route_10 (run records top_route_9
+# and top_route_10). The partition, whose sign-off met setup and hold, repairs
+# to no margin and routes only the nets that changed.
+ECO_ROUTE_fte_top := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=30 ECO_ROUTE_ALL_WIRES=1 ECO_ROUTE_HIDE_PIPE=1 \
+	ECO_ROUTE_ABSTRACTS=$(abspath $(FLOW_DIR))/fte_port/fte_port.lef ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
+ECO_ROUTE_fte_port := ECO_ROUTE_HOLD_MARGIN=0 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_ALL_WIRES=0 ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
+ECO_ROUTE_INPUTS_fte_top := $(FLOW_DIR)/fte_port/fte_port.lef
+ECO_ROUTE_INPUTS_fte_port :=
+$(FLOW_DIR)/%/5_6_eco_route.odb: $(FLOW_DIR)/%/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \
+		flow/scripts/slew_repeaters.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl $$(ECO_ROUTE_INPUTS_$$*)
+	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_edit,$(ROUTE_$*) ECO_ROUTE_STEP=edit $(ECO_ROUTE_$*))
+	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_$*) ECO_ROUTE_STEP=shift $(ECO_ROUTE_$*))
+	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_abstract,$(ROUTE_$*) ECO_ROUTE_STEP=abstract $(ECO_ROUTE_$*))
+	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_$*) ECO_ROUTE_STEP=route $(ECO_ROUTE_$*))
 
-ECO_ROUTE_MARGINS := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=10 ECO_ROUTE_ALL_WIRES=1
-
-FINAL_SOURCE_fte_port := 5_5_eco_hold.odb
+FINAL_SOURCE_fte_port := 5_6_eco_route.odb
 FINAL_SOURCE_fte_top := 5_6_eco_route.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))

@@ -2,6 +2,7 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
 source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_edits.tcl
+source $::env(PROJECT_DIR)/flow/scripts/slew_repeaters.tcl
 
 # Buffer and sizing repair on the routed top, with an incremental route
 #
@@ -13,6 +14,10 @@ source $::env(PROJECT_DIR)/flow/scripts/eco_edits.tcl
 # asks for (flow/scripts/eco_edits.tcl) and saves 5_6_eco_edit.odb;
 # ECO_ROUTE_STEP=shift adds hold buffers against the shift-mode constraints,
 # since one session holds one mode, and saves 5_6_eco_shift.odb unlegalized;
+# ECO_ROUTE_STEP=abstract gives each hardened block the abstract (LEF) that
+# its own run wrote last (ECO_ROUTE_ABSTRACTS), in a session without the timer,
+# and saves 5_6_eco_abstract.odb, so that the route below keeps out of the
+# obstructions that sign-off compares (run record top_route_11);
 # ECO_ROUTE_STEP=route repairs slew, setup and hold in the flow's constraints
 # (scan_en free, so that scan hops are timed at the functional clocks),
 # legalizes only new, resized and moved cells, takes the wires off every net
@@ -118,18 +123,87 @@ if {$step eq "shift"} {
   exit
 }
 
+# Swap each block's instances to a master read from its current LEF: the old
+# master goes once nothing uses it, by way of a copy under a second name,
+# since a master keeps the name it was read with.
+proc swap_abstract {lef_file} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set file [open $lef_file]
+  set text [read $file]
+  close $file
+  if {![regexp {\nMACRO (\S+)\n} $text -> name]} {
+    error "eco_route: no MACRO in $lef_file"
+  }
+  set old [$db findMaster $name]
+  if {$old eq "NULL"} {
+    error "eco_route: the database has no master $name"
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $old} {
+      lappend insts $inst
+    }
+  }
+  if {![llength $insts]} {
+    error "eco_route: no instance of $name"
+  }
+  set describe {{master} {
+    set boxes {}
+    foreach box [$master getObstructions] {
+      lappend boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    return "[$master getWidth] x [$master getHeight], [llength [$master getMTerms]] pins, obstructions [lsort -unique $boxes]"
+  }}
+  puts "eco_route: $name before: [apply $describe $old]"
+  set temporary_file [file join $::env(OBJECTS_DIR) ${name}_abstract_swap.lef]
+  set stream [open $temporary_file w]
+  puts -nonewline $stream [string map [list "\nMACRO $name\n" "\nMACRO ${name}__swap\n" "\nEND $name\n" "\nEND ${name}__swap\n"] $text]
+  close $stream
+  read_lef $temporary_file
+  set temporary [$db findMaster ${name}__swap]
+  foreach inst $insts {
+    if {![$inst swapMaster $temporary]} {
+      error "eco_route: [$inst getName] does not take the master of $lef_file"
+    }
+  }
+  odb::dbLib_destroy [$old getLib]
+  read_lef $lef_file
+  set new [$db findMaster $name]
+  foreach inst $insts {
+    if {![$inst swapMaster $new]} {
+      error "eco_route: [$inst getName] does not take the master of $lef_file"
+    }
+  }
+  odb::dbLib_destroy [$temporary getLib]
+  puts "eco_route: $name after: [apply $describe $new] ([llength $insts] instances)"
+}
+
+if {$step eq "abstract"} {
+  read_db $::env(RESULTS_DIR)/5_6_eco_shift.odb
+  if {[info exists ::env(ECO_ROUTE_ABSTRACTS)]} {
+    foreach lef_file $::env(ECO_ROUTE_ABSTRACTS) {
+      swap_abstract $lef_file
+    }
+  }
+  save_database 5_6_eco_abstract.odb
+  exit
+}
+
 if {$step ne "route"} {
-  error "ECO_ROUTE_STEP is $step, not edit, shift or route"
+  error "ECO_ROUTE_STEP is $step, not edit, shift, abstract or route"
 }
 if {![file exists $snapshot]} {
   error "eco_route: $snapshot is missing; run ECO_ROUTE_STEP=edit first"
 }
 # The shift step's buffers split some nets, whose extracted parasitics then
 # no longer fit (STA-1651); they are short, and the route below extracts anew.
-open_database 5_6_eco_shift.odb
+open_database 5_6_eco_abstract.odb
 read_parasitics $spef
-pclk_scan_ports
-hide_pipe_ports
+if {[info exists ::env(ECO_ROUTE_HIDE_PIPE)] && $::env(ECO_ROUTE_HIDE_PIPE)} {
+  pclk_scan_ports
+  hide_pipe_ports
+}
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -184,6 +258,9 @@ dict for {name net} $to_mark {
 set marked [dict size $to_mark]
 puts "eco_route: $marked nets of the edit and shift steps marked changed for the global route"
 repair_design
+if {[info exists ::env(ECO_SLEW_REPEATER_BUFFER)]} {
+  slew_repeaters $::env(ECO_SLEW_REPEATER_BUFFER)
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -51,5 +51,37 @@ set file [open $view_file w]
 puts -nonewline $file $text
 close $file
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  # The abstract's obstruction on each occupied layer is the bounding box of
+  # the partition's own shapes, so it moved with the partition's routing: the
+  # view of an earlier partition run left a strip 0.875 um wide free along
+  # the left edge, where port_route_9 routes, and the top's LEF item failed
+  # (run record top_route_11). Each obstruction takes the whole die instead,
+  # so that the LEF stays the same through a routing ECO of the partition and
+  # the top never routes over the partition below its top layer. No signal
+  # pin lies in the strips that this closes (each edge pin already lies
+  # inside the bounding box).
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set scale [$block getDbUnitsPerMicron]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $scale}] [expr {double([$die yMin]) / $scale}] \
+    [expr {double([$die xMax]) / $scale}] [expr {double([$die yMax]) / $scale}]]
+  set file [open $lef_file]
+  set text [read $file]
+  close $file
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> range]} {
+    error "write_views: no OBS section in $lef_file"
+  }
+  set obs [string range $text {*}$range]
+  set rects [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $die_rect widened]
+  set layers [regexp -all {LAYER \S+ ;} $obs]
+  if {$rects == 0 || $rects != $layers || [regexp {POLYGON} $obs]} {
+    error "write_views: $rects obstruction rectangles on $layers layers in $lef_file; expected one on each"
+  }
+  set text [string replace $text {*}$range $widened]
+  set file [open $lef_file w]
+  puts -nonewline $file $text
+  close $file
+  puts "write_views: obstructions on $layers layers widened to the die, $die_rect"
 }
