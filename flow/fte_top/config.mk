@@ -84,11 +84,12 @@ export PORT_HOLD_SETUP_FLOOR = 100
 export SHIFT_ICG_TIMED = 1
 
 # Netlist edits of the routed-database ECO (flow/scripts/eco_edits.tcl, each
-# with its cause there): the hold buffers on the pclk chains' scan inputs
-# (chains 2, 5, 8 and 11, counted from the ideal pclk edge in the flow), the
-# scan clock's leg to the core_clk root multiplexer, register clock nets whose
-# sinks span over 100 um, and the reset synchronizer's stages.
-export ECO_PORT_HOLD_REMOVAL = scan_in[2] scan_in[5] scan_in[8] scan_in[11]
+# with its cause there): the scan clock's leg to the core_clk root
+# multiplexer, register clock nets whose sinks span over 100 um, and the reset
+# synchronizer's stages. The edit that took the hold buffers off the pclk
+# chains' scan inputs (ECO_PORT_HOLD_REMOVAL) is not asked for: the flow's
+# constraints leave those inputs' functional hold to flat timing, and
+# top_route_11 has no such buffer (the edit found none on chains 2, 5, 8 and 11).
 export ECO_SCAN_CLOCK_DIRECT = u_core_clock_mux.u_mux/B1
 export ECO_SCAN_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export ECO_CLOCK_SPLIT_SPAN = 100
