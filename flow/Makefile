@@ -218,7 +218,11 @@ $(FLOW_DIR)/%/5_5_eco_hold.odb: $(FLOW_DIR)/%/5_4_eco_setup.odb flow/scripts/eco
 # the edits, hold in shift mode in a session of that mode, the hardened
 # blocks' current abstracts, then slew, setup and hold in the flow's, with a
 # repeater halfway along each routed net that still misses its slew limit on
-# the extracted parasitics (flow/scripts/slew_repeaters.tcl).
+# the extracted parasitics (flow/scripts/slew_repeaters.tcl). At the top, each
+# logic gate with over 90 ps of output slew on the worst path into an endpoint
+# within the setup margin first gets a buffer beside it
+# (flow/scripts/setup_isolate.tcl), where the resizer's rebuffering fails on
+# routed parasitics.
 # The top's hold margin of 4 ps sits on top of the constraints' 8 ps
 # uncertainty; the test on top_route_7 with 8 ps added 1,382 buffers, about
 # 1.3% of standard-cell area. Its setup margin of 30 ps covers what flat
@@ -230,12 +234,13 @@ $(FLOW_DIR)/%/5_5_eco_hold.odb: $(FLOW_DIR)/%/5_4_eco_setup.odb flow/scripts/eco
 # and top_route_10). The partition, whose sign-off met setup and hold, repairs
 # to no margin and routes only the nets that changed.
 ECO_ROUTE_fte_top := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=30 ECO_ROUTE_ALL_WIRES=1 ECO_ROUTE_HIDE_PIPE=1 \
-	ECO_ROUTE_ABSTRACTS=$(abspath $(FLOW_DIR))/fte_port/fte_port.lef ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
+	ECO_ROUTE_ABSTRACTS=$(abspath $(FLOW_DIR))/fte_port/fte_port.lef ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L \
+	ECO_SETUP_ISOLATE_BUFFER=BUFx12f_ASAP7_75t_L ECO_SETUP_ISOLATE_SLEW=90
 ECO_ROUTE_fte_port := ECO_ROUTE_HOLD_MARGIN=0 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_ALL_WIRES=0 ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
 ECO_ROUTE_INPUTS_fte_top := $(FLOW_DIR)/fte_port/fte_port.lef
 ECO_ROUTE_INPUTS_fte_port :=
 $(FLOW_DIR)/%/5_6_eco_route.odb: $(FLOW_DIR)/%/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \
-		flow/scripts/slew_repeaters.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl $$(ECO_ROUTE_INPUTS_$$*)
+		flow/scripts/slew_repeaters.tcl flow/scripts/setup_isolate.tcl flow/scripts/layer_adjustments.tcl flow/scripts/hold_buffers.tcl $$(ECO_ROUTE_INPUTS_$$*)
 	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_edit,$(ROUTE_$*) ECO_ROUTE_STEP=edit $(ECO_ROUTE_$*))
 	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_shift,$(ROUTE_$*) ECO_ROUTE_STEP=shift $(ECO_ROUTE_$*))
 	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_abstract,$(ROUTE_$*) ECO_ROUTE_STEP=abstract $(ECO_ROUTE_$*))

@@ -3,6 +3,7 @@ source $::env(PROJECT_DIR)/flow/scripts/hold_buffers.tcl
 source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_edits.tcl
 source $::env(PROJECT_DIR)/flow/scripts/slew_repeaters.tcl
+source $::env(PROJECT_DIR)/flow/scripts/setup_isolate.tcl
 
 # Buffer and sizing repair on the routed top, with an incremental route
 #
@@ -260,6 +261,12 @@ puts "eco_route: $marked nets of the edit and shift steps marked changed for the
 repair_design
 if {[info exists ::env(ECO_SLEW_REPEATER_BUFFER)]} {
   slew_repeaters $::env(ECO_SLEW_REPEATER_BUFFER)
+}
+# The new buffers' nets have no extracted parasitics until the route below,
+# and a driver's net keeps its old wire there, so the repair counts the
+# driver's old load (flow/scripts/setup_isolate.tcl).
+if {[info exists ::env(ECO_SETUP_ISOLATE_BUFFER)]} {
+  setup_isolate $::env(ECO_SETUP_ISOLATE_BUFFER) $::env(ECO_SETUP_ISOLATE_SLEW) $setup_margin
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 set before [instance_names]
