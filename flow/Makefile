@@ -231,15 +231,19 @@ $(FLOW_DIR)/%/5_5_eco_hold.odb: $(FLOW_DIR)/%/5_4_eco_setup.odb flow/scripts/eco
 # The router then routes the whole top again from its global route, with
 # every wire taken off (ECO_ROUTE_ALL_WIRES): routing only the touched nets
 # did not converge on top_route_8 and top_route_10 (run records top_route_9
-# and top_route_10). The partition, whose sign-off met setup and hold, repairs
-# to no margin and is routed again whole as well: routing only its 16 changed
+# and top_route_10). The partition is routed again whole as well, and repairs
+# to margins of 10 ps of setup, 3 ps of hold and 10% of slew ahead of that
+# route, since its whole route on port_route_9e moved setup from +4.3 to
+# -3.9 ps, hold at FF from +3.0 to +1.4 ps, and one clock gate's enable to
+# 0.3209 ns of slew. The top repairs slew to 25% below the limit, as at its
+# global route. Routing only the partition's 16 changed
 # nets left 676 violations after the first iteration and stopped in the
 # second on DRT-1231, a pin without access point on a net it had not touched
 # (run record port_route_9e).
-ECO_ROUTE_fte_top := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=30 ECO_ROUTE_ALL_WIRES=1 ECO_ROUTE_HIDE_PIPE=1 \
+ECO_ROUTE_fte_top := ECO_ROUTE_HOLD_MARGIN=4 ECO_ROUTE_SETUP_MARGIN=30 ECO_ROUTE_SLEW_MARGIN=25 ECO_ROUTE_ALL_WIRES=1 ECO_ROUTE_HIDE_PIPE=1 \
 	ECO_ROUTE_ABSTRACTS=$(abspath $(FLOW_DIR))/fte_port/fte_port.lef ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L \
 	ECO_SETUP_ISOLATE_BUFFER=BUFx12f_ASAP7_75t_L ECO_SETUP_ISOLATE_SLEW=90
-ECO_ROUTE_fte_port := ECO_ROUTE_HOLD_MARGIN=0 ECO_ROUTE_SETUP_MARGIN=0 ECO_ROUTE_ALL_WIRES=1 ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
+ECO_ROUTE_fte_port := ECO_ROUTE_HOLD_MARGIN=3 ECO_ROUTE_SETUP_MARGIN=10 ECO_ROUTE_SLEW_MARGIN=10 ECO_ROUTE_ALL_WIRES=1 ECO_SLEW_REPEATER_BUFFER=BUFx6f_ASAP7_75t_L
 ECO_ROUTE_INPUTS_fte_top := $(FLOW_DIR)/fte_port/fte_port.lef
 ECO_ROUTE_INPUTS_fte_port :=
 $(FLOW_DIR)/%/5_6_eco_route.odb: $(FLOW_DIR)/%/5_5_eco_hold.odb flow/scripts/eco_route.tcl flow/scripts/eco_edits.tcl \

@@ -258,7 +258,8 @@ dict for {name net} $to_mark {
 }
 set marked [dict size $to_mark]
 puts "eco_route: $marked nets of the edit and shift steps marked changed for the global route"
-repair_design
+# a slew margin, since the route below changes every wire
+repair_design -slew_margin $::env(ECO_ROUTE_SLEW_MARGIN)
 if {[info exists ::env(ECO_SLEW_REPEATER_BUFFER)]} {
   slew_repeaters $::env(ECO_SLEW_REPEATER_BUFFER)
 }
@@ -435,6 +436,10 @@ if {![design_is_routed]} {
   error "eco_route: unrouted nets remain (database kept as 5_6_eco_route_open.odb)"
 }
 global_connect
+# Saved before the extraction, which takes the router's patches off the
+# wires: port_route_9e's database, saved after it, streamed a GDS that lacked
+# six of its M2 shapes (sign-off's lvs item gds/wires).
+save_database 5_6_eco_route.odb
 
 # timing on the new wires
 define_process_corner -ext_model_index 0 X
@@ -445,4 +450,3 @@ read_parasitics $spef_after
 summary after
 report_stage eco_route
 report_design_area
-save_database 5_6_eco_route.odb
