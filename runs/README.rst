@@ -308,6 +308,28 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0 after the congestion rounds
      - 0 after 8 iterations (50 min, eight threads)
      - 4,691 standard cells
+   * - `port_route_9e <port_route_9e.rst>`_
+     - fte_port
+     - 352a004; port_route_9's database to its hold stage, ECO stage of 184f04c to 1fb9326 (slew repeaters, whole route)
+     - routed ECO database; sign-off of the second try only (SIGNOFF FAIL: lvs, routing, slack), third try not signed off
+     - 25,325 synthesized, 8 repeaters added
+     - flow after the third try's route: -16.4 on 7 endpoints (second try -3.9, sign-off -3.9)
+     - 0.072
+     - flow +2.3 at FF (second try +1.4)
+     - guides of port_route_9 kept
+     - 0 after 8 iterations (46 min, eight threads)
+     - 6,143 design area in the flow's report
+   * - `top_route_11e <top_route_11e.rst>`_
+     - fte_top
+     - 352a004; top_route_11's database to its hold stage, ECO stage of 184f04c to 1fb9326 (abstract swap, setup isolation)
+     - ECO repairs only; its whole route was killed (out of memory) and then stopped
+     - 61,025 standard cells before the ECO
+     - flow before the route: +24.9 (from -69.7)
+     -
+     - flow before the route: +4.0 at FF
+     -
+     - not reached
+     -
 
 Function runs are recorded in `bench_runs <bench_runs.rst>`_.
 

@@ -54,6 +54,19 @@ classed by what each chain connects (in-domain 0.98%, SRAM pins 0.01%, partition
 1.97%, scan shift 1.34%). A second top pass on the routed partition views, with the ECO stage,
 is the next work.
 
+The fifteenth session ran the routed-database ECO stage on both layouts, and neither reached
+sign-off. The partition's stage ([port_route_9e](runs/port_route_9e.rst)) puts a repeater halfway
+along each net that still misses slew on extracted parasitics: the read-multiplexer nets turned
+out to be routed some 200 um round the replay macros, not 80 um, and their slew passed at the
+second try's sign-off, but routing the whole partition again moved setup by 8 to 20 ps (-3.9 and
+-16.4 ps at SS), and the second try lost the router's patches by saving after extraction (lvs and
+routing failed; mended in commit 1fb9326). The partition's abstract now takes the whole die as its
+obstruction, so its LEF does not move with its routing. The top's stage
+([top_route_11e](runs/top_route_11e.rst)) swaps in the partition's current abstract and buffers
+slow gates on the `txc_ready` paths (+24.9 ps before its route, from -69.7), but its route was
+killed for memory beside the partition's and did not run again in time. The figures below stay
+those of port_route_9 and top_route_11.
+
 RTL freeze is declared at commit 9449e16. From then on an RTL change needs a reason from a report,
 a review or a failing test, written in its commit. Commit 6860ca9 makes the FIFO pointer
 assertions wait for a reset (the top's gatesim failed from random starts); it changes the
@@ -183,15 +196,17 @@ Open, each with its figure in signoff/pending or the run records:
   test shows them (bench record, Mutants). They are listed, not removed.
 - the partition, port_route_9 ([port_route_9](runs/port_route_9.rst)): slew over 0.32 ns on 24
   pins of five nets from the transmit FIFO's read multiplexer to the u_tx stage registers (0.618
-  ns at SS). The nets are resistive routes along the partition's lower and left edges that the
-  placement estimate shows at 130 ps, so no repair stage saw them. A repair on routed parasitics
-  or a layer rule for those nets has not been tried. Its sign-off is otherwise clean.
+  ns at SS), routed some 200 um round the replay macros because the corridor under them was full
+  at global route. The ECO stage's repeaters mend the slew (port_route_9e), but its whole route
+  of the partition costs 4 to 16 ps of setup; an ECO that routes only the changed nets, or a
+  floorplan that leaves the corridor room, is the next step. Its sign-off is otherwise clean.
 - the top, top_route_11 ([top_route_11](runs/top_route_11.rst)): setup -69.7 ps at SS on 41
   endpoints from u_port3's `txc_ready` into u_tx_ingress (flat -97.6 ps), where the capture
   registers sit on the earliest leaves of a core_clk tree of 82.3 ps skew and 197 ps of buffered
   wire cross the top; shift-mode output hold -0.11 ps on `csr_rdata[3]`; slew up to 0.448 ns on 24
   pins (the top's drivers of the partitions' `txc_data[68]` and `[94]`); clock-pin slew 61.3 ps on
-  3 pins at TT; the partition LEF item, because the layout was made on early partition views; flat
+  3 pins at TT; the partition LEF item, because the layout was made on early partition views (the
+  ECO stage now swaps in the current abstract, top_route_11e, not finished); flat
   hold -4.0 ps at FF (func) and -7.2 ps (shift). The ECO stage did not run on it, and the hand-off
   views and their checks were not made for it. A second top pass on the
   routed partition views, with the ECO stage, is the next work.
