@@ -6,8 +6,13 @@ FLOW_THREADS ?= 8
 # DFFHQx4 has no scan twin, and the scan swap maps only DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The partition's views that the top's stages read: its routed views unless
+# TOP_PORT_VIEWS names others (see the early views below).
+TOP_PORT_VIEWS ?= $(FLOW_DIR)/fte_port
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	$(if $(filter fte_top,$(1)),PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS))) \
 	WORK_HOME=$(abspath $(FLOW_DIR))/$(1) \
 	RESULTS_DIR=$(abspath $(FLOW_DIR))/$(1) \
 	LOG_DIR=$(abspath $(FLOW_DIR))/$(1)/logs \
@@ -54,7 +59,7 @@ $(FLOW_DIR)/fte_port/3_1_place_gp_skip_io.odb: flow/fte_port/pin_positions.tcl
 
 # top
 $(FLOW_DIR)/fte_top/2_1_floorplan.odb: $(FLOW_DIR)/fte_top/1_2_yosys.v flow/scripts/floorplan_top.tcl flow/fte_top/pins.tcl $(FLOW_SCRIPTS) \
-		$(FLOW_DIR)/fte_port/fte_port.lef $(FLOW_DIR)/fte_port/fte_port_slow.lib $(FLOW_DIR)/fte_port/fte_port_fast.lib
+		$(TOP_PORT_VIEWS)/fte_port.lef $(TOP_PORT_VIEWS)/fte_port_slow.lib $(TOP_PORT_VIEWS)/fte_port_fast.lib
 	$(call stage,fte_top,flow/scripts/floorplan_top.tcl,floorplan_top)
 
 $(FLOW_DIR)/fte_top/2_3_pdn.odb: $(FLOW_DIR)/fte_top/2_2_scan_swap.odb flow/scripts/pdn_top.tcl
@@ -253,8 +258,25 @@ $(FLOW_DIR)/%/5_6_eco_route.odb: $(FLOW_DIR)/%/5_5_eco_hold.odb flow/scripts/eco
 	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route_abstract,$(ROUTE_$*) ECO_ROUTE_STEP=abstract $(ECO_ROUTE_$*))
 	$(call stage,$*,flow/scripts/eco_route.tcl,eco_route,$(ROUTE_$*) ECO_ROUTE_STEP=route $(ECO_ROUTE_$*))
 
-FINAL_SOURCE_fte_port := 5_6_eco_route.odb
-FINAL_SOURCE_fte_top := 5_6_eco_route.odb
+# The whole route of the ECO stage moves setup, hold and slew by a few ps
+# (port_route_9e: setup from +4.3 to -16.4 ps on 7 endpoints at SS), so the
+# three flavor stages run once more on its database and the parasitics that it
+# extracted, which they keep valid since a flavor keeps the cell's layout:
+# slew to 3% under the limit, setup to ECO_POST_SETUP_MARGIN, then hold in
+# both modes (5_7_*). The margin covers the difference between the flow's
+# extraction and sign-off's.
+ECO_POST := ECO_SPEF=5_6_eco_route.spef ECO_REPORT_PREFIX=post_
+ECO_POST_SETUP_MARGIN_fte_port := 5
+ECO_POST_SETUP_MARGIN_fte_top := 10
+$(FLOW_DIR)/%/5_7_eco_flavor.odb: $(FLOW_DIR)/%/5_6_eco_route.odb flow/scripts/eco_vt.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_hold.tcl
+	$(call stage,$*,flow/scripts/eco_vt.tcl,eco_post_vt,$(ROUTE_$*) $(ECO_POST) ECO_VT_STEP=swap ECO_VT_SLEW_MARGIN=3 ECO_VT_SOURCE=5_6_eco_route.odb ECO_VT_RESULT=5_7_eco_vt.odb)
+	$(call stage,$*,flow/scripts/eco_setup.tcl,eco_post_setup,$(ROUTE_$*) $(ECO_POST) ECO_SETUP_MARGIN=$(ECO_POST_SETUP_MARGIN_$*) ECO_SETUP_SOURCE=5_7_eco_vt.odb ECO_SETUP_RESULT=5_7_eco_setup.odb)
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_post_hold_list,$(ROUTE_$*) $(ECO_POST) ECO_HOLD_STEP=list ECO_HOLD_SOURCE=5_7_eco_setup.odb ECO_HOLD_RESULT=5_7_eco_flavor.odb)
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_post_hold,$(ROUTE_$*) $(ECO_POST) ECO_HOLD_STEP=swap ECO_HOLD_SOURCE=5_7_eco_setup.odb ECO_HOLD_RESULT=5_7_eco_flavor.odb)
+	$(call stage,$*,flow/scripts/eco_hold.tcl,eco_post_hold_report,$(ROUTE_$*) $(ECO_POST) ECO_HOLD_STEP=report ECO_HOLD_SOURCE=5_7_eco_setup.odb ECO_HOLD_RESULT=5_7_eco_flavor.odb)
+
+FINAL_SOURCE_fte_port := 5_7_eco_flavor.odb
+FINAL_SOURCE_fte_top := 5_7_eco_flavor.odb
 $(FLOW_DIR)/%/6_final.odb: $(FLOW_DIR)/%/$$(FINAL_SOURCE_$$*) flow/scripts/final.tcl
 	$(call stage,$*,flow/scripts/final.tcl,final,$(ROUTE_$*) FINAL_SOURCE=$(FINAL_SOURCE_$*))
 
@@ -268,6 +290,23 @@ $(FLOW_DIR)/fte_port/fte_port_%.lib: $(FLOW_DIR)/fte_port/6_final.odb flow/scrip
 	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_routed_$*,VIEW_CORNER=$* VIEW_SOURCE=6_final.odb VIEW_SPEF=6_final.spef VIEW_DIR=$(abspath $(FLOW_DIR))/fte_port)
 
 $(FLOW_DIR)/fte_port/fte_port.lef: $(FLOW_DIR)/fte_port/fte_port_slow.lib ;
+
+# Early views of the partition, from its global route with placement
+# parasitics, so that the top's stages up to its detailed route can run while
+# the partition is routed: make TOP_PORT_VIEWS=build/flow/fte_port_early
+# build/flow/fte_top/5_2_route.odb. The top's ECO stages then read the routed
+# views (the ECO stage gives the partition instances the routed abstract), and
+# are made with -o build/flow/fte_top/5_2_route.odb, so that the routed views
+# do not send make back to the top's floorplan. The partition's abstract has
+# an obstruction over the whole die on each layer that its power grid or its
+# macros occupy (M1 to M5), so the early LEF and the routed one are alike.
+$(FLOW_DIR)/fte_port_early/fte_port_%.lib: $(FLOW_DIR)/fte_port/5_1_grt.odb flow/scripts/write_views.tcl
+	$(call stage,fte_port,flow/scripts/write_views.tcl,write_views_early_$*,VIEW_CORNER=$* VIEW_SOURCE=5_1_grt.odb VIEW_DIR=$(abspath $(FLOW_DIR))/fte_port_early)
+
+$(FLOW_DIR)/fte_port_early/fte_port.lef: $(FLOW_DIR)/fte_port_early/fte_port_slow.lib ;
+
+.PHONY: flow-views-early-port
+flow-views-early-port: $(foreach corner,slow typical fast,$(FLOW_DIR)/fte_port_early/fte_port_$(corner).lib)
 
 .PHONY: flow-views-routed-port
 flow-views-routed-port: $(foreach corner,slow typical fast,$(FLOW_DIR)/fte_port/fte_port_$(corner).lib)

@@ -29,10 +29,13 @@ source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 # Clock-tree cells, clock gates, macros and the partitions keep their masters.
 set ::clock_tree_built 1
 set step $::env(ECO_HOLD_STEP)
-set spef [file join $::env(RESULTS_DIR) 5_3_eco_vt.spef]
-set list_file [file join $::env(RESULTS_DIR) 5_5_eco_hold_shift.txt]
-# the stage's input: the top's flavor stage, or the level's slew stage
+# the stage's input, parasitics and result: those of the first pass unless
+# ECO_HOLD_SOURCE, ECO_SPEF and ECO_HOLD_RESULT name others (the pass after
+# the routed ECO stage)
 set eco_source [expr {[info exists ::env(ECO_HOLD_SOURCE)] ? $::env(ECO_HOLD_SOURCE) : "5_4_eco_setup.odb"}]
+set eco_result [expr {[info exists ::env(ECO_HOLD_RESULT)] ? $::env(ECO_HOLD_RESULT) : "5_5_eco_hold.odb"}]
+set spef [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_3_eco_vt.spef"}]]
+set list_file [file join $::env(RESULTS_DIR) [file rootname $eco_result]_shift.txt]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
 set setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 20}]
 set rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 3}]
@@ -159,7 +162,7 @@ if {$step eq "list"} {
 }
 
 if {$step eq "report"} {
-  open_shift_mode 5_5_eco_hold.odb
+  open_shift_mode $eco_result
   read_parasitics $spef
   puts "eco_hold report: shift-mode hold by corner: [hold_by_corner]; [sta::endpoint_violation_count min] endpoints missing; worst setup [worst max]"
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -format end
@@ -242,4 +245,4 @@ puts "eco_hold: [dict size $old_master] cells on another flavor: $flavors"
 
 check_placement -verbose
 report_stage eco_hold
-save_database 5_5_eco_hold.odb
+save_database $eco_result

@@ -14,9 +14,15 @@ source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 # timed again until no such cell is left; such a cell moves no more. Registers,
 # clock-tree cells, macros and the partitions keep their masters. The stage stops when no path misses, no cell
 # can move, or after ECO_SETUP_ROUNDS rounds, and reports what it moved.
+# The input, parasitics and result of the first pass unless ECO_SETUP_SOURCE,
+# ECO_SPEF and ECO_SETUP_RESULT name others (the pass after the routed ECO
+# stage); ECO_SETUP_MARGIN takes in the paths within that many ps of a miss.
 set ::clock_tree_built 1
-open_database 5_3_eco_vt.odb
-set spef [file join $::env(RESULTS_DIR) 5_3_eco_vt.spef]
+set eco_source [expr {[info exists ::env(ECO_SETUP_SOURCE)] ? $::env(ECO_SETUP_SOURCE) : "5_3_eco_vt.odb"}]
+set eco_result [expr {[info exists ::env(ECO_SETUP_RESULT)] ? $::env(ECO_SETUP_RESULT) : "5_4_eco_setup.odb"}]
+set ::eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+open_database $eco_source
+set spef [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_3_eco_vt.spef"}]]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -58,8 +64,10 @@ proc may_move {inst} {
 # instances on the worst path of each endpoint that misses, by delay type
 proc cells_on_misses {delay limit} {
   set names {}
+  # setup takes in the margin, in the libraries' unit (ps)
+  set slack_max [expr {$delay eq "max" ? $::eco_setup_margin : 0}]
   foreach path [find_timing_paths -path_delay $delay -group_path_count $limit \
-                  -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                  -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
@@ -142,4 +150,4 @@ puts "eco_setup: [dict size $old_master] cells on another flavor: $flavors"
 
 check_placement -verbose
 report_stage eco_setup
-save_database 5_4_eco_setup.odb
+save_database $eco_result

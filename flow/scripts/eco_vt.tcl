@@ -17,9 +17,15 @@ source $::env(PROJECT_DIR)/flow/scripts/report_stage.tcl
 # pass's repair stage). The stage therefore runs twice: ECO_VT_STEP=extract
 # writes the routed design's parasitics and saves nothing, and
 # ECO_VT_STEP=swap reads them with the database and saves the swapped design.
+# The stage's input, parasitics and result are those of its first pass after
+# the detailed route unless ECO_VT_SOURCE, ECO_SPEF and ECO_VT_RESULT name
+# others: the pass after the routed ECO stage reads that stage's database and
+# the parasitics it extracted, and has no extract step.
 set ::clock_tree_built 1
-open_database 5_2_route.odb
-set spef [file join $::env(RESULTS_DIR) 5_3_eco_vt.spef]
+set eco_source [expr {[info exists ::env(ECO_VT_SOURCE)] ? $::env(ECO_VT_SOURCE) : "5_2_route.odb"}]
+set eco_result [expr {[info exists ::env(ECO_VT_RESULT)] ? $::env(ECO_VT_RESULT) : "5_3_eco_vt.odb"}]
+open_database $eco_source
+set spef [file join $::env(RESULTS_DIR) [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_3_eco_vt.spef"}]]
 if {$::env(ECO_VT_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -132,4 +138,4 @@ puts "eco_vt: $swapped drivers moved to a faster flavor, [llength [slew_violator
 
 check_placement -verbose
 report_stage eco_vt
-save_database 5_3_eco_vt.odb
+save_database $eco_result

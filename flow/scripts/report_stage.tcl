@@ -1,4 +1,9 @@
+# A second pass of a stage on a later database (ECO_REPORT_PREFIX) writes its
+# reports under names of its own.
 proc report_stage {stage} {
+  if {[info exists ::env(ECO_REPORT_PREFIX)]} {
+    set stage $::env(ECO_REPORT_PREFIX)$stage
+  }
   set file [open [file join $::env(REPORTS_DIR) $stage.summary.rpt] w]
 
   # slack at each corner
