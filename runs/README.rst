@@ -275,6 +275,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 0
      - 0 after 6 iterations (1 h 41 min, fourteen threads)
      - 9,840 standard cells (hold buffers 4.29%)
+   * - `top_route_12 <top_route_12.rst>`_
+     - fte_top
+     - 352a004, flow of 52d38fd from synthesis, early views of port_route_10 to the route
+     - detailed route (not finished)
+     - 44,799 synthesized
+     -
+     -
+     - global route: shift +24.0 / +9.3 (SS / FF)
+     - 0
+     - running
+     - 53,754 at 53% (placement)
    * - `port_route_7 <port_route_7.rst>`_ (trial)
      - fte_port
      - d8c0412's partition sources (link and core mends, no tunnel epoch change), the transmit FIFO control shifted beside txc_level
@@ -319,6 +330,17 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - guides of port_route_9 kept
      - 0 after 8 iterations (46 min, eight threads)
      - 6,143 design area in the flow's report
+   * - `port_route_10 <port_route_10.rst>`_
+     - fte_port
+     - 352a004, flow of 52d38fd from synthesis (routed ECO stage, flavor pass after it)
+     - GDS, views, sign-off (SIGNOFF PASS), hand-off views
+     - 25,325 synthesized, 25,323 in sign-off's count
+     - sign-off +20.5; txc_level +13.9 against the derived 750 ps budget
+     - 0
+     - sign-off +3.1 at FF in both modes
+     - 0 after the congestion rounds
+     - 0 after 8 iterations (33 min), ECO route 0 after 8 (43 min), eight threads
+     - 4,695 standard cells
    * - `top_route_11e <top_route_11e.rst>`_
      - fte_top
      - 352a004; top_route_11's database to its hold stage, ECO stage of 184f04c to 1fb9326 (abstract swap, setup isolation)

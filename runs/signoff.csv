@@ -1,18 +1,18 @@
 name,figure,value
 fte_port,bench_cells_per_kcycle,786
-fte_port,cell_area_um2,4690.98
+fte_port,cell_area_um2,4694.98
 fte_port,core_area_um2,10408
 fte_port,die_area_um2,10861.5
 fte_port,excepted_endpoints,6037
 fte_port,exceptions,22
-fte_port,hold_slack_ns,0.003081
+fte_port,hold_slack_ns,0.003083
 fte_port,max_delays_ns,1.8
 fte_port,period_ns,1
-fte_port,power_mw,26.9743
-fte_port,setup_slack_ns,0.006818
+fte_port,power_mw,26.9827
+fte_port,setup_slack_ns,0.01391
 fte_port,synth_cells,25323
 fte_port,timed_endpoints,26278
-fte_port,wire_length_um,205475
+fte_port,wire_length_um,205253
 fte_top,bench_cells_per_kcycle,786
 fte_top,cell_area_um2,9862.77
 fte_top,core_area_um2,102318

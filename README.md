@@ -9,32 +9,30 @@ it into the core clock. The top puts each pair's cells back in order in a reorde
 releases them to the core. The design is SystemVerilog for ASAP7 at a 1.0 GHz port clock, built as
 the partition `fte_port`, hardened once and placed four times, and the top `fte_top`.
 
-![fte_port after routing, ninth pass (port_route_9): the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed_port_route_9.png)
+![fte_port after routing, tenth pass (port_route_10): the replay SRAM pair against the left edge, its channel kept clear](runs/fte_port_routed_port_route_10.png)
 
 ## Status
 
 <!-- status: updated by the lead at landing -->
 
-The design is **not signed off**. The last finished layouts of both levels are these:
+The design is **not signed off**. The partition signs off, and the top does not yet have a
+finished layout on it.
 
 | Level | Run | Built from | Sign-off |
 |---|---|---|---|
-| Partition `fte_port` | [port_route_9](runs/port_route_9.rst) | RTL of commit 352a004, flow of db8cc67 | SIGNOFF FAIL from two pending rows with nothing left under them (since removed), and OPEN on slew (24 pins, up to 0.618 ns) |
-| Top `fte_top` | [top_route_11](runs/top_route_11.rst) | RTL of commit 352a004, stages at the configuration of d0117e8 | SIGNOFF FAIL (failed: macros, slack, levels; open: clocks, electrical) |
+| Partition `fte_port` | [port_route_10](runs/port_route_10.rst) | RTL of commit 352a004, the full flow of commit 52d38fd | **SIGNOFF PASS** (at commit 5ba93a3), hand-off views made |
+| Top `fte_top` | [top_route_11](runs/top_route_11.rst), the last finished top layout | RTL of commit 352a004, stages at the configuration of d0117e8, partition of port_route_9 | SIGNOFF FAIL (failed: macros, slack, levels; open: clocks, electrical) |
 
-Every other group of the partition's sign-off passes, DRC, LVS, IR, bench, gatesim, mutants and
-coverage among them. The partition last read SIGNOFF PASS in its sixth pass
-([port_route_6](runs/port_route_6.rst)), on the RTL of d275bfe, before the later changes listed
-below. The routed-database ECO stage was run on both layouts above
-([port_route_9e](runs/port_route_9e.rst), [top_route_11e](runs/top_route_11e.rst)) and gave no
-signed-off database. A new full run of both levels is in progress and has not finished.
+The top's twelfth pass ([top_route_12](runs/top_route_12.rst)) runs the committed flow on
+port_route_10 and has not finished. The levels item of the top needs the partition's PASS, which
+port_route_10 gives.
 
 ## RTL
 
 The RTL was frozen at commit 9449e16. Every later change has its reason in its commit message (a
 report, a design review row or a failing test), and each mend of a fault has a bench check that
-fails on the RTL before it. The current RTL is that of commit 352a004, which both layouts above
-are built from. The changes since the freeze that an integrator sees at the ports are these:
+fails on the RTL before it. The current RTL is that of commit 352a004, which every layout above is
+built from. The changes since the freeze that an integrator sees at the ports are these:
 
 | Change | Unit | Commit |
 |---|---|---|
@@ -50,8 +48,8 @@ are built from. The changes since the freeze that an integrator sees at the port
 
 ## Targets and results
 
-Layout figures come from port_route_9 (sign-off at the checkout of db8cc67) and top_route_11,
-unless a row names another run. The top's stages ran at the configuration of d0117e8 on early
+Partition figures come from port_route_10 (sign-off at the checkout of 5ba93a3), top figures
+from top_route_11 with port_route_9, unless a row names another run. The top's stages ran at the configuration of d0117e8 on early
 partition views, its final stage read the hold stage's database, and its sign-off and own checks
 ran with port_route_9 at the checkout of c53d346. Bench, mutant and coverage figures come from
 these sign-off runs. Timing is at SS unless a corner is named. Each run record in
@@ -63,17 +61,17 @@ these sign-off runs. Timing is at SS unless a corner is named. Each run record i
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,325 synthesized (25,323 in sign-off's count), 28,554 standard cells routed | near the estimate |
 | Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 44,799 synthesized, 61,025 standard cells routed | near the estimate |
-| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup +6.8 ps and hold +3.1 ps at every corner and mode, `txc_level` +12.5 ps against the derived 750 ps budget | met |
+| Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup +20.5 ps inside the partition and hold +3.1 ps (FF) at every corner and mode, `txc_level` +13.9 ps against the derived 750 ps budget, slew 0.3027 ns at most | met |
 | Top timing | the same | sign-off: setup -69.7 ps on 41 endpoints from u_port3's `txc_ready` into u_tx_ingress and u_tx_sequencer, every other setup item met, functional hold met inside the top, shift-mode output hold -0.11 ps at FF on `csr_rdata[3]`. Flat timing (own check, both routed levels): func setup -97.6 ps on the same path, func FF hold -4.0 ps (u_port1's rxc_tag into u_rx_merge), shift hold -2.2 ps at TT and -7.2 ps at FF (scan_in[0] into u_rx_egress) | open |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
 | PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints, and the partition's port checks pass. At the top, flat timing meets the PIPE budgets at SS, TT and FF (inputs +274.4 ps setup, +45.3 ps hold, outputs +114.9, +131.8 at SS). The command counts the top's PIPE ports from the ideal edge (-343.2 ps output setup, -331.7 ps input hold, design review P15) | met flat, the command's top item open (tool) |
 | Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_11 with port_route_9), func SS: core_clk over the 19,272 registers of both levels 452.4 to 543.1 ps (skew 90.6), the reorder macros' clock pins up to 33.1 ps ahead of the earliest register, as scheduled (specification, Clock trees), TT skew 73.9, pclk skew 34.8 ps within each partition, insertion within 600 | met (own check clock_tree) |
-| Clock-pin slew | 60 ps at TT | partition met. Top 61.3 ps on 3 of 12,677 pins at TT (tx_spray port registers behind their port's clock gate). Port skew met at sign-off | partition met, top open |
+| Clock-pin slew | 60 ps at TT | partition 39.2 ps (port_route_10). Top 61.3 ps on 3 of 12,677 pins at TT (tx_spray port registers behind their port's clock gate). Port skew met at sign-off | partition met, top open |
 | Hold buffers | under 8% of cell area per level | partition 2.67% (in-domain 0.85, SRAM pins 0.00, boundary 1.46, scan shift 0.36), top 4.29% (in-domain 0.98, SRAM pins 0.01, partition boundaries 1.97, scan shift 1.34), each buffer classed by what its chain connects | met |
 | SLVT share | at most 35% of cells | partition 7.2%, top 6.3% (own check cell_mix) | met |
 | Partition utilization | 56% at placement | 54.9% placed, 59.0% routed (own floorplan check, which judges the placed figure within 1.5 points), top 52.5% placed | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% VDD, 0.32% VSS at 27.0 mW of workload power, top 1.19% VDD, 1.57% VSS | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% VDD, 0.32% VSS at 27.0 mW of workload power (port_route_10), top 1.19% VDD, 1.57% VSS | met |
 | DRC, LVS | clean | both levels clean at sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20, partition 28 of 30, 19 of 20 | met |
 | Coverage | 90% of lines and branches | partition 99.65% of lines, 99.30% of branches. The top's coverage check passes (top 99.8% and 98.8% at commit 1b3168d) | met |
@@ -118,12 +116,10 @@ Open, each with its figure in signoff/pending or the run records:
   hold and clear counts of the epoch, event and transmit FIFOs' reset handshakes and the epoch
   FIFO's full flag, which the minimum reset length and the FIFOs' round trip cover, so no legal
   test shows them (bench record, Mutants). They are listed, not removed.
-- The partition's slew (port_route_9) is over 0.32 ns on 24 pins of five nets from the transmit
-  FIFO's read multiplexer to the u_tx stage registers (0.618 ns at SS). The nets are routed some
-  200 um round the replay macros, because the corridor under them was full at global route. The
-  ECO stage's repeaters mend the slew (port_route_9e), but its whole route of the partition left
-  setup at -3.9 and -16.4 ps at SS in its two routed tries. An ECO that routes only the changed
-  nets, or a floorplan that leaves the corridor room, is the next step.
+- Five read-multiplexer nets of the partition are still routed some 200 um round the replay
+  macros, because the corridor under them is full at global route. The ECO stage puts a repeater
+  halfway along each, which meets the slew limit (port_route_10), but a floorplan that leaves the
+  corridor room would need no repeater.
 - The top's setup miss (top_route_11, -69.7 ps at SS, flat -97.6 ps) lies on the paths from
   u_port3's `txc_ready` into u_tx_ingress. The capture registers sit on the earliest leaves of a
   core_clk tree of 82.3 ps skew, and 197 ps of buffered wire cross the top. The layout was placed
@@ -158,16 +154,18 @@ Open, each with its figure in signoff/pending or the run records:
   the core_clk multiplexer shares a BUFx2 with the far pclk legs. Nothing keeps a synchronizer's
   stages together in placement. The flow's constraints already leave the pclk scan inputs'
   functional hold to flat timing (flow/fte_top/flow.sdc).
-- The partition's hold at FF has 3.1 ps of margin in port_route_9's sign-off (0.14 ps in
-  port_route_6's), and flat timing reads hold inside a partition some 4 to 6 ps worse than alone.
-  The repair stage on extracted parasitics (`make flow-eco-port`) is not in the flow. It failed at
-  sign-off because it saved the database after `extract_parasitics` (run record port_route_4).
-- The partition's Liberty views (own check of the hand-off views on port_route_6) give the
-  clock-to-output of `txc_level[1]` 8.1 ps (SS) to 8.5 ps (FF) earlier than the routed partition,
-  whose output buffer stands 57 um from the pin. The view leaves that wire's delay out, so the top
-  times u_port3's level table about 8 ps optimistic. Flat timing does not use the views. The
-  views also carry one clock-to-output value per edge, the latest, so the top's hold checks
-  through them do not see earlier arrivals (up to 68.8 ps sooner at `txc_level[2]` at SS).
+- The partition's hold at FF has 3.1 ps of margin in port_route_10's sign-off, and flat timing
+  reads hold inside a partition some 4 to 6 ps worse than alone.
+- The older repair stage on extracted parasitics (`make flow-eco-port`, flow/scripts/eco.tcl)
+  is not in the flow, which the routed ECO stage replaced. It stays in the tree, outside the
+  chain and CI. It last ran in the partition's third pass, at commit 0c35963 (run record
+  port_route_3).
+- The partition's Liberty views (own check of the hand-off views, `make handoff-check`, on
+  port_route_10) give the clock-to-output of `txc_ready` 7.4 ps (SS), 8.6 ps (TT) and 9.4 ps (FF)
+  earlier than the routed partition, against the check's 5 ps, so the top times the paths from
+  `txc_ready` up to 9.4 ps optimistic through them. Flat timing does not use the views. The views
+  also carry one clock-to-output value per edge, the latest, so the top's hold checks through
+  them do not see earlier arrivals (up to 87.2 ps sooner at `txc_level[1]` at SS).
 - Release 1.0 is not made. It needs both levels signed off from one clean `make signoff`, whose
   time has not been measured.
 
