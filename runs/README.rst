@@ -277,15 +277,15 @@ area is the placed standard-cell area without taps and fill, as the flow's place
      - 9,840 standard cells (hold buffers 4.29%)
    * - `top_route_12 <top_route_12.rst>`_
      - fte_top
-     - 352a004, flow of 52d38fd from synthesis, early views of port_route_10 to the route
-     - detailed route (not finished)
-     - 44,799 synthesized
-     -
-     -
-     - global route: shift +24.0 / +9.3 (SS / FF)
+     - 352a004, flow of 52d38fd from synthesis, early views of port_route_10 to the route, final stage from the hold stage (no ECO stage)
+     - GDS, full sign-off (SIGNOFF FAIL), flat own checks, scan shift
+     - 44,799 synthesized, 61,423 placed in sign-off's count
+     - sign-off +2.9 inside the top; PIPE outputs -322.1 against the ideal edge (P15); flat -18.0
+     - 0 inside the top
+     - sign-off: met inside the top in both modes (+3.1 FF shift); PIPE inputs -314.8 (P15); flat shift -21.2 SS
      - 0
-     - running
-     - 53,754 at 53% (placement)
+     - 0 after 8 iterations (1 h 45 min, fourteen threads)
+     - 9,729 standard cells (hold buffers 4.68%)
    * - `port_route_7 <port_route_7.rst>`_ (trial)
      - fte_port
      - d8c0412's partition sources (link and core mends, no tunnel epoch change), the transmit FIFO control shifted beside txc_level

@@ -14,16 +14,16 @@ fte_port,synth_cells,25323
 fte_port,timed_endpoints,26278
 fte_port,wire_length_um,205253
 fte_top,bench_cells_per_kcycle,786
-fte_top,cell_area_um2,9862.77
+fte_top,cell_area_um2,9751.09
 fte_top,core_area_um2,102318
 fte_top,die_area_um2,103892
 fte_top,excepted_endpoints,1117
 fte_top,exceptions,23
-fte_top,hold_slack_ns,-0.331724
+fte_top,hold_slack_ns,-0.314778
 fte_top,max_delays_ns,1
 fte_top,period_ns,1
-fte_top,power_mw,137.368
-fte_top,setup_slack_ns,-0.343207
+fte_top,power_mw,244.974
+fte_top,setup_slack_ns,-0.322061
 fte_top,synth_cells,44787
-fte_top,timed_endpoints,57876
-fte_top,wire_length_um,1.06305e+06
+fte_top,timed_endpoints,57884
+fte_top,wire_length_um,1.04475e+06

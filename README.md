@@ -15,17 +15,18 @@ the partition `fte_port`, hardened once and placed four times, and the top `fte_
 
 <!-- status: updated by the lead at landing -->
 
-The design is **not signed off**. The partition signs off, and the top does not yet have a
-finished layout on it.
+The design is **not signed off**. The partition signs off. The top's last layout, on that
+partition, misses only slew on 27 pins and the items that the command counts from the ideal pclk
+edge ('tool:' rows), and its routed ECO stage, which buffers such nets, has not yet run on it.
 
 | Level | Run | Built from | Sign-off |
 |---|---|---|---|
 | Partition `fte_port` | [port_route_10](runs/port_route_10.rst) | RTL of commit 352a004, the full flow of commit 52d38fd | **SIGNOFF PASS** (at commit 5ba93a3), hand-off views made |
-| Top `fte_top` | [top_route_11](runs/top_route_11.rst), the last finished top layout | RTL of commit 352a004, stages at the configuration of d0117e8, partition of port_route_9 | SIGNOFF FAIL (failed: macros, slack, levels; open: clocks, electrical) |
+| Top `fte_top` | [top_route_12](runs/top_route_12.rst) | RTL of commit 352a004, the flow of 52d38fd, final stage from the hold stage (no ECO stage), partition of port_route_10 | SIGNOFF FAIL at commit 02daf2f (failed: slack on the 'tool:' rows, and slack, clocks and macros on pending rows with nothing left under them, since removed; open: electrical) |
 
-The top's twelfth pass ([top_route_12](runs/top_route_12.rst)) runs the committed flow on
-port_route_10 and has not finished. The levels item of the top needs the partition's PASS, which
-port_route_10 gives.
+The top's hand-off views were not made for top_route_12. The next step is the top's ECO stage
+from its hold stage (`make -o build/flow/fte_top/5_2_route.odb flow-final-top`), then its
+sign-off, own checks and hand-off views.
 
 ## RTL
 
@@ -49,9 +50,9 @@ built from. The changes since the freeze that an integrator sees at the ports ar
 ## Targets and results
 
 Partition figures come from port_route_10 (sign-off at the checkout of 5ba93a3), top figures
-from top_route_11 with port_route_9, unless a row names another run. The top's stages ran at the configuration of d0117e8 on early
-partition views, its final stage read the hold stage's database, and its sign-off and own checks
-ran with port_route_9 at the checkout of c53d346. Bench, mutant and coverage figures come from
+from top_route_12 with port_route_10 (sign-off and own checks at the checkout of 02daf2f), unless
+a row names another run. The top was placed and routed on early partition views, and its final
+stage read the hold stage's database. Bench, mutant and coverage figures come from
 these sign-off runs. Timing is at SS unless a corner is named. Each run record in
 [runs/](runs/README.rst) names its commit.
 
@@ -60,21 +61,21 @@ these sign-off runs. Timing is at SS unless a corner is named. Each run record i
 | Cell rate, each direction | 760 cells per 1000 core cycles | 786 (bench workload) | met in RTL simulation |
 | Cell rate at FIFO depth 3 to 6 | 760 | 786 at each depth (depth sweep with assertions) | met in RTL simulation |
 | Partition size | about 25,000 cells | 25,325 synthesized (25,323 in sign-off's count), 28,554 standard cells routed | near the estimate |
-| Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 44,799 synthesized, 61,025 standard cells routed | near the estimate |
+| Top size | about 44,000 cells (the specification's estimate, corrected from the requirements' 14,000 after the first synthesis, with its reason) | 44,799 synthesized, 61,423 placed cells at sign-off (top_route_12) | near the estimate |
 | Partition timing, 1.0 GHz with OCV | setup and hold at every corner and mode | setup +20.5 ps inside the partition and hold +3.1 ps (FF) at every corner and mode, `txc_level` +13.9 ps against the derived 750 ps budget, slew 0.3027 ns at most | met |
-| Top timing | the same | sign-off: setup -69.7 ps on 41 endpoints from u_port3's `txc_ready` into u_tx_ingress and u_tx_sequencer, every other setup item met, functional hold met inside the top, shift-mode output hold -0.11 ps at FF on `csr_rdata[3]`. Flat timing (own check, both routed levels): func setup -97.6 ps on the same path, func FF hold -4.0 ps (u_port1's rxc_tag into u_rx_merge), shift hold -2.2 ps at TT and -7.2 ps at FF (scan_in[0] into u_rx_egress) | open |
+| Top timing | the same | top_route_12 at sign-off: setup +2.9 ps at SS inside the top (u_port3's `txc_ready` into u_tx_ingress), hold met in both modes (+3.1 ps shift, FF). Flat timing (own check, both routed levels): func SS setup -18.0 ps on the same path, shift hold -21.2 ps at SS, -17.0 at TT and -19.0 at FF (`tlp_in_data` into u_tx_ingress, and `scan_in[0]` into u_rx_egress), functional hold met | open (flat timing) |
 | Setup and hold uncertainty | 30 ps, 8 ps | in both modes' constraints | met |
-| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints, and the partition's port checks pass. At the top, flat timing meets the PIPE budgets at SS, TT and FF (inputs +274.4 ps setup, +45.3 ps hold, outputs +114.9, +131.8 at SS). The command counts the top's PIPE ports from the ideal edge (-343.2 ps output setup, -331.7 ps input hold, design review P15) | met flat, the command's top item open (tool) |
-| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_11 with port_route_9), func SS: core_clk over the 19,272 registers of both levels 452.4 to 543.1 ps (skew 90.6), the reorder macros' clock pins up to 33.1 ps ahead of the earliest register, as scheduled (specification, Clock trees), TT skew 73.9, pclk skew 34.8 ps within each partition, insertion within 600 | met (own check clock_tree) |
-| Clock-pin slew | 60 ps at TT | partition 39.2 ps (port_route_10). Top 61.3 ps on 3 of 12,677 pins at TT (tx_spray port registers behind their port's clock gate). Port skew met at sign-off | partition met, top open |
-| Hold buffers | under 8% of cell area per level | partition 2.67% (in-domain 0.85, SRAM pins 0.00, boundary 1.46, scan shift 0.36), top 4.29% (in-domain 0.98, SRAM pins 0.01, partition boundaries 1.97, scan shift 1.34), each buffer classed by what its chain connects | met |
-| SLVT share | at most 35% of cells | partition 7.2%, top 6.3% (own check cell_mix) | met |
-| Partition utilization | 56% at placement | 54.9% placed, 59.0% routed (own floorplan check, which judges the placed figure within 1.5 points), top 52.5% placed | met |
+| PIPE, core stream and register budgets | 400, 450/500, 2000 ps | in the constraints, and the partition's port checks pass. At the top, flat timing meets the PIPE budgets at SS, TT and FF (inputs +277.7 ps setup, +47.2 ps hold, outputs +117.0, +128.7 at SS). The command counts the top's PIPE ports from the ideal edge (-322.1 ps output setup, -314.8 ps input hold, design review P15) | met flat, the command's top item open (tool) |
+| Clock insertion delay and skew | 600 ps, 100 ps, flat | flat (top_route_12 with port_route_10), func SS: core_clk over the 19,272 registers of both levels 462.2 to 598.1 ps (skew 135.9 ps, the latest registers in u_port3), TT skew 104.6 ps, FF 91.4 ps; pclk skew 35.6 ps within each partition | open (own check clock_tree) |
+| Clock-pin slew | 60 ps at TT | partition 39.2 ps (port_route_10), top met at sign-off (top_route_12, 59.9 ps). Port skew met at sign-off | met |
+| Hold buffers | under 8% of cell area per level | partition 2.67% (in-domain 0.85, SRAM pins 0.00, boundary 1.46, scan shift 0.36), top 4.68% (in-domain 1.34, SRAM pins 0.05, partition boundaries 1.87, scan shift 1.41), each buffer classed by what its chain connects | met |
+| SLVT share | at most 35% of cells | partition 7.3%, top 6.3% (own check cell_mix) | met |
+| Partition utilization | 56% at placement | 54.9% placed, 59% routed (own floorplan check, which judges the placed figure within 1.5 points), top 52.5% placed | met |
 | Channels between partitions | at most 8 um | 7.776 um | met |
-| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% VDD, 0.32% VSS at 27.0 mW of workload power (port_route_10), top 1.19% VDD, 1.57% VSS | met |
-| DRC, LVS | clean | both levels clean at sign-off | met |
+| Static IR drop | 3% per rail (1% partition, 2% top) | partition 0.24% VDD, 0.32% VSS at 27.0 mW of workload power, top 1.19% VDD, 1.57% VSS at 245.0 mW | met |
+| DRC, LVS | clean | both levels clean at sign-off (port_route_10, top_route_12) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 19 of 20, partition 28 of 30, 19 of 20 | met |
-| Coverage | 90% of lines and branches | partition 99.65% of lines, 99.30% of branches. The top's coverage check passes (top 99.8% and 98.8% at commit 1b3168d) | met |
+| Coverage | 90% of lines and branches | partition 99.65% of lines, 99.30% of branches, top 99.82% and 98.76% | met |
 
 ## What is closed and what is open
 
@@ -99,10 +100,11 @@ Closed:
 - The project's own checks (`make checks`: flat timing, flat clock insertion, skew and slew, SLVT
   share, hold-buffer shares, floorplan, the proof behind the shift-mode hold exceptions, and the
   listing of every endpoint under a 'tool:' row), each seen to fail on a bad input (`make
-  checks-faults`). On top_route_11 with port_route_9, clock_tree, floorplan, hold_share,
-  cell_mix, shift_unselected, tool_rows and the routed scan shift of both levels pass, and flat
-  timing fails (table, Top timing).
-- The hand-off views with their manifest and own checks (`make handoff`, `make handoff-check`).
+  checks-faults`). On top_route_12 with port_route_10, floorplan, hold_share, cell_mix,
+  shift_unselected, tool_rows and the routed scan shift of both levels pass, and flat timing and
+  clock_tree fail (table).
+- The hand-off views with their manifest and own checks (`make handoff`, `make handoff-check`),
+  made for port_route_10.
 
 Open, each with its figure in signoff/pending or the run records:
 - Four of the link model's 26 mutants pass their runs, so `make -C murphi mutants` fails on them.
@@ -120,34 +122,25 @@ Open, each with its figure in signoff/pending or the run records:
   macros, because the corridor under them is full at global route. The ECO stage puts a repeater
   halfway along each, which meets the slew limit (port_route_10), but a floorplan that leaves the
   corridor room would need no repeater.
-- The top's setup miss (top_route_11, -69.7 ps at SS, flat -97.6 ps) lies on the paths from
-  u_port3's `txc_ready` into u_tx_ingress. The capture registers sit on the earliest leaves of a
-  core_clk tree of 82.3 ps skew, and 197 ps of buffered wire cross the top. The layout was placed
-  and routed on partition views 83 ps slower at `txc_ready`. The ECO stage of top_route_11e, with
-  a buffer beside each slow gate on those paths, read +24.9 ps before its route, which was killed
-  for memory and did not finish.
-- The top's other misses in top_route_11 are shift-mode output hold (-0.11 ps at FF on
-  `csr_rdata[3]`), flat hold (-4.0 ps in func and -7.2 ps in shift, both at FF), slew up to 0.448 ns on 24
-  pins (the top's drivers of the partitions' `txc_data[68]` and `[94]`) and clock-pin slew
-  (61.3 ps on 3 pins at TT). The ECO stage, which buffers such nets and times those outputs, did
-  not run on this layout. The cause of the clock-pin slew was not read.
-- The top's macros item fails on the partition LEF. The layout was made with early partition
-  views, whose LEF differs from port_route_9's in a 0.875 um strip along the partition's left
-  edge. No wire of the top overlaps the partition's wires there, and DRC and LVS pass. The ECO
-  stage now gives the top the partition's current abstract before it routes. The levels item
-  fails because the partition's own run read FAIL, on the two pending rows since removed, rather
-  than PASS. The hand-off views and their checks were not made for top_route_11. A second top pass
-  on the routed partition views, with the ECO stage, is the next work.
+- The top's routed ECO stage has not run on top_route_12, whose final stage read the hold
+  stage's database. Its misses are slew over 0.32 ns on 27 pins (0.341 ns at SS, most of them on
+  one BUFx6f net of 66 loads), flat setup -18.0 ps at SS on the paths from u_port3's `txc_ready`
+  into u_tx_ingress and u_tx_sequencer (+2.9 ps at sign-off on the views), flat shift-mode hold
+  down to -21.2 ps (`tlp_in_data` into u_tx_ingress, and `scan_in[0]` into u_rx_egress), and a
+  flat core_clk skew of 135.9 ps at SS against 100 ps (the latest registers in u_port3). The ECO
+  stage's repair and its 30 ps setup margin are meant for the first three. The skew's cause was
+  not read. The top's clock-pin slew at TT passes with 0.1 ps to spare (59.9 ps).
+- The top's hand-off views and their checks were not made for top_route_12.
 - signoff 1.6d counts each port budget from the mean clock arrival at the level's own registers,
   and that measure leaves hardened blocks out. The top has no pclk register of its own, so the
   command counts the budgets of the top's ports on pclk clocks from the ideal pclk edge. These are
   the PIPE inputs and outputs (design review, P15) and, in the functional mode, the scan ports of
-  the four pclk chains. In top_route_11 they read -343.2 ps of output setup and -331.7 ps of
+  the four pclk chains. In top_route_12 they read -322.1 ps of output setup and -314.8 ps of
   input hold at SS. They stand in signoff/pending as 'tool:' rows, and flat timing, which
   counts the same budgets from the partitions' registers, stands in for them and must pass.
   Since a row covers a whole item, the own check tool_rows lists every endpoint that misses under
   each 'tool:' row (build/checks/tool_rows.txt) and fails on any that is not a pclk port path. On
-  top_route_11 it passes, with 403 PIPE outputs at SS and 532 inputs at each corner.
+  top_route_12 it passes, with 403 PIPE outputs at SS and 532 inputs at each corner.
 - The ECO stage's netlist edits mend three faults that the stages before it still make. The clock
   slew stage puts its buffer midway between the driver and the centre of the far loads, which
   fails when those loads lie on both sides (flow/scripts/clock_slew.tcl). The scan clock's leg to
@@ -192,6 +185,7 @@ models need rumur (`apt-get install rumur`).
 | `make flow-check-port`, `make flow-check-top` | constraint, supply, placement and floorplan checks of a placed level |
 | `make flow-final-port`, `make flow-views-routed-port` | the partition from placement to GDS, and its routed timing views, one corner a session |
 | `make flow-final-top` | the top from placement to GDS, on the partition's routed views |
+| `make flow-views-early-port` | partition views from its global route, on which the top's stages up to its detailed route can run (`TOP_PORT_VIEWS=build/flow/fte_port_early`) while the partition is routed |
 | `make checks` | the project's own checks on both routed levels |
 | `make checks-faults` | each own check on a bad input, which must fail |
 | `make signoff` | both levels to GDS, `signoff run --record` on each, then the own checks, the four-state check and the routed scan shift, with a summary of each verdict |
